@@ -1,0 +1,21 @@
+// =============================================================================
+// csu_sync.sv : two-flop single-bit synchronizer
+// =============================================================================
+
+module csu_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic meta;
+  logic stable;
+
+  always_ff @(posedge clk) begin
+    meta   <= d;
+    stable <= meta;
+  end
+
+  assign q = stable;
+
+endmodule
