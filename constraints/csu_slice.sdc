@@ -1,0 +1,142 @@
+# =============================================================================
+# csu_slice.sdc : call slice constraints, func and shift modes
+# =============================================================================
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
+if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
+
+# Set CSU_SDC_VIEW=1 while the slice's timing views are written. A view that
+# carries the port driver counts its delay into every arc seen by the top.
+set view_only 0
+if {[info exists ::env(CSU_SDC_VIEW)]} { set view_only $::env(CSU_SDC_VIEW) }
+
+# =============================================================================
+# Clock
+# =============================================================================
+
+set clock_period(func)  1250
+set clock_period(shift) 10000
+
+create_clock -name clk -period $clock_period($mode) [get_ports clk]
+set_clock_uncertainty -setup 38 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+# =============================================================================
+# Mode
+# =============================================================================
+
+if {$mode eq "func"} {
+  # Scan shift is off in functional operation.
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Every flop takes its scan input while the chains shift.
+  set_case_analysis 1 [get_ports scan_en]
+  # The reset comes from a top flop, which is held inactive in shift.
+  set_case_analysis 1 [get_ports rst_n]
+}
+
+# =============================================================================
+# Derates
+# =============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAMs have a typical Liberty view only, so they take twice the derate
+# of the standard cells at every corner.
+set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeram7_128x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_delay $sram_cells
+
+# =============================================================================
+# Port environment
+# =============================================================================
+
+if {!$view_only} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# =============================================================================
+# Scheduler channels
+# =============================================================================
+
+# Each channel takes the top's budget plus 40 ps outside, which covers the
+# arrival mismatch and variation that the top's tree leaves at the slice.
+set budget(call)  515
+set budget(ret)   480
+set budget(issue) 540
+set budget(frame) 600
+
+set scheduler_inputs {
+  call  {call_valid call_data*}
+  ret   {ret_valid ret_warp* ret_mask*}
+  issue {issue_ready}
+  frame {frame_ready}
+}
+set scheduler_outputs {
+  call  {call_ready}
+  ret   {ret_ready}
+  issue {issue_valid issue_warp* issue_mask* issue_frame* issue_pc* issue_arg* issue_flags*}
+  frame {frame_valid frame_data* frame_last}
+}
+
+if {$mode eq "func"} {
+  dict for {channel names} $scheduler_inputs {
+    set_input_delay  {*}$outside -max $budget($channel) [get_ports $names]
+    set_input_delay  {*}$outside -min 0                 [get_ports $names]
+  }
+  dict for {channel names} $scheduler_outputs {
+    set_output_delay {*}$outside -max $budget($channel) [get_ports $names]
+    set_output_delay {*}$outside -min 0                 [get_ports $names]
+  }
+}
+
+# =============================================================================
+# Record path, register bus and reset
+# =============================================================================
+
+# These ports meet top flops directly, so 60% of the period lies outside.
+set top_budget 750
+
+set top_inputs  [get_ports {rec_req_ready rec_rsp_* csr_req csr_write csr_addr* csr_wdata* rst_n}]
+set top_outputs [get_ports {rec_req_valid rec_req_index* csr_rdata* csr_ack}]
+
+if {$mode eq "func"} {
+  set_input_delay  {*}$outside -max $top_budget $top_inputs
+  set_input_delay  {*}$outside -min 0           $top_inputs
+  set_output_delay {*}$outside -max $top_budget $top_outputs
+  set_output_delay {*}$outside -min 0           $top_outputs
+}
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+set scan_budget(func)  625
+set scan_budget(shift) 4000
+
+set_input_delay  {*}$outside -max $scan_budget($mode) [get_ports scan_in*]
+set_input_delay  {*}$outside -min 0                   [get_ports scan_in*]
+set_output_delay {*}$outside -max $scan_budget($mode) [get_ports scan_out*]
+set_output_delay {*}$outside -min 0                   [get_ports scan_out*]
+
+# =============================================================================
+# Shift mode
+# =============================================================================
+
+# The tester's budget holds on every functional port while the chains shift.
+if {$mode eq "shift"} {
+  set shift_inputs [get_ports {call_valid call_data* ret_valid ret_warp* ret_mask* issue_ready frame_ready rec_req_ready rec_rsp_* csr_req csr_write csr_addr* csr_wdata*}]
+  set shift_outputs [get_ports {call_ready ret_ready issue_valid issue_warp* issue_mask* issue_frame* issue_pc* issue_arg* issue_flags* frame_valid frame_data* frame_last rec_req_valid rec_req_index* csr_rdata* csr_ack}]
+  set_input_delay  {*}$outside -max 4000 $shift_inputs
+  set_input_delay  {*}$outside -min 0    $shift_inputs
+  set_output_delay {*}$outside -max 4000 $shift_outputs
+  set_output_delay {*}$outside -min 0    $shift_outputs
+}
