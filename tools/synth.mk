@@ -1,0 +1,91 @@
+# =============================================================================
+# synth.mk : synthesis, cell counts and equivalence
+# =============================================================================
+
+BUILD_DIR    ?= $(realpath build)
+SYNTH_DIR    := $(BUILD_DIR)/synth
+EQ_DIR       := $(BUILD_DIR)/eq
+TOOL_THREADS ?= 4
+EQ_WALL_S    ?= 3600
+
+SYNTH_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+RTL_SOURCES   := rtl/csu_pkg.sv $(filter-out rtl/csu_pkg.sv,$(wildcard rtl/*.sv))
+
+.PHONY: synth synth-slice synth-top counts eq-slice
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+synth: synth-slice synth-top
+
+synth-slice: $(SYNTH_DIR)/csu_slice/csu_slice.v
+synth-top:   $(SYNTH_DIR)/csu_top/csu_top.v
+
+$(SYNTH_DIR)/csu_slice/csu_slice.v: constraints/csu_slice.sdc
+$(SYNTH_DIR)/csu_top/csu_top.v:     constraints/csu_top.sdc
+
+$(SYNTH_DIR)/%.v: tools/synth.tcl $(RTL_SOURCES)
+	mkdir -p $(dir $@)
+	gatesyn tools/synth.tcl $(notdir $*) $(dir $@) $(TOOL_THREADS) > $(dir $@)synth.log 2>&1 \
+	  || { tail -20 $(dir $@)synth.log; exit 1; }
+	grep -E 'FLOW-04[012]|PROOF-001' $(dir $@)synth.log
+
+# =============================================================================
+# Cell counts
+# =============================================================================
+
+# Cells are counted from the flat netlist. Registers keep the path of their
+# unit, but most logic gates get made-up names, so only flops are split by
+# unit.
+counts: $(SYNTH_DIR)/csu_slice/csu_slice.v $(SYNTH_DIR)/csu_top/csu_top.v
+	@for netlist in $^; do \
+	  echo "== $$netlist"; \
+	  awk '/^ *[A-Za-z0-9_]+_ASAP7_75t_[LRS]+L? / || /^ *fakeram|^ *csu_slice / { \
+	         cell = $$1; name = $$2; sub(/^\\/, "", name); \
+	         unit = (index(name, ".") ? substr(name, 1, index(name, ".") - 1) : "(top)"); \
+	         total++; \
+	         if (cell ~ /^(DFF|SDF)/) { flops++; units[unit]++; } \
+	         if (cell ~ /_ASAP7_75t_SL$$/) slvt++; \
+	         if (cell ~ /^(fakeram|csu_slice)/) macros++; } \
+	       END { printf "cells %d  flops %d  macros %d  slvt %d (%.1f%%)\n", total, flops, macros, slvt, 100 * slvt / total; \
+	             for (u in units) printf "  flops in %-24s %7d\n", u, units[u] }' $$netlist | sort -k1,1r; \
+	done
+
+# =============================================================================
+# Equivalence, slice netlist against RTL
+# =============================================================================
+
+# The checker refuses inputs in its working folder and paths through links,
+# so it runs in the real build folder with every input one level below.
+EQ_SLICE := $(EQ_DIR)/csu_slice
+EQ_LIBS  := $(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+            $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120 INVBUF_$(vt)_SS_nldm_220122 OA_$(vt)_SS_nldm_211120 SIMPLE_$(vt)_SS_nldm_211120,$(SYNTH_LIB_DIR)/asap7sc7p5t_$(group).lib.gz)) \
+            $(SYNTH_LIB_DIR)/fakeram7_64x256.lib $(SYNTH_LIB_DIR)/fakeram7_128x64.lib
+
+eq-slice: $(SYNTH_DIR)/csu_slice/csu_slice.v
+	rm -rf $(EQ_SLICE) && mkdir -p $(EQ_SLICE)/in
+	cp $(SYNTH_DIR)/csu_slice/csu_slice.v $(EQ_SLICE)/in/
+	cp -r $(SYNTH_DIR)/csu_slice/stages $(EQ_SLICE)/in/stages
+	for lib in $(EQ_LIBS); do \
+	  case $$lib in *.gz) gunzip -c $$lib > $(EQ_SLICE)/in/$$(basename $$lib .gz) ;; *) cp $$lib $(EQ_SLICE)/in/ ;; esac; \
+	done
+	gatesyn ref --top csu_slice $(addprefix --lib ,$(EQ_LIBS)) --threads $(TOOL_THREADS) \
+	  --findings $(EQ_SLICE)/in/findings.txt -o $(EQ_SLICE)/in/ref.v $(RTL_SOURCES) > $(EQ_SLICE)/ref.log 2>&1
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/csu_slice.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'csu_slice'"; \
+	  echo "verilog_design2_top: 'csu_slice'"; \
+	  echo "liberty_files: [$$(cd $(EQ_SLICE) && ls in/*.lib | sed "s/.*/'&'/" | paste -sd, -)]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(TOOL_THREADS)"; \
+	  echo "budget_wall_s: $(EQ_WALL_S)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(EQ_SLICE)/job.yaml
+	cd $(EQ_SLICE) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	  tail -5 run.log; echo "eqcheck exit $$status"; test $$status -eq 0
