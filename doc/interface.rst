@@ -1,0 +1,785 @@
+.. =============================================================================
+.. interface.rst : ports, channels and registers of the CSU
+.. =============================================================================
+
+###########################
+CSU Interface Specification
+###########################
+
+The callable-shader invocation unit (CSU) sits in a shader core between the
+four warp schedulers and the call path. Each of its four call slices serves
+one scheduler quadrant. A slice takes calls, splits the 32 lanes of a call
+into groups of equal callable index, fetches each group's shader-table record
+from the top and issues the group. Returns merge into a per-warp
+reconvergence stack, and when a level is complete its saved frame is streamed
+back. The top holds the record store with its fill channel, the register port
+and the reset synchronizers.
+
+This document gives everything that can be seen at the ports of ``csu_top``
+and ``csu_slice`` and in their registers. The cycle-level rules here are the
+ones that the reference model and the testbench check. Cycles are ``clk``
+cycles. "At the end of cycle N" means at the rising edge that closes cycle N.
+A transfer on a valid/ready channel happens in a cycle in which valid and
+ready are both high.
+
+-------------
+1. Parameters
+-------------
+
+The following values fix the sizes used throughout this document.
+
+==========  =====  ==========================================================
+Name        Value  Meaning
+==========  =====  ==========================================================
+WARPS       16     resident warps per slice (legal 12 to 18, set at the first
+                   synthesis)
+LANES       32     lanes per warp
+FRAMES      64     frames per slice
+LEVELS      8      stack levels per warp
+QDEPTH      6      groups in flight per slice (credits, in-order queue,
+                   response skid)
+POPQ        4      pop queue entries
+OUTQ        3      frame output entries
+==========  =====  ==========================================================
+
+--------
+2. Ports
+--------
+
+2.1 Budgets
+~~~~~~~~~~~
+
+A budget is the external delay applied to a port, measured from the mean
+clock arrival at the registers. An input arrives at most the budget after the
+clock edge, and an output must be stable no later than the budget before the
+next edge. The minimum external delay is 0 on every port. In ``shift`` mode
+every port of both levels has a budget of 4.0 ns. The two reset pins of the
+top are asynchronous, and their paths to the synchronizers are bounded to
+1.25 ns.
+
+2.2 Top ``csu_top``
+~~~~~~~~~~~~~~~~~~~
+
+The top's ports are listed below. The scheduler channels are repeated for
+quadrants 0 to 3 with the suffix ``_qN``, and quadrant N is served by slice N.
+The top joins them straight to the slice's ports without logic or flops.
+
+=======================  ===  =====  =======  =======  ================================
+Port                     Dir  Width  Clock    Budget   Description
+=======================  ===  =====  =======  =======  ================================
+``clk``                  in   1      --       --       core clock, 1.25 ns (10 ns in
+                                                       ``shift``)
+``reg_clk``              in   1      --       --       register port clock, 10 ns,
+                                                       asynchronous to ``clk``
+``rst_n``                in   1      async    1.25 ns  core reset, active low
+``reg_rst_n``            in   1      async    1.25 ns  register port reset, active low
+``scan_en``              in   1      clk      625 ps   scan shift enable
+``scan_in``              in   20     clk      625 ps   chain inputs (chain 19 on
+                                                       ``reg_clk``)
+``scan_out``             out  20     clk      625 ps   chain outputs (chain 19 on
+                                                       ``reg_clk``)
+``call_valid_qN``        in   1      clk      475 ps   call channel
+``call_ready_qN``        out  1      clk      475 ps
+``call_data_qN``         in   256    clk      475 ps   call beat (section 3.1)
+``ret_valid_qN``         in   1      clk      440 ps   return channel
+``ret_ready_qN``         out  1      clk      440 ps
+``ret_warp_qN``          in   5      clk      440 ps   returning warp
+``ret_mask_qN``          in   32     clk      440 ps   returning lanes
+``issue_valid_qN``       out  1      clk      500 ps   issue channel
+``issue_ready_qN``       in   1      clk      500 ps
+``issue_warp_qN``        out  5      clk      500 ps   warp of the group
+``issue_mask_qN``        out  32     clk      500 ps   lanes of the group
+``issue_frame_qN``       out  6      clk      500 ps   frame of the group's call
+``issue_pc_qN``          out  32     clk      500 ps   entry PC of the record
+``issue_arg_qN``         out  64     clk      500 ps   argument pointer of the record
+``issue_flags_qN``       out  32     clk      500 ps   flags of the record
+``frame_valid_qN``       out  1      clk      560 ps   frame return channel
+``frame_ready_qN``       in   1      clk      560 ps
+``frame_data_qN``        out  256    clk      560 ps   frame beat (section 3.3)
+``frame_last_qN``        out  1      clk      560 ps   last beat of a frame
+``fill_valid``           in   1      clk      680 ps   record fill channel
+``fill_ready``           out  1      clk      680 ps
+``fill_addr``            in   10     clk      680 ps   record number
+``fill_data``            in   128    clk      680 ps   record (section 3.2)
+``reg_req``              in   1      reg_clk  4.0 ns   four-phase request
+``reg_ack``              out  1      reg_clk  4.0 ns   four-phase acknowledge
+``reg_write``            in   1      reg_clk  4.0 ns   1 for a write
+``reg_addr``             in   12     reg_clk  4.0 ns   byte address (section 5.1)
+``reg_wdata``            in   32     reg_clk  4.0 ns   write data
+``reg_rdata``            out  32     reg_clk  4.0 ns   read data
+=======================  ===  =====  =======  =======  ================================
+
+The scan chains are numbered as follows.
+
+=========  ======================================================
+Chain      Contents
+=========  ======================================================
+0 to 15    slice s, chain c at index 4s + c
+16 to 18   the top's ``clk`` flops
+19         the top's ``reg_clk`` flops
+=========  ======================================================
+
+``fill_ready``, ``reg_ack`` and ``reg_rdata`` are driven from flops. The
+scheduler outputs are driven as in the slice.
+
+2.3 Slice ``csu_slice``
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice has the scheduler ports without the suffix and the following ports
+toward the top. Its scheduler budgets are the top's plus 40 ps. Its ports
+toward the top have 60% of the period outside (750 ps), except the scan ports,
+which keep the top's 625 ps.
+
+=================  ===  =====  =====  ======  ======================================
+Port               Dir  Width  Clock  Budget  Description
+=================  ===  =====  =====  ======  ======================================
+``clk``            in   1      --     --      core clock
+``rst_n``          in   1      clk    750 ps  synchronous reset, active low, from a
+                                              top flop
+``scan_en``        in   1      clk    625 ps  scan shift enable and clock-gate test
+                                              enable
+``scan_in``        in   4      clk    625 ps  chain inputs (stitched by the flow)
+``scan_out``       out  4      clk    625 ps  chain outputs (stitched by the flow)
+``call_valid``     in   1      clk    515 ps  call channel
+``call_ready``     out  1      clk    515 ps
+``call_data``      in   256    clk    515 ps
+``ret_valid``      in   1      clk    480 ps  return channel
+``ret_ready``      out  1      clk    480 ps
+``ret_warp``       in   5      clk    480 ps
+``ret_mask``       in   32     clk    480 ps
+``issue_valid``    out  1      clk    540 ps  issue channel
+``issue_ready``    in   1      clk    540 ps
+``issue_warp``     out  5      clk    540 ps
+``issue_mask``     out  32     clk    540 ps
+``issue_frame``    out  6      clk    540 ps
+``issue_pc``       out  32     clk    540 ps
+``issue_arg``      out  64     clk    540 ps
+``issue_flags``    out  32     clk    540 ps
+``frame_valid``    out  1      clk    600 ps  frame return channel
+``frame_ready``    in   1      clk    600 ps
+``frame_data``     out  256    clk    600 ps
+``frame_last``     out  1      clk    600 ps
+``rec_req_valid``  out  1      clk    750 ps  record request to the top
+``rec_req_ready``  in   1      clk    750 ps
+``rec_req_index``  out  10     clk    750 ps  record number
+``rec_rsp_valid``  in   1      clk    750 ps  record response (no ready)
+``rec_rsp_data``   in   128    clk    750 ps  record
+``csr_req``        in   1      clk    750 ps  register request, held until
+                                              ``csr_ack``
+``csr_write``      in   1      clk    750 ps  1 for a write
+``csr_addr``       in   8      clk    750 ps  byte address, bits 1:0 ignored
+``csr_wdata``      in   32     clk    750 ps  write data
+``csr_rdata``      out  32     clk    750 ps  read data, valid with ``csr_ack``
+``csr_ack``        out  1      clk    750 ps  one-cycle acknowledge
+=================  ===  =====  =====  ======  ======================================
+
+Every slice output is driven from a flop except ``call_ready`` (section 4.1).
+
+---------------
+3. Data formats
+---------------
+
+3.1 Call beats
+~~~~~~~~~~~~~~
+
+A call is seven beats on ``call_data``: the header, index beats 0 and 1, and
+frame beats 0 to 3, in that order. The sender may pause between beats for any
+number of cycles. The header has this layout, which the frame header also
+uses.
+
+========  =================================================================
+Bits      Field
+========  =================================================================
+4:0       warp
+31:5      zero (ignored on input, 0 on output)
+63:32     active mask, bit l for lane l
+95:64     return PC
+255:96    zero (ignored on input, 0 on output)
+========  =================================================================
+
+Index beat 0 holds lanes 0 to 15 and index beat 1 lanes 16 to 31. Lane l's
+16-bit callable index is at bits 16(l mod 16)+15 to 16(l mod 16) of its beat.
+Frame beat k holds lanes 8k to 8k+7, with lane l's 32-bit word at bits
+32(l mod 8)+31 to 32(l mod 8).
+
+3.2 Records
+~~~~~~~~~~~
+
+A record is 128 bits, on ``fill_data`` and ``rec_rsp_data`` alike. Record r is
+stored in record bank r[1:0] at word r[9:2].
+
+========  =================================================================
+Bits      Field
+========  =================================================================
+31:0      entry PC
+95:32     argument pointer
+127:96    flags
+========  =================================================================
+
+3.3 Frame return beats
+~~~~~~~~~~~~~~~~~~~~~~
+
+A returned frame is five beats on ``frame_data``. The first is a header in the
+layout of section 3.1 with the popped level's warp, call mask and return PC.
+Beats 1 to 4 are the caller's frame beats 0 to 3 as they were written, and
+``frame_last`` is 1 on beat 4 only.
+
+----------------------------
+4. Channels and their timing
+----------------------------
+
+Every valid and ready output is driven from a flop, except ``call_ready``.
+Once ``issue_valid``, ``frame_valid`` or ``rec_req_valid`` is high, the valid
+and its data stay unchanged until the transfer.
+
+4.1 Call channel
+~~~~~~~~~~~~~~~~
+
+A beat counter in the slice expects a header when it is 0 and beat k when it
+is k (1 to 6). ``call_ready`` in cycle N is::
+
+   call_ready = ready_q AND NOT (beat counter = 0 AND refuse_q[call_data[4:0]])
+
+``ready_q`` is a flop. While the beat counter is 1 to 6 it is 1, so every beat
+after a taken header is taken in the first cycle in which it is valid. While
+the counter is 0, ``ready_q`` for cycle N is 1 when, at the end of cycle N-1,
+at least one frame is free, at least one index buffer is free, and the stack's
+spill buffer is empty.
+
+``refuse_q`` holds one flag for each 5-bit warp code. ``refuse_q[w]`` for cycle
+N is 1 when warp w's stack depth at the end of cycle N-1 is 8, and entries
+WARPS to 31 are always 0. This is the only path from an input to an output. A
+refused header is not taken, and the REFUSED counter counts every cycle in
+which ``call_valid`` is high, the counter is 0, ``ready_q`` is 1 and the
+presented warp's flag is 1. The sender may withdraw or replace any header that
+has not been taken.
+
+A header taken in cycle 0 is handled as follows, unless it is dropped as a bad
+call (section 6).
+
+* The frame allocator gives the lowest-numbered free frame f, which is marked
+  busy and has its frame-written bit cleared at the end of cycle 0.
+* Index buffer b, chosen alternately 0, 1, 0, and so on, takes the call's
+  warp, mask and frame f, with the remaining-lane mask equal to the active
+  mask.
+* The warp's stack level is pushed in cycle 1 (section 4.3).
+* CALLS rises by one.
+
+The index beats are written into buffer b as they are taken, and the buffer is
+ready to group at the end of the cycle in which index beat 1 is taken. Frame
+beat k taken in cycle W is written to frame bank k at address f in cycle W+1.
+The bank-3 write sets frame f's frame-written bit at the end of cycle W+1.
+
+With no pauses and no contention a call runs through the slice and the top as
+shown below, so the first group's ``issue_valid`` is high 9 cycles after the
+header, and the next header can be taken in cycle 7.
+
+=====  ======================================================================
+Cycle  Event
+=====  ======================================================================
+0      header taken, frame allocated
+1      index beat 0 taken, stack level pushed
+2      index beat 1 taken, buffer ready at the end
+3      frame beat 0 taken, group 0 formed
+4      ``rec_req_valid`` high, request enters the top's buffer at the end
+5      bank granted, bank address driven
+6      record read, registered in the top at the end
+7      ``rec_rsp_valid`` high, response register loaded at the end, bank-3
+       frame write and frame-written bit set at the end, next header may be
+       taken
+8      issue register loaded at the end
+9      ``issue_valid`` high
+=====  ======================================================================
+
+4.2 Grouping and issue
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grouper serves the index buffers in allocation order. In cycle N it forms a
+group from the current buffer when the buffer is ready, the credit count at
+the start of cycle N is above 0, and the group register is empty or its
+request leaves in cycle N (``rec_req_ready`` high). The leader is the lowest
+set lane of the remaining mask, and the group's mask is every remaining lane
+whose 16-bit index equals the leader's. At the end of cycle N the group's
+lanes leave the remaining mask, the group register takes the index bits 9:0,
+the in-order queue takes the buffer's warp and frame with the group's mask,
+and the credit count falls by one. When the remaining mask reaches 0 the buffer
+is freed at the end of cycle N, and the other buffer can form its first group
+in cycle N+1.
+
+The group register drives ``rec_req_valid`` and ``rec_req_index`` and empties
+at the end of a cycle in which ``rec_req_ready`` is high and no new group is
+loaded. Credits start at 6, and at the end of every cycle they fall by one for
+a group formed and rise by one for an issue register load. ``rec_rsp_valid``
+and ``rec_rsp_data`` are registered every cycle. A record that the issue
+register cannot take at once waits in a six-entry skid buffer.
+
+The issue register loads when it is empty or its transfer happens in this
+cycle, and a record is available from the skid buffer (oldest first) or from
+the response register. It takes the record and the head of the in-order queue,
+which is removed. Groups are therefore issued in the order in which they were
+formed. The issue fields stay unchanged until the transfer, and GROUPS counts
+issue transfers.
+
+4.3 Return channel and the stack
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ret_ready`` is a flop. It is 1 in cycle N when the pop queue's occupancy at
+the end of cycle N-1, plus one if a return was taken in cycle N-1, is below 4.
+A return taken in cycle M-1 is merged in cycle M. RETURNS counts every taken
+return.
+
+A stack level holds the call mask, the returned mask, the return PC and the
+frame. Each warp has a depth of 0 to 8, and each lane of each warp has a depth
+counter that rises for every call that contains the lane and falls for every
+pop of a level that contains it.
+
+The merge of return (w, m) in cycle M first checks for errors (section 6).
+Without an error, the returned mask becomes ``returned | m``. When every lane
+of the call mask has returned, the level is popped: the warp's depth and the
+counters of the call mask's lanes fall by one, the pop queue takes the warp,
+call mask, return PC and frame, and POPS rises by one. The level below becomes
+the warp's top from cycle M+1, so a return merged in cycle M+1 sees it. A
+return that does not complete the level leaves its returned mask in the top
+entry, and a return to the same warp merged in the next cycle sees it. A
+return with an empty mask and no error merges nothing.
+
+The push in cycle P for a header taken in cycle P-1 makes a new top level with
+the call's mask, an empty returned mask, the return PC and frame f, and raises
+the warp's depth and the counters of the call's lanes by one. The old top, if
+any, is written to the stack macros through a one-entry spill buffer at the end
+of cycle P. Returns taken up to and including the header's cycle merge into the
+old level. Returns taken after it see the new level (section 8, item M4).
+
+4.4 Issue channel
+~~~~~~~~~~~~~~~~~
+
+``issue_valid`` and the issue fields are driven from the issue register
+(section 4.2). ``issue_warp`` and ``issue_frame`` are those of the group's call,
+``issue_mask`` is the group's lanes, and ``issue_pc``, ``issue_arg`` and
+``issue_flags`` are the fields of the record, or 0 for a group with a bad index
+(section 6).
+
+4.5 Frame return channel
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Popped levels wait in a four-entry pop queue and leave it in pop order as five
+slots. Slot 0 is the header beat, and slots 1 to 4 read frame banks 0 to 3 at
+the frame's address. In cycle N the sequencer issues the head frame's next slot
+when all of these hold:
+
+* the head frame's frame-written bit is set at the start of cycle N;
+* one of three output credits is free (a credit is taken for every slot
+  issued and returned at the end of every cycle with a frame transfer, and a
+  credit returned at the end of cycle N-1 can be used in cycle N);
+* for slots 1 to 4, bank k is not written in cycle N.
+
+A slot issued in cycle N enters the three-entry output FIFO at the end of cycle
+N+1. ``frame_valid`` is high while the FIFO holds a beat, and the oldest beat
+drives ``frame_data`` and ``frame_last``. Issuing slot 4 removes the frame from
+the pop queue and frees it at the end of that cycle. A slice can return at most
+one frame every five cycles, so a faster run of pops fills the pop queue and
+``ret_ready`` falls.
+
+4.6 Fill channel
+~~~~~~~~~~~~~~~~
+
+A fill enters a two-entry buffer at the end of its transfer cycle.
+``fill_ready`` in cycle N is 1 when the buffer holds fewer than two fills at
+the end of cycle N-1, and 0 while the top is in reset. The oldest fill requests
+bank ``fill_addr[1:0]`` in every cycle from the one after it entered, and a
+granted fill writes the bank at the end of its grant cycle. FILL_COUNT counts
+grants to the fill buffer.
+
+4.7 Record request and response (slice to top)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice has a two-entry request buffer at the top. ``rec_req_ready`` in
+cycle N is 1 when the buffer holds fewer than two requests at the end of cycle
+N-1, and 0 while the top is in reset. The oldest request asks for bank
+``index[1:0]`` in every cycle from the one after it entered.
+
+One arbiter for each bank serves requesters 0 to 3 (the slices) and 4 (the
+fill) with a round-robin pointer p, which is 0 after reset. It grants the first
+requester of this bank in the order p, p+1, up to 4, then 0, and so on. After a
+grant to g the pointer becomes (g+1) mod 5. The granted request leaves its
+buffer at the end of the cycle. A granted read drives the bank address in the
+grant cycle, the bank returns the record in the next cycle, the record is
+registered in that slice's response register at its end, and
+``rec_rsp_valid`` is high in the cycle after. READ_COUNT counts read grants.
+
+Only the oldest request of a slice is arbitrated and every bank has the same
+latency, so a slice's responses return in request order. The slice sends a
+request only while it holds a credit, so ``rec_rsp_valid`` has no ready.
+
+4.8 Register port
+~~~~~~~~~~~~~~~~~
+
+The register port is a four-phase handshake on ``reg_clk``. The master raises
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and keeps it high
+until ``reg_ack`` is high. It then lowers ``reg_req`` and waits for ``reg_ack``
+to fall before the next access. The port works in three states.
+
+=====  ====================================================================
+State  Behaviour on each ``reg_clk`` edge
+=====  ====================================================================
+IDLE   ``reg_ack`` is 0. When ``reg_req`` is sampled high, ``reg_write``,
+       ``reg_addr`` and ``reg_wdata`` are captured, the request flag rises
+       and the port goes to BUSY.
+BUSY   When the synchronized acknowledge is sampled high, ``reg_rdata`` takes
+       the core side's held read data, ``reg_ack`` rises, the request flag
+       falls and the port goes to DONE.
+DONE   When ``reg_req`` is sampled low and the synchronized acknowledge is
+       low, ``reg_ack`` falls and the port goes to IDLE.
+=====  ====================================================================
+
+The address, direction and data are captured only once, at the edge that
+first samples ``reg_req`` high. The request flag crosses to ``clk`` through two
+flops. When the synchronized request is high, the core side's acknowledge flag
+is low and the slices are not in reset, the access is presented on the register
+bus and held until the addressed target answers. The read data are then held
+and the acknowledge flag rises, and it falls again when the synchronized
+request is low. The acknowledge flag crosses back through two ``reg_clk``
+flops. The handshake has no fixed latency, so the master must wait for
+``reg_ack``. ``reg_rdata`` is valid while ``reg_ack`` is high after a read, and
+is 0 after a write.
+
+4.9 Register bus (top to slice)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``csr_req`` is held high with ``csr_write``, ``csr_addr`` and ``csr_wdata``
+stable until ``csr_ack``. In a cycle with ``csr_req`` high and ``csr_ack`` low,
+the access is made. A write takes effect at the end of that cycle, and read
+data are taken from the registers as they stand in that cycle. ``csr_ack`` is
+high for one cycle, the next, with ``csr_rdata``. It is never high in two
+consecutive cycles. ``csr_rdata`` is 0 after a write and whenever ``csr_ack``
+is low. The top's own registers and the unmapped windows answer the same way.
+
+------------
+5. Registers
+------------
+
+5.1 Address map
+~~~~~~~~~~~~~~~
+
+``reg_addr[11:8]`` selects a window. The slices see ``reg_addr[7:0]`` as
+``csr_addr``.
+
+================  ==========================================================
+``reg_addr``      Target
+================  ==========================================================
+0x000 to 0x0FF    top registers (section 5.2)
+0x100 to 0x1FF    slice 0 (section 5.3)
+0x200 to 0x2FF    slice 1
+0x300 to 0x3FF    slice 2
+0x400 to 0x4FF    slice 3
+0x500 to 0xFFF    unmapped: a read returns 0, a write is ignored, and the
+                  access completes
+================  ==========================================================
+
+5.2 Top registers
+~~~~~~~~~~~~~~~~~
+
+The top's registers are reset by the core reset. Offsets in the top window
+that are not listed are reserved, and their response is not fixed by this
+revision, so the testbench must not depend on it.
+
+=======  ==========  ======  ============  =================================
+Offset   Name        Access  Reset         Content
+=======  ==========  ======  ============  =================================
+0x000    ID          RO      0x43535501    identification
+0x004    SCRATCH     RW      0x00000000    32 bits, no function
+0x008    FILL_COUNT  RO      0x00000000    fills granted
+0x00C    READ_COUNT  RO      0x00000000    record reads granted
+0x010    CONFIG      RO      0x00000010    WARPS
+=======  ==========  ======  ============  =================================
+
+5.3 Slice registers
+~~~~~~~~~~~~~~~~~~~
+
+Each slice has the registers below, reset by the core reset. Counters are 32
+bits and wrap. Other offsets read 0, and writes to them or to RO registers are
+ignored.
+
+======  ==============  ======  ==========  ========================================
+Offset  Name            Access  Reset       Content
+======  ==============  ======  ==========  ========================================
+0x00    CALLS           RO      0           headers taken, bad calls excluded
+0x04    GROUPS          RO      0           issue transfers
+0x08    RETURNS         RO      0           returns taken, errors included
+0x0C    POPS            RO      0           levels popped
+0x10    REFUSED         RO      0           cycles with a header refused by the
+                                            per-warp term
+0x14    ERR_STATUS      RW1C    0           bit 0 RET_LANE, 1 RET_EMPTY,
+                                            2 RET_WARP, 3 BAD_CALL, 4 BAD_INDEX
+0x18    ERR_COUNT       RO      0           protocol errors
+0x1C    FREE_FRAMES     RO      64          free frames, 0 to 64
+0x20    DEBUG_WARP      RW      0           bits 4:0, warp for the debug reads
+0x24    DEBUG_DEPTH     RO      0           depth of DEBUG_WARP, 0 if DEBUG_WARP
+                                            is WARPS or more
+0x28    DEBUG_CALL      RO      0           call mask of DEBUG_WARP's top level,
+                                            0 at depth 0
+0x2C    DEBUG_RETURNED  RO      0           returned mask of DEBUG_WARP's top
+                                            level, 0 at depth 0
+======  ==============  ======  ==========  ========================================
+
+A bit of ERR_STATUS is cleared by writing 1 to it. When an error sets a bit in
+the same cycle as a write clears it, the bit stays set. DEBUG_CALL and
+DEBUG_RETURNED are exact only when no call, return or pop for that warp
+happened in the previous 3 cycles.
+
+---------
+6. Errors
+---------
+
+Every error sets its bit in ERR_STATUS and raises ERR_COUNT by one. The slice
+carries on, and no error stops a channel.
+
+The errors that a slice detects, and what it does with each, are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Bit
+     - Cause
+     - Outcome
+   * - RET_WARP
+     - return to warp WARPS or more
+     - The return is taken and dropped. Checked first.
+   * - RET_EMPTY
+     - return to a warp at depth 0
+     - The return is taken and dropped. Checked second.
+   * - RET_LANE
+     - a returning lane whose depth counter is below the warp's depth
+     - The whole return is taken and dropped. Checked third.
+   * - BAD_CALL
+     - a header with an empty active mask or a warp of WARPS or more
+     - The header and the six beats after it are taken (``ready_q`` stays 1)
+       and discarded. No frame, index buffer, stack level or group is used,
+       and CALLS does not count it. Such a header is never refused, because
+       ``refuse_q`` is 0 for warps of WARPS or more and the refusal does not
+       look at the mask.
+   * - BAD_INDEX
+     - a group whose index has a bit set in 15:10 (an index of 1,024 or more)
+     - Counted once when the group is formed. The group compares all 16 bits,
+       sends its request with bits 9:0 (a read that READ_COUNT counts), and
+       is issued with ``issue_pc``, ``issue_arg`` and ``issue_flags`` at 0, so
+       that its lanes complete by normal returns.
+
+---------
+7. Resets
+---------
+
+7.1 Reset structure
+~~~~~~~~~~~~~~~~~~~
+
+Each reset pin is sampled as data by a two-flop synchronizer, so a pulse that
+the synchronizer does not sample has no effect. Every flop has a synchronous
+reset, and every clock gate is enabled while its domain is in reset.
+
+* ``rst_n`` is synchronized on ``clk`` and resets the top's ``clk`` logic: the
+  request and fill buffers, the arbiters, the response registers, the register
+  bus and the top registers. One more flop beside each slice drives that
+  slice's ``rst_n``, so the slices enter and leave reset one cycle after the
+  top.
+* ``reg_rst_n`` is synchronized twice. On ``reg_clk`` it resets the register
+  port's ``reg_clk`` side, and on ``clk`` it resets the port's core side (its
+  handshake and held read data). The core reset never resets the register
+  port.
+* In ``shift`` both reset pins are held high.
+
+7.2 Core reset alone
+~~~~~~~~~~~~~~~~~~~~
+
+At every edge at which a slice samples its ``rst_n`` low, every control flop
+of the slice takes its reset value. Every buffer, queue and stack is empty,
+every warp is at depth 0, every frame is free, the counters and ERR_STATUS are
+0, and the credits are 6. Calls, returns, groups and frames in flight are lost.
+The index buffers, stack entries, frame banks and records are not reset and
+are don't-care while nothing refers to them. The record banks keep their
+contents, and a fill still in the fill buffer is lost.
+
+The ports behave as follows while the core reset is asserted.
+
+======================================  =======================================
+Port                                    Value in reset
+======================================  =======================================
+``call_ready``, ``ret_ready``           0
+``issue_valid``, ``frame_valid``        0
+``rec_req_valid``, ``csr_ack``          0
+``csr_rdata``                           0
+``fill_ready``                          0, from one cycle earlier, with the top
+``rec_req_ready``, ``rec_rsp_valid``    0, from one cycle earlier, with the top
+``reg_ack``, ``reg_rdata``              unaffected (section 7.4)
+data outputs                            don't-care while their valid is 0
+======================================  =======================================
+
+In the first cycle after the first edge that samples a slice's ``rst_n`` high,
+every slice output still has its reset value. The ready outputs rise at the end
+of that cycle, so a call or return presented in that first cycle is taken in
+the second (unless something else holds it off). At the top, ``fill_ready``
+and ``rec_req_ready`` follow the occupancy rule of sections 4.6 and 4.7 from
+the first cycle after the top's reset ends, which is one cycle before the
+slices leave reset. A register access made in the first cycle after the
+slices' reset ends is answered normally and reads the values after reset (for
+example FREE_FRAMES = 64).
+
+7.3 Register port reset alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``reg_rst_n`` resets only the register port. Its ``reg_clk`` side goes to IDLE
+with ``reg_ack`` at 0 and ignores ``reg_req`` while it is in reset. Its core
+side withdraws any access it has not yet answered and clears its acknowledge
+flag. A write that a target has already made stays made. The slices, the
+record store, the fill path and every register keep their state, and every
+other port goes on working. After the reset ends, the ``reg_clk`` side samples
+``reg_req`` at every edge as in IDLE, so a request that is still high starts a
+new access, and that access completes normally.
+
+7.4 A register access meeting a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table below gives the outcome of an access when one reset is asserted
+while the access is at each point of its progress.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Point of the access
+     - Core reset (``rst_n``) alone
+     - Register port reset (``reg_rst_n``) alone
+   * - ``reg_req`` high, not yet sampled, or sampled and crossing to ``clk``
+     - The request waits and is presented after the slices leave reset.
+       The access is made once, after the reset.
+     - The request is ignored or withdrawn. No access is made. If
+       ``reg_req`` is still high after the reset, a new access is made.
+   * - Presented on the register bus, not yet answered
+     - The request is withdrawn for the time of the reset, with
+       ``csr_req``, address and data held, and presented again after the
+       slices leave reset. A write that took effect just before the reset is
+       undone by the target's reset and made again.
+     - The access is withdrawn. A write already made stays made. No
+       ``reg_ack`` is given for it.
+   * - Answered on the core side, ``reg_ack`` not yet high
+     - The held data are kept and the access completes with them.
+     - The held data and acknowledge are cleared, and ``reg_ack`` stays 0.
+       A write already made stays made.
+   * - ``reg_ack`` high, or returning to zero
+     - No effect.
+     - ``reg_ack`` falls when the synchronized reset reaches the port, and
+       the port is IDLE after the reset.
+
+--------------------------------------------
+8. Requests that meet on one resource
+--------------------------------------------
+
+Each place where two requests can meet on one address or resource is listed
+below with its outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 62
+
+   * - No.
+     - Requests that meet
+     - Outcome
+   * - M1
+     - A frame write and a frame read at one bank
+     - The write is made, and the read slot waits for a cycle in which that
+       bank is not written. The frame stream slips by one cycle for each such
+       meeting. A read and a write of the same frame never meet, because a
+       frame is read only after its bank-3 write and is allocated again only
+       after its bank-3 read.
+   * - M2
+     - A refill read and a spill write at the stack macros
+     - The macros make one access a cycle, and the refill read goes first.
+       The spill waits in the one-entry spill buffer and is written in the
+       next cycle without a refill. While the spill buffer is full, no header
+       is taken (``ready_q`` is 0). A refill whose address equals the spill
+       buffer's takes its data from the spill buffer, and the spill is still
+       written later.
+   * - M3
+     - A push for a warp whose refill is in flight (pop in cycle P-1, push
+       in cycle P)
+     - The push does not wait. The spill takes the refilled level from the
+       refill data in cycle P, with any merge of cycle P applied, and writes
+       it back to the address it was read from.
+   * - M4
+     - A call and a return for one warp in one cycle, and a return that meets
+       a push
+     - A return taken in the same cycle as the header, or earlier, merges
+       into the old level in the push cycle, and the spill writes the merged
+       value. If that merge pops the old level, the pop and the push cancel
+       in the depth: the new level becomes the top at the same depth, no
+       spill or refill is made, and the lane counters change by the call's
+       mask minus the popped mask. A return taken after the header's cycle
+       sees the new level, so a later return from a lane of the old level
+       that is not in the new call fails the lane check (RET_LANE), whatever
+       the internal timing.
+   * - M5
+     - Back-to-back returns to one warp across a pop
+     - The refill read is issued in the popping cycle and its data are
+       bypassed into the merge of the next cycle. The second return merges
+       into the refilled level with no lost cycle. If the pop left the warp
+       at depth 0, the second return is a RET_EMPTY error.
+   * - M6
+     - Back-to-back returns to one warp without a pop
+     - The second return merges into the returned mask left by the first.
+   * - M7
+     - A level popped before its frame beats have arrived
+     - The frame-written bits are kept by frame number (64 bits), cleared at
+       allocation and set by the bank-3 write. The popped frame waits at the
+       head of the pop queue until its bit is set and is then streamed. Later
+       pops wait behind it, because frames leave in pop order.
+   * - M8
+     - A frame freed and a header taken in one cycle
+     - The allocator chooses among the frames free at the end of the previous
+       cycle, which is also what ``ready_q`` checked. The frame freed in that
+       cycle can be allocated from the next cycle on.
+   * - M9
+     - A fill write and a read of one record
+     - They are ordered by their grants at the record bank. A read granted
+       before the fill returns the old record, and one granted after it the
+       new record. When both request the bank in one cycle, the round-robin
+       pointer picks the first (section 4.7).
+   * - M10
+     - Four slices (and the fill) on one bank
+     - One request is granted per bank per cycle, in round-robin order, so a
+       waiting requester is granted within five cycles. The others stay in
+       their buffers, and ``rec_req_ready`` falls when a slice's buffer holds
+       two. No request is lost or repeated, and each slice's responses come
+       back in its request order. Banks are arbitrated independently.
+   * - M11
+     - A register access while either reset is asserted
+     - As in section 7.4.
+   * - M12
+     - A core reset during a register access
+     - ``csr_req``, address and data are held until ``csr_ack``. An access that
+       is unanswered at a core reset is presented again after the slices
+       leave reset.
+   * - M13
+     - An error and a write clearing its ERR_STATUS bit in one cycle
+     - The bit stays set.
+   * - M14
+     - A register read in a cycle in which the counter changes
+     - The read returns the value held during the access cycle, and the
+       event is counted at its end.
+   * - M15
+     - A header for a warp at depth 8 and a pop of that warp in one cycle
+     - The header is refused, because ``refuse_q`` comes from the depth at the
+       end of the previous cycle. If it is still presented in the next cycle,
+       it is taken.
+
+------------------------
+9. The changed revision
+------------------------
+
+The changed revision holds four frames back for nested calls and differs from
+the base revision only at the call channel. A header whose warp is at stack
+depth 0 is refused while four or fewer frames are free. The term joins
+``refuse_q``, so the header is refused before it is taken and the sender can
+present a call from another warp instead, and it is formed like the base term
+from the state at the end of the previous cycle. Headers of warps at depth 1
+or more are taken while at least one frame is free, as in the base revision.
