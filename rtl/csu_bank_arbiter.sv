@@ -12,26 +12,27 @@ module csu_bank_arbiter (
   // Requesters 0 to 3 are the slices, 4 is the fill buffer
   localparam int REQUESTERS = 5;
 
-  logic [2:0] pointer_q;
-  logic [2:0] winner;
-  logic       found;
+  logic [2:0]  pointer_q;
+  logic [2:0]  winner;
+  logic        found;
+  logic [15:0] doubled;
 
   // ---------------------------------------------------------------------------
   // First requester from the pointer on
   // ---------------------------------------------------------------------------
 
+  // Two copies of the requests make the wrap a plain offset
+  assign doubled = {6'd0, request, request};
+
   always_comb begin
     found  = 1'b0;
     winner = 3'd0;
     for (int offset = 0; offset < REQUESTERS; offset++) begin
-      int candidate;
-      candidate = int'(pointer_q) + offset;
-      if (candidate >= REQUESTERS) begin
-        candidate = candidate - REQUESTERS;
-      end
-      if (!found && request[candidate]) begin
+      logic [3:0] candidate;
+      candidate = {1'b0, pointer_q} + 4'(offset);
+      if (!found && doubled[candidate]) begin
         found  = 1'b1;
-        winner = 3'(candidate);
+        winner = (candidate >= 4'(REQUESTERS)) ? 3'(candidate - 4'(REQUESTERS)) : candidate[2:0];
       end
     end
   end
