@@ -170,6 +170,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # Both reset pins are asynchronous and are sampled as data by two-flop reset
 # synchronizers. Their paths are bounded to one core period, and hold is not
-# checked because the pins have no clock.
+# checked because the pins have no clock. The zero input delay only gives
+# the pins a start clock, and the bound counts from it.
+set_input_delay 0 {*}$core_outside [get_ports {rst_n reg_rst_n}]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
