@@ -1,0 +1,469 @@
+.. =============================================================================
+.. specification.rst : design, floorplan and clocking of the CSU
+.. =============================================================================
+
+#################
+CSU Specification
+#################
+
+---------
+1. Design
+---------
+
+The callable-shader invocation unit (CSU) sits in each shader core between the
+four warp schedulers and the call path. It contains four call slices, one for
+each scheduler quadrant, and a shared top that holds the shader-table records,
+the fill channel and the register port. It is built in ASAP7 for 800 MHz at the
+slow corner (SS, 0.63 V, 100 C), with about 121,000 placed cells and 28 SRAM
+macros.
+
+A slice takes a call from a warp as seven 256-bit beats. It allocates one of 64
+frames for the caller's per-lane words, pushes a level on that warp's
+reconvergence stack and splits the 32 lanes into groups of equal callable
+index, one group a cycle. Each group fetches its 128-bit shader-table record
+from the top and is issued to the scheduler with it. Returns merge into the
+warp's stack top in one cycle. When every lane of the level has returned, the
+level is popped and the saved frame is streamed back to the scheduler.
+
+Every port, data format, register and cycle-level rule is given in the CSU
+Interface Specification. This document covers the structure, the floorplan,
+the clocking and the derivation of the sizes, budgets and margins. Figures
+marked *(estimate)* rest on the typical-only timing models of the SRAM macros.
+
+--------------------------------------
+2. Levels, clocks, resets and modes
+--------------------------------------
+
+The unit is built in two levels. The slice is hardened once and placed four
+times.
+
+=====  =============  ========================  =================  ==============================
+Level  Module         Instances                 Planned cells      Macros
+=====  =============  ========================  =================  ==============================
+Slice  ``csu_slice``  ``u_slice0`` to           27,000 each        4 x ``fakeram7_64x256``,
+                      ``u_slice3``                                 2 x ``fakeram7_128x64``
+Top    ``csu_top``    one                       13,000 of its own  4 x ``fakeram_256x128``
+=====  =============  ========================  =================  ==============================
+
+Two clocks and two resets enter the top. The slice sees only ``clk``, its own
+``rst_n`` and the scan ports.
+
+=============  ======================================  ==============================================
+Signal         Period                                  Use
+=============  ======================================  ==============================================
+``clk``        1.25 ns (``func``), 10 ns (``shift``)   core clock, all slice and record logic
+``reg_clk``    10 ns                                   register port, asynchronous to ``clk``
+``rst_n``      --                                      core reset, active low, asynchronous at the
+                                                       pin
+``reg_rst_n``  --                                      register port reset, active low,
+                                                       asynchronous at the pin
+=============  ======================================  ==============================================
+
+Each reset pin is sampled as data by a two-flop synchronizer
+(``csu_reset_sync``), so every flop, the synchronizers included, is a scan flop
+with a synchronous reset. No ASAP7 scan flop has an asynchronous reset. The
+core reset reaches each slice through one more flop placed beside it, so the
+slice's ``rst_n`` is a synchronous input timed to ``clk`` and the slices follow
+the top by one cycle. The register port reset is synchronized separately into
+both clock domains and is the only reset of the register port. Every clock
+gate's enable is forced on while its domain is in reset, so that gated flops
+take the reset. The CSU Interface Specification, section 7, gives what each
+reset alone does.
+
+Two modes are signed off. In ``func`` ``scan_en`` is 0. In ``shift``
+``scan_en`` is 1, both clocks run at 10 ns, and both reset pins are held
+inactive.
+
+------------
+3. The slice
+------------
+
+3.1 Units
+~~~~~~~~~
+
+The slice is built from the units below, each in its own module. Their state is
+sized for WARPS = 16.
+
+====================  =====================  ================================================
+Unit                  Module                 State
+====================  =====================  ================================================
+Call intake           ``csu_call_intake``    beat counter, header register, two index buffers
+                                             of 512 bits with their call's warp, mask and
+                                             frame, frame write register, ``refuse_q``
+Frame allocator       ``csu_frame_alloc``    64-bit free map, 64 frame-written bits,
+                                             lowest-free select
+Frame store           ``csu_frame_store``    4 x 64x256 banks, one port each
+Grouper               ``csu_grouper``        remaining-lane mask, group register
+Record and issue      ``csu_issue``          6 credits, in-order queue of 6 groups,
+                                             response register, 6-entry response skid,
+                                             issue register
+Reconvergence stack   ``csu_stack``          per-warp depth and top level in flops, 7 levels
+                                             a warp in 2 x 128x64 macros, spill buffer,
+                                             return register
+Lane depth            ``csu_lane_depth``     WARPS x 32 counters of 4 bits
+Frame return          ``csu_frame_out``      4-entry pop queue, slot sequencer, 3 output
+                                             credits, 3-entry output FIFO
+Registers             ``csu_slice_csr``      counters, error status, debug warp
+====================  =====================  ================================================
+
+The slice also uses the wrappers ``csu_sram_64x256``, ``csu_sram_128x64`` and
+``csu_clock_gate``. The top uses ``csu_sram_256x128``, ``csu_sync`` and
+``csu_reset_sync``.
+
+3.2 Call pipeline
+~~~~~~~~~~~~~~~~~
+
+An uncontended call moves through the slice and the top as shown below, with
+cycle 0 the cycle in which its header is taken.
+
+=====  ==============================================  =================================
+Cycle  Slice                                           Top
+=====  ==============================================  =================================
+0      header registered, lowest free frame allocated
+1      index beat 0, stack level pushed, old top to
+       the spill buffer
+2      index beat 1, buffer ready
+3      frame beat 0, grouper forms group 0
+4      frame beat 0 written, ``rec_req`` from the      request enters the slice's
+       group register                                  two-entry buffer
+5      frame beat 1 written                            bank granted, address to the
+                                                       SRAM
+6      frame beat 2 written                            record read and registered
+7      frame beat 3 written, frame-written bit set,    ``rec_rsp`` driven from the
+       response registered, next header taken          response register
+8      issue register loaded
+9      ``issue_valid`` high
+=====  ==============================================  =================================
+
+3.3 The two one-cycle loops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The return merge and the grouper each close on themselves in one cycle, and
+both must stay cycle-exact against the reference model.
+
+The merge selects the warp's top level from the 16 sets of top-entry flops (or
+the refill data of the previous cycle's pop), ORs in the return mask, compares
+the 32-bit result with the call mask, and writes back either the merged level
+or the pop with the next level. A return to the same warp in the next cycle
+sees the result, and a pop's refill read is issued in the popping cycle and
+bypassed into the next merge, so returns never wait for a refill.
+
+The grouper finds the lowest set lane of the remaining mask, selects that
+lane's 16-bit index, compares it with all 32 indices, and clears the matching
+lanes from the mask. Each index buffer carries its own call's warp, mask and
+frame, so a group always issues with its own call's context.
+
+Both loops reach across 512 index bits and 16 warps of stack state, which
+placement would pull toward the frame banks. The grouper and the stack's top
+entries are therefore held in the centre of the slice by a placement guide
+(section 7.1). The final path and slack of each loop will be taken from the
+first routed slice.
+
+3.4 Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rates and depths of the slice follow from the pipeline above.
+
+* **Call interval, 7 cycles.** A call is seven beats, and every beat after a
+  taken header is taken at once, so the next header can be taken in cycle 7.
+  The rate holds while a frame and an index buffer are free and the spill
+  buffer is empty. A buffer is freed when its last group is formed, so two
+  buffers keep the rate while calls average no more than seven groups and the
+  issue channel is not held off. The sustained workload run (planned:
+  ``+test=workload``) measures the interval against the limit of 7.
+* **First issue, 9 cycles.** The first group's ``issue_valid`` is high in
+  cycle 9 against the limit of 12. The three spare cycles are kept for
+  repeater stages on the record path, should the route across the top's band
+  not close in one cycle *(estimate)*.
+* **Credits, 6.** A group takes a credit when it is formed in cycle N and
+  returns it when the issue register is loaded at the end of cycle N+5. The
+  five cycles between forming a group and loading the issue register, plus the
+  forming cycle, make six, so six credits sustain one group a cycle. The
+  in-order queue and the response skid hold six each for the same reason.
+* **Frame return, 5 cycles a frame.** A frame leaves as five slots, one a
+  cycle. A slot issued in cycle N enters the output FIFO at the end of N+1 and
+  leaves at the earliest in N+2, and its credit can be used in N+3, so three
+  credits keep one beat a cycle. Returns are taken one a cycle, and the
+  four-entry pop queue absorbs bursts of pops until ``ret_ready`` falls.
+
+----------
+4. The top
+----------
+
+The top holds the record store, the fill path, the register port and the
+reset synchronizers. It has no logic on the scheduler channels, which run
+straight from the die edge to the slices.
+
+==================  =====================  =============================================
+Unit                Module                 Notes
+==================  =====================  =============================================
+Record store        ``csu_record_store``   4 x 256x128 banks, bank = index[1:0],
+                                           word = index[9:2], a two-entry request
+                                           buffer and a response register per slice
+Bank arbiter        ``csu_bank_arbiter``   one a bank, round robin over 4 slices and
+                                           the fill
+Fill                ``csu_fill``           two-entry buffer, writes through the
+                                           arbiters
+Register port       ``csu_reg_port``       four-phase handshake, ``csu_sync`` on the
+                                           request and acknowledge, held address, data
+                                           and read data
+Register bus        ``csu_csr_bus``        top registers and the four slice windows
+==================  =====================  =============================================
+
+Only the oldest request of a slice is arbitrated and every bank has the same
+read latency, so a slice's responses return in request order and need no tag.
+A slice sends a request only while it holds a credit, so the response has no
+ready. The two-entry buffer lets a slice send one request a cycle, because its
+ready comes from a flop and a request that loses arbitration stays in the
+buffer.
+
+-----------
+5. Memories
+-----------
+
+All 28 macros are the platform's abstract SRAMs, each behind a wrapper for its
+size. Their Liberty views are typical only, so timing through them carries a
+10% derate and every timing figure through them is an estimate. The platform
+has no behavioural model for the two ``fakeram7`` sizes, so the project keeps
+its own models of all three.
+
+================  ======================  ===============  =====  ====  ============  ==========
+Use               Macro                   Size (um)        Words  Bits  Count         Power (mW)
+================  ======================  ===============  =====  ====  ============  ==========
+Frame banks       ``fakeram7_64x256``     33.25 x 46.80    64     256   4 a slice     4 each
+Stack levels      ``fakeram7_128x64``     16.72 x 21.60    128    64    2 a slice     2 each
+Record banks      ``fakeram_256x128``     16.72 x 84.00    256    128   4 at the top  5 each
+================  ======================  ===============  =====  ====  ============  ==========
+
+Frame bank k holds frame beat k at the frame's number. A stack level is 102
+bits (call mask, returned mask, return PC and frame) across the two stack
+macros side by side, at address warp x 8 + level - 1 for up to 16 warps and
+warp x 7 + level - 1 for 17 or 18. Record r is in bank r[1:0] at word r[9:2].
+
+Every macro has its pins on one long edge on M4 and its supply rails on M4
+across the macro. Every macro is therefore kept upright (R0 or MY), so that
+vertical M5 straps cross the rails and horizontal M4 reaches the pins. Each
+macro input needs about 50 ps of hold at every corner *(estimate)*. A slice has
+1,202 such inputs (264 on each frame bank and 73 on each stack macro), and the
+top has 552.
+
+-------------------------
+6. Area, outline and size
+-------------------------
+
+6.1 Slice area and outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's placed area is estimated from the planned cell counts and the
+hold repair at the SRAM inputs, as follows.
+
+====================================================  ==========  ==============
+Item                                                  Cells       Area (um2)
+====================================================  ==========  ==============
+Scan flops at 0.36 um2                                6,000       2,160
+Other cells at 0.08 um2                               21,000      1,680
+Hold cells, two at each of 1,202 SRAM inputs          2,400       180
+Clock tree and other repair, 10%                      --          400
+Sum                                                   --          4,420
+Carried in the outline                                --          4,700
+Macros                                                --          6,950
+====================================================  ==========  ==============
+
+The hold cells are costed at the 0.073 um2 of the smallest LVT buffer
+(BUFx2). The 4,700 um2 that the outline carries also covers the upper end of
+two to five delay cells an input, about 440 um2 of hold cells *(estimate)*. The
+macros are 4 x 1,556 plus 2 x 361 um2. At 54% utilization the core needs
+(4,700 + 6,950) / 0.54, about 21,600 um2, which the first outline of
+180 x 120 um gives at the customer's 3:2. The core is held two rows inside that
+outline (178.85 x 118.80 um), which puts the estimate at 54.8%. Utilization
+counts cells, taps and macros over the core. The outline is set again from the
+routed cell area at RTL freeze.
+
+The state listed in section 3.1 comes to about 8,000 flops at WARPS = 16
+(2,048 in the lane depth counters, 1,630 in the stack's top entries, 1,180 in
+the index buffers, 1,340 in the issue unit and 1,150 in the frame return),
+against the plan's 6,000. At 0.36 um2 the difference is about 720 um2, which
+would put the first outline near 57%. The first synthesis will settle the
+count.
+
+6.2 Top outline
+~~~~~~~~~~~~~~~
+
+The top is 372 x 330 um. Its width is two slices and one channel
+(2 x 180 + 12), and its height is two slices and the band between the rows
+(2 x 120 + 90). The band is 90 um because the record banks stand upright and
+are 84.00 um tall, which leaves 3 um above and below them. The monitor's
+25 x 25 um keep-out is centred on the horizontal centre line (330 / 2 = 165)
+a third of the width in from the east edge (372 - 124 = 248), at (248, 165).
+It covers x 235.5 to 260.5 and y 152.5 to 177.5, inside the band (y 120 to
+210).
+
+6.3 Sizing
+~~~~~~~~~~
+
+WARPS, the number of resident warps a slice, is the sizing parameter. It is 16
+until the first synthesis, within the accepted range of 12 to 18. The slice's
+cell count will be recorded here at the first synthesis, and WARPS set from it.
+
+------------
+7. Floorplan
+------------
+
+7.1 Slice
+~~~~~~~~~
+
+The slice's scheduler ports lie on its north edge on M5, with call and frame
+toward the west and issue and return toward the east. They are 729 pins (call
+258, return 39, issue 173, frame 259), so about 0.25 um of edge a pin. The
+record, register bus, clock, reset and scan ports lie on the south edge, 227
+pins.
+
+Two frame banks stand stacked in each south corner, flush with the core edges,
+with their pins facing the centre. They are 93.6 um tall and 33.25 um wide, so
+113.5 um of width stays free between them. The stack macros sit beside the
+merge logic, south of the centre. A placement guide holds the grouper and the
+stack's top entries compact in the centre, and room is left beside the
+allocator and the intake for the late change (section 11).
+
+7.2 Top
+~~~~~~~
+
+Slices 0 and 1 form the north row and slices 2 and 3 the south row, with a
+12 um channel between the slices of a row. Slices 2 and 3 are mirrored about
+the horizontal axis and slices 1 and 3 about the vertical axis, so that every
+slice's scheduler edge faces the die edge. The scheduler channels of slices 0
+and 1 therefore leave by the north edge and those of slices 2 and 3 by the
+south edge, 1,458 pins on each. The record banks stand upright in the band, two
+west of the keep-out and two east of it, with the arbiters between them. The
+fill, register, clock, reset and scan ports lie on the west edge of the band on
+M4 and M6.
+
+-------------------
+8. Power and layers
+-------------------
+
+The slice routes signals on M2 to M6. Its grid has M1 and M2 rails and M5 and
+M6 straps, with its supply pins on M6, and every macro is joined by M5 straps
+across its M4 rails. The top routes signals up to M7, and its grid adds M7
+straps over the slices and an M8 and M9 mesh. M8 and M9 carry power only.
+
+The static IR drop limit of 3% a rail is shared out as 0.8% inside the slice
+and 2.2% at the top, because the drops of the two levels add. The top's share
+is larger because its grid carries the current of all four slices and its own
+logic from the M8 and M9 mesh down to each slice's M6 pins, while a slice's
+current runs only a short way through its own straps and rails. At 0.63 V the
+shares are 5.0 mV and 13.9 mV. The analysis counts 4 mW for each 64x256 macro,
+2 mW for each 128x64 and 5 mW for each 256x128, which is 20 mW of macros in
+each slice and 20 mW in the top's own band. The logic's power will come from
+the activity of the sustained workload run (planned: ``+test=workload``), and
+the drop figures from the power grid analysis of sign-off.
+
+---------
+9. Timing
+---------
+
+9.1 Corners and margins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Timing is signed off at SS (0.63 V, 100 C), TT and FF, with a setup
+uncertainty of 38 ps, a hold uncertainty of 8 ps and 5% on-chip variation in
+both modes. The SRAMs carry a 10% derate because their models are typical only.
+Flops and clock buffers are LVT. SLVT is kept to critical paths and to at most
+25% of the cells.
+
+9.2 Clock trees
+~~~~~~~~~~~~~~~
+
+The top's clock tree drives each slice's ``clk`` pin early by that slice's
+insertion delay at every corner, so that the slice's registers are clocked with
+the top's own. SRAMs and slices are kept off the default macro tree, and the
+SRAM clock pins hang on the register tree.
+
+9.3 Port budgets
+~~~~~~~~~~~~~~~~
+
+The customer gives the top's scheduler budgets. The slice's scheduler ports
+take the top's budget plus 40 ps, which covers the arrival mismatch and the
+variation that the top's tree leaves between the slice's registers and the
+top's mean. The slice's ports toward the top are flop to pin or pin to flop,
+and take 60% of the period outside, 750 ps. The table below gives what each
+budget leaves inside the slice for a path from an input to a register, or from
+a register to an output, after the setup uncertainty.
+
+=============================  ========  ==========  =================
+Channel                        Top (ps)  Slice (ps)  Inside slice (ps)
+=============================  ========  ==========  =================
+call                           475       515         697
+return                         440       480         732
+issue                          500       540         672
+frame                          560       600         612
+record, register bus, reset    --        750         462
+=============================  ========  ==========  =================
+
+``call_ready`` has the only path from an input to an output, the decode of the
+presented warp against ``refuse_q``. It has 1,250 - 515 - 515 - 38 = 182 ps
+inside the slice, and 262 ps across the top. The call-ready pin, the warp bits
+of ``call_data`` and the ``refuse_q`` flops are placed together for that
+reason. The flat timing script checks these paths across both levels at every
+corner.
+
+The register port's crossings and the paths from the two reset pins to their
+synchronizers are bounded to one core period, 1.25 ns, so that the held
+address, data and read data have settled before the synchronized handshake
+samples them.
+
+-------------------------
+10. Scan and clock gating
+-------------------------
+
+Every flop is a scan flop. The slice has 4 chains, which the top brings out as
+chains 0 to 15. The top adds 3 chains on ``clk`` and 1 on ``reg_clk``, 20 in
+all. No chain ends on a synchronizer's first stage. The chain lengths will come
+from the first synthesis.
+
+Clock gates (``csu_clock_gate``, an ICG whose test enable is ``scan_en``) gate
+each warp's stack top entry, each warp's lane depth counters and each index
+buffer, 34 gates a slice at WARPS = 16. Each enable is the unit's write enable
+or the reset.
+
+-------------------
+11. The late change
+-------------------
+
+After netlist freeze one functional change is made to the slice: four frames
+are held back for nested calls. A call from a warp at stack depth 0 is refused
+while four or fewer frames are free. The change adds a free-frame counter and a
+stall term in the call channel's ready and in the allocator, beside the frame
+banks, within 250 cells added or moved in each slice.
+
+The stall term joins the per-warp refusal term ``refuse_q``, so the refusal
+happens before the header is taken and the scheduler can present a nested call
+from another warp instead. Because the term enters ``refuse_q`` at its flop
+input, the 182 ps path from ``call_data`` to ``call_ready`` is unchanged. The
+clock tree stays frozen, and the new flops join existing clock leaves and scan
+chains. The base floorplan leaves room beside the allocator and the intake, and
+the base revision closes the refusal path with slack.
+
+The frozen design's RTL and scripts stay as they are. The change is a script on
+the frozen database, with its RTL as a patch, and has its own sign-off with the
+same limits. Both revisions are delivered. The CSU Interface Specification,
+section 9, gives the change as seen at the call channel.
+
+-------------------------
+12. Figures still to come
+-------------------------
+
+The figures below are not yet measured, and the run that will give each is
+named.
+
+==================================================  ============  ======================================
+Figure                                              Limit         Run
+==================================================  ============  ======================================
+Call interval, sustained workload                   7 cycles      planned: ``+test=workload``
+First issue, no contention                          12 cycles     planned: ``+test=workload``
+Slice cell count, and WARPS from it                 54,000 cells  first synthesis of the slice
+Slice utilization and outline                       54%           first routed slice
+Path and slack of the merge and grouper loops       --            first routed slice *(estimate)*
+Static IR drop, slice and top                       0.8%, 2.2%    sign-off of each level
+Slack of the scheduler paths across both levels     --            flat timing script on the routed top
+==================================================  ============  ======================================
