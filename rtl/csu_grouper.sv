@@ -41,7 +41,6 @@ module csu_grouper
 
   logic [LANES-1:0][INDEX_W-1:0]  index;
   logic [LANES-1:0]               remaining;
-  logic [LANES-1:0][LANES-1:0]    same;
   logic [LANES-1:0]               leader;
   logic [LANES-1:0]               row;
   logic [LANES-1:0]               remaining_next;
@@ -51,24 +50,6 @@ module csu_grouper
 
   assign index     = buffer_index[current_q];
   assign remaining = remaining_q[current_q];
-
-  // ---------------------------------------------------------------------------
-  // Equality matrix
-  // ---------------------------------------------------------------------------
-
-  // The 496 compares depend only on the buffer contents, never on the
-  // remaining mask, so they run beside the leader find and stay out of the
-  // mask loop. same[i][j] is lane i matching lane j, kept for j <= i only,
-  // because every lane below the leader has already left the mask.
-  always_comb begin
-    same = '0;
-    for (int i = 0; i < LANES; i++) begin
-      same[i][i] = 1'b1;
-      for (int j = 0; j < i; j++) begin
-        same[i][j] = (index[i] == index[j]);
-      end
-    end
-  end
 
   // ---------------------------------------------------------------------------
   // Leader find
@@ -82,17 +63,6 @@ module csu_grouper
   end
 
   // ---------------------------------------------------------------------------
-  // Row select and mask clear
-  // ---------------------------------------------------------------------------
-
-  for (genvar i = 0; i < LANES; i++) begin : g_row
-    assign row[i] = |(leader & same[i]);
-  end
-
-  assign remaining_next = remaining & ~row;
-  assign last           = ~|remaining_next;
-
-  // ---------------------------------------------------------------------------
   // Leader index
   // ---------------------------------------------------------------------------
 
@@ -104,6 +74,17 @@ module csu_grouper
       end
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Compare and mask clear
+  // ---------------------------------------------------------------------------
+
+  for (genvar i = 0; i < LANES; i++) begin : g_row
+    assign row[i] = (index[i] == leader_index);
+  end
+
+  assign remaining_next = remaining & ~row;
+  assign last           = ~|remaining_next;
 
   // ---------------------------------------------------------------------------
   // Group formation
@@ -169,7 +150,7 @@ module csu_grouper
   // ---------------------------------------------------------------------------
 
   // A ready buffer always has lanes left, so every group holds its leader.
-  a_group_not_empty : assert property (@(posedge clk) disable iff (!rst_n)
+  a_group_not_empty : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     form |-> (remaining != '0));
 
 endmodule
