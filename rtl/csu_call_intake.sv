@@ -107,10 +107,11 @@ module csu_call_intake
 
   // This is the slice's one combinational input-to-output path. Keep it to the
   // 32:1 select of refuse and one gate, because the header's warp bits arrive
-  // late.
+  // late. call_valid gates the term so that call_data may be unknown while no
+  // call is presented.
   assign at_header  = (beat_q == BEAT_HEADER);
   assign refuse_hit = refuse[header_warp];
-  assign call_ready = ready_q & ~(at_header & refuse_hit);
+  assign call_ready = ready_q & ~(call_valid & at_header & refuse_hit);
 
   assign take        = call_valid & call_ready;
   assign header_take = take & at_header;
@@ -298,10 +299,10 @@ module csu_call_intake
   // Checks
   // ---------------------------------------------------------------------------
 
-  a_buffer_free_on_accept : assert property (@(posedge clk) disable iff (!rst_n)
+  a_buffer_free_on_accept : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     accept |-> (state_q[alloc_pointer_q] == BUFFER_FREE));
 
-  a_done_on_ready : assert property (@(posedge clk) disable iff (!rst_n)
+  a_done_on_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     buffer_done |-> (state_q[current_buffer] == BUFFER_READY));
 
 endmodule

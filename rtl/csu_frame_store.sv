@@ -69,7 +69,7 @@ module csu_frame_store
   // Checks
   // ---------------------------------------------------------------------------
 
-  a_no_collision : assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_collision : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     rd_valid |-> ~(wr_valid & (wr_bank == rd_bank)));
 
 endmodule

@@ -418,15 +418,15 @@ module csu_stack
 
   // Call admission holds headers while the spill buffer is full and spaces
   // them seven beats apart, so a new spill never overwrites a pending one.
-  a_spill_free : assert property (@(posedge clk) disable iff (!rst_n)
+  a_spill_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     spill_issue |-> (~spill_valid_q | spill_write));
 
   // A header is refused at depth 8, so a push never finds a full stack.
-  a_push_depth : assert property (@(posedge clk) disable iff (!rst_n)
+  a_push_depth : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     push_valid |-> (push_depth < DEPTH_W'(LEVELS)) && (push_warp < WARP_W'(WARPS)));
 
   // ret_ready keeps the pop queue from overflowing.
-  a_pop_room : assert property (@(posedge clk) disable iff (!rst_n)
+  a_pop_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pop |-> (popq_count_d <= 3'(POPQ)));
 
 endmodule
