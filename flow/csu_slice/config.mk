@@ -1,0 +1,82 @@
+# =============================================================================
+# config.mk : call slice layout settings
+# =============================================================================
+
+export DESIGN_NAME     = csu_slice
+export DESIGN_NICKNAME = csu_slice
+export PLATFORM        = asap7
+
+SLICE_CONFIG_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+export REPO_DIR  := $(abspath $(SLICE_CONFIG_DIR)/../..)
+export SLICE_SCRIPTS := $(REPO_DIR)/flow/scripts
+
+# =============================================================================
+# Netlist, constraints and libraries
+# =============================================================================
+
+export SYNTH_NETLIST_FILES ?= $(REPO_DIR)/build/synth/csu_slice/csu_slice.v
+export SDC_FILE            ?= $(REPO_DIR)/constraints/csu_slice.sdc
+
+# The flow drops SDC_FILE from the hooks' environment after synthesis, so
+# the checks read the original file under a name of their own.
+export SLICE_SDC_FILE = $(SDC_FILE)
+
+# LVT first, so that flops and clock buffers are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+SLICE_MACROS           = fakeram7_64x256 fakeram7_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(WC_NLDM_DFF_LIB_FILE) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(BC_NLDM_DFF_LIB_FILE) $(ADDITIONAL_LIBS)
+
+# The platform sets DONT_USE_CELLS after this file is read, so the flow is
+# given this list on the command line. Scan and clock-gate cells stay free for
+# sizing in LVT, and the half-height and HB delay cells stay barred.
+export SLICE_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFL* DFFASRHQNx1_ASAP7* \
+  SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# The die is held to 180 x 120 um, the slot that the top gives each slice
+# beside its 12 um channel. The core keeps two rows of margin, which leaves
+# 440 rows of 3312 sites (178.85 x 118.80 um).
+export DIE_AREA  = 0 0 180 120
+export CORE_AREA = 0.54 0.54 179.388 119.34
+
+export MAX_ROUTING_LAYER = M6
+export MIN_ROUTING_LAYER = M2
+
+export IO_PLACER_H     = M4
+export IO_PLACER_V     = M5
+export IO_CONSTRAINTS  = $(SLICE_SCRIPTS)/pins.tcl
+
+export MACRO_PLACEMENT_TCL = $(SLICE_SCRIPTS)/macro_place.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+
+export PDN_TCL = $(SLICE_SCRIPTS)/pdn.tcl
+
+# =============================================================================
+# Hooks by stage
+# =============================================================================
+
+export POST_FLOORPLAN_TCL    = $(SLICE_SCRIPTS)/post_floorplan.tcl
+export POST_MACRO_PLACE_TCL  = $(SLICE_SCRIPTS)/guides.tcl
+export POST_PDN_TCL          = $(SLICE_SCRIPTS)/post_pdn.tcl
+export POST_GLOBAL_PLACE_TCL = $(SLICE_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(SLICE_SCRIPTS)/post_detail_place.tcl
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+export PLACE_DENSITY     = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT   = 100
