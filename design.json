@@ -53,6 +53,8 @@
   "bench": {
     "top": "csu_tb",
     "files": [
+      "tb/csu_tb_pkg.sv",
+      "tb/csu_model_slice.sv",
       "tb/csu_model.sv",
       "tb/csu_tb.sv"
     ],
@@ -73,7 +75,7 @@
       "+test=errors"
     ]
   },
-  "spec": null,
+  "spec": "doc/specification.rst",
   "model": "tb/csu_model.sv",
   "macros": [
     "fakeram7_64x256",

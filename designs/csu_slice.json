@@ -42,6 +42,8 @@
       "rtl/csu_reg_port.sv",
       "rtl/csu_csr_bus.sv",
       "rtl/csu_top.sv",
+      "tb/csu_tb_pkg.sv",
+      "tb/csu_model_slice.sv",
       "tb/csu_model.sv",
       "tb/csu_tb.sv"
     ],
@@ -63,8 +65,8 @@
       "+test=errors"
     ]
   },
-  "spec": null,
-  "model": "tb/csu_model.sv",
+  "spec": "doc/specification.rst",
+  "model": "tb/csu_model_slice.sv",
   "macros": [
     "fakeram7_64x256",
     "fakeram7_128x64"
