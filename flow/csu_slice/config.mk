@@ -36,7 +36,7 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(BC_NLDM_DFF_LIB_FILE) $(ADDITION
 # given this list on the command line. Scan and clock-gate cells stay free for
 # sizing in LVT, and the half-height and HB delay cells stay barred.
 export SLICE_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFL* DFFASRHQNx1_ASAP7* \
-  SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
+  DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
 
 # =============================================================================
 # Floorplan

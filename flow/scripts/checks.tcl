@@ -7,7 +7,8 @@
 # =============================================================================
 
 # The constraint file is read a second time with the object queries watched,
-# so that a pattern that matches nothing stops the flow. Reading it twice
+# so that a pattern that matches nothing stops the flow, also where other
+# patterns of the same query match. Reading it twice
 # applies the same values again and changes nothing.
 proc check_constraint_matches {sdc_file} {
   set ::unmatched_patterns {}
@@ -16,8 +17,13 @@ proc check_constraint_matches {sdc_file} {
     rename ::$query ::unwatched_$query
     proc ::$query {args} [string map [list QUERY $query] {
       set found [::unwatched_QUERY {*}$args]
-      if {[llength $found] == 0 && [lsearch -exact $args -quiet] < 0} {
-        lappend ::unmatched_patterns "QUERY [lindex $args end]"
+      if {[lsearch -exact $args -quiet] < 0 && [lsearch -exact $args -of_objects] < 0} {
+        set options [lrange $args 0 end-1]
+        foreach pattern [lindex $args end] {
+          if {[llength [::unwatched_QUERY -quiet {*}$options $pattern]] == 0} {
+            lappend ::unmatched_patterns "QUERY $pattern"
+          }
+        }
       }
       return $found
     }]
