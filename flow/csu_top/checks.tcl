@@ -1,0 +1,282 @@
+# =============================================================================
+# checks.tcl : top floorplan, pin and chain checks
+# =============================================================================
+
+# =============================================================================
+# Macros
+# =============================================================================
+
+# Slices take their quadrant's orientation and meet two die edges. Record
+# banks stand upright. Every macro is fixed, on the manufacturing grid, inside
+# the die and clear of the others, and every slice's M5 pin is on a track.
+proc check_top_macros {} {
+  set block [ord::get_db_block]
+  set tech  [[$block getDataBase] getTech]
+  set grid  [$tech getManufacturingGrid]
+  set die   [$block getDieArea]
+  set slice_orient {0 R0 1 MY 2 MX 3 R180}
+  set faults {}
+  set boxes {}
+  set slices 0
+  set banks 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set name   [$inst getName]
+    set box    [$inst getBBox]
+    set orient [$inst getOrient]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
+      lappend faults "$name is [$inst getPlacementStatus]"
+    }
+    switch -- [$master getName] {
+      csu_slice {
+        incr slices
+        regexp {([0-3])$} $name -> quadrant
+        if {$orient ne [dict get $slice_orient $quadrant]} {
+          lappend faults "$name is $orient, not [dict get $slice_orient $quadrant]"
+        }
+        set on_y [expr {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]}]
+        set track [$block findTrackGrid [$tech findLayer M5]]
+        set track_x [lindex [$track getGridX] 0]
+        set pitch [expr {[lindex [$track getGridX] 1] - $track_x}]
+        set near_x [expr {min([$box xMin] - [$die xMin], [$die xMax] - [$box xMax]) < $pitch}]
+        if {!$on_y || !$near_x} {
+          lappend faults "$name does not meet its die edges"
+        }
+        foreach iterm [$inst getITerms] {
+          if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+          }
+          set pin_box [$iterm getBBox]
+          set centre  [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+          if {($centre - $track_x) % $pitch != 0} {
+            lappend faults "$name pin [[$iterm getMTerm] getName] is off the M5 tracks"
+            break
+          }
+        }
+      }
+      fakeram_256x128 {
+        incr banks
+        if {$orient ni {R0 MY}} {
+          lappend faults "$name is turned $orient"
+        }
+      }
+      default {
+        lappend faults "$name is an unexpected macro [$master getName]"
+      }
+    }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+        [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      lappend faults "$name lies outside the die"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid != 0 || $y % $grid != 0} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    foreach other $boxes {
+      lassign $other other_name x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        lappend faults "$name overlaps $other_name"
+      }
+    }
+    lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {$slices != 4 || $banks != 4} {
+    lappend faults "found $slices slices and $banks record banks, expected 4 and 4"
+  }
+  if {[llength $faults] > 0} {
+    utl::error FLW 241 "illegal macros: [join [lrange $faults 0 9] {; }]"
+  }
+  utl::info FLW 242 "4 slices and 4 record banks placed and oriented, slice pins on track"
+}
+
+# =============================================================================
+# Keep-out
+# =============================================================================
+
+proc check_keepout {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set half  [expr {$::env(KEEPOUT_SIDE) / 2.0}]
+  set x0 [expr {round(($::env(KEEPOUT_X) - $half) * $dbu)}]
+  set x1 [expr {round(($::env(KEEPOUT_X) + $half) * $dbu)}]
+  set y0 [expr {round(($::env(KEEPOUT_Y) - $half) * $dbu)}]
+  set y1 [expr {round(($::env(KEEPOUT_Y) + $half) * $dbu)}]
+  set inside {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      lappend inside [$inst getName]
+    }
+  }
+  set blocked 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMin] <= $x0 && [$box xMax] >= $x1 &&
+        [$box yMin] <= $y0 && [$box yMax] >= $y1} {
+      set blocked 1
+    }
+  }
+  if {!$blocked} {
+    utl::error FLW 243 "no hard placement blockage covers the keep-out"
+  }
+  if {[llength $inside] > 0} {
+    utl::error FLW 244 "[llength $inside] instances lie in the keep-out: [lrange $inside 0 9]"
+  }
+  utl::info FLW 245 "keep-out is blocked and empty"
+}
+
+# =============================================================================
+# Pins
+# =============================================================================
+
+# Scheduler ports of quadrants 0 and 1 lie on the north edge and those of 2
+# and 3 on the south edge, on M5 within 1 um of their slice pin. Every other
+# port lies on the west edge of the band on M4 or M6.
+proc check_top_pins {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set die   [$block getDieArea]
+  set band_y0 [expr {$::env(SLICE_HEIGHT) * $dbu}]
+  set band_y1 [expr {[$die yMax] - $band_y0}]
+  set faults {}
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name  [$bterm getName]
+    set pins  [$bterm getBPins]
+    if {[llength $pins] == 0} {
+      lappend faults "$name has no pin"
+      continue
+    }
+    set pin   [lindex $pins 0]
+    set box   [lindex [$pin getBoxes] 0]
+    set layer [[$box getTechLayer] getName]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr count
+    if {[regexp {_q([0-3])(\[[0-9]+\])?$} $name -> quadrant]} {
+      set on_edge [expr {$quadrant < 2 ? [$box yMax] == [$die yMax] : [$box yMin] == [$die yMin]}]
+      if {!$on_edge || $layer ne "M5"} {
+        lappend faults "$name is on $layer at ($x $y)"
+        continue
+      }
+      set nearest ""
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "csu_slice"} {
+          set pin_box [$iterm getBBox]
+          set nearest [expr {abs(([$pin_box xMin] + [$pin_box xMax]) / 2 - $x)}]
+        }
+      }
+      if {$nearest eq "" || $nearest > $dbu} {
+        lappend faults "$name is not over its slice pin"
+      }
+    } else {
+      if {[$box xMin] != [$die xMin] || $y < $band_y0 || $y > $band_y1 || $layer ni {M4 M6}} {
+        lappend faults "$name is on $layer at ($x $y), not on the band's west edge"
+      }
+    }
+  }
+  if {[llength $faults] > 0} {
+    utl::error FLW 246 "[llength $faults] misplaced pins: [lrange $faults 0 9]"
+  }
+  utl::info FLW 247 "$count pins on their edges and layers"
+}
+
+# =============================================================================
+# Scan chains
+# =============================================================================
+
+# Each top chain is followed from its scan input through SI and QN to its
+# scan output, across any buffers that repair put on the way. It must hold
+# only flops of its own clock and must not end on a synchronizer's first
+# stage.
+proc chain_step {net port} {
+  set front [list $net]
+  for {set depth 0} {$depth < 8 && [llength $front] > 0} {incr depth} {
+    set after {}
+    foreach candidate $front {
+      foreach bterm [$candidate getBTerms] {
+        if {[$bterm getName] eq $port} {
+          return [list port $candidate]
+        }
+      }
+      foreach iterm [$candidate getITerms] {
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin    [[$iterm getMTerm] getName]
+        if {$pin eq "SI" && [string match SDF* $master]} {
+          return [list flop $inst]
+        }
+        if {$pin eq "A" && [string match BUF* $master]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend after $output
+          }
+        }
+      }
+    }
+    set front $after
+  }
+  return [list none ""]
+}
+
+proc check_top_chains {} {
+  set block [ord::get_db_block]
+  set chains {16 clk 17 clk 18 clk 19 reg_clk}
+  set faults {}
+  set visited 0
+  set lengths {}
+  dict for {chain clock} $chains {
+    set port "scan_out\[$chain\]"
+    set net  [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set last ""
+    set length 0
+    set reached 0
+    while {$net ne "NULL" && $length <= 100000} {
+      lassign [chain_step $net $port] kind next
+      if {$kind eq "port"} {
+        set reached 1
+        break
+      }
+      if {$kind eq "none"} {
+        break
+      }
+      incr length
+      set clock_port ""
+      foreach bterm [[[$next findITerm CLK] getNet] getBTerms] {
+        set clock_port [$bterm getName]
+      }
+      if {$clock_port ne "" && $clock_port ne $clock} {
+        lappend faults "chain $chain holds [$next getName] on $clock_port"
+      }
+      set last [$next getName]
+      set net [[$next findITerm QN] getNet]
+    }
+    if {!$reached} {
+      lappend faults "chain $chain does not reach $port after $length flops"
+    }
+    if {[regexp {sync[a-z_]*[./]meta} $last]} {
+      lappend faults "chain $chain ends on $last"
+    }
+    incr visited $length
+    lappend lengths $length
+  }
+  set flops 0
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      incr flops
+    }
+  }
+  if {$visited != $flops} {
+    lappend faults "chains hold $visited of $flops scan flops"
+  }
+  if {[llength $faults] > 0} {
+    utl::error FLW 248 "scan chain faults: [lrange $faults 0 9]"
+  }
+  utl::info FLW 249 "chains 16 to 19 hold all $flops scan flops, lengths [join $lengths { }]"
+}

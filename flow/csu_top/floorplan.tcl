@@ -1,0 +1,137 @@
+# =============================================================================
+# floorplan.tcl : slices, record banks, keep-out and channels
+# =============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set die_w [expr {[$die dx] / double($dbu)}]
+set die_h [expr {[$die dy] / double($dbu)}]
+
+proc instances_of {block master_name} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  set sorted {}
+  foreach pair [lsort -dictionary -index 0 $found] {
+    lappend sorted [lindex $pair 1]
+  }
+  return $sorted
+}
+
+proc micron_box {inst} {
+  set dbu [[$inst getBlock] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+               [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+# =============================================================================
+# Slices
+# =============================================================================
+
+# Slices 0 and 1 form the north row and 2 and 3 the south row. Each is
+# mirrored so that its scheduler edge (north in the slice) faces the die
+# edge and its record edge faces the band.
+set slice_w $::env(SLICE_WIDTH)
+set slice_h $::env(SLICE_HEIGHT)
+set east_x  [expr {$die_w - $slice_w}]
+set north_y [expr {$die_h - $slice_h}]
+
+set slice_place {
+  0 {0 north R0}
+  1 {1 north MY}
+  2 {0 south MX}
+  3 {1 south R180}
+}
+
+set slices [instances_of $block csu_slice]
+if {[llength $slices] != 4} {
+  utl::error FLW 201 "expected 4 instances of csu_slice, found [llength $slices]"
+}
+# The slices fill the die to its edges, past the last whole row, where the
+# macro placer refuses them, so they are placed through the database. A
+# mirrored copy's M5 pins then lie half a pitch off the top's tracks, and
+# the copy is moved toward the channel onto them (0.024 um for slices 1
+# and 3).
+set tech     [[ord::get_db] getTech]
+set m5_grid  [$block findTrackGrid [$tech findLayer M5]]
+set track_x  [lindex [$m5_grid getGridX] 0]
+set m5_pitch [expr {[lindex [$m5_grid getGridX] 1] - $track_x}]
+
+foreach inst $slices {
+  if {![regexp {([0-3])$} [$inst getName] -> quadrant]} {
+    utl::error FLW 202 "slice [$inst getName] has no quadrant number"
+  }
+  lassign [dict get $slice_place $quadrant] column row orient
+  set x [expr {round(($column ? $east_x : 0.0) * $dbu)}]
+  set y [expr {round(($row eq "north" ? $north_y : 0.0) * $dbu)}]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+
+  set pin ""
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      set pin $iterm
+      break
+    }
+  }
+  set pin_box [$pin getBBox]
+  set offset [expr {(([$pin_box xMin] + [$pin_box xMax]) / 2 - $track_x) % $m5_pitch}]
+  if {$offset != 0} {
+    set shift [expr {$column ? -$offset : $m5_pitch - $offset}]
+    $inst setLocation [expr {$x + $shift}] $y
+  }
+  $inst setPlacementStatus FIRM
+  utl::info FLW 203 [format "%s %s at (%.3f %.3f %.3f %.3f)" [$inst getName] $orient {*}[micron_box $inst]]
+}
+
+# =============================================================================
+# Record banks
+# =============================================================================
+
+# Two banks stand back to back on each side of the keep-out, upright so that
+# the M5 straps cross their M4 rails. The outer bank of each pair faces its
+# pins toward the slices' record ports and the inner one toward the keep-out,
+# where the arbiters sit in the band above and below it.
+set keepout_half [expr {$::env(KEEPOUT_SIDE) / 2.0}]
+set keepout_x0 [expr {$::env(KEEPOUT_X) - $keepout_half}]
+set keepout_x1 [expr {$::env(KEEPOUT_X) + $keepout_half}]
+set keepout_y0 [expr {$::env(KEEPOUT_Y) - $keepout_half}]
+set keepout_y1 [expr {$::env(KEEPOUT_Y) + $keepout_half}]
+
+set banks [instances_of $block fakeram_256x128]
+if {[llength $banks] != 4} {
+  utl::error FLW 204 "expected 4 record banks (fakeram_256x128), found [llength $banks]"
+}
+set master  [[lindex $banks 0] getMaster]
+set bank_w  [expr {[$master getWidth] / double($dbu)}]
+set bank_h  [expr {[$master getHeight] / double($dbu)}]
+set bank_gap 12.0
+
+set band_y0 $slice_h
+set band_y1 [expr {$die_h - $slice_h}]
+set bank_y  [expr {($band_y0 + $band_y1 - $bank_h) / 2.0}]
+
+set bank_place [list \
+  [list [expr {$keepout_x0 - $bank_gap - 2 * $bank_w}] R0] \
+  [list [expr {$keepout_x0 - $bank_gap - $bank_w}]     MY] \
+  [list [expr {$keepout_x1 + $bank_gap}]               R0] \
+  [list [expr {$keepout_x1 + $bank_gap + $bank_w}]     MY]]
+
+foreach inst $banks place $bank_place {
+  lassign $place x orient
+  place_macro -macro_name [$inst getName] -location [list $x $bank_y] -orientation $orient
+  $inst setPlacementStatus FIRM
+  utl::info FLW 205 [format "%s %s at (%.3f %.3f %.3f %.3f)" [$inst getName] $orient {*}[micron_box $inst]]
+}
+
+# =============================================================================
+# Keep-out
+# =============================================================================
+
+# The monitor keep-out bars cells only, and routing may cross it.
+create_blockage -region [list $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]

@@ -1,0 +1,68 @@
+# =============================================================================
+# pdn.tcl : top power grid, band straps and M7-M9 mesh
+# =============================================================================
+
+# =============================================================================
+# Supply connections
+# =============================================================================
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$}  -power
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDDPE$}
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDDCE$}
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$}  -ground
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSSE$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# =============================================================================
+# Core grid
+# =============================================================================
+
+# The band's rails climb through M5 and M6 straps to the M7 straps, which
+# run the full height of the die and also land on the slices' M6 supply
+# pins. M8 and M9 form the mesh under the bumps. M9 is the pin layer, where
+# the package feeds the grid.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 23.4  -pitch 50.0 -offset 11.0
+
+# The default via arrays break the cut spacing between M6 and M7 (V6) and
+# between M8 and M9, so both connections take a wider cut pitch.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# =============================================================================
+# Slice grids
+# =============================================================================
+
+# A slice brings its own grid up to its M6 supply pins. The core grid's M7
+# straps cross them, and this grid only adds the vias.
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells {csu_slice} \
+  -orient {R0 MY MX R180}
+
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+
+# =============================================================================
+# Record bank grids
+# =============================================================================
+
+# The banks stand upright, so their supply rails run on M4 across them and
+# their own M5 straps cross those rails and reach the core grid's M6.
+define_pdn_grid -name bank -voltage_domains CORE -macro -cells {fakeram_256x128} \
+  -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
+
+add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+
+add_pdn_connect -grid bank -layers {M4 M5}
+add_pdn_connect -grid bank -layers {M5 M6}
