@@ -1,0 +1,107 @@
+# =============================================================================
+# config.mk : invocation unit top layout settings
+# =============================================================================
+
+export DESIGN_NAME     = csu_top
+export DESIGN_NICKNAME = csu_top
+export PLATFORM        = asap7
+
+TOP_CONFIG_DIR     := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+export REPO_DIR    := $(abspath $(TOP_CONFIG_DIR)/../..)
+export TOP_SCRIPTS := $(REPO_DIR)/flow/csu_top
+
+# The slice's stage checks and scan swap are shared with the slice flow.
+export SLICE_SCRIPTS := $(REPO_DIR)/flow/scripts
+
+# =============================================================================
+# Netlist, constraints and libraries
+# =============================================================================
+
+export SYNTH_NETLIST_FILES ?= $(REPO_DIR)/build/synth/csu_top/csu_top.v
+export SDC_FILE            ?= $(REPO_DIR)/constraints/csu_top.sdc
+
+# The flow drops SDC_FILE from the hooks' environment after synthesis, so
+# the checks read the original file under a name of their own.
+export TOP_SDC_FILE = $(SDC_FILE)
+
+# The placed slice's abstract: csu_slice.lef, csu_slice_slow.lib and
+# csu_slice_fast.lib. Until the slice is placed, a scratch abstract of the
+# same outline and pin plan stands in, and every figure that rests on it is
+# an estimate.
+export SLICE_ABSTRACT_DIR ?= $(REPO_DIR)/build/pnr/csu_slice/abstract
+
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(SLICE_ABSTRACT_DIR)/csu_slice.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(SLICE_ABSTRACT_DIR)/csu_slice_slow.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(WC_NLDM_DFF_LIB_FILE) \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(SLICE_ABSTRACT_DIR)/csu_slice_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(BC_NLDM_DFF_LIB_FILE) \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(SLICE_ABSTRACT_DIR)/csu_slice_fast.lib
+
+# The platform sets DONT_USE_CELLS after this file is read, so the flow is
+# given this list on the command line.
+export TOP_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFL* DFFASRHQNx1_ASAP7*
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# The four slices fill the corners of the die, so the core is the whole die
+# and the slices meet its edges.
+export DIE_AREA  = 0 0 372 330
+export CORE_AREA = 0 0 372 330
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Slice outline, channel and band, in um
+export SLICE_WIDTH   = 180
+export SLICE_HEIGHT  = 120
+export SLICE_CHANNEL = 12
+export BAND_HEIGHT   = 90
+
+# Monitor keep-out, centre and side in um
+export KEEPOUT_X    = 248
+export KEEPOUT_Y    = 165
+export KEEPOUT_SIDE = 25
+
+export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/floorplan.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export TAPCELL_TCL         = $(TOP_SCRIPTS)/tapcell.tcl
+
+export PDN_TCL = $(TOP_SCRIPTS)/pdn.tcl
+
+# =============================================================================
+# Pins
+# =============================================================================
+
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+
+# The scheduler ports join the slice pins straight at the die edge, and the
+# west-edge ports are repaired with the rest, so no port gets a buffer.
+export DONT_BUFFER_PORTS = 1
+
+# =============================================================================
+# Hooks by stage
+# =============================================================================
+
+export POST_FLOORPLAN_TCL       = $(TOP_SCRIPTS)/post_floorplan.tcl
+export POST_PDN_TCL             = $(TOP_SCRIPTS)/post_pdn.tcl
+export PRE_IO_PLACEMENT_TCL     = $(TOP_SCRIPTS)/pins.tcl
+export POST_GLOBAL_PLACE_TCL    = $(TOP_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL    = $(TOP_SCRIPTS)/post_detail_place.tcl
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT        = 100

@@ -1,0 +1,89 @@
+# =============================================================================
+# pins.tcl : scheduler pins at the slices, west-edge pins
+# =============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set die_h [expr {[$die dy] / double($dbu)}]
+
+# =============================================================================
+# Scheduler ports, north and south edges on M5
+# =============================================================================
+
+# Each scheduler port is wired straight to one slice pin on that slice's
+# scheduler edge, which lies on the die edge. The port is placed on M5 over
+# that pin, so the wire between them is only the overlap.
+set pin_depth 0.384
+set scheduler 0
+set west {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![regexp {^(call|ret|issue|frame)_.*_q[0-3](\[[0-9]+\])?$} $name]} {
+    lappend west $name
+    continue
+  }
+  set slice_pin ""
+  set net [$bterm getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "csu_slice"} {
+        set slice_pin $iterm
+      }
+    }
+  }
+  if {$slice_pin eq ""} {
+    utl::error FLW 221 "scheduler port $name reaches no slice pin"
+  }
+  set box [$slice_pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  if {[$box yMin] > [$die dy] / 2} {
+    set y [expr {$die_h - $pin_depth / 2.0}]
+  } else {
+    set y [expr {$pin_depth / 2.0}]
+  }
+  place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size [list 0.024 $pin_depth]
+  incr scheduler
+}
+utl::info FLW 222 "$scheduler scheduler pins placed over their slice pins"
+
+# =============================================================================
+# Fill, register, clock, reset and scan ports, west edge of the band
+# =============================================================================
+
+# From south to north: fill channel, clocks and resets, scan, register port.
+# The band spans 120 to 210 um.
+proc port_names {patterns} {
+  set names {}
+  foreach port [get_ports $patterns] {
+    lappend names [get_property $port name]
+  }
+  return $names
+}
+
+set west_groups {
+  left:122-166 {fill_*}
+  left:166-172 {clk reg_clk rst_n reg_rst_n scan_en}
+  left:172-182 {scan_in[*] scan_out[*]}
+  left:182-208 {reg_req reg_ack reg_write reg_addr* reg_wdata* reg_rdata*}
+}
+set grouped {}
+dict for {region patterns} $west_groups {
+  set names [port_names $patterns]
+  set_io_pin_constraint -region $region -pin_names $names
+  lappend grouped {*}$names
+}
+
+set loose {}
+foreach name $west {
+  if {[lsearch -exact $grouped $name] < 0} {
+    lappend loose $name
+  }
+}
+if {[llength $loose] > 0} {
+  utl::error FLW 223 "[llength $loose] ports have no pin region: [lrange $loose 0 9]"
+}
+utl::info FLW 224 "[llength $grouped] ports held to the west edge of the band"
