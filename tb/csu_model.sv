@@ -359,6 +359,8 @@ module csu_model
     // Register port, core side (its own reset, not the core reset)
     // -------------------------------------------------------------------------
 
+    // csr_req is a flop set one cycle after the synchronized request, so a slice
+    // never sees a request in the cycle after its reset ends.
     if (port_reset) begin
       bus_request = 1'b0;
       ack_flag    = 1'b0;
@@ -373,6 +375,7 @@ module csu_model
       end else if (!presented && synced_request && !ack_flag && slice_running) begin
         bus_request = 1'b1;
       end
+      // An acknowledge wins over a request that has already dropped
       if (!synced_request && !(presented && target_ack))
         ack_flag = 1'b0;
     end
@@ -399,7 +402,7 @@ module csu_model
       local_rdata = '0;
     end else begin
 
-      // Top register target and the unmapped response
+      // Top register target and the unmapped response, both reset by the core reset
       local_request = presented && target == 3'd0;
       local_access  = local_request && !local_ack;
       local_value   = '0;
@@ -441,6 +444,7 @@ module csu_model
         grant_found = 1'b0;
         for (int k = 0; k < REQUESTERS; k++) begin
           candidate = (pointer[b] + k) % REQUESTERS;
+          // Count FILL_COUNT and READ_COUNT per grant, so several reads can add at once
           if (!grant_found && requests[candidate] && want_bank[candidate] == 2'(b)) begin
             grant_found        = 1'b1;
             granted[candidate] = 1'b1;
@@ -473,6 +477,7 @@ module csu_model
             $error("csu_model: request buffer overflow");
           end
         end
+        // Unlike the slice readies, these rise in the first cycle after the top's reset
         buffer_ready[r] = buffer_count[r] < 2;
       end
     end
@@ -503,7 +508,7 @@ module csu_model
 
   logic         reg_sync_first;
   logic         reg_side_rst_n;
-  logic [1:0]   ack_sync;
+  logic [1:0]   ack_sync;        // not reset, like the synchronizer wrapper
   logic [1:0]   port_state;
   logic         request_q;
   logic         reg_ack_q;

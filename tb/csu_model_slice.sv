@@ -299,7 +299,7 @@ module csu_model_slice
       count_refused   = '0;
       error_count     = '0;
       error_status    = '0;
-      debug_warp      = '0;
+      debug_warp      = '0;  // DEBUG_WARP is a control register, so it is reset too
       csr_ack_q       = 1'b0;
       csr_rdata_q     = '0;
 
@@ -317,6 +317,7 @@ module csu_model_slice
       take_header = call_valid && ready_q && beat == 3'd0 && !refuse_q[new_warp];
       take_beat   = call_valid && ready_q && beat != 3'd0;
       drop        = take_header && (int'(new_warp) >= WARPS || new_mask == '0);
+      // A frame freed in this cycle is not offered to a header of the same cycle
       new_frame   = lowest_frame(frame_free);
       if (take_header && !drop && buffer_state[alloc_pointer] != BUFFER_FREE)
         $error("csu_model_slice: header taken without a free index buffer");
@@ -341,7 +342,7 @@ module csu_model_slice
       if (load_issue && queue_count == 0)
         $error("csu_model_slice: record arrived with no group in flight");
 
-      // Return merge
+      // Return merge, counted in RETURNS in the merge cycle rather than the take cycle
       take_return = ret_valid && ret_ready_q;
       error_warp  = 1'b0;
       error_empty = 1'b0;
@@ -657,6 +658,7 @@ module csu_model_slice
       error_set[ERR_BAD_CALL]  = take_header && drop;
       error_set[ERR_BAD_INDEX] = form && group_bad;
       error_clear = (csr_access && csr_write && csr_addr[7:2] == CSR_ERR_STATUS[7:2]) ? csr_wdata[4:0] : '0;
+      // Every error of the cycle counts, so up to three can add at once
       error_events = 32'(int'(error_set[0]) + int'(error_set[1]) + int'(error_set[2]) +
                          int'(error_set[3]) + int'(error_set[4]));
 
@@ -676,6 +678,7 @@ module csu_model_slice
       // Flops computed from the end-of-cycle state
       // -----------------------------------------------------------------------
 
+      // Both readies stay low in the first cycle after reset, as the slice reset requires
       ready_q = !reset_seen &&
                 (beat != 3'd0 ||
                  (frame_free != '0 &&
