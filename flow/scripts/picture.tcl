@@ -26,4 +26,4 @@ gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::fit
 
-save_image -resolution 0.1 $::env(REPORTS_DIR)/3_place.png
+save_image -resolution 0.2 $::env(REPORTS_DIR)/3_place.png

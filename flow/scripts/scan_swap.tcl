@@ -27,14 +27,16 @@ set inverted 0
 set refused  {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {![regexp {^(DFF[A-Z]*x[0-9]+)_ASAP7_75t_([A-Z]+)$} $master_name -> base vt]} {
+  if {![regexp {^(DFF[A-Z]*x[0-9]+)_ASAP7_75t_[A-Z]+$} $master_name -> base]} {
     continue
   }
   if {![dict exists $twins $base]} {
     lappend refused "[$inst getName] ($master_name)"
     continue
   }
-  set twin [$db findMaster "[dict get $twins $base]_ASAP7_75t_$vt"]
+  # Floorplan repair may have moved a flop to RVT or SLVT before this swap.
+  # Every flop is LVT, so the twin is taken from LVT whatever it was.
+  set twin [$db findMaster "[dict get $twins $base]_ASAP7_75t_L"]
   set q_term [$inst findITerm Q]
   set q_net  [expr {$q_term eq "NULL" ? "NULL" : [$q_term getNet]}]
   set name   [$inst getName]
@@ -57,7 +59,7 @@ foreach inst [$block getInsts] {
   if {$q_net ne "NULL"} {
     set qn_net [odb::dbNet_create $block "${name}_qn"]
     [$flop findITerm QN] connect $qn_net
-    set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_$vt] "${name}_q_inv"]
+    set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_L] "${name}_q_inv"]
     [$inverter findITerm A] connect $qn_net
     [$inverter findITerm Y] connect $q_net
     incr inverted
