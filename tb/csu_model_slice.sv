@@ -720,7 +720,7 @@ module csu_model_slice
 
   // The warp decode against the presented header is the one combinational
   // input-to-output path of the slice.
-  assign call_ready = ready_out && !(header_expected_out && refuse_out[call_data[4:0]]);
+  assign call_ready = ready_out && !(call_valid && header_expected_out && refuse_out[call_data[4:0]]);
   assign scan_out   = '0;
 
 endmodule
