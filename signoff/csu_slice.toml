@@ -39,6 +39,85 @@ name = "shift"
 sdc  = ["constraints/csu_slice.sdc"]
 
 # =============================================================================
+# Port budgets
+# =============================================================================
+
+# Scheduler channels take the top's budget plus 40 ps. Ports that meet top
+# flops leave 60% of the period outside the slice.
+
+[[timing.port]]
+name      = ["call_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.515]
+output_ns = [0.0, 0.515]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["ret_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.480]
+output_ns = [0.0, 0.480]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["issue_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.540]
+output_ns = [0.0, 0.540]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["frame_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["rec_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.750]
+output_ns = [0.0, 0.750]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["csr_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.750]
+output_ns = [0.0, 0.750]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["rst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.750]
+output_ns = [0.0, 0.750]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+# =============================================================================
 # Scan
 # =============================================================================
 
