@@ -11,8 +11,8 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/csu_top/csu_top.v"
-def   = "build/layout/csu_top/final.def"
-gds   = "build/layout/csu_top/final.gds"
+def   = "build/pnr/csu_top/results/asap7/csu_top/base/6_final.def"
+gds   = "build/pnr/csu_top/results/asap7/csu_top/base/6_final.gds"
 
 # =============================================================================
 # Macros
@@ -34,9 +34,9 @@ model = ["tb/models/fakeram7_128x64.sv"]
 # Hardened slice, placed four times
 [[macro]]
 name = "csu_slice"
-lef  = "build/layout/csu_slice/csu_slice.lef"
-gds  = "build/layout/csu_slice/final.gds"
-lib  = { slow = "build/layout/csu_slice/csu_slice_slow.lib", typical = "build/layout/csu_slice/csu_slice_typical.lib", fast = "build/layout/csu_slice/csu_slice_fast.lib" }
+lef  = "build/pnr/csu_slice/abstract/csu_slice.lef"
+gds  = "build/pnr/csu_slice/results/asap7/csu_slice/base/6_final.gds"
+lib  = { slow = "build/pnr/csu_slice/abstract/csu_slice_slow.lib", typical = "build/pnr/csu_slice/abstract/csu_slice_typical.lib", fast = "build/pnr/csu_slice/abstract/csu_slice_fast.lib" }
 
 # =============================================================================
 # Modes
