@@ -85,7 +85,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/csu_top/config.mk",
     "sdc": [
       "constraints/csu_top.sdc"
     ]

@@ -73,7 +73,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/csu_slice/config.mk",
     "sdc": [
       "constraints/csu_slice.sdc"
     ]
