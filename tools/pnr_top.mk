@@ -78,4 +78,4 @@ top-timing:
 top-picture:
 	cd $(TOP_WORK) && QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) \
 	  SLICE_ABSTRACT_DIR=$(SLICE_ABSTRACT_DIR) FLOW_HOME=$(FLOW_HOME) \
-	  taskset -c $(TOP_CPUS) $(OPENROAD) -no_init -threads $(TOP_THREADS) -exit $(CURDIR)/flow/csu_top/picture.tcl
+	  taskset -c $(TOP_CPUS) $(OPENROAD) -gui -no_init -threads $(TOP_THREADS) $(CURDIR)/flow/csu_top/picture.tcl
