@@ -19,6 +19,7 @@ module csu_lane_depth
   input  logic [LANES-1:0]         pop_mask,
 
   // Return lane check
+  input  logic [WARPS-1:0]         check_hot,
   input  logic [DEPTH_W-1:0]       check_depth,
   input  logic [LANES-1:0]         check_mask,
   output logic                     check_fail
@@ -78,7 +79,7 @@ module csu_lane_depth
   always_comb begin
     count_select = '0;
     for (int w = 0; w < WARPS; w++) begin
-      count_select = count_select | (count_q[w] & {(LANES*DEPTH_W){merge_hot[w]}});
+      count_select = count_select | (count_q[w] & {(LANES*DEPTH_W){check_hot[w]}});
     end
   end
 

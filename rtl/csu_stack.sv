@@ -77,6 +77,7 @@ module csu_stack
   logic                            ret_good_q;
   logic                            ret_bad_q;
   logic [WARPS-1:0]                ret_hot_q;
+  logic [WARPS-1:0]                check_hot_q;
   logic [WARP_W-1:0]               ret_warp_q;
   logic [LANES-1:0]                ret_mask_q;
   logic                            ret_take;
@@ -94,6 +95,7 @@ module csu_stack
   logic [WARPS-1:0]                refill_hot_q;
   logic                            refill_spill_q;
   logic [LEVEL_W-1:0]              macro_rdata;
+  level_t                          macro_level;
   level_t                          refill_level;
 
   // Spill buffer
@@ -108,6 +110,8 @@ module csu_stack
   logic [FRAME_W-1:0]              merge_frame;
   logic                            refill_hit;
   logic                            open_top;
+  logic                            open_macro;
+  logic                            open_spill;
   logic                            open_refill;
   logic                            all_returned;
   logic [DEPTH_W-1:0]              merge_depth;
@@ -149,7 +153,9 @@ module csu_stack
   assign ret_ready = ret_ready_q;
 
   // The ready flop must stay low for the first cycle after reset, so it
-  // reads a copy of the reset delayed by one cycle.
+  // reads a copy of the reset delayed by one cycle. check_hot_q copies
+  // ret_hot_q for the lane check and the depth select alone, so the counter
+  // select does not wait behind the buffer tree of the top entry select.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reset_q     <= 1'b1;
@@ -158,6 +164,7 @@ module csu_stack
       ret_good_q  <= 1'b0;
       ret_bad_q   <= 1'b0;
       ret_hot_q   <= '0;
+      check_hot_q <= '0;
     end else begin
       reset_q     <= 1'b0;
       ret_ready_q <= ~reset_q & ((4'(popq_count_d) + 4'(ret_take)) < 4'(POPQ));
@@ -165,6 +172,7 @@ module csu_stack
       ret_good_q  <= ret_take & (ret_warp < WARP_W'(WARPS));
       ret_bad_q   <= ret_take & (ret_warp >= WARP_W'(WARPS));
       ret_hot_q   <= ret_take ? warp_decode(ret_warp) : '0;
+      check_hot_q <= ret_take ? warp_decode(ret_warp) : '0;
     end
   end
 
@@ -178,7 +186,8 @@ module csu_stack
   // ---------------------------------------------------------------------------
 
   assign macro_rdata  = macro_rdata_full[LEVEL_W-1:0];
-  assign refill_level = refill_spill_q ? spill_level_q : level_t'(macro_rdata);
+  assign macro_level  = level_t'(macro_rdata);
+  assign refill_level = refill_spill_q ? spill_level_q : macro_level;
 
   // ---------------------------------------------------------------------------
   // Return merge
@@ -192,7 +201,7 @@ module csu_stack
     merge_depth = '0;
     for (int w = 0; w < WARPS; w++) begin
       top_select  = top_select | (top_q[w] & {LEVEL_W{ret_hot_q[w]}});
-      merge_depth = merge_depth | (depth_q[w] & {DEPTH_W{ret_hot_q[w]}});
+      merge_depth = merge_depth | (depth_q[w] & {DEPTH_W{check_hot_q[w]}});
     end
   end
 
@@ -201,8 +210,12 @@ module csu_stack
   assign merge_pc     = refill_hit ? refill_level.pc : top_select.pc;
   assign merge_frame  = refill_hit ? refill_level.frame : top_select.frame;
 
+  // The macro read data drive only their own compare ahead of the pop, and
+  // the spill buffer's compare runs beside it from flops.
   assign open_top     = |(top_select.call & ~top_select.returned & ~ret_mask_q);
-  assign open_refill  = |(refill_level.call & ~refill_level.returned & ~ret_mask_q);
+  assign open_macro   = |(macro_level.call & ~macro_level.returned & ~ret_mask_q);
+  assign open_spill   = |(spill_level_q.call & ~spill_level_q.returned & ~ret_mask_q);
+  assign open_refill  = refill_spill_q ? open_spill : open_macro;
   assign all_returned = refill_hit ? ~open_refill : ~open_top;
 
   assign merge_empty  = (merge_depth == '0);
@@ -214,6 +227,7 @@ module csu_stack
     .push_hot    (push_hot),
     .push_mask   (push_mask),
     .merge_hot   (ret_hot_q),
+    .check_hot   (check_hot_q),
     .pop         (pop),
     .pop_mask    (merge_call),
     .check_depth (merge_depth),
@@ -319,8 +333,10 @@ module csu_stack
     end
   end
 
+  // The buffer is always empty when a push arrives, so its data are loaded on
+  // every push and the late pop decision only sets the valid flag.
   always_ff @(posedge clk) begin
-    if (spill_issue) begin
+    if (push_valid) begin
       spill_addr_q  <= stack_addr(push_warp, push_depth - DEPTH_W'(1));
       spill_level_q <= spill_level;
     end
@@ -417,9 +433,9 @@ module csu_stack
   // ---------------------------------------------------------------------------
 
   // Call admission holds headers while the spill buffer is full and spaces
-  // them seven beats apart, so a new spill never overwrites a pending one.
+  // them seven beats apart, so a push never meets a pending spill.
   a_spill_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    spill_issue |-> (~spill_valid_q | spill_write));
+    push_valid |-> ~spill_valid_q);
 
   // A header is refused at depth 8, so a push never finds a full stack.
   a_push_depth : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
