@@ -100,8 +100,10 @@ module csu_frame_out
     end
   end
 
+  // A pop never meets a full queue, so the tail entry is free and is written
+  // in every cycle. The late pop_valid only moves the tail pointer.
   always_ff @(posedge clk) begin
-    if (pop_valid) begin
+    if (queue_count_q != 3'(POPQ)) begin
       queue_q[queue_tail_q] <= '{warp: pop_warp, mask: pop_mask, pc: pop_pc, frame: pop_frame};
     end
   end
@@ -228,7 +230,7 @@ module csu_frame_out
 
   // ret_ready in the stack keeps pops within the queue.
   a_queue_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    pop_valid |-> (queue_count_q < 3'(POPQ)) | dequeue);
+    pop_valid |-> (queue_count_q < 3'(POPQ)));
 
   // Credits match the FIFO depth, so an arriving beat always finds an entry.
   a_out_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
