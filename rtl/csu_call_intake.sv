@@ -66,6 +66,7 @@ module csu_call_intake
 
   logic [2:0]                     beat_q;
   logic                           ready_q;
+  logic                           reset_q;
   logic                           drop_q;
   logic                           target_q;
   logic                           alloc_pointer_q;
@@ -187,12 +188,15 @@ module csu_call_intake
   end
 
   // ready_q looks one cycle ahead: within a call every beat is taken, and a
-  // header needs a free frame, a free buffer and an empty spill buffer.
+  // header needs a free frame, a free buffer and an empty spill buffer. It
+  // stays low in the first cycle after reset, as every ready of the slice does.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      reset_q <= 1'b1;
       ready_q <= 1'b0;
     end else begin
-      ready_q <= (beat_d != BEAT_HEADER) | (frame_free_d & buffer_free_d & ~spill_full_d);
+      reset_q <= 1'b0;
+      ready_q <= ~reset_q & ((beat_d != BEAT_HEADER) | (frame_free_d & buffer_free_d & ~spill_full_d));
     end
   end
 
