@@ -5,7 +5,7 @@
 package csu_pkg;
 
   // Slice sizing
-  localparam int WARPS        = 16;
+  localparam int WARPS        = 12;
   localparam int LANES        = 32;
   localparam int FRAMES       = 64;
   localparam int LEVELS       = 8;
