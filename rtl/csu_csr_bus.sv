@@ -59,6 +59,7 @@ module csu_csr_bus
   logic [31:0] scratch_q;
   logic [31:0] fill_count_q;
   logic [31:0] read_count_q;
+  logic [4:0][31:0] read_plus;
   logic        top_access;
   logic [5:0]  word;
   logic [31:0] read_value;
@@ -102,13 +103,21 @@ module csu_csr_bus
   // Record counters
   // ---------------------------------------------------------------------------
 
+  // The grants arrive late in the cycle, so they only select among sums formed
+  // from the count alone.
+  for (genvar step = 0; step < 5; step++) begin : g_read_plus
+    assign read_plus[step] = read_count_q + 32'(step);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_count_q <= 32'd0;
       read_count_q <= 32'd0;
     end else begin
-      fill_count_q <= fill_count_q + {31'd0, ev_fill};
-      read_count_q <= read_count_q + {29'd0, ev_reads};
+      if (ev_fill) begin
+        fill_count_q <= fill_count_q + 32'd1;
+      end
+      read_count_q <= read_plus[ev_reads];
     end
   end
 

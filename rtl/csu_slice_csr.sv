@@ -57,7 +57,9 @@ module csu_slice_csr
   logic                   write;
   logic [ERR_BITS-1:0]    err_set;
   logic [ERR_BITS-1:0]    err_clear;
-  logic [2:0]             err_events;
+  logic [1:0]             err_events;
+  logic                   err_return;
+  logic [3:0][31:0]       err_plus;
   logic [31:0]            read_value;
 
   // ---------------------------------------------------------------------------
@@ -77,7 +79,17 @@ module csu_slice_csr
   // Counters
   // ---------------------------------------------------------------------------
 
-  assign err_events = 3'(ev_err_lane) + 3'(ev_err_empty) + 3'(ev_err_warp) + 3'(ev_bad_call) + 3'(ev_bad_index);
+  // The three return errors exclude each other, so at most three events a cycle.
+  assign err_return = ev_err_lane | ev_err_empty | ev_err_warp;
+  assign err_events = 2'(err_return) + 2'(ev_bad_call) + 2'(ev_bad_index);
+
+  // Each event only selects between the held count and a sum formed from the
+  // count alone, because the events arrive late in the cycle (the call and
+  // issue handshakes, the return merge) and must not ripple through an adder.
+  assign err_plus[0] = err_count_q;
+  assign err_plus[1] = err_count_q + 32'd1;
+  assign err_plus[2] = err_count_q + 32'd2;
+  assign err_plus[3] = err_count_q + 32'd3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -88,12 +100,22 @@ module csu_slice_csr
       refused_q   <= '0;
       err_count_q <= '0;
     end else begin
-      calls_q     <= calls_q + 32'(ev_call);
-      groups_q    <= groups_q + 32'(ev_group);
-      returns_q   <= returns_q + 32'(ev_return);
-      pops_q      <= pops_q + 32'(ev_pop);
-      refused_q   <= refused_q + 32'(ev_refused);
-      err_count_q <= err_count_q + 32'(err_events);
+      if (ev_call) begin
+        calls_q <= calls_q + 32'd1;
+      end
+      if (ev_group) begin
+        groups_q <= groups_q + 32'd1;
+      end
+      if (ev_return) begin
+        returns_q <= returns_q + 32'd1;
+      end
+      if (ev_pop) begin
+        pops_q <= pops_q + 32'd1;
+      end
+      if (ev_refused) begin
+        refused_q <= refused_q + 32'd1;
+      end
+      err_count_q <= err_plus[err_events];
     end
   end
 
