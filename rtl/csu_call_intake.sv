@@ -114,11 +114,14 @@ module csu_call_intake
   assign refuse_hit = refuse[header_warp];
   assign call_ready = ready_q & ~(call_valid & at_header & refuse_hit);
 
-  assign take        = call_valid & call_ready;
-  assign header_take = take & at_header;
+  // Only the header transfer depends on the refusal decode. The other beats
+  // are taken on ready_q alone, which keeps call_data's warp bits off the
+  // index buffer and frame write enables.
+  assign take        = call_valid & ready_q & ~(at_header & refuse_hit);
+  assign header_take = call_valid & ready_q & at_header & ~refuse_hit;
   assign drop        = (header_warp >= WARP_W'(WARPS)) | (header_mask == '0);
   assign accept      = header_take & ~drop;
-  assign beat_keep   = take & ~at_header & ~drop_q;
+  assign beat_keep   = call_valid & ready_q & ~at_header & ~drop_q;
   assign frame_beat  = beat_keep & (beat_q >= BEAT_FRAME0);
 
   assign ev_call     = accept;
