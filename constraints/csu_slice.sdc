@@ -96,6 +96,13 @@ if {$mode eq "func"} {
     set_output_delay {*}$outside -max $budget($channel) [get_ports $names]
     set_output_delay {*}$outside -min 0                 [get_ports $names]
   }
+
+  # call_ready is combinational from call_valid and call_data[4:0]. That path
+  # meets no slice register, so it needs no margin for the slice's clock
+  # arrival: the top's two budgets (475 + 475 ps) leave 262 ps, of which the
+  # slice takes 222 and the top's wires 40. Its registered part (ready_q and
+  # refuse_q to the pin) keeps over 600 ps of slack without the margin.
+  set_output_delay {*}$outside -max 475 [get_ports call_ready]
 }
 
 # =============================================================================
