@@ -42,6 +42,11 @@ module csu_slice_csr
   localparam int ERR_BITS = 5;
 
   logic                   ack_q;
+  logic                   req_q;
+  logic                   done_q;
+  logic                   write_q;
+  logic [7:2]             addr_q;
+  logic [ERR_BITS-1:0]    wdata_q;
   logic [31:0]            rdata_q;
   logic [31:0]            calls_q;
   logic [31:0]            groups_q;
@@ -71,9 +76,28 @@ module csu_slice_csr
     return addr == register;
   endfunction
 
-  assign access = csr_req & ~ack_q;
-  assign read   = access & ~csr_write;
-  assign write  = access & csr_write;
+  // The bus inputs are registered at the pins, as every port toward the top
+  // is. A request is still high for a cycle after its acknowledge, so done_q
+  // holds off a second access until the request has been seen low.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_q  <= 1'b0;
+      done_q <= 1'b0;
+    end else begin
+      req_q  <= csr_req;
+      done_q <= req_q & (done_q | access);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_q <= csr_write;
+    addr_q  <= csr_addr[7:2];
+    wdata_q <= csr_wdata[ERR_BITS-1:0];
+  end
+
+  assign access = req_q & ~done_q;
+  assign read   = access & ~write_q;
+  assign write  = access & write_q;
 
   // ---------------------------------------------------------------------------
   // Counters
@@ -129,7 +153,7 @@ module csu_slice_csr
   assign err_set[ERR_BAD_CALL]  = ev_bad_call;
   assign err_set[ERR_BAD_INDEX] = ev_bad_index;
 
-  assign err_clear = (write && hit(csr_addr[7:2], CSR_ERR_STATUS[7:2])) ? csr_wdata[ERR_BITS-1:0] : '0;
+  assign err_clear = (write && hit(addr_q, CSR_ERR_STATUS[7:2])) ? wdata_q : '0;
 
   // A bit set by an event in the cycle of its clearing write stays set.
   always_ff @(posedge clk) begin
@@ -138,8 +162,8 @@ module csu_slice_csr
       debug_warp_q <= '0;
     end else begin
       err_status_q <= (err_status_q & ~err_clear) | err_set;
-      if (write && hit(csr_addr[7:2], CSR_DEBUG_WARP[7:2])) begin
-        debug_warp_q <= csr_wdata[WARP_W-1:0];
+      if (write && hit(addr_q, CSR_DEBUG_WARP[7:2])) begin
+        debug_warp_q <= wdata_q[WARP_W-1:0];
       end
     end
   end
@@ -152,40 +176,40 @@ module csu_slice_csr
 
   always_comb begin
     read_value = '0;
-    if (hit(csr_addr[7:2], CSR_CALLS[7:2])) begin
+    if (hit(addr_q, CSR_CALLS[7:2])) begin
       read_value = calls_q;
     end
-    if (hit(csr_addr[7:2], CSR_GROUPS[7:2])) begin
+    if (hit(addr_q, CSR_GROUPS[7:2])) begin
       read_value = groups_q;
     end
-    if (hit(csr_addr[7:2], CSR_RETURNS[7:2])) begin
+    if (hit(addr_q, CSR_RETURNS[7:2])) begin
       read_value = returns_q;
     end
-    if (hit(csr_addr[7:2], CSR_POPS[7:2])) begin
+    if (hit(addr_q, CSR_POPS[7:2])) begin
       read_value = pops_q;
     end
-    if (hit(csr_addr[7:2], CSR_REFUSED[7:2])) begin
+    if (hit(addr_q, CSR_REFUSED[7:2])) begin
       read_value = refused_q;
     end
-    if (hit(csr_addr[7:2], CSR_ERR_STATUS[7:2])) begin
+    if (hit(addr_q, CSR_ERR_STATUS[7:2])) begin
       read_value = 32'(err_status_q);
     end
-    if (hit(csr_addr[7:2], CSR_ERR_COUNT[7:2])) begin
+    if (hit(addr_q, CSR_ERR_COUNT[7:2])) begin
       read_value = err_count_q;
     end
-    if (hit(csr_addr[7:2], CSR_FREE_FRAMES[7:2])) begin
+    if (hit(addr_q, CSR_FREE_FRAMES[7:2])) begin
       read_value = 32'(free_count);
     end
-    if (hit(csr_addr[7:2], CSR_DEBUG_WARP[7:2])) begin
+    if (hit(addr_q, CSR_DEBUG_WARP[7:2])) begin
       read_value = 32'(debug_warp_q);
     end
-    if (hit(csr_addr[7:2], CSR_DEBUG_DEPTH[7:2])) begin
+    if (hit(addr_q, CSR_DEBUG_DEPTH[7:2])) begin
       read_value = 32'(debug_depth);
     end
-    if (hit(csr_addr[7:2], CSR_DEBUG_CALL[7:2])) begin
+    if (hit(addr_q, CSR_DEBUG_CALL[7:2])) begin
       read_value = debug_call;
     end
-    if (hit(csr_addr[7:2], CSR_DEBUG_RETURNED[7:2])) begin
+    if (hit(addr_q, CSR_DEBUG_RETURNED[7:2])) begin
       read_value = debug_returned;
     end
   end

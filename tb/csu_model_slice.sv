@@ -162,6 +162,11 @@ module csu_model_slice
   logic [4:0]          debug_warp;
   logic                csr_ack_q;
   logic [31:0]         csr_rdata_q;
+  logic                csr_req_q;
+  logic                csr_done_q;
+  logic                csr_write_q;
+  logic [7:0]          csr_addr_q;
+  logic [31:0]         csr_wdata_q;
 
   // Published copies behind call_ready
   logic                ready_out;
@@ -302,6 +307,8 @@ module csu_model_slice
       debug_warp      = '0;  // DEBUG_WARP is a control register, so it is reset too
       csr_ack_q       = 1'b0;
       csr_rdata_q     = '0;
+      csr_req_q       = 1'b0;
+      csr_done_q      = 1'b0;
 
     end else begin
 
@@ -415,10 +422,11 @@ module csu_model_slice
         slot_data = frame_bank[2'(slot - 3'd1)][popq_frame[0]];
       end
 
-      // Register access, read data sampled before this cycle's updates
-      csr_access = csr_req && !csr_ack_q;
+      // Register access from the bus inputs registered at the pins, read data
+      // sampled before this cycle's updates
+      csr_access = csr_req_q && !csr_done_q;
       csr_value  = '0;
-      case (csr_addr[7:2])
+      case (csr_addr_q[7:2])
         CSR_CALLS[7:2]:          csr_value = count_calls;
         CSR_GROUPS[7:2]:         csr_value = count_groups;
         CSR_RETURNS[7:2]:        csr_value = count_returns;
@@ -657,7 +665,7 @@ module csu_model_slice
       error_set[ERR_RET_WARP]  = error_warp;
       error_set[ERR_BAD_CALL]  = take_header && drop;
       error_set[ERR_BAD_INDEX] = form && group_bad;
-      error_clear = (csr_access && csr_write && csr_addr[7:2] == CSR_ERR_STATUS[7:2]) ? csr_wdata[4:0] : '0;
+      error_clear = (csr_access && csr_write_q && csr_addr_q[7:2] == CSR_ERR_STATUS[7:2]) ? csr_wdata_q[4:0] : '0;
       // Every error of the cycle counts, so up to three can add at once
       error_events = 32'(int'(error_set[0]) + int'(error_set[1]) + int'(error_set[2]) +
                          int'(error_set[3]) + int'(error_set[4]));
@@ -669,10 +677,12 @@ module csu_model_slice
       count_returns = count_returns + 32'(return_valid);
       count_pops    = count_pops + 32'(merge_pop);
       count_refused = count_refused + 32'(refused);
-      if (csr_access && csr_write && csr_addr[7:2] == CSR_DEBUG_WARP[7:2])
-        debug_warp = csr_wdata[4:0];
+      if (csr_access && csr_write_q && csr_addr_q[7:2] == CSR_DEBUG_WARP[7:2])
+        debug_warp = csr_wdata_q[4:0];
       csr_ack_q   = csr_access;
-      csr_rdata_q = (csr_access && !csr_write) ? csr_value : '0;
+      csr_rdata_q = (csr_access && !csr_write_q) ? csr_value : '0;
+      csr_done_q  = csr_req_q && (csr_done_q || csr_access);
+      csr_req_q   = csr_req;
 
       // -----------------------------------------------------------------------
       // Flops computed from the end-of-cycle state
@@ -693,6 +703,10 @@ module csu_model_slice
       return_mask  = ret_mask;
       reset_seen   = 1'b0;
     end
+
+    csr_write_q = csr_write;
+    csr_addr_q  = csr_addr;
+    csr_wdata_q = csr_wdata;
 
     // -------------------------------------------------------------------------
     // Outputs
