@@ -280,3 +280,26 @@ proc check_top_chains {} {
   }
   utl::info FLW 249 "chains 16 to 19 hold all $flops scan flops, lengths [join $lengths { }]"
 }
+
+# =============================================================================
+# Flop threshold voltage
+# =============================================================================
+
+proc check_top_flops_lvt {} {
+  set others {}
+  set flops 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match SDF* $master]} {
+      continue
+    }
+    incr flops
+    if {![string match *_ASAP7_75t_L $master]} {
+      lappend others "[$inst getName] ($master)"
+    }
+  }
+  if {[llength $others] > 0} {
+    utl::error FLW 250 "[llength $others] scan flops are not LVT: [lrange $others 0 9]"
+  }
+  utl::info FLW 253 "all $flops scan flops are LVT"
+}

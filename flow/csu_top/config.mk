@@ -42,8 +42,10 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(BC_NLDM_DFF_LIB_FILE) \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(SLICE_ABSTRACT_DIR)/csu_slice_fast.lib
 
 # The platform sets DONT_USE_CELLS after this file is read, so the flow is
-# given this list on the command line.
-export TOP_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFL* DFFASRHQNx1_ASAP7*
+# given this list on the command line. Every flop is LVT, so repair may not
+# move a scan flop to RVT or SLVT.
+export TOP_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFL* DFFASRHQNx1_ASAP7* \
+                            SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
 
 # =============================================================================
 # Floorplan
@@ -105,3 +107,11 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+export PRE_CTS_TCL            = $(TOP_SCRIPTS)/pre_cts.tcl
+export POST_CTS_TCL           = $(TOP_SCRIPTS)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1

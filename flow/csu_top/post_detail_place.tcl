@@ -13,6 +13,7 @@ check_top_macros
 check_keepout
 check_top_pins
 check_top_chains
+check_top_flops_lvt
 check_supplies
 check_legal_placement $::env(REPORTS_DIR)/3_placement_faults.rpt
 check_endpoints $::env(REPORTS_DIR)/3_place_endpoints.rpt
