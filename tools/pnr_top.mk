@@ -36,7 +36,7 @@ TOP_FLOW = taskset -c $(TOP_CPUS) $(MAKE) -f $(FLOW_HOME)/Makefile \
   -o $(TOP_RESULTS)/1_2_yosys.v \
   -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: top-netlist top-floorplan top-place top-timing top-picture top-clean
+.PHONY: top-netlist top-floorplan top-place top-cts top-timing top-picture top-clean
 
 # =============================================================================
 # Flow
@@ -60,6 +60,9 @@ top-floorplan: top-netlist
 
 top-place: top-netlist
 	$(TOP_FLOW) place
+
+top-cts: top-netlist
+	$(TOP_FLOW) cts
 
 top-clean:
 	rm -rf $(TOP_WORK)
