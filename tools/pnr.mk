@@ -4,6 +4,7 @@
 
 BUILD_DIR   ?= $(realpath build)
 PNR_THREADS ?= 8
+SLICE_CPUS  ?= 0-7
 LAYPNR      ?= $(shell command -v laypnr)
 OPENROAD    ?= $(shell command -v openroad)
 
@@ -18,7 +19,7 @@ SLICE_SDC     ?= $(CURDIR)/constraints/csu_slice.sdc
 # skipped with -o on both of its outputs. A new netlist or constraint file
 # clears the earlier run. The platform overwrites DONT_USE_CELLS after the
 # design config is read, so the slice's list is passed on the command line.
-SLICE_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
+SLICE_FLOW = taskset -c $(SLICE_CPUS) $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(SLICE_CONFIG) \
   WORK_HOME=$(SLICE_WORK) \
   OPENROAD_EXE=$(LAYPNR) \
@@ -59,13 +60,19 @@ slice-clean:
 # Reports and picture
 # =============================================================================
 
-slice-timing:
-	cd $(SLICE_WORK) && RESULTS_DIR=$(SLICE_RESULTS) REPORTS_DIR=$(SLICE_REPORTS) SDC_FILE=$(SLICE_SDC) \
-	  FLOW_HOME=$(FLOW_HOME) $(LAYPNR) -threads $(PNR_THREADS) -exit $(CURDIR)/flow/scripts/report_place.tcl \
-	  | tee $(SLICE_REPORTS)/3_place_timing.log
+# STAGE picks the saved database (3_place, 4_cts, 5_route, 6_final).
+STAGE ?= 3_place
 
-# The picture is drawn by the open OpenROAD from the placed DEF, because the
+slice-timing:
+	cd $(SLICE_WORK) && RESULTS_DIR=$(SLICE_RESULTS) STAGE=$(STAGE) SDC_FILE=$(SLICE_SDC) \
+	  SLICE_SCRIPTS=$(CURDIR)/flow/scripts FLOW_HOME=$(FLOW_HOME) \
+	  taskset -c $(SLICE_CPUS) $(LAYPNR) -threads $(PNR_THREADS) -exit $(CURDIR)/flow/scripts/report_stage.tcl \
+	  > $(SLICE_REPORTS)/$(STAGE)_timing.log 2>&1 || { tail -20 $(SLICE_REPORTS)/$(STAGE)_timing.log; exit 1; }
+	grep -E '^(setup|hold|cells|Vt) ' $(SLICE_REPORTS)/$(STAGE)_timing.log
+
+# The picture is drawn by the open OpenROAD from the stage's DEF, because the
 # layout tool draws none and writes a database that OpenROAD can't read.
 slice-picture:
-	cd $(SLICE_WORK) && QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(SLICE_RESULTS) REPORTS_DIR=$(SLICE_REPORTS) \
-	  FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -threads $(PNR_THREADS) -exit $(CURDIR)/flow/scripts/picture.tcl
+	cd $(SLICE_WORK) && QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) \
+	  PICTURE_DEF=$(SLICE_RESULTS)/$(STAGE).def PICTURE_FILE=$(SLICE_REPORTS)/$(STAGE).png \
+	  taskset -c $(SLICE_CPUS) $(OPENROAD) -gui -no_init -threads $(PNR_THREADS) $(CURDIR)/flow/scripts/picture.tcl
