@@ -42,11 +42,10 @@ export SLICE_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFL* DFFA
 # Floorplan
 # =============================================================================
 
-# The die is held to 180 x 120 um, the slot that the top gives each slice
-# beside its 12 um channel. The core keeps two rows of margin, which leaves
-# 440 rows of 3312 sites (178.85 x 118.80 um).
-export DIE_AREA  = 0 0 180 120
-export CORE_AREA = 0.54 0.54 179.388 119.34
+# Core 191.97 x 127.98 um (3555 sites by 474 rows), derived in run
+# csu_slice_place_02, section 1, for 54% after routing. Two rows of margin.
+export DIE_AREA  = 0 0 193.05 129.06
+export CORE_AREA = 0.54 0.54 192.51 128.52
 
 export MAX_ROUTING_LAYER = M6
 export MIN_ROUTING_LAYER = M2

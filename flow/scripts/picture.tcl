@@ -1,7 +1,8 @@
 # =============================================================================
-# picture.tcl : layout picture of the placed slice
+# picture.tcl : layout picture of the slice
 # =============================================================================
 
+# PICTURE_DEF names the DEF (placed or routed) and PICTURE_FILE the image.
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -10,20 +11,28 @@ foreach vt {L R SL} {
 foreach macro {fakeram7_64x256 fakeram7_128x64} {
   read_lef $platform/lef/$macro.lef
 }
-read_def $::env(RESULTS_DIR)/3_place.def
+read_def $::env(PICTURE_DEF)
 
-# Cells, macros, pins and the grid, without signal wiring
+# Cells, macros, pins, guides and blockages. The supply nets are left out,
+# because the M5 and M6 straps would cover the cells.
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Instances/Names" visible true
 gui::set_display_controls "Misc/Regions" visible true
-gui::set_display_controls "Misc/Instances/Blockages" visible true
+gui::set_display_controls "Blockages/*" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
-gui::fit
 
-save_image -resolution 0.2 $::env(REPORTS_DIR)/3_place.png
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set area  [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+                [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+save_image -area $area -resolution 0.15 $::env(PICTURE_FILE)
+exit

@@ -10,13 +10,22 @@ proc port_names {patterns} {
   return $names
 }
 
+# Spans are given in um of a 180 um edge and scaled to the die, so that the
+# groups keep their order and share of the edge when the outline changes.
+set ::die_width [expr {[[[ord::get_db_block] getDieArea] dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+
+proc span {edge from to} {
+  set scale [expr {$::die_width / 180.0}]
+  return [format "%s:%.2f-%.2f" $edge [expr {$from * $scale}] [expr {$to * $scale}]]
+}
+
 # =============================================================================
 # North edge, scheduler channels on M5
 # =============================================================================
 
 # From west to east: frame return, call beats, the call handshake with the
 # warp bits that the refusal decodes, then return and issue.
-set_io_pin_constraint -region top:2-44 \
+set_io_pin_constraint -region [span top 2 44] \
   -pin_names [port_names {frame_valid frame_ready frame_last frame_data[*]}]
 
 # call_ready is the one output decoded from inputs in the same cycle, so it
@@ -29,13 +38,13 @@ foreach name [port_names {call_data[*]}] {
     lappend call_beats $name
   }
 }
-set_io_pin_constraint -region top:44-82 -pin_names $call_beats
-set_io_pin_constraint -region top:82-88 -pin_names $call_control
+set_io_pin_constraint -region [span top 44 82] -pin_names $call_beats
+set_io_pin_constraint -region [span top 82 88] -pin_names $call_control
 set_io_pin_constraint -group -order -pin_names $call_control
 
-set_io_pin_constraint -region top:92-110 \
+set_io_pin_constraint -region [span top 92 110] \
   -pin_names [port_names {ret_valid ret_ready ret_warp[*] ret_mask[*]}]
-set_io_pin_constraint -region top:110-178 \
+set_io_pin_constraint -region [span top 110 178] \
   -pin_names [port_names {issue_*}]
 
 # =============================================================================
@@ -43,10 +52,10 @@ set_io_pin_constraint -region top:110-178 \
 # =============================================================================
 
 # The frame banks stand in both south corners, so the pins keep to the span
-# between them (x 34 to 146 um).
-set_io_pin_constraint -region bottom:38-84 \
+# between them.
+set_io_pin_constraint -region [span bottom 38 84] \
   -pin_names [port_names {rec_req_* rec_rsp_*}]
-set_io_pin_constraint -region bottom:86-96 \
+set_io_pin_constraint -region [span bottom 86 96] \
   -pin_names [port_names {clk rst_n scan_en scan_in[*] scan_out[*]}]
-set_io_pin_constraint -region bottom:98-142 \
+set_io_pin_constraint -region [span bottom 98 142] \
   -pin_names [port_names {csr_*}]

@@ -1,0 +1,114 @@
+# =============================================================================
+# report_stage.tcl : timing, Vt mix and loop paths of one stage
+# =============================================================================
+
+# STAGE names the saved database (3_place, 4_cts, 5_route, 6_final). Setup is
+# read at SS and hold at SS and FF. Placed stages take placement parasitics,
+# routed ones are extracted.
+set stage $::env(STAGE)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+
+define_corners slow fast
+foreach {corner tag dff} {slow SS 220123 fast FF 220123} {
+  foreach vt {LVT RVT SLVT} {
+    foreach lib [glob $lib_dir/asap7sc7p5t_*_${vt}_${tag}_nldm_*] {
+      if {![string match *FAKE* $lib]} {
+        read_liberty -corner $corner $lib
+      }
+    }
+  }
+  foreach macro {fakeram7_64x256 fakeram7_128x64} {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+}
+
+read_db $::env(RESULTS_DIR)/$stage.odb
+
+# =============================================================================
+# Constraints and parasitics
+# =============================================================================
+
+set routed [expr {[string index $stage 0] >= 5 && $stage ne "5_1_grt"}]
+if {[string index $stage 0] >= 4} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(SDC_FILE)
+source $::env(SLICE_SCRIPTS)/wire_rc.tcl
+if {$routed} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+
+# =============================================================================
+# Summary
+# =============================================================================
+
+report_units
+puts "setup SS: wns [format %.1f [worst_slack -max -corner slow]] tns [format %.1f [total_negative_slack -max -corner slow]]"
+puts "hold SS:  worst [format %.1f [worst_slack -min -corner slow]]"
+puts "hold FF:  worst [format %.1f [worst_slack -min -corner fast]]"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# =============================================================================
+# Vt mix and area
+# =============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+array set count {L 0 R 0 SL 0}
+array set flops {L 0 R 0 SL 0}
+array set clock_cells {L 0 R 0 SL 0}
+set cells 0
+set area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set size [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $size}]
+    continue
+  }
+  set name [$master getName]
+  if {[string match FILL* $name] || [string match DECAP* $name]} {
+    continue
+  }
+  set area [expr {$area + $size}]
+  if {![regexp {_ASAP7_75t_(L|R|SL)$} $name -> vt]} {
+    continue
+  }
+  incr cells
+  incr count($vt)
+  if {[regexp {^(S?DFF|SDF|ICG|DHL|DLL)} $name]} {
+    incr flops($vt)
+  }
+  set output [$inst findITerm Y]
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+    incr clock_cells($vt)
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+puts [format "cells %d  area %.0f um2  macros %.0f um2  utilization %.1f%%" \
+  $cells $area $macro_area [expr {100.0 * ($area + $macro_area) / $core_area}]]
+puts [format "Vt of cells: LVT %d  RVT %d  SLVT %d (%.1f%%)" \
+  $count(L) $count(R) $count(SL) [expr {100.0 * $count(SL) / max($cells, 1)}]]
+puts "Vt of flops and clock gates: LVT $flops(L)  RVT $flops(R)  SLVT $flops(SL)"
+puts "Vt of cells on clock nets: LVT $clock_cells(L)  RVT $clock_cells(R)  SLVT $clock_cells(SL)"
+
+# =============================================================================
+# Loops and worst paths
+# =============================================================================
+
+# The grouper's loop ends on its remaining mask, the return merge's on the
+# stack top entries and the depth counters behind them.
+puts "== grouper loop"
+report_checks -path_delay max -corner slow -to [get_pins {u_grouper.remaining_q*/D}] -format end -group_path_count 3
+puts "== return merge"
+report_checks -path_delay max -corner slow -from [get_pins {u_stack.ret_hot_q*/CLK u_stack.check_hot_q*/CLK}] \
+  -format end -group_path_count 3
+
+report_checks -path_delay max -corner slow -group_path_count 10 -format end
+report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -corner fast -group_path_count 5 -format end

@@ -1,0 +1,22 @@
+.. ============================================================================
+.. index.rst : table of the slice's layout runs
+.. ============================================================================
+
+=================
+Slice layout runs
+=================
+
+Each run of the call slice's layout that decided something has a record in
+this folder under its name. The table below gives the figures of the last
+stage that each run reached. Setup is read at SS and hold at SS and FF,
+with ideal clocks before the tree and propagated clocks after it. Cell area
+counts standard cells, taps and end caps without fill, and utilization
+counts cells, taps and macros over the core. A dash marks a figure that the
+stage does not give.
+
+==================  ===========  =======  =========  ===========  ========  =====  ==========  ===========
+Run                 Stage        WNS ps   TNS ps     Hold ps      Overflow  DRC    Cells um2   Utilization
+==================  ===========  =======  =========  ===========  ========  =====  ==========  ===========
+csu_slice_place_01  placement    -102.0   -5,404.7   -6.0 (SS)    \-        \-     7,982       70.0%
+csu_slice_place_02  placement    -85.2    -1,985.5   -9.0 (FF)    \-        \-     5,664       51.3%
+==================  ===========  =======  =========  ===========  ========  =====  ==========  ===========
