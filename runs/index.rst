@@ -19,4 +19,5 @@ Run                 Stage        WNS ps   TNS ps     Hold ps      Overflow  DRC 
 ==================  ===========  =======  =========  ===========  ========  =====  ==========  ===========
 csu_slice_place_01  placement    -102.0   -5,404.7   -6.0 (SS)    \-        \-     7,982       70.0%
 csu_slice_place_02  placement    -85.2    -1,985.5   -9.0 (FF)    \-        \-     5,664       51.3%
+csu_slice_place_03  placement    +54.6    0          -9.4 (FF)    \-        \-     5,744       51.7%
 ==================  ===========  =======  =========  ===========  ========  =====  ==========  ===========

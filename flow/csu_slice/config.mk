@@ -69,13 +69,17 @@ export POST_FLOORPLAN_TCL    = $(SLICE_SCRIPTS)/post_floorplan.tcl
 export POST_MACRO_PLACE_TCL  = $(SLICE_SCRIPTS)/guides.tcl
 export POST_PDN_TCL          = $(SLICE_SCRIPTS)/post_pdn.tcl
 export POST_GLOBAL_PLACE_TCL = $(SLICE_SCRIPTS)/scan_stitch.tcl
+export POST_RESIZE_TCL       = $(SLICE_SCRIPTS)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_SCRIPTS)/post_detail_place.tcl
 
 # =============================================================================
 # Placement
 # =============================================================================
 
-export PLACE_DENSITY     = 0.62
+# The cells fill about a third of the room beside the macros. At 0.62 the
+# placer packed them into the middle 80 um and global routing overflowed
+# there, so they are spread further.
+export PLACE_DENSITY     = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT   = 100

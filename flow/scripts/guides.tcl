@@ -37,8 +37,9 @@ if {[llength $guided] == 0} {
   utl::error FLW 111 "no instance of u_grouper or u_stack found for the centre guide"
 }
 
-# The guide is a 3:2 rectangle at half density, standing on the stack
-# macros, centred on the vertical centreline.
+# The guide is a 3:2 rectangle standing on the stack macros, centred on the
+# vertical centreline. Its registers fill 35% of it, because their logic is
+# pulled in with them and a denser guide crowded the routes at its edges.
 set stack_top $core_y0
 set stack_x0  $core_x1
 set stack_x1  $core_x0
@@ -50,7 +51,7 @@ foreach inst [$block getInsts] {
     set stack_x1  [expr {max($stack_x1, $x1)}]
   }
 }
-set guide_density 0.5
+set guide_density 0.35
 set guide_h [expr {sqrt($guided_area / $guide_density / 1.5)}]
 set guide_w [expr {1.5 * $guide_h}]
 set guide_w [expr {max($guide_w, $stack_x1 - $stack_x0)}]
