@@ -51,24 +51,37 @@ export TOP_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFL* DFFASR
 # Floorplan
 # =============================================================================
 
-# The four slices fill the corners of the die, so the core is the whole die
-# and the slices meet its edges.
-export DIE_AREA  = 0 0 372 330
-export CORE_AREA = 0 0 372 330
+# The die is derived from the slice's outline: two slices and a 12 um
+# channel across, two slices and the 90 um band up. The plan's 372 x 330 um
+# came from a 180 x 120 um slice. The slice has grown to 193.05 x 129.06 um
+# (run csu_slice_place_02), which gives 398.1 x 348.12 um. The outline is
+# read from the abstract, or from the slice's own settings where no abstract
+# is there yet, and the floorplan stops if the placed slice differs. The
+# core is the whole die, so the slices meet its edges.
+SLICE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(SLICE_ABSTRACT_DIR)/csu_slice.lef 2>/dev/null)
+ifeq ($(SLICE_SIZE),)
+SLICE_SIZE := $(shell awk '$$2 == "DIE_AREA" {print $$6, $$7; exit}' $(REPO_DIR)/flow/csu_slice/config.mk)
+endif
+
+export SLICE_WIDTH   = $(word 1,$(SLICE_SIZE))
+export SLICE_HEIGHT  = $(word 2,$(SLICE_SIZE))
+export SLICE_CHANNEL = 12
+export BAND_HEIGHT   = 90
+
+DIE_WIDTH  := $(shell awk 'BEGIN {printf "%.3f", 2 * $(SLICE_WIDTH) + $(SLICE_CHANNEL)}')
+DIE_HEIGHT := $(shell awk 'BEGIN {printf "%.3f", 2 * $(SLICE_HEIGHT) + $(BAND_HEIGHT)}')
+
+export DIE_AREA  = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Slice outline, channel and band, in um
-export SLICE_WIDTH   = 180
-export SLICE_HEIGHT  = 120
-export SLICE_CHANNEL = 12
-export BAND_HEIGHT   = 90
-
-# Monitor keep-out, centre and side in um
-export KEEPOUT_X    = 248
-export KEEPOUT_Y    = 165
+# The monitor keep-out (side in um) lies on the horizontal centreline, a
+# third of the width in from the east edge.
 export KEEPOUT_SIDE = 25
+export KEEPOUT_X   := $(shell awk 'BEGIN {printf "%.3f", $(DIE_WIDTH) * 2 / 3}')
+export KEEPOUT_Y   := $(shell awk 'BEGIN {printf "%.3f", $(DIE_HEIGHT) / 2}')
 
 export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/floorplan.tcl
 export MACRO_PLACE_HALO    = 2 2

@@ -52,6 +52,15 @@ set slices [instances_of $block csu_slice]
 if {[llength $slices] != 4} {
   utl::error FLW 201 "expected 4 instances of csu_slice, found [llength $slices]"
 }
+
+# The die was sized from the outline in the settings, so the abstract read
+# here must have that outline.
+set slice_master [[lindex $slices 0] getMaster]
+set abstract_w [expr {[$slice_master getWidth] / double($dbu)}]
+set abstract_h [expr {[$slice_master getHeight] / double($dbu)}]
+if {abs($abstract_w - $slice_w) > 0.001 || abs($abstract_h - $slice_h) > 0.001} {
+  utl::error FLW 206 "slice abstract is $abstract_w x $abstract_h um, the die was sized for $slice_w x $slice_h um"
+}
 # The slices fill the die to its edges, past the last whole row, where the
 # macro placer refuses them, so they are placed through the database. A
 # mirrored copy's M5 pins then lie half a pitch off the top's tracks, and

@@ -54,8 +54,8 @@ utl::info FLW 222 "$scheduler scheduler pins placed over their slice pins"
 # Fill, register, clock, reset and scan ports, west edge of the band
 # =============================================================================
 
-# From south to north: fill channel, clocks and resets, scan, register port.
-# The band spans 120 to 210 um.
+# From south to north along the band: fill channel, clocks and resets,
+# scan, register port. Spans are in um above the band's south edge.
 proc port_names {patterns} {
   set names {}
   foreach port [get_ports $patterns] {
@@ -64,12 +64,15 @@ proc port_names {patterns} {
   return $names
 }
 
-set west_groups {
-  left:122-166 {fill_*}
-  left:166-172 {clk reg_clk rst_n reg_rst_n scan_en}
-  left:172-182 {scan_in[*] scan_out[*]}
-  left:182-208 {reg_req reg_ack reg_write reg_addr* reg_wdata* reg_rdata*}
+proc band_span {from to} {
+  return [format "left:%.2f-%.2f" [expr {$::env(SLICE_HEIGHT) + $from}] [expr {$::env(SLICE_HEIGHT) + $to}]]
 }
+
+set west_groups [list \
+  [band_span  2 46] {fill_*} \
+  [band_span 46 52] {clk reg_clk rst_n reg_rst_n scan_en} \
+  [band_span 52 62] {scan_in[*] scan_out[*]} \
+  [band_span 62 88] {reg_req reg_ack reg_write reg_addr* reg_wdata* reg_rdata*}]
 set grouped {}
 dict for {region patterns} $west_groups {
   set names [port_names $patterns]
