@@ -174,14 +174,16 @@ module csu_xprop_tb;
   wire [17:0] control = {call_ready, ret_ready, issue_valid, frame_valid, fill_ready, reg_ack};
 
   int unknown_cycles = 0;
+  int cycle          = 0;
   bit checking       = 1'b0;
 
   always @(negedge clk) begin
+    cycle++;
     if (checking && $isunknown(control)) begin
       unknown_cycles++;
       if (unknown_cycles <= 5) begin
-        $display("XPROP unknown control output at %0t ns: call_ready %b ret_ready %b issue_valid %b frame_valid %b fill_ready %b reg_ack %b",
-                 $time, call_ready, ret_ready, issue_valid, frame_valid, fill_ready, reg_ack);
+        $display("XPROP unknown control output in cycle %0d: call_ready %b ret_ready %b issue_valid %b frame_valid %b fill_ready %b reg_ack %b",
+                 cycle, call_ready, ret_ready, issue_valid, frame_valid, fill_ready, reg_ack);
       end
     end
   end
