@@ -1,0 +1,58 @@
+# =============================================================================
+# Makefile : CSU build, checks and sign-off
+# =============================================================================
+
+SHELL := /bin/bash
+
+# build/ is a link to a cache folder on a work machine and a plain folder in
+# a fresh checkout
+$(shell mkdir -p build)
+BUILD_DIR := $(realpath build)
+export BUILD_DIR
+
+include tools/synth.mk
+include tools/pnr.mk
+include tools/pnr_top.mk
+include tools/sim.mk
+include tools/eq.mk
+
+SIGNOFF_CORES ?= 8
+SIGNOFF_OUT   := build/signoff
+
+.PHONY: ci bench-ci early floorplan-check signoff signoff-slice signoff-top handoff clean-signoff
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+# The README's test command. Every step must pass.
+ci: bench-ci slice-place eq-placed early floorplan-check xprop
+	@echo "ci: all steps passed"
+
+bench-ci:
+	signoff run signoff/csu_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-top
+	signoff run signoff/csu_slice.toml -j $(SIGNOFF_CORES) --only lock,design --out $(SIGNOFF_OUT)/ci-slice
+
+early: slice-place synth-top
+	signoff run signoff/csu_slice.toml -j $(SIGNOFF_CORES) --early $(SLICE_RESULTS)/3_place.def
+	signoff run signoff/csu_top.toml -j $(SIGNOFF_CORES) --early $(SYNTH_DIR)/csu_top/csu_top.v
+
+floorplan-check: slice-place
+	LEVEL=csu_slice CHAINS=1 DEF=$(SLICE_RESULTS)/3_place.def FLOW_CONFIG=flow/csu_slice/config.mk \
+	  LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef" \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+signoff: signoff-slice signoff-top
+
+signoff-slice: slice-final
+	signoff run signoff/csu_slice.toml -j $(SIGNOFF_CORES)
+
+signoff-top: signoff-slice top-final
+	signoff run signoff/csu_top.toml -j $(SIGNOFF_CORES)
+
+clean-signoff:
+	rm -rf $(SIGNOFF_OUT)

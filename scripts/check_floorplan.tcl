@@ -1,0 +1,408 @@
+# =============================================================================
+# check_floorplan.tcl : placed layout against floorplan and scan targets
+# =============================================================================
+#
+# openroad -no_init -exit scripts/check_floorplan.tcl with, in the environment:
+#   LEVEL      csu_slice or csu_top
+#   DEF        placed DEF of that level
+#   LEFS       technology LEF first, then cell, macro and block LEFs
+#   FLOW_CONFIG  the level's flow config.mk (for the routing layer setting)
+#   CHAINS     1 to require stitched scan chains
+# Prints one line a check and exits 1 if any check fails.
+
+set failures 0
+
+proc result {name ok detail} {
+  global failures
+  if {$ok} {
+    puts [format "PASS  %-22s %s" $name $detail]
+  } else {
+    puts [format "FAIL  %-22s %s" $name $detail]
+    incr failures
+  }
+}
+
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+set level     $::env(LEVEL)
+set block     [ord::get_db_block]
+set dbu       [$block getDefUnits]
+set die       [$block getDieArea]
+set core      [$block getCoreArea]
+set die_x0    [expr {[$die xMin] / double($dbu)}]
+set die_y0    [expr {[$die yMin] / double($dbu)}]
+set die_x1    [expr {[$die xMax] / double($dbu)}]
+set die_y1    [expr {[$die yMax] / double($dbu)}]
+set core_x0   [expr {[$core xMin] / double($dbu)}]
+set core_y0   [expr {[$core yMin] / double($dbu)}]
+set core_x1   [expr {[$core xMax] / double($dbu)}]
+set core_y1   [expr {[$core yMax] / double($dbu)}]
+set core_w    [expr {$core_x1 - $core_x0}]
+set core_h    [expr {$core_y1 - $core_y0}]
+set die_w     [expr {$die_x1 - $die_x0}]
+
+# -----------------------------------------------------------------------------
+# Targets
+# -----------------------------------------------------------------------------
+
+if {$level eq "csu_slice"} {
+  set util_low         0.49
+  set util_high        0.59
+  set aspect_low       1.35
+  set aspect_high      1.65
+  set top_layer        M6
+  set chain_count      4
+} else {
+  set util_low         0.0
+  set util_high        0.70
+  set aspect_low       1.05
+  set aspect_high      1.20
+  set top_layer        M7
+  set chain_count      4
+}
+
+# -----------------------------------------------------------------------------
+# Outline and utilization
+# -----------------------------------------------------------------------------
+
+set aspect [expr {$core_w / $core_h}]
+result outline_aspect [expr {$aspect >= $aspect_low && $aspect <= $aspect_high}] \
+  [format "core %.2f x %.2f um, aspect %.3f (%.2f to %.2f)" $core_w $core_h $aspect $aspect_low $aspect_high]
+
+set cell_area  0.0
+set macro_area 0.0
+set unplaced   0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / double($dbu)}]
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] ne "CORE_SPACER"} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set util [expr {($cell_area + $macro_area) / ($core_w * $core_h)}]
+result placed_instances [expr {$unplaced == 0}] "$unplaced unplaced"
+if {$level eq "csu_slice"} {
+  result utilization [expr {$util >= $util_low && $util <= $util_high}] \
+    [format "%.1f%% (cells %.0f um2, macros %.0f um2; target 54%%, %.0f to %.0f)" \
+       [expr {100 * $util}] $cell_area $macro_area [expr {100 * $util_low}] [expr {100 * $util_high}]]
+} else {
+  result utilization [expr {$util <= $util_high}] [format "%.1f%% (at most %.0f)" [expr {100 * $util}] [expr {100 * $util_high}]]
+}
+
+# -----------------------------------------------------------------------------
+# Macro orientation and position
+# -----------------------------------------------------------------------------
+
+set bad_orient {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set name [$master getName]
+  if {[string match "fakeram*" $name] && [lsearch -exact {R0 MY} [$inst getOrient]] < 0} {
+    lappend bad_orient "[$inst getName]:[$inst getOrient]"
+  }
+}
+result macro_orientation [expr {[llength $bad_orient] == 0}] "SRAMs upright (R0 or MY); wrong: [join $bad_orient {, }]"
+
+proc inst_box {inst} {
+  global dbu
+  set box [$inst getBBox]
+  return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+               [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+if {$level eq "csu_slice"} {
+  set west 0
+  set east 0
+  set facing 1
+  set flush 1
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_64x256"} {
+      continue
+    }
+    lassign [inst_box $inst] x0 y0 x1 y1
+    set low [expr {$y0 < $core_y0 + ($core_h / 2.0)}]
+    if {!$low} {
+      set flush 0
+    }
+    if {abs($x0 - $core_x0) < 0.5} {
+      incr west
+      if {[$inst getOrient] ne "MY"} {
+        set facing 0
+      }
+    } elseif {abs($x1 - $core_x1) < 0.5} {
+      incr east
+      if {[$inst getOrient] ne "R0"} {
+        set facing 0
+      }
+    } else {
+      set flush 0
+    }
+  }
+  result frame_banks [expr {$west == 2 && $east == 2 && $flush && $facing}] \
+    "two in each south corner, flush with the core edge, pins toward the centre (west $west, east $east)"
+}
+
+if {$level eq "csu_top"} {
+  # slice rows, channels and mirroring
+  set slices {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "csu_slice"} {
+      lappend slices $inst
+    }
+  }
+  result slice_count [expr {[llength $slices] == 4}] "[llength $slices] slices placed"
+  set expect_orient {u_slice0 R0 u_slice1 MY u_slice2 MX u_slice3 R180}
+  set wrong {}
+  foreach inst $slices {
+    set want [dict get $expect_orient [$inst getName]]
+    if {[$inst getOrient] ne $want} {
+      lappend wrong "[$inst getName]:[$inst getOrient]"
+    }
+  }
+  result slice_orientation [expr {[llength $wrong] == 0}] "scheduler edge toward the die edge; wrong: [join $wrong {, }]"
+  set boxes {}
+  foreach inst $slices {
+    dict set boxes [$inst getName] [inst_box $inst]
+  }
+  if {[dict size $boxes] == 4} {
+    set gap_north [expr {[lindex [dict get $boxes u_slice1] 0] - [lindex [dict get $boxes u_slice0] 2]}]
+    set gap_south [expr {[lindex [dict get $boxes u_slice3] 0] - [lindex [dict get $boxes u_slice2] 2]}]
+    result slice_channels [expr {$gap_north > 0 && $gap_north <= 12.0 && $gap_south > 0 && $gap_south <= 12.0}] \
+      [format "north %.2f um, south %.2f um (at most 12)" $gap_north $gap_south]
+  }
+
+  # monitor keep-out
+  set keepout_x [expr {$die_x1 - $die_w / 3.0}]
+  set keepout_y [expr {($die_y0 + $die_y1) / 2.0}]
+  set found 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set w [expr {([$box xMax] - [$box xMin]) / double($dbu)}]
+    set h [expr {([$box yMax] - [$box yMin]) / double($dbu)}]
+    set cx [expr {([$box xMax] + [$box xMin]) / 2.0 / $dbu}]
+    set cy [expr {([$box yMax] + [$box yMin]) / 2.0 / $dbu}]
+    if {$w >= 25.0 && $h >= 25.0 && abs($cx - $keepout_x) <= 1.0 && abs($cy - $keepout_y) <= 1.0} {
+      set found 1
+      set kx0 [expr {[$box xMin] / double($dbu)}]
+      set ky0 [expr {[$box yMin] / double($dbu)}]
+      set kx1 [expr {[$box xMax] / double($dbu)}]
+      set ky1 [expr {[$box yMax] / double($dbu)}]
+    }
+  }
+  set inside 0
+  if {$found} {
+    foreach inst [$block getInsts] {
+      lassign [inst_box $inst] x0 y0 x1 y1
+      if {$x0 < $kx1 && $x1 > $kx0 && $y0 < $ky1 && $y1 > $ky0} {
+        incr inside
+      }
+    }
+  }
+  result monitor_keepout [expr {$found && $inside == 0}] \
+    [format "25 x 25 um at (%.1f, %.1f): %s, %d instances inside" $keepout_x $keepout_y [expr {$found ? "present" : "missing"}] $inside]
+}
+
+# -----------------------------------------------------------------------------
+# Pin sides and layers
+# -----------------------------------------------------------------------------
+
+set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad}
+
+proc pin_side {bterm} {
+  global dbu die_x0 die_y0 die_x1 die_y1
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set x0 [expr {[$box xMin] / double($dbu)}]
+      set y0 [expr {[$box yMin] / double($dbu)}]
+      set x1 [expr {[$box xMax] / double($dbu)}]
+      set y1 [expr {[$box yMax] / double($dbu)}]
+      set layer [[$box getTechLayer] getName]
+      set cx [expr {($x0 + $x1) / 2.0}]
+      if {abs($y1 - $die_y1) < 0.01} {
+        return [list north $layer $cx]
+      }
+      if {abs($y0 - $die_y0) < 0.01} {
+        return [list south $layer $cx]
+      }
+      if {abs($x0 - $die_x0) < 0.01} {
+        return [list west $layer $cx]
+      }
+      if {abs($x1 - $die_x1) < 0.01} {
+        return [list east $layer $cx]
+      }
+      return [list inside $layer $cx]
+    }
+  }
+  return [list none none 0]
+}
+
+proc expected_side {level name} {
+  if {$level eq "csu_slice"} {
+    if {[regexp {^(call|ret|issue|frame)_} $name]} {
+      return north
+    }
+    return south
+  }
+  if {[regexp {^(call|ret|issue|frame)_.*_q([0-3])$} $name -> prefix quadrant]} {
+    return [expr {$quadrant < 2 ? "north" : "south"}]
+  }
+  return west
+}
+
+set wrong_side {}
+set wrong_layer {}
+set wrong_half {}
+set middle [expr {($die_x0 + $die_x1) / 2.0}]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] eq "POWER" || [$bterm getSigType] eq "GROUND"} {
+    continue
+  }
+  lassign [pin_side $bterm] side layer cx
+  set want [expected_side $level $name]
+  if {$side ne $want} {
+    lappend wrong_side "$name:$side"
+  }
+  if {[lsearch $layer_order $layer] > [lsearch $layer_order $top_layer]} {
+    lappend wrong_layer "$name:$layer"
+  }
+  if {$level eq "csu_slice" && $side eq "north"} {
+    if {$layer ne "M5"} {
+      lappend wrong_layer "$name:$layer"
+    }
+    if {[regexp {^(call|frame)_} $name] && $cx > $middle} {
+      lappend wrong_half $name
+    }
+    if {[regexp {^(issue|ret)_} $name] && $cx < $middle} {
+      lappend wrong_half $name
+    }
+  }
+}
+result pin_sides [expr {[llength $wrong_side] == 0}] \
+  "[llength $wrong_side] pins on the wrong edge [lrange $wrong_side 0 5]"
+result pin_layers [expr {[llength $wrong_layer] == 0}] \
+  "[llength $wrong_layer] pins on a wrong layer (top $top_layer) [lrange $wrong_layer 0 5]"
+if {$level eq "csu_slice"} {
+  result pin_order [expr {[llength $wrong_half] == 0}] \
+    "call and frame west, issue and return east; [llength $wrong_half] out of place [lrange $wrong_half 0 5]"
+}
+
+set config_layer none
+if {[info exists ::env(FLOW_CONFIG)]} {
+  set handle [open $::env(FLOW_CONFIG)]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*export\s+MAX_ROUTING_LAYER\s*[?:]?=\s*(\S+)} $line -> value]} {
+      set config_layer $value
+    }
+  }
+  close $handle
+}
+result routing_layer [expr {$config_layer eq $top_layer}] "flow setting $config_layer, target $top_layer"
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+proc driver_of {iterm_or_net} {
+  set net $iterm_or_net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return $bterm
+    }
+  }
+  return ""
+}
+
+set require_chains [expr {[info exists ::env(CHAINS)] && $::env(CHAINS) == 1}]
+set flops {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match "DFF*" $master_name]} {
+    lappend flops [$inst getName]
+  }
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match "SDF*" [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+result scan_flops [expr {[llength $flops] == 0}] "$scan_flops scan flops, [llength $flops] non-scan flops [lrange $flops 0 3]"
+
+if {$require_chains} {
+  set lengths {}
+  set visited [dict create]
+  set broken {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set out [$block findBTerm "scan_out\[$chain\]"]
+    if {$out eq "NULL" || $out eq ""} {
+      lappend broken "scan_out\[$chain\] missing"
+      continue
+    }
+    set net [$out getNet]
+    set length 0
+    set reached_input 0
+    for {set step 0} {$step < 100000} {incr step} {
+      if {$net eq "NULL" || $net eq ""} {
+        break
+      }
+      set driver [driver_of $net]
+      if {$driver eq ""} {
+        break
+      }
+      if {[string match "*dbBTerm*" $driver]} {
+        set reached_input [string equal [$driver getName] "scan_in\[$chain\]"]
+        break
+      }
+      set inst [$driver getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[string match "SDF*" $master_name]} {
+        incr length
+        dict incr visited [$inst getName]
+        set net [[$inst findITerm SI] getNet]
+      } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
+        set net [[$inst findITerm A] getNet]
+      } else {
+        break
+      }
+    }
+    if {!$reached_input} {
+      lappend broken "chain $chain"
+    }
+    lappend lengths $length
+  }
+  set repeated 0
+  dict for {name count} $visited {
+    if {$count > 1} {
+      incr repeated
+    }
+  }
+  set covered [dict size $visited]
+  result scan_chains [expr {[llength $broken] == 0 && $covered == $scan_flops && $repeated == 0}] \
+    "lengths [join $lengths { }], $covered of $scan_flops scan flops on a chain, broken: [join $broken {, }]"
+} else {
+  puts "NOTE  scan_chains            not required at this stage"
+}
+
+if {$failures > 0} {
+  puts "check_floorplan: $failures failed"
+  exit 1
+}
+puts "check_floorplan: all passed"
+exit 0
