@@ -139,8 +139,18 @@ foreach inst $banks place $bank_place {
 }
 
 # =============================================================================
-# Keep-out
+# Keep-out and channels
 # =============================================================================
 
 # The monitor keep-out bars cells only, and routing may cross it.
 create_blockage -region [list $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
+
+# The channels between the slices of a row keep their rows, so that the
+# rows span the die and the core is the whole die. Their short rows would
+# collect stray logic far from the band, so global placement keeps out of
+# them. The blockages are soft because the rows' end caps lie under them,
+# which a hard blockage makes illegal.
+set channel_x0 $slice_w
+set channel_x1 [lindex [micron_box [lindex $slices 1]] 0]
+create_blockage -soft -region [list $channel_x0 0 $channel_x1 $slice_h]
+create_blockage -soft -region [list $channel_x0 $north_y $channel_x1 $die_h]

@@ -6,24 +6,6 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # =============================================================================
-# Rows of the band
-# =============================================================================
-
-# Outside the band the die holds only the slices and the channels between
-# them, which take no cells, so only rows wholly inside the band are kept.
-set band_y0 [expr {round($::env(SLICE_HEIGHT) * $dbu)}]
-set band_y1 [expr {[[$block getDieArea] yMax] - $band_y0}]
-set removed 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] < $band_y0 || [$box yMax] > $band_y1} {
-    odb::dbRow_destroy $row
-    incr removed
-  }
-}
-utl::info FLW 210 "$removed rows outside the band removed"
-
-# =============================================================================
 # Rows around the keep-out
 # =============================================================================
 
