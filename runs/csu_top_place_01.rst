@@ -61,22 +61,26 @@ fix of section 3, and the rerun on the grown slice outline.
 Figure                         First pass      LVT flops       Grown slice
 =============================  ==============  ==============  ==============
 Die (um)                       372 x 330       372 x 330       398.1 x 348.12
-Placed cells (no taps)         8,394           8,726           8,693
-Cell area (um2)                1,033           1,051           1,049
-Taps and end caps              3,739           3,739           3,905
-Utilization                    75.9%           75.9%           76.8%
-Band rows filled by cells      4.5%            4.5%            4.1%
-SLVT share of cells            2.9%            4.7%            3.6%
+Placed cells (no taps)         8,394           8,726           8,919
+Cell area (um2)                1,033           1,051           1,066
+Taps and end caps              3,739           3,739           5,817
+Utilization                    75.9%           75.9%           76.9%
+Band rows filled by cells      4.5%            4.5%            4.0%
+SLVT share of cells            2.9%            4.7%            6.2%
 Scan flops not in LVT          727             0               0
 Chain lengths (16 to 19)       362 362 360 85  362 362 360 85  362 362 360 85
 WNS at SS (ps)                 +3.1            +3.1            +3.1
 TNS at SS (ps)                 0               0               0
-Worst register path (ps)       +5.5            +61.5           +59.1
+Worst register path (ps)       +5.5            +61.5           +63.7
 Worst hold at SS (ps)          -26.5           -26.5           -26.5
 =============================  ==============  ==============  ==============
 
 Utilization counts cells, taps and the eight macros over the core (138,587
-um2 in the last pass). The slices alone take 72% of it.
+um2 in the last pass). The slices alone take 72% of it. The first two
+passes kept only the band's rows. The last keeps the channels' rows too,
+under soft placement blockages, so that the core read from the rows is the
+whole die, and repair put 72 inverters and buffers into the channels within
+21 um of the band.
 
 The worst setup paths of the last pass are the slices' ready outputs, which
 reach their ports through the abstract's arcs alone:
@@ -85,11 +89,11 @@ reach their ports through the abstract's arcs alone:
 
   ret_ready_q0 (output)                      772.00  768.88    3.12
   call_ready_q0 (output)                     737.00  732.13    4.87
-  u_csr_bus.read_count_q[25]/D              1187.97 1128.86   59.11
+  u_csr_bus.read_count_q[27]/D              1183.62 1119.91   63.71
 
 The worst register path runs from a bank arbiter's pointer through 20 gates
 to the read counter of the register bus. The banks' address inputs keep
-163 ps and the register-port crossings 402 ps of their one-period bound.
+218 ps and the register-port crossings 304 ps of their one-period bound.
 
 Every stage check passed: constraint queries, endpoints, the slice outline,
 slice and bank placement and orientation, slice pins on track, the
@@ -146,3 +150,9 @@ rests on them.
   is 4.1% full. The band's height is set by the banks, not by the cells.
 * The picture leaves the supply nets out and does not show the keep-out's
   blockage.
+* The project's floorplan target check, run by hand on the last pass's DEF
+  at the top level, passes outline, orientation, channels, keep-out, pin
+  layers and routing layer. It fails utilization (76.9% against its 70%,
+  where the slices alone take 72%), pin sides (its pattern for the
+  scheduler ports misses bus bits) and scan chains (it follows chains 0 to
+  3, which run through the slices, not the top's chains 16 to 19).
