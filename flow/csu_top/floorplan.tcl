@@ -61,11 +61,12 @@ set abstract_h [expr {[$slice_master getHeight] / double($dbu)}]
 if {abs($abstract_w - $slice_w) > 0.001 || abs($abstract_h - $slice_h) > 0.001} {
   utl::error FLW 206 "slice abstract is $abstract_w x $abstract_h um, the die was sized for $slice_w x $slice_h um"
 }
+
 # The slices fill the die to its edges, past the last whole row, where the
 # macro placer refuses them, so they are placed through the database. A
-# mirrored copy's M5 pins then lie half a pitch off the top's tracks, and
-# the copy is moved toward the channel onto them (0.024 um for slices 1
-# and 3).
+# mirrored copy's M5 pins can lie off the top's tracks, and the copy is
+# then moved toward the channel onto them (0.012 um for slices 1 and 3 of
+# the 193.05 um slice).
 set tech     [[ord::get_db] getTech]
 set m5_grid  [$block findTrackGrid [$tech findLayer M5]]
 set track_x  [lindex [$m5_grid getGridX] 0]
