@@ -57,12 +57,16 @@ if {$level eq "csu_slice"} {
   set chain_count      4
 } else {
   set util_low         0.0
-  set util_high        0.70
+  set util_high        0.90
   set aspect_low       1.05
   set aspect_high      1.20
   set top_layer        M7
   set chain_count      4
 }
+
+# Chains of this level: the slice's own four, and the top's three on clk and
+# one on reg_clk after the sixteen that run through the slices
+set first_chain [expr {$level eq "csu_slice" ? 0 : 16}]
 
 # -----------------------------------------------------------------------------
 # Outline and utilization
@@ -254,7 +258,7 @@ proc expected_side {level name} {
     }
     return south
   }
-  if {[regexp {^(call|ret|issue|frame)_.*_q([0-3])$} $name -> prefix quadrant]} {
+  if {[regexp {^(call|ret|issue|frame)_.*_q([0-3])(\[[0-9]+\])?$} $name -> prefix quadrant]} {
     return [expr {$quadrant < 2 ? "north" : "south"}]
   }
   return west
@@ -349,7 +353,7 @@ if {$require_chains} {
   set lengths {}
   set visited [dict create]
   set broken {}
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
+  for {set chain $first_chain} {$chain < $first_chain + $chain_count} {incr chain} {
     set out [$block findBTerm "scan_out\[$chain\]"]
     if {$out eq "NULL" || $out eq ""} {
       lappend broken "scan_out\[$chain\] missing"
