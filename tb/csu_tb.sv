@@ -114,6 +114,7 @@ module csu_tb;
     .reg_wdata  (reg_wdata), \
     .reg_rdata  (side``_reg_rdata)
 
+  // scan_out is left out of the comparison: stitched chains drive it in a netlist
   `CSU_OUTPUTS(dut)
   `CSU_OUTPUTS(ref)
 
@@ -418,10 +419,10 @@ module csu_tb;
   function automatic bit warp_idle(int q, int warp);
     if (depth[q][warp] != 0 || call_busy[q][warp] || ret_busy[q][warp])
       return 1'b0;
-    foreach (items[q][i])
+    for (int i = 0; i < items[q].size(); i++)
       if (items[q][i].warp == warp)
         return 1'b0;
-    foreach (pend[q][i])
+    for (int i = 0; i < pend[q].size(); i++)
       if (pend[q][i].warp == warp)
         return 1'b0;
     return 1'b1;
@@ -437,7 +438,7 @@ module csu_tb;
           levels = {levels, $sformatf(" w%0d:%0d", w, depth[q][w])};
       $display("quadrant %0d: %0d calls grouping, %0d lane sets running, %0d frames due, beat %0d, call_on %0d ret_on %0d, levels%s",
                q, pend[q].size(), items[q].size(), exp_frame[q].size(), beat_count[q], call_on[q], ret_on[q], levels);
-      foreach (items[q][i])
+      for (int i = 0; i < items[q].size(); i++)
         $display("  running: warp %0d level %0d mask 0x%08h due %0d nested %0d",
                  items[q][i].warp, items[q][i].level, items[q][i].mask, items[q][i].due, items[q][i].nested);
     end
@@ -525,8 +526,6 @@ module csu_tb;
 
     if (dut_fill_ready !== ref_fill_ready)
       mismatch("fill_ready", -1, 256'(ref_fill_ready), 256'(dut_fill_ready));
-    if (dut_scan_out !== ref_scan_out)
-      mismatch("scan_out", -1, 256'(ref_scan_out), 256'(dut_scan_out));
 
     if (compare_reg) begin
       if (dut_reg_ack !== ref_reg_ack)
@@ -774,7 +773,7 @@ module csu_tb;
     call_info[id] = call;
 
     if (beat == 2)
-      foreach (pend[q][i])
+      for (int i = 0; i < pend[q].size(); i++)
         if (pend[q][i].id == id) begin
           entry = pend[q][i];
           entry.index_cycle = cycle;
@@ -838,7 +837,7 @@ module csu_tb;
           if (stack[q][w][i].id != head.id && call_frame[stack[q][w][i].id] == frame)
             fail($sformatf("issue_frame_q%0d gives frame %0d to call %0d while call %0d holds it",
                            q, frame, head.id, stack[q][w][i].id));
-      foreach (exp_frame[q][i])
+      for (int i = 0; i < exp_frame[q].size(); i++)
         if ((i > 0 || frame_beat[q] <= 1) && call_frame[exp_frame[q][i]] == frame)
           fail($sformatf("issue_frame_q%0d gives frame %0d to call %0d before it was streamed back",
                          q, frame, head.id));
@@ -929,7 +928,7 @@ module csu_tb;
   function automatic void measure_group_rate();
     int waiting;
     waiting = 0;
-    foreach (pend[0][i])
+    for (int i = 0; i < pend[0].size(); i++)
       if (pend[0][i].index_cycle >= 0 && pend[0][i].index_cycle <= cycle - 12)
         waiting += popcount(pend[0][i].remaining);
     if (issue_ready[0] && ready_run >= 8 && waiting >= 8) begin
@@ -1414,7 +1413,7 @@ module csu_tb;
     do begin
       @(tick);
       found = 1'b0;
-      foreach (pend[q][i])
+      for (int i = 0; i < pend[q].size(); i++)
         if (pend[q][i].id == id)
           found = 1'b1;
       if (++waited > 2000)
