@@ -104,7 +104,7 @@ module csu_reg_port (
   // ---------------------------------------------------------------------------
 
   logic request_sync;
-  logic pending;
+  logic bus_req_q;
 
   csu_sync u_request_sync (
     .clk (clk),
@@ -112,26 +112,35 @@ module csu_reg_port (
     .q   (request_sync)
   );
 
-  // The access waits while the slices are in reset, and an access cut off by
-  // that reset is presented again once it ends.
-  assign pending   = bus_rst_n & request_sync & ~acknowledge_flag_q;
-  assign bus_req   = pending & core_rst_n;
+  // The request to the register bus is a flop, so that the far slices see it
+  // from a register. It waits while the slices are in reset, and an access
+  // cut off by that reset is presented again once it ends.
+  always_ff @(posedge clk) begin
+    if (!bus_rst_n) begin
+      bus_req_q          <= 1'b0;
+      acknowledge_flag_q <= 1'b0;
+      rdata_hold_q       <= 32'd0;
+    end else begin
+      if (bus_req_q && bus_ack) begin
+        bus_req_q          <= 1'b0;
+        acknowledge_flag_q <= 1'b1;
+        rdata_hold_q       <= bus_rdata;
+      end else if (bus_req_q && !core_rst_n) begin
+        bus_req_q <= 1'b0;
+      end else if (!bus_req_q && request_sync && !acknowledge_flag_q && core_rst_n) begin
+        bus_req_q <= 1'b1;
+      end
+      if (!request_sync && !(bus_req_q && bus_ack)) begin
+        acknowledge_flag_q <= 1'b0;
+      end
+    end
+  end
+
+  assign bus_req = bus_req_q;
 
   // Held reg_clk data, stable while the request flag is high
   assign bus_write = hold_write_q;
   assign bus_addr  = hold_addr_q;
   assign bus_wdata = hold_wdata_q;
-
-  always_ff @(posedge clk) begin
-    if (!bus_rst_n) begin
-      acknowledge_flag_q <= 1'b0;
-      rdata_hold_q       <= 32'd0;
-    end else if (pending && bus_ack) begin
-      acknowledge_flag_q <= 1'b1;
-      rdata_hold_q       <= bus_rdata;
-    end else if (!request_sync) begin
-      acknowledge_flag_q <= 1'b0;
-    end
-  end
 
 endmodule
