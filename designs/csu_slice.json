@@ -49,21 +49,18 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 10,
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
-      "+test=back_to_back",
-      "+test=deep_stack",
-      "+test=late_frame",
-      "+test=refill_push",
-      "+test=bank_contention",
-      "+test=fill_race",
-      "+test=register_port",
+      "+test=random +seed=1",
+      "+test=stress +seed=2",
+      "+test=groups",
+      "+test=stack",
       "+test=core_reset",
-      "+test=register_reset",
-      "+test=errors"
-    ]
+      "+test=reg_reset"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/csu_model_slice.sv",
