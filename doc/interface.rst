@@ -31,8 +31,8 @@ The following values fix the sizes used throughout this document.
 ==========  =====  ==========================================================
 Name        Value  Meaning
 ==========  =====  ==========================================================
-WARPS       16     resident warps per slice (legal 12 to 18, set at the first
-                   synthesis)
+WARPS       12     resident warps per slice (legal 12 to 18, set from the
+                   first full-size synthesis)
 LANES       32     lanes per warp
 FRAMES      64     frames per slice
 LEVELS      8      stack levels per warp
@@ -126,9 +126,12 @@ scheduler outputs are driven as in the slice.
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The slice has the scheduler ports without the suffix and the following ports
-toward the top. Its scheduler budgets are the top's plus 40 ps. Its ports
-toward the top have 60% of the period outside (750 ps), except the scan ports,
-which keep the top's 625 ps.
+toward the top. Its scheduler budgets are the top's plus 40 ps, except
+``call_ready``, which takes the top's 475 ps (section 4.1). Its ports toward
+the top have 60% of the period outside (750 ps), except the scan ports, which
+keep the top's 625 ps. Every port toward the top goes from the pin to a flop or
+from a flop to the pin, except ``rec_req_ready``, which the grouper uses in the
+cycle in which it arrives (section 4.2).
 
 =================  ===  =====  =====  ======  ======================================
 Port               Dir  Width  Clock  Budget  Description
@@ -141,7 +144,7 @@ Port               Dir  Width  Clock  Budget  Description
 ``scan_in``        in   4      clk    625 ps  chain inputs (stitched by the flow)
 ``scan_out``       out  4      clk    625 ps  chain outputs (stitched by the flow)
 ``call_valid``     in   1      clk    515 ps  call channel
-``call_ready``     out  1      clk    515 ps
+``call_ready``     out  1      clk    475 ps
 ``call_data``      in   256    clk    515 ps
 ``ret_valid``      in   1      clk    480 ps  return channel
 ``ret_ready``      out  1      clk    480 ps
@@ -164,11 +167,13 @@ Port               Dir  Width  Clock  Budget  Description
 ``rec_req_index``  out  10     clk    750 ps  record number
 ``rec_rsp_valid``  in   1      clk    750 ps  record response (no ready)
 ``rec_rsp_data``   in   128    clk    750 ps  record
-``csr_req``        in   1      clk    750 ps  register request, held until
-                                              ``csr_ack``
+``csr_req``        in   1      clk    750 ps  register request, registered at
+                                              the pin
 ``csr_write``      in   1      clk    750 ps  1 for a write
-``csr_addr``       in   8      clk    750 ps  byte address, bits 1:0 ignored
-``csr_wdata``      in   32     clk    750 ps  write data
+``csr_addr``       in   8      clk    750 ps  byte address, bits 7:2 registered
+                                              and used
+``csr_wdata``      in   32     clk    750 ps  write data, bits 4:0 registered
+                                              and used
 ``csr_rdata``      out  32     clk    750 ps  read data, valid with ``csr_ack``
 ``csr_ack``        out  1      clk    750 ps  one-cycle acknowledge
 =================  ===  =====  =====  ======  ======================================
@@ -238,7 +243,8 @@ and its data stay unchanged until the transfer.
 A beat counter in the slice expects a header when it is 0 and beat k when it
 is k (1 to 6). ``call_ready`` in cycle N is::
 
-   call_ready = ready_q AND NOT (beat counter = 0 AND refuse_q[call_data[4:0]])
+   call_ready = ready_q AND NOT (call_valid AND beat counter = 0
+                                 AND refuse_q[call_data[4:0]])
 
 ``ready_q`` is a flop. While the beat counter is 1 to 6 it is 1, so every beat
 after a taken header is taken in the first cycle in which it is valid. While
@@ -248,7 +254,9 @@ spill buffer is empty.
 
 ``refuse_q`` holds one flag for each 5-bit warp code. ``refuse_q[w]`` for cycle
 N is 1 when warp w's stack depth at the end of cycle N-1 is 8, and entries
-WARPS to 31 are always 0. This is the only path from an input to an output. A
+WARPS to 31 are always 0. The refusal term is gated by ``call_valid``, so
+``call_data`` may be unknown while ``call_valid`` is low without making
+``call_ready`` unknown. This is the only path from an input to an output. A
 refused header is not taken, and the REFUSED counter counts every cycle in
 which ``call_valid`` is high, the counter is 0, ``ready_q`` is 1 and the
 presented warp's flag is 1. The sender may withdraw or replace any header that
@@ -257,13 +265,15 @@ has not been taken.
 A header taken in cycle 0 is handled as follows, unless it is dropped as a bad
 call (section 6).
 
-* The frame allocator gives the lowest-numbered free frame f, which is marked
-  busy and has its frame-written bit cleared at the end of cycle 0.
+* The frame allocator gives the lowest-numbered frame f that is free at the
+  start of cycle 0. Frame f is marked busy and has its frame-written bit
+  cleared at the end of cycle 0. A frame freed in cycle 0 is offered from
+  cycle 1 on.
 * Index buffer b, chosen alternately 0, 1, 0, and so on, takes the call's
   warp, mask and frame f, with the remaining-lane mask equal to the active
   mask.
 * The warp's stack level is pushed in cycle 1 (section 4.3).
-* CALLS rises by one.
+* CALLS rises by one at the end of cycle 0.
 
 The index beats are written into buffer b as they are taken, and the buffer is
 ready to group at the end of the cycle in which index beat 1 is taken. Frame
@@ -325,8 +335,9 @@ issue transfers.
 
 ``ret_ready`` is a flop. It is 1 in cycle N when the pop queue's occupancy at
 the end of cycle N-1, plus one if a return was taken in cycle N-1, is below 4.
-A return taken in cycle M-1 is merged in cycle M. RETURNS counts every taken
-return.
+A return taken in cycle M-1 is merged in cycle M. RETURNS counts every
+return at the end of its merge cycle, one cycle after the transfer, errors
+included.
 
 A stack level holds the call mask, the returned mask, the return PC and the
 frame. Each warp has a depth of 0 to 8, and each lane of each warp has a depth
@@ -348,7 +359,9 @@ the call's mask, an empty returned mask, the return PC and frame f, and raises
 the warp's depth and the counters of the call's lanes by one. The old top, if
 any, is written to the stack macros through a one-entry spill buffer at the end
 of cycle P. Returns taken up to and including the header's cycle merge into the
-old level. Returns taken after it see the new level (section 8, item M4).
+old level. Returns taken after it see the new level (section 8, item M4), so
+the scheduler must not send a return from lanes of an outer level while a
+nested call of that warp is open (section 10).
 
 4.4 Issue channel
 ~~~~~~~~~~~~~~~~~
@@ -367,7 +380,8 @@ slots. Slot 0 is the header beat, and slots 1 to 4 read frame banks 0 to 3 at
 the frame's address. In cycle N the sequencer issues the head frame's next slot
 when all of these hold:
 
-* the head frame's frame-written bit is set at the start of cycle N;
+* the head frame's frame-written bit is set at the start of cycle N (this
+  holds for every slot, the header slot included);
 * one of three output credits is free (a credit is taken for every slot
   issued and returned at the end of every cycle with a frame transfer, and a
   credit returned at the end of cycle N-1 can be used in cycle N);
@@ -387,8 +401,8 @@ A fill enters a two-entry buffer at the end of its transfer cycle.
 ``fill_ready`` in cycle N is 1 when the buffer holds fewer than two fills at
 the end of cycle N-1, and 0 while the top is in reset. The oldest fill requests
 bank ``fill_addr[1:0]`` in every cycle from the one after it entered, and a
-granted fill writes the bank at the end of its grant cycle. FILL_COUNT counts
-grants to the fill buffer.
+granted fill writes the bank at the end of its grant cycle. FILL_COUNT rises
+by one at the end of every cycle with a grant to the fill buffer.
 
 4.7 Record request and response (slice to top)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -405,7 +419,8 @@ grant to g the pointer becomes (g+1) mod 5. The granted request leaves its
 buffer at the end of the cycle. A granted read drives the bank address in the
 grant cycle, the bank returns the record in the next cycle, the record is
 registered in that slice's response register at its end, and
-``rec_rsp_valid`` is high in the cycle after. READ_COUNT counts read grants.
+``rec_rsp_valid`` is high in the cycle after. READ_COUNT adds every read grant
+of a cycle at its end, up to four when the four banks grant reads together.
 
 Only the oldest request of a slice is arbitrated and every bank has the same
 latency, so a slice's responses return in request order. The slice sends a
@@ -433,26 +448,76 @@ DONE   When ``reg_req`` is sampled low and the synchronized acknowledge is
 =====  ====================================================================
 
 The address, direction and data are captured only once, at the edge that
-first samples ``reg_req`` high. The request flag crosses to ``clk`` through two
-flops. When the synchronized request is high, the core side's acknowledge flag
-is low and the slices are not in reset, the access is presented on the register
-bus and held until the addressed target answers. The read data are then held
-and the acknowledge flag rises, and it falls again when the synchronized
-request is low. The acknowledge flag crosses back through two ``reg_clk``
-flops. The handshake has no fixed latency, so the master must wait for
-``reg_ack``. ``reg_rdata`` is valid while ``reg_ack`` is high after a read, and
-is 0 after a write.
+first samples ``reg_req`` high, and they stay on the register bus until the
+next access. The request flag crosses to ``clk`` through two flops. The core
+side drives the register bus request from a flop and keeps an acknowledge flag,
+as follows.
+
+* The request flop rises at the end of a cycle in which it is low, the
+  synchronized request is high, the acknowledge flag is low and the slices'
+  reset (the copy of the flop that drives each slice's ``rst_n``) is high.
+* When the addressed target's acknowledge is high while the request flop is
+  high, the request flop falls, the acknowledge flag rises and the read data
+  are held, all at the end of that cycle. An acknowledge is taken only while
+  the request is presented.
+* When the slices' reset is low in a cycle in which the request is presented
+  and no acknowledge arrives, the request flop falls at the end of that cycle.
+  It rises again by the first rule once the slices' reset is high.
+* The acknowledge flag falls at the end of a cycle in which the synchronized
+  request is low and no acknowledge is taken.
+
+The acknowledge flag crosses back through two ``reg_clk`` flops. The table
+below gives the sequence of an access to a slice register with no reset and no
+wait, with ``clk`` edges counted from the first edge after the request flag
+rises. An access to a top register or an unmapped window is answered one
+``clk`` cycle sooner, because the top's targets have no pin register.
+
+======  =========  ===========================================================
+Step    Clock      Event
+======  =========  ===========================================================
+1       reg_clk    ``reg_req`` sampled high in IDLE, request flag high
+2       clk 1, 2   request flag through the synchronizer
+3       clk 3      request flop high (``csr_req`` from this edge)
+4       clk 4      ``csr_req`` registered in the slice, access cycle begins
+5       clk 5      write made and read data registered in the slice,
+                   ``csr_ack`` high from this edge
+6       clk 6      acknowledge taken: request flop low, acknowledge flag high,
+                   read data held
+7       reg_clk    two edges through the synchronizer, then at the third
+                   edge after the flag rises ``reg_rdata`` is loaded,
+                   ``reg_ack`` rises, the request flag falls and the port goes
+                   to DONE
+8       clk        two edges through the synchronizer, then at the third the
+                   acknowledge flag falls
+9       reg_clk    at the third edge after the flag falls, with ``reg_req``
+                   sampled low, ``reg_ack`` falls and the port goes to IDLE
+======  =========  ===========================================================
+
+A synchronizer whose first flop samples its input while it changes can add
+one edge to steps 2, 7 and 8. The handshake therefore has no fixed latency,
+and the master must wait for ``reg_ack``. ``reg_rdata`` is valid while
+``reg_ack`` is high after a read, and is 0 after a write.
 
 4.9 Register bus (top to slice)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``csr_req`` is held high with ``csr_write``, ``csr_addr`` and ``csr_wdata``
-stable until ``csr_ack``. In a cycle with ``csr_req`` high and ``csr_ack`` low,
-the access is made. A write takes effect at the end of that cycle, and read
-data are taken from the registers as they stand in that cycle. ``csr_ack`` is
-high for one cycle, the next, with ``csr_rdata``. It is never high in two
-consecutive cycles. ``csr_rdata`` is 0 after a write and whenever ``csr_ack``
-is low. The top's own registers and the unmapped windows answer the same way.
+stable until ``csr_ack``, unless the slices' reset withdraws it (section 4.8).
+The slice registers ``csr_req``, ``csr_write``, ``csr_addr[7:2]`` and
+``csr_wdata[4:0]`` at its pins, and keeps a done flag. An access is made in a
+cycle in which the registered request is high and the done flag is low, which
+is the cycle after ``csr_req`` is first high. A write takes effect at the end
+of that cycle, and a read returns the value that the register holds at the
+start of that cycle. ``csr_ack`` is high for one cycle, the next, with
+``csr_rdata``. The done flag rises at the end of the access cycle and holds off
+a second access until the registered request has been seen low, because the
+registered request is still high for one cycle after ``csr_ack``. ``csr_ack``
+is therefore never high in two consecutive cycles. ``csr_rdata`` is 0 after a
+write and whenever ``csr_ack`` is low.
+
+The top's own registers and the unmapped windows answer by the same rules
+without the pin register: the access is made in the first cycle in which the
+request is presented, and the acknowledge is high in the next.
 
 ------------
 5. Registers
@@ -479,7 +544,8 @@ is low. The top's own registers and the unmapped windows answer the same way.
 5.2 Top registers
 ~~~~~~~~~~~~~~~~~
 
-The top's registers are reset by the core reset. Offsets in the top window
+The top's registers, FILL_COUNT and READ_COUNT included, are reset by the core
+reset. Offsets in the top window
 that are not listed are reserved, and their response is not fixed by this
 revision, so the testbench must not depend on it.
 
@@ -490,14 +556,15 @@ Offset   Name        Access  Reset         Content
 0x004    SCRATCH     RW      0x00000000    32 bits, no function
 0x008    FILL_COUNT  RO      0x00000000    fills granted
 0x00C    READ_COUNT  RO      0x00000000    record reads granted
-0x010    CONFIG      RO      0x00000010    WARPS
+0x010    CONFIG      RO      0x0000000C    WARPS
 =======  ==========  ======  ============  =================================
 
 5.3 Slice registers
 ~~~~~~~~~~~~~~~~~~~
 
 Each slice has the registers below, reset by the core reset. Counters are 32
-bits and wrap. Other offsets read 0, and writes to them or to RO registers are
+bits and wrap, and each event is counted at the end of the cycle in which it
+happens. Other offsets read 0, and writes to them or to RO registers are
 ignored.
 
 ======  ==============  ======  ==========  ========================================
@@ -505,13 +572,13 @@ Offset  Name            Access  Reset       Content
 ======  ==============  ======  ==========  ========================================
 0x00    CALLS           RO      0           headers taken, bad calls excluded
 0x04    GROUPS          RO      0           issue transfers
-0x08    RETURNS         RO      0           returns taken, errors included
+0x08    RETURNS         RO      0           returns merged, errors included
 0x0C    POPS            RO      0           levels popped
 0x10    REFUSED         RO      0           cycles with a header refused by the
                                             per-warp term
 0x14    ERR_STATUS      RW1C    0           bit 0 RET_LANE, 1 RET_EMPTY,
                                             2 RET_WARP, 3 BAD_CALL, 4 BAD_INDEX
-0x18    ERR_COUNT       RO      0           protocol errors
+0x18    ERR_COUNT       RO      0           error events, up to three a cycle
 0x1C    FREE_FRAMES     RO      64          free frames, 0 to 64
 0x20    DEBUG_WARP      RW      0           bits 4:0, warp for the debug reads
 0x24    DEBUG_DEPTH     RO      0           depth of DEBUG_WARP, 0 if DEBUG_WARP
@@ -523,16 +590,16 @@ Offset  Name            Access  Reset       Content
 ======  ==============  ======  ==========  ========================================
 
 A bit of ERR_STATUS is cleared by writing 1 to it. When an error sets a bit in
-the same cycle as a write clears it, the bit stays set. DEBUG_CALL and
-DEBUG_RETURNED are exact only when no call, return or pop for that warp
-happened in the previous 3 cycles.
+the same cycle as a write clears it, the bit stays set. DEBUG_DEPTH,
+DEBUG_CALL and DEBUG_RETURNED are exact only under the limit of section 10.
 
 ---------
 6. Errors
 ---------
 
-Every error sets its bit in ERR_STATUS and raises ERR_COUNT by one. The slice
-carries on, and no error stops a channel.
+Every error sets its bit in ERR_STATUS. ERR_COUNT adds every error event of a
+cycle, which is at most three (one return error, a bad call and a bad index).
+The slice carries on, and no error stops a channel.
 
 The errors that a slice detects, and what it does with each, are listed
 below.
@@ -575,7 +642,8 @@ below.
 ~~~~~~~~~~~~~~~~~~~
 
 Each reset pin is sampled as data by a two-flop synchronizer, so a pulse that
-the synchronizer does not sample has no effect. Every flop has a synchronous
+the synchronizer does not sample has no effect. Each reset must be held for at
+least three cycles of its own clock (section 10). Every flop has a synchronous
 reset, and every clock gate is enabled while its domain is in reset.
 
 * ``rst_n`` is synchronized on ``clk`` and resets the top's ``clk`` logic: the
@@ -616,14 +684,16 @@ data outputs                            don't-care while their valid is 0
 ======================================  =======================================
 
 In the first cycle after the first edge that samples a slice's ``rst_n`` high,
-every slice output still has its reset value. The ready outputs rise at the end
-of that cycle, so a call or return presented in that first cycle is taken in
-the second (unless something else holds it off). At the top, ``fill_ready``
-and ``rec_req_ready`` follow the occupancy rule of sections 4.6 and 4.7 from
-the first cycle after the top's reset ends, which is one cycle before the
-slices leave reset. A register access made in the first cycle after the
-slices' reset ends is answered normally and reads the values after reset (for
-example FREE_FRAMES = 64).
+every slice output still has its reset value, and ``call_ready`` and
+``ret_ready`` stay low. They rise at the end of that cycle, so a call or return
+presented in that first cycle is taken in the second (unless something else
+holds it off). At the top, ``fill_ready`` and ``rec_req_ready`` follow the
+occupancy rule of sections 4.6 and 4.7 from the first cycle after the first
+edge that samples the top's reset high, which is one cycle before the slices
+leave reset. The register bus presents a request to a slice at the earliest in
+the first cycle after the slices' reset ends, so the slice's access cycle is
+the second. The access is answered normally and reads the values after reset
+(for example FREE_FRAMES = 64).
 
 7.3 Register port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -656,14 +726,19 @@ while the access is at each point of its progress.
      - The request is ignored or withdrawn. No access is made. If
        ``reg_req`` is still high after the reset, a new access is made.
    * - Presented on the register bus, not yet answered
-     - The request is withdrawn for the time of the reset, with
-       ``csr_req``, address and data held, and presented again after the
-       slices leave reset. A write that took effect just before the reset is
-       undone by the target's reset and made again.
-     - The access is withdrawn. A write already made stays made. No
+     - ``csr_req`` falls at the end of the first cycle in which the slices'
+       reset is low, with address and data held, and is presented again
+       after the slices leave reset. The target's reset wins over an access
+       in the same cycle, so the access is made once, after the reset. An
+       access acknowledged in the cycle in which the reset arrives completes
+       with its read data, and what it wrote is then cleared by the reset,
+       as every writable register is.
+     - The request is withdrawn. A slice that has already registered the
+       request still makes the access, and a write made stays made. No
        ``reg_ack`` is given for it.
    * - Answered on the core side, ``reg_ack`` not yet high
-     - The held data are kept and the access completes with them.
+     - The held data are kept and the access completes with them. The
+       target's reset may clear what a write made.
      - The held data and acknowledge are cleared, and ``reg_ack`` stays 0.
        A write already made stays made.
    * - ``reg_ack`` high, or returning to zero
@@ -735,9 +810,9 @@ below with its outcome.
        pops wait behind it, because frames leave in pop order.
    * - M8
      - A frame freed and a header taken in one cycle
-     - The allocator chooses among the frames free at the end of the previous
+     - The allocator takes the lowest frame free at the start of the header's
        cycle, which is also what ``ready_q`` checked. The frame freed in that
-       cycle can be allocated from the next cycle on.
+       cycle is offered from the next cycle on.
    * - M9
      - A fill write and a read of one record
      - They are ordered by their grants at the record bank. A read granted
@@ -756,15 +831,15 @@ below with its outcome.
      - As in section 7.4.
    * - M12
      - A core reset during a register access
-     - ``csr_req``, address and data are held until ``csr_ack``. An access that
-       is unanswered at a core reset is presented again after the slices
-       leave reset.
+     - ``csr_req`` is withdrawn while the slices' reset is asserted, with the
+       address and data held, and an access that is unanswered at the reset
+       is presented again after the slices leave reset (section 7.4).
    * - M13
      - An error and a write clearing its ERR_STATUS bit in one cycle
      - The bit stays set.
    * - M14
      - A register read in a cycle in which the counter changes
-     - The read returns the value held during the access cycle, and the
+     - The read returns the value at the start of the access cycle, and the
        event is counted at its end.
    * - M15
      - A header for a warp at depth 8 and a pop of that warp in one cycle
@@ -783,3 +858,30 @@ depth 0 is refused while four or fewer frames are free. The term joins
 present a call from another warp instead, and it is formed like the base term
 from the state at the end of the previous cycle. Headers of warps at depth 1
 or more are taken while at least one frame is free, as in the base revision.
+
+--------------------------
+10. Limits on the sender
+--------------------------
+
+The design is correct only while its environment keeps to the limits below.
+The testbench keeps to them, and its model gives no outcome outside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Limit
+     - Reason
+   * - Each of ``rst_n`` and ``reg_rst_n`` is held low for at least three
+       cycles of its own clock.
+     - Each pin is sampled as data by a two-flop synchronizer, and a shorter
+       pulse may not reach every flop of its domain.
+   * - While a nested call of a warp is open, the scheduler sends no return
+       from lanes of an outer level of that warp.
+     - Such a return is a protocol error. It fails the lane check (RET_LANE)
+       and is dropped, so its lanes are not recorded in the outer level.
+   * - DEBUG_DEPTH, DEBUG_CALL and DEBUG_RETURNED are read only when the warp
+       in DEBUG_WARP has had no call, return or pop for three cycles.
+     - The debug reads come straight from the warp's top-entry flops and
+       depth, which can lag the warp's stack while a return, push or pop of
+       that warp is in progress.
