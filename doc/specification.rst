@@ -14,8 +14,9 @@ The callable-shader invocation unit (CSU) sits in each shader core between the
 four warp schedulers and the call path. It contains four call slices, one for
 each scheduler quadrant, and a shared top that holds the shader-table records,
 the fill channel and the register port. It is built in ASAP7 for 800 MHz at the
-slow corner (SS, 0.63 V, 100 C), with about 121,000 placed cells and 28 SRAM
-macros.
+slow corner (SS, 0.63 V, 100 C), with about 139,000 synthesized cells (four
+slices of 33,299 and a top of 5,745 in the synthesis of commit a6ba000) and 28
+SRAM macros.
 
 A slice takes a call from a warp as seven 256-bit beats. It allocates one of 64
 frames for the caller's per-lane words, pushes a level on that warp's
@@ -35,14 +36,15 @@ marked *(estimate)* rest on the typical-only timing models of the SRAM macros.
 --------------------------------------
 
 The unit is built in two levels. The slice is hardened once and placed four
-times.
+times. The planned sizes below are those of section 6.3, corrected from the
+first synthesis.
 
 =====  =============  ========================  =================  ==============================
 Level  Module         Instances                 Planned cells      Macros
 =====  =============  ========================  =================  ==============================
-Slice  ``csu_slice``  ``u_slice0`` to           27,000 each        4 x ``fakeram7_64x256``,
+Slice  ``csu_slice``  ``u_slice0`` to           33,000 each        4 x ``fakeram7_64x256``,
                       ``u_slice3``                                 2 x ``fakeram7_128x64``
-Top    ``csu_top``    one                       13,000 of its own  4 x ``fakeram_256x128``
+Top    ``csu_top``    one                       5,700 of its own   4 x ``fakeram_256x128``
 =====  =============  ========================  =================  ==============================
 
 Two clocks and two resets enter the top. The slice sees only ``clk``, its own
@@ -82,7 +84,7 @@ inactive.
 ~~~~~~~~~
 
 The slice is built from the units below, each in its own module. Their state is
-sized for WARPS = 16.
+sized for WARPS = 12.
 
 ====================  =====================  ================================================
 Unit                  Module                 State
@@ -141,7 +143,7 @@ Cycle  Slice                                           Top
 The return merge and the grouper each close on themselves in one cycle, and
 both must stay cycle-exact against the reference model.
 
-The merge selects the warp's top level from the 16 sets of top-entry flops (or
+The merge selects the warp's top level from the 12 sets of top-entry flops (or
 the refill data of the previous cycle's pop), ORs in the return mask, compares
 the 32-bit result with the call mask, and writes back either the merged level
 or the pop with the next level. A return to the same warp in the next cycle
@@ -153,11 +155,12 @@ lane's 16-bit index, compares it with all 32 indices, and clears the matching
 lanes from the mask. Each index buffer carries its own call's warp, mask and
 frame, so a group always issues with its own call's context.
 
-Both loops reach across 512 index bits and 16 warps of stack state, which
+Both loops reach across 512 index bits and 12 warps of stack state, which
 placement would pull toward the frame banks. The grouper and the stack's top
 entries are therefore held in the centre of the slice by a placement guide
-(section 7.1). The final path and slack of each loop will be taken from the
-first routed slice.
+(section 7.1). At placement (run csu_slice_place_03) the grouper's loop has
++89.1 ps and the merge +116.1 ps of setup slack at SS. The routed figures are
+still to come (section 13).
 
 3.4 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -169,10 +172,10 @@ The rates and depths of the slice follow from the pipeline above.
   The rate holds while a frame and an index buffer are free and the spill
   buffer is empty. A buffer is freed when its last group is formed, so two
   buffers keep the rate while calls average no more than seven groups and the
-  issue channel is not held off. The sustained workload run (planned:
-  ``+test=workload``) measures the interval against the limit of 7.
+  issue channel is not held off. The workload run measures the interval
+  against the limit of 7 (section 12).
 * **First issue, 9 cycles.** The first group's ``issue_valid`` is high in
-  cycle 9 against the limit of 12. The three spare cycles are kept for
+  cycle 9 against the limit of 12, as the workload run measures. The three spare cycles are kept for
   repeater stages on the record path, should the route across the top's band
   not close in one cycle *(estimate)*.
 * **Credits, 6.** A group takes a credit when it is formed in cycle N and
@@ -236,9 +239,22 @@ Record banks      ``fakeram_256x128``     16.72 x 84.00    256    128   4 at the
 ================  ======================  ===============  =====  ====  ============  ==========
 
 Frame bank k holds frame beat k at the frame's number. A stack level is 102
-bits (call mask, returned mask, return PC and frame) across the two stack
-macros side by side, at address warp x 8 + level - 1 for up to 16 warps and
-warp x 7 + level - 1 for 17 or 18. Record r is in bank r[1:0] at word r[9:2].
+bits across the two stack macros side by side, laid out as shown below. The
+first macro holds bits 63:0 and the second bits 101:64.
+
+========  ==============
+Bits      Field
+========  ==============
+31:0      call mask
+63:32     returned mask
+95:64     return PC
+101:96    frame
+========  ==============
+
+A warp's top level is held in flops, and levels below it are saved at address
+warp x 8 + level, with level 0 the bottom. The stride of 8 holds up to 16
+warps, and 17 or 18 warps would need a stride of 7. Record r is in bank r[1:0]
+at word r[9:2].
 
 Every macro has its pins on one long edge on M4 and its supply rails on M4
 across the macro. Every macro is therefore kept upright (R0 or MY), so that
@@ -254,56 +270,66 @@ top has 552.
 6.1 Slice area and outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slice's placed area is estimated from the planned cell counts and the
-hold repair at the SRAM inputs, as follows.
+The slice's outline is set for 54% utilization after routing, counting cells,
+taps and macros over the core. The area after routing is estimated from the
+synthesized netlist of WARPS = 12 (33,299 cells, 7,429 flops) as follows, as in
+run csu_slice_place_02.
 
-====================================================  ==========  ==============
-Item                                                  Cells       Area (um2)
-====================================================  ==========  ==============
-Scan flops at 0.36 um2                                6,000       2,160
-Other cells at 0.08 um2                               21,000      1,680
-Hold cells, two at each of 1,202 SRAM inputs          2,400       180
-Clock tree and other repair, 10%                      --          400
-Sum                                                   --          4,420
-Carried in the outline                                --          4,700
-Macros                                                --          6,950
-====================================================  ==========  ==============
+===========================================================  ==========
+Item                                                         Area (um2)
+===========================================================  ==========
+Synthesized cells                                            4,762
+Scan swap, DFFHQNx1 to SDFHx1 (0.073 each)                   542
+Taps and end caps (about 2,000)                              60
+Port buffers and repair at placement (about 4%)              200
+Clock tree (about 400 buffers)                               60
+Hold cells at the 1,202 SRAM inputs (three BUFx2 each)       263
+Setup and hold repair elsewhere (about 8%)                   400
+Cells after routing                                          6,287
+Macros (4 x 1,556 and 2 x 361)                               6,947
+Total                                                        13,234
+===========================================================  ==========
 
-The hold cells are costed at the 0.073 um2 of the smallest LVT buffer
-(BUFx2). The 4,700 um2 that the outline carries also covers the upper end of
-two to five delay cells an input, about 440 um2 of hold cells *(estimate)*. The
-macros are 4 x 1,556 plus 2 x 361 um2. At 54% utilization the core needs
-(4,700 + 6,950) / 0.54, about 21,600 um2, which the first outline of
-180 x 120 um gives at the customer's 3:2. The core is held two rows inside that
-outline (178.85 x 118.80 um), which puts the estimate at 54.8%. Utilization
-counts cells, taps and macros over the core. The outline is set again from the
-routed cell area at RTL freeze.
-
-The state listed in section 3.1 comes to about 8,000 flops at WARPS = 16
-(2,048 in the lane depth counters, 1,630 in the stack's top entries, 1,180 in
-the index buffers, 1,340 in the issue unit and 1,150 in the frame return),
-against the plan's 6,000. At 0.36 um2 the difference is about 720 um2, which
-would put the first outline near 57%. The first synthesis will settle the
-count.
+At 54% the core needs 24,507 um2, which as a 3:2 rectangle is 191.7 x 127.8 um.
+Rounded to whole sites and rows, the core is 3,555 sites by 474 rows, 191.97 x
+127.98 um (24,569 um2). With two rows of margin on each side the slice is
+193.05 x 129.06 um. The routed slice of run csu_slice_route_05 came to 6,282
+um2 of cells and 53.8% utilization in this outline.
 
 6.2 Top outline
 ~~~~~~~~~~~~~~~
 
-The top is 372 x 330 um. Its width is two slices and one channel
-(2 x 180 + 12), and its height is two slices and the band between the rows
-(2 x 120 + 90). The band is 90 um because the record banks stand upright and
-are 84.00 um tall, which leaves 3 um above and below them. The monitor's
-25 x 25 um keep-out is centred on the horizontal centre line (330 / 2 = 165)
-a third of the width in from the east edge (372 - 124 = 248), at (248, 165).
-It covers x 235.5 to 260.5 and y 152.5 to 177.5, inside the band (y 120 to
-210).
+The top's die is computed from the slice's outline. Its width is two slices
+and a 12 um channel (2 x 193.05 + 12 = 398.1 um), and its height is two slices
+and the band between the rows (2 x 129.06 + 90 = 348.12 um). The band is 90 um
+because the record banks stand upright and are 84.00 um tall, which leaves
+3 um above and below them. The monitor's 25 x 25 um keep-out is centred on the
+horizontal centreline (348.12 / 2 = 174.06) a third of the width in from the
+east edge (398.1 - 132.7 = 265.4), at (265.4, 174.06). It covers x 252.9 to
+277.9 and y 161.56 to 186.56, inside the band (y 129.06 to 219.06). The last
+pass of run csu_top_place_01 placed the top on this die.
 
 6.3 Sizing
 ~~~~~~~~~~
 
-WARPS, the number of resident warps a slice, is the sizing parameter. It is 16
-until the first synthesis, within the accepted range of 12 to 18. The slice's
-cell count will be recorded here at the first synthesis, and WARPS set from it.
+WARPS, the number of resident warps a slice, is the sizing parameter, with an
+accepted range of 12 to 18. The stack's top entries and the lane depth
+counters scale with it and hold most of the flops. The first full-size
+synthesis gave the figures below against the planned 27,000 cells (synthesis
+of commit c9e02b9, which set WARPS).
+
+=====  =======  ======
+WARPS  Cells    Flops
+=====  =======  ======
+16     38,486   8,380
+12     32,930   7,428
+=====  =======  ======
+
+WARPS is 12, the accepted value nearest the plan. The latest synthesis (commit
+a6ba000) gives 33,299 cells and 7,429 flops a slice, so the planned size is
+corrected to about 33,000 cells a slice. The same synthesis gives the top's
+own logic 5,745 cells, below its estimate of 13,000, and the top's planned
+size is corrected to about 5,700 cells.
 
 ------------
 7. Floorplan
@@ -314,13 +340,13 @@ cell count will be recorded here at the first synthesis, and WARPS set from it.
 
 The slice's scheduler ports lie on its north edge on M5, with call and frame
 toward the west and issue and return toward the east. They are 729 pins (call
-258, return 39, issue 173, frame 259), so about 0.25 um of edge a pin. The
+258, return 39, issue 173, frame 259), so about 0.26 um of the core edge a pin. The
 record, register bus, clock, reset and scan ports lie on the south edge, 227
 pins.
 
 Two frame banks stand stacked in each south corner, flush with the core edges,
-with their pins facing the centre. They are 93.6 um tall and 33.25 um wide, so
-113.5 um of width stays free between them. The stack macros sit beside the
+with their pins facing the centre. Each stack is 33.25 um wide, so 125.47 um of
+the core's width stays free between them. The stack macros sit beside the
 merge logic, south of the centre. A placement guide holds the grouper and the
 stack's top entries compact in the centre, and room is left beside the
 allocator and the intake for the late change (section 11).
@@ -328,8 +354,11 @@ allocator and the intake for the late change (section 11).
 7.2 Top
 ~~~~~~~
 
-Slices 0 and 1 form the north row and slices 2 and 3 the south row, with a
-12 um channel between the slices of a row. Slices 2 and 3 are mirrored about
+The top uses the die of section 6.2. Slices 0 and 1 form the north row and
+slices 2 and 3 the south row, with a 12 um channel between the slices of a
+row. Slices 1 and 3 stand 0.012 um in from the east edge, which puts the pins
+of a mirrored slice on the top's tracks and leaves channels of 11.988 um (run
+csu_top_place_01). Slices 2 and 3 are mirrored about
 the horizontal axis and slices 1 and 3 about the vertical axis, so that every
 slice's scheduler edge faces the die edge. The scheduler channels of slices 0
 and 1 therefore leave by the north edge and those of slices 2 and 3 by the
@@ -355,8 +384,8 @@ current runs only a short way through its own straps and rails. At 0.63 V the
 shares are 5.0 mV and 13.9 mV. The analysis counts 4 mW for each 64x256 macro,
 2 mW for each 128x64 and 5 mW for each 256x128, which is 20 mW of macros in
 each slice and 20 mW in the top's own band. The logic's power will come from
-the activity of the sustained workload run (planned: ``+test=workload``), and
-the drop figures from the power grid analysis of sign-off.
+the activity of the workload run (section 12), and the drop figures from the
+power grid analysis of sign-off.
 
 ---------
 9. Timing
@@ -385,8 +414,11 @@ SRAM clock pins hang on the register tree.
 The customer gives the top's scheduler budgets. The slice's scheduler ports
 take the top's budget plus 40 ps, which covers the arrival mismatch and the
 variation that the top's tree leaves between the slice's registers and the
-top's mean. The slice's ports toward the top are flop to pin or pin to flop,
-and take 60% of the period outside, 750 ps. The table below gives what each
+top's mean. The slice's ports toward the top take 60% of the period outside,
+750 ps. Each of them runs from the pin to a flop or from a flop to the pin,
+except ``rec_req_ready``, which the grouper uses in the cycle in which it
+arrives to decide whether the group register can load. Its 462 ps inside the
+slice therefore include the grouper's load decision. The table below gives what each
 budget leaves inside the slice for a path from an input to a register, or from
 a register to an output, after the setup uncertainty.
 
@@ -400,11 +432,16 @@ frame                          560       600         612
 record, register bus, reset    --        750         462
 =============================  ========  ==========  =================
 
-``call_ready`` has the only path from an input to an output, the decode of the
-presented warp against ``refuse_q``. It has 1,250 - 515 - 515 - 38 = 182 ps
-inside the slice, and 262 ps across the top. The call-ready pin, the warp bits
-of ``call_data`` and the ``refuse_q`` flops are placed together for that
-reason. The flat timing script checks these paths across both levels at every
+``call_ready`` has the only path from an input to an output, the decode of
+``call_valid`` and the presented warp (``call_data[4:0]``) against
+``refuse_q``. That path meets no slice register, so it needs no margin for the
+arrival of the slice's clock, and ``call_ready`` takes the top's 475 ps output
+budget without the 40 ps. The top's two budgets leave 1,250 - 475 - 475 - 38 =
+262 ps, of which the slice's decode gets 1,250 - 515 - 475 - 38 = 222 ps and
+the top's wires 40 ps. The registered part of ``call_ready`` (from ``ready_q``
+and ``refuse_q``) keeps its full budget. The call-ready pin, the warp bits of
+``call_data`` and the ``refuse_q`` flops are placed together for that reason.
+The flat timing script checks these paths across both levels at every
 corner.
 
 The register port's crossings and the paths from the two reset pins to their
@@ -418,12 +455,21 @@ samples them.
 
 Every flop is a scan flop. The slice has 4 chains, which the top brings out as
 chains 0 to 15. The top adds 3 chains on ``clk`` and 1 on ``reg_clk``, 20 in
-all. No chain ends on a synchronizer's first stage. The chain lengths will come
-from the first synthesis.
+all. No chain ends on a synchronizer's first stage. The chain lengths are
+given below, from the placed slice (run csu_slice_place_02) and the placed top
+(run csu_top_place_01).
+
+===========  ==========================
+Chains       Flops
+===========  ==========================
+Slice 0-3    1,858, 1,858, 1,858, 1,855
+Top 16-18    362, 362, 360
+Top 19       85
+===========  ==========================
 
 Clock gates (``csu_clock_gate``, an ICG whose test enable is ``scan_en``) gate
 each warp's stack top entry, each warp's lane depth counters and each index
-buffer, 34 gates a slice at WARPS = 16. Each enable is the unit's write enable
+buffer, 26 gates a slice at WARPS = 12. Each enable is the unit's write enable
 or the reset.
 
 -------------------
@@ -439,7 +485,7 @@ banks, within 250 cells added or moved in each slice.
 The stall term joins the per-warp refusal term ``refuse_q``, so the refusal
 happens before the header is taken and the scheduler can present a nested call
 from another warp instead. Because the term enters ``refuse_q`` at its flop
-input, the 182 ps path from ``call_data`` to ``call_ready`` is unchanged. The
+input, the 222 ps path from ``call_data`` to ``call_ready`` is unchanged. The
 clock tree stays frozen, and the new flops join existing clock leaves and scan
 chains. The base floorplan leaves room beside the allocator and the intake, and
 the base revision closes the refusal path with slack.
@@ -449,21 +495,110 @@ the frozen database, with its RTL as a patch, and has its own sign-off with the
 same limits. Both revisions are delivered. The CSU Interface Specification,
 section 9, gives the change as seen at the call channel.
 
+----------------
+12. Verification
+----------------
+
+12.1 Testbench
+~~~~~~~~~~~~~~
+
+The testbench drives ``csu_top`` and the reference model side by side from
+the same inputs and compares every output but ``scan_out`` in every cycle. The
+model is cycle-exact at the ports of the top and serves as the scoreboard's
+reference, and the testbench also checks the channel rules of the CSU Interface
+Specification and keeps its own record of every call, group, return and frame.
+Scheduler agents on each quadrant send calls and returns, hold ``issue_ready``
+and ``frame_ready`` low at random, and a fill agent and a register master run
+beside them. After power-up every run fills all 1,024 records, and at its end
+it checks the registers. The runs below are those of the bench, and each passes
+only when it prints its pass line.
+
+==========================  ===============================================
+Run                         Content
+==========================  ===============================================
+``+test=workload``          uncontended calls of 1 to 4 groups on each
+                            quadrant, timed for the first issue; 3,000 cycles
+                            of calls on all quadrants, timed for the call
+                            interval; calls of 32 groups with ``issue_ready``
+                            held low at random, with the issue rate measured
+``+test=random +seed=1``    6,000 cycles of mixed traffic with nesting up to
+                            8 levels, pauses, withdrawn headers, refills and
+                            register accesses
+``+test=stress +seed=2``    the same with longer pauses and latencies, more
+                            nesting and more stalls
+``+test=groups``            back-to-back calls of 7, 8 and 32 groups; bad
+                            calls and bad returns; bad indices; a fill swept
+                            against a read of the same record; all four
+                            slices on one record bank
+``+test=stack``             a warp at 8 levels; frame beats after the pop; a
+                            push 0 to 3 cycles after a pop; the frame reserve
+                            case; returns across pops; sibling returns
+                            beside a nested header
+``+test=core_reset``        core resets in mid-traffic, a warp reset at three
+                            levels, and a core reset swept over 48 offsets of
+                            a register access
+``+test=reg_reset``         register-port resets swept over 48 offsets of an
+                            access in mid-traffic
+==========================  ===============================================
+
+The four-state reset check (``make xprop``) runs the RTL in four states with
+every flop unknown at start and every data input unknown while its valid is
+low, and fails on any unknown control output in the 200 cycles after reset.
+
+12.2 Results
+~~~~~~~~~~~~
+
+The sign-off bench run on commit 029ca9a passed all seven runs. The figures
+it measured are given below against their limits.
+
+==========================  ======  =====  =================================
+Figure                      Value   Limit  Run
+==========================  ======  =====  =================================
+bench_call_interval_cycles  7       7      ``+test=workload``, commit 029ca9a
+bench_first_issue_cycles    9       12     ``+test=workload``, commit 029ca9a
+==========================  ======  =====  =================================
+
+In the same run the workload's issue phase measured 732 groups in 732 steady
+cycles with ``issue_ready`` high. The four-state reset check passed on the RTL
+of commit 029ca9a (``make xprop``: no unknown control output in 200 cycles
+after reset). The changed revision of section 11 has not been built, so no run
+covers it yet.
+
+12.3 Known weaknesses
+~~~~~~~~~~~~~~~~~~~~~
+
+The following weaknesses of the checks are known and are not covered by any
+run.
+
+* The lane check compares a lane's depth counter with the warp's depth as
+  counter < depth. Because a lane's counter never exceeds its warp's depth,
+  counter < depth equals counter != depth, so a mutant that changes one into
+  the other cannot be caught by any test.
+* The spill buffer and the pop queue rely on the sender. The spill buffer is
+  free at a push only because headers are at least seven beats apart, and the
+  pop queue has room at a pop only because returns are taken under
+  ``ret_ready``. Assertions in the RTL check both (``a_spill_free``,
+  ``a_pop_room`` and ``a_queue_room``).
+
 -------------------------
-12. Figures still to come
+13. Figures still to come
 -------------------------
 
 The figures below are not yet measured, and the run that will give each is
-named.
+named. The slice's cell count is measured (section 6.3), and so are the call
+interval and the first issue (section 12.2).
 
 ==================================================  ============  ======================================
 Figure                                              Limit         Run
 ==================================================  ============  ======================================
-Call interval, sustained workload                   7 cycles      planned: ``+test=workload``
-First issue, no contention                          12 cycles     planned: ``+test=workload``
-Slice cell count, and WARPS from it                 54,000 cells  first synthesis of the slice
-Slice utilization and outline                       54%           first routed slice
-Path and slack of the merge and grouper loops       --            first routed slice *(estimate)*
-Static IR drop, slice and top                       0.8%, 2.2%    sign-off of each level
+Slice hold at SS and FF on extracted wires          0 ps          next slice route, after the repair on
+                                                                  extracted wires
+Routed path and slack of the merge and grouper      --            the same slice route
+loops
 Slack of the scheduler paths across both levels     --            flat timing script on the routed top
+Static IR drop, slice and top                       0.8%, 2.2%    sign-off of each level
 ==================================================  ============  ======================================
+
+The routed slice of run csu_slice_route_05 met setup (+46.6 ps at SS) with no
+router marker, and missed hold at the frame banks' write data inputs (-27.8 ps
+at SS, -37.9 ps at FF).
