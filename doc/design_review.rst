@@ -11,8 +11,11 @@ failing case, with the change that removed it and the test or run that covers
 it. Rows R1 to R14 came from the review of the plan against the customer's
 requirements. Rows R15 to R19 are cases that the cycle-level rules settle, and
 each points to the CSU Interface Specification for the outcome. The CSU
-Specification and the CSU Interface Specification carry every fix. Runs marked
-*planned* are still being written, and their results will replace the mark.
+Specification and the CSU Interface Specification carry every fix. The last
+column names the testbench run or layout run that covers each row. The
+testbench's runs are described in the CSU Specification, section 12, and each
+passed in the sign-off bench run on commit 029ca9a. Weaknesses of the checks
+are listed in the CSU Specification, section 12.3.
 
 --------
 1. Table
@@ -36,8 +39,8 @@ The findings and their fixes are listed below.
      - high
      - Each index buffer keeps its own call's warp, mask and frame.
        ``call_ready`` stays low while neither buffer is free.
-     - planned: ``+test=groups`` (back-to-back calls of 7, 8 and 32 groups
-       from different warps, against the model)
+     - ``+test=groups`` (back-to-back calls of 7, 8 and 32 groups from
+       different warps, against the model)
    * - R2
      - A call of 4 groups sends requests in cycles 4 to 7. The group register
        has been reloaded three times before group 0's record returns, and the
@@ -45,8 +48,10 @@ The findings and their fixes are listed below.
      - high
      - An in-order queue of 6 groups in flight, 6 credits and a 6-entry
        response skid in the issue unit.
-     - planned: ``+test=workload`` (32 distinct indices, ``issue_ready``
-       held low at random)
+     - ``+test=workload`` (calls of 32 groups with ``issue_ready`` held low
+       at random; 732 groups in 732 steady cycles in the sign-off bench run
+       on commit 029ca9a), and the call interval of 7 and first issue of 9
+       cycles measured in the same run
    * - R3
      - Warp 6 at depth 2 pops in cycle N and starts a refill. A call from
        warp 6 pushes in N+1, before the refill lands, and spills a stale top
@@ -56,8 +61,8 @@ The findings and their fixes are listed below.
        bypassed into the spill, and the spill writes the level back to the
        address it came from (Interface Specification, section 8, M3). A
        refill and a spill at the macros are ordered as in M2.
-     - planned: ``+test=nesting`` (a call to a warp in the cycle after its
-       pop)
+     - ``+test=stack`` (a nested header taken 0 to 3 cycles after the
+       popping return)
    * - R4
      - Warp 4 at depth 2 pops its inner level in cycle N and a return for
        its outer level arrives in N+1. Waiting for the refill breaks one
@@ -65,8 +70,9 @@ The findings and their fixes are listed below.
      - medium
      - The refill read is issued in the popping cycle and its data are
        bypassed into the next merge (M5).
-     - planned: ``+test=nesting`` (back-to-back returns across a pop, rate
-       measured), and the merge loop's timing on the first routed slice
+     - ``+test=stack`` (four returns to one warp in four cycles across pops,
+       rate checked). The merge loop's routed timing is still to come (CSU
+       Specification, section 13).
    * - R5
      - Slices 0 and 2 both request bank 2 in cycle 4. Slice 2 loses, but its
        ready for cycle 5 was already high, so its next request meets an
@@ -74,8 +80,8 @@ The findings and their fixes are listed below.
      - medium
      - A two-entry request buffer for each slice at the top, whose ready
        means a free entry (M10).
-     - planned: ``+test=contention`` (all four slices on one bank, no request
-       lost or repeated)
+     - ``+test=groups`` (all four slices on one record bank, 32 groups a
+       call, against the model)
    * - R6
      - Warp 3 holds 8 levels and calls again. The header is taken and held,
        the level can never pop, and no other warp can call.
@@ -83,8 +89,8 @@ The findings and their fixes are listed below.
      - The header is refused before it is taken by the per-warp term
        ``refuse_q``, the refusal is counted, and the scheduler may present
        another warp's call.
-     - planned: ``+test=nesting`` (one warp filled to 8 levels, calls from
-       other warps between)
+     - ``+test=stack`` (warp 3 at 8 levels refused, calls from other warps
+       taken, the refusal ending two cycles after the popping return)
    * - R7
      - With the late change, 60 frames are held by warps 0 to 14, each
        waiting on one nested call. Warp 15's first call is taken and then
@@ -94,8 +100,9 @@ The findings and their fixes are listed below.
      - The late change's refusal joins ``refuse_q`` and is decided on the
        presented warp before the header is taken (Interface Specification,
        section 9).
-     - planned: ``+test=frames`` on the changed revision (this case must
-       finish)
+     - ``+test=stack`` holds the case (all frames but four held, the last
+       warp's first call), but it runs on the base revision only. The changed
+       revision has not been built, so the case has not yet been run on it.
    * - R8
      - The sender pauses 40 cycles after the index beats. The single group
        issues and returns, the level pops, and the frame's old contents are
@@ -103,8 +110,7 @@ The findings and their fixes are listed below.
      - medium
      - A frame-written bit, set by the fourth frame beat's write. A popped
        frame is streamed only once its bit is set (see R16).
-     - planned: ``+test=frames`` (long pause before the frame beats, fast
-       callee)
+     - ``+test=stack`` (frame beats sent 40 cycles after the level popped)
    * - R9
      - ``rst_n`` falls after the core side has acknowledged a read. The core
        reset clears the held data, and the master sees ``reg_ack`` with
@@ -113,9 +119,8 @@ The findings and their fixes are listed below.
      - The register port's core-side handshake and read data hold are reset
        by the register port reset only. The outcome at every point of an
        access is given in the Interface Specification, section 7.4.
-     - planned: ``+test=core_reset`` and ``+test=reg_reset`` (each reset
-       alone in mid-traffic, at several points of an access, and an access
-       in the first cycle after each reset)
+     - ``+test=reg_reset`` (a register-port reset swept over 48 offsets of
+       an access in mid-traffic, and an access held through the reset)
    * - R10
      - The per-warp gates' enables come from logic in reset, so after a
        reset an idle warp's depth counters keep old values, and stay unknown
@@ -125,8 +130,10 @@ The findings and their fixes are listed below.
      - Every clock gate's enable is forced on during reset. The
        synchronizers sample the reset pin as data, so every flop is a scan
        flop.
-     - planned: four-state simulation of every control output after reset,
-       ``+test=core_reset``, scan shift simulation
+     - ``+test=core_reset`` (a warp left at three levels comes back with
+       clean lane counters) and the four-state reset check (``make xprop``,
+       no unknown control output in 200 cycles after reset). Scan shift has
+       not been simulated.
    * - R11
      - A slice closed at the top's budget plus 25 ps leaves 25 ps for its
        registers' clock arrival against the top's mean, less than the
@@ -135,16 +142,19 @@ The findings and their fixes are listed below.
      - The top's tree clocks each slice's ``clk`` pin early by its insertion
        delay, SRAMs and slices stay off the default macro tree, and the
        slice's scheduler ports take the top's budgets plus 40 ps.
-     - planned: flat timing script across both levels at every corner, on
-       every scheduler port
+     - Partly. Runs csu_slice_route_04 and csu_slice_route_05 built the
+       slice's tree and routed it, and run csu_top_place_01 placed the top on
+       a scratch slice abstract. The flat timing script across both levels
+       at every corner is still to run on the routed top.
    * - R12
      - Turned 90 degrees, a 256x128 bank's M4 rails run parallel to the M5
        straps and its M4 pins lie on a horizontal edge.
      - medium
      - Every macro stands upright. The band grows to 90 um and the top to
        372 x 330 um.
-     - planned: the top's first global route, and the power grid check with
-       every macro supply connected
+     - Partly. Run csu_top_place_01 placed every bank upright in the 90 um
+       band and its supply check passed. The top's global route and the
+       power grid analysis are still to run.
    * - R13
      - The 1,202 SRAM inputs of a slice need about 50 ps of hold each, at two
        to five delay cells an input, which moves the slice toward 30,000
@@ -152,14 +162,16 @@ The findings and their fixes are listed below.
      - medium
      - Hold cells are counted in the area derivation, delay cells are
        allowed, and the outline is set from the routed area at RTL freeze.
-     - planned: the cell and utilization figures of the first routed slice,
-       in the run table
+     - Partly. Run csu_slice_route_05 (6,282 um2 of cells, 53.8% after routing in
+       the outline set from the 12-warp netlist). Its hold at the frame
+       banks' inputs missed on extracted wires (-37.9 ps at FF), and the
+       repair is still to run.
    * - R14
      - The plan did not say how the reset pins behave in ``shift``.
      - low
      - Both reset pins are held inactive in ``shift``.
-     - the ``shift`` constraints, which hold both pins inactive, and
-       planned: scan shift simulation through every chain
+     - The ``shift`` constraints, which hold both pins inactive. Scan shift
+       simulation through every chain is still to run.
    * - R15
      - Warp 5 at depth 1 calls again with lanes 0 to 7 while a return of
        lanes 8 to 15 is taken in the header's cycle. Whether the return
@@ -169,7 +181,9 @@ The findings and their fixes are listed below.
        old level, and the spill writes the merged value. A merge that pops
        the old level cancels with the push. Later returns from lanes of the
        old level fail the lane check whatever the internal timing (M4).
-     - planned: ``+test=nesting`` and ``+test=random``
+     - ``+test=stack`` (a return in the nested header's cycle and a sibling
+       one cycle later, which fails the lane check, and a full return beside
+       a header, which cancels the pop against the push)
    * - R16
      - A level whose frame-written bit is kept with the level pops before
        its beats arrive. The bit leaves the stack with the level, so the
@@ -178,7 +192,7 @@ The findings and their fixes are listed below.
      - The frame-written bits are kept by frame number (64 bits), cleared
        at allocation and set by the fourth frame beat's write. A level
        popped before its beats arrive streams its frame once they do (M7).
-     - planned: ``+test=frames``
+     - ``+test=stack`` (frame beats sent after the pop)
    * - R17
      - The core reset falls while slice 2 holds a register request without
        an acknowledge. The slice's reset clears its acknowledge, and the
@@ -187,7 +201,8 @@ The findings and their fixes are listed below.
      - ``csr_req``, address and data are held until ``csr_ack``. An access
        unanswered at a core reset is presented again after the slices leave
        reset (M12).
-     - planned: ``+test=core_reset``
+     - ``+test=core_reset`` (a core reset swept over 48 offsets of a
+       register access, reads and writes)
    * - R18
      - A lane's callable index is 0x0400. Bits 9:0 alone would alias record
        0 and run the wrong shader, and dropping the group would leave its
@@ -196,7 +211,7 @@ The findings and their fixes are listed below.
      - The group is formed on all 16 bits and counted as BAD_INDEX, its
        request is sent, and it is issued with an all-zero record, so its
        lanes complete by normal returns (Interface Specification, section 6).
-     - planned: ``+test=errors``
+     - ``+test=groups`` (index 0x0405 beside 5, and 0xFC05)
    * - R19
      - A header with an empty active mask, or for warp 20 with 16 warps,
        would push a level that no return can complete, or address stack
@@ -205,4 +220,5 @@ The findings and their fixes are listed below.
      - The call is counted as BAD_CALL, its beats are taken and discarded,
        and no frame, index buffer or stack level is used (Interface
        Specification, section 6).
-     - planned: ``+test=errors``
+     - ``+test=groups`` (headers for warps 12, 16 and 31, and an empty
+       mask)
