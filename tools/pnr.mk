@@ -27,10 +27,29 @@ SLICE_FLOW = taskset -c $(SLICE_CPUS) $(MAKE) -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(SLICE_NETLIST) \
   SDC_FILE=$(SLICE_SDC) \
   DONT_USE_CELLS='$$(SLICE_DONT_USE_CELLS)' \
+  CTS_ARGS='$(SLICE_CTS_ARGS)' \
+  $(SLICE_REPAIR_OPTIONS) \
+  POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/slice_route_repair.tcl \
   -o $(SLICE_RESULTS)/1_2_yosys.v \
   -o $(SLICE_RESULTS)/1_2_yosys.sdc
 
-.PHONY: slice-netlist slice-floorplan slice-place slice-timing slice-picture slice-clean
+# Repair keeps the reset gates ahead of the clock gates' enables. It folded
+# them into rebuilt logic otherwise, which an equivalence check with
+# reset-gate rules refuses.
+SLICE_REPAIR_OPTIONS = PNR_KEEP_RESET_GATES=1
+
+# The tree is built from LVT buffers. Skew is bounded, because the tree
+# builder otherwise spends skew on timing. A bound of 30 ps built the same
+# tree as 50 ps, and the builder reported about 50 ps as the least it could
+# keep. Sign-off holds clock pins to 60 ps of slew at the typical corner,
+# where routed slews came out 0.83 times those at SS and 1.13 times the
+# tree's own estimate. Leaves of 32 flops aimed at 50 ps reached 75 ps at
+# the typical corner, so the leaves are smaller and the aim is lower.
+SLICE_CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_L -max_skew 50 -max_slew 30 -sink_clustering_size 20
+
+.PHONY: slice-netlist slice-floorplan slice-place slice-cts slice-grt slice-route slice-final \
+  slice-views slice-handoff slice-timing slice-picture slice-clean
 
 # =============================================================================
 # Flow
@@ -53,8 +72,52 @@ slice-floorplan: slice-netlist
 slice-place: slice-netlist
 	$(SLICE_FLOW) place
 
+slice-cts: slice-netlist
+	$(SLICE_FLOW) cts
+
+slice-grt: slice-netlist
+	$(SLICE_FLOW) grt
+
+slice-route: slice-netlist
+	$(SLICE_FLOW) route
+
+slice-final: slice-netlist
+	$(SLICE_FLOW) finish
+
+# Clearing a stage (slice-clear-cts, slice-clear-route) makes the flow build
+# it and every later stage again, since those depend on its files.
+slice-clear-%:
+	$(SLICE_FLOW) clean_$*
+
 slice-clean:
 	rm -rf $(SLICE_WORK)
+
+# =============================================================================
+# Hand-off
+# =============================================================================
+
+# The final layout and the views go to the layout folder. The top's flow and
+# the sign-off configurations read the views from the flow's abstract
+# folder, so they are copied there as well.
+SLICE_LAYOUT   := $(BUILD_DIR)/layout/csu_slice
+SLICE_ABSTRACT := $(SLICE_WORK)/abstract
+
+slice-views:
+	for corner in slow typical fast; do \
+	  ( cd $(SLICE_WORK) && RESULTS_DIR=$(SLICE_RESULTS) VIEW_DIR=$(SLICE_LAYOUT) VIEW_CORNER=$$corner \
+	    SDC_FILE=$(SLICE_SDC) CSU_SDC_VIEW=1 FLOW_HOME=$(FLOW_HOME) \
+	    taskset -c $(SLICE_CPUS) $(LAYPNR) -threads $(PNR_THREADS) -exit $(CURDIR)/flow/scripts/write_views.tcl \
+	    > $(SLICE_REPORTS)/views_$$corner.log 2>&1 ) || { tail -20 $(SLICE_REPORTS)/views_$$corner.log; exit 1; }; \
+	done
+
+slice-handoff: slice-views
+	mkdir -p $(SLICE_LAYOUT) $(SLICE_ABSTRACT)
+	cp $(SLICE_RESULTS)/6_final.def $(SLICE_LAYOUT)/final.def
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_LAYOUT)/final.gds
+	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_LAYOUT)/final.odb
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_LAYOUT)/final.v
+	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_LAYOUT)/final.spef
+	cp $(SLICE_LAYOUT)/csu_slice.lef $(SLICE_LAYOUT)/csu_slice_*.lib $(SLICE_ABSTRACT)/
 
 # =============================================================================
 # Reports and picture
@@ -68,7 +131,7 @@ slice-timing:
 	  SLICE_SCRIPTS=$(CURDIR)/flow/scripts FLOW_HOME=$(FLOW_HOME) \
 	  taskset -c $(SLICE_CPUS) $(LAYPNR) -threads $(PNR_THREADS) -exit $(CURDIR)/flow/scripts/report_stage.tcl \
 	  > $(SLICE_REPORTS)/$(STAGE)_timing.log 2>&1 || { tail -20 $(SLICE_REPORTS)/$(STAGE)_timing.log; exit 1; }
-	grep -E '^(setup|hold|cells|Vt) ' $(SLICE_REPORTS)/$(STAGE)_timing.log
+	grep -E '^(setup|hold|cells|Vt|port registers)' $(SLICE_REPORTS)/$(STAGE)_timing.log
 
 # The picture is drawn by the open OpenROAD from the stage's DEF, because the
 # layout tool draws none and writes a database that OpenROAD can't read.
