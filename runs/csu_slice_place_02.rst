@@ -72,19 +72,19 @@ is to be set again from the routed area at RTL freeze.
 The table below gives the placed figures of the first run on the new
 netlist, with the first placement for comparison.
 
-=========================  ================  ================
-Figure                     csu_slice_place_01  csu_slice_place_02
-=========================  ================  ================
-Cells (with taps)          49,355 (netlist)  39,147
-Core (um)                  178.85 x 118.8    191.97 x 127.98
-Utilization                70%               51.3%
-Cell area (um2)            7,982             5,664
-WNS at SS (ps)             -102.0            -85.2
-TNS at SS (ps)             -5,404.7          -1,985.5
-Worst hold SS / FF (ps)    -6.0 / n/a        -7.2 / -9.0
-LVT / RVT / SLVT cells     not counted       13,784 / 24,271 / 1,092
-RVT or SLVT flops          0                 0
-=========================  ================  ================
+=======================  ==================  =======================
+Figure                   csu_slice_place_01  csu_slice_place_02
+=======================  ==================  =======================
+Cells (with taps)        49,355 (netlist)    39,147
+Core (um)                178.85 x 118.8      191.97 x 127.98
+Utilization              70%                 51.3%
+Cell area (um2)          7,982               5,664
+WNS at SS (ps)           -102.0              -85.2
+TNS at SS (ps)           -5,404.7            -1,985.5
+Worst hold SS / FF (ps)  -6.0 / n/a          -7.2 / -9.0
+LVT / RVT / SLVT cells   not counted         13,784 / 24,271 / 1,092
+RVT or SLVT flops        0                   0
+=======================  ==================  =======================
 
 Every stage check passed: constraint queries, endpoints, macros, supplies
 and legal placement. The 7,429 flops are LVT SDFH scan flops in four chains

@@ -11,8 +11,10 @@ this folder under its name. The table below gives the figures of the last
 stage that each run reached. Setup is read at SS and hold at SS and FF,
 with ideal clocks before the tree and propagated clocks after it. Cell area
 counts standard cells, taps and end caps without fill, and utilization
-counts cells, taps and macros over the core. A dash marks a figure that the
-stage does not give.
+counts cells, taps and macros over the core. Overflow is counted in tracks
+over the real capacity of the gcell edges after global routing. Routed
+runs give sign-off's slack where sign-off was run, else the stage report's.
+A dash marks a figure that the stage does not give or that was not read.
 
 ==================  ===========  =======  =========  ===========  ========  =====  ==========  ===========
 Run                 Stage        WNS ps   TNS ps     Hold ps      Overflow  DRC    Cells um2   Utilization
@@ -20,4 +22,7 @@ Run                 Stage        WNS ps   TNS ps     Hold ps      Overflow  DRC 
 csu_slice_place_01  placement    -102.0   -5,404.7   -6.0 (SS)    \-        \-     7,982       70.0%
 csu_slice_place_02  placement    -85.2    -1,985.5   -9.0 (FF)    \-        \-     5,664       51.3%
 csu_slice_place_03  placement    +54.6    0          -9.4 (FF)    \-        \-     5,744       51.7%
+csu_slice_route_04  route        +23.9    0          +6.8 (FF)    0         9      6,314       54.0%
+csu_slice_route_05  final        \-       \-         \-           0         0      6,282       53.8%
+csu_slice_route_06  final        +44.1    0          +8.9 (FF)    0         0      6,299       53.9%
 ==================  ===========  =======  =========  ===========  ========  =====  ==========  ===========

@@ -34,9 +34,11 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(BC_NLDM_DFF_LIB_FILE) $(ADDITION
 
 # The platform sets DONT_USE_CELLS after this file is read, so the flow is
 # given this list on the command line. Scan and clock-gate cells stay free for
-# sizing in LVT, and the half-height and HB delay cells stay barred.
+# sizing in LVT, and the half-height and HB delay cells stay barred. Repair
+# after the tree moved the clock gates to SLVT until ICG was barred too.
 export SLICE_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFL* DFFASRHQNx1_ASAP7* \
-  DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
+  DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL \
+  ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL
 
 # =============================================================================
 # Floorplan
@@ -83,3 +85,22 @@ export PLACE_DENSITY     = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT   = 100
+
+# =============================================================================
+# Clock tree and repair
+# =============================================================================
+
+# The tree is built without the flow's own repair. The hook reloads the
+# constraints against the built tree and repairs setup and hold there.
+export PRE_CTS_TCL            = $(SLICE_SCRIPTS)/pre_cts.tcl
+export POST_CTS_TCL           = $(SLICE_SCRIPTS)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYER_PARASITICS_FILE  = $(SLICE_SCRIPTS)/wire_rc.tcl
+
+# SRAM inputs ask 50 ps of hold in their Liberty view. The margin covers
+# the difference between placement estimates and extracted wires, and the
+# few ps by which flat timing at the top reads hold worse.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 12
+
+export SKIP_REPORT_METRICS = 1

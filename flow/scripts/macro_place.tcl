@@ -30,6 +30,10 @@ proc master_size {block master_name} {
 # Frame banks
 # =============================================================================
 
+# Every macro is placed without -exact, so that place_macro moves it by a
+# few nm until its M4 pins lie on tracks. Placed exactly, no pin of any
+# macro had an access point and global routing stopped.
+
 # Two banks stand stacked in each south corner, flush with the core edges.
 # The pins lie on the macro's west edge, so the west pair is mirrored (MY)
 # to turn them toward the centre.
@@ -44,10 +48,15 @@ set bank_x(east) [expr {$core_x1 - $bank_w}]
 set bank_orient(west) MY
 set bank_orient(east) R0
 
+# The upper bank stands 2.16 um (eight rows) above the lower one. Abutted,
+# the lower bank's clock pin at its top corner had no room for a wire, and
+# the router left spacing faults and shorts there.
+set bank_gap 2.16
+
 foreach name $banks side {west west east east} level {0 1 0 1} {
-  set y [expr {$core_y0 + $level * $bank_h}]
+  set y [expr {$core_y0 + $level * ($bank_h + $bank_gap)}]
   place_macro -macro_name $name -location [list $bank_x($side) $y] \
-    -orientation $bank_orient($side) -exact
+    -orientation $bank_orient($side)
 }
 
 # =============================================================================
@@ -68,9 +77,9 @@ set centre_y [expr {($core_y0 + $core_y1) / 2.0}]
 set level_y  [expr {$core_y0 + round(($centre_y - 6.0 - $level_h - $core_y0) / 0.27) * 0.27}]
 
 place_macro -macro_name [lindex $levels 0] -location [list [expr {$centre_x - $level_w}] $level_y] \
-  -orientation R0 -exact
+  -orientation R0
 place_macro -macro_name [lindex $levels 1] -location [list $centre_x $level_y] \
-  -orientation MY -exact
+  -orientation MY
 
 foreach name [concat $banks $levels] {
   [$block findInst $name] setPlacementStatus FIRM

@@ -36,7 +36,7 @@ if {[string index $stage 0] >= 4} {
 read_sdc $::env(SDC_FILE)
 source $::env(SLICE_SCRIPTS)/wire_rc.tcl
 if {$routed} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }
@@ -112,3 +112,33 @@ report_checks -path_delay max -corner slow -from [get_pins {u_stack.ret_hot_q*/C
 report_checks -path_delay max -corner slow -group_path_count 10 -format end
 report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
+
+# =============================================================================
+# Clock arrival at port registers
+# =============================================================================
+
+# Sign-off holds the registers on port paths near the mean clock arrival of
+# all registers. Arrivals here are the late ones at SS.
+if {[string index $stage 0] >= 4} {
+  set port_registers {}
+  foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only] {
+    lappend port_registers [get_full_name [get_cells -of_objects $pin]]
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
+    if {[get_property $pin direction] ne "input"} {
+      lappend port_registers [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  set arrivals {}
+  foreach name [lsort -unique $port_registers] {
+    set clock_pin [get_pins -quiet "$name/CLK"]
+    if {[llength $clock_pin] == 1 && ![string match ICG* [get_property [get_cells $name] ref_name]]} {
+      lappend arrivals [get_property $clock_pin arrival_max_rise]
+    }
+  }
+  set mean [mean_clock_arrival clk slow]
+  puts [format "port registers: %d, clock arrival %.1f to %.1f ps, mean of all registers %.1f ps" \
+    [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
+  report_clock_skew -corner slow
+  report_clock_skew -corner fast
+}

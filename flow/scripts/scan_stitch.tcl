@@ -103,22 +103,57 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous [net_of $block [$flop findITerm QN] "[$flop getName]_scan"]
   }
 
-  # The output port takes over the last flop's QN net, and the tie that held
-  # the port low goes if it drives nothing else.
+  # Every scan output keeps a buffer at the port. Where port buffering has
+  # put one on the tied net, the chain's last stage takes over its input,
+  # and the tie goes. Otherwise a buffer is added beside the last flop.
   set old [$scan_out getNet]
-  $scan_out disconnect
+  set port_buffer ""
   if {$old ne "NULL"} {
     foreach iterm [$old getITerms] {
-      set tie [$iterm getInst]
-      if {[string match TIE* [[$tie getMaster] getName]] && [$old getITermCount] == 1} {
-        odb::dbInst_destroy $tie
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set port_buffer [$iterm getInst]
       }
     }
-    if {[$old getITermCount] == 0 && [$old getBTermCount] == 0} {
-      odb::dbNet_destroy $old
-    }
   }
-  $scan_out connect $previous
+  if {$port_buffer ne ""} {
+    set input [$port_buffer findITerm A]
+    set tied [$input getNet]
+    $input disconnect
+    $input connect $previous
+    if {$tied ne "NULL"} {
+      foreach iterm [$tied getITerms] {
+        set tie [$iterm getInst]
+        if {[string match TIE* [[$tie getMaster] getName]] && [$tied getITermCount] == 1} {
+          odb::dbInst_destroy $tie
+        }
+      }
+      if {[$tied getITermCount] == 0 && [$tied getBTermCount] == 0} {
+        odb::dbNet_destroy $tied
+      }
+    }
+  } else {
+    $scan_out disconnect
+    if {$old ne "NULL"} {
+      foreach iterm [$old getITerms] {
+        set tie [$iterm getInst]
+        if {[string match TIE* [[$tie getMaster] getName]] && [$old getITermCount] == 1} {
+          odb::dbInst_destroy $tie
+        }
+      }
+      if {[$old getITermCount] == 0 && [$old getBTermCount] == 0} {
+        odb::dbNet_destroy $old
+      }
+    }
+    set port_buffer [odb::dbInst_create $block \
+      [[$block getDataBase] findMaster BUFx4_ASAP7_75t_L] "scan_out_buffer_$chain"]
+    lassign [[lindex $path end 0] getLocation] x y
+    $port_buffer setLocation $x $y
+    $port_buffer setPlacementStatus PLACED
+    [$port_buffer findITerm A] connect $previous
+    set port_net [odb::dbNet_create $block "scan_out_$chain"]
+    [$port_buffer findITerm Y] connect $port_net
+    $scan_out connect $port_net
+  }
   lappend lengths [llength $path]
 }
 
