@@ -1661,6 +1661,78 @@ module csu_tb;
     while (same_bank_done != 4)
       @(tick);
     wait_all_idle(5000);
+
+    fill_under_reads();
+  endtask
+
+  // Fills of bank 1 wait behind four slices that read the same bank, so the
+  // fill buffer takes a second fill while its head waits for a grant. The
+  // readers use words 0 to 127 and the fills words 128 to 175, and every
+  // filled record is read back once all fills have landed.
+  int quadrants_done = 0;
+
+  task automatic fill_under_reads();
+    int filled [$];
+    int first;
+    int full_cycles;
+
+    first = cycle;
+    quadrants_done = 0;
+    for (int q = 0; q < 4; q++) begin
+      automatic int quadrant = q;
+      fork
+        low_word_calls(quadrant);
+      join_none
+    end
+    wait_ticks(12);
+    for (int k = 0; k < 48; k++) begin
+      filled.push_back(4 * (128 + k) + 1);
+      fill_requests.push_back(4 * (128 + k) + 1);
+    end
+
+    full_cycles = 0;
+    while (quadrants_done != 4 || fill_busy || fill_requests.size() != 0) begin
+      @(tick);
+      if (!dut_fill_ready)
+        full_cycles++;
+    end
+    $display("fill buffer full for %0d cycles under bank-1 reads, cycles %0d to %0d", full_cycles, first, cycle);
+    if (full_cycles == 0)
+      fail("the fill buffer never held two fills behind the slices' reads");
+    wait_all_idle(5000);
+
+    quadrants_done = 0;
+    for (int q = 0; q < 4; q++) begin
+      automatic int quadrant = q;
+      fork
+        read_back(quadrant, filled);
+      join_none
+    end
+    while (quadrants_done != 4)
+      @(tick);
+    wait_all_idle(5000);
+  endtask
+
+  task automatic read_back(int q, int records [$]);
+    call_t call;
+    bit    taken;
+    call = build_call(5'(q), 32'hFFFF_FFFF, 32, -1);
+    for (int lane = 0; lane < 32; lane++)
+      call.index[16*lane +: 16] = 16'(records[(lane + 12 * q) % records.size()]);
+    send_call(q, call, 0, 6, 0, 0, taken);
+    quadrants_done++;
+  endtask
+
+  task automatic low_word_calls(int q);
+    call_t call;
+    bit    taken;
+    for (int round = 0; round < 3; round++) begin
+      call = build_call(5'(q + 4 * round), 32'hFFFF_FFFF, 32, 1);
+      for (int lane = 0; lane < 32; lane++)
+        call.index[16*lane +: 16] = 16'(4 * ((32 * q + 8 * round + lane) % 128) + 1);
+      send_call(q, call, 0, 6, 0, 0, taken);
+    end
+    quadrants_done++;
   endtask
 
   task automatic same_bank_calls(int q);
