@@ -67,6 +67,7 @@
       "+test=stress +seed=2",
       "+test=groups",
       "+test=stack",
+      "+test=lanes",
       "+test=core_reset",
       "+test=reg_reset"
     ],

@@ -2070,6 +2070,137 @@ module csu_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Lane depths and debug reads
+  // ---------------------------------------------------------------------------
+
+  function automatic int random_lane(logic [31:0] mask);
+    int pick;
+    pick = int'($urandom % popcount(mask));
+    for (int lane = 0; lane < 32; lane++)
+      if (mask[lane]) begin
+        if (pick == 0)
+          return lane;
+        pick--;
+      end
+    return -1;
+  endfunction
+
+  function automatic logic [31:0] random_part(logic [31:0] mask);
+    return chance(40) ? 32'b1 << random_lane(mask) : random_submask(mask);
+  endfunction
+
+  task automatic test_lanes();
+    knob_lat_min = 1;
+    knob_lat_max = 2;
+    fork
+      lane_depths(0);
+      lane_depths(1);
+      lane_depths(2);
+      lane_depths(3);
+    join
+  endtask
+
+  // Each lane leaves the nest at a drop level from 0 to 8 and keeps that
+  // depth while the warp goes on to 8 levels. In one round of three a lane
+  // drops at level 0 or 1, which leaves its depth counter with bits 3:1 clear
+  // while the warp is deeper.
+  task automatic lane_depths(int q);
+    int drop [32];
+    for (int warp = 0; warp < WARPS; warp++)
+      for (int round = 0; round < 3; round++) begin
+        for (int lane = 0; lane < 32; lane++)
+          drop[lane] = ((lane + warp) % 3 == round) ? rand_range(0, 1) : rand_range(0, LEVELS);
+        drop[$urandom % 32] = LEVELS;
+        nest_warp(q, warp, drop, (round == 0) ? rand_range(1, LEVELS) : 0);
+      end
+  endtask
+
+  // Push level d with the lanes whose drop level is d or more. At every level,
+  // return every other lane alone (RET_LANE), then one good lane beside a bad
+  // one (RET_LANE, nothing merged), then some of the lanes that drop here.
+  task automatic nest_warp(int q, int warp, int drop [32], int debug_level);
+    logic [31:0] mask;
+    logic [31:0] next;
+    logic [31:0] outside;
+    logic [31:0] leaving;
+    int          order [32];
+    int          errors;
+    int          expected;
+    int          id;
+
+    for (int level = 1; level <= LEVELS; level++) begin
+      mask = '0;
+      next = '0;
+      for (int lane = 0; lane < 32; lane++) begin
+        mask[lane] = (drop[lane] >= level);
+        next[lane] = (drop[lane] > level);
+      end
+      call_now(q, warp, mask, rand_range(1, 2), id);
+      wait_issued(q, id);
+      void'(claim(q, warp));
+
+      errors   = n_errors[q];
+      outside  = ~mask;
+      expected = popcount(outside);
+      for (int lane = 0; lane < 32; lane++) begin
+        int other;
+        other        = rand_range(0, lane);
+        order[lane]  = order[other];
+        order[other] = lane;
+      end
+      foreach (order[i])
+        if (outside[order[i]])
+          return_now(q, warp, 32'b1 << order[i]);
+      if (outside != 0) begin
+        return_now(q, warp, (32'b1 << random_lane(mask)) | (32'b1 << random_lane(outside)));
+        expected++;
+      end
+      if (n_errors[q] - errors != expected)
+        fail($sformatf("warp %0d of quadrant %0d at depth %0d: %0d lane errors noted, %0d expected",
+                       warp, q, level, n_errors[q] - errors, expected));
+
+      // At the top level some lanes stay out, so the level does not pop
+      leaving = (level == LEVELS) ? mask : mask & ~next;
+      if (leaving != 0 && chance(70)) begin
+        leaving = random_submask(leaving);
+        if (leaving != mask)
+          return_now(q, warp, leaving);
+      end
+      if (level == debug_level)
+        check_debug(q, warp);
+    end
+    unwind_in_parts(q, warp);
+  endtask
+
+  // Single lanes and parts of the top level, until the warp is at depth 0
+  task automatic unwind_in_parts(int q, int warp);
+    level_t      top;
+    logic [31:0] left;
+    while (depth_of(q, warp) > 0) begin
+      void'(claim(q, warp));
+      top  = stack[q][warp][depth_of(q, warp) - 1];
+      left = top.call_mask & ~top.returned;
+      return_now(q, warp, chance(30) ? left : random_part(left));
+    end
+    void'(claim(q, warp));
+  endtask
+
+  // The quadrant's own task is blocked here, so the warp stays quiet and the reads are exact
+  task automatic check_debug(int q, int warp);
+    logic [11:0] base;
+    level_t      top;
+    string       name;
+    base = 12'((q + 1) << 8);
+    top  = stack[q][warp][depth_of(q, warp) - 1];
+    name = $sformatf("of warp %0d on slice %0d", warp, q);
+    wait_ticks(3);
+    reg_write_word(base | 12'h020, 32'(warp));
+    expect_reg(base | 12'h024, 32'(depth_of(q, warp)), {"DEBUG_DEPTH ", name});
+    expect_reg(base | 12'h028, top.call_mask,          {"DEBUG_CALL ", name});
+    expect_reg(base | 12'h02C, top.returned,           {"DEBUG_RETURNED ", name});
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Core reset alone
   // ---------------------------------------------------------------------------
 
@@ -2303,6 +2434,7 @@ module csu_tb;
       "stress":   test_random(1'b1);
       "groups":   test_groups();
       "stack":    test_stack();
+      "lanes":    test_lanes();
       "core_reset": test_core_reset();
       "reg_reset":  test_reg_reset();
       default:    fail($sformatf("unknown test '%s'", test));
