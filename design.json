@@ -68,6 +68,7 @@
       "+test=groups",
       "+test=stack",
       "+test=lanes",
+      "+test=counters",
       "+test=core_reset",
       "+test=reg_reset"
     ],

@@ -200,6 +200,7 @@ module csu_tb;
   int    knob_groups_max     = 3;
   int    knob_full_mask_pct  = 60;
   int    knob_bank           = -1;
+  bit    knob_own_bank       = 1'b0;
   int    knob_lat_min        = 1;
   int    knob_lat_max        = 4;
   int    knob_nested_pct     = 0;
@@ -1078,6 +1079,10 @@ module csu_tb;
     return call_on[q] && !draining && knob_nested_pct > 0;
   endfunction
 
+  function automatic int bank_of(int q);
+    return knob_own_bank ? q : knob_bank;
+  endfunction
+
   // Choose the next call: a nested call from lanes that are running, else a
   // new call for a warp with nothing outstanding.
   function automatic bit pick_call(int q, output call_t call, output item_t claimed, output bit from_item);
@@ -1109,7 +1114,7 @@ module csu_tb;
       claimed = item;
       claimed.mask = mask;
       from_item = 1'b1;
-      call = build_call(item.warp, mask, rand_range(knob_groups_min, knob_groups_max), knob_bank);
+      call = build_call(item.warp, mask, rand_range(knob_groups_min, knob_groups_max), bank_of(q));
       return 1'b1;
     end
 
@@ -1124,7 +1129,7 @@ module csu_tb;
       mask = chance(knob_full_mask_pct) ? 32'hFFFF_FFFF : 32'($urandom);
       if (mask == 0)
         mask = 32'h1;
-      call = build_call(5'(w), mask, rand_range(knob_groups_min, knob_groups_max), knob_bank);
+      call = build_call(5'(w), mask, rand_range(knob_groups_min, knob_groups_max), bank_of(q));
       if (knob_new_calls > 0)
         knob_new_calls--;
       return 1'b1;
@@ -1626,6 +1631,29 @@ module csu_tb;
     set_traffic(1'b1);
     wait_ticks(6000);
     knob_refill_period = 0;
+  endtask
+
+  // GROUPS must pass 32,768 on every slice, which takes one group a cycle
+  // for that many cycles. Each quadrant reads its own record bank, so that
+  // no slice waits for a grant.
+  task automatic test_counters();
+    int fewest;
+    knob_groups_min    = 32;
+    knob_groups_max    = 32;
+    knob_full_mask_pct = 100;
+    knob_lat_min       = 1;
+    knob_lat_max       = 2;
+    knob_own_bank      = 1'b1;
+    set_traffic(1'b1);
+    do begin
+      @(tick);
+      fewest = n_groups[0];
+      for (int q = 1; q < 4; q++)
+        if (n_groups[q] < fewest)
+          fewest = n_groups[q];
+    end while (fewest <= 32768);
+    for (int q = 0; q < 4; q++)
+      call_on[q] = 1'b0;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2435,6 +2463,7 @@ module csu_tb;
       "groups":   test_groups();
       "stack":    test_stack();
       "lanes":    test_lanes();
+      "counters": test_counters();
       "core_reset": test_core_reset();
       "reg_reset":  test_reg_reset();
       default:    fail($sformatf("unknown test '%s'", test));
