@@ -2144,8 +2144,9 @@ module csu_tb;
   endtask
 
   // Push level d with the lanes whose drop level is d or more. At every level,
-  // return every other lane alone (RET_LANE), then one good lane beside a bad
-  // one (RET_LANE, nothing merged), then some of the lanes that drop here.
+  // return each lane outside the call alone (RET_LANE), then one good lane
+  // beside a bad one (RET_LANE, nothing merged), then some of the lanes that
+  // drop here.
   task automatic nest_warp(int q, int warp, int drop [32], int debug_level);
     logic [31:0] mask;
     logic [31:0] next;
