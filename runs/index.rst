@@ -25,4 +25,5 @@ csu_slice_place_03  placement    +54.6    0          -9.4 (FF)    \-        \-  
 csu_slice_route_04  route        +23.9    0          +6.8 (FF)    0         9      6,314       54.0%
 csu_slice_route_05  final        \-       \-         \-           0         0      6,282       53.8%
 csu_slice_route_06  final        +44.1    0          +8.9 (FF)    0         0      6,299       53.9%
+csu_slice_route_07  final        +52.9    0          +11.7 (FF)   0         0      6,376       54.2%
 ==================  ===========  =======  =========  ===========  ========  =====  ==========  ===========

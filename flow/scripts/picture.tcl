@@ -13,15 +13,14 @@ foreach macro {fakeram7_64x256 fakeram7_128x64} {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells, macros, pins, guides and blockages. The supply nets are left out,
-# because the M5 and M6 straps would cover the cells.
+# Cells, macros, pins, guides, blockages and the clock tree's wires. Supply
+# and signal wires are left out, because on a routed slice they cover every
+# cell.
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Nets/Clock" visible true
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Instances/Names" visible true

@@ -109,6 +109,10 @@ puts "== return merge"
 report_checks -path_delay max -corner slow -from [get_pins {u_stack.ret_hot_q*/CLK u_stack.check_hot_q*/CLK}] \
   -format end -group_path_count 3
 
+puts "== SRAM inputs"
+report_checks -path_delay min -corner fast -format end -group_path_count 3 \
+  -to [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram7_*" *] -filter "direction == input"]
+
 report_checks -path_delay max -corner slow -group_path_count 10 -format end
 report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
