@@ -30,7 +30,7 @@ Fault                                                   Fix
 Both stack macros' clocks joined leaves behind the      leaves are searched from the clock port through
 clock gates of a warp's stack entry                     buffers and inverters only
 Repair moved the 26 clock gates to SLVT                 ICG cells of RVT and SLVT barred from use
-Global routing stopped (DRT-0073): no pin of any        macros placed without ``-exact``, which puts
+Global routing stopped: no pin of any        macros placed without ``-exact``, which puts
 macro had an access point, since ``-exact`` had left    their pins on tracks
 the M4 pins off the tracks
 ======================================================  =============================================

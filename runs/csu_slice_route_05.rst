@@ -31,14 +31,14 @@ to 37.9 ps at FF at the frame banks' write data inputs, with setup at
 
   u_frame_store.g_bank[0].u_bank.u_macro/wd_in[53]   146.69  108.81  -37.88
 
-The report called ``extract_parasitics`` without ``-for_timing``. The
-router then keeps the extracted values for its own use and leaves the
-timer without them (STA-9772), so the routed wires were timed with no load.
-The report now extracts for timing. On the same layout of run
-csu_slice_route_06 before its own repair, the flow read +25.5 ps of setup
-and +10.2 ps of hold on extracted wires, and sign-off passed every slack
-item. Run 05's layout was overwritten before it could be timed again, so
-its routed slack is not known.
+The report extracted the routed wires but did not pass the result on to
+the timer, so the routed wires were timed with no load at all. The report
+now reads the extracted values from a SPEF file. On run
+csu_slice_route_06, which was routed again from the same global route, the
+flow read +25.5 ps of setup and +10.2 ps of hold on extracted wires before
+its own repair, and sign-off passed every slack item. Run 05's layout was
+overwritten before it could be timed again, so its routed slack is not
+known.
 
 3. Change for the next run
 ==========================

@@ -10,7 +10,7 @@ This run took the global route of run csu_slice_route_05 through detailed
 routing again, with the repair on extracted wires after it, then fill, the
 final report and the GDS (``make -f tools/pnr.mk slice-final``). Timing was
 read by ``make -f tools/pnr.mk slice-timing STAGE=6_final``, by then with
-parasitics extracted for timing, and the timing part of sign-off was run
+the extracted parasitics read from SPEF, and the timing part of sign-off was run
 on the final DEF:
 
 ::

@@ -35,8 +35,16 @@ if {[string index $stage 0] >= 4} {
 }
 read_sdc $::env(SDC_FILE)
 source $::env(SLICE_SCRIPTS)/wire_rc.tcl
+# Extracted values reach the timer only through a SPEF file. The final
+# stage has its own, other routed stages are extracted here.
 if {$routed} {
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  set spef $::env(RESULTS_DIR)/$stage.spef
+  if {![file exists $spef]} {
+    set spef $::env(RESULTS_DIR)/${stage}_report.spef
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+  }
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
