@@ -24,16 +24,18 @@ setup and hold are repaired with margins of 10 and 12 ps.
 
 The first try of the tree showed the faults below.
 
-======================================================  =============================================
-Fault                                                   Fix
-======================================================  =============================================
-Both stack macros' clocks joined leaves behind the      leaves are searched from the clock port through
-clock gates of a warp's stack entry                     buffers and inverters only
-Repair moved the 26 clock gates to SLVT                 ICG cells of RVT and SLVT barred from use
-Global routing stopped: no pin of any        macros placed without ``-exact``, which puts
-macro had an access point, since ``-exact`` had left    their pins on tracks
-the M4 pins off the tracks
-======================================================  =============================================
+========================================  ==================================================
+Fault                                     Fix
+========================================  ==================================================
+Stack macros' clocks joined gated leaves  leaves searched through buffers and inverters only
+Repair moved the 26 clock gates to SLVT   ICG cells of RVT and SLVT barred
+No macro pin had an access point          macros placed without ``-exact``, pins on tracks
+========================================  ==================================================
+
+The stack macros' clocks had joined leaves behind the clock gates of a
+warp's stack entry, which would have clocked them only while that warp
+was enabled. Global routing stopped because ``-exact`` had left the
+macros' M4 pins off the tracks.
 
 2. Results
 ==========
