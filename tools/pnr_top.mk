@@ -3,8 +3,8 @@
 # =============================================================================
 
 BUILD_DIR       ?= $(realpath build)
-TOP_THREADS     ?= 4
-TOP_CPUS        ?= 8-11
+TOP_THREADS     ?= 6
+TOP_CPUS        ?= 9-14
 LAYPNR          ?= $(shell command -v laypnr)
 OPENROAD        ?= $(shell command -v openroad)
 
@@ -15,13 +15,13 @@ TOP_REPORTS := $(TOP_WORK)/reports/asap7/csu_top/base
 TOP_NETLIST ?= $(BUILD_DIR)/synth/csu_top/csu_top.v
 TOP_SDC     ?= $(CURDIR)/constraints/csu_top.sdc
 
-# The placed slice's abstract is taken once the slice flow has written it.
-# Until then the scratch abstract stands in, and the flow says which it read.
-SLICE_ABSTRACT_PLACED  := $(BUILD_DIR)/pnr/csu_slice/abstract
-SLICE_ABSTRACT_SCRATCH := $(BUILD_DIR)/pnr_top_scratch
-SLICE_ABSTRACT_DIR     ?= $(if $(wildcard $(SLICE_ABSTRACT_PLACED)/csu_slice.lef),$(SLICE_ABSTRACT_PLACED),$(SLICE_ABSTRACT_SCRATCH))
+SLICE_ABSTRACT_DIR ?= $(BUILD_DIR)/pnr/csu_slice/abstract
+SLICE_LAYOUT_DIR   ?= $(BUILD_DIR)/layout/csu_slice
+SLICE_SDC          ?= $(CURDIR)/constraints/csu_slice.sdc
+SLICE_LATENCY_FILE := $(TOP_WORK)/slice_latency.tcl
+TOP_LAYOUT         := $(BUILD_DIR)/layout/csu_top
 
-# The four threads are pinned to their own cores, so that runs beside this
+# The six threads are pinned to their own cores, so that runs beside this
 # one keep theirs. The netlist comes from synthesis, and the flow's own
 # synthesis step is skipped with -o on both of its outputs.
 TOP_FLOW = taskset -c $(TOP_CPUS) $(MAKE) -f $(FLOW_HOME)/Makefile \
@@ -32,11 +32,22 @@ TOP_FLOW = taskset -c $(TOP_CPUS) $(MAKE) -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
   SDC_FILE=$(TOP_SDC) \
   SLICE_ABSTRACT_DIR=$(SLICE_ABSTRACT_DIR) \
+  SLICE_LAYOUT_DIR=$(SLICE_LAYOUT_DIR) \
+  SLICE_LATENCY_FILE=$(SLICE_LATENCY_FILE) \
   DONT_USE_CELLS='$$(TOP_DONT_USE_CELLS)' \
+  CTS_ARGS='$(TOP_CTS_ARGS)' \
+  POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/top_route_repair.tcl \
   -o $(TOP_RESULTS)/1_2_yosys.v \
   -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: top-netlist top-floorplan top-place top-cts top-timing top-picture top-clean
+# The register tree is built from LVT buffers with bounded skew, as in the
+# slice. The slices and the record banks are taken off it before it is
+# built (pre_cts.tcl) and joined again after it (post_cts.tcl).
+TOP_CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_L -max_skew 30 -max_slew 30 -sink_clustering_size 20
+
+.PHONY: top-netlist top-slice-latency top-floorplan top-place top-cts top-grt top-route top-final \
+  top-handoff top-timing top-picture top-clean
 
 # =============================================================================
 # Flow
@@ -55,14 +66,54 @@ top-netlist:
 	  cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc; \
 	fi
 
+# The slice's insertion delay is read from its routed database, one corner
+# a session, as its views were written.
+top-slice-latency: $(SLICE_LATENCY_FILE)
+
+$(SLICE_LATENCY_FILE): $(SLICE_LAYOUT_DIR)/final.odb $(SLICE_LAYOUT_DIR)/final.spef
+	mkdir -p $(TOP_WORK)
+	rm -f $@.part
+	for corner in slow typical fast; do \
+	  ( cd $(TOP_WORK) && VIEW_CORNER=$$corner SLICE_LAYOUT=$(SLICE_LAYOUT_DIR) SLICE_SDC_FILE=$(SLICE_SDC) \
+	    CSU_SDC_VIEW=1 LATENCY_FILE=$@.part FLOW_HOME=$(FLOW_HOME) \
+	    taskset -c $(TOP_CPUS) $(LAYPNR) -threads $(TOP_THREADS) -exit $(CURDIR)/flow/csu_top/slice_latency.tcl \
+	    > $(TOP_WORK)/slice_latency_$$corner.log 2>&1 ) || { tail -20 $(TOP_WORK)/slice_latency_$$corner.log; exit 1; }; \
+	  grep '^slice \(latency\|power\)' $(TOP_WORK)/slice_latency_$$corner.log; \
+	done
+	mv $@.part $@
+
 top-floorplan: top-netlist
 	$(TOP_FLOW) floorplan
 
 top-place: top-netlist
 	$(TOP_FLOW) place
 
-top-cts: top-netlist
+top-cts: top-netlist $(SLICE_LATENCY_FILE)
 	$(TOP_FLOW) cts
+
+top-grt: top-netlist $(SLICE_LATENCY_FILE)
+	$(TOP_FLOW) grt
+
+top-route: top-netlist $(SLICE_LATENCY_FILE)
+	$(TOP_FLOW) route
+
+top-final: top-netlist $(SLICE_LATENCY_FILE)
+	$(TOP_FLOW) finish
+
+# Clearing a stage (top-clear-cts, top-clear-grt) makes the flow build it
+# and every later stage again.
+top-clear-%:
+	$(TOP_FLOW) clean_$*
+
+# The final layout goes to the layout folder, where the sign-off
+# configuration reads the DEF and the GDS.
+top-handoff:
+	mkdir -p $(TOP_LAYOUT)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_LAYOUT)/final.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_LAYOUT)/final.gds
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_LAYOUT)/final.odb
+	cp $(TOP_RESULTS)/6_final.v $(TOP_LAYOUT)/final.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_LAYOUT)/final.spef
 
 top-clean:
 	rm -rf $(TOP_WORK)
@@ -71,14 +122,19 @@ top-clean:
 # Reports and picture
 # =============================================================================
 
-top-timing:
-	cd $(TOP_WORK) && RESULTS_DIR=$(TOP_RESULTS) SDC_FILE=$(TOP_SDC) SLICE_ABSTRACT_DIR=$(SLICE_ABSTRACT_DIR) \
-	  FLOW_HOME=$(FLOW_HOME) taskset -c $(TOP_CPUS) $(LAYPNR) -threads $(TOP_THREADS) \
-	  -exit $(CURDIR)/flow/csu_top/report_place.tcl | tee $(TOP_REPORTS)/3_place_timing.log
+# STAGE picks the saved database (3_place, 4_cts, 5_1_grt, 6_final).
+STAGE ?= 3_place
 
-# The picture is drawn by the open OpenROAD from the placed DEF, because the
-# layout tool draws none and writes a database that OpenROAD can't read.
+top-timing:
+	cd $(TOP_WORK) && RESULTS_DIR=$(TOP_RESULTS) STAGE=$(STAGE) SDC_FILE=$(TOP_SDC) \
+	  SLICE_ABSTRACT_DIR=$(SLICE_ABSTRACT_DIR) SLICE_LATENCY_FILE=$(SLICE_LATENCY_FILE) FLOW_HOME=$(FLOW_HOME) \
+	  taskset -c $(TOP_CPUS) $(LAYPNR) -threads $(TOP_THREADS) -exit $(CURDIR)/flow/csu_top/report_stage.tcl \
+	  > $(TOP_REPORTS)/$(STAGE)_timing.log 2>&1 || { tail -20 $(TOP_REPORTS)/$(STAGE)_timing.log; exit 1; }
+	grep -E '^(setup|hold|cells|Vt|slice|registers|port)' $(TOP_REPORTS)/$(STAGE)_timing.log
+
+# The picture is drawn by the open OpenROAD from the stage's DEF, because
+# the layout tool draws none and writes a database that OpenROAD can't read.
 top-picture:
-	cd $(TOP_WORK) && QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) \
-	  SLICE_ABSTRACT_DIR=$(SLICE_ABSTRACT_DIR) FLOW_HOME=$(FLOW_HOME) \
+	cd $(TOP_WORK) && QT_QPA_PLATFORM=offscreen SLICE_ABSTRACT_DIR=$(SLICE_ABSTRACT_DIR) FLOW_HOME=$(FLOW_HOME) \
+	  PICTURE_DEF=$(TOP_RESULTS)/$(STAGE).def PICTURE_FILE=$(TOP_REPORTS)/$(STAGE).png \
 	  taskset -c $(TOP_CPUS) $(OPENROAD) -gui -no_init -threads $(TOP_THREADS) $(CURDIR)/flow/csu_top/picture.tcl
