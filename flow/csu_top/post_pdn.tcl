@@ -56,6 +56,8 @@ foreach net_name {VDD VSS} {
   utl::info FLW 255 "$count bumps on $net_name"
 }
 
+# Four points a line, in the form that the sign-off configuration's
+# [power] section takes them.
 set toml [open $::env(RESULTS_DIR)/power_sources.toml w]
 foreach net_name {VDD VSS} {
   set points {}
@@ -64,6 +66,10 @@ foreach net_name {VDD VSS} {
       lappend points $point
     }
   }
-  puts $toml "sources.$net_name = \[[join $points {, }]\]"
+  puts $toml "sources.$net_name = \["
+  for {set first 0} {$first < [llength $points]} {incr first 4} {
+    puts $toml "  [join [lrange $points $first [expr {$first + 3}]] {, }],"
+  }
+  puts $toml "\]"
 }
 close $toml

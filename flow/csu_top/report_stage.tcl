@@ -1,0 +1,137 @@
+# =============================================================================
+# report_stage.tcl : top timing at SS and FF, slice port paths
+# =============================================================================
+
+# STAGE names the saved database (3_place, 4_cts, 5_1_grt, 6_final). Setup
+# is read at SS and hold at SS and FF. Routed stages are extracted.
+set stage    $::env(STAGE)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir  $platform/lib/NLDM
+
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach lib [glob $lib_dir/asap7sc7p5t_*_${vt}_${tag}_nldm_*] {
+      if {![string match *FAKE* $lib]} {
+        read_liberty -corner $corner $lib
+      }
+    }
+  }
+  read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
+  read_liberty -corner $corner $::env(SLICE_ABSTRACT_DIR)/csu_slice_$corner.lib
+}
+
+read_db $::env(RESULTS_DIR)/$stage.odb
+
+# =============================================================================
+# Constraints and parasitics
+# =============================================================================
+
+set routed [expr {[string index $stage 0] >= 5 && $stage ne "5_1_grt"}]
+if {[string index $stage 0] >= 4} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+if {$routed} {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+
+# =============================================================================
+# Summary
+# =============================================================================
+
+report_units
+puts "setup SS: wns [format %.1f [worst_slack -max -corner slow]] tns [format %.1f [total_negative_slack -max -corner slow]]"
+puts "hold SS:  worst [format %.1f [worst_slack -min -corner slow]]"
+puts "hold FF:  worst [format %.1f [worst_slack -min -corner fast]]"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+array set count {L 0 R 0 SL 0}
+set cells 0
+set area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set size [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $size}]
+    continue
+  }
+  set name [$master getName]
+  if {[string match FILL* $name] || [string match DECAP* $name]} {
+    continue
+  }
+  set area [expr {$area + $size}]
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> vt]} {
+    incr cells
+    incr count($vt)
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+puts [format "cells %d  area %.0f um2  macros %.0f um2  utilization %.1f%%" \
+  $cells $area $macro_area [expr {100.0 * ($area + $macro_area) / $core_area}]]
+puts [format "Vt of cells: LVT %d  RVT %d  SLVT %d (%.1f%%)" \
+  $count(L) $count(R) $count(SL) [expr {100.0 * $count(SL) / max($cells, 1)}]]
+
+# =============================================================================
+# Slice port paths
+# =============================================================================
+
+# Worst setup at SS and worst hold at SS and FF through each group of slice
+# pins: the record channel, the register bus and the scheduler ports.
+proc worst_through {pins delay corner} {
+  set ends [find_timing_paths -through $pins -path_delay $delay -corner $corner -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    return "none"
+  }
+  return [format %.1f [sta::time_sta_ui [[lindex $ends 0] slack]]]
+}
+
+foreach prefix {rec_req_ rec_rsp_ csr_ call_ ret_ issue_ frame_} {
+  set pins [get_pins -quiet u_slice*/${prefix}*]
+  if {[llength $pins] == 0} {
+    puts "port $prefix: no slice pins"
+    continue
+  }
+  puts [format "port %-9s setup SS %8s  hold SS %8s  hold FF %8s" $prefix \
+    [worst_through $pins max slow] [worst_through $pins min slow] [worst_through $pins min fast]]
+}
+
+# =============================================================================
+# Slice clocks against the top's registers
+# =============================================================================
+
+if {[string index $stage 0] >= 4} {
+  source $::env(SLICE_LATENCY_FILE)
+  foreach corner {slow fast} {
+    set registers [mean_clock_arrival clk $corner]
+    set pins {}
+    foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+      with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $slice/clk]]
+      set at [string first "(clk ^) r " $text]
+      scan [string range $text [expr {$at + 10}] end] %f:%f early late
+      lappend pins [expr {($early + $late) / 2.0}]
+    }
+    set slice [expr {[tcl::mathop::+ {*}$pins] / 4.0 + $::slice_latency($corner)}]
+    puts [format "slice clocks %s: top registers %.1f ps, slice pins %s ps, slice registers %.1f ps, offset %+.1f ps" \
+      $corner $registers [join [lmap pin $pins {format %.1f $pin}] /] $slice [expr {$slice - $registers}]]
+  }
+  report_clock_skew -corner slow
+  report_clock_skew -corner fast
+}
+
+# =============================================================================
+# Worst paths
+# =============================================================================
+
+report_checks -path_delay max -corner slow -group_path_count 10 -format end
+report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -corner fast -group_path_count 10 -format end
+report_checks -path_delay min -corner slow -group_path_count 5 -format end
