@@ -14,7 +14,7 @@ import tomllib
 LEVELS = ("csu_slice", "csu_top")
 SLICES = 4
 
-# Planned synthesized sizes (specification, section 2) and their tolerance
+# Planned synthesized sizes and limits
 PLANNED_CELLS      = {"csu_slice": 33000, "csu_top": 5700}
 PLANNED_TOLERANCE  = 0.10
 SLVT_SHARE_MAX     = 0.25
