@@ -60,9 +60,11 @@ scan-sim-top:   SCAN_MODELS   = tb/models/fakeram7_64x256.sv tb/models/fakeram7_
 scan-sim-top:   SCAN_CHAINS   = 20
 scan-sim-top:   SCAN_DEFINES  = -DCSU_SCAN_TOP
 
+# The C++ is built without optimization. On the slice that cut the build
+# from ten minutes to four, and the shift took a minute instead of 20 s.
 SCAN_VERILATOR_FLAGS = --binary --timing -j $(CHECK_THREADS) --top-module csu_scan_tb \
   -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
-  --x-assign unique --x-initial unique
+  --x-assign unique --x-initial unique -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
 scan-sim: scan-sim-slice scan-sim-top
 
@@ -88,7 +90,7 @@ scan-sim-slice scan-sim-top: $(CELL_DIR)/.done
 	taskset -c $(CHECK_CPUS) $(VERILATOR) $(SCAN_VERILATOR_FLAGS) $(SCAN_DEFINES) --Mdir $$work/obj -o csu_scan_sim \
 	  tb/csu_scan_tb.sv $(CELL_DIR)/*.v $(SCAN_MODELS) $$work/netlist_*.v > $$work/build.log 2>&1 || \
 	  { tail -20 $$work/build.log; echo "FAIL  build                 see $$work/build.log"; exit 1; }; \
-	timeout 600 taskset -c $(CHECK_CPUS) $$work/obj/csu_scan_sim +verilator+rand+reset+2 +verilator+seed+1 \
+	timeout 1800 taskset -c $(CHECK_CPUS) $$work/obj/csu_scan_sim +verilator+rand+reset+2 +verilator+seed+1 \
 	  $$(cat $$work/chains.args) > $$work/shift.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|SCAN)' $$work/shift.log || { echo "FAIL  simulation            no result, see $$work/shift.log"; status=1; }; \
 	grep -q '^SCAN PASS' $$work/shift.log || status=1; \
