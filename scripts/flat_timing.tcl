@@ -73,7 +73,14 @@ read_verilog $slice_netlist
 if {$level eq "csu_top"} {
   read_verilog $top_netlist
 }
-link_design $level
+# The hierarchy is kept where the tool can, so that each slice's parasitics
+# join the top's nets at the slice pins. A flat link drops the module ports
+# and leaves the wire behind each slice pin apart from its driver.
+if {[llength [info commands read_lef]] > 0} {
+  link_design -hier $level
+} else {
+  link_design $level
+}
 
 if {$top_spef ne ""} {
   read_spef $top_spef
