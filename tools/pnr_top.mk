@@ -47,7 +47,7 @@ TOP_CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
   -root_buf BUFx12_ASAP7_75t_L -max_skew 30 -max_slew 30 -sink_clustering_size 20
 
 .PHONY: top-netlist top-slice-latency top-floorplan top-place top-cts top-grt top-route top-final \
-  top-handoff top-timing top-picture top-clean
+  top-handoff top-timing top-ir top-picture top-clean
 
 # =============================================================================
 # Flow
@@ -131,6 +131,16 @@ top-timing:
 	  taskset -c $(TOP_CPUS) $(LAYPNR) -threads $(TOP_THREADS) -exit $(CURDIR)/flow/csu_top/report_stage.tcl \
 	  > $(TOP_REPORTS)/$(STAGE)_timing.log 2>&1 || { tail -20 $(TOP_REPORTS)/$(STAGE)_timing.log; exit 1; }
 	grep -E '^(setup|hold|cells|Vt|slice|registers|port)' $(TOP_REPORTS)/$(STAGE)_timing.log
+
+# Static drop of both rails of the final layout, fed from the bumps that
+# the grid step wrote.
+top-ir:
+	cd $(TOP_WORK) && RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) SDC_FILE=$(TOP_SDC) \
+	  TOP_SCRIPTS=$(CURDIR)/flow/csu_top SLICE_ABSTRACT_DIR=$(SLICE_ABSTRACT_DIR) \
+	  SLICE_LATENCY_FILE=$(SLICE_LATENCY_FILE) FLOW_HOME=$(FLOW_HOME) \
+	  taskset -c $(TOP_CPUS) $(LAYPNR) -threads $(TOP_THREADS) -exit $(CURDIR)/flow/csu_top/ir_drop.tcl \
+	  > $(TOP_REPORTS)/6_ir.log 2>&1 || { tail -20 $(TOP_REPORTS)/6_ir.log; exit 1; }
+	grep -E '^(Total|Worstcase|Average|Percentage|Supply)|PSM-00' $(TOP_REPORTS)/6_ir.log
 
 # The picture is drawn by the open OpenROAD from the stage's DEF, because
 # the layout tool draws none and writes a database that OpenROAD can't read.
