@@ -24,10 +24,9 @@ export SDC_FILE            ?= $(REPO_DIR)/constraints/csu_top.sdc
 # the checks read the original file under a name of their own.
 export TOP_SDC_FILE = $(SDC_FILE)
 
-# The placed slice's abstract: csu_slice.lef, csu_slice_slow.lib and
-# csu_slice_fast.lib. Until the slice is placed, a scratch abstract of the
-# same outline and pin plan stands in, and every figure that rests on it is
-# an estimate.
+# The routed slice's abstract: csu_slice.lef and one timing view a corner
+# (csu_slice_slow.lib, _typical.lib, _fast.lib), each written in a session
+# of its own from the extracted slice.
 export SLICE_ABSTRACT_DIR ?= $(REPO_DIR)/build/pnr/csu_slice/abstract
 
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -52,12 +51,10 @@ export TOP_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFL* DFFASR
 # =============================================================================
 
 # The die is derived from the slice's outline: two slices and a 12 um
-# channel across, two slices and the 90 um band up. The plan's 372 x 330 um
-# came from a 180 x 120 um slice. The slice has grown to 193.05 x 129.06 um
-# (run csu_slice_place_02), which gives 398.1 x 348.12 um. The outline is
-# read from the abstract, or from the slice's own settings where no abstract
-# is there yet, and the floorplan stops if the placed slice differs. The
-# core is the whole die, so the slices meet its edges.
+# channel across, two slices and the 90 um band up. The routed slice is
+# 193.05 x 129.06 um, which gives 398.1 x 348.12 um. The outline is read
+# from the abstract, and the floorplan stops if the slice there differs.
+# The core is the whole die, so the slices meet its edges.
 SLICE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(SLICE_ABSTRACT_DIR)/csu_slice.lef 2>/dev/null)
 ifeq ($(SLICE_SIZE),)
 SLICE_SIZE := $(shell awk '$$2 == "DIE_AREA" {print $$6, $$7; exit}' $(REPO_DIR)/flow/csu_slice/config.mk)
@@ -128,3 +125,41 @@ export TNS_END_PERCENT        = 100
 export PRE_CTS_TCL            = $(TOP_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_SCRIPTS)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# The tree's latency is set against the slices' insertion delay, which is
+# measured on the routed slice, one corner at a time, into this file.
+export SLICE_LATENCY_FILE ?= $(REPO_DIR)/build/pnr/csu_top/slice_latency.tcl
+
+# The slices' registers are clocked this many ps ahead of the top's at FF.
+# A scheduler input runs straight from the port to the slice pin, with no
+# room for hold cells, and its input delay counts from a register of the
+# top, so its hold check takes the 5% derate on both whole clock paths. At
+# a lead of 16.5 ps, hold at the call inputs read -1.6 ps at FF and at the
+# issue outputs +10.8 ps (run csu_top_route_03), and the lead splits the
+# difference.
+export SLICE_CLOCK_LEAD_FF = 22
+
+# The record banks ask 50 ps of hold at every input in their view. The
+# margin covers the step from placement estimates to extracted wires.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 15
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+# M8 and M9 carry the mesh only. Routing over the slices uses M7.
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+
+# The platform gives M8 and M9 no resistance, and the final report's drop
+# analysis stops without it.
+export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/pre_final_report.tcl
+
+export SKIP_REPORT_METRICS = 1
+
+# =============================================================================
+# Layout merge
+# =============================================================================
+
+export SLICE_LAYOUT_DIR ?= $(REPO_DIR)/build/layout/csu_slice
+export ADDITIONAL_GDS    = $(SLICE_LAYOUT_DIR)/final.gds

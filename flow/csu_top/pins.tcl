@@ -5,16 +5,16 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
-set die_h [expr {[$die dy] / double($dbu)}]
 
 # =============================================================================
 # Scheduler ports, north and south edges on M5
 # =============================================================================
 
 # Each scheduler port is wired straight to one slice pin on that slice's
-# scheduler edge, which lies on the die edge. The port is placed on M5 over
-# that pin, so the wire between them is only the overlap.
-set pin_depth 0.384
+# scheduler edge, which lies on the die edge. The port takes exactly that
+# pin's box on M5, so that the router takes the two as one shape and the
+# net needs no wire. A deeper port reached into the slice's obstruction,
+# and the router marked it as a short.
 set scheduler 0
 set west {}
 foreach bterm [$block getBTerms] {
@@ -40,12 +40,9 @@ foreach bterm [$block getBTerms] {
   }
   set box [$slice_pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  if {[$box yMin] > [$die dy] / 2} {
-    set y [expr {$die_h - $pin_depth / 2.0}]
-  } else {
-    set y [expr {$pin_depth / 2.0}]
-  }
-  place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size [list 0.024 $pin_depth]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set size [list [expr {[$box dx] / double($dbu)}] [expr {[$box dy] / double($dbu)}]]
+  place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size $size
   incr scheduler
 }
 utl::info FLW 222 "$scheduler scheduler pins placed over their slice pins"

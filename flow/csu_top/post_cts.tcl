@@ -1,28 +1,30 @@
 # =============================================================================
-# post_cts.tcl : macro clock pins joined, repair after the tree
+# post_cts.tcl : bank and slice clocks, repair after the tree
 # =============================================================================
 
 set block [ord::get_db_block]
-set root_net [[$block findBTerm clk] getNet]
+set dbu   [$block getDbUnitsPerMicron]
+# Hooks are sourced inside a proc, so what the procs below share is global.
+global slice_latency slice_power
+source $::env(SLICE_LATENCY_FILE)
 
-# =============================================================================
-# Record banks and slices
-# =============================================================================
-
-# A bank's clock pin joins the leaf net of the nearest flop on clk, so that
-# the bank is clocked with the registers around it. A slice's clock pin
-# joins the root net, the earliest point of the tree, because its own tree
-# must end with the top's flops.
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# =============================================================================
+# Record banks on the register tree
+# =============================================================================
+
+# A bank's clock pin joins the leaf net of the nearest flop on clk, so that
+# the bank is clocked with the registers that feed it.
+set slice_pins {}
 foreach pin $::macro_clock_pins {
   lassign $pin inst_name term
   set inst  [$block findInst $inst_name]
   set iterm [$inst findITerm $term]
   if {[[$inst getMaster] getName] eq "csu_slice"} {
-    $iterm connect $root_net
+    lappend slice_pins $iterm
     continue
   }
   lassign [centre [$iterm getBBox]] x y
@@ -39,7 +41,198 @@ foreach pin $::macro_clock_pins {
   }
   $iterm connect [[$nearest findITerm CLK] getNet]
 }
-utl::info FLW 252 "[llength $::macro_clock_pins] macro clock pins joined to the tree"
+if {[llength $slice_pins] != 4} {
+  utl::error FLW 256 "found [llength $slice_pins] slice clock pins, expected 4"
+}
+
+# =============================================================================
+# Trunk and slice branches
+# =============================================================================
+
+# The slices are clocked ahead of the top's registers by their own insertion
+# delay. The port drives one buffer beside it and one in the middle of the
+# band. There the clock splits into a buffer beside each slice pin and a
+# chain of delay buffers ahead of the register tree. All four pin buffers
+# stand the same distance from the split, so that the slices are reached
+# within a few ps, and each drives only the stub to its own pin, so that
+# the slice's clock pin gets a sharp edge.
+set root_net [[$block findBTerm clk] getNet]
+set tree_inputs {}
+foreach iterm [$root_net getITerms] {
+  lappend tree_inputs $iterm
+}
+
+proc add_buffer {name master_name net_in net_out x y} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  [$inst findITerm A] connect $net_in
+  [$inst findITerm Y] connect $net_out
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc add_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+lassign [centre [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] port_x port_y
+set trunk_y  [expr {$port_y / double($dbu)}]
+set middle_x [expr {[[$block getDieArea] dx] / 2.0 / $dbu}]
+
+foreach iterm $tree_inputs {
+  $iterm disconnect
+}
+set trunk_net [add_net clk_trunk]
+set split_net [add_net clk_split]
+set clock_buffers {}
+lappend clock_buffers [add_buffer clk_trunk_port  BUFx12_ASAP7_75t_L $root_net  $trunk_net 1.5 $trunk_y]
+lappend clock_buffers [add_buffer clk_trunk_split BUFx12_ASAP7_75t_L $trunk_net $split_net $middle_x $trunk_y]
+
+# A pin buffer stands 1.5 um inside the band from its slice's edge, in the
+# gap between a record bank and the slice where the pin lies over a bank.
+foreach iterm $slice_pins {
+  set inst [$iterm getInst]
+  lassign [centre [$iterm getBBox]] x y
+  set x [expr {$x / double($dbu)}]
+  set y [expr {$y / double($dbu)}]
+  set y [expr {$y > $trunk_y ? $y - 1.5 : $y + 1.5}]
+  set net [add_net clk_[$inst getName]]
+  $iterm connect $net
+  lappend clock_buffers [add_buffer clk_[$inst getName] BUFx12_ASAP7_75t_L $split_net $net $x $y]
+}
+
+# =============================================================================
+# Register tree delay
+# =============================================================================
+
+# The top's tree is far shallower than a slice's, so its registers are
+# delayed by a chain of LVT buffers between the split and the tree's root.
+# The chain is of the slice tree's own kind of cell, so that it scales with
+# the slice's insertion delay from SS to FF. The slice's mean register
+# arrival is its pin's arrival plus the latency measured on the routed
+# slice. The chain's length puts the slices' registers FAST_OFFSET ps
+# ahead of the top's at FF, where hold at the scheduler inputs binds, and
+# the result is printed for both corners.
+set register_net [add_net clk_registers]
+foreach iterm $tree_inputs {
+  $iterm connect $register_net
+}
+set ::delay_buffers {}
+
+proc set_delay_chain {length split_net register_net x y {last_master BUFx4_ASAP7_75t_L}} {
+  foreach inst $::delay_buffers {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne $register_net} {
+      odb::dbNet_destroy $output
+    }
+  }
+  set ::delay_buffers {}
+  set net_in $split_net
+  for {set stage 0} {$stage < $length} {incr stage} {
+    if {$stage == $length - 1} {
+      set net_out $register_net
+    } else {
+      set net_out [add_net clk_delay_$stage]
+    }
+    set master [expr {$stage == $length - 1 ? $last_master : "BUFx4_ASAP7_75t_L"}]
+    lappend ::delay_buffers [add_buffer clk_delay_$stage $master $net_in $net_out \
+      [expr {$x + 1.0 * $stage}] [expr {$y - 2.2}]]
+    set net_in $net_out
+  }
+  if {$length == 0} {
+    foreach iterm [$register_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $split_net
+      }
+    }
+  } else {
+    foreach iterm [$split_net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni [lmap inst $::delay_buffers {$inst getName}] &&
+          ![string match clk_u_slice* [[$iterm getInst] getName]]} {
+        $iterm connect $register_net
+      }
+    }
+  }
+}
+
+# The constraints' own helper gives the registers' mean arrival, as the
+# port budgets count it. The flow's saved constraints do not load it.
+source /opt/signoff/sdc.tcl
+
+# Arrival at a pin, midway between early and late, at one corner.
+proc pin_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  set at [string first "(clk ^) r " $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + 10}] end] %f:%f early late] != 2} {
+    utl::error FLW 257 "no rising clock arrival at $pin"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc slice_offsets {slice_pins} {
+  set ::clock_tree_built 1
+  estimate_parasitics -placement
+  set result {}
+  foreach corner {slow fast} {
+    set registers [mean_clock_arrival clk $corner]
+    set pins {}
+    foreach iterm $slice_pins {
+      lappend pins [pin_arrival [get_pins [[$iterm getInst] getName]/clk] $corner]
+    }
+    set slice [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $::slice_latency($corner)}]
+    dict set result $corner [list $registers $slice [expr {$slice - $registers}] $pins]
+  }
+  return $result
+}
+
+global_connect
+set chain_x [expr {$middle_x - 12.0}]
+set_delay_chain 0 $split_net $register_net $chain_x $trunk_y
+set offsets [slice_offsets $slice_pins]
+set late [lindex [dict get $offsets fast] 2]
+utl::info FLW 258 [format "without delay, slices' registers at FF are %.1f ps after the top's" $late]
+
+# The stage delay is measured on a first chain. The two lengths either
+# side of the aim are then tried with each size of the last buffer, which
+# drives the tree's root net, to come within a few ps of the aim.
+set aim [expr {-$::env(SLICE_CLOCK_LEAD_FF)}]
+set trial [expr {max(1, round(($late - $aim) / 20.0))}]
+set_delay_chain $trial $split_net $register_net $chain_x $trunk_y
+global_connect
+set stage_delay [expr {($late - [lindex [dict get [slice_offsets $slice_pins] fast] 2]) / $trial}]
+set exact [expr {($late - $aim) / $stage_delay}]
+set best ""
+foreach length [lsort -unique [list [expr {max(1, int(floor($exact)))}] [expr {max(1, int(ceil($exact)))}]]] {
+  foreach last {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L} {
+    set_delay_chain $length $split_net $register_net $chain_x $trunk_y $last
+    global_connect
+    set miss [expr {abs([lindex [dict get [slice_offsets $slice_pins] fast] 2] - $aim)}]
+    if {$best eq "" || $miss < $best_miss} {
+      set best [list $length $last]
+      set best_miss $miss
+    }
+  }
+}
+set_delay_chain [lindex $best 0] $split_net $register_net $chain_x $trunk_y [lindex $best 1]
+global_connect
+utl::info FLW 259 [format "delay chain of %d buffers, the last %s, %.1f ps a stage at FF" \
+  [lindex $best 0] [lindex $best 1] $stage_delay]
+
+foreach inst [concat $clock_buffers $::delay_buffers] {
+  set_dont_touch [get_cells [$inst getName]]
+}
+detailed_placement
+set offsets [slice_offsets $slice_pins]
+foreach corner {slow fast} {
+  lassign [dict get $offsets $corner] registers slice offset pins
+  utl::info FLW 260 [format "%s: top registers %.1f ps, slice pins %s ps, slice registers %.1f ps, offset %+.1f ps" \
+    $corner $registers [join [lmap pin $pins {format %.1f $pin}] /] $slice $offset]
+}
 
 # =============================================================================
 # Repair with the built tree
@@ -51,8 +244,14 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
 repair_timing_helper
 detailed_placement
+global_connect
 check_placement -verbose
 
-report_clock_latency -clock clk -include_internal_latency
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_worst_slack -min
