@@ -41,46 +41,51 @@ the floorplan check. Cells count the standard cells and SRAMs of the
 level's own module. Taps, fill and decaps are not counted, and at the top
 the slices are counted apart.
 
-2. Run on what exists
-=====================
+2. Runs on what exists
+======================
 
-The check was run with the routed slice of run csu_slice_route_07 and no
-routed top:
+The check was first run with the routed slice of run csu_slice_route_07
+and no routed top, then with the top's routed layout and the slice of the
+run that followed, both as their flows had last written them (neither has
+a run record yet):
 
 ::
 
   make -f tools/checks.mk targets
 
-It took 13 s and failed, as it must while the top is not routed and no
-full sign-off has run. The table below gives every item.
+The second run took 22 s. It passed every floorplan, cell and SLVT item of
+both levels and failed the three IR-drop items, because no full sign-off
+of either level has written ``ir_drop_pct`` yet. The table below gives
+both runs.
 
-===============================  ======  ==============================================
-Item                             Result  Figure
-===============================  ======  ==============================================
-csu_slice/outline_aspect         PASS    191.97 x 127.98 um, 1.500
-csu_slice/utilization            PASS    54.2% (cells 6,376 um2, macros 6,947 um2)
-csu_slice/macro_orientation      PASS    all upright
-csu_slice/frame_banks            PASS    two in each south corner
-csu_slice/pin_sides, layers,     PASS    none out of place, M5, M6 top layer
-pin_order, routing_layer
-csu_slice/scan_chains            PASS    1,858, 1,858, 1,858, 1,855, 7,429 of 7,429
-csu_top floorplan items (5)      FAIL    the top's final DEF is missing
-cells/csu_slice/synth            PASS    33,299 (33,293 cells, 6 macros)
-cells/csu_top/synth              PASS    5,741 (5,737 cells, 4 macros)
-cells/total/synth                PASS    138,937
-slvt/csu_slice/synth             PASS    0.1%
-slvt/csu_top/synth               PASS    0.1%
-cells/csu_slice/final            PASS    44,575 (44,569 cells, 6 macros)
-slvt/csu_slice/final             PASS    10.1% (4,482 cells)
-cells/csu_top/final, total       FAIL    the top's final netlist is missing
-slvt/csu_top/final               FAIL    the top's final netlist is missing
-ir_drop/csu_slice                FAIL    no sign-off report under build/signoff/csu_slice
-ir_drop/csu_top                  FAIL    the top's report has no ir_drop_pct
-ir_drop/total                    FAIL    a level's figure is missing
-===============================  ======  ==============================================
+===============================  ===========================  ===========================
+Item                             Slice of run 07, no top      Routed top and next slice
+===============================  ===========================  ===========================
+csu_slice/outline_aspect         1.500                        1.500
+csu_slice/utilization            54.2%                        54.7%
+csu_slice other floorplan (8)    PASS                         PASS
+csu_slice/scan_chains            1,858, 1,858, 1,858, 1,855   1,861, 1,861, 1,861, 1,860
+csu_top/slice_channels           FAIL, no layout              11.99 um north and south
+csu_top/monitor_keepout          FAIL, no layout              at (265.4, 174.1), empty
+csu_top/pin_sides, pin_layers,   FAIL, no layout              PASS
+routing_layer
+csu_top/outline_aspect           not reported                 398.09 x 348.03 um, 1.144
+csu_top other floorplan (7)      not reported                 PASS
+cells/csu_slice/synth            33,299                       33,447
+cells/csu_top/synth              5,741                        5,741
+cells/total/synth                138,937                      139,529
+slvt, synthesized, each level    0.1%                         0.1%
+cells/csu_slice/final            44,575                       46,082
+cells/csu_top/final              FAIL, no netlist             10,469
+cells/total/final                FAIL, no netlist             194,797
+slvt/csu_slice/final             10.1%                        8.5%
+slvt/csu_top/final               FAIL, no netlist             5.9%
+ir_drop, each level and total    FAIL, no figure              FAIL, no figure
+===============================  ===========================  ===========================
 
-The slice's SLVT share of 10.1% differs from the 9.6% in the record of run
-csu_slice_route_07, which counts the 2,170 taps among the cells.
+The slice's SLVT share of 10.1% in the first run differs from the 9.6% in
+the record of run csu_slice_route_07, which counts the 2,170 taps among
+the cells.
 
 3. Seen to fail
 ===============
@@ -100,14 +105,14 @@ Both levels' figures were read, and the sum failed:
   PASS  ir_drop/csu_top              2.300% (tests/cases/targets_ir_over/csu_top/report.json)
   FAIL  ir_drop/total                3.100% (slice and top added; at most 3.0%)
 
-The run on what exists (section 2) also shows a missing report failing.
+The runs of section 2 also show a missing report failing.
 
 4. Not run
 ==========
 
-* Every item of the top, and the totals of the final netlists, wait for
-  the top's routed layout.
 * The IR-drop sum waits for a full sign-off run of each level, since the
   partial runs so far left out ``ir``.
 * The per-level IR shares (0.8% and 2.2%) are sign-off's own limits and are
   not checked here.
+* Both levels were rebuilt while the checks ran. The check must be run
+  again on the layouts that are signed off.
