@@ -26,6 +26,21 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name  = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 
+# The slice is tested where it stands, in the top's bench, so the top's
+# record banks need their model here too.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# =============================================================================
+# Structure
+# =============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["csr_addr[0]", "csr_addr[1]", "csr_wdata[5]", "csr_wdata[6]", "csr_wdata[7]", "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "registers are word aligned, so byte address bits 1:0 are ignored, and the widest writable slice register (ERR_STATUS, DEBUG_WARP) is 5 bits"
+
 # =============================================================================
 # Modes
 # =============================================================================
@@ -44,6 +59,18 @@ sdc  = ["constraints/csu_slice.sdc"]
 
 # Scheduler channels take the top's budget plus 40 ps. Ports that meet top
 # flops leave 60% of the period outside the slice.
+
+# call_ready is combinational from call_valid and call_data[4:0] and meets no
+# slice register on that path, so it takes the top's 475 ps without the 40 ps
+# clock margin; the slice's decode gets 222 of the 262 ps that the top's two
+# budgets leave.
+[[timing.port]]
+name      = ["call_ready"]
+modes     = ["func"]
+input_ns  = [0.0, 0.515]
+output_ns = [0.0, 0.475]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
 
 [[timing.port]]
 name      = ["call_*"]
