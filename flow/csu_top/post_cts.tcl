@@ -7,6 +7,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # Hooks are sourced inside a proc, so what the procs below share is global.
 global slice_latency slice_power
 source $::env(SLICE_LATENCY_FILE)
+set db [ord::get_db]
 
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -39,7 +40,17 @@ foreach pin $::macro_clock_pins {
       set best $distance
     }
   }
-  $iterm connect [[$nearest findITerm CLK] getNet]
+  set leaf [[$nearest findITerm CLK] getNet]
+  $iterm connect $leaf
+
+  # The bank's clock pin loads its leaf with 25 fF, which took the leaf's
+  # flops to 69 ps of slew at TT behind a BUFx4, so the leaf's driver is
+  # raised to the largest tree buffer.
+  foreach driver [$leaf getITerms] {
+    if {[$driver isOutputSignal]} {
+      [$driver getInst] swapMaster [$db findMaster BUFx12_ASAP7_75t_L]
+    }
+  }
 }
 if {[llength $slice_pins] != 4} {
   utl::error FLW 256 "found [llength $slice_pins] slice clock pins, expected 4"

@@ -16,16 +16,18 @@ check_supplies
 # The grid is fed from bumps on the M9 straps, not along the whole length
 # of every strap, because a strap feed hides most of the drop. Until the
 # package plan gives the core's bump map, each rail has a 16 um pad every
-# 50 um along each of its M9 straps, and the two rails are staggered by
-# 25 um. Each pad is written as a source for the drop analysis
-# (x, y, size, volts) and as three points on the strap under it for the
-# sign-off configuration.
+# 50 um along each of its M9 straps. Both rails use the same rows, 25 um
+# apart along a row, because a checkerboard left one rail's outer rows
+# 49 um from the die's north and south edges, and that rail dropped 4.4%
+# at the slices (run csu_top_route_03). Each pad is written as a source
+# for the drop analysis (x, y, size, volts) and as three points on the
+# strap under it for the sign-off configuration.
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
 set die        [$block getDieArea]
 set bump_pitch 50.0
 set bump_size  16.0
-set bump_first [dict create VDD 25.0 VSS 50.0]
+set bump_first [dict create VDD 25.0 VSS 25.0]
 set rail_volts [dict create VDD 0.63 VSS 0.0]
 
 set sources {}
