@@ -142,10 +142,14 @@ module csu_scan_tb;
       $fatal(1, "SCAN FAIL: +chains must give %0d chains", CHAINS);
     end
     longest = 0;
+    // Each plusarg is read into a plain variable first. Read straight into
+    // length[chain], the simulator checked the element before it was written
+    // once the loop had 20 turns.
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) || length[chain] < 1) begin
+      if (!$value$plusargs($sformatf("length%0d=%%d", chain), value) || value < 1) begin
         $fatal(1, "SCAN FAIL: no length for chain %0d", chain);
       end
+      length[chain] = value;
       if (!$value$plusargs($sformatf("invert%0d=%%d", chain), value)) begin
         $fatal(1, "SCAN FAIL: no inversion for chain %0d", chain);
       end
