@@ -1,0 +1,215 @@
+# =============================================================================
+# slice_eco.tcl : routed slice ECO for ports, slew and clock
+# =============================================================================
+
+set platform  $::env(FLOW_HOME)/platforms/asap7
+set lib_dir   $platform/lib/NLDM
+set rcx_rules $platform/rcx_patterns.rules
+set results   $::env(RESULTS_DIR)
+set output    $results/$::env(ECO_OUTPUT)
+
+# Extraction, the repair on extracted wires and route mending come from
+# the layout tool's own hook.
+source $::env(ECO_ROUTE_TCL)
+
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach lib [glob $lib_dir/asap7sc7p5t_*_${vt}_${tag}_nldm_*] {
+      if {![string match *FAKE* $lib]} {
+        read_liberty -corner $corner $lib
+      }
+    }
+  }
+  foreach macro {fakeram7_64x256 fakeram7_128x64} {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+}
+
+read_db $results/$::env(ECO_INPUT).odb
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(SLICE_SDC_FILE)
+source $::env(SLICE_SCRIPTS)/wire_rc.tcl
+set_dont_use $::env(ECO_DONT_USE)
+
+# =============================================================================
+# Checks, before and after
+# =============================================================================
+
+source $::env(SLICE_SCRIPTS)/port_clock.tcl
+
+proc eco_report {label} {
+  puts [format "eco %s: setup SS %.1f ps, hold SS %.1f ps, hold FF %.1f ps" $label \
+    [worst_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+  unset_case_analysis [get_ports scan_en]
+  set ::limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts [format "eco %s: slew violations %d, capacitance violations %d" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  report_check_types -max_slew -max_capacitance -violators
+  set_case_analysis 0 [get_ports scan_en]
+  port_skew "eco $label"
+  return $::port_skew_over
+}
+
+proc extract_for_timing {} {
+  eco_extract_for_timing $::rcx_rules
+}
+
+extract_for_timing
+eco_report before
+
+# =============================================================================
+# Port buffers
+# =============================================================================
+
+# A repair after global routing took call_data[41]'s buffer away together
+# with the hold buffer ahead of it. Every input that drives logic gets a
+# buffer back, and all port buffers are kept from later repairs.
+remove_fillers
+global_route -start_incremental
+
+set port_buffers 0
+foreach port [all_inputs -no_clocks] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set inst [[lindex $loads 0] getInst]
+  if {[llength $loads] == 1 && [string match BUF* [[$inst getMaster] getName]]} {
+    set_dont_touch [$inst getName]
+    continue
+  }
+  set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L \
+    -buffer_name eco_input -net_name eco_input_net]
+  set_dont_touch [get_full_name $buffer]
+  utl::info FLW 190 "buffer [get_full_name $buffer] on input [get_full_name $port]"
+  incr port_buffers
+}
+utl::info FLW 191 "$port_buffers input buffers put back"
+
+foreach port [all_outputs] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      utl::warn FLW 192 "output [get_full_name $port] is driven by [[$iterm getInst] getName]"
+    }
+  }
+}
+
+# =============================================================================
+# Slew and capacitance
+# =============================================================================
+
+# The timer leaves out the limits on nets that case analysis holds
+# constant, and sign-off does not, so scan_en's tree is repaired and
+# counted with its case analysis lifted.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+# The gated branches of the depth counters ended up to 80 ps after the
+# mean, and the tree builder's own repair on the routed tree was undone for
+# hold. Late leaves are lifted, and the branch rerouted, until no port
+# register is within 20 ps of the limit.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  if {[lift_late_leaves "eco clock pass $pass" 20.0] == 0} {
+    break
+  }
+  global_route -end_incremental
+  detailed_route
+  extract_for_timing
+  global_route -start_incremental
+}
+global_route -end_incremental
+detailed_route
+
+# =============================================================================
+# Timing repair and route
+# =============================================================================
+
+eco_repair_routed $rcx_rules
+
+# Hold padding resizes drivers down after the round's own design repair,
+# so limits are counted once more on exact parasitics.
+extract_for_timing
+unset_case_analysis [get_ports scan_en]
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  detailed_placement
+  global_route -end_incremental
+  detailed_route
+}
+set_case_analysis 0 [get_ports scan_en]
+
+eco_finish_route
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+eco_check_wiring
+
+# =============================================================================
+# Results
+# =============================================================================
+
+# The database and DEF are written before the extraction, which drops the
+# router's patches.
+write_db $output.odb
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+write_def $output.def
+set physical_cells {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical_cells [$master getName]
+    }
+  }
+}
+write_verilog $output.v -remove_cells $physical_cells
+write_sdc $output.sdc
+
+eco_extract $rcx_rules
+write_spef $output.spef
+read_spef $output.spef
+
+set over [eco_report after]
+report_clock_skew -corner slow
+report_clock_skew -corner fast
+
+# =============================================================================
+# Verdict
+# =============================================================================
+
+set faults {}
+if {[worst_slack -max -corner slow] < 0} {
+  lappend faults "setup at SS"
+}
+if {[worst_slack -min -corner slow] < 0 || [worst_slack -min -corner fast] < 0} {
+  lappend faults "hold"
+}
+if {$::limit_violations > 0} {
+  lappend faults "slew or capacitance"
+}
+if {$over > 0} {
+  lappend faults "port register clock arrival"
+}
+if {[llength $faults] > 0} {
+  utl::error FLW 195 "ECO leaves misses: [join $faults {, }]"
+}
+utl::info FLW 196 "ECO closed: $output"
