@@ -82,6 +82,22 @@ report_worst_slack -max
 report_worst_slack -min
 
 # =============================================================================
+# Port register clock arrival
+# =============================================================================
+
+# The tree builder balances gated branches coarsely, and the depth
+# counters' branches reached the port registers up to 80 ps after the mean
+# once routed. Late leaves are lifted here, ahead of the repair, with the
+# same 20 ps in hand as the routed ECO keeps.
+source $::env(SLICE_SCRIPTS)/port_clock.tcl
+for {set pass 1} {$pass <= 3} {incr pass} {
+  if {[lift_late_leaves "tree pass $pass" 20.0] == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+# =============================================================================
 # Setup and hold repair
 # =============================================================================
 
