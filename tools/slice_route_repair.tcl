@@ -8,3 +8,12 @@
 # first such run this padded 1,125 ends that met hold by less than 8 ps.
 repair_routed_timing -setup_margin 5 -hold_margin 8 \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+# The repair's timer leaves out the limits on nets that case analysis holds
+# constant, which sign-off judges. A last round on design rules alone is
+# made with the scan enable's case analysis lifted, after the hold padding,
+# which can size drivers down.
+unset_case_analysis [get_ports scan_en]
+repair_routed_timing -rounds 1 -skip_hold \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+set_case_analysis 0 [get_ports scan_en]
