@@ -193,6 +193,7 @@ module csu_tb;
   event  tick;
 
   bit    compare_core = 1'b0;
+  bit    tracking     = 1'b0;
   bit    compare_reg  = 1'b0;
 
   int    knob_pause_pct      = 0;
@@ -468,7 +469,16 @@ module csu_tb;
     if (compare_core)
       compare_outputs();
     check_protocol();
-    track();
+
+    // A netlist starts from random flops and a random bench state, so the
+    // scoreboard starts clean once the power-up reset has acted.
+    if (compare_core) begin
+      if (!tracking) begin
+        clear_scoreboard();
+        tracking = 1'b1;
+      end
+      track();
+    end
 
     if (cycle >= cycle_limit) begin
       report_state();
