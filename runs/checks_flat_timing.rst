@@ -100,10 +100,9 @@ warning is gone on the routed top (section 4).
 4. Routed top
 =============
 
-The check was run on the top's routed layout as its flow had last written
-it (the second final layout of the top, neither of which has a run record
-yet), with the slice of the run that followed csu_slice_route_07 (7,443
-scan flops):
+The check was run on the routed top of run csu_top_route_03 (the pass on
+the new slice views), with the slice of the run that followed
+csu_slice_route_07 (7,443 scan flops), which has no record yet:
 
 ::
 
@@ -134,6 +133,24 @@ The worst setup is ``call_data_q0[46]`` to ``u_slice0`` intake's
 combinational through the slice and meets no register, so its hold margin
 rests on the external delays alone and is the thinnest figure of the
 check.
+
+A later run of the check, on the top's final files as its flow wrote them
+after run csu_top_route_04 and on a later slice, passed all 240 slack
+items (worst setup +22.1 ps at SS, ``call_data_q1[60]`` into
+``u_slice1``'s ``ready_q``, worst hold +4.0 ps at FF on the refusal
+path), and failed the ``parasitics`` item at every corner:
+
+::
+
+  FAIL  parasitics                     34 loaded drivers without parasitics, 1095 outputs that drive nothing
+
+In that netlist the top's outputs (``fill_ready``, ``reg_ack``,
+``reg_rdata``, ``scan_out``) are driven through ``assign`` statements from
+new port buffers, while its parasitics file still gives each port's net
+the pins that the netlist puts on the net before the buffer (STA-1647 and
+STA-1654 on every one of them). The top's netlist and parasitics of that
+run do not describe the same connections, and the top's flow must write
+them from one database.
 
 5. Seen to fail
 ===============

@@ -45,9 +45,9 @@ the slices are counted apart.
 ======================
 
 The check was first run with the routed slice of run csu_slice_route_07
-and no routed top, then with the top's routed layout and the slice of the
-run that followed, both as their flows had last written them (neither has
-a run record yet):
+and no routed top, then with the routed top of run csu_top_route_03 (the
+pass on the new slice views) and the slice of the run that followed
+csu_slice_route_07, which has no record yet:
 
 ::
 
@@ -59,7 +59,7 @@ of either level has written ``ir_drop_pct`` yet. The table below gives
 both runs.
 
 ===============================  ===========================  ===========================
-Item                             Slice of run 07, no top      Routed top and next slice
+Item                             Slice of run 07, no top      Top of run 03, next slice
 ===============================  ===========================  ===========================
 csu_slice/outline_aspect         1.500                        1.500
 csu_slice/utilization            54.2%                        54.7%
