@@ -312,6 +312,9 @@ module csu_model
   logic         local_ack;
   logic [31:0]  local_rdata;
 
+  // Consistency errors count only once the model has been reset
+  bit           initialised = 1'b0;
+
   // Register port, core side
   logic [1:0]   request_sync;
   logic         bus_request;
@@ -385,6 +388,7 @@ module csu_model
     // -------------------------------------------------------------------------
 
     if (core_reset) begin
+      initialised = 1'b1;
       for (int r = 0; r < REQUESTERS; r++) begin
         buffer_count[r] = 0;
         buffer_ready[r] = 1'b0;
@@ -474,7 +478,7 @@ module csu_model
             buffer_data[r][buffer_count[r]] = fill_data;
             buffer_count[r]++;
           end else begin
-            $error("csu_model: request buffer overflow");
+            if (initialised) $error("csu_model: request buffer overflow");
           end
         end
         // Unlike the slice readies, these rise in the first cycle after the top's reset

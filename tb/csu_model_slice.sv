@@ -66,6 +66,9 @@ module csu_model_slice
 
   // Reset seen at the previous edge (holds the readies low one more cycle)
   logic                reset_seen;
+  // A netlist run starts from a random model state, so the model's own
+  // consistency errors count only once it has been reset.
+  bit                  initialised = 1'b0;
 
   // Call intake
   logic [2:0]          beat;
@@ -266,6 +269,7 @@ module csu_model_slice
       // -----------------------------------------------------------------------
 
       reset_seen      = 1'b1;
+      initialised     = 1'b1;
       beat            = 3'd0;
       call_drop       = 1'b0;
       ready_q         = 1'b0;
@@ -327,7 +331,7 @@ module csu_model_slice
       // A frame freed in this cycle is not offered to a header of the same cycle
       new_frame   = lowest_frame(frame_free);
       if (take_header && !drop && buffer_state[alloc_pointer] != BUFFER_FREE)
-        $error("csu_model_slice: header taken without a free index buffer");
+        if (initialised) $error("csu_model_slice: header taken without a free index buffer");
 
       // Grouper
       group_leaving = group_valid && rec_req_ready;
@@ -347,7 +351,7 @@ module csu_model_slice
       record           = (skid_count > 0) ? skid_data[0] : response_data;
       response_to_skid = response_valid && !(load_issue && skid_count == 0);
       if (load_issue && queue_count == 0)
-        $error("csu_model_slice: record arrived with no group in flight");
+        if (initialised) $error("csu_model_slice: record arrived with no group in flight");
 
       // Return merge, counted in RETURNS in the merge cycle rather than the take cycle
       take_return = ret_valid && ret_ready_q;
@@ -528,7 +532,7 @@ module csu_model_slice
           skid_data[skid_count] = response_data;
           skid_count++;
         end else begin
-          $error("csu_model_slice: response skid overflow");
+          if (initialised) $error("csu_model_slice: response skid overflow");
         end
       end
       response_valid = rec_rsp_valid;
@@ -547,7 +551,7 @@ module csu_model_slice
           queue_bad[queue_count]   = group_bad;
           queue_count++;
         end else begin
-          $error("csu_model_slice: in-order queue overflow");
+          if (initialised) $error("csu_model_slice: in-order queue overflow");
         end
         group_valid = 1'b1;
         group_index = lead_index[9:0];
@@ -578,7 +582,7 @@ module csu_model_slice
           fifo_last[fifo_count] = read_last;
           fifo_count++;
         end else begin
-          $error("csu_model_slice: frame output FIFO overflow");
+          if (initialised) $error("csu_model_slice: frame output FIFO overflow");
         end
       end
       out_credits = out_credits - int'(issue_slot) + int'(frame_taken);
@@ -622,7 +626,7 @@ module csu_model_slice
           popq_frame[popq_count] = top_frame[pop_warp];
           popq_count++;
         end else begin
-          $error("csu_model_slice: pop queue overflow");
+          if (initialised) $error("csu_model_slice: pop queue overflow");
         end
         for (int lane = 0; lane < LANES; lane++)
           if (top_call[pop_warp][lane])
