@@ -26,4 +26,5 @@ csu_slice_route_04  route        +23.9    0          +6.8 (FF)    0         9   
 csu_slice_route_05  final        \-       \-         \-           0         0      6,282       53.8%
 csu_slice_route_06  final        +44.1    0          +8.9 (FF)    0         0      6,299       53.9%
 csu_slice_route_07  final        +52.9    0          +11.7 (FF)   0         0      6,376       54.2%
+csu_slice_eco_09    ECO          +6.0     0          +2.9 (FF)    \-        0      6,507       55.0%
 ==================  ===========  =======  =========  ===========  ========  =====  ==========  ===========
