@@ -11,8 +11,8 @@ design  = "designs/csu_slice.json"
 
 [files]
 synth = "build/synth/csu_slice/csu_slice.v"
-def   = "build/pnr/csu_slice/results/asap7/csu_slice/base/6_final.def"
-gds   = "build/pnr/csu_slice/results/asap7/csu_slice/base/6_final.gds"
+def   = "build/layout/csu_slice/final.def"
+gds   = "build/layout/csu_slice/final.gds"
 
 # =============================================================================
 # Macros
