@@ -15,6 +15,7 @@ include tools/pnr.mk
 include tools/pnr_top.mk
 include tools/sim.mk
 include tools/eq.mk
+include tools/checks.mk
 
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT   := build/signoff
