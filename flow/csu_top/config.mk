@@ -130,14 +130,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # measured on the routed slice, one corner at a time, into this file.
 export SLICE_LATENCY_FILE ?= $(REPO_DIR)/build/pnr/csu_top/slice_latency.tcl
 
-# The slices' registers are clocked this many ps ahead of the top's at FF.
+# The slices' registers are clocked this many ps ahead of the top's at SS.
 # A scheduler input runs straight from the port to the slice pin, with no
-# room for hold cells, and its input delay counts from a register of the
-# top, so its hold check takes the 5% derate on both whole clock paths. At
-# a lead of 16.5 ps, hold at the call inputs read -1.6 ps at FF and at the
-# issue outputs +10.8 ps (run csu_top_route_03), and the lead splits the
-# difference.
-export SLICE_CLOCK_LEAD_FF = 22
+# room for a hold cell, and its input delay counts from one register of
+# the top, so its checks take the 5% derate on both whole clock paths. With
+# the lead set at FF (22 and 18 ps there), the lead came out about three
+# times as large at SS, and sign-off read -6.6 ps of setup at the call
+# inputs at SS with more than 13 ps of hold left at FF (runs
+# csu_top_route_03 and csu_top_route_04). The lead is therefore set at SS.
+export SLICE_CLOCK_LEAD_SS = 10
 
 # The record banks ask 50 ps of hold at every input in their view. The
 # margin covers the step from placement estimates to extracted wires.

@@ -17,9 +17,13 @@ proc centre {box} {
 # Record banks on the register tree
 # =============================================================================
 
-# A bank's clock pin joins the leaf net of the nearest flop on clk, so that
-# the bank is clocked with the registers that feed it.
+# A bank is clocked with the registers that feed it: its clock pin gets a
+# buffer of its own beside it, driven from the same net as the leaf buffer
+# of the nearest flop on clk. Hung on that leaf itself, the bank's 25 fF
+# pin took the leaf's flops to 69 ps of slew at TT, and to 79 ps where two
+# banks shared a leaf.
 set slice_pins {}
+set bank 0
 foreach pin $::macro_clock_pins {
   lassign $pin inst_name term
   set inst  [$block findInst $inst_name]
@@ -41,16 +45,25 @@ foreach pin $::macro_clock_pins {
     }
   }
   set leaf [[$nearest findITerm CLK] getNet]
-  $iterm connect $leaf
-
-  # The bank's clock pin loads its leaf with 25 fF, which took the leaf's
-  # flops to 69 ps of slew at TT behind a BUFx4, so the leaf's driver is
-  # raised to the largest tree buffer.
+  set parent ""
   foreach driver [$leaf getITerms] {
     if {[$driver isOutputSignal]} {
-      [$driver getInst] swapMaster [$db findMaster BUFx12_ASAP7_75t_L]
+      set parent [[[$driver getInst] findITerm A] getNet]
     }
   }
+  if {$parent eq ""} {
+    utl::error FLW 261 "no leaf buffer drives [$nearest getName]"
+  }
+  set net [odb::dbNet_create $block clk_bank_$bank]
+  $net setSigType CLOCK
+  $iterm connect $net
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] clk_bank_$bank]
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {$x - 2 * [$block getDbUnitsPerMicron]}] $y
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells clk_bank_$bank]
+  incr bank
 }
 if {[llength $slice_pins] != 4} {
   utl::error FLW 256 "found [llength $slice_pins] slice clock pins, expected 4"
@@ -125,9 +138,10 @@ foreach iterm $slice_pins {
 # The chain is of the slice tree's own kind of cell, so that it scales with
 # the slice's insertion delay from SS to FF. The slice's mean register
 # arrival is its pin's arrival plus the latency measured on the routed
-# slice. The chain's length puts the slices' registers FAST_OFFSET ps
-# ahead of the top's at FF, where hold at the scheduler inputs binds, and
-# the result is printed for both corners.
+# slice. The chain's length, and the size of its last buffer, put the
+# slices' registers SLICE_CLOCK_LEAD_SS ps ahead of the top's at SS, and
+# the result is printed for both corners. Weaker last buffers are left out,
+# because they slow far more at SS than at FF.
 set register_net [add_net clk_registers]
 foreach iterm $tree_inputs {
   $iterm connect $register_net
@@ -205,24 +219,24 @@ global_connect
 set chain_x [expr {$middle_x - 12.0}]
 set_delay_chain 0 $split_net $register_net $chain_x $trunk_y
 set offsets [slice_offsets $slice_pins]
-set late [lindex [dict get $offsets fast] 2]
-utl::info FLW 258 [format "without delay, slices' registers at FF are %.1f ps after the top's" $late]
+set late [lindex [dict get $offsets slow] 2]
+utl::info FLW 258 [format "without delay, slices' registers at SS are %.1f ps after the top's" $late]
 
 # The stage delay is measured on a first chain. The two lengths either
 # side of the aim are then tried with each size of the last buffer, which
 # drives the tree's root net, to come within a few ps of the aim.
-set aim [expr {-$::env(SLICE_CLOCK_LEAD_FF)}]
-set trial [expr {max(1, round(($late - $aim) / 20.0))}]
+set aim [expr {-$::env(SLICE_CLOCK_LEAD_SS)}]
+set trial [expr {max(1, round(($late - $aim) / 30.0))}]
 set_delay_chain $trial $split_net $register_net $chain_x $trunk_y
 global_connect
-set stage_delay [expr {($late - [lindex [dict get [slice_offsets $slice_pins] fast] 2]) / $trial}]
+set stage_delay [expr {($late - [lindex [dict get [slice_offsets $slice_pins] slow] 2]) / $trial}]
 set exact [expr {($late - $aim) / $stage_delay}]
 set best ""
 foreach length [lsort -unique [list [expr {max(1, int(floor($exact)))}] [expr {max(1, int(ceil($exact)))}]]] {
-  foreach last {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L} {
+  foreach last {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} {
     set_delay_chain $length $split_net $register_net $chain_x $trunk_y $last
     global_connect
-    set miss [expr {abs([lindex [dict get [slice_offsets $slice_pins] fast] 2] - $aim)}]
+    set miss [expr {abs([lindex [dict get [slice_offsets $slice_pins] slow] 2] - $aim)}]
     if {$best eq "" || $miss < $best_miss} {
       set best [list $length $last]
       set best_miss $miss
@@ -231,7 +245,7 @@ foreach length [lsort -unique [list [expr {max(1, int(floor($exact)))}] [expr {m
 }
 set_delay_chain [lindex $best 0] $split_net $register_net $chain_x $trunk_y [lindex $best 1]
 global_connect
-utl::info FLW 259 [format "delay chain of %d buffers, the last %s, %.1f ps a stage at FF" \
+utl::info FLW 259 [format "delay chain of %d buffers, the last %s, %.1f ps a stage at SS" \
   [lindex $best 0] [lindex $best 1] $stage_delay]
 
 foreach inst [concat $clock_buffers $::delay_buffers] {
