@@ -130,7 +130,7 @@ top-timing:
 	  SLICE_ABSTRACT_DIR=$(SLICE_ABSTRACT_DIR) SLICE_LATENCY_FILE=$(SLICE_LATENCY_FILE) FLOW_HOME=$(FLOW_HOME) \
 	  taskset -c $(TOP_CPUS) $(LAYPNR) -threads $(TOP_THREADS) -exit $(CURDIR)/flow/csu_top/report_stage.tcl \
 	  > $(TOP_REPORTS)/$(STAGE)_timing.log 2>&1 || { tail -20 $(TOP_REPORTS)/$(STAGE)_timing.log; exit 1; }
-	grep -E '^(setup|hold|cells|Vt|slice|registers|port)' $(TOP_REPORTS)/$(STAGE)_timing.log
+	grep -E '^(setup|hold|cells|Vt|slice|registers|port|bank)' $(TOP_REPORTS)/$(STAGE)_timing.log
 
 # Static drop of both rails of the final layout, fed from the bumps that
 # the grid step wrote.
