@@ -104,6 +104,11 @@ foreach prefix {rec_req_ rec_rsp_ csr_ call_ ret_ issue_ frame_} {
     [worst_through $pins max slow] [worst_through $pins min slow] [worst_through $pins min fast]]
 }
 
+# Each record bank input asks 50 ps of hold in its view.
+set bank_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] -filter "direction == input"]
+puts [format "bank inputs    setup SS %8s  hold SS %8s  hold FF %8s" \
+  [worst_through $bank_pins max slow] [worst_through $bank_pins min slow] [worst_through $bank_pins min fast]]
+
 # =============================================================================
 # Slice clocks against the top's registers
 # =============================================================================
