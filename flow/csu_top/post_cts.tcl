@@ -103,7 +103,7 @@ proc add_net {name} {
   return $net
 }
 
-lassign [centre [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] port_x port_y
+set port_y   [lindex [centre [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] 1]
 set trunk_y  [expr {$port_y / double($dbu)}]
 set middle_x [expr {[[$block getDieArea] dx] / 2.0 / $dbu}]
 
