@@ -28,3 +28,23 @@ csu_slice_route_06  final        +44.1    0          +8.9 (FF)    0         0   
 csu_slice_route_07  final        +52.9    0          +11.7 (FF)   0         0      6,376       54.2%
 csu_slice_eco_09    ECO          +6.0     0          +2.9 (FF)    \-        0      6,507       55.0%
 ==================  ===========  =======  =========  ===========  ========  =====  ==========  ===========
+
+===============
+Top layout runs
+===============
+
+The table below gives the top's runs in the same way. The top's figures
+rest on the slice's views and on the record banks' typical view. Cell area
+counts standard cells and taps, and utilization counts cells, taps, slices
+and banks over the core.
+
+==================  ===========  =======  =========  ===========  ========  =====  ==========  ===========
+Run                 Stage        WNS ps   TNS ps     Hold ps      Overflow  DRC    Cells um2   Utilization
+==================  ===========  =======  =========  ===========  ========  =====  ==========  ===========
+csu_top_place_01    placement    +3.1     0          -26.5 (SS)   \-        \-     \-          76.9%
+csu_top_place_02    placement    -215.1   -6,326.3   -7.8 (FF)    \-        \-     1,255       76.9%
+csu_top_route_03    final        +17.2    0          +8.9         0         0      1,444       77.0%
+csu_top_route_04    final        +38.4    0          +6.9 (FF)    0         0      1,420       77.0%
+==================  ===========  =======  =========  ===========  ========  =====  ==========  ===========
+
+The routed runs give sign-off's slack.
