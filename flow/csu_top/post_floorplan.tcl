@@ -33,7 +33,10 @@ utl::info FLW 226 "$kept scheduler nets kept from repair"
 # of its own, so that no port meets logic. Repair gives only some ports one,
 # so the buffers are made here and kept from repair. The clock ports are
 # left to the tree, and the ports of the top's own chains (16 to 19), still
-# unread or tied low, to the chain stitching.
+# unread or tied low, to the chain stitching. A port keeps its own net and
+# the logic moves to the new one. Moved onto the new net itself, an output
+# port was written to the netlist behind an assign, under another net name
+# than in the parasitics.
 set block  [ord::get_db_block]
 set buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set count  0
@@ -48,16 +51,15 @@ foreach bterm [$block getBTerms] {
   set safe [regsub -all {[^A-Za-z0-9]+} $name _]
   set inst [odb::dbInst_create $block $buffer port_buffer_$safe]
   set side [odb::dbNet_create $block port_net_$safe]
+  foreach iterm [$net getITerms] {
+    $iterm connect $side
+  }
   if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm [$net getITerms] {
-      $iterm connect $side
-    }
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $side
   } else {
-    $bterm connect $side
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $side
+    [$inst findITerm A] connect $side
+    [$inst findITerm Y] connect $net
   }
   $inst setDoNotTouch 1
   incr count

@@ -86,6 +86,34 @@ proc scan_net {block bterm name} {
 # Stitching
 # =============================================================================
 
+# The top's scan outputs are tied low until stitched. They are taken off
+# their tie net first, so that each can get a net of its own name below.
+set db [ord::get_db]
+set tied_nets {}
+foreach chains [dict values $chain_ports] {
+  foreach chain $chains {
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if {$scan_out ne "NULL" && [$scan_out getNet] ne "NULL"} {
+      lappend tied_nets [$scan_out getNet]
+      $scan_out disconnect
+    }
+  }
+}
+foreach net [lsort -unique $tied_nets] {
+  if {[$net getBTermCount] > 0} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match TIE* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  if {[$net getITermCount] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
 set column_width [expr {10 * $dbu}]
 set lengths {}
 dict for {clock chains} $chain_ports {
@@ -127,21 +155,22 @@ dict for {clock chains} $chain_ports {
       }
     }
 
-    # The output port leaves its tie cell for the last flop's QN net.
-    set old [$scan_out getNet]
-    $scan_out disconnect
-    if {$old ne "NULL"} {
-      foreach iterm [$old getITerms] {
-        set tie [$iterm getInst]
-        if {[string match TIE* [[$tie getMaster] getName]] && [$old getITermCount] == 1} {
-          odb::dbInst_destroy $tie
-        }
-      }
-      if {[$old getITermCount] == 0 && [$old getBTermCount] == 0} {
-        odb::dbNet_destroy $old
-      }
+    # The output port gets a net of its own name, driven by a kept buffer
+    # from the last flop's QN. Put on the QN net itself, the port was
+    # written to the netlist behind an assign, under another net name than
+    # in the parasitics.
+    set own [odb::dbNet_create $block [$scan_out getName]]
+    if {$own eq "NULL"} {
+      utl::error FLW 235 "a net named [$scan_out getName] is left over"
     }
-    $scan_out connect $previous
+    $scan_out connect $own
+    set last [lindex $path end 0]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] scan_out_buffer_$chain]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $own
+    $buffer setLocation {*}[$last getLocation]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
     lappend lengths "$chain:[llength $path]"
   }
 }
