@@ -7,8 +7,8 @@ Run csu_top_route_04: bank clocks, port buffers, lead set at SS
 =====================================================================
 
 This run repeats run csu_top_route_03 on the same netlist and slice views,
-with the fixes recorded there and three more found on the way. It was
-rebuilt four times, each time from the stage that changed, with
+with the fixes recorded there and four more found on the way. It was
+rebuilt five times, each time from the stage that changed, with
 ``make -f tools/pnr_top.mk top-clear-floorplan`` (or ``top-clear-cts``),
 ``top-final`` and ``top-handoff``. Each pass was timed by ``top-timing
 STAGE=6_final``, and sign-off's slack was read on it. The last pass was
@@ -30,21 +30,28 @@ B     A buffer at every fill, register, reset and scan    -7.4 ps       +12.5 ps
                                                                                       leaf, 2,916 ports
 C     Each bank on a BUFx8 of its own beside it, lead 18  -6.6 ps       +13.4 ps     clocks pass, 2,916 ports
       ps at FF
-D     Lead 10 ps at SS, last chain buffer BUFx4 or        +38.4 ps      +6.9 ps      see section 3
+D     Lead 10 ps at SS, last chain buffer BUFx4 or        +38.4 ps      +6.9 ps      as C
       larger
+E     Output ports keep nets of their own names, and      +40.3 ps      +4.7 ps      see section 3
+      each stitched scan output gets a kept buffer
 ====  ==================================================  ============  ===========  ==========================
 
 The worst setup end of every pass is a call input of slice 1
-(``call_data_q1[60]``), and the worst hold end of pass D a call input of
-slice 2 (``call_data_q2[251]``) at FF. Set at FF, the lead had come out
+(``call_data_q1[60]``), and the worst hold end of passes D and E a call
+input of slice 2 (``call_data_q2[251]``) at FF. Set at FF, the lead had come out
 about three times as large at SS, mostly because the last chain buffer was
 a BUFx3 or BUFx6f, chosen to meet the FF aim within a few ps, and a weak
 buffer slows far more at SS than at FF. Set at SS, with the last buffer a
 BUFx4 or larger, the chain came out as two buffers, the last a BUFx12.
 
 Port buffers are made when the floorplan is made and kept from repair,
-because repair had given only some ports one. The top's own chain ports
-(16 to 19) are left to the stitching, which moves them onto the chains.
+because repair had given only some ports one. In pass D an output port
+was moved onto the buffer's new net, and the netlist then drove it through
+an ``assign`` from a net named otherwise than in the parasitics, which the
+flat timing check of the top refused. The same held for the top's scan
+outputs, which the stitching had moved onto the last flop's net. From pass
+E on, every port keeps a net of its own name, each stitched scan output is
+driven by a kept BUFx4, and the final netlist has no ``assign``.
 
 2. Power
 ========
@@ -62,8 +69,8 @@ all) read:
 
 ::
 
-  Worstcase IR drop: 1.13e-02 V
-  Percentage drop  : 1.79 %          (VDD)
+  Worstcase IR drop: 1.11e-02 V
+  Percentage drop  : 1.77 %          (VDD)
   Worstcase IR drop: 1.18e-02 V
   Percentage drop  : 1.87 %          (VSS)
 
@@ -74,33 +81,35 @@ and 1.7%.
 3. Results
 ==========
 
-Global routing of pass D left 6 gcell edges over their adjusted capacity,
+Global routing of pass E left 4 gcell edges over their adjusted capacity,
 all with free tracks, so no edge is over its real capacity, and repair
-there ended at +12.4 ps of setup and +1.1 ps of hold. Detailed routing
+there ended at -2.4 ps of setup on 2 call inputs of slice 1, whose nets are
+kept from repair. Detailed routing
 ended with no marker. The table below sets the last pass beside run
 csu_top_route_03 (``top-timing``, extracted).
 
 =============================  ================  ================
-Figure                         route_03          route_04 (D)
+Figure                         route_03          route_04 (E)
 =============================  ================  ================
-WNS / TNS at SS (ps)           +24.9 / 0         +50.9 / 0
-Worst hold SS / FF (ps)        +14.2 / +4.2      +20.0 / -0.8
-Call inputs, setup SS (ps)     +24.9             +50.9
-Issue outputs, hold FF (ps)    +26.7             +27.3
-Slices' registers after top's  -31.6 / -10.7     +15.4 / +17.3
+WNS / TNS at SS (ps)           +24.9 / 0         +35.0 / 0
+Worst hold SS / FF (ps)        +14.2 / +4.2      +16.9 / +5.7
+Call inputs, setup SS (ps)     +24.9             +35.0
+Issue outputs, hold FF (ps)    +26.7             +41.1
+Slices' registers after top's  -31.6 / -10.7     +11.4 / +16.6
 (SS / FF, ps)
-Cells with taps                16,282            15,914
-Cell and tap area (um2)        1,444             1,420
+Cells with taps                16,282            16,058
+Cell and tap area (um2)        1,444             1,433
 Utilization                    77.0%             77.0%
-SLVT share of cells            3.8%              4.6%
-Worst drop VDD / VSS           1.96% / 4.36%     1.79% / 1.87%
+SLVT share of cells            3.8%              3.4%
+Worst drop VDD / VSS           1.96% / 4.36%     1.77% / 1.87%
 Router markers                 0                 0
 =============================  ================  ================
 
-The record bank inputs keep +17.9 ps of hold at FF over the 50 ps that
-their view asks, against the flow's margin of 15 ps, and +179.0 ps of setup
-at SS. The stage report reads hold at the call inputs of slice 2 at -0.8 ps
-at FF, where sign-off reads +6.9 ps. The two differ in extraction. The
+The record bank inputs keep +18.3 ps of hold at FF over the 50 ps that
+their view asks, against the flow's margin of 15 ps, and +173.0 ps of setup
+at SS. In pass D the stage report read hold at the call inputs of slice 2
+at -0.8 ps at FF, where sign-off read +6.9 ps, so the stage report is not
+the judge at that margin. The
 project's floorplan check on the final DEF passed all 13 lines, among them
 ``slice_channels north 11.99 um, south 11.99 um (at most 12)`` and
 ``monitor_keepout 25 x 25 um at (265.4, 174.1): present, 0 instances
@@ -111,17 +120,17 @@ Sign-off reported:
 
 ::
 
-  PASS  placement    4 of 4 items passed, 23 s
-  PASS  grid         7 of 7 items passed, 91 s
-  FAIL  electrical   10 of 13 items passed, 97 s
+  PASS  placement    4 of 4 items passed, 21 s
+  PASS  grid         7 of 7 items passed, 79 s
+  FAIL  electrical   10 of 13 items passed, 86 s
           fail slew/func/SS: 24 pins over; worst u_slice0/frame_data[159] 0.3634 ns (at most 0.32)
           fail slew/shift/SS: 24 pins over; worst u_slice0/frame_data[159] 0.3634 ns (at most 0.32)
           fail port_buffers: 2916 ports meet logic with no buffer or pad between:
                call_data_q0[0], call_data_q0[100], ... and 2911 more
-  PASS  slack        36 of 36 items passed, 97 s
-  PASS  macros       11 of 11 items passed, 136 s
-  PASS  clocks       16 of 16 items passed, 459 s
-  figures: setup_slack_ns=0.038422 hold_slack_ns=0.006872
+  PASS  slack        36 of 36 items passed, 89 s
+  PASS  macros       11 of 11 items passed, 112 s
+  PASS  clocks       16 of 16 items passed, 376 s
+  figures: setup_slack_ns=0.04032 hold_slack_ns=0.004728
   SIGNOFF FAIL csu_top (not signed off): 5 passed; failed: electrical
 
 4. Open items

@@ -44,7 +44,7 @@ Run                 Stage        WNS ps   TNS ps     Hold ps      Overflow  DRC 
 csu_top_place_01    placement    +3.1     0          -26.5 (SS)   \-        \-     \-          76.9%
 csu_top_place_02    placement    -215.1   -6,326.3   -7.8 (FF)    \-        \-     1,255       76.9%
 csu_top_route_03    final        +17.2    0          +8.9         0         0      1,444       77.0%
-csu_top_route_04    final        +38.4    0          +6.9 (FF)    0         0      1,420       77.0%
+csu_top_route_04    final        +40.3    0          +4.7 (FF)    0         0      1,433       77.0%
 ==================  ===========  =======  =========  ===========  ========  =====  ==========  ===========
 
 The routed runs give sign-off's slack.
