@@ -58,7 +58,8 @@ One buffer a slice pin, lead aimed at 15 ps            16.5 ps       -1.6       
 One buffer a slice pin, lead aimed at 22 ps            22.6 ps       +4.2         +26.7
 =====================================================  ============  ===========  ============
 
-The last row is routed and extracted. A scheduler input runs straight from
+The leads are the tree step's estimates. The hold figures of the last row
+are routed and extracted, the others placement estimates. A scheduler input runs straight from
 its port to the slice pin, with no room for a hold cell, and its input delay
 counts from a register of the top. Its hold check takes the 5% derate on
 the whole of both clock paths, since no pessimism is removed for a path
