@@ -139,14 +139,14 @@ gives the worst drop of each rail as a share of 0.63 V. The first line is
 this run. The others were tried on the same netlist in work folders of
 their own.
 
-===========================================  ========  ========
-Grid and bumps                               VDD       VSS
-===========================================  ========  ========
-M7 pair every 10.8 um, rails in checkerboard  1.96%     4.36%
-M7 pair every 10.8 um, rails in the same rows 1.96%     2.30%
-M7 pair every 5.4 um, rails in checkerboard   1.76%     3.23%
-M7 pair every 5.4 um, rails in the same rows  1.76%     1.88%
-===========================================  ========  ========
+==============================================  ========  ========
+Grid and bumps                                  VDD       VSS
+==============================================  ========  ========
+M7 pair every 10.8 um, rails in checkerboard    1.96%     4.36%
+M7 pair every 10.8 um, rails in the same rows   1.96%     2.30%
+M7 pair every 5.4 um, rails in checkerboard     1.76%     3.23%
+M7 pair every 5.4 um, rails in the same rows    1.76%     1.88%
+==============================================  ========  ========
 
 In the checkerboard, VSS had rows from 50 to 300 um only, 49 um short of
 the die's north and south edges, where the slices draw their current. The
