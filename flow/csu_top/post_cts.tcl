@@ -118,6 +118,8 @@ lappend clock_buffers [add_buffer clk_trunk_split BUFx12_ASAP7_75t_L $trunk_net 
 
 # A pin buffer stands 1.5 um inside the band from its slice's edge, in the
 # gap between a record bank and the slice where the pin lies over a bank.
+# Buffers and nets take different names, because a netlist module holds
+# both in one name space.
 foreach iterm $slice_pins {
   set inst [$iterm getInst]
   lassign [centre [$iterm getBBox]] x y
@@ -126,7 +128,7 @@ foreach iterm $slice_pins {
   set y [expr {$y > $trunk_y ? $y - 1.5 : $y + 1.5}]
   set net [add_net clk_[$inst getName]]
   $iterm connect $net
-  lappend clock_buffers [add_buffer clk_[$inst getName] BUFx12_ASAP7_75t_L $split_net $net $x $y]
+  lappend clock_buffers [add_buffer clkbuf_[$inst getName] BUFx12_ASAP7_75t_L $split_net $net $x $y]
 }
 
 # =============================================================================
@@ -165,7 +167,7 @@ proc set_delay_chain {length split_net register_net x y {last_master BUFx4_ASAP7
       set net_out [add_net clk_delay_$stage]
     }
     set master [expr {$stage == $length - 1 ? $last_master : "BUFx4_ASAP7_75t_L"}]
-    lappend ::delay_buffers [add_buffer clk_delay_$stage $master $net_in $net_out \
+    lappend ::delay_buffers [add_buffer clkbuf_delay_$stage $master $net_in $net_out \
       [expr {$x + 1.0 * $stage}] [expr {$y - 2.2}]]
     set net_in $net_out
   }
@@ -178,7 +180,7 @@ proc set_delay_chain {length split_net register_net x y {last_master BUFx4_ASAP7
   } else {
     foreach iterm [$split_net getITerms] {
       if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni [lmap inst $::delay_buffers {$inst getName}] &&
-          ![string match clk_u_slice* [[$iterm getInst] getName]]} {
+          ![string match clkbuf_u_slice* [[$iterm getInst] getName]]} {
         $iterm connect $register_net
       }
     }
