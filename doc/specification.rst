@@ -529,11 +529,20 @@ Run                         Content
 ``+test=groups``            back-to-back calls of 7, 8 and 32 groups; bad
                             calls and bad returns; bad indices; a fill swept
                             against a read of the same record; all four
-                            slices on one record bank
+                            slices on one record bank, with fills held
+                            behind their reads until the fill buffer is full
 ``+test=stack``             a warp at 8 levels; frame beats after the pop; a
                             push 0 to 3 cycles after a pop; the frame reserve
                             case; returns across pops; sibling returns
                             beside a nested header
+``+test=lanes``              every warp of every slice nested to 8 levels three
+                            times, lanes leaving at random levels, returns
+                            from lanes below the warp's depth counted as
+                            errors, and the debug registers read at a quiet
+                            level of every warp
+``+test=counters``          calls of 32 groups on every quadrant until each
+                            slice has issued more than 32,768 groups, with
+                            GROUPS checked at the end
 ``+test=core_reset``        core resets in mid-traffic, a warp reset at three
                             levels, and a core reset swept over 48 offsets of
                             a register access
@@ -548,8 +557,10 @@ low, and fails on any unknown control output in the 200 cycles after reset.
 12.2 Results
 ~~~~~~~~~~~~
 
-The sign-off bench run on commit 029ca9a passed all seven runs. The figures
-it measured are given below against their limits.
+The sign-off bench run on commit 029ca9a passed the seven runs of that
+commit, and the full sign-off of the slice on commit 5c74885 passed all nine
+runs on the RTL and on both netlists (gate-level, from three random starts and
+from all ones). The figures are given below against their limits.
 
 ==========================  ======  =====  =================================
 Figure                      Value   Limit  Run
