@@ -20,15 +20,23 @@ include tools/checks.mk
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT   := build/signoff
 
-.PHONY: ci bench-ci early floorplan-check signoff signoff-slice signoff-top handoff clean-signoff
+.PHONY: ci ci-steps bench-ci early floorplan-check signoff signoff-slice signoff-top layout-slice layout-top clean-signoff
+
+# Each layout flow starts from its level's synthesized netlist
+slice-netlist: $(SYNTH_DIR)/csu_slice/csu_slice.v
+top-netlist:   $(SYNTH_DIR)/csu_top/csu_top.v
 
 # =============================================================================
 # Continuous integration
 # =============================================================================
 
-# The README's test command. Every step must pass.
-ci: bench-ci slice-place eq-placed early floorplan-check xprop
+# The README's test command. Every step must pass. The bench and mutants run
+# beside the slice's layout flow, which have no input in common.
+ci:
+	$(MAKE) -j3 ci-steps
 	@echo "ci: all steps passed"
+
+ci-steps: bench-ci slice-place eq-placed early floorplan-check xprop
 
 bench-ci:
 	signoff run signoff/csu_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-top
@@ -47,12 +55,24 @@ floorplan-check: slice-place
 # Sign-off
 # =============================================================================
 
-signoff: signoff-slice signoff-top
+signoff: signoff-slice signoff-top targets scan-sim flat-timing xprop
 
-signoff-slice: slice-final
+# The slice's final layout is the routed one after the scripted ECO, handed
+# off with its views; the top is laid out on those views.
+layout-slice:
+	$(MAKE) slice-final
+	$(MAKE) slice-eco
+	$(MAKE) slice-eco-results
+	$(MAKE) slice-handoff
+
+layout-top: layout-slice
+	$(MAKE) top-final
+	$(MAKE) top-handoff
+
+signoff-slice: layout-slice
 	signoff run signoff/csu_slice.toml -j $(SIGNOFF_CORES)
 
-signoff-top: signoff-slice top-final
+signoff-top: signoff-slice layout-top
 	signoff run signoff/csu_top.toml -j $(SIGNOFF_CORES)
 
 clean-signoff:
