@@ -19,7 +19,9 @@ SLICE_SDC     ?= $(CURDIR)/constraints/csu_slice.sdc
 # skipped with -o on both of its outputs. A new netlist or constraint file
 # clears the earlier run. The platform overwrites DONT_USE_CELLS after the
 # design config is read, so the slice's list is passed on the command line.
-SLICE_FLOW = taskset -c $(SLICE_CPUS) $(MAKE) -f $(FLOW_HOME)/Makefile \
+# The platform flow is not safe to run in parallel, so it is held to one job
+# even when the caller runs make with several.
+SLICE_FLOW = taskset -c $(SLICE_CPUS) $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(SLICE_CONFIG) \
   WORK_HOME=$(SLICE_WORK) \
   OPENROAD_EXE=$(LAYPNR) \

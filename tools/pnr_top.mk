@@ -24,7 +24,7 @@ TOP_LAYOUT         := $(BUILD_DIR)/layout/csu_top
 # The six threads are pinned to their own cores, so that runs beside this
 # one keep theirs. The netlist comes from synthesis, and the flow's own
 # synthesis step is skipped with -o on both of its outputs.
-TOP_FLOW = taskset -c $(TOP_CPUS) $(MAKE) -f $(FLOW_HOME)/Makefile \
+TOP_FLOW = taskset -c $(TOP_CPUS) $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) \
   WORK_HOME=$(TOP_WORK) \
   OPENROAD_EXE=$(LAYPNR) \
