@@ -172,8 +172,12 @@ module csu_scan_tb;
     return state[0] ? (state >> 1) ^ 32'h8020_0003 : state >> 1;
   endfunction
 
-  bit pushed   [CHAINS][$];
-  bit unloaded [CHAINS][$];
+  // The bits of every chain are kept as one word a cycle. With one queue a
+  // chain in an unpacked array, the simulator filed the pushes under the
+  // wrong chains whenever CHAINS was not a power of two, so the top's 20
+  // chains all failed while the slice's 4 passed.
+  logic [CHAINS-1:0] loaded   [$];
+  logic [CHAINS-1:0] unloaded [$];
 
   // ---------------------------------------------------------------------------
   // Shift
@@ -188,6 +192,7 @@ module csu_scan_tb;
   int errors   [CHAINS];
   int first    [CHAINS];
   int failures;
+  logic [CHAINS-1:0] next_inputs;
 
   initial begin
     #1;
@@ -200,20 +205,21 @@ module csu_scan_tb;
 
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);
+      unloaded.push_back(scan_out);
       for (int chain = 0; chain < CHAINS; chain++) begin
-        unloaded[chain].push_back(scan_out[chain]);
         if (cycle >= length[chain] && cycle < 2 * length[chain]) begin
-          if (scan_out[chain] !== (pushed[chain][cycle - length[chain]] ^ invert[chain])) begin
+          if (scan_out[chain] !== (loaded[cycle - length[chain]][chain] ^ invert[chain])) begin
             errors[chain]++;
             if (first[chain] < 0) begin
               first[chain] = cycle - length[chain];
             end
           end
         end
-        pushed[chain].push_back(lfsr[chain][0]);
-        scan_in[chain] = lfsr[chain][0];
-        lfsr[chain]    = lfsr_next(lfsr[chain]);
+        next_inputs[chain] = lfsr[chain][0];
+        lfsr[chain]        = lfsr_next(lfsr[chain]);
       end
+      loaded.push_back(next_inputs);
+      scan_in = next_inputs;
     end
 
     // -------------------------------------------------------------------------
@@ -221,6 +227,11 @@ module csu_scan_tb;
     // -------------------------------------------------------------------------
 
     failures = 0;
+    if (loaded.size() != cycles || unloaded.size() != cycles) begin
+      $display("SCAN FAIL: %0d shift cycles recorded as %0d loaded and %0d unloaded",
+               cycles, loaded.size(), unloaded.size());
+      $fatal(1, "scan history incomplete");
+    end
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (errors[chain] == 0) begin
         $display("PASS  scan_chain_%-2d        %0d flops, %s, %0d bits unloaded as loaded",
@@ -249,13 +260,13 @@ module csu_scan_tb;
   // at every delay and polarity, which tells a shorter or longer chain, a
   // lost inversion and a swap from a break.
   function automatic string explain(int chain);
-    int last = unloaded[chain].size();
+    int last = unloaded.size();
     for (int source = 0; source < CHAINS; source++) begin
       for (int delay = 1; delay <= last - WINDOW; delay++) begin
         for (int polarity = 0; polarity < 2; polarity++) begin
           bit match = 1'b1;
           for (int cycle = last - WINDOW; cycle < last && match; cycle++) begin
-            if (unloaded[chain][cycle] != (pushed[source][cycle - delay] ^ polarity[0])) begin
+            if (unloaded[cycle][chain] !== (loaded[cycle - delay][source] ^ polarity[0])) begin
               match = 1'b0;
             end
           end
