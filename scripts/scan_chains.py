@@ -25,6 +25,7 @@ class Module:
     def __init__(self, name):
         self.name = name
         self.ports = {}
+        self.nets = set()
         self.ranges = {}
         self.instances = {}
         self.assigns = []
@@ -92,6 +93,7 @@ def parse_netlist(paths):
                 width, position = parse_range(stream, position + 1)
                 while stream[position] != ";":
                     if stream[position] != ",":
+                        module.nets.add(stream[position])
                         if width:
                             module.ranges[stream[position]] = width
                         if token != "wire":
@@ -270,6 +272,14 @@ def main():
     drivers = driver_maps(modules, outputs)
 
     failures = 0
+
+    # Nets and instances share one name space in Verilog, and a simulator
+    # refuses a netlist that gives both the same name.
+    for module in modules.values():
+        for name in sorted(module.nets & module.instances.keys()):
+            failures += 1
+            print(f"FAIL  name_space           {module.name} has a net and an instance named {name}")
+
     seen = {}
     plusargs = [f"+chains={options.chains}"]
     for chain in range(options.chains):
