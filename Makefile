@@ -34,7 +34,7 @@ top-netlist:   $(SYNTH_DIR)/csu_top/csu_top.v
 # beside the slice's layout flow, which have no input in common.
 ci:
 	$(MAKE) -j3 ci-steps
-	@echo "ci: all steps passed"
+	@echo "ci: 6 passed, 0 failed"
 
 ci-steps: bench-ci slice-place eq-placed early floorplan-check xprop
 
