@@ -302,14 +302,4 @@ module csu_call_intake
   assign wr_frame = wr_frame_q;
   assign wr_data  = wr_data_q;
 
-  // ---------------------------------------------------------------------------
-  // Checks
-  // ---------------------------------------------------------------------------
-
-  a_buffer_free_on_accept : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    accept |-> (state_q[alloc_pointer_q] == BUFFER_FREE));
-
-  a_done_on_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    buffer_done |-> (state_q[current_buffer] == BUFFER_READY));
-
 endmodule

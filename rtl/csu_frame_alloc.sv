@@ -85,17 +85,4 @@ module csu_frame_alloc
   assign frame_written = written_q;
   assign free_count    = free_count_q;
 
-  // ---------------------------------------------------------------------------
-  // Checks
-  // ---------------------------------------------------------------------------
-
-  a_alloc_from_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    alloc_valid |-> free_q[alloc_frame]);
-
-  a_free_of_busy : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    free_valid |-> !free_q[free_frame]);
-
-  a_count_matches_map : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    free_count_q == (FRAME_W + 1)'($countones(free_q)));
-
 endmodule

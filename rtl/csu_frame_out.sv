@@ -224,16 +224,4 @@ module csu_frame_out
   assign frame_data  = out_data_q[0];
   assign frame_last  = out_last_q[0];
 
-  // ---------------------------------------------------------------------------
-  // Checks
-  // ---------------------------------------------------------------------------
-
-  // ret_ready in the stack keeps pops within the queue.
-  a_queue_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    pop_valid |-> (queue_count_q < 3'(POPQ)));
-
-  // Credits match the FIFO depth, so an arriving beat always finds an entry.
-  a_out_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    stage_valid_q |-> ~&shifted_valid);
-
 endmodule

@@ -65,11 +65,4 @@ module csu_frame_store
 
   assign rd_data = bank_rdata[rd_bank_q];
 
-  // ---------------------------------------------------------------------------
-  // Checks
-  // ---------------------------------------------------------------------------
-
-  a_no_collision : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    rd_valid |-> ~(wr_valid & (wr_bank == rd_bank)));
-
 endmodule

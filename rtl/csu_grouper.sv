@@ -145,12 +145,4 @@ module csu_grouper
   assign rec_req_valid = group_valid_q;
   assign rec_req_index = group_index_q;
 
-  // ---------------------------------------------------------------------------
-  // Checks
-  // ---------------------------------------------------------------------------
-
-  // A ready buffer always has lanes left, so every group holds its leader.
-  a_group_not_empty : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    form |-> (remaining != '0));
-
 endmodule

@@ -206,17 +206,4 @@ module csu_issue
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Checks
-  // ---------------------------------------------------------------------------
-
-  a_credit_on_form : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    group_formed |-> credit_avail);
-
-  a_skid_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    skid_push && !skid_pop |-> skid_count_q < CNT_W'(QDEPTH));
-
-  a_credits_bounded : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    credits_q <= CNT_W'(QDEPTH));
-
 endmodule

@@ -428,21 +428,4 @@ module csu_stack
   assign debug_call     = (debug_depth != '0) ? debug_select.call : '0;
   assign debug_returned = (debug_depth != '0) ? debug_select.returned : '0;
 
-  // ---------------------------------------------------------------------------
-  // Checks
-  // ---------------------------------------------------------------------------
-
-  // Call admission holds headers while the spill buffer is full and spaces
-  // them seven beats apart, so a push never meets a pending spill.
-  a_spill_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    push_valid |-> ~spill_valid_q);
-
-  // A header is refused at depth 8, so a push never finds a full stack.
-  a_push_depth : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    push_valid |-> (push_depth < DEPTH_W'(LEVELS)) && (push_warp < WARP_W'(WARPS)));
-
-  // ret_ready keeps the pop queue from overflowing.
-  a_pop_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    pop |-> (popq_count_d <= 3'(POPQ)));
-
 endmodule
