@@ -57,12 +57,12 @@ foreach pin $::macro_clock_pins {
   set net [odb::dbNet_create $block clk_bank_$bank]
   $net setSigType CLOCK
   $iterm connect $net
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] clk_bank_$bank]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] clkbuf_bank_$bank]
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $buffer setLocation [expr {$x - 2 * [$block getDbUnitsPerMicron]}] $y
   $buffer setPlacementStatus PLACED
-  set_dont_touch [get_cells clk_bank_$bank]
+  set_dont_touch [get_cells clkbuf_bank_$bank]
   incr bank
 }
 if {[llength $slice_pins] != 4} {
