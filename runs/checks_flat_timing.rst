@@ -171,7 +171,35 @@ It failed with exit code 2 on one item, as expected:
   FAIL  setup/ret/in                      -94.1 ps  ret_warp[4] -> u_stack.ret_bad_q$_SDFF_PP0_/D
   flat_timing: csu_slice slow, 1 failed
 
-6. Not run
+6. Final layouts
+================
+
+The check was run again on the final layouts: the slice signed off in run
+signoff_csu_slice_10 (after the ECO of run csu_slice_eco_09) and the top
+laid out on its views on commit 6ddb099 (the top's run of the register
+request flop and the renamed clock buffers):
+
+::
+
+  make -f tools/checks.mk flat-timing-top
+
+All 81 items passed at each corner. The table below gives the worst slack of
+each kind in ps.
+
+=========  ==============================  ===============================
+Corner     Worst setup                     Worst hold
+=========  ==============================  ===============================
+slow       +24.1 (``call_data_q1[60]``)    +11.2 (``call_data_q0[3]`` to
+                                           ``call_ready_q0``)
+typical    +107.3 (``call_data_q0[1]``)    +7.5 (the same path)
+fast       +138.2 (``call_data_q0[1]``)    +4.1 (the same path)
+=========  ==============================  ===============================
+
+The thin hold on the combinational refusal path is real: the path from the
+call inputs to ``call_ready`` has no register, and its hold check takes the
+5% derate on both whole clock paths of the budgets' reference.
+
+7. Not run
 ==========
 
 * The ``shift`` mode. Only ``func`` carries the port budgets.
@@ -183,5 +211,5 @@ It failed with exit code 2 on one item, as expected:
   slices through their timing views. Port slack can therefore differ from
   the top's sign-off figures by the difference of the two means.
 * Both levels were rebuilt while the checks ran, so the slice inside the
-  top of section 4 is not the slice of section 2. R11 must be run again on
-  the layouts that are signed off.
+  top of section 4 is not the slice of section 2. Section 6 is the run on
+  the final layouts.
