@@ -164,22 +164,151 @@ simulation failed on all 20 chains, the top's own included:
         its output follows no scan input
   SCAN FAIL: 20 of 20 chains
 
-About half the bits are wrong on every chain, as from a chain that does
-not shift or shifts other data. The slice's latest netlist, with the same
-chain lengths, passed alone afterwards (``make -f tools/checks.mk
-scan-sim-slice``, all four chains unloaded as loaded). Chain 19 runs on
-``reg_clk`` through no slice, and its first flop's clock and ``scan_en``
-trace in the netlist through buffers alone to their ports. The fault is therefore
-at the top or in the way the testbench drives it, and it is not yet
-found. The next step is a waveform of chain 19 alone. Until then the
-top's chains are not shown to shift.
+About half the bits were wrong on every chain, as from a chain that does
+not shift. The slice's latest netlist, with the same chain lengths, passed
+alone afterwards (``make -f tools/checks.mk scan-sim-slice``).
 
-5. Not run
+5. Cause of the top's failures
+==============================
+
+Chain 19 runs on ``reg_clk`` and passes through no slice, so it was
+simulated first, on the top's final netlist of 19:50 with each slice
+replaced by a module that has its ports and nothing else. The testbench
+printed the state of all 85 flops of the chain, in chain order, 4 ns after
+every rising edge. Each line was the one before it shifted by one flop and
+inverted, and ``scan_out[19]`` followed ``scan_in[19]`` after 85 cycles,
+inverted, as the trace says. ``scan_en`` was 1, both resets were 1 and
+``reg_clk`` reached every flop of the chain. The chain therefore shifts
+correctly, and the testbench still reported it failed:
+
+::
+
+  FAIL  scan_chain_19        85 flops,     inverting: 44 of 85 bits wrong, first at bit 0;
+        its output follows no scan input
+
+The error counts of chains 16 to 19 (178, 197, 170 and 44) were the same
+as in the run on the earlier netlist, which points at the testbench. It
+kept the bits of each chain in a queue of its own, in an unpacked array of
+20 queues. A print of the queue sizes showed 20 entries in the queue of
+chain 19 after the first cycle, where there should be one. In a case of
+ten lines, 20 queues given three entries each read back 41 to 60 entries.
+With 4, 8 and 16 queues the sizes were right, and with 5, 12 and 20 they
+were wrong. The simulator (Verilator 5.046) thus files pushes into an
+unpacked array of queues under the wrong index when the array size is not
+a power of two, which is why the slice's 4 chains passed and the top's 20
+did not.
+
+The testbench now keeps one queue of 20-bit words, one word a cycle, for
+the bits loaded and another for the bits unloaded. Fixed arrays and
+queues of packed words read back correctly in the same case. Before the
+results it checks that both queues hold one word for every shift cycle, and
+it fails otherwise. That check was seen to fail once, in a copy of the
+testbench that pushed one extra word in the first cycle:
+
+::
+
+  SCAN FAIL: 3723 shift cycles recorded as 3724 loaded and 3723 unloaded
+
+The diagnosis of a failing chain now also compares with ``!==``, so that an
+unknown output no longer matches every input. With the new testbench, the
+top with its slices left empty passed chains 16 to 19 and failed chains 0
+to 15, whose outputs have no driver there:
+
+::
+
+  FAIL  scan_chain_0         1861 flops,     inverting: 923 of 1861 bits wrong, first at bit 0;
+        its output follows no scan input
+  PASS  scan_chain_19        85 flops,     inverting, 85 bits unloaded as loaded
+  SCAN FAIL: 16 of 20 chains
+
+6. Name clash in the top's netlist
+==================================
+
+The top's final netlist of 19:50 has the six clock buffers of section 4
+renamed, but the four bank clock buffers added beside the record banks
+(``clk_bank_0`` to ``clk_bank_3``, a BUFx8 each) still carry the names of
+the nets they drive. The top's clock-tree hook creates both the net and the
+instance as ``clk_bank_$bank``. The simulator refuses the netlist:
+
+::
+
+  %Error: netlist_1.v:32146:20: Unsupported in C: Instance has the same name as variable: 'clk_bank_0'
+  %Error: netlist_1.v:44384:10: Found definition of 'clk_bank_0' as a CELL but expected a variable
+
+The chain trace now reports such a clash itself, before the simulator is
+built. On the current netlist it prints:
+
+::
+
+  FAIL  name_space           csu_top has a net and an instance named clk_bank_0
+
+and the same for banks 1 to 3. The layout must give those four nets other
+names. Until it does, ``make -f tools/checks.mk scan-sim-top`` fails.
+
+7. Results
+==========
+
+Both levels were run with the new testbench on the final netlists of
+19:50 (top) and 18:44 (slice, run csu_slice_eco_09). The slice passed on
+its own netlist:
+
+::
+
+  make -f tools/checks.mk scan-sim-slice
+
+  PASS  scan_chain_0         1861 flops,     inverting, 1861 bits unloaded as loaded
+  PASS  scan_chain_3         1860 flops, non-inverting, 1860 bits unloaded as loaded
+  SCAN PASS: 4 chains, 3723 shift cycles
+
+The top fails on its own netlist, at the build (section 6):
+
+::
+
+  make -f tools/checks.mk scan-sim-top
+
+  FAIL  build                 see .../checks/scan/csu_top/build.log
+
+On a copy of the top's netlist with the four bank clock nets renamed
+(``clk_bank_0_net`` to ``clk_bank_3_net``, by a sed script kept in the
+build folder only), all 20 chains passed:
+
+::
+
+  make -f tools/checks.mk scan-sim-top SCAN_FAULT=build/checks/scan/top_bank_rename.sed
+
+  PASS  scan_chain_0         1861 flops,     inverting, 1861 bits unloaded as loaded
+  PASS  scan_chain_16        362 flops, non-inverting, 362 bits unloaded as loaded
+  PASS  scan_chain_19        85 flops,     inverting, 85 bits unloaded as loaded
+  SCAN PASS: 20 chains, 3723 shift cycles
+
+The trace found 30,941 scan flops, every one on exactly one chain. The build
+took 20 minutes on three cores and the shift 8, while the slice's check ran
+beside it on the same cores.
+
+The table below compares the top's runs before and after the fix.
+
+===========================  ======================  ======================
+Figure                       Old testbench           New testbench
+===========================  ======================  ======================
+Top netlist                  run csu_top_route_04,   final of 19:50, bank
+                             six nets renamed        nets renamed
+Chains passed                0 of 20                 20 of 20
+Chain 19, bits wrong         44 of 85                0 of 85
+Slice alone                  4 of 4                  4 of 4
+===========================  ======================  ======================
+
+The check of the top stays failed until the layout renames the bank clock
+nets, because the netlist that sign-off reads is the one the simulator
+refuses.
+
+8. Not run
 ==========
 
 * The capture cycle. Only shifting is checked, so a flop whose functional
   input is broken still passes.
 * Timing. The simulation has no delays but the 10 ps above, so hold on the
   chains is left to sign-off's ``shift`` mode.
-* Both levels were rebuilt while the checks ran. The check must be run
-  again on the layouts that are signed off.
+* The top's check on its own netlist, which the simulator refuses (section
+  6). The top's chains were shown to shift only on a renamed copy.
+* The slice's fault case of section 3 was not repeated with the new
+  testbench.
