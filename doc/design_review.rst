@@ -132,8 +132,8 @@ The findings and their fixes are listed below.
        flop.
      - ``+test=core_reset`` (a warp left at three levels comes back with
        clean lane counters) and the four-state reset check (``make xprop``,
-       no unknown control output in 200 cycles after reset). Scan shift has
-       not been simulated.
+       no unknown control output in 200 cycles after reset), and the scan
+       shift simulation of the slice (all four chains, run checks_scan_sim).
    * - R11
      - A slice closed at the top's budget plus 25 ps leaves 25 ps for its
        registers' clock arrival against the top's mean, less than the
@@ -142,19 +142,23 @@ The findings and their fixes are listed below.
      - The top's tree clocks each slice's ``clk`` pin early by its insertion
        delay, SRAMs and slices stay off the default macro tree, and the
        slice's scheduler ports take the top's budgets plus 40 ps.
-     - Partly. Runs csu_slice_route_04 and csu_slice_route_05 built the
-       slice's tree and routed it, and run csu_top_place_01 placed the top on
-       a scratch slice abstract. The flat timing script across both levels
-       at every corner is still to run on the routed top.
+     - The top's tree leads each slice's pin so that the slices' registers
+       arrive 16 ps (SS) and 21 ps (FF) after the top's (run
+       csu_top_route_04 and the top's final run). The flat timing check
+       across both levels passed all 81 items at SS, TT and FF on the final
+       layouts, worst setup +24.1 ps and worst hold +4.1 ps on the call
+       inputs (run checks_flat_timing, section 6), and the slice's sign-off
+       passed its port skew item (run signoff_csu_slice_10).
    * - R12
      - Turned 90 degrees, a 256x128 bank's M4 rails run parallel to the M5
        straps and its M4 pins lie on a horizontal edge.
      - medium
      - Every macro stands upright. The band grows to 90 um and the top to
        372 x 330 um.
-     - Partly. Run csu_top_place_01 placed every bank upright in the 90 um
-       band and its supply check passed. The top's global route and the
-       power grid analysis are still to run.
+     - Every bank stands upright in the 90 um band, the top routed clean and
+       its grid check passed with every bank supply connected (run
+       csu_top_route_04). The top's static drop read 1.77% on VDD and 1.87%
+       on VSS in the flow's own analysis of that run (an estimate).
    * - R13
      - The 1,202 SRAM inputs of a slice need about 50 ps of hold each, at two
        to five delay cells an input, which moves the slice toward 30,000
@@ -162,16 +166,19 @@ The findings and their fixes are listed below.
      - medium
      - Hold cells are counted in the area derivation, delay cells are
        allowed, and the outline is set from the routed area at RTL freeze.
-     - Partly. Run csu_slice_route_05 (6,282 um2 of cells, 53.8% after routing in
-       the outline set from the 12-warp netlist). Its hold at the frame
-       banks' inputs missed on extracted wires (-37.9 ps at FF), and the
-       repair is still to run.
+     - The signed-off slice has 6,507 um2 of cells and 55.0% utilization in
+       the outline set from the 12-warp netlist, with hold met at every
+       corner (+2.9 ps at FF) after the repair on extracted wires (run
+       signoff_csu_slice_10). An early reading of a -37.9 ps miss at the
+       frame banks came from a report script that timed routed wires
+       without load (run csu_slice_route_05).
    * - R14
      - The plan did not say how the reset pins behave in ``shift``.
      - low
      - Both reset pins are held inactive in ``shift``.
-     - The ``shift`` constraints, which hold both pins inactive. Scan shift
-       simulation through every chain is still to run.
+     - The ``shift`` constraints, which hold both pins inactive, and the scan
+       shift simulation, which holds them inactive and passes through all
+       four chains of the slice (run checks_scan_sim).
    * - R15
      - Warp 5 at depth 1 calls again with lanes 0 to 7 while a return of
        lanes 8 to 15 is taken in the header's cycle. Whether the return
