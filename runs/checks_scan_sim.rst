@@ -301,14 +301,25 @@ The check of the top stays failed until the layout renames the bank clock
 nets, because the netlist that sign-off reads is the one the simulator
 refuses.
 
-8. Not run
+8. Final top
+============
+
+The top's flow now names the bank clock buffers apart from their nets
+(commit 27b9961). On the final top of run signoff_csu_top_05 the check
+passed on the netlist itself, with no rename:
+
+::
+
+  make -f tools/checks.mk scan-sim-top
+  PASS  scan_chain_19        85 flops,     inverting, 85 bits unloaded as loaded
+  SCAN PASS: 20 chains, 3723 shift cycles
+
+9. Not run
 ==========
 
 * The capture cycle. Only shifting is checked, so a flop whose functional
   input is broken still passes.
 * Timing. The simulation has no delays but the 10 ps above, so hold on the
   chains is left to sign-off's ``shift`` mode.
-* The top's check on its own netlist, which the simulator refuses (section
-  6). The top's chains were shown to shift only on a renamed copy.
 * The slice's fault case of section 3 was not repeated with the new
   testbench.
