@@ -13,3 +13,18 @@ csu_slice,setup_slack_ns,0.005987
 csu_slice,synth_cells,33441
 csu_slice,timed_endpoints,33134
 csu_slice,wire_length_um,671553
+csu_top,bench_call_interval_cycles,7
+csu_top,bench_first_issue_cycles,9
+csu_top,cell_area_um2,1224.98
+csu_top,core_area_um2,138547
+csu_top,die_area_um2,138587
+csu_top,excepted_endpoints,748
+csu_top,exceptions,10
+csu_top,hold_slack_ns,0.004263
+csu_top,max_delays_ns,1.25
+csu_top,period_ns,1.25
+csu_top,power_mw,195.683
+csu_top,setup_slack_ns,0.043111
+csu_top,synth_cells,5667
+csu_top,timed_endpoints,12905
+csu_top,wire_length_um,258043
