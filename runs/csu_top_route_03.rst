@@ -46,7 +46,7 @@ which splits to a BUFx12 1.5 um from each slice pin and to a chain of LVT
 buffers ahead of the register tree's root. The chain is made of the slice
 tree's own kind of cell, so that it scales with the slice's latency between
 corners. Its length, and the size of its last buffer, are set so that the
-slices' registers lead the top's by ``SLICE_CLOCK_LEAD_FF`` at FF. The lead
+slices' registers lead the top's by ``SLICE_CLOCK_LEAD_FF`` at FF. The clock lead
 was found as follows, on placement estimates:
 
 =====================================================  ============  ===========  ============

@@ -38,7 +38,7 @@ E     Output ports keep nets of their own names, and      +40.3 ps      +4.7 ps 
 
 The worst setup end of every pass is a call input of slice 1
 (``call_data_q1[60]``), and the worst hold end of passes D and E a call
-input of slice 2 (``call_data_q2[251]``) at FF. Set at FF, the lead had come out
+input of slice 2 (``call_data_q2[251]``) at FF. Set at FF, the clock lead had come out
 about three times as large at SS, mostly because the last chain buffer was
 a BUFx3 or BUFx6f, chosen to meet the FF aim within a few ps, and a weak
 buffer slows far more at SS than at FF. Set at SS, with the last buffer a

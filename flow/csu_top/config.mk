@@ -134,10 +134,10 @@ export SLICE_LATENCY_FILE ?= $(REPO_DIR)/build/pnr/csu_top/slice_latency.tcl
 # A scheduler input runs straight from the port to the slice pin, with no
 # room for a hold cell, and its input delay counts from one register of
 # the top, so its checks take the 5% derate on both whole clock paths. With
-# the lead set at FF (22 and 18 ps there), the lead came out about three
+# the clock lead set at FF (22 and 18 ps there), the clock lead came out about three
 # times as large at SS, and sign-off read -6.6 ps of setup at the call
 # inputs at SS with more than 13 ps of hold left at FF (runs
-# csu_top_route_03 and csu_top_route_04). The lead is therefore set at SS.
+# csu_top_route_03 and csu_top_route_04). The clock lead is therefore set at SS.
 export SLICE_CLOCK_LEAD_SS = 10
 
 # The record banks ask 50 ps of hold at every input in their view. The
