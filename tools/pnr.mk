@@ -51,7 +51,7 @@ SLICE_CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t
   -root_buf BUFx12_ASAP7_75t_L -max_skew 50 -max_slew 30 -sink_clustering_size 20
 
 .PHONY: slice-netlist slice-floorplan slice-place slice-cts slice-grt slice-route slice-final \
-  slice-eco slice-eco-results slice-views slice-handoff slice-timing slice-picture slice-clean
+  slice-fix slice-fix-results slice-views slice-handoff slice-timing slice-picture slice-clean
 
 # =============================================================================
 # Flow
@@ -95,40 +95,40 @@ slice-clean:
 	rm -rf $(SLICE_WORK)
 
 # =============================================================================
-# ECO on the routed slice
+# Closure fixes on the routed slice
 # =============================================================================
 
-# The ECO reads the flow's final layout, kept as 6_final_route.*, and writes
-# 6_final_eco.*. The slice's sign-off configuration reads 6_final.def and
-# .gds from the results folder, so the hand-off puts the ECO's files there.
-# A 6_final.odb that differs from the ECO's is a new run of the flow, and
-# is kept again before the ECO starts.
-ECO_STEMS     = odb def v spef sdc
-ECO_DONT_USE := $(shell $(MAKE) -s --no-print-directory -f $(SLICE_CONFIG) \
+# The closure stage reads the flow's final layout, kept as 6_final_route.*, and writes
+# 6_final_fix.*. The slice's sign-off configuration reads 6_final.def and
+# .gds from the results folder, so the hand-off puts the stage's files there.
+# A 6_final.odb that differs from the stage's is a new run of the flow, and
+# is kept again before the stage starts.
+FIX_STEMS     = odb def v spef sdc
+FIX_DONT_USE := $(shell $(MAKE) -s --no-print-directory -f $(SLICE_CONFIG) \
   --eval 'print-dont-use: ; @echo "$$(SLICE_DONT_USE_CELLS)"' print-dont-use)
-ECO_FILL_CELLS = $(foreach vt,L R SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
+FIX_FILL_CELLS = $(foreach vt,L R SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
   DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
-ECO_GDS_CELLS  = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-ECO_LYT        = $(SLICE_WORK)/objects/asap7/csu_slice/base/klayout.lyt
+FIX_GDS_CELLS  = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+FIX_LYT        = $(SLICE_WORK)/objects/asap7/csu_slice/base/klayout.lyt
 
-slice-eco:
+slice-fix:
 	@test -f $(SLICE_RESULTS)/6_final.odb || { echo "pnr.mk: no final layout in $(SLICE_RESULTS)"; exit 1; }
 	@if ! test -f $(SLICE_RESULTS)/6_final_route.odb || \
-	    ! cmp -s $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final_eco.odb; then \
-	  for stem in $(ECO_STEMS) gds; do cp -p $(SLICE_RESULTS)/6_final.$$stem $(SLICE_RESULTS)/6_final_route.$$stem; done; \
+	    ! cmp -s $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final_fix.odb; then \
+	  for stem in $(FIX_STEMS) gds; do cp -p $(SLICE_RESULTS)/6_final.$$stem $(SLICE_RESULTS)/6_final_route.$$stem; done; \
 	fi
-	cd $(SLICE_WORK) && RESULTS_DIR=$(SLICE_RESULTS) ECO_INPUT=6_final_route ECO_OUTPUT=6_final_eco \
+	cd $(SLICE_WORK) && RESULTS_DIR=$(SLICE_RESULTS) FIX_INPUT=6_final_route FIX_OUTPUT=6_final_fix \
 	  SLICE_SDC_FILE=$(SLICE_SDC) SLICE_SCRIPTS=$(CURDIR)/flow/scripts FLOW_HOME=$(FLOW_HOME) \
-	  ECO_DONT_USE="$(ECO_DONT_USE)" FILL_CELLS="$(ECO_FILL_CELLS)" ECO_ROUTE_TCL=$(CURDIR)/tools/slice_eco_route.tcl \
-	  taskset -c $(SLICE_CPUS) $(LAYPNR) -threads $(PNR_THREADS) -exit $(CURDIR)/flow/scripts/slice_eco.tcl \
-	  > $(SLICE_REPORTS)/6_final_eco.log 2>&1 || \
-	  { tail -20 $(SLICE_REPORTS)/6_final_eco.log; rm -f $(addprefix $(SLICE_RESULTS)/6_final_eco.,$(ECO_STEMS)); exit 1; }
-	grep -E '^eco ' $(SLICE_REPORTS)/6_final_eco.log
+	  FIX_DONT_USE="$(FIX_DONT_USE)" FILL_CELLS="$(FIX_FILL_CELLS)" FIX_ROUTE_TCL=$(CURDIR)/tools/slice_fix_route.tcl \
+	  taskset -c $(SLICE_CPUS) $(LAYPNR) -threads $(PNR_THREADS) -exit $(CURDIR)/flow/scripts/slice_fix.tcl \
+	  > $(SLICE_REPORTS)/6_final_fix.log 2>&1 || \
+	  { tail -20 $(SLICE_REPORTS)/6_final_fix.log; rm -f $(addprefix $(SLICE_RESULTS)/6_final_fix.,$(FIX_STEMS)); exit 1; }
+	grep -E '^fix ' $(SLICE_REPORTS)/6_final_fix.log
 	cd $(SLICE_RESULTS) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=csu_slice \
-	  -rd in_def=$(SLICE_RESULTS)/6_final_eco.def -rd in_files="$(ECO_GDS_CELLS)" -rd seal_file="" \
-	  -rd out_file=$(SLICE_RESULTS)/6_final_eco.gds -rd tech_file=$(ECO_LYT) -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(SLICE_REPORTS)/6_final_eco_gds.log 2>&1 || \
-	  { tail -20 $(SLICE_REPORTS)/6_final_eco_gds.log; rm -f $(SLICE_RESULTS)/6_final_eco.gds; exit 1; }
+	  -rd in_def=$(SLICE_RESULTS)/6_final_fix.def -rd in_files="$(FIX_GDS_CELLS)" -rd seal_file="" \
+	  -rd out_file=$(SLICE_RESULTS)/6_final_fix.gds -rd tech_file=$(FIX_LYT) -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(SLICE_REPORTS)/6_final_fix_gds.log 2>&1 || \
+	  { tail -20 $(SLICE_REPORTS)/6_final_fix_gds.log; rm -f $(SLICE_RESULTS)/6_final_fix.gds; exit 1; }
 
 # =============================================================================
 # Hand-off
@@ -140,20 +140,20 @@ slice-eco:
 SLICE_LAYOUT   := $(BUILD_DIR)/layout/csu_slice
 SLICE_ABSTRACT := $(SLICE_WORK)/abstract
 
-# The ECO's files replace the flow's final ones where the flow's are those
-# that the ECO started from. A final layout that matches neither is a newer
-# run of the flow, and the ECO is left out until it is run again.
-slice-eco-results:
-	@if test -f $(SLICE_RESULTS)/6_final_eco.gds && \
+# The closure stage's files replace the flow's final ones where the flow's are those
+# that the stage started from. A final layout that matches neither is a newer
+# run of the flow, and the stage is left out until it is run again.
+slice-fix-results:
+	@if test -f $(SLICE_RESULTS)/6_final_fix.gds && \
 	    cmp -s $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final_route.odb; then \
-	  for stem in $(ECO_STEMS) gds; do cp -p $(SLICE_RESULTS)/6_final_eco.$$stem $(SLICE_RESULTS)/6_final.$$stem; done; \
-	  echo "pnr.mk: the ECO's layout is the final one"; \
-	elif test -f $(SLICE_RESULTS)/6_final_eco.odb && \
-	    ! cmp -s $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final_eco.odb; then \
-	  echo "pnr.mk: the final layout is newer than the ECO; run slice-eco again"; \
+	  for stem in $(FIX_STEMS) gds; do cp -p $(SLICE_RESULTS)/6_final_fix.$$stem $(SLICE_RESULTS)/6_final.$$stem; done; \
+	  echo "pnr.mk: the closure stage's layout is the final one"; \
+	elif test -f $(SLICE_RESULTS)/6_final_fix.odb && \
+	    ! cmp -s $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final_fix.odb; then \
+	  echo "pnr.mk: the final layout is newer than the closure stage's; run slice-fix again"; \
 	fi
 
-slice-views: slice-eco-results
+slice-views: slice-fix-results
 	for corner in slow typical fast; do \
 	  ( cd $(SLICE_WORK) && RESULTS_DIR=$(SLICE_RESULTS) VIEW_DIR=$(SLICE_LAYOUT) VIEW_CORNER=$$corner \
 	    SDC_FILE=$(SLICE_SDC) CSU_SDC_VIEW=1 FLOW_HOME=$(FLOW_HOME) \
