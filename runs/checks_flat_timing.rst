@@ -175,7 +175,7 @@ It failed with exit code 2 on one item, as expected:
 ================
 
 The check was run again on the final layouts: the slice signed off in run
-signoff_csu_slice_10 (after the ECO of run csu_slice_eco_09) and the top
+signoff_csu_slice_10 (after the ECO of run csu_slice_fix_09) and the top
 laid out on its views on commit 6ddb099 (the top's run of the register
 request flop and the renamed clock buffers):
 

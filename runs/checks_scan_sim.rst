@@ -249,7 +249,7 @@ names. Until it does, ``make -f tools/checks.mk scan-sim-top`` fails.
 ==========
 
 Both levels were run with the new testbench on the final netlists of
-19:50 (top) and 18:44 (slice, run csu_slice_eco_09). The slice passed on
+19:50 (top) and 18:44 (slice, run csu_slice_fix_09). The slice passed on
 its own netlist:
 
 ::

@@ -27,16 +27,16 @@ csu_slice_route_05    final        \-       \-         \-           0         0 
 csu_slice_route_06    final        +44.1    0          +8.9 (FF)    0         0      6,299       53.9%
 csu_slice_route_07    final        +52.9    0          +11.7 (FF)   0         0      6,376       54.2%
 csu_slice_route_08    final        +24.9    0          +7.6 (FF)    0         0      6,493       54.7%
-csu_slice_eco_09      ECO          +6.0     0          +2.9 (FF)    \-        0      6,507       55.0%
+csu_slice_fix_09      fix          +6.0     0          +2.9 (FF)    \-        0      6,507       55.0%
 signoff_csu_slice_10  sign-off     +6.0     0          +2.9 (FF)    \-        0      6,507       55.0%
 ====================  ===========  =======  =========  ===========  ========  =====  ==========  ===========
 
 Run csu_slice_route_08 repeated the flow of run 07 on the RTL with the
 register bus registered at the slice's pins (commit 168b876). It has no
 record of its own: its figures are those of its first full sign-off, whose
-failures the record of run csu_slice_eco_09 and run signoff_csu_slice_10
+failures the record of run csu_slice_fix_09 and run signoff_csu_slice_10
 give. Run signoff_csu_slice_10 signed off the layout of run
-csu_slice_eco_09.     
+csu_slice_fix_09.     
 
 ===============
 Top layout runs

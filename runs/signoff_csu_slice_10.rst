@@ -6,7 +6,7 @@
 Run signoff_csu_slice_10: slice signed off
 ==========================================
 
-The slice of run csu_slice_eco_09 (the routed layout of the flow on the
+The slice of run csu_slice_fix_09 (the routed layout of the flow on the
 current RTL, closed by the scripted ECO and handed off) was signed off whole:
 
 ::
@@ -44,9 +44,9 @@ structure       29 unread inputs                                 listed with the
                                                                  bits 1:0, write data above bit 4
 sdc             ``call_ready`` output delay 475 ps against the   a ``call_ready`` budget entry with its
                 slice's 515 ps budget entry                      reason, before the ``call_*`` entry
-electrical      10 slew misses on the ``scan_en`` tree, and      scripted ECO of run csu_slice_eco_09
+electrical      10 slew misses on the ``scan_en`` tree, and      scripted ECO of run csu_slice_fix_09
                 ``call_data[41]`` with no port buffer
-clocks          56 port registers 78 ps from the mean (62.5      scripted ECO of run csu_slice_eco_09
+clocks          56 port registers 78 ps from the mean (62.5      scripted ECO of run csu_slice_fix_09
                 allowed) at SS
 record          no row in ``runs/signoff.csv``                   this run, with ``--record``
 ==============  ===============================================  ==========================================

@@ -1,16 +1,16 @@
 # =============================================================================
-# slice_eco.tcl : routed slice ECO for ports, slew and clock
+# slice_fix.tcl : routed slice closure fixes for ports, slew and clock
 # =============================================================================
 
 set platform  $::env(FLOW_HOME)/platforms/asap7
 set lib_dir   $platform/lib/NLDM
 set rcx_rules $platform/rcx_patterns.rules
 set results   $::env(RESULTS_DIR)
-set output    $results/$::env(ECO_OUTPUT)
+set output    $results/$::env(FIX_OUTPUT)
 
 # Extraction, the repair on extracted wires and route mending come from
 # the layout tool's own hook.
-source $::env(ECO_ROUTE_TCL)
+source $::env(FIX_ROUTE_TCL)
 
 define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
@@ -26,13 +26,13 @@ foreach {corner tag} {slow SS fast FF} {
   }
 }
 
-read_db $results/$::env(ECO_INPUT).odb
+read_db $results/$::env(FIX_INPUT).odb
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC_FILE)
 source $::env(SLICE_SCRIPTS)/wire_rc.tcl
-set_dont_use $::env(ECO_DONT_USE)
+set_dont_use $::env(FIX_DONT_USE)
 
 # =============================================================================
 # Checks, before and after
@@ -40,25 +40,25 @@ set_dont_use $::env(ECO_DONT_USE)
 
 source $::env(SLICE_SCRIPTS)/port_clock.tcl
 
-proc eco_report {label} {
-  puts [format "eco %s: setup SS %.1f ps, hold SS %.1f ps, hold FF %.1f ps" $label \
+proc fix_report {label} {
+  puts [format "fix %s: setup SS %.1f ps, hold SS %.1f ps, hold FF %.1f ps" $label \
     [worst_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
   unset_case_analysis [get_ports scan_en]
   set ::limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  puts [format "eco %s: slew violations %d, capacitance violations %d" $label \
+  puts [format "fix %s: slew violations %d, capacitance violations %d" $label \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   report_check_types -max_slew -max_capacitance -violators
   set_case_analysis 0 [get_ports scan_en]
-  port_skew "eco $label"
+  port_skew "fix $label"
   return $::port_skew_over
 }
 
 proc extract_for_timing {} {
-  eco_extract_for_timing $::rcx_rules
+  fix_extract_for_timing $::rcx_rules
 }
 
 extract_for_timing
-eco_report before
+fix_report before
 
 # =============================================================================
 # Port buffers
@@ -87,7 +87,7 @@ foreach port [all_inputs -no_clocks] {
     continue
   }
   set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L \
-    -buffer_name eco_input -net_name eco_input_net]
+    -buffer_name fix_input -net_name fix_input_net]
   set_dont_touch [get_full_name $buffer]
   utl::info FLW 190 "buffer [get_full_name $buffer] on input [get_full_name $port]"
   incr port_buffers
@@ -124,7 +124,7 @@ detailed_placement
 # hold. Late leaves are lifted, and the branch rerouted, until no port
 # register is within 20 ps of the limit.
 for {set pass 1} {$pass <= 3} {incr pass} {
-  if {[lift_late_leaves "eco clock pass $pass" 20.0] == 0} {
+  if {[lift_late_leaves "fix clock pass $pass" 20.0] == 0} {
     break
   }
   global_route -end_incremental
@@ -139,7 +139,7 @@ detailed_route
 # Timing repair and route
 # =============================================================================
 
-eco_repair_routed $rcx_rules
+fix_repair_routed $rcx_rules
 
 # Hold padding resizes drivers down after the round's own design repair,
 # so limits are counted once more on exact parasitics.
@@ -155,12 +155,12 @@ if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0
 }
 set_case_analysis 0 [get_ports scan_en]
 
-eco_finish_route
+fix_finish_route
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-eco_check_wiring
+fix_check_wiring
 
 # =============================================================================
 # Results
@@ -184,11 +184,11 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog $output.v -remove_cells $physical_cells
 write_sdc $output.sdc
 
-eco_extract $rcx_rules
+fix_extract $rcx_rules
 write_spef $output.spef
 read_spef $output.spef
 
-set over [eco_report after]
+set over [fix_report after]
 report_clock_skew -corner slow
 report_clock_skew -corner fast
 
@@ -210,6 +210,6 @@ if {$over > 0} {
   lappend faults "port register clock arrival"
 }
 if {[llength $faults] > 0} {
-  utl::error FLW 195 "ECO leaves misses: [join $faults {, }]"
+  utl::error FLW 195 "closure fixes leave misses: [join $faults {, }]"
 }
-utl::info FLW 196 "ECO closed: $output"
+utl::info FLW 196 "closure fixes done: $output"

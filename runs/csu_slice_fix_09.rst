@@ -1,9 +1,9 @@
 .. ============================================================================
-.. csu_slice_eco_09.rst : ECO on the routed slice after its first sign-off
+.. csu_slice_fix_09.rst : closure fixes on the routed slice after its first sign-off
 .. ============================================================================
 
 =====================================================
-Run csu_slice_eco_09: ECO on the routed call slice
+Run csu_slice_fix_09: closure fixes on the routed call slice
 =====================================================
 
 The call slice of run 08 is the flow of run csu_slice_route_07 on the RTL
@@ -13,19 +13,19 @@ read +31.1 ps of setup slack at SS, +18.5 ps of hold slack at SS and
 sign-off of the slice passed slack, routing, DRC, LVS, placement, macros,
 grid, equivalence, RTL, crossings and constrained, and failed on the
 layout in the electrical and clocks checks. This run closes those misses
-by an ECO on run 08's routed database, and moves the fixes into the flow.
+by a closure stage on run 08's routed database, and moves the fixes into the flow.
 
-The ECO was made with ``make -f tools/pnr.mk slice-eco``, which keeps the
-flow's final layout as ``6_final_route.*``, writes ``6_final_eco.*`` and
+The closure stage was run with ``make -f tools/pnr.mk slice-fix``, which keeps the
+flow's final layout as ``6_final_route.*``, writes ``6_final_fix.*`` and
 streams its GDS afresh. ``make -f tools/pnr.mk slice-handoff`` then put
-the ECO's files in place of the flow's final ones, wrote the views one
+the closure stage's files in place of the flow's final ones, wrote the views one
 corner a session and copied the hand-off files. Sign-off was run on them
 with:
 
 ::
 
   signoff run signoff/csu_slice.toml -j 8 \
-    --only slack,electrical,clocks,routing,placement --out build/signoff/csu_slice.eco
+    --only slack,electrical,clocks,routing,placement --out build/signoff/csu_slice.fix
 
 1. Misses of run 08
 ===================
@@ -56,14 +56,14 @@ of x1 to x4, and has done so since the placement repair. The scan enable
 is held constant by case analysis in both modes, and the repairs' timer
 leaves out the limits of nets that case analysis holds constant. No
 repair of the flow saw the miss, and the stage report counts none.
-Sign-off judges those nets too. With the case analysis lifted, the ECO's
+Sign-off judges those nets too. With the case analysis lifted, the closure stage's
 own count on run 08 found 19 pins over the limit.
 
 The port buffer of ``call_data[41]`` (``input281``) was placed by the
 flow's port buffering. Hold repair after the tree put ``hold9931`` ahead
 of it, and the setup repair after global routing then removed both and
 rebuffered the path with a pair of INVx1, which left ``_36434_``
-(an OR4) on the port. The ECO found three more inputs whose net does not
+(an OR4) on the port. The closure stage found three more inputs whose net does not
 end on a single buffer (``call_data[229]``, ``rec_req_ready`` and
 ``scan_en``). Sign-off did not flag these, and they were buffered all the
 same.
@@ -79,10 +79,10 @@ the one more register stage of run 08 was enough to tip it over.
 3. Fixes
 ========
 
-The table below gives the ECO's fix and the flow's fix for each miss.
+The table below gives the closure stage's fix and the flow's fix for each miss.
 
 ==============  ===================================================  =====================================================
-Miss            ECO (flow/scripts/slice_eco.tcl)                     Flow
+Miss            Closure stage (flow/scripts/slice_fix.tcl)           Flow
 ==============  ===================================================  =====================================================
 Slew            Design repair with the scan enable's case            The same after the placement repair (post_resize
                 analysis lifted, and counted so before and after     hook), and a last routed repair round on design
@@ -101,7 +101,7 @@ own repair on the routed tree was tried first with a skew bound of 40 ps,
 and its round was undone (hold slack -8.7 ps, skew 124 ps against 118.8 ps
 before).
 
-After the edits the ECO repairs setup and hold on exact extracted wires
+After the edits the closure stage repairs setup and hold on exact extracted wires
 with the flow's margins (5 ps setup, 8 ps hold), mends the route, places
 fill, checks the wiring and writes the database and DEF before the final
 extraction. It stops with an error if setup or hold fails at SS or FF,
@@ -111,7 +111,8 @@ a port register lies more than 62.5 ps from the mean at SS or FF.
 4. Results
 ==========
 
-The ECO's own report gave these lines on the final extraction:
+The closure stage's own report gave these lines on the final extraction
+(the stage was named the slice ECO then, and its lines began with ``eco``):
 
 ::
 
@@ -128,13 +129,13 @@ moves, and the repair on extracted wires put in 969 hold buffers and
 resized 219 cells. The route was mended to no marker and the wiring check
 found no fault.
 
-The table below compares run 08 with the ECO. Slack and utilization of
-run 08 are its stage report's, and those of run 09 the ECO's own report.
-Slew and port skew are sign-off's for run 08 and the ECO's own for
+The table below compares run 08 with the closure stage. Slack and utilization of
+run 08 are its stage report's, and those of run 09 the closure stage's own report.
+Slew and port skew are sign-off's for run 08 and the closure stage's own for
 run 09.
 
 ==================================  ===============  ===============
-Figure                              Run 08           Run 09 (ECO)
+Figure                              Run 08           Run 09 (fix)
 ==================================  ===============  ===============
 WNS at SS (ps)                      +31.1            +26.9
 Worst hold SS / FF (ps)             +18.5 / +2.1     +10.7 / +8.7
@@ -150,7 +151,7 @@ Router markers                      0                0
 5. Sign-off
 ===========
 
-Sign-off reported these lines on the ECO's DEF and GDS:
+Sign-off reported these lines on the closure stage's DEF and GDS:
 
 ::
 
@@ -168,7 +169,7 @@ Sign-off reported these lines on the ECO's DEF and GDS:
 The table below gives sign-off's figures for the two layouts.
 
 ==================================  ===============  ===============
-Figure (sign-off)                   Run 08           Run 09 (ECO)
+Figure (sign-off)                   Run 08           Run 09 (fix)
 ==================================  ===============  ===============
 Setup slack, func SS (ps)           +24.9            +6.0
 Hold slack, func SS / TT / FF (ps)  +25.9 / +16.1 /  +11.8 / +8.1 /
@@ -182,7 +183,7 @@ Utilization                         54.7%            55.0%
 ==================================  ===============  ===============
 
 The five checks pass. Setup at SS lost 18.9 ps at sign-off, where the
-ECO's own report read a loss of 4.2 ps. The worst end is now the reset
+closure stage's own report read a loss of 4.2 ps. The worst end is now the reset
 from ``rst_n`` into ``u_stack.u_lane_depth.g_warp[8].counter_q[74]``, a
 register of a lifted branch, which is clocked earlier and so leaves its
 input path less time. Hold at FF is 2.9 ps, against 7.6 ps before.
@@ -191,21 +192,21 @@ input path less time. Hold at FF is 2.9 ps, against 7.6 ps before.
 ==============
 
 * Only placement, electrical, slack, routing and clocks were run on the
-  ECO. DRC, LVS, equivalence, power, IR drop and the other checks were not
+  closure stage. DRC, LVS, equivalence, power, IR drop and the other checks were not
   run again, although the GDS and the netlist changed.
-* Sign-off's setup slack at SS (+6.0 ps) is 21 ps below the ECO's own
+* Sign-off's setup slack at SS (+6.0 ps) is 21 ps below the closure stage's own
   report (+26.9 ps), and hold at FF is 2.9 ps. The margin is thin, and the
   gap between the two timers on the reset path is not explained.
-* The ECO's own port skew check reads SS and FF only. Sign-off's TT item
+* The closure stage's own port skew check reads SS and FF only. Sign-off's TT item
   is covered by the clocks check alone.
 * The flow's fixes were not tried in a full run of the flow. The leaf
   lifting after the tree works on placement estimates, where the routed
-  branches came out later, so a full run may still need the ECO.
+  branches came out later, so a full run may still need the closure stage.
 * The sign-off configuration reads the final DEF and GDS from the flow's
-  results folder, so the hand-off puts the ECO's files there, and the
+  results folder, so the hand-off puts the closure stage's files there, and the
   flow's own are kept as ``6_final_route.*``. A new run of the flow
-  replaces them and needs the ECO again.
-* The views were written again from the ECO, but were not read back into
+  replaces them and needs the closure stage again.
+* The views were written again from the closure stage, but were not read back into
   a run of the top.
 * The sdc check of the full run failed on the output delay of
   ``call_ready``, and bench, gate-level simulation, mutants, power and IR
