@@ -31,15 +31,26 @@ top-netlist:   $(SYNTH_DIR)/csu_top/csu_top.v
 # =============================================================================
 
 # The README's test command. Every step must pass. The bench and mutants run
-# beside the slice's layout flow, which have no input in common.
-ci:
-	$(MAKE) -j3 ci-steps
-	@echo "ci: 6 passed, 0 failed"
+# beside the slice's layout flow, which have no input in common. Each step
+# that ends without error is written to the step list, and the result line
+# counts that list against the steps asked for.
+CI_STEPS := bench-ci slice-place eq-placed early floorplan-check xprop
+CI_LIST  := build/ci_steps.txt
 
-ci-steps: bench-ci slice-place eq-placed early floorplan-check xprop
+ci:
+	@rm -f $(CI_LIST)
+	$(MAKE) -j3 ci-steps
+	@passed=$$(sort -u $(CI_LIST) | wc -l); \
+	  echo "ci: $$passed of $(words $(CI_STEPS)) steps passed: $$(sort -u $(CI_LIST) | tr '\n' ' ')"; \
+	  test $$passed -eq $(words $(CI_STEPS))
+
+ci-steps: $(addprefix ci-step-,$(CI_STEPS))
+
+ci-step-%: %
+	@echo $* >> $(CI_LIST)
 
 bench-ci:
-	signoff run signoff/csu_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-top
+	signoff run signoff/csu_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-top
 	signoff run signoff/csu_slice.toml -j $(SIGNOFF_CORES) --only lock,design --out $(SIGNOFF_OUT)/ci-slice
 
 early: slice-place synth-top
@@ -57,12 +68,12 @@ floorplan-check: slice-place
 
 signoff: signoff-slice signoff-top targets scan-sim flat-timing xprop
 
-# The slice's final layout is the routed one after the scripted ECO, handed
+# The slice's final layout is the routed one after the scripted closure fixes, handed
 # off with its views; the top is laid out on those views.
 layout-slice:
 	$(MAKE) slice-final
-	$(MAKE) slice-eco
-	$(MAKE) slice-eco-results
+	$(MAKE) slice-fix
+	$(MAKE) slice-fix-results
 	$(MAKE) slice-handoff
 
 layout-top: layout-slice
