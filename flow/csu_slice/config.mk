@@ -44,10 +44,11 @@ export SLICE_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFL* DFFA
 # Floorplan
 # =============================================================================
 
-# Core 191.97 x 127.98 um (3555 sites by 474 rows), derived in run
-# csu_slice_place_02, section 1, for 54% after routing. Two rows of margin.
-export DIE_AREA  = 0 0 193.05 129.06
-export CORE_AREA = 0.54 0.54 192.51 128.52
+# Core 193.428 x 128.79 um (3582 sites by 477 rows), a 3:2 outline at 54%
+# of the routed cells, taps and macros, derived in the specification's
+# section on area and outline. Two rows of margin on each side.
+export DIE_AREA  = 0 0 194.508 129.87
+export CORE_AREA = 0.54 0.54 193.968 129.33
 
 export MAX_ROUTING_LAYER = M6
 export MIN_ROUTING_LAYER = M2

@@ -122,9 +122,12 @@ detailed_placement
 # The gated branches of the depth counters ended up to 80 ps after the
 # mean, and the tree builder's own repair on the routed tree was undone for
 # hold. Late leaves are lifted, and the branch rerouted, until no port
-# register is within 20 ps of the limit.
+# register is within 10 ps of the limit. With a margin of 20 ps, a layout
+# whose worst register stood 44 ps from the mean (18.5 ps inside the limit)
+# had leaves lifted onto far branches, and 114 registers ended over the
+# limit (run csu_slice_fix_11).
 for {set pass 1} {$pass <= 3} {incr pass} {
-  if {[lift_late_leaves "fix clock pass $pass" 20.0] == 0} {
+  if {[lift_late_leaves "fix clock pass $pass" 10.0] == 0} {
     break
   }
   global_route -end_incremental
