@@ -6,7 +6,8 @@
 # Macros
 # =============================================================================
 
-# Slices take their quadrant's orientation and meet two die edges. Record
+# Slices take their quadrant's orientation, meet the east or west die edge
+# and stand a port strip from the north or south one. Record
 # banks stand upright. Every macro is fixed, on the manufacturing grid, inside
 # the die and clear of the others, and every slice's M5 pin is on a track.
 proc check_top_macros {} {
@@ -37,13 +38,14 @@ proc check_top_macros {} {
         if {$orient ne [dict get $slice_orient $quadrant]} {
           lappend faults "$name is $orient, not [dict get $slice_orient $quadrant]"
         }
-        set on_y [expr {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]}]
+        set strip [expr {round($::env(PORT_STRIP) * [$block getDbUnitsPerMicron])}]
+        set on_y [expr {[$box yMin] == [$die yMin] + $strip || [$box yMax] == [$die yMax] - $strip}]
         set track [$block findTrackGrid [$tech findLayer M5]]
         set track_x [lindex [$track getGridX] 0]
         set pitch [expr {[lindex [$track getGridX] 1] - $track_x}]
         set near_x [expr {min([$box xMin] - [$die xMin], [$die xMax] - [$box xMax]) < $pitch}]
         if {!$on_y || !$near_x} {
-          lappend faults "$name does not meet its die edges"
+          lappend faults "$name does not stand at its port strip and die edge"
         }
         foreach iterm [$inst getITerms] {
           if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
@@ -133,13 +135,14 @@ proc check_keepout {} {
 # =============================================================================
 
 # Scheduler ports of quadrants 0 and 1 lie on the north edge and those of 2
-# and 3 on the south edge, on M5 within 1 um of their slice pin. Every other
+# and 3 on the south edge, on M5 within 1 um of their slice pin's x, and
+# meet one port buffer, which drives or is driven by that pin. Every other
 # port lies on the west edge of the band on M4 or M6.
 proc check_top_pins {} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set die   [$block getDieArea]
-  set band_y0 [expr {$::env(SLICE_HEIGHT) * $dbu}]
+  set band_y0 [expr {($::env(PORT_STRIP) + $::env(SLICE_HEIGHT)) * $dbu}]
   set band_y1 [expr {[$die yMax] - $band_y0}]
   set faults {}
   set count 0
@@ -166,14 +169,28 @@ proc check_top_pins {} {
         continue
       }
       set nearest ""
+      set buffers {}
       foreach iterm [[$bterm getNet] getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] eq "csu_slice"} {
-          set pin_box [$iterm getBBox]
-          set nearest [expr {abs(([$pin_box xMin] + [$pin_box xMax]) / 2 - $x)}]
+        lappend buffers [$iterm getInst]
+      }
+      if {[llength $buffers] != 1 || ![string match port_buffer_* [[lindex $buffers 0] getName]]} {
+        lappend faults "$name does not meet exactly one port buffer"
+        continue
+      }
+      foreach buffer_pin [[lindex $buffers 0] getITerms] {
+        set side [$buffer_pin getNet]
+        if {$side eq "NULL" || $side eq [$bterm getNet] || [$side getSigType] in {POWER GROUND}} {
+          continue
+        }
+        foreach iterm [$side getITerms] {
+          if {[[[$iterm getInst] getMaster] getName] eq "csu_slice"} {
+            set pin_box [$iterm getBBox]
+            set nearest [expr {abs(([$pin_box xMin] + [$pin_box xMax]) / 2 - $x)}]
+          }
         }
       }
       if {$nearest eq "" || $nearest > $dbu} {
-        lappend faults "$name is not over its slice pin"
+        lappend faults "$name is not across the strip from its slice pin"
       }
     } else {
       if {[$box xMin] != [$die xMin] || $y < $band_y0 || $y > $band_y1 || $layer ni {M4 M6}} {

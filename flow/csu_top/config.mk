@@ -51,10 +51,9 @@ export TOP_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFL* DFFASR
 # =============================================================================
 
 # The die is derived from the slice's outline: two slices and a 12 um
-# channel across, two slices and the 90 um band up. The routed slice is
-# 193.05 x 129.06 um, which gives 398.1 x 348.12 um. The outline is read
-# from the abstract, and the floorplan stops if the slice there differs.
-# The core is the whole die, so the slices meet its edges.
+# channel across, and up the die a port strip, two slices, the 90 um band
+# and the second port strip. The outline is read from the abstract, and the
+# floorplan stops if the slice there differs. The core is the whole die.
 SLICE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(SLICE_ABSTRACT_DIR)/csu_slice.lef 2>/dev/null)
 ifeq ($(SLICE_SIZE),)
 SLICE_SIZE := $(shell awk '$$2 == "DIE_AREA" {print $$6, $$7; exit}' $(REPO_DIR)/flow/csu_slice/config.mk)
@@ -65,8 +64,15 @@ export SLICE_HEIGHT  = $(word 2,$(SLICE_SIZE))
 export SLICE_CHANNEL = 12
 export BAND_HEIGHT   = 90
 
+# The port strip holds one buffer for each scheduler port in four rows,
+# with a row of room at the die edge and the macro halo at the slice, and
+# makes the die a whole number of rows. Its width is derived in the
+# specification's section on the floorplan.
+export PORT_STRIP      = 2.52
+export PORT_STRIP_ROWS = 4
+
 DIE_WIDTH  := $(shell awk 'BEGIN {printf "%.3f", 2 * $(SLICE_WIDTH) + $(SLICE_CHANNEL)}')
-DIE_HEIGHT := $(shell awk 'BEGIN {printf "%.3f", 2 * $(SLICE_HEIGHT) + $(BAND_HEIGHT)}')
+DIE_HEIGHT := $(shell awk 'BEGIN {printf "%.3f", 2 * $(SLICE_HEIGHT) + $(BAND_HEIGHT) + 2 * $(PORT_STRIP)}')
 
 export DIE_AREA  = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
@@ -95,8 +101,9 @@ export PDN_TCL = $(TOP_SCRIPTS)/pdn.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 
-# The scheduler ports join the slice pins straight at the die edge, and the
-# west-edge ports are repaired with the rest, so no port gets a buffer.
+# Every port gets a buffer of its own from the floorplan hooks, the
+# scheduler ports in the port strips and the west-edge ports beside their
+# pins, so the flow's port buffering is off.
 export DONT_BUFFER_PORTS = 1
 
 # =============================================================================
@@ -106,6 +113,7 @@ export DONT_BUFFER_PORTS = 1
 export POST_FLOORPLAN_TCL       = $(TOP_SCRIPTS)/post_floorplan.tcl
 export POST_PDN_TCL             = $(TOP_SCRIPTS)/post_pdn.tcl
 export PRE_IO_PLACEMENT_TCL     = $(TOP_SCRIPTS)/pins.tcl
+export PRE_GLOBAL_PLACE_TCL     = $(TOP_SCRIPTS)/port_strip.tcl
 export POST_GLOBAL_PLACE_TCL    = $(TOP_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL    = $(TOP_SCRIPTS)/post_detail_place.tcl
 

@@ -35,11 +35,13 @@ proc micron_box {inst} {
 
 # Slices 0 and 1 form the north row and 2 and 3 the south row. Each is
 # mirrored so that its scheduler edge (north in the slice) faces the die
-# edge and its record edge faces the band.
+# edge across the port strip and its record edge faces the band.
 set slice_w $::env(SLICE_WIDTH)
 set slice_h $::env(SLICE_HEIGHT)
+set strip   $::env(PORT_STRIP)
 set east_x  [expr {$die_w - $slice_w}]
-set north_y [expr {$die_h - $slice_h}]
+set north_y [expr {$die_h - $strip - $slice_h}]
+set south_y $strip
 
 set slice_place {
   0 {0 north R0}
@@ -62,8 +64,9 @@ if {abs($abstract_w - $slice_w) > 0.001 || abs($abstract_h - $slice_h) > 0.001} 
   utl::error FLW 206 "slice abstract is $abstract_w x $abstract_h um, the die was sized for $slice_w x $slice_h um"
 }
 
-# The slices fill the die to its edges, past the last whole row, where the
-# macro placer refuses them, so they are placed through the database. A
+# The slices meet the die's east and west edges, past the last whole site,
+# where the macro placer refuses them, so they are placed through the
+# database. A
 # mirrored copy's M5 pins can lie off the top's tracks, and the copy is
 # then moved toward the channel onto them (0.012 um for slices 1 and 3 of
 # the 193.05 um slice).
@@ -78,7 +81,7 @@ foreach inst $slices {
   }
   lassign [dict get $slice_place $quadrant] column row orient
   set x [expr {round(($column ? $east_x : 0.0) * $dbu)}]
-  set y [expr {round(($row eq "north" ? $north_y : 0.0) * $dbu)}]
+  set y [expr {round(($row eq "north" ? $north_y : $south_y) * $dbu)}]
   $inst setOrient $orient
   $inst setLocation $x $y
 
@@ -122,8 +125,8 @@ set bank_w  [expr {[$master getWidth] / double($dbu)}]
 set bank_h  [expr {[$master getHeight] / double($dbu)}]
 set bank_gap 12.0
 
-set band_y0 $slice_h
-set band_y1 [expr {$die_h - $slice_h}]
+set band_y0 [expr {$south_y + $slice_h}]
+set band_y1 $north_y
 set bank_y  [expr {($band_y0 + $band_y1 - $bank_h) / 2.0}]
 
 set bank_place [list \
@@ -153,5 +156,10 @@ create_blockage -region [list $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
 # which a hard blockage makes illegal.
 set channel_x0 $slice_w
 set channel_x1 [lindex [micron_box [lindex $slices 1]] 0]
-create_blockage -soft -region [list $channel_x0 0 $channel_x1 $slice_h]
-create_blockage -soft -region [list $channel_x0 $north_y $channel_x1 $die_h]
+create_blockage -soft -region [list $channel_x0 $south_y $channel_x1 $band_y0]
+create_blockage -soft -region [list $channel_x0 $north_y $channel_x1 [expr {$north_y + $slice_h}]]
+
+# The port strips hold the scheduler ports' buffers, which are placed by
+# their pins before global placement and fixed. Other logic is kept out.
+create_blockage -soft -region [list 0 0 $die_w $south_y]
+create_blockage -soft -region [list 0 [expr {$die_h - $strip}] $die_w $die_h]

@@ -21,20 +21,26 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The band's rails climb through M5 and M6 straps to the M7 straps, which
 # run the full height of the die and also land on the slices' M6 supply
-# pins. M8 and M9 form the mesh under the bumps. M9 is the pin layer, where
-# the package feeds the grid. M7 takes a pair of straps every 5.4 um, where
-# 10.8 um left the slices' ground 2.3% below the bumps (run
-# csu_top_route_03). M7 is no wider than 0.544 um, and the top's signals
-# use under 2% of it.
+# pins. M8 and M9 form the mesh under the bumps, and M9 is the pin layer,
+# where the package feeds the grid. The drop analysis feeds each slice at
+# the middle of each of its M6 pin shapes, so a slice's current enters the
+# top's grid along its middle column and spreads through M7, M8 and M9 to
+# the bumps. With 1.6 um straps on M8 every 25 um and on M9 every 50 um,
+# the slices' supply fell 3.76% below the bumps (run signoff_csu_top_05),
+# most of it on M8 and in the spread along the M6 pins. M8 and M9 now take
+# straps as wide as they may be (2 um) every 10 um, and M7 a pair every
+# 2.7 um. M9's pattern puts a ground strap under every ground bump column
+# and a supply strap under every supply column. The derivation is in the
+# specification's section on the power grid.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4  -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 23.4  -pitch 50.0 -offset 11.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7  -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 3.0   -pitch 10.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 3.0   -pitch 10.0 -offset 11.0
 
 # The default via arrays break the cut spacing between M6 and M7 (V6) and
 # between M8 and M9, so both connections take a wider cut pitch.

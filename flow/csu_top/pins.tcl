@@ -1,5 +1,5 @@
 # =============================================================================
-# pins.tcl : scheduler pins at the slices, west-edge pins
+# pins.tcl : scheduler pins at the die edge, west-edge pins
 # =============================================================================
 
 set block [ord::get_db_block]
@@ -10,13 +10,13 @@ set die   [$block getDieArea]
 # Scheduler ports, north and south edges on M5
 # =============================================================================
 
-# Each scheduler port is wired straight to one slice pin on that slice's
-# scheduler edge, which lies on the die edge. The port takes exactly that
-# pin's box on M5, so that the router takes the two as one shape and the
-# net needs no wire. A deeper port reached into the slice's obstruction,
-# and the router marked it as a short.
+# Each scheduler port stands on the die edge straight across the port strip
+# from its slice pin, at the pin's x on M5, so that its buffer in the strip
+# takes a short upright wire to each.
 set scheduler 0
 set west {}
+set die_y0 [expr {[$die yMin] / double($dbu)}]
+set die_y1 [expr {[$die yMax] / double($dbu)}]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -27,11 +27,27 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set slice_pin ""
+  set buffer ""
   set net [$bterm getNet]
   if {$net ne "NULL"} {
     foreach iterm [$net getITerms] {
       if {[[[$iterm getInst] getMaster] getName] eq "csu_slice"} {
         set slice_pin $iterm
+      } else {
+        set buffer [$iterm getInst]
+      }
+    }
+  }
+  if {$slice_pin eq "" && $buffer ne ""} {
+    foreach buffer_pin [$buffer getITerms] {
+      set side [$buffer_pin getNet]
+      if {$side eq "NULL" || $side eq $net || [$side getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach iterm [$side getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "csu_slice"} {
+          set slice_pin $iterm
+        }
       }
     }
   }
@@ -41,11 +57,12 @@ foreach bterm [$block getBTerms] {
   set box [$slice_pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set edge_y [expr {abs($y - $die_y1) < abs($y - $die_y0) ? $die_y1 : $die_y0}]
   set size [list [expr {[$box dx] / double($dbu)}] [expr {[$box dy] / double($dbu)}]]
-  place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size $size
+  place_pin -pin_name $name -layer M5 -location [list $x $edge_y] -pin_size $size -force_to_die_boundary
   incr scheduler
 }
-utl::info FLW 222 "$scheduler scheduler pins placed over their slice pins"
+utl::info FLW 222 "$scheduler scheduler pins placed across the strip from their slice pins"
 
 # =============================================================================
 # Fill, register, clock, reset and scan ports, west edge of the band
@@ -62,7 +79,8 @@ proc port_names {patterns} {
 }
 
 proc band_span {from to} {
-  return [format "left:%.2f-%.2f" [expr {$::env(SLICE_HEIGHT) + $from}] [expr {$::env(SLICE_HEIGHT) + $to}]]
+  set band_y0 [expr {$::env(PORT_STRIP) + $::env(SLICE_HEIGHT)}]
+  return [format "left:%.2f-%.2f" [expr {$band_y0 + $from}] [expr {$band_y0 + $to}]]
 }
 
 set west_groups [list \

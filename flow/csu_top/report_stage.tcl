@@ -104,6 +104,50 @@ foreach prefix {rec_req_ rec_rsp_ csr_ call_ ret_ issue_ frame_} {
     [worst_through $pins max slow] [worst_through $pins min slow] [worst_through $pins min fast]]
 }
 
+# The port strip's part of each scheduler path: from an input port to its
+# slice pin, or from a slice pin to its output port, through the port's
+# buffer and both wires. Slowest at SS and fastest at FF.
+proc strip_delays {} {
+  foreach key {in_slow out_slow in_fast out_fast} {
+    set worst($key) ""
+  }
+  foreach port [get_ports -quiet -regexp {(call|ret|issue|frame)_.*_q[0-3](\[[0-9]+\])?}] {
+    set buffer [get_cells -quiet port_buffer_[regsub -all {[^A-Za-z0-9]+} [get_full_name $port] _]]
+    if {[llength $buffer] == 0} {
+      continue
+    }
+    set slice_pin ""
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $buffer]]] {
+      if {[get_property [get_property $pin instance] ref_name] eq "csu_slice"} {
+        set slice_pin $pin
+      }
+    }
+    if {$slice_pin eq ""} {
+      continue
+    }
+    set direction [get_property $port direction]
+    lassign [expr {$direction eq "input" ? [list $port $slice_pin in] : [list $slice_pin $port out]}] from to side
+    foreach {corner bound} {slow max fast min} {
+      foreach edge {rise fall} {
+        set start [get_property $from arrival_${bound}_$edge]
+        set end   [get_property $to arrival_${bound}_$edge]
+        if {$start eq "" || $end eq ""} {
+          continue
+        }
+        set delay [expr {$end - $start}]
+        set key ${side}_$corner
+        if {$worst($key) eq "" || ($bound eq "max" && $delay > $worst($key)) || ($bound eq "min" && $delay < $worst($key))} {
+          set worst($key) $delay
+        }
+      }
+    }
+  }
+  foreach {key label} {in_slow "inputs, slowest at SS" out_slow "outputs, slowest at SS" in_fast "inputs, fastest at FF" out_fast "outputs, fastest at FF"} {
+    puts [format "port strip %-22s %s ps" $label [expr {$worst($key) eq "" ? "none" : [format %.1f $worst($key)]}]]
+  }
+}
+strip_delays
+
 # Each record bank input asks 50 ps of hold in its view.
 set bank_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] -filter "direction == input"]
 puts [format "bank inputs    setup SS %8s  hold SS %8s  hold FF %8s" \
