@@ -10,6 +10,7 @@ $(shell mkdir -p build)
 BUILD_DIR := $(realpath build)
 export BUILD_DIR
 
+include eco/reserve.mk
 include tools/synth.mk
 include tools/pnr.mk
 include tools/pnr_top.mk
