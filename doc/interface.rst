@@ -847,17 +847,130 @@ below with its outcome.
        end of the previous cycle. If it is still presented in the next cycle,
        it is taken.
 
-------------------------
-9. The changed revision
-------------------------
+-----------------------------
+9. Revision 2, frame reserve
+-----------------------------
 
-The changed revision holds four frames back for nested calls and differs from
-the base revision only at the call channel. A header whose warp is at stack
-depth 0 is refused while four or fewer frames are free. The term joins
-``refuse_q``, so the header is refused before it is taken and the sender can
-present a call from another warp instead, and it is formed like the base term
-from the state at the end of the previous cycle. Headers of warps at depth 1
-or more are taken while at least one frame is free, as in the base revision.
+Revision 2 holds four frames back for nested calls. It differs from the base
+revision only in when a header is refused. Every other port, format, register
+and rule of this document holds for it unchanged. The ID and CONFIG registers
+read the same in both revisions.
+
+9.1 Free count
+~~~~~~~~~~~~~~
+
+Each slice counts its free frames in a 7-bit counter, 0 to 64, which FREE_FRAMES
+reads (section 5.3). At the end of every cycle the count falls by one for a
+frame allocated to a header and rises by one for a frame freed by the frame
+return (slot 4, section 4.5). An allocation and a free in one cycle leave it
+unchanged. The frame freed in a header's cycle is not offered to that header
+(M8), but it is counted from the end of that cycle.
+
+In the rules below, the free count for cycle N is the count at the end of cycle
+N-1, which is also the value that a FREE_FRAMES read returns when its access
+cycle is N (M14). It includes every allocation and every free up to the end of
+cycle N-1 and none of cycle N.
+
+9.2 Refusal
+~~~~~~~~~~~
+
+In revision 2, ``refuse_q[w]`` for cycle N is 1 when, at the end of cycle N-1,
+either of the following holds for warp w:
+
+* its stack depth is 8 (the base term of section 4.1);
+* its stack depth is 0 and the free count is 4 or less (the reserve term).
+
+Entries WARPS to 31 stay 0. The flags are seen at the ports only in cycles in
+which the beat counter is 0, and the rule is exact for those cycles.
+``call_ready`` is formed from ``refuse_q`` exactly as in section 4.1, so a header is refused under the same gating, it is not
+taken, and REFUSED counts it as any other refusal. The reserve term enters
+``refuse_q`` at its flop input, so the path from ``call_valid`` and
+``call_data[4:0]`` to ``call_ready`` keeps the select and the gate of the base
+revision and its 475 ps budget (section 2.3).
+
+The depth is the one that section 4.3 defines. A warp whose last level pops in
+cycle M is at depth 0 for a header in cycle M+1, and a push that cancels a pop
+(M4) leaves the depth as it was. An allocation in cycle N-1 comes from a header
+taken in that cycle, so cycle N carries index beat 0 and decides no header. The
+next header, in cycle N+6 at the earliest, sees the count after that
+allocation.
+
+A header of a warp at depth 0 is therefore taken only when at least five frames
+are free at the end of the previous cycle, and its own allocation leaves at
+least four. A free in the header's cycle only adds to that. The free count
+falls below four only through headers of warps at depth 1 to 7, which are
+taken while at least one frame is free, as in the base revision.
+
+9.3 Call channel as the sender sees it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table below gives ``call_ready`` in cycle N for a header presented while
+the beat counter is 0, from the state at the end of cycle N-1.
+
+===============  ==============  ===============  ============  ===========================
+Presented warp   Depth           Free count       ``ready_q``   Outcome
+===============  ==============  ===============  ============  ===========================
+below WARPS      0               5 to 64          1             taken
+below WARPS      0               1 to 4           1             refused, counted in
+                                                                REFUSED
+below WARPS      1 to 7          1 to 64          1             taken
+below WARPS      8               1 to 64          1             refused, counted in
+                                                                REFUSED
+any              any             0                0             not ready, not counted
+WARPS or more    --              1 to 64          1             taken as a bad call
+===============  ==============  ===============  ============  ===========================
+
+``ready_q`` also falls while neither index buffer is free or the spill buffer
+is full, as in section 4.1, and a header is then neither taken nor counted.
+
+A refusal ends in the cycle after the change that ends it. A header of a warp
+at depth 0 is refused in cycle N when four frames are free at the end of cycle
+N-1, and it is taken in cycle N+1 when a frame is freed in cycle N (unless
+something else holds it off).
+
+9.4 Progress of nested calls
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A refused header is never taken, so the beat counter stays at 0 and the
+channel is not held. Section 4.1 already lets the sender withdraw or replace
+any header that has not been taken, with no limit on when, and revision 2 adds
+no rule to it. The sender can therefore present another warp's call in the
+next cycle, and a nested call (a warp at depth 1 to 7) is taken while a frame
+is free. This meets finding R7 of the CSU Design Review: the nested calls that
+will later free frames are never queued behind a first call that is waiting for
+frames. A sender that keeps presenting only the refused header makes no
+progress until a frame is freed, because nothing is taken while it does.
+
+9.5 Errors
+~~~~~~~~~~
+
+Bad calls and bad indices meet the reserve as follows.
+
+* **BAD_CALL.** A header whose warp is WARPS or more is never refused, because
+  entries WARPS to 31 of ``refuse_q`` are 0. It and its six beats are taken and
+  discarded whatever the free count, no frame is allocated, and the free count
+  does not change. The refusal does not look at the active mask, so a header
+  with an empty mask for a warp at depth 0 is refused while four or fewer frames
+  are free, and it is taken as a bad call, with the count unchanged, once five
+  or more are free.
+* **BAD_INDEX.** A call with a bad index is taken and allocated a frame like
+  any other call. Its group is issued with an all-zero record, its lanes
+  complete by normal returns, and its frame is freed when the level has popped
+  and its frame has been streamed. The bad index itself does not change the
+  free count or the refusal.
+
+9.6 Resets
+~~~~~~~~~~
+
+Each reset alone acts on the reserve as follows.
+
+* **Core reset (``rst_n``) alone.** Every frame is free, every warp is at depth
+  0 and ``refuse_q`` is 0, so the free count is 64 and FREE_FRAMES reads 64.
+  Frames held before the reset are free again, and the reserve refuses
+  nothing until the count has fallen to four after the reset. ``call_ready`` behaves as in
+  section 7.2.
+* **Register port reset (``reg_rst_n``) alone.** The free count, the depths
+  and ``refuse_q`` keep their state, and the refusal goes on unchanged.
 
 --------------------------
 10. Limits on the sender

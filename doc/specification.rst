@@ -194,8 +194,8 @@ The rates and depths of the slice follow from the pipeline above.
 ----------
 
 The top holds the record store, the fill path, the register port and the
-reset synchronizers. It has no logic on the scheduler channels, which run
-straight from the die edge to the slices.
+reset synchronizers. Its only logic on the scheduler channels is one buffer a
+port, in the port strips between the die edge and the slices (section 7.2).
 
 ==================  =====================  =============================================
 Unit                Module                 Notes
@@ -290,24 +290,31 @@ Macros (4 x 1,556 and 2 x 361)                               6,947
 Total                                                        13,234
 ===========================================================  ==========
 
-At 54% the core needs 24,507 um2, which as a 3:2 rectangle is 191.7 x 127.8 um.
-Rounded to whole sites and rows, the core is 3,555 sites by 474 rows, 191.97 x
-127.98 um (24,569 um2). With two rows of margin on each side the slice is
-193.05 x 129.06 um. The routed slice of run csu_slice_route_05 came to 6,282
-um2 of cells and 53.8% utilization in this outline.
+This estimate set the first outline, a core of 3,555 sites by 474 rows
+(191.97 x 127.98 um). The routed slice of the frozen RTL then came to 13,454
+um2 of cells, taps and macros (run signoff_csu_slice_10), 55.0% of that core,
+so the outline was derived again from the routed figure. At 54% the core
+needs 13,454 / 0.54 = 24,915 um2, which as a 3:2 rectangle is 193.3 x 128.9
+um. Rounded to whole sites and rows, the core is 3,582 sites by 477 rows,
+193.428 x 128.79 um (24,912 um2). With two rows of margin on each side the
+slice is 194.508 x 129.87 um (25,261 um2), inside the outline limit of 25,030
+to 25,500 um2. The routed slice of run csu_slice_route_11 fills 53.7% of this
+core before its closure stage, and the targets check holds the final slice to
+54% within half a point.
 
 6.2 Top outline
 ~~~~~~~~~~~~~~~
 
 The top's die is computed from the slice's outline. Its width is two slices
-and a 12 um channel (2 x 193.05 + 12 = 398.1 um), and its height is two slices
-and the band between the rows (2 x 129.06 + 90 = 348.12 um). The band is 90 um
+and a 12 um channel (2 x 194.508 + 12 = 401.016 um). Its height is two slices,
+the band between the rows and a 2.52 um port strip at the north and south
+edges (2 x 129.87 + 90 + 2 x 2.52 = 354.78 um, 1,314 rows). The band is 90 um
 because the record banks stand upright and are 84.00 um tall, which leaves
-3 um above and below them. The monitor's 25 x 25 um keep-out is centred on the
-horizontal centreline (348.12 / 2 = 174.06) a third of the width in from the
-east edge (398.1 - 132.7 = 265.4), at (265.4, 174.06). It covers x 252.9 to
-277.9 and y 161.56 to 186.56, inside the band (y 129.06 to 219.06). The last
-pass of run csu_top_place_01 placed the top on this die.
+3 um above and below them. The strip is derived in section 7.2. The monitor's
+25 x 25 um keep-out is centred on the horizontal centreline (354.78 / 2 =
+177.39) a third of the width in from the east edge (401.016 - 133.672 =
+267.344), at (267.344, 177.39). It covers x 254.844 to 279.844 and y 164.89
+to 189.89, inside the band (y 132.39 to 222.39).
 
 6.3 Sizing
 ~~~~~~~~~~
@@ -338,16 +345,18 @@ The RTL is frozen at commit 09b2474. Since then ``rtl/`` has changed only by
 the removal of the simulation-only unit assertions (commit 6ddb099), after
 which the slice synthesizes to a byte-identical netlist. The routed slice
 signed off in run signoff_csu_slice_10 has 47,051 placed cells of 6,507 um2
-and fills 55.0% of the core (cells, taps and macros). The outline proposed
-as the slice's limit is therefore the one in use:
+and fills 55.0% of its core (cells, taps and macros). The slice's limit holds
+the outline at a 3:2 rectangle at 54% of that routed area (section 6.1), and
+the slice is laid out again in it:
 
 =====================  =======================================
 Item                   Value
 =====================  =======================================
-Core                   191.97 x 127.98 um (3,555 sites by 474
+Core                   193.428 x 128.79 um (3,582 sites by 477
                        rows), aspect 1.50
-Die                    193.05 x 129.06 um
-Utilization, routed    55.0% (run signoff_csu_slice_10)
+Die                    194.508 x 129.87 um (25,261 um2)
+Utilization, routed    53.7% before the closure stage (run
+                       csu_slice_route_11)
 =====================  =======================================
 
 ------------
@@ -375,16 +384,45 @@ allocator and the intake for the late change (section 11).
 
 The top uses the die of section 6.2. Slices 0 and 1 form the north row and
 slices 2 and 3 the south row, with a 12 um channel between the slices of a
-row. Slices 1 and 3 stand 0.012 um in from the east edge, which puts the pins
-of a mirrored slice on the top's tracks and leaves channels of 11.988 um (run
-csu_top_place_01). Slices 2 and 3 are mirrored about
-the horizontal axis and slices 1 and 3 about the vertical axis, so that every
-slice's scheduler edge faces the die edge. The scheduler channels of slices 0
-and 1 therefore leave by the north edge and those of slices 2 and 3 by the
-south edge, 1,458 pins on each. The record banks stand upright in the band, two
-west of the keep-out and two east of it, with the arbiters between them. The
-fill, register, clock, reset and scan ports lie on the west edge of the band on
-M4 and M6.
+row. Slices 2 and 3 are mirrored about the horizontal axis and slices 1 and 3
+about the vertical axis, so that every slice's scheduler edge faces the die
+edge across a port strip. The scheduler channels of slices 0 and 1 therefore
+leave by the north edge and those of slices 2 and 3 by the south edge, 1,458
+ports on each. The record banks stand upright in the band, two west of the
+keep-out and two east of it, with the arbiters between them. The fill,
+register, clock, reset and scan ports lie on the west edge of the band on M4
+and M6.
+
+Every port of the top has a buffer of its own, so that no port meets logic
+and every port's net is a wire that extraction sees. A scheduler port stands
+on the die edge at the x of its slice pin, on M5, and its buffer stands in the
+strip between them, so that both of its nets are short upright wires. The
+strip is sized as follows.
+
+=========================================  ===========================
+Item                                       Value
+=========================================  ===========================
+Scheduler pins on a slice's edge           729 over 194.5 um, 0.267 um
+                                           a pin
+Buffer (BUFx4, BUFx8 for a slice input     0.378 x 0.27 um (0.648 wide)
+above 6 fF)
+Rows of buffers, taken in turn in pin      4, so neighbours in a row
+order                                      stand 1.07 um apart (35% of
+                                           the row)
+Row at the die edge, left free for the     1 (0.27 um)
+ports' wires
+Macro halo at the slice, left free for     1.08 um, as around every
+the wires to the slice pins                macro
+Strip                                      5 rows and the halo, 2.43 um,
+                                           widened to 2.52 um so that the
+                                           die is a whole number of rows
+=========================================  ===========================
+
+The floorplan hook gives each port its buffer, and the strip hook places each
+buffer at the free site nearest its slice pin's x before global placement and
+fixes it. In run csu_top_place_06 every one of the 2,916 buffers stood
+within 1.57 um of its pin. Repair keeps off both nets of each scheduler
+buffer. The strip's delay is given in section 9.3.
 
 -------------------
 8. Power and layers
@@ -393,18 +431,93 @@ M4 and M6.
 The slice routes signals on M2 to M6. Its grid has M1 and M2 rails and M5 and
 M6 straps, with its supply pins on M6, and every macro is joined by M5 straps
 across its M4 rails. The top routes signals up to M7, and its grid adds M7
-straps over the slices and an M8 and M9 mesh. M8 and M9 carry power only.
+straps over the whole die and an M8 and M9 mesh, which carry power only.
 
 The static IR drop limit of 3% a rail is shared out as 0.8% inside the slice
 and 2.2% at the top, because the drops of the two levels add. The top's share
 is larger because its grid carries the current of all four slices and its own
-logic from the M8 and M9 mesh down to each slice's M6 pins, while a slice's
-current runs only a short way through its own straps and rails. At 0.63 V the
-shares are 5.0 mV and 13.9 mV. The analysis counts 4 mW for each 64x256 macro,
-2 mW for each 128x64 and 5 mW for each 256x128, which is 20 mW of macros in
-each slice and 20 mW in the top's own band. The logic's power will come from
-the activity of the workload run (section 12), and the drop figures from the
-power grid analysis of sign-off.
+logic from the bumps down to each slice's M6 pins, while a slice's current
+runs only a short way through its own straps and rails. Sign-off analyses the
+drop at TT (0.7 V), where the shares are 5.6 mV and 15.4 mV. The analysis
+counts 4 mW for each 64x256 macro, 2 mW for each 128x64 and 5 mW for each
+256x128, which is 20 mW of macros in each slice and 20 mW in the top's own
+band, and the logic's power from the activity of the workload run.
+
+8.1 Bumps
+~~~~~~~~~
+
+Until the package plan gives the core's bump map, each rail is fed by 16 um
+bumps every 50 um, in columns 50 um apart (ground from x = 11 um, supply from
+x = 36 um) and rows 50 um apart from y = 25 um, so that a supply and a ground
+bump stand 25 um apart along a row. On the die of section 6.2 that is 56
+bumps a rail, and the sign-off configuration takes each bump as three points
+6 um apart on the M9 strap under it. Pitch and size are what a flip-chip
+package gives. They stay as they are, and the drop is met in the grid.
+
+8.2 Where the drop builds
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drop analysis treats a slice as one load, which it feeds at the middle of
+each of the slice's M6 pin shapes. A slice's 41 mW (58.6 mA at 0.7 V)
+therefore enters the top's grid along the slice's middle column, runs along
+the M6 pins to the nearest M7 straps, and spreads through M7, M8 and M9 to the
+bumps. With the first grid (M6 pins 0.288 um wide every 5.4 um, M7 pairs
+every 5.4 um, 1.6 um straps on M8 every 25 um and on M9 every 50 um) sign-off
+read 3.76% on the supply and 3.13% on the ground (run signoff_csu_top_05).
+
+The layers' parts were found by setting one layer's resistance to zero at a
+time in an analysis with sign-off's sheet resistances, loads and bump points
+(run csu_top_grid_06). Slice 3's supply fell by the amounts below. The parts
+overlap, so they do not add up.
+
+=======================  =======================  ===================
+Layer made ideal         Drop at slice 3 (mV)     Removed (mV)
+=======================  =======================  ===================
+none                     25.8 (3.69%)             \-
+M6 (slice pins)          4.0                      21.8
+M7                       18.9                     6.9
+M8                       11.0                     14.8
+M9                       19.6                     6.2
+V6, V7 or V8             24.9 to 25.6             0.9 at most
+=======================  =======================  ===================
+
+The drop builds along the slice's M6 pins, from each feed point to the M7
+crossings beside it, and on M8, which carries the current sideways to the
+bump columns. The vias are not the limit.
+
+8.3 Grid
+~~~~~~~~
+
+The grid is therefore widened where the current flows, within the kit's
+width limits (M6 and M7 at most 0.544 um, M8 and M9 at most 2 um).
+
+==========  ==========================  ==================================
+Layer       First grid                  Grid
+==========  ==========================  ==================================
+M6 (slice)  0.288 um every 5.4 um       0.544 um every 5.4 um
+M7          0.544 um pair every 5.4 um  0.544 um pair every 2.7 um
+M8          1.6 um every 25 um          2.0 um every 10 um
+M9          1.6 um every 50 um          2.0 um every 10 um, alternating
+                                        rails 5 um apart, a strap of each
+                                        rail under its bump columns
+==========  ==========================  ==================================
+
+The steps were judged in the same analysis on the layout of run
+signoff_csu_top_05 (run csu_top_grid_06).
+
+==========================================  ==============
+Step                                        Supply drop
+==========================================  ==============
+First grid                                  3.69%
+M8 and M9 2.0 um every 10 um                1.69%
+and M7 pairs every 2.7 um                   1.44%
+and slice M6 pins 0.544 um                  1.13%
+and slice M6 pins every 2.7 um as well      0.85%
+==========================================  ==============
+
+The last step halves the slice's M6 for signals and is not taken. The wider
+slice pins also lower the slice's own drop. The figures of the laid-out grid
+are in section 12.2.
 
 ---------
 9. Timing
@@ -463,6 +576,28 @@ and ``refuse_q``) keeps its full budget. The call-ready pin, the warp bits of
 The flat timing script checks these paths across both levels at every
 corner.
 
+The port strip (section 7.2) is the top's part of every scheduler path: the
+port's wire, its buffer and the wire to the slice pin. It is paid from the
+40 ps between the top's and the slice's budgets. Its delay at placement (run
+csu_top_place_06) is given below.
+
+=========  ================  ================
+Direction  Slowest at SS     Fastest at FF
+=========  ================  ================
+Inputs     43.6 ps           14.0 ps
+Outputs    93.8 ps           20.0 ps
+=========  ================  ================
+
+An input's strip is the buffer's delay into the slice pin's load, and the
+inputs that load more than 6 fF take a BUFx8 for that reason. An output's
+strip is longer than 40 ps because the slice's outputs reach the strip with
+slews of up to 290 ps at SS (``issue_pc`` and ``frame_data``), which the
+buffer passes on as delay. The outputs still meet the top's budgets with
+about 400 ps to spare, because no slice output uses its own budget up, and
+sign-off times every path whole. The strip adds 14 to 20 ps at FF to the
+paths that set the top's hold, those into the call inputs. The routed
+figures are in section 12.2.
+
 The register port's crossings and the paths from the two reset pins to their
 synchronizers are bounded to one core period, 1.25 ns, so that the held
 address, data and read data have settled before the synchronized handshake
@@ -499,20 +634,98 @@ After netlist freeze one functional change is made to the slice: four frames
 are held back for nested calls. A call from a warp at stack depth 0 is refused
 while four or fewer frames are free. The change adds a free-frame counter and a
 stall term in the call channel's ready and in the allocator, beside the frame
-banks, within 250 cells added or moved in each slice.
-
-The stall term joins the per-warp refusal term ``refuse_q``, so the refusal
-happens before the header is taken and the scheduler can present a nested call
-from another warp instead. Because the term enters ``refuse_q`` at its flop
-input, the 222 ps path from ``call_data`` to ``call_ready`` is unchanged. The
-clock tree stays frozen, and the new flops join existing clock leaves and scan
-chains. The base floorplan leaves room beside the allocator and the intake, and
-the base revision closes the refusal path with slack.
+banks, within 250 cells added or moved in each slice. The changed design is
+revision 2 (frame reserve), and the base revision ships without the reserve.
 
 The frozen design's RTL and scripts stay as they are. The change is a script on
 the frozen database, with its RTL as a patch, and has its own sign-off with the
 same limits. Both revisions are delivered. The CSU Interface Specification,
-section 9, gives the change as seen at the call channel.
+section 9, gives the change as seen at the call channel, with the exact
+refusal rule, the BAD_CALL and BAD_INDEX cases and each reset alone.
+
+11.1 Free count and reserve term
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The allocator already keeps the free count for the FREE_FRAMES register, a
+7-bit counter (``free_count_q``) that the core reset sets to 64 and that
+follows every allocation and free. Revision 2 uses it as the change's
+free-frame counter, so no counter and no register are added.
+
+The allocator forms ``reserve_d``, which is 1 when the count at the end of the
+cycle will be 4 or less. It is taken from the counter and the cycle's free
+alone, as a count of 3 or less with a free and 4 or less without one. The
+cycle's allocation is left out of it because an allocation comes from a header,
+and the cycle after a header carries index beat 0, so the refusal flag that it
+would change is never read at a header. From the cycle after that,
+``free_count_q`` holds the allocation. Leaving it out keeps the header decode
+of ``call_data`` off the refusal flops, whose input thus stays a function of
+registered state as in the base revision. The free comes from the frame
+return's slot sequencer, which decides it from flops.
+
+The stack's refusal flag becomes the following, for each warp w below WARPS::
+
+   refuse_q[w] = (depth_d[w] = 8) OR (depth_d[w] = 0 AND reserve_d)
+
+``depth_d`` is the warp's depth at the end of the cycle, with the cycle's push
+and pop applied, as the base term already uses it. ``refuse_q`` keeps its 12
+flops, their clock leaves and their places in the scan chains, and no flop is
+added. The call intake, ``call_ready`` and the allocator's lowest-free select
+are unchanged.
+
+11.2 Timing
+~~~~~~~~~~~
+
+``call_ready`` keeps the 32:1 select of ``refuse_q`` by ``call_data[4:0]`` and
+one gate, so the 222 ps path of section 9.3 is unchanged. The reserve term adds
+a 0-depth compare and an AND-OR ahead of each ``refuse_q`` flop and a fanout of
+12 from ``reserve_d``. Its inputs are the counter's flops and the slot
+sequencer's free decode, which is formed from flops, and none of them comes
+from a port. The base floorplan leaves room beside the allocator and the
+intake for these cells, and the clock tree stays frozen.
+
+The synthesized netlists of both revisions are timed with the slice's
+constraints at SS by ``make reserve-synth``, with ideal clocks and wires by
+fan-out. The path from ``call_data[0]`` to ``call_ready`` has +63.6 ps of
+setup slack in the base netlist and +64.2 ps in revision 2. The slowest
+``refuse_q`` input of revision 2 has +77.1 ps and runs from the pop queue's
+head pointer through the frame-written select and the free decode. In the base
+netlist the slowest one (-75.7 ps) comes through the reset's fan-out, which
+has no buffer tree before layout. The routed figures are still to come.
+
+11.3 Build and results
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL change is the patch ``eco/frame_reserve_rtl.patch`` against the frozen
+``rtl/``. ``make reserve-copy`` copies ``rtl/`` and ``tb/`` to
+``build/reserve/`` and applies the patches in ``eco/`` there, and it does so
+again whenever a frozen source or a patch changes in content. The designs
+``designs/csu_top_reserve.json`` and ``designs/csu_slice_reserve.json`` name
+the patched copy. ``make reserve-synth`` synthesizes the patched slice with
+the base revision's script and constraints and compares it with the base
+netlist, which a fresh synthesis of the frozen RTL with the same constraints
+reproduces byte for byte. The results are given below.
+
+==================  ===========  ===========
+Item                Base         Revision 2
+==================  ===========  ===========
+Cells               33,447       33,655
+Flops               7,443        7,443
+Flops added         --           none
+==================  ===========  ===========
+
+The 208 extra cells are not the change's own logic. Any change of the text
+makes the synthesis draw the whole netlist anew, and the counts of most cell
+types move. The change's own logic is a 0-depth compare and an AND-OR for each
+of the 12 warps and one compare of the counter. The count that it adds to the
+frozen database will come from the scripted change, which is still to come.
+
+The base testbench was run on the patched copy through the sign-off's bench
+check (run reserve-bench, ``--only lock,design,bench``). Seven of its nine
+runs pass unchanged. ``+test=stack`` and ``+test=stress +seed=2`` fail at the
+first header that revision 2 refuses and the base model takes. Both refusals
+are the reserve at work: the stack run holds all frames but four on purpose
+(finding R7), and the stress run nests deeply enough to reach four free frames.
+The testbench and model of revision 2 are written apart from this patch.
 
 ----------------
 12. Verification
@@ -569,6 +782,37 @@ Run                         Content
                             access in mid-traffic
 ==========================  ===============================================
 
+Revision 2 (section 11) is tested by a patched bench, which runs the nine runs
+above and the three below on all four slices at once. Its reference model
+refuses a header of a warp at depth 0 while four or fewer frames are free at
+the end of the previous cycle. The testbench also keeps its own count of the
+frames held, and fails any depth-0 header taken while that count leaves four
+or fewer free.
+
+==========================  ===============================================
+Run                         Content
+==========================  ===============================================
+``+test=reserve``           depth-0 calls at exactly five and four free
+                            frames, with FREE_FRAMES and REFUSED read; an
+                            empty header refused and a header of warp 12 or
+                            more taken at four free; nested calls taking
+                            the last four frames; a refused depth-0 header
+                            taken in the cycle after the fifth frame is
+                            freed; headers beside the return that pops the
+                            warp's only level; a depth-0 header swept over
+                            the cycle of a free from five free, with bad
+                            indices
+``+test=reserve_reset``     57 frames parked while two warps call and nest
+                            around the reserve, a register-port reset and a
+                            core reset in that traffic, FREE_FRAMES read
+                            after each, and the reserve engaged again after
+                            the core reset
+``+test=reserve_r7``        finding R7: 60 frames held by 11 warps, each
+                            waiting on one nested call, and the last warp's
+                            first call refused while the scheduler presents
+                            the nested calls instead, until it is taken
+==========================  ===============================================
+
 The four-state reset check (``make xprop``) runs the RTL in four states with
 every flop unknown at start and every data input unknown while its valid is
 low, and fails on any unknown control output in the 200 cycles after reset.
@@ -591,8 +835,7 @@ bench_first_issue_cycles    9       12     ``+test=workload``, commit 029ca9a
 In the same run the workload's issue phase measured 732 groups in 732 steady
 cycles with ``issue_ready`` high. The four-state reset check passed on the RTL
 of commit 029ca9a (``make xprop``: no unknown control output in 200 cycles
-after reset). The changed revision of section 11 has not been built, so no run
-covers it yet.
+after reset). The changed revision's first runs are given in section 11.3.
 
 12.3 Known weaknesses
 ~~~~~~~~~~~~~~~~~~~~~
