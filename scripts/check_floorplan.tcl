@@ -8,6 +8,8 @@
 #   LEFS       technology LEF first, then cell, macro and block LEFs
 #   FLOW_CONFIG  the level's flow config.mk (for the routing layer setting)
 #   CHAINS     1 to require stitched scan chains
+#   ROUTED     1 for a routed DEF, whose slice must fill 54% of its core
+#              within half a point
 # Prints one line a check and exits 1 if any check fails.
 
 set failures 0
@@ -48,9 +50,10 @@ set die_w     [expr {$die_x1 - $die_x0}]
 # Targets
 # -----------------------------------------------------------------------------
 
+set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED) == 1}]
 if {$level eq "csu_slice"} {
-  set util_low         0.49
-  set util_high        0.59
+  set util_low         [expr {$routed ? 0.535 : 0.49}]
+  set util_high        [expr {$routed ? 0.545 : 0.59}]
   set aspect_low       1.35
   set aspect_high      1.65
   set top_layer        M6
@@ -95,7 +98,7 @@ set util [expr {($cell_area + $macro_area) / ($core_w * $core_h)}]
 result placed_instances [expr {$unplaced == 0}] "$unplaced unplaced"
 if {$level eq "csu_slice"} {
   result utilization [expr {$util >= $util_low && $util <= $util_high}] \
-    [format "%.1f%% (cells %.0f um2, macros %.0f um2; target 54%%, %.0f to %.0f)" \
+    [format "%.1f%% (cells %.0f um2, macros %.0f um2; target 54%%, %.1f to %.1f)" \
        [expr {100 * $util}] $cell_area $macro_area [expr {100 * $util_low}] [expr {100 * $util_high}]]
 } else {
   result utilization [expr {$util <= $util_high}] [format "%.1f%% (at most %.0f)" [expr {100 * $util}] [expr {100 * $util_high}]]
@@ -117,6 +120,65 @@ foreach inst [$block getInsts] {
   }
 }
 result macro_orientation [expr {[llength $bad_orient] == 0}] "SRAMs upright (R0 or MY); wrong: [join $bad_orient {, }]"
+
+proc pin_side {bterm} {
+  global dbu die_x0 die_y0 die_x1 die_y1
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set x0 [expr {[$box xMin] / double($dbu)}]
+      set y0 [expr {[$box yMin] / double($dbu)}]
+      set x1 [expr {[$box xMax] / double($dbu)}]
+      set y1 [expr {[$box yMax] / double($dbu)}]
+      set layer [[$box getTechLayer] getName]
+      set cx [expr {($x0 + $x1) / 2.0}]
+      if {abs($y1 - $die_y1) < 0.01} {
+        return [list north $layer $cx]
+      }
+      if {abs($y0 - $die_y0) < 0.01} {
+        return [list south $layer $cx]
+      }
+      if {abs($x0 - $die_x0) < 0.01} {
+        return [list west $layer $cx]
+      }
+      if {abs($x1 - $die_x1) < 0.01} {
+        return [list east $layer $cx]
+      }
+      return [list inside $layer $cx]
+    }
+  }
+  return [list none none 0]
+}
+
+# x of the slice pin that a port buffer drives or is driven by, through
+# any hold buffers on the way
+proc slice_pin_x {buffer port_net} {
+  global dbu
+  set from $port_net
+  for {set step 0} {$step < 8} {incr step} {
+    set next ""
+    foreach iterm [$buffer getITerms] {
+      set other [$iterm getNet]
+      if {$other eq "NULL" || $other eq $from || [$other getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach load [$other getITerms] {
+        set inst [$load getInst]
+        if {[[$inst getMaster] getName] eq "csu_slice"} {
+          set box [$load getBBox]
+          return [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        }
+        if {$inst ne $buffer && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          set next [list $inst $other]
+        }
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    lassign $next buffer from
+  }
+  return ""
+}
 
 proc inst_box {inst} {
   global dbu
@@ -186,6 +248,45 @@ if {$level eq "csu_top"} {
       [format "north %.2f um, south %.2f um (at most 12)" $gap_north $gap_south]
   }
 
+  # port strips: every scheduler port on its edge meets one buffer, which
+  # stands in the strip between the die edge and its slice and drives or is
+  # driven by the slice pin across from the port
+  set strip_w [expr {$die_y1 - [lindex [dict get $boxes u_slice0] 3]}]
+  set strip_s [expr {[lindex [dict get $boxes u_slice2] 1] - $die_y0}]
+  set strip_faults {}
+  set strip_ports 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^(call|ret|issue|frame)_.*_q([0-3])(\[[0-9]+\])?$} $name -> prefix quadrant]} {
+      continue
+    }
+    incr strip_ports
+    set net [$bterm getNet]
+    set loads [expr {$net eq "NULL" ? {} : [$net getITerms]}]
+    if {[llength $loads] != 1} {
+      lappend strip_faults "$name meets [llength $loads] cells"
+      continue
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      lappend strip_faults "$name meets [[$buffer getMaster] getName]"
+      continue
+    }
+    lassign [inst_box $buffer] bx0 by0 bx1 by1
+    set in_strip [expr {$quadrant < 2 ? $by0 >= $die_y1 - $strip_w : $by1 <= $die_y0 + $strip_s}]
+    if {!$in_strip} {
+      lappend strip_faults "[$buffer getName] outside the strip"
+    }
+    set pin_x [slice_pin_x $buffer $net]
+    lassign [pin_side $bterm] side layer port_x
+    if {$pin_x eq "" || abs($pin_x - $port_x) > 1.0 || abs(($bx0 + $bx1) / 2.0 - $pin_x) > 5.0} {
+      lappend strip_faults "$name not across from its slice pin"
+    }
+  }
+  result port_strip [expr {[llength $strip_faults] == 0 && $strip_ports == 2916 && $strip_w <= 3.0 && $strip_s <= 3.0}] \
+    [format "%d scheduler ports, strips %.2f and %.2f um (at most 3), %d faults %s" \
+       $strip_ports $strip_w $strip_s [llength $strip_faults] [lrange $strip_faults 0 3]]
+
   # monitor keep-out
   set keepout_x [expr {$die_x1 - $die_w / 3.0}]
   set keepout_y [expr {($die_y0 + $die_y1) / 2.0}]
@@ -222,34 +323,6 @@ if {$level eq "csu_top"} {
 # -----------------------------------------------------------------------------
 
 set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad}
-
-proc pin_side {bterm} {
-  global dbu die_x0 die_y0 die_x1 die_y1
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      set x0 [expr {[$box xMin] / double($dbu)}]
-      set y0 [expr {[$box yMin] / double($dbu)}]
-      set x1 [expr {[$box xMax] / double($dbu)}]
-      set y1 [expr {[$box yMax] / double($dbu)}]
-      set layer [[$box getTechLayer] getName]
-      set cx [expr {($x0 + $x1) / 2.0}]
-      if {abs($y1 - $die_y1) < 0.01} {
-        return [list north $layer $cx]
-      }
-      if {abs($y0 - $die_y0) < 0.01} {
-        return [list south $layer $cx]
-      }
-      if {abs($x0 - $die_x0) < 0.01} {
-        return [list west $layer $cx]
-      }
-      if {abs($x1 - $die_x1) < 0.01} {
-        return [list east $layer $cx]
-      }
-      return [list inside $layer $cx]
-    }
-  }
-  return [list none none 0]
-}
 
 proc expected_side {level name} {
   if {$level eq "csu_slice"} {

@@ -23,7 +23,7 @@ IR_DROP_TOTAL_MAX  = 3.0
 # Floorplan items that check_floorplan.tcl must report at each level
 FLOORPLAN_ITEMS = {
     "csu_slice": ("outline_aspect", "utilization", "pin_sides", "pin_layers", "pin_order", "routing_layer"),
-    "csu_top":   ("slice_channels", "monitor_keepout", "pin_sides", "pin_layers", "routing_layer"),
+    "csu_top":   ("slice_channels", "port_strip", "monitor_keepout", "pin_sides", "pin_layers", "routing_layer"),
 }
 
 failures = 0
@@ -148,7 +148,7 @@ def check_floorplan(level, openroad, script, layout, lefs, config):
         for item in FLOORPLAN_ITEMS[level]:
             result(False, f"{level}/{item}", f"layout {layout or '(none)'} is missing")
         return
-    environment = dict(os.environ, LEVEL=level, CHAINS="1", DEF=layout, LEFS=lefs, FLOW_CONFIG=config)
+    environment = dict(os.environ, LEVEL=level, CHAINS="1", ROUTED="1", DEF=layout, LEFS=lefs, FLOW_CONFIG=config)
     try:
         run = subprocess.run([openroad, "-no_init", "-exit", script], env=environment,
                              capture_output=True, text=True, timeout=1800)
