@@ -1,9 +1,9 @@
 name,figure,value
 csu_slice,bench_call_interval_cycles,7
 csu_slice,bench_first_issue_cycles,9
-csu_slice,cell_area_um2,6507.42
-csu_slice,core_area_um2,24568.3
-csu_slice,die_area_um2,24915
+csu_slice,cell_area_um2,6356.79
+csu_slice,core_area_um2,24911.6
+csu_slice,die_area_um2,25260.8
 csu_slice,excepted_endpoints,0
 csu_slice,exceptions,3
 csu_slice,hold_slack_ns,0.002884
