@@ -21,7 +21,7 @@ include tools/checks.mk
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT   := build/signoff
 
-.PHONY: ci ci-steps bench-ci early floorplan-check signoff signoff-slice signoff-top layout-slice layout-top clean-signoff
+.PHONY: ci ci-steps bench-ci bench-reserve-ci early floorplan-check signoff signoff-slice signoff-top layout-slice layout-top clean-signoff
 
 # Each layout flow starts from its level's synthesized netlist
 slice-netlist: $(SYNTH_DIR)/csu_slice/csu_slice.v
@@ -35,7 +35,7 @@ top-netlist:   $(SYNTH_DIR)/csu_top/csu_top.v
 # beside the slice's layout flow, which have no input in common. Each step
 # that ends without error is written to the step list, and the result line
 # counts that list against the steps asked for.
-CI_STEPS := bench-ci slice-place eq-placed early floorplan-check xprop
+CI_STEPS := bench-ci bench-reserve-ci slice-place eq-placed early floorplan-check xprop
 CI_LIST  := build/ci_steps.txt
 
 ci:
@@ -53,6 +53,10 @@ ci-step-%: %
 bench-ci:
 	signoff run signoff/csu_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-top
 	signoff run signoff/csu_slice.toml -j $(SIGNOFF_CORES) --only lock,design --out $(SIGNOFF_OUT)/ci-slice
+
+# Revision 2's bench runs on the patched copy of the RTL and bench.
+bench-reserve-ci: reserve-copy
+	signoff run signoff/csu_top_reserve.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-top-reserve
 
 early: slice-place synth-top
 	signoff run signoff/csu_slice.toml -j $(SIGNOFF_CORES) --early $(SLICE_RESULTS)/3_place.def
