@@ -4,5 +4,12 @@
 
 # As in the slice, the routed top is repaired once on extracted wires and
 # rerouted where cells changed.
+# The detailed-route stage does not set the don't-use list, and without it
+# the repair took 705 HB delay cells for hold, which cost about 2.6 times
+# more at SS than at FF (run csu_top_route_08).
+if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
 repair_routed_timing -setup_margin 5 -hold_margin 8 \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
