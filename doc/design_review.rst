@@ -10,7 +10,10 @@ Each row below is a fault of the CSU architecture plan, shown by a concrete
 failing case, with the change that removed it and the test or run that covers
 it. Rows R1 to R14 came from the review of the plan against the customer's
 requirements. Rows R15 to R19 are cases that the cycle-level rules settle, and
-each points to the CSU Interface Specification for the outcome. The CSU
+each points to the CSU Interface Specification for the outcome. Rows R20 to
+R28 came from a review of the port strips, the grid and the slice's new
+outline (CSU Specification, sections 6 to 9), worked on the layout of run
+csu_top_route_08 and on run csu_top_route_07 before it. The CSU
 Specification and the CSU Interface Specification carry every fix. The last
 column names the testbench run or layout run that covers each row. The
 testbench's runs are described in the CSU Specification, section 12, and each
@@ -92,17 +95,18 @@ The findings and their fixes are listed below.
      - ``+test=stack`` (warp 3 at 8 levels refused, calls from other warps
        taken, the refusal ending two cycles after the popping return)
    * - R7
-     - With the late change, 60 frames are held by warps 0 to 14, each
-       waiting on one nested call. Warp 15's first call is taken and then
+     - With the late change, 60 frames are held by warps 0 to 10, each
+       waiting on one nested call. Warp 11's first call is taken and then
        held because 4 frames are free, and the nested calls queue behind it
        for ever.
      - high
      - The late change's refusal joins ``refuse_q`` and is decided on the
        presented warp before the header is taken (Interface Specification,
        section 9).
-     - ``+test=stack`` holds the case (all frames but four held, the last
-       warp's first call), but it runs on the base revision only. The changed
-       revision has not been built, so the case has not yet been run on it.
+     - ``+test=reserve_r7`` on revision 2 (warp 11's first call refused,
+       withdrawn, a nested call taken in the next cycle, warp 11 taken after
+       all 11 nested calls, on every slice) and ``+test=stack`` on the base
+       revision, which takes the call.
    * - R8
      - The sender pauses 40 cycles after the index beats. The single group
        issues and returns, the level pops, and the frame's old contents are
@@ -143,8 +147,9 @@ The findings and their fixes are listed below.
        delay, SRAMs and slices stay off the default macro tree, and the
        slice's scheduler ports take the top's budgets plus 40 ps.
      - The top's tree leads each slice's pin so that the slices' registers
-       arrive 16 ps (SS) and 21 ps (FF) after the top's (run
-       csu_top_route_04 and the top's final run). The flat timing check
+       arrive 16 ps (SS) and 21 ps (FF) after the top's in run
+       csu_top_route_04, and 5.5 ps and 13.9 ps after in run
+       csu_top_route_08 (see R21). The flat timing check
        across both levels passed all 81 items at SS, TT and FF on the final
        layouts, worst setup +24.1 ps and worst hold +4.1 ps on the call
        inputs (run checks_flat_timing, section 6), and the slice's sign-off
@@ -154,7 +159,8 @@ The findings and their fixes are listed below.
        straps and its M4 pins lie on a horizontal edge.
      - medium
      - Every macro stands upright. The band grows to 90 um and the top to
-       372 x 330 um.
+       372 x 330 um in the plan (401.016 x 354.78 um as built, CSU
+       Specification, section 6.2).
      - Every bank stands upright in the 90 um band, the top routed clean and
        its grid check passed with every bank supply connected (run
        csu_top_route_04). The top's static drop read 1.77% on VDD and 1.87%
@@ -166,8 +172,10 @@ The findings and their fixes are listed below.
      - medium
      - Hold cells are counted in the area derivation, delay cells are
        allowed, and the outline is set from the routed area at RTL freeze.
-     - The signed-off slice has 6,507 um2 of cells and 55.0% utilization in
-       the outline set from the 12-warp netlist, with hold met at every
+     - The slice of run signoff_csu_slice_10 had 6,507 um2 of cells and
+       55.0% utilization in the outline set from the 12-warp netlist, and the
+       outline was then set from that routed area (run csu_slice_route_11,
+       53.7%), with hold met at every
        corner (+2.9 ps at FF) after the repair on extracted wires (run
        signoff_csu_slice_10). An early reading of a -37.9 ps miss at the
        frame banks came from a report script that timed routed wires
@@ -229,3 +237,93 @@ The findings and their fixes are listed below.
        Specification, section 6).
      - ``+test=groups`` (headers for warps 12, 16 and 31, and an empty
        mask)
+   * - R20
+     - The slice's new views ask 6 to 39 ps more hold at FF on the call
+       pins (``call_data[191]`` 80.2 to 118.9 ps). With both strip nets kept
+       from repair, 80 call inputs missed hold at FF in sign-off, worst
+       -9.1 ps (run csu_top_route_07).
+     - high
+     - An input's net from its strip buffer to the slice pin is left to hold
+       repair. A hold budget at the slice's scheduler inputs, which would let
+       the slice repair them inside, is not taken, because it needs the slice
+       closed again.
+     - Sign-off's hold at FF of run csu_top_route_08: +4.7 ps in func and
+       shift (run signoff_csu_top_09). The margin stays thin.
+   * - R21
+     - The delay chain that sets the slices' lead is measured on placement
+       estimates. Aimed at 10 ps ahead at SS, it read 20.0 ps ahead (SS) and
+       1.9 ps ahead (FF) at the tree, and 5.5 ps and 13.9 ps behind after
+       routing (run csu_top_route_08). One stage is 46 to 48 ps.
+     - medium
+     - None in this revision. The lead is written down as measured after
+       routing (CSU Specification, section 9.2), and sign-off times the
+       routed clocks.
+     - The stage report of run csu_top_route_08 (slice clocks lines).
+   * - R22
+     - The 40 ps between the top's and the slice's budgets pays for the
+       clock arrival and now for the strip too, which takes 43.6 ps on
+       inputs and 93.7 ps on outputs at SS, and about 74 ps on
+       ``call_ready``'s two crossings. A slice at its 222 ps decode budget
+       would leave about -34 ps at the top.
+     - medium
+     - The budgets are not changed in this revision, because that needs the
+       slice closed again. The CSU Specification, section 9.3, gives the
+       arithmetic and the budgets that would count the strip.
+     - Sign-off of run csu_top_route_08 (setup met on every path, the
+       outputs by 296 ps or more, run signoff_csu_top_09).
+   * - R23
+     - The strip is sized for pins 0.267 um apart, but the slice packs each
+       channel's pins (frame 0.096 um, call 0.163 um apart). Over x 25 to
+       65 um all four buffer rows are 96 to 100% full, and hold repair put
+       483 cells in the die-edge row.
+     - medium
+     - None in this revision. Routing closed without a violation; the CSU
+       Specification, section 7.2, records the crowding and the two ways out.
+     - Run csu_top_route_08 (0 router violations) and sign-off's routing and
+       DRC checks (run signoff_csu_top_09).
+   * - R24
+     - The flow's timer gives the capture side of an input-to-output path
+       the early derate on the reference register's clock, so it reads
+       ``call_ready`` about 50 ps worse than sign-off (-13.1 against +36.3
+       ps in run csu_top_route_07), and its repair leaves the decode inputs
+       without hold cells.
+     - medium
+     - The decode ports' buffers are sized up, which adds setup margin on
+       sign-off's reading too. The flow's repair of those paths is left as
+       it is.
+     - Sign-off of run csu_top_route_08.
+   * - R25
+     - The repair on routed wires inserts HB1xp67 and HB2xp67 delay cells,
+       which the settings' don't-use list bars: 705 in the top of run
+       csu_top_route_08, 2 in the slice of run csu_slice_route_11 (718 in
+       the slice of run signoff_csu_slice_10). An HB cell's delay is about
+       2.6 times larger at SS than at FF.
+     - medium
+     - None in this revision. The cells are ordinary cells of the library
+       and sign-off times them. The flow's weakness is listed in the CSU
+       Specification, section 12.3.
+     - Sign-off's setup at SS of both levels (runs signoff_csu_slice_12 and
+       signoff_csu_top_09).
+   * - R26
+     - The strip rows run the full north and south edges, so 151 ground
+       via stacks and 148 M5 strap ends reach up to 0.023 um outside the
+       die, and the M9 straps run from -0.009 to 354.789 um.
+     - low
+     - None in this revision. An abutting block would meet these shapes.
+     - Sign-off's DRC and grid checks pass (run signoff_csu_top_09).
+   * - R27
+     - The flow's own drop analysis feeds the bumps at 0.63 V and loads a
+       slice with 56.5 mW, against sign-off's 0.7 V and 41 mW.
+     - low
+     - The grid was judged with ``scripts/grid_drop.tcl``, which takes
+       sign-off's voltage, loads and bump points (run csu_top_grid_06).
+     - Sign-off's drop of run csu_top_route_08 (1.14%) equals that
+       analysis's figure for the same layout.
+   * - R28
+     - Texts and comments that no longer matched the layout: the strip's
+       nets and fill, the strip delays, the budgets' spare time, the old
+       top size in R12, stale comments in the top's settings and hooks.
+     - low
+     - Corrected in the CSU Specification (sections 6, 7 and 9.3), this
+       table and the flow's comments.
+     - This revision of the documents.

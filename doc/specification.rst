@@ -299,7 +299,7 @@ um. Rounded to whole sites and rows, the core is 3,582 sites by 477 rows,
 193.428 x 128.79 um (24,912 um2). With two rows of margin on each side the
 slice is 194.508 x 129.87 um (25,261 um2), inside the outline limit of 25,030
 to 25,500 um2. The routed slice of run csu_slice_route_11 fills 53.7% of this
-core before its closure stage, and the targets check holds the final slice to
+core after its closure stage, and the targets check holds the final slice to
 54% within half a point.
 
 6.2 Top outline
@@ -345,7 +345,8 @@ The RTL is frozen at commit 09b2474. Since then ``rtl/`` has changed only by
 the removal of the simulation-only unit assertions (commit 6ddb099), after
 which the slice synthesizes to a byte-identical netlist. The routed slice
 signed off in run signoff_csu_slice_10 has 47,051 placed cells of 6,507 um2
-and fills 55.0% of its core (cells, taps and macros). The slice's limit holds
+and fills 55.0% of its core (cells, taps and macros as the targets check
+counts them; sign-off's 13,454 um2 of cells and macros is 54.8%). The slice's limit holds
 the outline at a 3:2 rectangle at 54% of that routed area (section 6.1), and
 the slice is laid out again in it:
 
@@ -355,7 +356,7 @@ Item                   Value
 Core                   193.428 x 128.79 um (3,582 sites by 477
                        rows), aspect 1.50
 Die                    194.508 x 129.87 um (25,261 um2)
-Utilization, routed    53.7% before the closure stage (run
+Utilization, routed    53.7% after the closure stage (run
                        csu_slice_route_11)
 =====================  =======================================
 
@@ -368,7 +369,9 @@ Utilization, routed    53.7% before the closure stage (run
 
 The slice's scheduler ports lie on its north edge on M5, with call and frame
 toward the west and issue and return toward the east. They are 729 pins (call
-258, return 39, issue 173, frame 259), so about 0.26 um of the core edge a pin. The
+258, return 39, issue 173, frame 259), about 0.26 um of the core edge a pin
+on average. Each group is packed into its own span, so the pins stand 0.096
+um (frame) to 0.333 um (return) apart. The
 record, register bus, clock, reset and scan ports lie on the south edge, 227
 pins.
 
@@ -420,9 +423,18 @@ Strip                                      5 rows and the halo, 2.43 um,
 
 The floorplan hook gives each port its buffer, and the strip hook places each
 buffer at the free site nearest its slice pin's x before global placement and
-fixes it. In run csu_top_place_06 every one of the 2,916 buffers stood
-within 1.57 um of its pin. Repair keeps off both nets of each scheduler
-buffer. The strip's delay is given in section 9.3.
+fixes it. In run csu_top_route_08 every one of the 2,916 buffers stood within
+2.11 um of its pin. Repair keeps off the port's net and the buffer, and an
+output's net from the slice pin, while an input's net to the slice pin is
+left to hold repair. The strip's delay is given in section 9.3.
+
+The rows average 35% but are not evenly filled, because the slice packs each
+channel's pins into a span of its own (section 7.1). Over the frame and call
+pins (x 25 to 65 um in slice 0) all four buffer rows are 96 to 100% full,
+and hold repair put 483 of its 731 strip cells into the die-edge row, which
+the sizing above keeps free for the ports' wires. Routing still closed
+without a violation. A strip sized from its densest span, or pins spread
+within their spans, would leave room for more hold cells.
 
 -------------------
 8. Power and layers
@@ -577,26 +589,35 @@ The flat timing script checks these paths across both levels at every
 corner.
 
 The port strip (section 7.2) is the top's part of every scheduler path: the
-port's wire, its buffer and the wire to the slice pin. It is paid from the
-40 ps between the top's and the slice's budgets. Its delay at placement (run
-csu_top_place_06) is given below.
+port's wire, its buffer and the wire to the slice pin. Its delay after
+routing (run csu_top_route_08) is given below.
 
 =========  ================  ================
 Direction  Slowest at SS     Fastest at FF
 =========  ================  ================
-Inputs     43.6 ps           14.0 ps
-Outputs    93.8 ps           20.0 ps
+Inputs     43.6 ps           10.1 ps
+Outputs    93.7 ps           12.0 ps
 =========  ================  ================
 
-An input's strip is the buffer's delay into the slice pin's load, and the
-inputs that load more than 6 fF take a BUFx8 for that reason. An output's
-strip is longer than 40 ps because the slice's outputs reach the strip with
-slews of up to 290 ps at SS (``issue_pc`` and ``frame_data``), which the
-buffer passes on as delay. The outputs still meet the top's budgets with
-about 400 ps to spare, because no slice output uses its own budget up, and
-sign-off times every path whole. The strip adds 14 to 20 ps at FF to the
-paths that set the top's hold, those into the call inputs. The routed
-figures are in section 12.2.
+The 40 ps between the top's and the slice's budgets was set for the
+arrival of the slice's clock against the top's registers (section 9.2), and
+the strip now takes it as well, so these budgets no longer add up on their
+own. An input's strip is the buffer's delay into the slice pin's load. The
+inputs that load more than 6 fF take a BUFx8, which leaves the slowest
+(``issue_ready``) at 43.6 ps. An output's strip is longer because the
+slice's outputs reach the strip with slews of up to 290 ps at SS
+(``issue_pc`` and ``frame_data``), which the buffer passes on as delay. A
+slice output that used its whole budget would therefore miss at the top by
+up to 54 ps (an issue output: 672 + 93.7 + 500 + 38 = 1,304 ps). The
+outputs meet the top's budgets because the slice's outputs are early, by
+296 ps or more at SS in run csu_top_route_08, and sign-off times every path
+whole. ``call_ready``'s path crosses the strip twice, about 74 ps against
+the 40 ps of the budget above, and keeps its slack only because the slice's
+decode takes 152 ps of its 222 ps. Budgets that counted the strip would
+give the slice's inputs the top's budget plus about 45 ps and a clock
+allowance, its outputs the top's budget plus about 95 ps, and ``call_ready``
+515 ps (decode 182 ps, strips 80 ps). They would need the slice closed
+again and are not taken in this revision.
 
 The register port's crossings and the paths from the two reset pins to their
 synchronizers are bounded to one core period, 1.25 ns, so that the held

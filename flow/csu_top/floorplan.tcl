@@ -66,10 +66,9 @@ if {abs($abstract_w - $slice_w) > 0.001 || abs($abstract_h - $slice_h) > 0.001} 
 
 # The slices meet the die's east and west edges, past the last whole site,
 # where the macro placer refuses them, so they are placed through the
-# database. A
-# mirrored copy's M5 pins can lie off the top's tracks, and the copy is
-# then moved toward the channel onto them (0.012 um for slices 1 and 3 of
-# the 193.05 um slice).
+# database. A mirrored copy's M5 pins can lie off the top's tracks, and the
+# copy is then moved toward the channel onto them (0.012 um for slices 1
+# and 3 of the earlier 193.05 um slice, none for the 194.508 um slice).
 set tech     [[ord::get_db] getTech]
 set m5_grid  [$block findTrackGrid [$tech findLayer M5]]
 set track_x  [lindex [$m5_grid getGridX] 0]

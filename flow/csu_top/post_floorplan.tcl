@@ -30,8 +30,8 @@ set west_count 0
 set strip_count 0
 
 # A scheduler input whose slice pin loads more than 6 fF (the ready inputs
-# and some call beats) takes the larger buffer, which keeps the strip
-# within its 40 ps at SS.
+# and some call beats) takes the larger buffer, which keeps the strip's
+# delay at SS near 40 ps (43.6 ps at issue_ready, run csu_top_route_08).
 set heavy_pin_ff 6.0
 
 # call_ready is decoded in the slice from call_valid and the header's warp
