@@ -17,6 +17,7 @@ include tools/pnr_top.mk
 include tools/sim.mk
 include tools/eq.mk
 include tools/checks.mk
+include tools/handoff.mk
 
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT   := build/signoff

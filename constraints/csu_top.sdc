@@ -6,7 +6,10 @@ set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
 if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
 
-# Set CSU_SDC_VIEW=1 while timing views are written, to leave out the driver.
+# Set CSU_SDC_VIEW=1 while timing views are written. A view that carries the
+# port driver counts its delay into every arc, and one that carries the port
+# load adds it to each output pin's own capacitance, so that the chip counts
+# the load twice.
 set view_only 0
 if {[info exists ::env(CSU_SDC_VIEW)]} { set view_only $::env(CSU_SDC_VIEW) }
 
@@ -61,8 +64,8 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 
 if {!$view_only} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+  set_load 10 [all_outputs]
 }
-set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
