@@ -102,6 +102,8 @@ scan-sim-slice scan-sim-top: $(CELL_DIR)/.done
 
 SLICE_ABSTRACT_LEF ?= $(BUILD_DIR)/pnr/csu_slice/abstract/csu_slice.lef
 TARGETS_SIGNOFF    ?= $(BUILD_DIR)/signoff
+SLICE_SYNTH_NETLIST ?= $(BUILD_DIR)/synth/csu_slice/csu_slice.v
+TARGETS_EXTRA      ?=
 
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS    := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
@@ -111,7 +113,7 @@ TOP_LEFS     := $(CELL_LEFS) $(PLATFORM_LEF)/fakeram_256x128.lef $(SLICE_ABSTRAC
 
 targets:
 	$(PYTHON) scripts/check_targets.py --openroad $(OPENROAD) --signoff-dir $(TARGETS_SIGNOFF) \
-	  --csu_slice-synth  $(BUILD_DIR)/synth/csu_slice/csu_slice.v \
+	  --csu_slice-synth  $(SLICE_SYNTH_NETLIST) $(TARGETS_EXTRA) \
 	  --csu_slice-final  $(SLICE_ROUTED) \
 	  --csu_slice-layout $(SLICE_FINAL)/6_final.def \
 	  --csu_slice-lefs   "$(SLICE_LEFS)" \

@@ -1,0 +1,31 @@
+# =============================================================================
+# reserve_top.mk : top of revision 2, base layout with the ECO slice
+# =============================================================================
+
+# Revision 2 changes the slice only. The top keeps the base revision's
+# routed layout, netlist and parasitics, and its GDS is merged again with
+# the ECO slice's GDS. The merge reads the DEF from the flow's results
+# folder, because the technology's LEF paths count from the DEF's folder.
+TOP_RESERVE_LAYOUT := $(BUILD_DIR)/layout/csu_top_reserve
+TOP_BASE_LAYOUT    := $(BUILD_DIR)/layout/csu_top
+TOP_RESERVE_LYT     = $(TOP_WORK)/objects/asap7/csu_top/base/klayout.lyt
+TOP_GDS_CELLS       = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: top-reserve
+
+top-reserve:
+	@for stem in def odb v spef; do \
+	  test -f $(TOP_BASE_LAYOUT)/final.$$stem || { echo "reserve_top.mk: no $(TOP_BASE_LAYOUT)/final.$$stem"; exit 1; }; \
+	done
+	@test -f $(RESERVE_LAYOUT)/final.gds || { echo "reserve_top.mk: no ECO slice GDS in $(RESERVE_LAYOUT); run the slice's ECO"; exit 1; }
+	@test -f $(TOP_RESERVE_LYT) || { echo "reserve_top.mk: no top KLayout technology at $(TOP_RESERVE_LYT)"; exit 1; }
+	mkdir -p $(TOP_RESERVE_LAYOUT)
+	for stem in def odb v spef; do cp $(TOP_BASE_LAYOUT)/final.$$stem $(TOP_RESERVE_LAYOUT)/final.$$stem; done
+	cmp -s $(TOP_WORK)/results/asap7/csu_top/base/6_final.def $(TOP_BASE_LAYOUT)/final.def || \
+	  { echo "reserve_top.mk: the top's flow results differ from its hand-off"; exit 1; }
+	cd $(TOP_WORK)/results/asap7/csu_top/base && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=csu_top \
+	  -rd in_def=$(TOP_WORK)/results/asap7/csu_top/base/6_final.def -rd in_files="$(TOP_GDS_CELLS) $(RESERVE_LAYOUT)/final.gds" \
+	  -rd seal_file="" -rd out_file=$(TOP_RESERVE_LAYOUT)/final.gds -rd tech_file=$(TOP_RESERVE_LYT) \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(TOP_RESERVE_LAYOUT)/merge.log 2>&1 || \
+	  { tail -20 $(TOP_RESERVE_LAYOUT)/merge.log; rm -f $(TOP_RESERVE_LAYOUT)/final.gds; exit 1; }
+	grep -E 'orphan|ERROR' $(TOP_RESERVE_LAYOUT)/merge.log || true
