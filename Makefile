@@ -13,7 +13,9 @@ export BUILD_DIR
 include eco/reserve.mk
 include tools/synth.mk
 include tools/pnr.mk
+include tools/reserve_eco.mk
 include tools/pnr_top.mk
+include tools/reserve_top.mk
 include tools/sim.mk
 include tools/eq.mk
 include tools/checks.mk
@@ -22,7 +24,7 @@ include tools/handoff.mk
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT   := build/signoff
 
-.PHONY: ci ci-steps bench-ci bench-reserve-ci early floorplan-check signoff signoff-slice signoff-top layout-slice layout-top clean-signoff
+.PHONY: ci ci-steps bench-ci bench-reserve-ci loop-paths signoff-base signoff-reserve layout-reserve layout-top-reserve signoff-slice-reserve signoff-top-reserve targets-reserve scan-sim-reserve flat-timing-reserve xprop-reserve early floorplan-check signoff signoff-slice signoff-top layout-slice layout-top clean-signoff
 
 # Each layout flow starts from its level's synthesized netlist
 slice-netlist: $(SYNTH_DIR)/csu_slice/csu_slice.v
@@ -72,7 +74,16 @@ floorplan-check: slice-place
 # Sign-off
 # =============================================================================
 
-signoff: signoff-slice signoff-top targets scan-sim flat-timing xprop
+# Both revisions of both levels, then the project's own checks on each. The
+# top's sign-off reads the slice's own sign-off report (its power and the
+# levels check), so each level's run follows its slice's.
+signoff: signoff-base signoff-reserve
+
+signoff-base: signoff-slice signoff-top
+	$(MAKE) targets scan-sim flat-timing xprop
+
+signoff-reserve: signoff-slice-reserve signoff-top-reserve
+	$(MAKE) targets-reserve scan-sim-reserve flat-timing-reserve xprop-reserve
 
 # The slice's final layout is the routed one after the scripted closure fixes, handed
 # off with its views; the top is laid out on those views.
@@ -91,6 +102,59 @@ signoff-slice: layout-slice
 
 signoff-top: signoff-slice layout-top
 	signoff run signoff/csu_top.toml -j $(SIGNOFF_CORES)
+
+# Revision 2: the frame reserve ECO on the base revision's routed slice, and
+# the base revision's top merged with the ECO slice.
+layout-reserve: layout-slice
+	$(MAKE) reserve-synth
+	$(MAKE) slice-reserve-eco
+	$(MAKE) slice-reserve-handoff
+
+layout-top-reserve: layout-reserve layout-top
+	$(MAKE) top-reserve
+
+signoff-slice-reserve: layout-reserve
+	signoff run signoff/csu_slice_reserve.toml -j $(SIGNOFF_CORES)
+
+signoff-top-reserve: signoff-slice-reserve layout-top-reserve
+	signoff run signoff/csu_top_reserve.toml -j $(SIGNOFF_CORES)
+
+# The own checks of revision 2 read its slice and the base top, and write
+# their own folder.
+RESERVE_CHECKS = CHECK_DIR=$(BUILD_DIR)/checks_reserve SLICE_FINAL=$(RESERVE_RESULTS) \
+  SLICE_ABSTRACT_LEF=$(RESERVE_LAYOUT)/csu_slice.lef TARGETS_SIGNOFF=$(BUILD_DIR)/signoff/reserve
+
+targets-reserve:
+	mkdir -p $(BUILD_DIR)/signoff/reserve
+	ln -sfn ../csu_slice_reserve $(BUILD_DIR)/signoff/reserve/csu_slice
+	ln -sfn ../csu_top_reserve $(BUILD_DIR)/signoff/reserve/csu_top
+	$(MAKE) targets $(RESERVE_CHECKS) SLICE_SYNTH_NETLIST=$(RESERVE_SYNTH)/csu_slice/csu_slice.v \
+	  TARGETS_EXTRA="--eco-report $(BUILD_DIR)/signoff/csu_slice_reserve/report.json"
+
+scan-sim-reserve:
+	$(MAKE) scan-sim $(RESERVE_CHECKS)
+
+flat-timing-reserve:
+	$(MAKE) flat-timing $(RESERVE_CHECKS)
+
+xprop-reserve: reserve-copy
+	$(MAKE) xprop XPROP_DIR=$(BUILD_DIR)/xprop_reserve \
+	  XPROP_FILES="$(RESERVE_DIR)/rtl/csu_pkg.sv $(filter-out %/csu_pkg.sv,$(wildcard $(RESERVE_DIR)/rtl/*.sv)) $(wildcard tb/models/*.sv) $(RESERVE_DIR)/tb/csu_xprop_tb.sv"
+
+# The two one-cycle loops' worst paths at SS, on each revision's signed-off
+# slice with sign-off's parasitics.
+LOOP_REVISIONS := base:csu_slice reserve:csu_slice_reserve
+
+loop-paths:
+	@for pair in $(LOOP_REVISIONS); do \
+	  revision=$${pair%%:*}; config=$${pair#*:}; \
+	  netlist=$(SIGNOFF_OUT)/$$config/layout/final.v; spef=$(SIGNOFF_OUT)/$$config/parasitics/SS.spef; \
+	  test -f $$netlist -a -f $$spef || { echo "loop-paths: no sign-off layout of $$config"; exit 1; }; \
+	  NETLIST=$$netlist SPEF=$$spef SDC_FILE=constraints/csu_slice.sdc FLOW_HOME=$(FLOW_HOME) \
+	    sta -exit scripts/loop_paths.tcl > build/loop_paths_$$revision.log 2>&1 || \
+	    { tail -5 build/loop_paths_$$revision.log; exit 1; }; \
+	  grep '^loop' build/loop_paths_$$revision.log | sed "s/^/$$revision: /"; \
+	done
 
 clean-signoff:
 	rm -rf $(SIGNOFF_OUT)

@@ -170,6 +170,29 @@ def check_floorplan(level, openroad, script, layout, lefs, config):
         result(False, f"{level}/floorplan", f"check_floorplan ended with code {run.returncode}")
 
 
+# =============================================================================
+# Late change, cells added and moved on each slice
+# =============================================================================
+
+ECO_CELLS_MAX = 250
+
+
+def check_eco(report):
+    try:
+        with open(report) as handle:
+            figures = json.load(handle).get("figures", {})
+    except (OSError, ValueError) as error:
+        result(False, "eco_cells/csu_slice", f"no report ({error.__class__.__name__}: {report})")
+        return
+    missing = [name for name in ("cells_added", "cells_moved") if name not in figures]
+    if missing:
+        result(False, "eco_cells/csu_slice", f"{report} has no {', '.join(missing)}")
+        return
+    added, moved = int(figures["cells_added"]), int(figures["cells_moved"])
+    result(added + moved <= ECO_CELLS_MAX, "eco_cells/csu_slice",
+           f"{added + moved} ({added} added, {moved} moved; at most {ECO_CELLS_MAX})")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--openroad", default="openroad")
@@ -181,6 +204,7 @@ def main():
         parser.add_argument(f"--{level}-layout")
         parser.add_argument(f"--{level}-lefs", default="")
         parser.add_argument(f"--{level}-config")
+    parser.add_argument("--eco-report")
     options = vars(parser.parse_args())
 
     limits = {}
@@ -197,6 +221,10 @@ def main():
                     for level in LEVELS}, limits)
     print("== static IR drop")
     check_ir(options["signoff_dir"])
+
+    if options["eco_report"]:
+        print("== late change")
+        check_eco(options["eco_report"])
 
     print(f"check_targets: {failures} failed" if failures else "check_targets: all passed")
     return 1 if failures else 0

@@ -12,16 +12,17 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $::env(SLICE_ABSTRACT_DIR)/csu_slice.lef
 read_def $::env(PICTURE_DEF)
 
-# Cells, macros, pins, blockages and the clock nets. Signal wires are left
-# out. The grid is shown by its M8 and M9 mesh alone, in translucent grey:
-# its lower rails and straps are dropped from this session's copy, because
-# they would cover the band's cells.
+# Cells, macros, pins, blockages and the clock nets. Signal wires and the
+# grid are left out: the grid's M8 and M9 straps, 2 um every 5 um, would
+# cover everything below them, so they are dropped from this session's copy.
 foreach net_name {VDD VSS} {
-  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire isVia] || [[$wire getTechLayer] getName] ni {M8 M9}} {
-        odb::dbSBox_destroy $wire
-      }
+  set net [[ord::get_db_block] findNet $net_name]
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
     }
   }
 }

@@ -1,0 +1,187 @@
+# =============================================================================
+# csu_slice_reserve.toml : sign-off configuration of the slice, revision 2
+# =============================================================================
+
+include = "signoff/csu_slice.limits.toml"
+design  = "designs/csu_slice_reserve.json"
+
+# =============================================================================
+# Files
+# =============================================================================
+
+# The netlist is the patched RTL's synthesis, which the ECO's layout is
+# compared with, register by register.
+[files]
+synth = "build/reserve/synth/csu_slice/csu_slice.v"
+def   = "build/layout/csu_slice_reserve/final.def"
+gds   = "build/layout/csu_slice_reserve/final.gds"
+
+# =============================================================================
+# Macros
+# =============================================================================
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+# The slice is tested where it stands, in the top's bench, so the top's
+# record banks need their model here too.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# =============================================================================
+# Structure
+# =============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["csr_addr[0]", "csr_addr[1]", "csr_wdata[5]", "csr_wdata[6]", "csr_wdata[7]", "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "registers are word aligned, so byte address bits 1:0 are ignored, and the widest writable slice register (ERR_STATUS, DEBUG_WARP) is 5 bits"
+
+# =============================================================================
+# Modes
+# =============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/csu_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/csu_slice.sdc"]
+
+# =============================================================================
+# Port budgets
+# =============================================================================
+
+# Scheduler channels take the top's budget plus 40 ps. Ports that meet top
+# flops leave 60% of the period outside the slice.
+
+# call_ready is combinational from call_valid and call_data[4:0] and meets no
+# slice register on that path, so it takes the top's 475 ps without the 40 ps
+# clock margin; the slice's decode gets 222 of the 262 ps that the top's two
+# budgets leave.
+[[timing.port]]
+name      = ["call_ready"]
+modes     = ["func"]
+input_ns  = [0.0, 0.515]
+output_ns = [0.0, 0.475]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["call_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.515]
+output_ns = [0.0, 0.515]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["ret_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.480]
+output_ns = [0.0, 0.480]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["issue_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.540]
+output_ns = [0.0, 0.540]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["frame_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["rec_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.750]
+output_ns = [0.0, 0.750]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["csr_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.750]
+output_ns = [0.0, 0.750]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["rst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.750]
+output_ns = [0.0, 0.750]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched after placement; the RTL leaves scan_in unread and ties scan_out low"
+
+# =============================================================================
+# Frozen layout
+# =============================================================================
+
+# The change is made on the base revision's routed slice. Placement is not
+# kept, because the cone cells that the change leaves dead are removed and
+# fillers give way to the new cells. The cell count goal below bounds what
+# is added and moved instead.
+[frozen]
+start = "build/layout/csu_slice/final.def"
+keep  = ["clock_tree", "pins", "pin_order", "outline"]
+
+# =============================================================================
+# Goals
+# =============================================================================
+
+[[goal]]
+figure = "eco_cells_added_moved"        # the late change's bound for each slice
+value  = "cells_added + cells_moved"
+max    = 250
+
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "cells_resized"
+
+[[goal]]
+figure = "nets_rerouted"
