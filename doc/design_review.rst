@@ -74,8 +74,9 @@ The findings and their fixes are listed below.
      - The refill read is issued in the popping cycle and its data are
        bypassed into the next merge (M5).
      - ``+test=stack`` (four returns to one warp in four cycles across pops,
-       rate checked). The merge loop's routed timing is still to come (CSU
-       Specification, section 13).
+       rate checked). The routed merge loop keeps +780.6 ps of setup at SS
+       on itself and +182.7 ps into its entries (run signoff_csu_slice_12,
+       CSU Specification, section 3.3).
    * - R5
      - Slices 0 and 2 both request bank 2 in cycle 4. Slice 2 loses, but its
        ready for cycle 5 was already high, so its next request meets an
@@ -299,11 +300,12 @@ The findings and their fixes are listed below.
        the slice of run signoff_csu_slice_10). An HB cell's delay is about
        2.6 times larger at SS than at FF.
      - medium
-     - None in this revision. The cells are ordinary cells of the library
-       and sign-off times them. The flow's weakness is listed in the CSU
-       Specification, section 12.3.
-     - Sign-off's setup at SS of both levels (runs signoff_csu_slice_12 and
-       signoff_csu_top_09).
+     - The top's repair hook sets the don't-use list (run
+       csu_top_route_10 has no HB cell). The slice's hook is unchanged,
+       because that needs the slice closed again; its 2 HB cells are
+       listed in the CSU Specification, section 12.3.
+     - Run csu_top_route_10 (0 HB cells) and its sign-off (run
+       signoff_csu_top_11); flat timing passes at SS on it.
    * - R26
      - The strip rows run the full north and south edges, so 151 ground
        via stacks and 148 M5 strap ends reach up to 0.023 um outside the

@@ -88,6 +88,6 @@ After
 On the top laid out with this grid (run csu_top_route_07) and the slice of
 run csu_slice_route_11, the same analysis read 1.14% on both rails. The
 sign-off figure of the laid-out grid is in the record of the top's sign-off
-(run signoff_csu_top_09). A partial sign-off of run csu_top_route_07 that
+(run signoff_csu_top_11). A partial sign-off of run csu_top_route_07 that
 left out the power check read 0.45% and 0.50%, because without that check
 the slices drew no power in the analysis. That figure is not used.

@@ -75,4 +75,4 @@ list bars them (review finding R25). 483 of them stand in the die-edge
 row (R23). Sign-off of this layout is run signoff_csu_top_09.
 
 Not checked in these runs: the top's drop with the slices' power, which
-needs the slice's own sign-off report (run signoff_csu_top_09).
+needs the slice's own sign-off report (run signoff_csu_top_11).
