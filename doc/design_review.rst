@@ -248,8 +248,9 @@ The findings and their fixes are listed below.
        repair. A hold budget at the slice's scheduler inputs, which would let
        the slice repair them inside, is not taken, because it needs the slice
        closed again.
-     - Sign-off's hold at FF of run csu_top_route_08: +4.7 ps in func and
-       shift (run signoff_csu_top_09). The margin stays thin.
+     - Sign-off's hold at FF: +4.7 ps in func and shift on runs
+       csu_top_route_08 and route_10 (runs signoff_csu_top_09 and _11).
+       The margin stays thin.
    * - R21
      - The delay chain that sets the slices' lead is measured on placement
        estimates. Aimed at 10 ps ahead at SS, it read 20.0 ps ahead (SS) and

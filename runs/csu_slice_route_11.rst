@@ -88,15 +88,15 @@ The top's slew check passes with the new views (run csu_top_route_07).
 Figures
 -------
 
-==========================  ==============  ===========================
-Figure                      Runs 09 and 10  Run 11 (after closure)
-==========================  ==============  ===========================
-Die                         193.05 x 129.06 194.508 x 129.87 um
-Utilization                 55.0%           53.7%
-Cells (area)                47,051 (6,507)  47,245 (6,421 um2)
-Setup SS (own extraction)   +26.9 ps        +12.7 ps
-Hold SS / FF                +10.7 / +8.7    +10.4 / +8.5 ps
-SLVT share                  \-              8.8%
-==========================  ==============  ===========================
+=========================  ==================  ======================
+Figure                     Runs 09 and 10      Run 11 (after closure)
+=========================  ==================  ======================
+Die                        193.05 x 129.06 um  194.508 x 129.87 um
+Utilization                55.0%               53.7%
+Cells (area)               47,051 (6,507 um2)  47,245 (6,421 um2)
+Setup SS (own extraction)  +26.9 ps            +12.7 ps
+Hold SS / FF               +10.7 / +8.7 ps     +10.4 / +8.5 ps
+SLVT share                 \-                  8.8%
+=========================  ==================  ======================
 
 Sign-off of this layout is the record of run signoff_csu_slice_12.

@@ -3,7 +3,7 @@
 .. ============================================================================
 
 Run csu_top_grid_06: the top's drop by layer and the grid that replaced it
-=========================================================================
+==========================================================================
 
 Sign-off of the top (run signoff_csu_top_05) read a static drop of 3.76% on
 the supply and 3.13% on the ground against the top's share of 2.2%:

@@ -13,18 +13,33 @@ csu_slice,setup_slack_ns,0.005987
 csu_slice,synth_cells,33441
 csu_slice,timed_endpoints,33134
 csu_slice,wire_length_um,671553
+csu_slice_reserve,bench_call_interval_cycles,7
+csu_slice_reserve,bench_first_issue_cycles,9
+csu_slice_reserve,cell_area_um2,6367.38
+csu_slice_reserve,core_area_um2,24911.6
+csu_slice_reserve,die_area_um2,25260.8
+csu_slice_reserve,eco_cells_added_moved,129
+csu_slice_reserve,excepted_endpoints,0
+csu_slice_reserve,exceptions,3
+csu_slice_reserve,hold_slack_ns,0.007513
+csu_slice_reserve,period_ns,1.25
+csu_slice_reserve,power_mw,40.9515
+csu_slice_reserve,setup_slack_ns,0.003356
+csu_slice_reserve,synth_cells,33649
+csu_slice_reserve,timed_endpoints,33134
+csu_slice_reserve,wire_length_um,680616
 csu_top,bench_call_interval_cycles,7
 csu_top,bench_first_issue_cycles,9
-csu_top,cell_area_um2,1224.98
-csu_top,core_area_um2,138547
-csu_top,die_area_um2,138587
+csu_top,cell_area_um2,1765.29
+csu_top,core_area_um2,142268
+csu_top,die_area_um2,142272
 csu_top,excepted_endpoints,748
 csu_top,exceptions,10
-csu_top,hold_slack_ns,0.004263
+csu_top,hold_slack_ns,0.004687
 csu_top,max_delays_ns,1.25
 csu_top,period_ns,1.25
-csu_top,power_mw,195.683
-csu_top,setup_slack_ns,0.043111
+csu_top,power_mw,195.937
+csu_top,setup_slack_ns,0.008552
 csu_top,synth_cells,5667
 csu_top,timed_endpoints,12905
-csu_top,wire_length_um,258043
+csu_top,wire_length_um,276833
