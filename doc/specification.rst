@@ -159,8 +159,33 @@ Both loops reach across 512 index bits and 12 warps of stack state, which
 placement would pull toward the frame banks. The grouper and the stack's top
 entries are therefore held in the centre of the slice by a placement guide
 (section 7.1). At placement (run csu_slice_place_03) the grouper's loop has
-+89.1 ps and the merge +116.1 ps of setup slack at SS. The routed figures are
-still to come (section 13).
++89.1 ps and the merge +116.1 ps of setup slack at SS.
+
+The routed loops were timed at SS on each revision's signed-off slice, with
+its netlist and sign-off's parasitics (``make loop-paths``,
+``scripts/loop_paths.tcl``): the base revision of run signoff_csu_slice_12
+and revision 2 of run signoff_csu_slice_reserve_13. Each loop is given
+closed on itself (from its registers to its registers) and into its
+registers from any start.
+
+=========================  ==========  ==========
+Path at SS                 Base        Revision 2
+=========================  ==========  ==========
+Merge, closed              +780.6 ps   +780.3 ps
+Merge, into                +182.7 ps   +177.3 ps
+Grouper, closed            +188.1 ps   +188.1 ps
+Grouper, into              +13.1 ps    +9.8 ps
+=========================  ==========  ==========
+
+The merge's own loop runs from a top entry through the warp select, the OR
+of the return mask and the 32-bit compare back to the entry
+(``u_stack.g_top[11].entry_q[59]``), and its worst path into the entries is
+the push from the intake (``u_intake.push_valid_q``). The grouper's own loop
+runs from one remaining-mask flop through the leader find, the index compare
+and the mask clear back to the mask (``u_grouper.remaining_q[17]`` to
+``remaining_q[7]``). The worst path into the masks starts at
+``rec_req_ready``, whose 750 ps input budget includes the grouper's load
+decision (section 9.3), so the loop itself keeps its slack.
 
 3.4 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -737,8 +762,7 @@ Flops added         --           none
 The 208 extra cells are not the change's own logic. Any change of the text
 makes the synthesis draw the whole netlist anew, and the counts of most cell
 types move. The change's own logic is a 0-depth compare and an AND-OR for each
-of the 12 warps and one compare of the counter. The count that it adds to the
-frozen database will come from the scripted change, which is still to come.
+of the 12 warps and one compare of the counter.
 
 The base testbench was run on the patched copy through the sign-off's bench
 check (run reserve-bench, ``--only lock,design,bench``). Seven of its nine
@@ -746,7 +770,45 @@ runs pass unchanged. ``+test=stack`` and ``+test=stress +seed=2`` fail at the
 first header that revision 2 refuses and the base model takes. Both refusals
 are the reserve at work: the stack run holds all frames but four on purpose
 (finding R7), and the stress run nests deeply enough to reach four free frames.
-The testbench and model of revision 2 are written apart from this patch.
+The model and bench of revision 2 (``eco/frame_reserve_tb.patch``) add the
+reserve to the model and three runs (section 12.1), and with them all 12 runs
+pass on revision 2, with 30 of 30 and 20 of 20 mutants caught and 99.67% of
+lines and branches covered (run reserve-tb). The three new runs fail on the
+base RTL.
+
+The change is made on the base revision's routed slice by a scripted stage
+(``make slice-reserve-eco``, ``flow/scripts/frame_reserve_eco.tcl``). The
+stage compares the routed slice with the patched netlist at every flop input,
+macro input and output port (9,173 points) by simulation with the cells'
+Liberty functions, finds exactly the 12 ``refuse_q`` flops changed, copies
+their new input cones from the patched netlist, joins the cones' leaves to
+the existing nets, removes the cells left dead and places the new cells in the
+free room nearest their loads, with every other cell locked. It repairs the
+new cells only, routes incrementally and writes the layout and its views. The
+clock tree is untouched, and no flop is added, so no scan chain changes. The
+figures of the stage on the slice of run csu_slice_route_11 are given below
+(run csu_slice_reserve_13). Sign-off's equivalence check proves the result
+against the patched netlist.
+
+=========================  ======================
+Figure                     Value
+=========================  ======================
+Cells added                129 (88 of the cones,
+                           41 buffers for loads
+                           more than 25 um away)
+Cells removed              26
+Cells moved                0
+Cells added and moved      129 (at most 250)
+Setup SS, stage's own      +12.7 ps before, +9.8
+                           ps after
+Hold FF, stage's own       +8.5 ps before and after
+=========================  ======================
+
+The new cones are larger than the change's own logic because the depth terms
+are copied with them rather than joined. Before its repair the routed change
+missed setup by 240 ps, on the path from the pop queue's head through the free
+decode into the gate that drives ``reserve_d`` to the 12 flops, and sizing the
+new cells closed it.
 
 ----------------
 12. Verification
@@ -858,6 +920,29 @@ cycles with ``issue_ready`` high. The four-state reset check passed on the RTL
 of commit 029ca9a (``make xprop``: no unknown control output in 200 cycles
 after reset). The changed revision's first runs are given in section 11.3.
 
+The layouts of both revisions were signed off as given below. Slack is
+sign-off's, at SS for setup and at the worst corner for hold.
+
+=====================  ====================  ==================  ============================  ==========================
+Figure                 Slice, base           Top, base           Slice, revision 2             Top, revision 2
+=====================  ====================  ==================  ============================  ==========================
+Run                    signoff_csu_slice_12  signoff_csu_top_11  signoff_csu_slice_reserve_13  signoff_csu_top_reserve_14
+Verdict                SIGNOFF PASS          SIGNOFF PASS        SIGNOFF PASS                  in sign-off
+                                             (release)           (release)
+Setup SS               +6.4 ps               +8.6 ps             +3.4 ps                       in sign-off
+Hold                   +7.6 ps (FF)          +4.7 ps (FF)        +7.5 ps (FF)                  in sign-off
+Static drop VDD / VSS  0.36% / 0.37%         1.14% / 1.13%       0.36% / 0.38%                 in sign-off
+Placed cells           45,057                15,366              45,160                        15,366
+=====================  ====================  ==================  ============================  ==========================
+
+The drops of slice and top add to 1.52% in the base revision (0.37% + 1.14%, targets check) and in sign-off in revision 2 against the 3% limit (the targets
+check). Flat timing across both levels (``make flat-timing``) passed all 243
+items at SS, TT and FF on the base revision (runs csu_slice_route_11 and
+csu_top_route_10); its thinnest item is setup at SS from ``call_data_q0[60]``
+to the allocator's free count in slice 0, +0.2 ps. On revision 2 it missed setup at SS by 2.6 ps and 1.7 ps on the same path in slices 0 and 2 (a listed miss, run signoff_csu_slice_reserve_13). The scan shift
+simulation passed on the slice's 4 chains and the top's 20 (3,723 shift
+cycles) on the base revision. On revision 2 it passed on both levels as well, and the four-state reset check passed on the patched RTL.
+
 12.3 Known weaknesses
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -868,6 +953,25 @@ run.
   counter < depth. Because a lane's counter never exceeds its warp's depth,
   counter < depth equals counter != depth, so a mutant that changes one into
   the other cannot be caught by any test.
+* The flow's repair on routed wires took HB delay cells, which the settings'
+  don't-use list bars, because the detailed-route stage sets no don't-use
+  list. The top's hook now sets it (run csu_top_route_10 has none). The
+  slice's hook does not, and the slice holds 2 HB cells (run
+  csu_slice_route_11). Sign-off times them as any other cell.
+* Margins are thin in four places: the slice's setup at SS (+6.4 ps), the
+  top's hold at FF on the call inputs (section 9.3 and Design Review, row
+  R20), setup at SS from a call input to the allocator in flat timing (+0.2
+  ps), and the slices' clock lead, which is set on placement estimates and
+  does not survive routing (row R21).
+* The port budgets no longer add up on their own, because the strip takes
+  the 40 ps that was set for the slice's clock arrival (section 9.3, row
+  R22). Sign-off times every path whole, and the slice's outputs are early.
+* The top's LEF blocks M1 to M9 over the whole die, keep-out included, so
+  the chip cannot route over the block.
+* ``make signoff`` builds and signs off both revisions from a clean checkout
+  in one run. That whole run was not made: each level was laid out and
+  signed off in turn, in the runs named above, from the same committed
+  scripts.
 * The spill buffer and the pop queue rely on the sender. The spill buffer is
   free at a push only because headers are at least seven beats apart, and the
   pop queue has room at a pop only because returns are taken under
@@ -876,26 +980,3 @@ run.
   the slices as RTL from random and all-ones starts, where the assertions
   fired before the reset reached the slices. The model comparison of the
   testbench now stands alone for these conditions.
-
--------------------------
-13. Figures still to come
--------------------------
-
-The figures below are not yet measured, and the run that will give each is
-named. The slice's cell count is measured (section 6.3), and so are the call
-interval and the first issue (section 12.2).
-
-==================================================  ============  ======================================
-Figure                                              Limit         Run
-==================================================  ============  ======================================
-Slice hold at SS and FF on extracted wires          0 ps          next slice route, after the repair on
-                                                                  extracted wires
-Routed path and slack of the merge and grouper      --            the same slice route
-loops
-Slack of the scheduler paths across both levels     --            flat timing script on the routed top
-Static IR drop, slice and top                       0.8%, 2.2%    sign-off of each level
-==================================================  ============  ======================================
-
-The routed slice of run csu_slice_route_05 met setup (+46.6 ps at SS) with no
-router marker, and missed hold at the frame banks' write data inputs (-27.8 ps
-at SS, -37.9 ps at FF).

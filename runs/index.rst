@@ -16,20 +16,25 @@ over the real capacity of the gcell edges after global routing. Routed
 runs give sign-off's slack where sign-off was run, else the stage report's.
 A dash marks a figure that the stage does not give or that was not read.
 
-====================  ===========  =======  =========  ===========  ========  =====  ==========  ===========
-Run                   Stage        WNS ps   TNS ps     Hold ps      Overflow  DRC    Cells um2   Utilization
-====================  ===========  =======  =========  ===========  ========  =====  ==========  ===========
-csu_slice_place_01    placement    -102.0   -5,404.7   -6.0 (SS)    \-        \-     7,982       70.0%
-csu_slice_place_02    placement    -85.2    -1,985.5   -9.0 (FF)    \-        \-     5,664       51.3%
-csu_slice_place_03    placement    +54.6    0          -9.4 (FF)    \-        \-     5,744       51.7%
-csu_slice_route_04    route        +23.9    0          +6.8 (FF)    0         9      6,314       54.0%
-csu_slice_route_05    final        \-       \-         \-           0         0      6,282       53.8%
-csu_slice_route_06    final        +44.1    0          +8.9 (FF)    0         0      6,299       53.9%
-csu_slice_route_07    final        +52.9    0          +11.7 (FF)   0         0      6,376       54.2%
-csu_slice_route_08    final        +24.9    0          +7.6 (FF)    0         0      6,493       54.7%
-csu_slice_fix_09      fix          +6.0     0          +2.9 (FF)    \-        0      6,507       55.0%
-signoff_csu_slice_10  sign-off     +6.0     0          +2.9 (FF)    \-        0      6,507       55.0%
-====================  ===========  =======  =========  ===========  ========  =====  ==========  ===========
+============================  =========  ======  ========  ==========  ========  ===  =========  ===========
+Run                           Stage      WNS ps  TNS ps    Hold ps     Overflow  DRC  Cells um2  Utilization
+============================  =========  ======  ========  ==========  ========  ===  =========  ===========
+csu_slice_place_01            placement  -102.0  -5,404.7  -6.0 (SS)   \-        \-   7,982      70.0%
+csu_slice_place_02            placement  -85.2   -1,985.5  -9.0 (FF)   \-        \-   5,664      51.3%
+csu_slice_place_03            placement  +54.6   0         -9.4 (FF)   \-        \-   5,744      51.7%
+csu_slice_route_04            route      +23.9   0         +6.8 (FF)   0         9    6,314      54.0%
+csu_slice_route_05            final      \-      \-        \-          0         0    6,282      53.8%
+csu_slice_route_06            final      +44.1   0         +8.9 (FF)   0         0    6,299      53.9%
+csu_slice_route_07            final      +52.9   0         +11.7 (FF)  0         0    6,376      54.2%
+csu_slice_route_08            final      +24.9   0         +7.6 (FF)   0         0    6,493      54.7%
+csu_slice_fix_09              fix        +6.0    0         +2.9 (FF)   \-        0    6,507      55.0%
+signoff_csu_slice_10          sign-off   +6.0    0         +2.9 (FF)   \-        0    6,507      55.0%
+csu_slice_route_11            final      +25.1   0         +8.5 (FF)   34        0    6,420      53.7%
+csu_slice_fix_11              fix        +12.7   0         +8.5 (FF)   \-        0    6,421      53.7%
+signoff_csu_slice_12          sign-off   +6.4    0         +7.6 (FF)   \-        0    6,357      53.7%
+csu_slice_reserve_13          ECO        +9.8    0         +8.5 (FF)   \-        0    6,367      53.7%
+signoff_csu_slice_reserve_13  sign-off   +3.4    0         +7.5 (FF)   \-        0    6,367      53.7%
+============================  =========  ======  ========  ==========  ========  ===  =========  ===========
 
 Run csu_slice_route_08 repeated the flow of run 07 on the RTL with the
 register bus registered at the slice's pins (commit 168b876). It has no
@@ -47,14 +52,30 @@ rest on the slice's views and on the record banks' typical view. Cell area
 counts standard cells and taps, and utilization counts cells, taps, slices
 and banks over the core.
 
-====================  ===========  =======  =========  ===========  ========  =====  ==========  ===========
-Run                   Stage        WNS ps   TNS ps     Hold ps      Overflow  DRC    Cells um2   Utilization
-====================  ===========  =======  =========  ===========  ========  =====  ==========  ===========
-csu_top_place_01      placement    +3.1     0          -26.5 (SS)   \-        \-     \-          76.9%
-csu_top_place_02      placement    -215.1   -6,326.3   -7.8 (FF)    \-        \-     1,255       76.9%
-csu_top_route_03      final        +17.2    0          +8.9         0         0      1,444       77.0%
-csu_top_route_04      final        +40.3    0          +4.7 (FF)    0         0      1,433       77.0%
-signoff_csu_top_05    sign-off     +43.1    0          +4.3 (FF)    0         0      1,395       77.0%
-====================  ===========  =======  =========  ===========  ========  =====  ==========  ===========
+==========================  =========  ======  ========  ==========  ========  ===  =========  ===========
+Run                         Stage      WNS ps  TNS ps    Hold ps     Overflow  DRC  Cells um2  Utilization
+==========================  =========  ======  ========  ==========  ========  ===  =========  ===========
+csu_top_place_01            placement  +3.1    0         -26.5 (SS)  \-        \-   \-         76.9%
+csu_top_place_02            placement  -215.1  -6,326.3  -7.8 (FF)   \-        \-   1,255      76.9%
+csu_top_route_03            final      +17.2   0         +8.9        0         0    1,444      77.0%
+csu_top_route_04            final      +40.3   0         +4.7 (FF)   0         0    1,433      77.0%
+signoff_csu_top_05          sign-off   +43.1   0         +4.3 (FF)   0         0    1,395      77.0%
+csu_top_place_06            placement  -41.2   -117.3    +15.3 (FF)  \-        \-   1,573      76.1%
+csu_top_route_07            final      +36.3   0         -9.1 (FF)   0         0    1,855      76.3%
+csu_top_route_08            final      +8.6    0         +4.7 (FF)   0         0    1,927      76.3%
+signoff_csu_top_09          sign-off   +8.6    0         +4.7 (FF)   \-        0    1,753      76.3%
+csu_top_route_10            final      +8.6    0         +4.7 (FF)   0         0    1,939      76.3%
+signoff_csu_top_11          sign-off   +8.6    0         +4.7 (FF)   \-        0    1,765      76.3%
+signoff_csu_top_reserve_14  sign-off   \-      0         \-          \-        0    1,765      76.3%
+==========================  =========  ======  ========  ==========  ========  ===  =========  ===========
 
 The routed runs give sign-off's slack.
+Cell area of the sign-off rows is sign-off's count, without taps; that of
+the layout rows is the stage report's, with taps.
+
+Run csu_top_grid_06 is an analysis of the grid on the layout of run
+signoff_csu_top_05 and has no row. Runs csu_top_route_07 to route_10 laid
+the top out with port strips and the new grid, runs csu_slice_reserve_13
+and signoff_csu_slice_reserve_13 made and signed off revision 2's slice,
+and run signoff_csu_top_reserve_14 signed off revision 2's top, which is
+the layout of run csu_top_route_10 with the ECO slice merged in.

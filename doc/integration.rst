@@ -1,0 +1,465 @@
+.. =============================================================================
+.. integration.rst : views, clocks, power and test of the CSU
+.. =============================================================================
+
+#############################
+CSU Integration Datasheet
+#############################
+
+---------
+1. Design
+---------
+
+The callable-shader invocation unit (CSU) is handed off as one hard block,
+``csu_top``, built in ASAP7 for 800 MHz at SS (0.63 V, 100 C). It contains
+four call slices (``csu_slice``, instances ``u_slice0`` to ``u_slice3``), the
+1,024-record shader table in four SRAM banks, the fill channel, the register
+port on its own clock and the reset synchronizers. The slice is hardened once
+and placed four times inside the top. The chip places ``csu_top`` only. The
+slice's own views are handed off beside the top's, so that the chip's timing
+and simulation can be run through the slices.
+
+Two revisions are delivered. The base revision is the frozen design.
+Revision 2 (frame reserve) holds four frames of each slice back for nested
+calls, and differs from the base revision only in when a call header is
+refused (CSU Interface Specification, section 9). It is made by a scripted
+ECO on the base revision's routed slice. Both revisions have the same ports,
+clocks and budgets.
+
+The design, its floorplan and the derivation of its sizes and budgets are
+given in the CSU Specification, and every port, register and cycle rule in
+the CSU Interface Specification.
+
+--------------------
+2. Views and corners
+--------------------
+
+2.1 Files
+~~~~~~~~~
+
+``make handoff`` builds one folder for each revision and level,
+``build/handoff/REVISION/LEVEL/``, where REVISION is ``base`` or
+``reserve`` and LEVEL is ``csu_top`` or ``csu_slice``. Every folder holds the
+files below, with LEVEL as the stem of each name.
+
+=======================  ==========================================================
+File                     Content
+=======================  ==========================================================
+``LEVEL.gds``            final layout; the top's holds the four slices' layout
+``LEVEL.lef``            abstract for placement
+``LEVEL_SS.lib``         timing view at SS, and ``_TT.lib``, ``_FF.lib`` likewise
+``LEVEL.v``              routed netlist
+``LEVEL_SS.spef``        parasitics extracted by sign-off, and ``_TT``, ``_FF``
+``LEVEL_func.sdc``       constraints in functional mode
+``LEVEL_shift.sdc``      constraints in scan shift mode
+``eco/``                 revision 2's slice only: the ECO's script and RTL patch
+``SHA256SUMS``           hash of every file in the folder
+=======================  ==========================================================
+
+The views are built from the layouts and sign-off results and are never
+committed. A run first removes the level's earlier folder and then writes
+the new one in full or not at all, so that no folder outlives a failed run.
+
+2.2 Corners
+~~~~~~~~~~~
+
+The views are given at the three corners below, those of sign-off.
+
+======  =======  ===========  =====================================
+Corner  Supply   Temperature  Use
+======  =======  ===========  =====================================
+SS      0.63 V   100 C        setup, the 800 MHz target
+TT      0.70 V   25 C         power and typical timing
+FF      0.77 V   0 C          hold
+======  =======  ===========  =====================================
+
+The SRAM macros have a typical view only, so every path through them takes a
+10% derate at each corner, which the constraints carry.
+
+2.3 Timing views
+~~~~~~~~~~~~~~~~
+
+Each timing view is written in a session with its own corner alone, because
+with several corners loaded the fast view took the slow clock-to-output and
+hid hold misses. The views are written in functional mode, from the
+constraints without the port driver and the port load, since a view that
+carries them counts the driver into every arc and the load twice. They keep
+the block's clock insertion delay (``min_clock_tree_path`` and
+``max_clock_tree_path`` on each clock pin) and no source latency.
+The top's views are written on the slice views of the same revision. Time is
+in ps and capacitance in fF.
+
+The timer writes no exception that has a ``-to`` into a model, so the top's
+model leaves out the bounds between its two clocks (section 4.1), and the
+timer warns that the model may then be stricter than the block. The netlist
+with its parasitics and constraints gives the exact timing.
+
+2.4 Constraints
+~~~~~~~~~~~~~~~
+
+The constraint file of each mode is written out by the timer from the
+project's own constraints in that mode, in a session with all three corners
+and the extracted parasitics loaded. Every port delay is therefore explicit
+and counts from one reference register (``-reference_pin``), the register
+whose clock arrival lies nearest the mean at every corner. Sign-off times
+each corner alone and may take a different reference register at each, so a
+port's timing from these files can differ from sign-off's by the spread of
+the chosen register's arrival from the mean. The files keep the port driver
+(``BUFx4_ASAP7_75t_L``, named without its library, so that each corner takes
+its own) and the 10 fF port load, and their values are in ps and fF.
+
+2.5 Parasitics
+~~~~~~~~~~~~~~
+
+The SPEF files are those of sign-off's extraction on the handed-off layout.
+The hand-off checks that sign-off read that layout. Extraction uses the
+kit's one rule set, so the three files hold the same parasitics, and they are
+named by corner so that each corner's timing reads its own. For timing
+through the slices, the slice's SPEF is read once for each of ``u_slice0`` to
+``u_slice3`` (``read_spef -path``).
+
+---------------------
+3. Floorplan and pins
+---------------------
+
+3.1 Outline
+~~~~~~~~~~~
+
+The slice is 194.508 x 129.87 um, a core of 193.428 x 128.79 um with two rows
+of margin on each side (CSU Specification, section 6). The top's die is two
+slices and a 12 um channel across, and up the die a port strip, the north
+slice row, the 90 um band of record banks, the south slice row and a second
+port strip. The top is 401.016 x 354.78 um (run csu_top_route_10). Each port
+strip is 2.52 um high, five rows of which four hold buffers, and holds one
+buffer for every scheduler port between the die edge and the slice row
+(CSU Specification, section 7.2).
+
+A 25 x 25 um keep-out with no cells is centred on the top's horizontal
+centreline, a third of the width in from the east edge, at the place that the
+CSU Specification, section 6.2, derives.
+
+3.2 Pins of the top
+~~~~~~~~~~~~~~~~~~~
+
+The top has 3,180 signal pins. Their sides and layers are given below.
+
+=============================  ======  =======  ================================
+Ports                          Edge    Layers   Place
+=============================  ======  =======  ================================
+Scheduler channels q0, q1      north   M5       q0 west, q1 east
+Scheduler channels q2, q3      south   M5       q2 west, q3 east
+Fill channel                   west    M4, M6   2 to 46 um above the band's
+                                                south edge
+Clocks, resets, ``scan_en``    west    M4, M6   46 to 52 um
+``scan_in``, ``scan_out``      west    M4, M6   52 to 62 um
+Register port                  west    M4, M6   62 to 88 um
+=============================  ======  =======  ================================
+
+Each quadrant has 729 scheduler pins, 1,458 on each of the north and south
+edges. Along each quadrant's span the channels run frame, call, return and
+issue from the die's west or east edge toward the vertical centreline, and
+each pin stands straight across the port strip from its slice pin. The exact pin
+shapes are those of ``csu_top.lef``.
+
+3.3 Pins of the slice
+~~~~~~~~~~~~~~~~~~~~~
+
+The slice's 729 scheduler pins lie on its north edge on M5, and its 227 record,
+register bus, clock, reset and scan pins on its south edge on M5. In the top,
+slices 2 and 3 are mirrored about the horizontal axis and slices 1 and 3 about
+the vertical axis, so that every slice's scheduler edge faces the die edge.
+
+3.4 Layers and blockages
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice routes signals on M2 to M6. The top routes signals up to M7, and M8
+and M9 carry its power grid only. The top's LEF blocks M1 to M9 over the whole
+die, the keep-out included, so the chip routes no signal over the block.
+
+The SRAM macros are the platform's abstract SRAMs (CSU Specification, section
+5). Their cells in both GDS files are empty, so the merged layout is not
+complete for manufacture.
+
+---------
+4. Clocks
+---------
+
+4.1 Clocks
+~~~~~~~~~~
+
+The top has two clock pins, which are asynchronous to each other, so the
+chip need not balance one against the other. Every crossing between them is
+inside the block.
+
+===========  ======================  ===================  =================
+Clock        Period                  Uncertainty          Reaches
+===========  ======================  ===================  =================
+``clk``      1.25 ns (``func``),     38 ps setup,         top registers,
+             10 ns (``shift``)       8 ps hold            record banks,
+                                                          slices
+``reg_clk``  10 ns                   38 ps setup,         register port
+                                     8 ps hold
+===========  ======================  ===================  =================
+
+The register port's crossings between ``reg_clk`` and ``clk`` are bounded to
+one core period (1.25 ns) in each direction, and hold is not checked across
+them.
+
+4.2 Insertion delay
+~~~~~~~~~~~~~~~~~~~
+
+The insertion delay is the mean clock arrival at the top's own registers,
+measured from the clock pin, as sign-off counts it. The port budgets of
+section 5 count from that arrival, so a chip register that talks to the CSU
+is clocked with it when the chip's tree reaches the top's clock pin early by
+the insertion delay.
+
+=======  ===========================  ===========================
+Corner   ``clk``                      ``reg_clk``
+=======  ===========================  ===========================
+SS       427.8 ps                     109.3 ps
+TT       322.5 ps                     79.9 ps
+FF       262.7 ps                     63.5 ps
+=======  ===========================  ===========================
+
+The figures are sign-off's, from run signoff_csu_top_11. Revision 2 has
+the same top and clock tree.
+
+4.3 Slices' clock lead
+~~~~~~~~~~~~~~~~~~~~~~
+
+Inside the top, ``clk`` splits in the band into a buffer beside each slice's
+clock pin and a chain of delay buffers ahead of the top's register tree. Each
+slice's clock pin is thus reached early by the slice's own insertion delay,
+which is measured on the routed slice one corner at a time. The chain is
+set so that the slices' registers are clocked 10 ps ahead of the top's at SS
+(``SLICE_CLOCK_LEAD_SS`` in the top's layout settings). The table below gives
+the slice's insertion delay and the arrival at the slices' registers less
+that at the top's, so that a lead is negative.
+
+=======  ============================  =====================================
+Corner   Slice insertion delay         Slices' registers against the top's
+=======  ============================  =====================================
+SS       234.9 ps                      +5.5 ps
+TT       176.7 ps                      not measured
+FF       143.4 ps                      +13.9 ps
+=======  ============================  =====================================
+
+The insertion delay is that of the slice of run csu_slice_route_11, and the
+arrivals are the top's stage report of run csu_top_route_10. The chain was
+aimed at 10 ps ahead, but it is set on placement estimates, and after
+routing the slices' registers stand behind the top's (CSU Design Review, row
+R21). Sign-off times the routed clocks, and its hold and setup at the slice
+pins include this offset. The slices' clock pins are inside the block, and
+the chip sees only the top's ``clk`` pin.
+
+---------------
+5. Port budgets
+---------------
+
+5.1 Top
+~~~~~~~
+
+A budget is the external delay on a port, counted from the clock arrival of
+section 4.2. An input arrives at most the budget after the edge, and an
+output must be stable the budget before the next edge. The minimum external
+delay is 0 on every port. The budgets assume that every input is driven by
+a ``BUFx4_ASAP7_75t_L`` and that every output drives 10 fF. The budgets of the
+top are given below.
+
+======================================  ===========  ==========  ===========
+Ports                                   Clock        ``func``    ``shift``
+======================================  ===========  ==========  ===========
+``call_*_qN``                           ``clk``      475 ps      4.0 ns
+``ret_*_qN``                            ``clk``      440 ps      4.0 ns
+``issue_*_qN``                          ``clk``      500 ps      4.0 ns
+``frame_*_qN``                          ``clk``      560 ps      4.0 ns
+``fill_*``                              ``clk``      680 ps      4.0 ns
+``scan_in[18:0]``, ``scan_out[18:0]``   ``clk``      625 ps      4.0 ns
+``scan_in[19]``, ``scan_out[19]``       ``reg_clk``  625 ps      4.0 ns
+``scan_en``                             none         held at 0   held at 1
+``reg_*``                               ``reg_clk``  4.0 ns      4.0 ns
+``rst_n``, ``reg_rst_n``                none         1.25 ns     held high
+======================================  ===========  ==========  ===========
+
+The two reset pins are asynchronous. Their paths to their synchronizers are
+bounded to 1.25 ns, and hold is not checked on them.
+
+5.2 Slice
+~~~~~~~~~
+
+The slice's budgets apply where the chip times through the slices. Its
+scheduler budgets are the top's plus 40 ps, which covers the arrival mismatch
+that the top's tree leaves at the slice, except ``call_ready``, which keeps the
+top's 475 ps. The port strip's wires and buffer are paid from those 40 ps
+(CSU Specification, section 9.3). The slice's ports toward the top have
+750 ps outside.
+
+==========================================  ==========  ===========
+Ports                                       ``func``    ``shift``
+==========================================  ==========  ===========
+``call_valid``, ``call_data``               515 ps      4.0 ns
+``call_ready``                              475 ps      4.0 ns
+``ret_*``                                   480 ps      4.0 ns
+``issue_*``                                 540 ps      4.0 ns
+``frame_*``                                 600 ps      4.0 ns
+``rec_*``, ``csr_*``                        750 ps      4.0 ns
+``rst_n``                                   750 ps      held high
+``scan_in``, ``scan_out``                   625 ps      4.0 ns
+``scan_en``                                 held at 0   held at 1
+==========================================  ==========  ===========
+
+--------
+6. Power
+--------
+
+6.1 Supply pins
+~~~~~~~~~~~~~~~
+
+The block has one supply, ``VDD``, and one ground, ``VSS``, with no power
+domains. The top's supply pins are its M9 straps, which run the full height
+of the die with the two rails alternating (CSU Specification, section 8.3).
+Sign-off feeds each rail from the bumps of the CSU Specification, section 8.1,
+which the top's sign-off configuration lists as points on those straps. The
+drop figures of section 6.2 hold for bumps at those places. The slice's
+supply pins are M6 straps, a VDD and a VSS strap every 5.4 um, which the top's
+M7 straps cross. The exact pin shapes are those of each level's LEF.
+
+6.2 Static drop
+~~~~~~~~~~~~~~~
+
+The static drop limit is 3% of the supply on each rail. It is shared out as
+0.8% inside the slice and 2.2% at the top, because the drops of the two levels
+add (CSU Specification, section 8). Sign-off analyses the drop at TT
+(0.7 V), where the shares are 5.6 mV and 15.4 mV. The drops are counted from
+the bumps of section 6.1, and those read by sign-off at each slice's workload
+power are given below.
+
+=======  ======  ==============================  ==============================
+Level    Share   VDD                             VSS
+=======  ======  ==============================  ==============================
+Slice    0.8%    0.36% (signoff_csu_slice_12)    0.37% (signoff_csu_slice_12)
+Top      2.2%    1.14% (signoff_csu_top_11)      1.13% (signoff_csu_top_11)
+Sum      3.0%    1.51%                           1.50%
+=======  ======  ==============================  ==============================
+
+---------------------
+7. Scan and test mode
+---------------------
+
+Every flop is a scan flop (SDFH, which has only an inverted output), and
+every clock gate takes ``scan_en`` as its test enable. ``scan_en`` is active
+high. The chains are listed below.
+
+========  ===========  ============  =================  ===================
+Chain     Clock        Contents      Flops              Polarity
+========  ===========  ============  =================  ===================
+0 to 15   ``clk``      slice s,      1,861 (c = 0 to    inverting (c = 0
+                       chain c at    2), 1,860 (c = 3)  to 2), not
+                       4s + c                           inverting (c = 3)
+16 to 18  ``clk``      top           362, 362, 361      inverting
+19        ``reg_clk``  top           85                 inverting
+========  ===========  ============  =================  ===================
+
+In shift mode ``scan_en`` is 1, ``rst_n`` and ``reg_rst_n`` are held high,
+and both clocks run at 10 ns. The shift constraints (``LEVEL_shift.sdc``) give
+every port 4.0 ns. In functional mode ``scan_en`` must be held at 0. No chain
+ends on a synchronizer's first stage.
+
+Only shifting has been simulated (``make scan-sim``), on each level's routed
+netlist, and on the base revision's layouts all 20 chains passed (run
+checks_scan_sim). The capture cycle is not checked, and no test patterns are
+handed off.
+
+---------
+8. Resets
+---------
+
+The top has two reset pins. Each is active low and asynchronous at the pin,
+and is sampled as data by its own two-flop synchronizer, so every flop has a
+synchronous reset. Each can be asserted alone.
+
+=============  ====================  =======================  ============================
+Pin            Low for at least      Synchronized on          Resets
+=============  ====================  =======================  ============================
+``rst_n``      3 ``clk`` cycles      ``clk``                  the top's ``clk`` logic,
+                                                              and every slice one cycle
+                                                              later
+``reg_rst_n``  3 ``reg_clk`` cycles  ``reg_clk`` and ``clk``  the register port only
+=============  ====================  =======================  ============================
+
+A shorter pulse may not reach every flop of its domain. The core reset never
+resets the register port, and the register port reset leaves the slices,
+the record store and the fill path running. The outcome of each reset alone,
+also in the middle of a register access, is given in the CSU Interface
+Specification, section 7.
+
+---------------------------
+9. Revisions and rebuilding
+---------------------------
+
+9.1 Make targets
+~~~~~~~~~~~~~~~~
+
+Each revision is rebuilt from the repository with the targets below. A
+revision's hand-off reads its layout folders and its sign-off results.
+
+==============================  ==================================================
+Target                          Result
+==============================  ==================================================
+``make layout-top``             base revision, both levels through routing, the
+                                slice's closure stage (``slice-fix``) and GDS,
+                                in ``build/layout/csu_slice`` and ``csu_top``
+``make signoff``                both revisions laid out and signed off, each
+                                level after its slice, with the project's own
+                                checks
+``make reserve-copy``           revision 2's patched RTL and testbench in
+                                ``build/reserve``
+``make layout-top-reserve``     revision 2's slice ECO and top, in
+                                ``build/layout/csu_slice_reserve`` and
+                                ``csu_top_reserve``
+``make signoff-reserve``        revision 2's sign-off of both levels and its
+                                own checks
+``make handoff``                both revisions' hand-off folders
+``make handoff-base``           the base revision's folders
+``make handoff-reserve``        revision 2's folders
+``make handoff-REV-LEVEL``      one folder, for example ``handoff-base-csu_top``
+==============================  ==================================================
+
+The layout and sign-off folders of each level are set by
+``HANDOFF_LAYOUT_REV_LEVEL`` and ``HANDOFF_SIGNOFF_REV_LEVEL``, so both
+revisions use the same rules. Revision 2's ECO files are set by
+``HANDOFF_ECO_SCRIPTS_reserve`` and ``HANDOFF_ECO_PATCHES_reserve``, by
+default the scripts and patches in ``eco/``.
+
+9.2 Inputs and failures
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A hand-off fails, and writes nothing, when any input is missing. It names
+every missing file in one run. The inputs of a level are its layout folder
+(``final.gds``, ``final.v``, ``final.def``, ``final.odb``), its sign-off
+folder after a full ``signoff run`` (``report.json`` and
+``parasitics/SS.spef``, ``TT.spef``, ``FF.spef``), the slice's LEF and timing
+views, and for revision 2 the ECO's script and patch. The inputs are copied
+before use, because a layout or sign-off run may rewrite its folder while the
+views are made. The hand-off also fails when sign-off's record does not hold
+the hash of the copied DEF, or at the top of the copied slice views and slice
+GDS, because the parasitics would then belong to another layout.
+
+9.3 Sign-off state
+~~~~~~~~~~~~~~~~~~
+
+The hand-off folders carry no verdict of their own. The sign-off run behind
+each is given below.
+
+=========  =============  ==============================
+Revision   Level          Sign-off run and verdict
+=========  =============  ==============================
+base       ``csu_slice``  signoff_csu_slice_12, PASS
+base       ``csu_top``    signoff_csu_top_11, PASS
+reserve    ``csu_slice``  signoff_csu_slice_reserve_13, PASS
+reserve    ``csu_top``    signoff_csu_top_reserve_14, in sign-off
+=========  =============  ==============================
+
+Only a SIGNOFF PASS signs a level off. Open items of a level are listed with
+their reasons in the project's pending list.
