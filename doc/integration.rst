@@ -458,7 +458,7 @@ Revision   Level          Sign-off run and verdict
 base       ``csu_slice``  signoff_csu_slice_12, PASS
 base       ``csu_top``    signoff_csu_top_11, PASS
 reserve    ``csu_slice``  signoff_csu_slice_reserve_13, PASS
-reserve    ``csu_top``    signoff_csu_top_reserve_14, in sign-off
+reserve    ``csu_top``    signoff_csu_top_reserve_14, FAIL on frozen only (configuration), see its record
 =========  =============  ==============================
 
 Only a SIGNOFF PASS signs a level off. Open items of a level are listed with

@@ -927,15 +927,15 @@ sign-off's, at SS for setup and at the worst corner for hold.
 Figure                 Slice, base           Top, base           Slice, revision 2             Top, revision 2
 =====================  ====================  ==================  ============================  ==========================
 Run                    signoff_csu_slice_12  signoff_csu_top_11  signoff_csu_slice_reserve_13  signoff_csu_top_reserve_14
-Verdict                SIGNOFF PASS          SIGNOFF PASS        SIGNOFF PASS                  in sign-off
-                                             (release)           (release)
-Setup SS               +6.4 ps               +8.6 ps             +3.4 ps                       in sign-off
-Hold                   +7.6 ps (FF)          +4.7 ps (FF)        +7.5 ps (FF)                  in sign-off
-Static drop VDD / VSS  0.36% / 0.37%         1.14% / 1.13%       0.36% / 0.38%                 in sign-off
+Verdict                SIGNOFF PASS          SIGNOFF PASS        SIGNOFF PASS                  FAIL (frozen, see
+                                             (release)           (release)                     12.3)
+Setup SS               +6.4 ps               +8.6 ps             +3.4 ps                       +6.1 ps
+Hold                   +7.6 ps (FF)          +4.7 ps (FF)        +7.5 ps (FF)                  +4.5 ps (FF)
+Static drop VDD / VSS  0.36% / 0.37%         1.14% / 1.13%       0.36% / 0.38%                 1.14% / 1.13%
 Placed cells           45,057                15,366              45,160                        15,366
 =====================  ====================  ==================  ============================  ==========================
 
-The drops of slice and top add to 1.52% in the base revision (0.37% + 1.14%, targets check) and in sign-off in revision 2 against the 3% limit (the targets
+The drops of slice and top add to 1.52% in the base revision (0.37% + 1.14%, targets check) and 1.52% in revision 2 against the 3% limit (the targets
 check). Flat timing across both levels (``make flat-timing``) passed all 243
 items at SS, TT and FF on the base revision (runs csu_slice_route_11 and
 csu_top_route_10); its thinnest item is setup at SS from ``call_data_q0[60]``
@@ -968,6 +968,16 @@ run.
   R22). Sign-off times every path whole, and the slice's outputs are early.
 * The top's LEF blocks M1 to M9 over the whole die, keep-out included, so
   the chip cannot route over the block.
+* Revision 2's top passed 29 of its 30 checks (run
+  signoff_csu_top_reserve_14). Its frozen table named the base revision's
+  DEF as its start, which is byte for byte the top's own DEF, and sign-off
+  refused it. With the base revision's netlist as the start the table passed
+  in a run of its own, but the whole run and a release run were not
+  repeated.
+* Revision 2's flat timing misses setup at SS by 2.6 ps and 1.7 ps on
+  ``call_data[60]`` to the allocator's free count in slices 0 and 2, where
+  the ECO joined new loads to the count's nets. A sizing step in the ECO
+  stage, timed with the strip's delay, would close it.
 * ``make signoff`` builds and signs off both revisions from a clean checkout
   in one run. That whole run was not made: each level was laid out and
   signed off in turn, in the runs named above, from the same committed

@@ -66,7 +66,7 @@ csu_top_route_08            final      +8.6    0         +4.7 (FF)   0         0
 signoff_csu_top_09          sign-off   +8.6    0         +4.7 (FF)   \-        0    1,753      76.3%
 csu_top_route_10            final      +8.6    0         +4.7 (FF)   0         0    1,939      76.3%
 signoff_csu_top_11          sign-off   +8.6    0         +4.7 (FF)   \-        0    1,765      76.3%
-signoff_csu_top_reserve_14  sign-off   \-      0         \-          \-        0    1,765      76.3%
+signoff_csu_top_reserve_14  sign-off   +6.1    0         +4.5 (FF)   \-        0    1,765      76.3%
 ==========================  =========  ======  ========  ==========  ========  ===  =========  ===========
 
 The routed runs give sign-off's slack.
