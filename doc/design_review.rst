@@ -257,7 +257,7 @@ The findings and their fixes are listed below.
        1.9 ps ahead (FF) at the tree, and 5.5 ps and 13.9 ps behind after
        routing (run csu_top_route_08). One stage is 46 to 48 ps.
      - medium
-     - None in this revision. The lead is written down as measured after
+     - None in this revision. The clock lead is written down as measured after
        routing (CSU Specification, section 9.2), and sign-off times the
        routed clocks.
      - The stage report of run csu_top_route_08 (slice clocks lines).

@@ -773,7 +773,10 @@ are the reserve at work: the stack run holds all frames but four on purpose
 The model and bench of revision 2 (``eco/frame_reserve_tb.patch``) add the
 reserve to the model and three runs (section 12.1), and with them all 12 runs
 pass on revision 2, with 30 of 30 and 20 of 20 mutants caught and 99.67% of
-lines and branches covered (run reserve-tb). The three new runs fail on the
+lines and branches covered at the top (the bench, mutant and coverage checks of
+``signoff/csu_top_reserve.toml``); the slice's own sign-off of revision 2 (run
+signoff_csu_slice_reserve_13) caught every mutant and covered every line and
+branch. The three new runs fail on the
 base RTL.
 
 The change is made on the base revision's routed slice by a scripted stage

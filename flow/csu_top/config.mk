@@ -140,7 +140,7 @@ export SLICE_LATENCY_FILE ?= $(REPO_DIR)/build/pnr/csu_top/slice_latency.tcl
 
 # The slices' registers are clocked this many ps ahead of the top's at SS.
 # A scheduler input's delay counts from one register of the top, so its
-# checks take the 5% derate on both whole clock paths. The lead is set on
+# checks take the 5% derate on both whole clock paths. The clock lead is set on
 # placement estimates, and after routing the slices came out 5.5 ps (SS)
 # and 13.9 ps (FF) after the top's registers (run csu_top_route_08). With
 # the clock lead set at FF (22 and 18 ps there), the clock lead came out about three
