@@ -23,6 +23,9 @@ include tools/handoff.mk
 
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT   := build/signoff
+# SIGNOFF_FLAGS=--release makes each level's run of make signoff a release
+# run, which refuses --only and --record.
+SIGNOFF_FLAGS ?=
 
 .PHONY: ci ci-steps bench-ci bench-reserve-ci loop-paths signoff-base signoff-reserve layout-reserve layout-top-reserve signoff-slice-reserve signoff-top-reserve targets-reserve scan-sim-reserve flat-timing-reserve xprop-reserve early floorplan-check signoff signoff-slice signoff-top layout-slice layout-top clean-signoff
 
@@ -98,10 +101,10 @@ layout-top: layout-slice
 	$(MAKE) top-handoff
 
 signoff-slice: layout-slice
-	signoff run signoff/csu_slice.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/csu_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-slice layout-top
-	signoff run signoff/csu_top.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/csu_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # Revision 2: the frame reserve ECO on the base revision's routed slice, and
 # the base revision's top merged with the ECO slice.
@@ -114,10 +117,10 @@ layout-top-reserve: layout-reserve layout-top
 	$(MAKE) top-reserve
 
 signoff-slice-reserve: layout-reserve
-	signoff run signoff/csu_slice_reserve.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/csu_slice_reserve.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top-reserve: signoff-slice-reserve layout-top-reserve
-	signoff run signoff/csu_top_reserve.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/csu_top_reserve.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # The own checks of revision 2 read its slice and the base top, and write
 # their own folder.

@@ -31,6 +31,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC_FILE)
 source $::env(SLICE_SCRIPTS)/wire_rc.tcl
+source $::env(SLICE_SCRIPTS)/call_sizing.tcl
 set_dont_use $::env(ECO_DONT_USE)
 
 # =============================================================================
@@ -70,6 +71,7 @@ proc eco_endpoint_slack {label pins} {
 
 eco_extract_for_timing $rcx_rules
 eco_report before
+puts [format "eco before: worst call path into a register %.1f ps at SS" [call_sizing::worst_slack]]
 
 # =============================================================================
 # Cell functions
@@ -1050,6 +1052,10 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 8
 
+# The call paths into registers are timed with the top's port strip, which
+# their budget leaves out, and sped up in place (call_sizing.tcl).
+set call_swapped [call_sizing::run $::env(ECO_CALL_TARGET) $::env(ECO_DONT_USE) 8.0]
+
 set repair_cells {}
 set resized_cells {}
 foreach inst [$block getInsts] {
@@ -1076,7 +1082,7 @@ if {[llength [eco_moved_cells]] > 0} {
   utl::error FLW 285 "legalization after the repair moved locked cells: [lrange [eco_moved_cells] 0 9]"
 }
 
-foreach cell [concat $repair_cells $resized_cells] {
+foreach cell [concat $repair_cells $resized_cells $call_swapped] {
   foreach iterm [$cell getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -1089,6 +1095,7 @@ detailed_route
 eco_extract_for_timing $rcx_rules
 eco_report repaired
 eco_endpoint_slack repaired $changed_pins
+puts [format "eco repaired: worst call path into a register %.1f ps at SS" [call_sizing::worst_slack]]
 
 foreach inst $kept_cells {
   $inst setDoNotTouch 0
@@ -1149,6 +1156,8 @@ write_spef $output.spef
 read_spef $output.spef
 eco_report after
 eco_endpoint_slack after $changed_pins
+puts [format "eco after: worst call path into a register %.1f ps at SS, %d base cells swapped on call paths" \
+  [call_sizing::worst_slack] [llength $call_swapped]]
 eco_check_function "function as written" 201
 
 puts [format "eco cells: %d added, %d removed, %d resized, %d moved" \

@@ -1,0 +1,211 @@
+# =============================================================================
+# call_sizing.tcl : faster cells on the call paths, in place
+# =============================================================================
+
+# The call channel's budget does not count the top's port strip nor the hold
+# buffers that the top puts behind it (specification, section 9.3), and the
+# flat timing check adds both to every call path. call_sizing swaps the
+# cells of the worst call path into a register for a faster threshold or a
+# larger size of the same function, one cell at a time, until the path keeps
+# TARGET ps at the slow corner or no swap gains. Each cell stays where it is:
+# a wider one takes the fill on its right, which gives way. A swap is kept
+# only where it gains at least 0.3 ps on the call paths and leaves the
+# block's worst setup, its worst hold (down to HOLD_FLOOR ps) and its slew
+# and capacitance violations no worse. Registers, macros, clock cells and
+# fill are never swapped.
+#
+# Needs: the block in ::block, fill listed by row in ::spacers (as the ECO
+# stage keeps it), the dont-use patterns, and timing loaded at the corners
+# slow and fast. Returns the swapped instances.
+
+namespace eval call_sizing {
+  variable ports {call_valid call_data*}
+}
+
+# Worst setup slack at SS from the call inputs into register and gate pins.
+proc call_sizing::worst_path {} {
+  variable ports
+  set paths [find_timing_paths -path_delay max -corner slow -from [get_ports $ports] \
+    -to [all_registers -data_pins] -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  return [lindex $paths 0]
+}
+
+proc call_sizing::worst_slack {} {
+  set path [worst_path]
+  if {$path eq ""} {
+    return 1e9
+  }
+  return [get_property $path slack]
+}
+
+proc call_sizing::state {} {
+  unset_case_analysis [get_ports scan_en]
+  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set_case_analysis 0 [get_ports scan_en]
+  return [list [::worst_slack -max -corner slow] [::worst_slack -max -corner fast] \
+    [::worst_slack -min -corner slow] [::worst_slack -min -corner fast] $limits]
+}
+
+# Function and size are read from the name: FUNCxSIZE_ASAP7_75t_VT.
+proc call_sizing::family {master_name} {
+  if {[regexp {^([A-Z0-9]+?)x([0-9p]+f?)_ASAP7_75t_(L|R|SL)$} $master_name -> function size vt]} {
+    return $function
+  }
+  return ""
+}
+
+proc call_sizing::candidates {master dont_use} {
+  set function [family [$master getName]]
+  if {$function eq ""} {
+    return {}
+  }
+  set result {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set name [$other getName]
+      if {$name eq [$master getName] || [family $name] ne $function ||
+          [$other getHeight] != [$master getHeight] || [$other getType] ne [$master getType]} {
+        continue
+      }
+      set barred 0
+      foreach pattern $dont_use {
+        if {[string match $pattern $name]} {
+          set barred 1
+          break
+        }
+      }
+      if {!$barred} {
+        lappend result $other
+      }
+    }
+  }
+  return $result
+}
+
+# Fill that starts where the cell ends, in its row, as far as it runs on.
+proc call_sizing::room_right {inst} {
+  set box [$inst getBBox]
+  set y [$box yMin]
+  set end [$box xMax]
+  set room {}
+  if {![dict exists $::spacers $y]} {
+    return [list 0 {}]
+  }
+  foreach spacer [dict get $::spacers $y] {
+    lassign $spacer low high spacer_inst
+    if {$low == $end} {
+      lappend room $spacer
+      set end $high
+    }
+  }
+  return [list [expr {$end - [$box xMax]}] $room]
+}
+
+proc call_sizing::swappable {inst} {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [$master isBlock]} {
+    return 0
+  }
+  if {[$master isSequential] || [llength [get_lib_cells -quiet */[$master getName]]] == 0} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc call_sizing::run {target dont_use hold_floor} {
+  set swapped {}
+  set rounds 0
+  while {$rounds < 60} {
+    incr rounds
+    set path [worst_path]
+    if {$path eq ""} {
+      utl::warn FLW 290 "call sizing: no path from the call inputs into a register"
+      break
+    }
+    set slack [get_property $path slack]
+    if {$slack >= $target} {
+      break
+    }
+    set cells {}
+    foreach point [get_property $path points] {
+      set sta_inst [[get_property $point pin] instance]
+      if {$sta_inst eq "NULL"} {
+        continue
+      }
+      set inst [$::block findInst [get_full_name $sta_inst]]
+      if {$inst ne "NULL" && $inst ni $cells && [swappable $inst]} {
+        lappend cells $inst
+      }
+    }
+    lassign [state] setup_ss setup_ff hold_ss hold_ff limits
+    set best ""
+    foreach inst $cells {
+      set master [$inst getMaster]
+      lassign [room_right $inst] room runs
+      set dont_touch [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      foreach other [candidates $master $dont_use] {
+        if {[$other getWidth] > [$master getWidth] + $room} {
+          continue
+        }
+        replace_cell [get_cells [$inst getName]] [get_lib_cells */[$other getName]]
+        set gain [expr {[worst_slack] - $slack}]
+        lassign [state] s_ss s_ff h_ss h_ff l
+        if {$gain >= 0.3 && $s_ss >= min($setup_ss, 0) && $s_ff >= min($setup_ff, 0) &&
+            $h_ss >= min($hold_ss, $hold_floor) && $h_ff >= min($hold_ff, $hold_floor) && $l <= $limits &&
+            ($best eq "" || $gain > [lindex $best 0])} {
+          set best [list $gain $inst $other]
+        }
+        replace_cell [get_cells [$inst getName]] [get_lib_cells */[$master getName]]
+      }
+      $inst setDoNotTouch $dont_touch
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best gain inst other
+    set before [[$inst getMaster] getName]
+    set dont_touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell [get_cells [$inst getName]] [get_lib_cells */[$other getName]]
+    $inst setDoNotTouch $dont_touch
+    give_way $inst
+    if {$inst ni $swapped} {
+      lappend swapped $inst
+    }
+    utl::info FLW 291 [format "call sizing: %s %s -> %s, call paths %.1f -> %.1f ps" \
+      [$inst getName] $before [$other getName] $slack [expr {$slack + $gain}]]
+  }
+  utl::info FLW 292 [format "call sizing: %d cells swapped, worst call path into a register %.1f ps (aim %.1f ps)" \
+    [llength $swapped] [worst_slack] $target]
+  return $swapped
+}
+
+# Fill under the swapped cell's new width is taken out.
+proc call_sizing::give_way {inst} {
+  set box [$inst getBBox]
+  set y [$box yMin]
+  if {![dict exists $::spacers $y]} {
+    return
+  }
+  set kept {}
+  foreach spacer [dict get $::spacers $y] {
+    lassign $spacer low high spacer_inst
+    if {$high > [$box xMin] && $low < [$box xMax]} {
+      odb::dbInst_destroy $spacer_inst
+      incr ::spacers_removed
+    } else {
+      lappend kept $spacer
+    }
+  }
+  dict set ::spacers $y $kept
+}
