@@ -10,6 +10,15 @@ RESERVE_NETLIST ?= $(RESERVE_SYNTH)/csu_slice/csu_slice.v
 RESERVE_CPUS    ?= 8-11
 RESERVE_THREADS ?= 4
 
+# Slack at SS, in ps and in this stage's own timing, that the call paths
+# into registers are given (call_sizing.tcl). On the worst of them the flat
+# timing check read 56.0 ps less than the stage (-2.6 against 53.4 ps, on
+# the edit of run csu_slice_reserve_13), and 6 ps more are kept in hand.
+# An aim of 72 ps took a second cell and passed the call paths into the
+# slice, but the flat check then took another register as its clock
+# reference and call_ready missed by 0.6 ps (run csu_slice_reserve_15).
+RESERVE_CALL_TARGET ?= 62
+
 RESERVE_WORK    := $(BUILD_DIR)/pnr/csu_slice_reserve
 RESERVE_RESULTS := $(RESERVE_WORK)/results/asap7/csu_slice/base
 RESERVE_REPORTS := $(RESERVE_WORK)/reports/asap7/csu_slice/base
@@ -18,7 +27,7 @@ RESERVE_LAYOUT  := $(BUILD_DIR)/layout/csu_slice_reserve
 RESERVE_STEMS    = odb def v spef sdc
 
 # The hand-off of revision 2 carries the stage's script and its hook.
-HANDOFF_ECO_SCRIPTS_reserve ?= $(CURDIR)/flow/scripts/frame_reserve_eco.tcl $(CURDIR)/tools/frame_reserve_route.tcl
+HANDOFF_ECO_SCRIPTS_reserve ?= $(CURDIR)/flow/scripts/frame_reserve_eco.tcl $(CURDIR)/flow/scripts/call_sizing.tcl $(CURDIR)/tools/frame_reserve_route.tcl
 
 .PHONY: slice-reserve-eco slice-reserve-views slice-reserve-handoff
 
@@ -39,7 +48,7 @@ slice-reserve-eco:
 	cd $(RESERVE_WORK) && ECO_INPUT=$(realpath $(RESERVE_INPUT)) ECO_NETLIST=$(realpath $(RESERVE_NETLIST)) \
 	  ECO_OUTPUT=$(RESERVE_RESULTS)/6_final ECO_ROUTE_TCL=$(CURDIR)/tools/frame_reserve_route.tcl \
 	  SLICE_SDC_FILE=$(SLICE_SDC) SLICE_SCRIPTS=$(CURDIR)/flow/scripts FLOW_HOME=$(FLOW_HOME) \
-	  ECO_DONT_USE="$(FIX_DONT_USE)" FILL_CELLS="$(FIX_FILL_CELLS)" \
+	  ECO_DONT_USE="$(FIX_DONT_USE)" FILL_CELLS="$(FIX_FILL_CELLS)" ECO_CALL_TARGET=$(RESERVE_CALL_TARGET) \
 	  taskset -c $(RESERVE_CPUS) $(LAYPNR) -threads $(RESERVE_THREADS) -exit $(CURDIR)/flow/scripts/frame_reserve_eco.tcl \
 	  > $(RESERVE_REPORTS)/6_final_eco.log 2>&1 || \
 	  { tail -20 $(RESERVE_REPORTS)/6_final_eco.log; rm -f $(addprefix $(RESERVE_RESULTS)/6_final.,$(RESERVE_STEMS)); exit 1; }
