@@ -813,6 +813,26 @@ missed setup by 240 ps, on the path from the pop queue's head through the free
 decode into the gate that drives ``reserve_d`` to the 12 flops, and sizing the
 new cells closed it.
 
+The slice of run csu_slice_reserve_13 passed its own sign-off, but flat
+timing across both levels missed it by 2.6 ps at SS, from
+``call_data_q0[60]`` through the header decode and the free count's carry
+chain to ``free_count_q[6]``. The call budget leaves out the port strip and
+the top's hold buffers (section 9.3), which left the base revision +0.2 ps
+on that path, and the new loads on the decode took 2.8 ps more. The stage
+therefore ends its repair with a step that times the call paths with the
+strip (``flow/scripts/call_sizing.tcl``): it swaps cells of the worst call
+path into a register for a faster size or threshold of the same function,
+in place, until that path keeps 62 ps at SS in the stage's own timing,
+which read 56.0 ps more than the flat check on that path. A swap is kept
+only where it gains and leaves the slice's worst setup, hold, slew and
+capacitance no worse. In run csu_slice_reserve_15 it changed one cell, the
+slice's own hold buffer on ``call_data[60]`` (BUFx2 RVT to BUFx6f SLVT),
+which took the path from 53.4 to 66.0 ps; flat timing then passed all 243
+items, with setup at SS +0.2 ps from ``call_data_q0[55]``. Its other
+figures are those of the table above, but for setup at SS after the stage
+(+9.9 ps), hold at FF (+8.6 ps), one base cell resized and 222 fillers and
+decaps given way; the stage repeated byte for byte.
+
 ----------------
 12. Verification
 ----------------

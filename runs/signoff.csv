@@ -15,19 +15,19 @@ csu_slice,timed_endpoints,33134
 csu_slice,wire_length_um,671553
 csu_slice_reserve,bench_call_interval_cycles,7
 csu_slice_reserve,bench_first_issue_cycles,9
-csu_slice_reserve,cell_area_um2,6367.38
+csu_slice_reserve,cell_area_um2,6367.45
 csu_slice_reserve,core_area_um2,24911.6
 csu_slice_reserve,die_area_um2,25260.8
 csu_slice_reserve,eco_cells_added_moved,129
 csu_slice_reserve,excepted_endpoints,0
 csu_slice_reserve,exceptions,3
-csu_slice_reserve,hold_slack_ns,0.007513
+csu_slice_reserve,hold_slack_ns,0.00768
 csu_slice_reserve,period_ns,1.25
-csu_slice_reserve,power_mw,40.9515
-csu_slice_reserve,setup_slack_ns,0.003356
+csu_slice_reserve,power_mw,40.9516
+csu_slice_reserve,setup_slack_ns,0.003379
 csu_slice_reserve,synth_cells,33649
 csu_slice_reserve,timed_endpoints,33134
-csu_slice_reserve,wire_length_um,680616
+csu_slice_reserve,wire_length_um,680614
 csu_top,bench_call_interval_cycles,7
 csu_top,bench_first_issue_cycles,9
 csu_top,cell_area_um2,1765.29
