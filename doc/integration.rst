@@ -452,14 +452,14 @@ GDS, because the parasitics would then belong to another layout.
 The hand-off folders carry no verdict of their own. The sign-off run behind
 each is given below.
 
-=========  =============  ==============================
+=========  =============  ==============================================
 Revision   Level          Sign-off run and verdict
-=========  =============  ==============================
-base       ``csu_slice``  signoff_csu_slice_12, PASS
-base       ``csu_top``    signoff_csu_top_11, PASS
-reserve    ``csu_slice``  signoff_csu_slice_reserve_13, PASS
-reserve    ``csu_top``    signoff_csu_top_reserve_14, FAIL on frozen only (configuration), see its record
-=========  =============  ==============================
+=========  =============  ==============================================
+base       ``csu_slice``  signoff_csu_slice_12, PASS (release run too)
+base       ``csu_top``    signoff_csu_top_11, PASS (release)
+reserve    ``csu_slice``  signoff_csu_slice_reserve_15, PASS (release)
+reserve    ``csu_top``    signoff_csu_top_reserve_16, PASS (release)
+=========  =============  ==============================================
 
 Only a SIGNOFF PASS signs a level off. Open items of a level are listed with
 their reasons in the project's pending list.

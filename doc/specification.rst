@@ -164,7 +164,7 @@ entries are therefore held in the centre of the slice by a placement guide
 The routed loops were timed at SS on each revision's signed-off slice, with
 its netlist and sign-off's parasitics (``make loop-paths``,
 ``scripts/loop_paths.tcl``): the base revision of run signoff_csu_slice_12
-and revision 2 of run signoff_csu_slice_reserve_13. Each loop is given
+and revision 2 of run signoff_csu_slice_reserve_15. Each loop is given
 closed on itself (from its registers to its registers) and into its
 registers from any start.
 
@@ -174,7 +174,7 @@ Path at SS                 Base        Revision 2
 Merge, closed              +780.6 ps   +780.3 ps
 Merge, into                +182.7 ps   +177.3 ps
 Grouper, closed            +188.1 ps   +188.1 ps
-Grouper, into              +13.1 ps    +9.8 ps
+Grouper, into              +13.1 ps    +9.9 ps
 =========================  ==========  ==========
 
 The merge's own loop runs from a top entry through the warp select, the OR
@@ -774,9 +774,9 @@ The model and bench of revision 2 (``eco/frame_reserve_tb.patch``) add the
 reserve to the model and three runs (section 12.1), and with them all 12 runs
 pass on revision 2, with 30 of 30 and 20 of 20 mutants caught and 99.67% of
 lines and branches covered at the top (the bench, mutant and coverage checks of
-``signoff/csu_top_reserve.toml``); the slice's own sign-off of revision 2 (run
-signoff_csu_slice_reserve_13) caught every mutant and covered every line and
-branch. The three new runs fail on the
+``signoff/csu_top_reserve.toml``); the slice's own sign-offs of revision 2
+(runs signoff_csu_slice_reserve_13 and 15) caught every mutant and covered
+every line and branch. The three new runs fail on the
 base RTL.
 
 The change is made on the base revision's routed slice by a scripted stage
@@ -949,22 +949,31 @@ sign-off's, at SS for setup and at the worst corner for hold.
 =====================  ====================  ==================  ============================  ==========================
 Figure                 Slice, base           Top, base           Slice, revision 2             Top, revision 2
 =====================  ====================  ==================  ============================  ==========================
-Run                    signoff_csu_slice_12  signoff_csu_top_11  signoff_csu_slice_reserve_13  signoff_csu_top_reserve_14
-Verdict                SIGNOFF PASS          SIGNOFF PASS        SIGNOFF PASS                  FAIL (frozen, see
-                                             (release)           (release)                     12.3)
-Setup SS               +6.4 ps               +8.6 ps             +3.4 ps                       +6.1 ps
-Hold                   +7.6 ps (FF)          +4.7 ps (FF)        +7.5 ps (FF)                  +4.5 ps (FF)
+Run                    signoff_csu_slice_12  signoff_csu_top_11  signoff_csu_slice_reserve_15  signoff_csu_top_reserve_16
+Verdict                SIGNOFF PASS          SIGNOFF PASS        SIGNOFF PASS                  SIGNOFF PASS
+                                             (release)           (release)                     (release)
+Setup SS               +6.4 ps               +8.6 ps             +3.4 ps                       +9.5 ps
+Hold                   +7.6 ps (FF)          +4.7 ps (FF)        +7.7 ps (FF)                  +4.5 ps (FF)
 Static drop VDD / VSS  0.36% / 0.37%         1.14% / 1.13%       0.36% / 0.38%                 1.14% / 1.13%
 Placed cells           45,057                15,366              45,160                        15,366
 =====================  ====================  ==================  ============================  ==========================
 
-The drops of slice and top add to 1.52% in the base revision (0.37% + 1.14%, targets check) and 1.52% in revision 2 against the 3% limit (the targets
-check). Flat timing across both levels (``make flat-timing``) passed all 243
-items at SS, TT and FF on the base revision (runs csu_slice_route_11 and
-csu_top_route_10); its thinnest item is setup at SS from ``call_data_q0[60]``
-to the allocator's free count in slice 0, +0.2 ps. On revision 2 it missed setup at SS by 2.6 ps and 1.7 ps on the same path in slices 0 and 2 (a listed miss, run signoff_csu_slice_reserve_13). The scan shift
-simulation passed on the slice's 4 chains and the top's 20 (3,723 shift
-cycles) on the base revision. On revision 2 it passed on both levels as well, and the four-state reset check passed on the patched RTL.
+Revision 2's slice of run signoff_csu_slice_reserve_13 passed its release
+run too, and revision 2's top on it passed 29 of 30 checks (run
+signoff_csu_top_reserve_14, its frozen table misconfigured); both were
+replaced by the runs above after the call sizing of section 11.3. The drops
+of slice and top add to 1.52% in the base revision (0.37% + 1.14%) and in
+revision 2 (0.376% + 1.141%), against the 3% limit (the targets check).
+Flat timing across both levels (``make flat-timing``) passed all 243 items
+at SS, TT and FF on the base revision (runs csu_slice_route_11 and
+csu_top_route_10); its thinnest item is setup at SS from
+``call_data_q0[60]`` to the allocator's free count in slice 0, +0.2 ps. On
+revision 2 it missed setup at SS by 2.6 ps on the slice of run
+csu_slice_reserve_13 and passed all 243 items on that of run
+csu_slice_reserve_15, with setup at SS +0.2 ps from ``call_data_q0[55]``
+to the same count. The scan shift simulation passed on the slice's 4 chains
+and the top's 20 (3,723 shift cycles) on the base revision and on revision
+2, and the four-state reset check passed on the RTL of both revisions.
 
 12.3 Known weaknesses
 ~~~~~~~~~~~~~~~~~~~~~
@@ -981,26 +990,19 @@ run.
   list. The top's hook now sets it (run csu_top_route_10 has none). The
   slice's hook does not, and the slice holds 2 HB cells (run
   csu_slice_route_11). Sign-off times them as any other cell.
-* Margins are thin in four places: the slice's setup at SS (+6.4 ps), the
-  top's hold at FF on the call inputs (section 9.3 and Design Review, row
-  R20), setup at SS from a call input to the allocator in flat timing (+0.2
-  ps), and the slices' clock lead, which is set on placement estimates and
-  does not survive routing (row R21).
+* Margins are thin in four places: the slice's setup at SS (+6.4 ps, +3.4
+  ps in revision 2), the top's hold at FF on the call inputs (section 9.3
+  and Design Review, row R20), setup at SS from a call input to the
+  allocator in flat timing (+0.2 ps in both revisions), and the slices'
+  clock lead, which is set on placement estimates and does not survive
+  routing (row R21). Revision 2's call sizing aims at one figure for all
+  call inputs and cannot see the top's wires and hold buffers, which differ
+  from port to port (section 11.3).
 * The port budgets no longer add up on their own, because the strip takes
   the 40 ps that was set for the slice's clock arrival (section 9.3, row
   R22). Sign-off times every path whole, and the slice's outputs are early.
 * The top's LEF blocks M1 to M9 over the whole die, keep-out included, so
   the chip cannot route over the block.
-* Revision 2's top passed 29 of its 30 checks (run
-  signoff_csu_top_reserve_14). Its frozen table named the base revision's
-  DEF as its start, which is byte for byte the top's own DEF, and sign-off
-  refused it. With the base revision's netlist as the start the table passed
-  in a run of its own, but the whole run and a release run were not
-  repeated.
-* Revision 2's flat timing misses setup at SS by 2.6 ps and 1.7 ps on
-  ``call_data[60]`` to the allocator's free count in slices 0 and 2, where
-  the ECO joined new loads to the count's nets. A sizing step in the ECO
-  stage, timed with the strip's delay, would close it.
 * ``make signoff`` builds and signs off both revisions from a clean checkout
   in one run. That whole run was not made: each level was laid out and
   signed off in turn, in the runs named above, from the same committed

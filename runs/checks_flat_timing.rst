@@ -199,7 +199,42 @@ The thin hold on the combinational refusal path is real: the path from the
 call inputs to ``call_ready`` has no register, and its hold check takes the
 5% derate on both whole clock paths of the budgets' reference.
 
-7. Not run
+7. Both revisions at release
+============================
+
+The check now has 243 items (81 a corner: each quadrant's channels in and
+out, and each slice's paths from and to the top). On the base revision
+(slice of run csu_slice_route_11, top of run csu_top_route_10) it passed
+all of them; its thinnest is setup at SS from ``call_data_q0[60]`` to
+``u_slice0/u_alloc.free_count_q[6]``, +0.2 ps.
+
+On revision 2 with the slice of run csu_slice_reserve_13 it missed two:
+
+::
+
+  make flat-timing-reserve
+  FAIL  setup/q0/call/in                   -2.6 ps  call_data_q0[60] -> u_slice0/u_alloc.free_count_q[6]$_SDFF_PP1_/D
+  FAIL  setup/q2/call/in                   -1.7 ps  call_data_q2[60] -> u_slice2/u_alloc.free_count_q[6]$_SDFF_PP1_/D
+  flat_timing: csu_top slow, 2 failed
+
+With the slice of run csu_slice_reserve_15 (the ECO stage with its call
+sizing, commit 73651ad) it passed all 243 items at SS, TT and FF:
+
+::
+
+  PASS  setup/q0/call/in                   +0.2 ps  call_data_q0[55] -> u_slice0/u_alloc.free_count_q[6]$_SDFF_PP1_/D
+  PASS  setup/q1/call/in                   +2.1 ps  call_data_q1[41] -> u_slice1/u_alloc.free_count_q[6]$_SDFF_PP1_/D
+  PASS  setup/q0/call/out                  +7.7 ps  call_data_q0[2] -> call_ready_q0
+  PASS  hold/q0/call/in                   +60.3 ps  call_data_q0[1] -> u_slice0/u_intake.g_buffer[1].index_q[257]$_DFF_P_/D
+  flat_timing: csu_top slow, all passed
+  flat_timing: csu_top typical, all passed
+  flat_timing: csu_top fast, all passed
+
+A trial of the stage with a higher aim (72 ps) missed ``call_ready_q0`` by
+0.6 ps here, because the constraints' reference register moved (record of
+run csu_slice_reserve_15).
+
+8. Not run
 ==========
 
 * The ``shift`` mode. Only ``func`` carries the port budgets.

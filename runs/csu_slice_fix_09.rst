@@ -2,9 +2,9 @@
 .. csu_slice_fix_09.rst : closure fixes on the routed slice after its first sign-off
 .. ============================================================================
 
-=====================================================
+============================================================
 Run csu_slice_fix_09: closure fixes on the routed call slice
-=====================================================
+============================================================
 
 The call slice of run 08 is the flow of run csu_slice_route_07 on the RTL
 with one more register stage at the register-bus pins. Its stage report

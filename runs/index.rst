@@ -34,6 +34,8 @@ csu_slice_fix_11              fix        +12.7   0         +8.5 (FF)   \-       
 signoff_csu_slice_12          sign-off   +6.4    0         +7.6 (FF)   \-        0    6,357      53.7%
 csu_slice_reserve_13          ECO        +9.8    0         +8.5 (FF)   \-        0    6,367      53.7%
 signoff_csu_slice_reserve_13  sign-off   +3.4    0         +7.5 (FF)   \-        0    6,367      53.7%
+csu_slice_reserve_15          ECO        +9.9    0         +8.6 (FF)   \-        0    6,367      53.7%
+signoff_csu_slice_reserve_15  sign-off   +3.4    0         +7.7 (FF)   \-        0    6,367      53.7%
 ============================  =========  ======  ========  ==========  ========  ===  =========  ===========
 
 Run csu_slice_route_08 repeated the flow of run 07 on the RTL with the
@@ -67,6 +69,7 @@ signoff_csu_top_09          sign-off   +8.6    0         +4.7 (FF)   \-        0
 csu_top_route_10            final      +8.6    0         +4.7 (FF)   0         0    1,939      76.3%
 signoff_csu_top_11          sign-off   +8.6    0         +4.7 (FF)   \-        0    1,765      76.3%
 signoff_csu_top_reserve_14  sign-off   +6.1    0         +4.5 (FF)   \-        0    1,765      76.3%
+signoff_csu_top_reserve_16  sign-off   +9.5    0         +4.5 (FF)   \-        0    1,765      76.3%
 ==========================  =========  ======  ========  ==========  ========  ===  =========  ===========
 
 The routed runs give sign-off's slack.
@@ -78,4 +81,8 @@ signoff_csu_top_05 and has no row. Runs csu_top_route_07 to route_10 laid
 the top out with port strips and the new grid, runs csu_slice_reserve_13
 and signoff_csu_slice_reserve_13 made and signed off revision 2's slice,
 and run signoff_csu_top_reserve_14 signed off revision 2's top, which is
-the layout of run csu_top_route_10 with the ECO slice merged in.
+the layout of run csu_top_route_10 with the ECO slice merged in, but for
+its misconfigured frozen table. Runs csu_slice_reserve_15,
+signoff_csu_slice_reserve_15 and signoff_csu_top_reserve_16 made revision
+2's slice again with its call paths sped up and released both of its
+levels.
