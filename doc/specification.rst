@@ -961,7 +961,10 @@ Placed cells           45,057                15,366              45,160         
 Revision 2's slice of run signoff_csu_slice_reserve_13 passed its release
 run too, and revision 2's top on it passed 29 of 30 checks (run
 signoff_csu_top_reserve_14, its frozen table misconfigured); both were
-replaced by the runs above after the call sizing of section 11.3. The drops
+replaced by the runs above after the call sizing of section 11.3. One
+``make signoff`` from a clean clone, with each level's run a release run,
+repeated all four verdicts and figures and passed the own checks of both
+revisions (run signoff_clean_17). The drops
 of slice and top add to 1.52% in the base revision (0.37% + 1.14%) and in
 revision 2 (0.376% + 1.141%), against the 3% limit (the targets check).
 Flat timing across both levels (``make flat-timing``) passed all 243 items
@@ -1003,10 +1006,10 @@ run.
   R22). Sign-off times every path whole, and the slice's outputs are early.
 * The top's LEF blocks M1 to M9 over the whole die, keep-out included, so
   the chip cannot route over the block.
-* ``make signoff`` builds and signs off both revisions from a clean checkout
-  in one run. That whole run was not made: each level was laid out and
-  signed off in turn, in the runs named above, from the same committed
-  scripts.
+* The ECO stage's write-out and route hook repeat those of the closure
+  stage (``frame_reserve_eco.tcl`` and ``slice_fix.tcl``), as do the
+  library-reading loops of the report scripts; they were left as separate
+  stages in this release.
 * The spill buffer and the pop queue rely on the sender. The spill buffer is
   free at a push only because headers are at least seven beats apart, and the
   pop queue has room at a pop only because returns are taken under

@@ -218,7 +218,7 @@ On revision 2 with the slice of run csu_slice_reserve_13 it missed two:
   flat_timing: csu_top slow, 2 failed
 
 With the slice of run csu_slice_reserve_15 (the ECO stage with its call
-sizing, commit 73651ad) it passed all 243 items at SS, TT and FF:
+sizing, commit d6ee01e) it passed all 243 items at SS, TT and FF:
 
 ::
 

@@ -85,4 +85,5 @@ the layout of run csu_top_route_10 with the ECO slice merged in, but for
 its misconfigured frozen table. Runs csu_slice_reserve_15,
 signoff_csu_slice_reserve_15 and signoff_csu_top_reserve_16 made revision
 2's slice again with its call paths sped up and released both of its
-levels.
+levels. Run signoff_clean_17 rebuilt and signed off both revisions from a
+clean clone in one ``make signoff`` and has no row.

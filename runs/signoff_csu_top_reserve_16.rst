@@ -7,7 +7,7 @@ Run signoff_csu_top_reserve_16: the top with the frame reserve slice, released
 
 Revision 2's top is the base revision's routed top of run csu_top_route_10
 with the ECO slice of run csu_slice_reserve_15 merged into its GDS (``make
-top-reserve``, commit 73651ad), timed on that slice's views. Its
+top-reserve``, commit d6ee01e), timed on that slice's views. Its
 ``[frozen]`` table starts from the base revision's netlist and keeps the
 ports, the netlist and the clock tree (corrected after run
 signoff_csu_top_reserve_14). The slice's own release run,
