@@ -824,13 +824,16 @@ strip (``flow/scripts/call_sizing.tcl``): it swaps cells of the worst call
 path into a register for a faster size or threshold of the same function,
 in place, until that path keeps 62 ps at SS in the stage's own timing,
 which read 56.0 ps more than the flat check on that path. A swap is kept
-only where it gains and leaves the slice's worst setup, hold, slew and
-capacitance no worse. In run csu_slice_reserve_15 it changed one cell, the
+only where it gains, adds no slew or capacitance violation and leaves the
+slice's worst setup no lower than before or 0 ps and its worst hold no
+lower than before or 8 ps, whichever is lower. In run
+csu_slice_reserve_15 it changed one cell, the
 slice's own hold buffer on ``call_data[60]`` (BUFx2 RVT to BUFx6f SLVT),
 which took the path from 53.4 to 66.0 ps; flat timing then passed all 243
 items, with setup at SS +0.2 ps from ``call_data_q0[55]``. Its other
 figures are those of the table above, but for setup at SS after the stage
-(+9.9 ps), hold at FF (+8.6 ps), one base cell resized and 222 fillers and
+(+9.9 ps against +9.8 ps), hold at FF (+8.6 ps against +8.5 ps), one base
+cell resized and 222 fillers and
 decaps given way; the stage repeated byte for byte.
 
 ----------------

@@ -20,9 +20,10 @@ d6ee01e) with one step added after the repair of the new cells:
 ``flow/scripts/call_sizing.tcl`` swaps cells of the worst call path into a
 register for a faster size or threshold of the same function, one at a time,
 until the path keeps the aim at SS in the stage's own timing or no swap
-gains. A swap is kept only where it gains at least 0.3 ps and leaves the
-slice's worst setup, worst hold (down to 8 ps), slew and capacitance no
-worse. The cell stays where it is; a wider one takes the fill on its right.
+gains. A swap is kept only where it gains at least 0.3 ps, adds no slew or
+capacitance violation and keeps the slice's worst setup at or above the
+lower of its value before and 0 ps, and its worst hold at or above the
+lower of its value before and 8 ps. The cell stays where it is; a wider one takes the fill on its right.
 
 Aim
 ---

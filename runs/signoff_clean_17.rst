@@ -52,4 +52,5 @@ Configuration          Verdict (release)        Setup SS  Hold      Drop (worst)
 ``csu_top_reserve``    SIGNOFF PASS, 31 checks  +9.5 ps   +4.5 ps   1.14%
 =====================  =======================  ========  ========  =============
 
-The commits after d6ee01e change records, documents and a comment only.
+The commits after d6ee01e change records, documents and comments only (the acceptance rule in the comment
+at the head of ``flow/scripts/call_sizing.tcl`` was restated to match its code).

@@ -9,9 +9,11 @@
 # larger size of the same function, one cell at a time, until the path keeps
 # TARGET ps at the slow corner or no swap gains. Each cell stays where it is:
 # a wider one takes the fill on its right, which gives way. A swap is kept
-# only where it gains at least 0.3 ps on the call paths and leaves the
-# block's worst setup, its worst hold (down to HOLD_FLOOR ps) and its slew
-# and capacitance violations no worse. Registers, macros, clock cells and
+# only where it gains at least 0.3 ps on the call paths, adds no slew or
+# capacitance violation, and keeps the block's worst setup at each corner at
+# or above the lower of its value before and 0, and its worst hold at or
+# above the lower of its value before and HOLD_FLOOR ps: a swap may spend
+# slack that is not needed, but makes no miss. Registers, macros, clock cells and
 # fill are never swapped.
 #
 # Needs: the block in ::block, fill listed by row in ::spacers (as the ECO
