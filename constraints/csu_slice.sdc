@@ -69,12 +69,24 @@ set outside [at_mean_arrival clk]
 # Scheduler channels
 # =============================================================================
 
-# Each channel takes the top's budget plus 40 ps outside, which covers the
-# arrival mismatch and variation that the top's tree leaves at the slice.
-set budget(call)  515
-set budget(ret)   480
-set budget(issue) 540
-set budget(frame) 600
+# Each channel takes the top's budget, the port strip's delay at SS and a
+# clock allowance. The input strip is the slowest of run csu_top_route_10
+# (40.3 ps) with room for the top's hold cells on the call inputs. The
+# output strip is that of a BUFx4 at the slice pin into the strip's
+# buffer. The allowance covers the slices' clock arrival against the top's
+# mean after routing and the variation of the top's tree.
+set top_budget_of(call)  475
+set top_budget_of(ret)   440
+set top_budget_of(issue) 500
+set top_budget_of(frame) 560
+set strip_in        45
+set strip_out       45
+set clock_allowance 15
+
+foreach channel {call ret issue frame} {
+  set in_budget($channel)  [expr {$top_budget_of($channel) + $strip_in  + $clock_allowance}]
+  set out_budget($channel) [expr {$top_budget_of($channel) + $strip_out + $clock_allowance}]
+}
 
 set scheduler_inputs {
   call  {call_valid call_data*}
@@ -91,20 +103,20 @@ set scheduler_outputs {
 
 if {$mode eq "func"} {
   dict for {channel names} $scheduler_inputs {
-    set_input_delay  {*}$outside -max $budget($channel) [get_ports $names]
-    set_input_delay  {*}$outside -min 0                 [get_ports $names]
+    set_input_delay  {*}$outside -max $in_budget($channel) [get_ports $names]
+    set_input_delay  {*}$outside -min 0                     [get_ports $names]
   }
   dict for {channel names} $scheduler_outputs {
-    set_output_delay {*}$outside -max $budget($channel) [get_ports $names]
-    set_output_delay {*}$outside -min 0                 [get_ports $names]
+    set_output_delay {*}$outside -max $out_budget($channel) [get_ports $names]
+    set_output_delay {*}$outside -min 0                      [get_ports $names]
   }
 
-  # call_ready is combinational from call_valid and call_data[4:0]. That path
-  # meets no slice register, so it needs no margin for the slice's clock
-  # arrival: the top's two budgets (475 + 475 ps) leave 262 ps, of which the
-  # slice takes 222 and the top's wires 40. Its registered part (ready_q and
-  # refuse_q to the pin) keeps over 600 ps of slack without the margin.
-  set_output_delay {*}$outside -max 475 [get_ports call_ready]
+  # call_ready is combinational from call_valid and call_data[4:0] and
+  # meets no slice register on that path, so the clock allowance taken on
+  # the inputs is given back on this output. The decode keeps 1,250 - 475 -
+  # 475 - 38 - 2 x 45 = 172 ps. The registered part (ready_q and refuse_q
+  # to the pin) keeps over 600 ps of slack either way.
+  set_output_delay {*}$outside -max [expr {$top_budget_of(call) + $strip_out - $clock_allowance}] [get_ports call_ready]
 }
 
 # =============================================================================

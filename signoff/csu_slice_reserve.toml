@@ -59,50 +59,51 @@ sdc  = ["constraints/csu_slice.sdc"]
 # Port budgets
 # =============================================================================
 
-# Scheduler channels take the top's budget plus 40 ps. Ports that meet top
-# flops leave 60% of the period outside the slice.
+# A scheduler channel takes the top's budget, the port strip's delay at SS
+# (45 ps each way) and a clock allowance of 15 ps, as in the slice's
+# constraints. Ports that meet top flops leave 60% of the period outside the
+# slice.
 
 # call_ready is combinational from call_valid and call_data[4:0] and meets no
-# slice register on that path, so it takes the top's 475 ps without the 40 ps
-# clock margin; the slice's decode gets 222 of the 262 ps that the top's two
-# budgets leave.
+# slice register on that path, so the clock allowance taken on the inputs is
+# given back on this output, and the decode keeps 172 ps.
 [[timing.port]]
 name      = ["call_ready"]
 modes     = ["func"]
-input_ns  = [0.0, 0.515]
-output_ns = [0.0, 0.475]
+input_ns  = [0.0, 0.535]
+output_ns = [0.0, 0.505]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
 
 [[timing.port]]
 name      = ["call_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.515]
-output_ns = [0.0, 0.515]
+input_ns  = [0.0, 0.535]
+output_ns = [0.0, 0.535]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
 
 [[timing.port]]
 name      = ["ret_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.480]
-output_ns = [0.0, 0.480]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
 
 [[timing.port]]
 name      = ["issue_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.540]
-output_ns = [0.0, 0.540]
+input_ns  = [0.0, 0.560]
+output_ns = [0.0, 0.560]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
 
 [[timing.port]]
 name      = ["frame_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.600]
-output_ns = [0.0, 0.600]
+input_ns  = [0.0, 0.620]
+output_ns = [0.0, 0.620]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
 
