@@ -83,7 +83,7 @@ utl::info FLW 112 [format "centre guide %.1f x %.1f um at (%.1f, %.1f), %d regis
 # the centre guide and the north edge, and their logic follows them.
 set call_regs {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] && [regexp {^u_(alloc\.free_count_q|csr\.calls_q)\[} [$inst getName]]} {
+  if {![[$inst getMaster] isBlock] && [regexp {^u_(alloc\.free_count_q|csr\.calls_q)\\?\[} [$inst getName]]} {
     lappend call_regs $inst
   }
 }
