@@ -1,5 +1,5 @@
 # =============================================================================
-# guides.tcl : placement guides and hold-buffer room at SRAM pins
+# guides.tcl : centre guide and hold-buffer room at SRAM pins
 # =============================================================================
 
 set block [ord::get_db_block]
@@ -71,40 +71,6 @@ foreach inst $guided {
 }
 utl::info FLW 112 [format "centre guide %.1f x %.1f um at (%.1f, %.1f), %d registers, %.0f um2" \
   $guide_w [expr {$guide_y1 - $guide_y0}] $guide_x0 $guide_y0 [llength $guided] $guided_area]
-
-# =============================================================================
-# Call guide, free count and call counter
-# =============================================================================
-
-# The header's decode stands at the call pins, but the placer pulled the
-# free count and the call counter toward the register bus on the south
-# edge, about 160 um away, and the decode's fanout crossed the slice in five
-# inverter stages. Their registers are held under the call pins, between
-# the centre guide and the north edge, and their logic follows them.
-set call_regs {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] && [regexp {^u_(alloc\.free_count_q|csr\.calls_q)\\?\[} [$inst getName]]} {
-    lappend call_regs $inst
-  }
-}
-if {[llength $call_regs] == 0} {
-  utl::error FLW 113 "no free count or call counter register found for the call guide"
-}
-
-set call_x0 [expr {$core_x0 + ($core_x1 - $core_x0) * 70.0 / 180.0}]
-set call_x1 [expr {$core_x0 + ($core_x1 - $core_x0) * 100.0 / 180.0}]
-set call_y0 [expr {$guide_y1 + 1.0}]
-set call_y1 [expr {$core_y1 - 2.0}]
-set region [odb::dbRegion_create $block call_guide]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($call_x0 * $dbu)}] [expr {round($call_y0 * $dbu)}] \
-  [expr {round($call_x1 * $dbu)}] [expr {round($call_y1 * $dbu)}]
-set group [odb::dbGroup_create $region call_guide]
-foreach inst $call_regs {
-  $group addInst $inst
-}
-utl::info FLW 114 [format "call guide %.1f x %.1f um at (%.1f, %.1f), %d registers" \
-  [expr {$call_x1 - $call_x0}] [expr {$call_y1 - $call_y0}] $call_x0 $call_y0 [llength $call_regs]]
 
 # =============================================================================
 # Hold-buffer room

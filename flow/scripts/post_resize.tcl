@@ -12,10 +12,13 @@
 # buffer is therefore an LVT BUFx4, sized for the strip's input, and stands
 # in the rows under its pin. The rows are taken in turn in pin order, as in
 # the top's strip, and the wire from the driver is left to repair.
+# call_ready's decode crosses the strip twice in one cycle, so its buffer
+# is an SLVT BUFx6f, as repair had made it before.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 set output_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set ready_master  [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
 set output_rows 4
 
 set row_list {}
@@ -59,15 +62,19 @@ foreach bterm [$block getBTerms] {
     utl::error FLW 293 "output [$bterm getName] has no port buffer"
   }
   set box [$bterm getBBox]
-  lappend outputs [list [expr {([$box xMin] + [$box xMax]) / 2}] $buffer]
+  set master $output_master
+  if {[$bterm getName] eq "call_ready"} {
+    set master $ready_master
+  }
+  lappend outputs [list [expr {([$box xMin] + [$box xMax]) / 2}] $buffer $master]
 }
 
 set placed 0
 set worst  0
 set rank   0
 foreach pair [lsort -integer -index 0 $outputs] {
-  lassign $pair pin_x buffer
-  $buffer swapMaster $output_master
+  lassign $pair pin_x buffer master
+  $buffer swapMaster $master
   set depth [lindex $depths [expr {$rank % $output_rows}]]
   incr rank
   set found ""
@@ -78,7 +85,7 @@ foreach pair [lsort -integer -index 0 $outputs] {
       continue
     }
     set site_w [$row getSpacing]
-    set width  [$output_master getWidth]
+    set width  [$master getWidth]
     set origin [lindex [$row getOrigin] 0]
     set want   [expr {$origin + round(($pin_x - $width / 2.0 - $origin) / double($site_w)) * $site_w}]
     for {set step 0} {$step < 400 && $found eq ""} {incr step} {
@@ -97,8 +104,8 @@ foreach pair [lsort -integer -index 0 $outputs] {
   $buffer setOrient $orient
   $buffer setLocation $x $y
   $buffer setPlacementStatus FIRM
-  lappend ::output_taken_boxes [list $x $y [expr {$x + [$output_master getWidth]}] [expr {$y + [$output_master getHeight]}]]
-  set worst [expr {max($worst, abs($x + [$output_master getWidth] / 2.0 - $pin_x) / $dbu)}]
+  lappend ::output_taken_boxes [list $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]]
+  set worst [expr {max($worst, abs($x + [$master getWidth] / 2.0 - $pin_x) / $dbu)}]
   incr placed
 }
 utl::info FLW 295 [format "%d scheduler output buffers placed under their pins, at most %.2f um off" $placed $worst]
