@@ -70,22 +70,25 @@ set outside [at_mean_arrival clk]
 # =============================================================================
 
 # Each channel takes the top's budget, the port strip's delay at SS and a
-# clock allowance. The input strip is the slowest of run csu_top_route_10
-# (40.3 ps) with room for the top's hold cells on the call inputs. The
-# output strip is that of a BUFx4 at the slice pin into the strip's
-# buffer. The allowance covers the slices' clock arrival against the top's
-# mean after routing and the variation of the top's tree.
+# clock allowance. The allowance is the slices' registers against the top's
+# mean after routing (5.5 ps late at SS), 5% on the top's share of the
+# slice's tree (9.9 ps) and 5% on the clock path of the top's reference
+# register (21.4 ps), late for inputs and early for outputs. At FF an input
+# can reach the slice 24 ps earlier than the top's minimum budget, so the
+# slice repairs hold against -24 ps and the strip needs no hold cells.
 set top_budget_of(call)  475
 set top_budget_of(ret)   440
 set top_budget_of(issue) 500
 set top_budget_of(frame) 560
-set strip_in        45
-set strip_out       45
-set clock_allowance 15
+set strip_in      42
+set strip_out     50
+set clock_in      26
+set clock_out     37
+set input_minimum -24
 
 foreach channel {call ret issue frame} {
-  set in_budget($channel)  [expr {$top_budget_of($channel) + $strip_in  + $clock_allowance}]
-  set out_budget($channel) [expr {$top_budget_of($channel) + $strip_out + $clock_allowance}]
+  set in_budget($channel)  [expr {$top_budget_of($channel) + $strip_in  + $clock_in}]
+  set out_budget($channel) [expr {$top_budget_of($channel) + $strip_out + $clock_out}]
 }
 
 set scheduler_inputs {
@@ -104,7 +107,7 @@ set scheduler_outputs {
 if {$mode eq "func"} {
   dict for {channel names} $scheduler_inputs {
     set_input_delay  {*}$outside -max $in_budget($channel) [get_ports $names]
-    set_input_delay  {*}$outside -min 0                     [get_ports $names]
+    set_input_delay  {*}$outside -min $input_minimum        [get_ports $names]
   }
   dict for {channel names} $scheduler_outputs {
     set_output_delay {*}$outside -max $out_budget($channel) [get_ports $names]
@@ -112,11 +115,12 @@ if {$mode eq "func"} {
   }
 
   # call_ready is combinational from call_valid and call_data[4:0] and
-  # meets no slice register on that path, so the clock allowance taken on
-  # the inputs is given back on this output. The decode keeps 1,250 - 475 -
-  # 475 - 38 - 2 x 45 = 172 ps. The registered part (ready_q and refuse_q
-  # to the pin) keeps over 600 ps of slack either way.
-  set_output_delay {*}$outside -max [expr {$top_budget_of(call) + $strip_out - $clock_allowance}] [get_ports call_ready]
+  # meets no slice register on that path, so its inputs' clock allowance is
+  # given back on this output. The decode keeps 1,250 - 475 - 475 - 38 -
+  # 42 - 50 = 170 ps. The registered part (ready_q and refuse_q to the pin)
+  # takes the same budget, 63 ps looser than its own, and keeps over 600 ps
+  # of slack.
+  set_output_delay {*}$outside -max [expr {$top_budget_of(call) + $strip_out - $clock_in}] [get_ports call_ready]
 }
 
 # =============================================================================
