@@ -32,7 +32,10 @@ foreach row [$block getRows] {
   set row_end [$box xMax]
   odb::dbRow_destroy $row
 
-  set west_sites [expr {($keepout_x0 - $x) / $step}]
+  # The west half stops a whole site short of the hole, because the last
+  # whole site left its rails 0.018 um from the edge, inside the M1 and M2
+  # end-of-line rules for a monitor shape there.
+  set west_sites [expr {($keepout_x0 - $x) / $step - 1}]
   if {$west_sites > 0} {
     odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $step
   }
