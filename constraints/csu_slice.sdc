@@ -74,8 +74,12 @@ set outside [at_mean_arrival clk]
 # mean after routing (5.5 ps late at SS), 5% on the top's share of the
 # slice's tree (9.9 ps) and 5% on the clock path of the top's reference
 # register (21.4 ps), late for inputs and early for outputs. At FF an input
-# can reach the slice 24 ps earlier than the top's minimum budget, so the
-# slice repairs hold against -24 ps and the strip needs no hold cells.
+# can reach the slice 24 ps earlier than the top's minimum budget. The call
+# inputs, which feed the beat registers directly, are repaired against
+# -24 ps in the slice, so that the strip needs no hold cells on them. The
+# other inputs keep a 0 ps minimum: against -24 ps the return mask alone
+# took some 2,000 hold cells at the depth counters, whose gated clock
+# branches then routed 110 ps late.
 set top_budget_of(call)  475
 set top_budget_of(ret)   440
 set top_budget_of(issue) 500
@@ -106,8 +110,9 @@ set scheduler_outputs {
 
 if {$mode eq "func"} {
   dict for {channel names} $scheduler_inputs {
+    set minimum [expr {$channel eq "call" ? $input_minimum : 0}]
     set_input_delay  {*}$outside -max $in_budget($channel) [get_ports $names]
-    set_input_delay  {*}$outside -min $input_minimum        [get_ports $names]
+    set_input_delay  {*}$outside -min $minimum              [get_ports $names]
   }
   dict for {channel names} $scheduler_outputs {
     set_output_delay {*}$outside -max $out_budget($channel) [get_ports $names]
@@ -119,8 +124,11 @@ if {$mode eq "func"} {
   # given back on this output. The decode keeps 1,250 - 475 - 475 - 38 -
   # 42 - 50 = 170 ps. The registered part (ready_q and refuse_q to the pin)
   # takes the same budget, 63 ps looser than its own, and keeps over 600 ps
-  # of slack.
+  # of slack. For hold the decode counts from the top's 0 ps at both ends,
+  # so the output's minimum gives back the inputs' -24 ps and both strips at
+  # FF (10.1 and 11.9 ps).
   set_output_delay {*}$outside -max [expr {$top_budget_of(call) + $strip_out - $clock_in}] [get_ports call_ready]
+  set_output_delay {*}$outside -min [expr {$input_minimum - 22}] [get_ports call_ready]
 }
 
 # =============================================================================

@@ -58,18 +58,19 @@ sdc  = ["constraints/csu_slice.sdc"]
 # =============================================================================
 
 # A scheduler channel takes the top's budget, the port strip's delay at SS
-# (42 ps in, 50 ps out) and a clock allowance (26 ps in, 37 ps out), and its
-# inputs' minimum is -24 ps, as in the slice's constraints. Ports that meet
-# top flops leave 60% of the period outside the slice.
+# (42 ps in, 50 ps out) and a clock allowance (26 ps in, 37 ps out), as in
+# the slice's constraints. The call inputs' minimum is -24 ps. Ports that
+# meet top flops leave 60% of the period outside the slice.
 
 # call_ready is combinational from call_valid and call_data[4:0] and meets no
 # slice register on that path, so the inputs' clock allowance is given back on
-# this output, and the decode keeps 170 ps.
+# this output, and the decode keeps 170 ps. Its minimum gives back the
+# inputs' -24 ps and both strips at FF.
 [[timing.port]]
 name      = ["call_ready"]
 modes     = ["func"]
 input_ns  = [-0.024, 0.543]
-output_ns = [0.0, 0.499]
+output_ns = [-0.046, 0.499]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
 
@@ -84,7 +85,7 @@ load_ff   = 10.0
 [[timing.port]]
 name      = ["ret_*"]
 modes     = ["func"]
-input_ns  = [-0.024, 0.508]
+input_ns  = [0.0, 0.508]
 output_ns = [0.0, 0.527]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
@@ -92,7 +93,7 @@ load_ff   = 10.0
 [[timing.port]]
 name      = ["issue_*"]
 modes     = ["func"]
-input_ns  = [-0.024, 0.568]
+input_ns  = [0.0, 0.568]
 output_ns = [0.0, 0.587]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
@@ -100,7 +101,7 @@ load_ff   = 10.0
 [[timing.port]]
 name      = ["frame_*"]
 modes     = ["func"]
-input_ns  = [-0.024, 0.628]
+input_ns  = [0.0, 0.628]
 output_ns = [0.0, 0.647]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
