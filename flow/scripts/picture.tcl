@@ -28,6 +28,17 @@ gui::set_display_controls "Misc/Regions" visible true
 gui::set_display_controls "Blockages/*" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
+# PICTURE_MARK names a file of instances to highlight, such as the cells
+# that an ECO added or resized.
+if {[info exists ::env(PICTURE_MARK)] && $::env(PICTURE_MARK) ne ""} {
+  set marked 0
+  foreach name [split [string trim [read [open $::env(PICTURE_MARK)]]] "\n"] {
+    gui::highlight_inst $name 0
+    incr marked
+  }
+  puts "picture: $marked instances highlighted"
+}
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
