@@ -29,7 +29,7 @@ RESERVE_STEMS    = odb def v spef sdc
 # The hand-off of revision 2 carries the stage's script and its hook.
 HANDOFF_ECO_SCRIPTS_reserve ?= $(CURDIR)/flow/scripts/frame_reserve_eco.tcl $(CURDIR)/flow/scripts/call_sizing.tcl $(CURDIR)/tools/frame_reserve_route.tcl
 
-.PHONY: slice-reserve-eco slice-reserve-views slice-reserve-handoff
+.PHONY: slice-reserve-eco slice-reserve-views slice-reserve-handoff slice-reserve-picture
 
 # =============================================================================
 # ECO stage
@@ -80,3 +80,23 @@ slice-reserve-handoff: slice-reserve-views
 	for stem in odb def v spef gds; do cp $(RESERVE_RESULTS)/6_final.$$stem $(RESERVE_LAYOUT)/final.$$stem; done
 	cp $(RESERVE_RESULTS)/inputs.sha256 $(RESERVE_LAYOUT)/
 	ls -l $(RESERVE_LAYOUT)
+
+# =============================================================================
+# Picture
+# =============================================================================
+
+# Revision 2's slice with the cells that the ECO added or resized
+# highlighted. They are found by comparing the components of the two DEFs.
+RESERVE_MARK = $(RESERVE_REPORTS)/eco_cells.txt
+
+slice-reserve-picture:
+	awk '/^COMPONENTS/ {on = 1; next} /^END COMPONENTS/ {on = 0} on && $$1 == "-" {print $$2, $$3}' \
+	  $(SLICE_RESULTS)/6_final.def | LC_ALL=C sort > $(RESERVE_REPORTS)/base_cells.txt
+	awk '/^COMPONENTS/ {on = 1; next} /^END COMPONENTS/ {on = 0} on && $$1 == "-" {print $$2, $$3}' \
+	  $(RESERVE_RESULTS)/6_final.def | LC_ALL=C sort > $(RESERVE_REPORTS)/eco_all_cells.txt
+	LC_ALL=C comm -13 $(RESERVE_REPORTS)/base_cells.txt $(RESERVE_REPORTS)/eco_all_cells.txt | \
+	  awk '$$2 !~ /^(FILLER|DECAP|TAPCELL)/ {print $$1}' | sed 's/\\//g' > $(RESERVE_MARK)
+	wc -l < $(RESERVE_MARK)
+	cd $(RESERVE_WORK) && QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_MARK=$(RESERVE_MARK) \
+	  PICTURE_DEF=$(RESERVE_RESULTS)/6_final.def PICTURE_FILE=$(RESERVE_REPORTS)/6_final_eco.png \
+	  taskset -c $(RESERVE_CPUS) $(OPENROAD) -gui -no_init -threads 4 $(CURDIR)/flow/scripts/picture.tcl
