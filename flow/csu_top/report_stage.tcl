@@ -106,10 +106,14 @@ foreach prefix {rec_req_ rec_rsp_ csr_ call_ ret_ issue_ frame_} {
 
 # The port strip's part of each scheduler path: from an input port to its
 # slice pin, or from a slice pin to its output port, through the port's
-# buffer and both wires. Slowest at SS and fastest at FF.
+# buffer and both wires. Slowest at SS and fastest at FF, by channel.
 proc strip_delays {} {
-  foreach key {in_slow out_slow in_fast out_fast} {
-    set worst($key) ""
+  set channels {call ret issue frame}
+  set worst_slew ""
+  foreach channel [concat all $channels] {
+    foreach key {in_slow out_slow in_fast out_fast} {
+      set worst($channel,$key) ""
+    }
   }
   foreach port [get_ports -quiet -regexp {(call|ret|issue|frame)_.*_q[0-3](\[[0-9]+\])?}] {
     set buffer [get_cells -quiet port_buffer_[regsub -all {[^A-Za-z0-9]+} [get_full_name $port] _]]
@@ -125,8 +129,15 @@ proc strip_delays {} {
     if {$slice_pin eq ""} {
       continue
     }
+    regexp {^(call|ret|issue|frame)_} [get_full_name $port] -> channel
     set direction [get_property $port direction]
     lassign [expr {$direction eq "input" ? [list $port $slice_pin in] : [list $slice_pin $port out]}] from to side
+    if {$side eq "out"} {
+      set slew [get_property $slice_pin slew_max]
+      if {$slew ne "" && ($worst_slew eq "" || $slew > [lindex $worst_slew 0])} {
+        set worst_slew [list $slew [get_full_name $slice_pin]]
+      }
+    }
     foreach {corner bound} {slow max fast min} {
       foreach edge {rise fall} {
         set start [get_property $from arrival_${bound}_$edge]
@@ -136,14 +147,27 @@ proc strip_delays {} {
         }
         set delay [expr {$end - $start}]
         set key ${side}_$corner
-        if {$worst($key) eq "" || ($bound eq "max" && $delay > $worst($key)) || ($bound eq "min" && $delay < $worst($key))} {
-          set worst($key) $delay
+        foreach group [list all $channel] {
+          set old $worst($group,$key)
+          if {$old eq "" || ($bound eq "max" && $delay > $old) || ($bound eq "min" && $delay < $old)} {
+            set worst($group,$key) $delay
+          }
         }
       }
     }
   }
   foreach {key label} {in_slow "inputs, slowest at SS" out_slow "outputs, slowest at SS" in_fast "inputs, fastest at FF" out_fast "outputs, fastest at FF"} {
-    puts [format "port strip %-22s %s ps" $label [expr {$worst($key) eq "" ? "none" : [format %.1f $worst($key)]}]]
+    puts [format "port strip %-22s %s ps" $label [expr {$worst(all,$key) eq "" ? "none" : [format %.1f $worst(all,$key)]}]]
+  }
+  if {$worst_slew ne ""} {
+    puts [format "port strip slice output slew, slowest %.1f ps at %s" {*}$worst_slew]
+  }
+  foreach channel $channels {
+    set figures {}
+    foreach key {in_slow out_slow in_fast out_fast} {
+      lappend figures [expr {$worst($channel,$key) eq "" ? "-" : [format %.1f $worst($channel,$key)]}]
+    }
+    puts [format "port strip %-6s in SS %6s  out SS %6s  in FF %6s  out FF %6s ps" $channel {*}$figures]
   }
 }
 strip_delays
