@@ -10,6 +10,7 @@
 #   CHAINS     1 to require stitched scan chains
 #   ROUTED     1 for a routed DEF, whose slice must fill 54% of its core
 #              within half a point
+#   ABSTRACT   csu_top only: the top's LEF, held to the monitor keep-out
 # Prints one line a check and exits 1 if any check fails.
 
 set failures 0
@@ -316,6 +317,246 @@ if {$level eq "csu_top"} {
   }
   result monitor_keepout [expr {$found && $inside == 0}] \
     [format "25 x 25 um at (%.1f, %.1f): %s, %d instances inside" $keepout_x $keepout_y [expr {$found ? "present" : "missing"}] $inside]
+}
+
+# -----------------------------------------------------------------------------
+# Monitor hole and corridor
+# -----------------------------------------------------------------------------
+
+# The monitor uses M1 to M7 inside the keep-out, and its signals leave on
+# M6 along a corridor to the east die edge, wide enough for 16 signals and a
+# ground shield at each side, every wire at twice the M6 pitch, with one
+# free track at each edge (2 x 18 + 1 = 37 tracks). The corridor's place
+# comes from the flow settings. The top may have no wire of its own there,
+# and its LEF must leave both open, with M8 supply pins over the keep-out.
+
+proc config_value {name} {
+  set value ""
+  if {[info exists ::env(FLOW_CONFIG)] && [file readable $::env(FLOW_CONFIG)]} {
+    set handle [open $::env(FLOW_CONFIG)]
+    foreach line [split [read $handle] "\n"] {
+      regexp "^\\s*export\\s+$name\\s*\[?:\]?=\\s*(\\S+)" $line -> value
+    }
+    close $handle
+  }
+  return $value
+}
+
+proc counted {items} {
+  if {[llength $items] == 0} {
+    return 0
+  }
+  return "[llength $items] ([join [lrange [lsort -unique $items] 0 3] {, }])"
+}
+
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $ax1 > $bx0 && $ay0 < $by1 && $ay1 > $by0}]
+}
+
+# Metal layers that a via or a wire shape occupies
+proc shape_layers {shape} {
+  if {[$shape isVia]} {
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [$shape getVia]
+    }
+    return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+  }
+  return [list [[$shape getTechLayer] getName]]
+}
+
+if {$level eq "csu_top"} {
+  set hole_layers {M1 M2 M3 M4 M5 M6 M7}
+  set corridor_signals 16
+  set corridor_need [expr {2 * ($corridor_signals + 2) + 1}]
+  set hole [list [expr {round(($keepout_x - 12.5) * $dbu)}] [expr {round(($keepout_y - 12.5) * $dbu)}] \
+                 [expr {round(($keepout_x + 12.5) * $dbu)}] [expr {round(($keepout_y + 12.5) * $dbu)}]]
+  set corridor_layer  [config_value CORRIDOR_LAYER]
+  set corridor_tracks [config_value CORRIDOR_TRACKS]
+  set corridor_y      [config_value CORRIDOR_Y]
+  set corridor ""
+  set tech_layer [expr {$corridor_layer eq "" ? "NULL" : [[ord::get_db_tech] findLayer $corridor_layer]}]
+  if {$tech_layer ne "NULL" && [string is integer -strict $corridor_tracks] && [string is double -strict $corridor_y]} {
+    set half [expr {$corridor_tracks * [$tech_layer getPitch] / 2}]
+    set middle [expr {round($corridor_y * $dbu)}]
+    set corridor [list [lindex $hole 2] [expr {$middle - $half}] [$die xMax] [expr {$middle + $half}]]
+  }
+  set corridor_ok [expr {$corridor ne "" && $corridor_layer eq "M6" && $corridor_tracks >= $corridor_need &&
+                         [lindex $corridor 1] >= [lindex $hole 1] && [lindex $corridor 3] <= [lindex $hole 3]}]
+  result keepout_corridor $corridor_ok \
+    [format "%s tracks on %s about y = %s um (at least %d on M6, within the keep-out's y span)" \
+       [expr {$corridor_tracks eq "" ? "no" : $corridor_tracks}] [expr {$corridor_layer eq "" ? "no layer" : $corridor_layer}] \
+       [expr {$corridor_y eq "" ? "?" : $corridor_y}] $corridor_need]
+
+  # routing obstructions that hold the routers and the grid off
+  set obstructed {}
+  set corridor_obstructed 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set layer [[$box getTechLayer] getName]
+    if {[$box xMin] <= [lindex $hole 0] && [$box yMin] <= [lindex $hole 1] &&
+        [$box xMax] >= [lindex $hole 2] && [$box yMax] >= [lindex $hole 3]} {
+      lappend obstructed $layer
+    }
+    if {$corridor ne "" && $layer eq $corridor_layer && [$box xMin] <= [lindex $corridor 0] &&
+        [$box yMin] <= [lindex $corridor 1] && [$box xMax] >= [lindex $corridor 2] && [$box yMax] >= [lindex $corridor 3]} {
+      set corridor_obstructed 1
+    }
+  }
+  set unobstructed {}
+  foreach layer $hole_layers {
+    if {$layer ni $obstructed} {
+      lappend unobstructed $layer
+    }
+  }
+
+  # every wire and via of the layout, signal and special
+  set in_hole {}
+  set in_corridor {}
+  set signal_shapes 0
+  foreach net [$block getNets] {
+    set shapes {}
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [$sbox getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getTechVia]
+          }
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$sbox getTechLayer] getName]]
+        }
+        lappend shapes [list $layers [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]]
+      }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set paths [odb::new_dbWirePathItr]
+      set path  [odb::new_dbWirePath]
+      set piece [odb::new_dbWirePathShape]
+      odb::dbWirePathItr_begin $paths $wire
+      while {[odb::dbWirePathItr_getNextPath $paths $path]} {
+        while {[odb::dbWirePathItr_getNextShape $paths $piece]} {
+          set shape [odb::dbWirePathShape_shape_get $piece]
+          set box [$shape getBox]
+          lappend shapes [list [shape_layers $shape] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+          incr signal_shapes
+        }
+      }
+      odb::delete_dbWirePathItr $paths
+      odb::delete_dbWirePath $path
+      odb::delete_dbWirePathShape $piece
+    }
+    foreach item $shapes {
+      lassign $item layers rect
+      foreach layer $layers {
+        if {$layer in $hole_layers && [overlaps $rect $hole]} {
+          lappend in_hole "[$net getName]:$layer"
+        }
+        if {$corridor ne "" && $layer eq $corridor_layer && [overlaps $rect $corridor]} {
+          lappend in_corridor "[$net getName]:$layer"
+        }
+      }
+    }
+  }
+  result keepout_wires [expr {$corridor_ok && [llength $unobstructed] == 0 && $corridor_obstructed &&
+                              [llength $in_hole] == 0 && [llength $in_corridor] == 0}] \
+    [format "shapes in the keep-out on M1-M7: %s; in the corridor on M6: %s; unobstructed: %s (%d signal shapes read)" \
+       [counted $in_hole] [counted $in_corridor] \
+       [expr {[llength $unobstructed] || !$corridor_obstructed ? [concat $unobstructed [expr {$corridor_obstructed ? "" : "corridor"}]] : "none"}] \
+       $signal_shapes]
+
+  # the top's LEF: no obstruction over the keep-out up to M8 or over the
+  # corridor on its layer, the rest of the die blocked on M1 to M9, and M8
+  # pin shapes of both rails inside the keep-out
+  set lef_faults {}
+  set obs {}
+  set pins {}
+  set pin_counts {}
+  set abstract [expr {[info exists ::env(ABSTRACT)] ? $::env(ABSTRACT) : ""}]
+  if {$abstract eq "" || ![file readable $abstract]} {
+    lappend lef_faults "no LEF ([expr {$abstract eq {} ? {ABSTRACT unset} : $abstract}])"
+  } else {
+    set handle [open $abstract]
+    set section ""
+    set layer ""
+    foreach line [split [read $handle] "\n"] {
+      if {[regexp {^\s*MACRO\s+(\S+)} $line -> name] && $name ne "csu_top"} {
+        set section skip
+      } elseif {[regexp {^\s*OBS\s*$} $line]} {
+        set section obs
+      } elseif {[regexp {^\s*PIN\s+(VDD|VSS)\s*$} $line -> pin]} {
+        set section $pin
+      } elseif {[regexp {^\s*END\s+(VDD|VSS)\s*$} $line] || ($section eq "obs" && [regexp {^\s*END\s*$} $line])} {
+        set section ""
+      } elseif {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      } elseif {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+        set rect [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+        if {$section eq "obs"} {
+          dict lappend obs $layer $rect
+        } elseif {$section in {VDD VSS}} {
+          dict lappend pins "$section $layer" $rect
+        }
+      }
+    }
+    close $handle
+    set die_rect [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    set hole_area [expr {double([lindex $hole 2] - [lindex $hole 0]) * ([lindex $hole 3] - [lindex $hole 1])}]
+    foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+      set rects [expr {[dict exists $obs $layer] ? [dict get $obs $layer] : {}}]
+      set open_area 0.0
+      set covered 0.0
+      foreach rect $rects {
+        lassign $rect x0 y0 x1 y1
+        set x0 [expr {max($x0, [$die xMin])}]
+        set y0 [expr {max($y0, [$die yMin])}]
+        set x1 [expr {min($x1, [$die xMax])}]
+        set y1 [expr {min($y1, [$die yMax])}]
+        if {$x1 > $x0 && $y1 > $y0} {
+          set covered [expr {$covered + double($x1 - $x0) * ($y1 - $y0)}]
+        }
+        if {$layer ne "M9" && [overlaps $rect $hole]} {
+          lappend lef_faults "$layer blocked in the keep-out"
+        }
+        if {$corridor ne "" && $layer eq $corridor_layer && [overlaps $rect $corridor]} {
+          lappend lef_faults "$layer blocked in the corridor"
+        }
+      }
+      if {$layer ne "M9"} {
+        set open_area $hole_area
+      }
+      if {$corridor ne "" && $layer eq $corridor_layer} {
+        set open_area [expr {$open_area + double([lindex $corridor 2] - [lindex $corridor 0]) * ([lindex $corridor 3] - [lindex $corridor 1])}]
+      }
+      set die_area [expr {double([$die dx]) * [$die dy]}]
+      if {abs($covered - ($die_area - $open_area)) > 1.0 * $dbu * $dbu} {
+        lappend lef_faults [format "%s blocks %.1f um2, not the die less the openings (%.1f um2)" $layer \
+          [expr {$covered / $dbu / $dbu}] [expr {($die_area - $open_area) / $dbu / $dbu}]]
+      }
+    }
+    foreach rail {VDD VSS} {
+      set inside 0
+      if {[dict exists $pins "$rail M8"]} {
+        foreach rect [dict get $pins "$rail M8"] {
+          lassign $rect x0 y0 x1 y1
+          if {$x0 >= [lindex $hole 0] && $y0 >= [lindex $hole 1] && $x1 <= [lindex $hole 2] && $y1 <= [lindex $hole 3]} {
+            incr inside
+          }
+        }
+      }
+      if {$inside == 0} {
+        lappend lef_faults "no $rail pin on M8 over the keep-out"
+      }
+      lappend pin_counts "$rail $inside"
+    }
+  }
+  result keepout_lef [expr {[llength $lef_faults] == 0}] \
+    [format "%s: M8 pins over the keep-out %s; faults %s" [file tail $abstract] \
+       [expr {[llength $pin_counts] ? [join $pin_counts {, }] : "none"}] [counted $lef_faults]]
 }
 
 # -----------------------------------------------------------------------------

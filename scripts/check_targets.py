@@ -23,8 +23,13 @@ IR_DROP_TOTAL_MAX  = 3.0
 # Floorplan items that check_floorplan.tcl must report at each level
 FLOORPLAN_ITEMS = {
     "csu_slice": ("outline_aspect", "utilization", "pin_sides", "pin_layers", "pin_order", "routing_layer"),
-    "csu_top":   ("slice_channels", "port_strip", "monitor_keepout", "pin_sides", "pin_layers", "routing_layer"),
+    "csu_top":   ("slice_channels", "port_strip", "monitor_keepout", "keepout_corridor", "keepout_wires",
+                  "keepout_lef", "pin_sides", "pin_layers", "routing_layer"),
 }
+
+# The top's LEF, written beside its final layout, is held to the monitor
+# keep-out and corridor
+TOP_ABSTRACT = "build/layout/csu_top/csu_top.lef"
 
 failures = 0
 
@@ -143,12 +148,14 @@ def check_ir(signoff_dir):
 # Floorplan, through check_floorplan.tcl
 # =============================================================================
 
-def check_floorplan(level, openroad, script, layout, lefs, config):
+def check_floorplan(level, openroad, script, layout, lefs, config, abstract):
     if not layout or not os.path.isfile(layout):
         for item in FLOORPLAN_ITEMS[level]:
             result(False, f"{level}/{item}", f"layout {layout or '(none)'} is missing")
         return
     environment = dict(os.environ, LEVEL=level, CHAINS="1", ROUTED="1", DEF=layout, LEFS=lefs, FLOW_CONFIG=config)
+    if abstract:
+        environment["ABSTRACT"] = abstract
     try:
         run = subprocess.run([openroad, "-no_init", "-exit", script], env=environment,
                              capture_output=True, text=True, timeout=1800)
@@ -204,6 +211,7 @@ def main():
         parser.add_argument(f"--{level}-layout")
         parser.add_argument(f"--{level}-lefs", default="")
         parser.add_argument(f"--{level}-config")
+    parser.add_argument("--csu_top-abstract", default=TOP_ABSTRACT)
     parser.add_argument("--eco-report")
     options = vars(parser.parse_args())
 
@@ -215,7 +223,8 @@ def main():
     print("== floorplan")
     for level in LEVELS:
         check_floorplan(level, options["openroad"], options["floorplan_script"], options[f"{level}_layout"],
-                        options[f"{level}_lefs"], options[f"{level}_config"] or "")
+                        options[f"{level}_lefs"], options[f"{level}_config"] or "",
+                        options["csu_top_abstract"] if level == "csu_top" else "")
     print("== cells and Vt")
     check_netlists({level: {"synth": options[f"{level}_synth"], "final": options[f"{level}_final"]}
                     for level in LEVELS}, limits)

@@ -128,6 +128,161 @@ proc check_keepout {} {
     utl::error FLW 244 "[llength $inside] instances lie in the keep-out: [lrange $inside 0 9]"
   }
   utl::info FLW 245 "keep-out is blocked and empty"
+
+  check_keepout_wires [list $x0 $y0 $x1 $y1]
+}
+
+# The keep-out has a routing obstruction on each of its layers and the
+# corridor one on its layer, and no special wire of the top lies in either.
+# A via counts on both of its metal layers. Every strap cut at them must
+# still meet a via of its net on its own layer, and its end toward them
+# must lie on that via. Rails end with their rows, at the end caps.
+proc check_keepout_wires {hole} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set die   [$block getDieArea]
+  lassign $hole x0 y0 x1 y1
+  set hole_layers $::env(KEEPOUT_LAYERS)
+  set corridor_layer $::env(CORRIDOR_LAYER)
+
+  set covered {}
+  set corridor ""
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [[$box getTechLayer] getName]
+    if {[$box xMin] <= $x0 && [$box yMin] <= $y0 && [$box xMax] >= $x1 && [$box yMax] >= $y1} {
+      lappend covered $layer
+    }
+    if {$layer eq $corridor_layer && [$box xMin] == $x1 && [$box xMax] == [$die xMax] &&
+        [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      set corridor [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set open {}
+  foreach layer $hole_layers {
+    if {$layer ni $covered} {
+      lappend open $layer
+    }
+  }
+  if {[llength $open] > 0 || $corridor eq ""} {
+    utl::error FLW 212 "keep-out unobstructed on [list $open], corridor [expr {$corridor eq {} ? {missing} : {present}}]"
+  }
+  set track_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $corridor_layer]]
+  set pitch [expr {[lindex [$track_grid getGridY] 1] - [lindex [$track_grid getGridY] 0]}]
+  set tracks [expr {([lindex $corridor 3] - [lindex $corridor 1]) / double($pitch)}]
+  if {$tracks != $::env(CORRIDOR_TRACKS)} {
+    utl::error FLW 213 "corridor holds $tracks tracks, not $::env(CORRIDOR_TRACKS)"
+  }
+
+  lassign $corridor cx0 cy0 cx1 cy1
+  set faults {}
+  set straps {}
+  set vias {}
+  set clearance {}
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia]} {
+          set via [expr {[$wire getBlockVia] ne "NULL" ? [$wire getBlockVia] : [$wire getTechVia]}]
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$wire getTechLayer] getName]]
+        }
+        set box [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+        lassign $box wx0 wy0 wx1 wy1
+        foreach layer $layers {
+          if {$layer in $hole_layers} {
+            if {$wx0 < $x1 && $wx1 > $x0 && $wy0 < $y1 && $wy1 > $y0} {
+              lappend faults "[$net getName] $layer in the keep-out"
+            } else {
+              set gap [expr {max($x0 - $wx1, $wx0 - $x1, $y0 - $wy1, $wy0 - $y1)}]
+              if {![dict exists $clearance $layer] || $gap < [dict get $clearance $layer]} {
+                dict set clearance $layer $gap
+              }
+            }
+          }
+          if {$layer eq $corridor_layer && $wx0 < $cx1 && $wx1 > $cx0 && $wy0 < $cy1 && $wy1 > $cy0} {
+            lappend faults "[$net getName] $layer in the corridor"
+          }
+          if {[$wire isVia]} {
+            dict lappend vias "[$net getName] $layer" $box
+          }
+        }
+        if {![$wire isVia] && [$wire getWireShapeType] eq "STRIPE" && [lindex $layers 0] in $hole_layers} {
+          lappend straps [list [$net getName] [lindex $layers 0] $box]
+        }
+      }
+    }
+  }
+
+  # A strap end faces an opening when it stops within 10 um of it, the
+  # pitch of one net's M8 straps, since pdngen trims a cut strap back to its
+  # last via.
+  set reach [expr {10 * $dbu}]
+  set openings [list $hole $corridor]
+  set cut 0
+  foreach strap $straps {
+    lassign $strap net_name layer box
+    lassign $box wx0 wy0 wx1 wy1
+    set across [expr {$wx1 - $wx0 > $wy1 - $wy0}]
+    set ends {}
+    foreach opening $openings {
+      lassign $opening ox0 oy0 ox1 oy1
+      if {$across && $wy0 < $oy1 && $wy1 > $oy0} {
+        if {$wx1 <= $ox0 && $ox0 - $wx1 <= $reach} { lappend ends east }
+        if {$wx0 >= $ox1 && $wx0 - $ox1 <= $reach} { lappend ends west }
+      }
+      if {!$across && $wx0 < $ox1 && $wx1 > $ox0} {
+        if {$wy1 <= $oy0 && $oy0 - $wy1 <= $reach} { lappend ends north }
+        if {$wy0 >= $oy1 && $wy0 - $oy1 <= $reach} { lappend ends south }
+      }
+    }
+    if {[llength $ends] == 0} {
+      continue
+    }
+    incr cut
+    set landing {}
+    if {[dict exists $vias "$net_name $layer"]} {
+      foreach via [dict get $vias "$net_name $layer"] {
+        lassign $via vx0 vy0 vx1 vy1
+        if {$vx0 < $wx1 && $vx1 > $wx0 && $vy0 < $wy1 && $vy1 > $wy0} {
+          lappend landing $via
+        }
+      }
+    }
+    if {[llength $landing] == 0} {
+      lappend faults [format "%s %s strap at (%.3f %.3f) meets no via" $net_name $layer \
+        [expr {$wx0 / double($dbu)}] [expr {$wy0 / double($dbu)}]]
+      continue
+    }
+    foreach end $ends {
+      set on_via 0
+      foreach via $landing {
+        lassign $via vx0 vy0 vx1 vy1
+        switch -- $end {
+          east  { set on_via [expr {$on_via || $vx1 >= $wx1}] }
+          west  { set on_via [expr {$on_via || $vx0 <= $wx0}] }
+          north { set on_via [expr {$on_via || $vy1 >= $wy1}] }
+          south { set on_via [expr {$on_via || $vy0 <= $wy0}] }
+        }
+      }
+      if {!$on_via} {
+        lappend faults [format "%s %s strap at (%.3f %.3f) ends %s of its last via" $net_name $layer \
+          [expr {$wx0 / double($dbu)}] [expr {$wy0 / double($dbu)}] $end]
+      }
+    }
+  }
+  if {[llength $faults] > 0} {
+    utl::error FLW 214 "[llength $faults] keep-out wire faults: [lrange [lsort -unique $faults] 0 9]"
+  }
+  set clear {}
+  foreach layer $hole_layers {
+    if {[dict exists $clearance $layer]} {
+      lappend clear [format "%s %.3f" $layer [expr {[dict get $clearance $layer] / double($dbu)}]]
+    }
+  }
+  utl::info FLW 215 "no special wire in the keep-out or corridor, $cut straps end at them on a via"
+  utl::info FLW 216 "special wires clear of the keep-out by (um): [join $clear {, }]"
 }
 
 # =============================================================================

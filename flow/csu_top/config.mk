@@ -81,10 +81,20 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # The monitor keep-out (side in um) lies on the horizontal centreline, a
-# third of the width in from the east edge.
-export KEEPOUT_SIDE = 25
-export KEEPOUT_X   := $(shell awk 'BEGIN {printf "%.3f", $(DIE_WIDTH) * 2 / 3}')
-export KEEPOUT_Y   := $(shell awk 'BEGIN {printf "%.3f", $(DIE_HEIGHT) / 2}')
+# third of the width in from the east edge. The top keeps its cells out of
+# it and its wires off the layers below.
+export KEEPOUT_SIDE   = 25
+export KEEPOUT_X     := $(shell awk 'BEGIN {printf "%.3f", $(DIE_WIDTH) * 2 / 3}')
+export KEEPOUT_Y     := $(shell awk 'BEGIN {printf "%.3f", $(DIE_HEIGHT) / 2}')
+export KEEPOUT_LAYERS = M1 M2 M3 M4 M5 M6 M7
+
+# The monitor's signals leave along the band to the east die edge on a
+# corridor of whole M6 tracks, centred on a track between two M6 strap
+# pairs so that no strap crosses it. Its size is derived in the
+# specification's section on the top's floorplan.
+export CORRIDOR_LAYER  = M6
+export CORRIDOR_TRACKS = 37
+export CORRIDOR_Y      = 176.208
 
 export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/floorplan.tcl
 export MACRO_PLACE_HALO    = 2 2

@@ -145,8 +145,39 @@ foreach inst $banks place $bank_place {
 # Keep-out and channels
 # =============================================================================
 
-# The monitor keep-out bars cells only, and routing may cross it.
+# Monitor keep-out and corridor
 create_blockage -region [list $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
+
+# The routing obstructions are made before the grid, so that pdngen cuts
+# its straps around them as the routers keep their wires out. M8 and M9
+# stay whole over the keep-out, where the chip feeds the monitor from M8.
+set tech [[ord::get_db] getTech]
+set hole [list [expr {round($keepout_x0 * $dbu)}] [expr {round($keepout_y0 * $dbu)}] \
+               [expr {round($keepout_x1 * $dbu)}] [expr {round($keepout_y1 * $dbu)}]]
+foreach layer_name $::env(KEEPOUT_LAYERS) {
+  odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}$hole
+}
+
+# The corridor is an odd number of tracks about a track, so that its edges
+# lie halfway between tracks.
+set corridor_layer [$tech findLayer $::env(CORRIDOR_LAYER)]
+set corridor_grid  [$block findTrackGrid $corridor_layer]
+set track_y0       [lindex [$corridor_grid getGridY] 0]
+set track_pitch    [expr {[lindex [$corridor_grid getGridY] 1] - $track_y0}]
+set corridor_mid   [expr {round($::env(CORRIDOR_Y) * $dbu)}]
+if {($corridor_mid - $track_y0) % $track_pitch != 0 || $::env(CORRIDOR_TRACKS) % 2 != 1} {
+  utl::error FLW 207 "corridor of $::env(CORRIDOR_TRACKS) tracks about $::env(CORRIDOR_Y) um is not centred on a $::env(CORRIDOR_LAYER) track"
+}
+set corridor_half [expr {$::env(CORRIDOR_TRACKS) * $track_pitch / 2}]
+set corridor [list [lindex $hole 2] [expr {$corridor_mid - $corridor_half}] \
+                   [$die xMax] [expr {$corridor_mid + $corridor_half}]]
+if {[lindex $corridor 1] < [lindex $hole 1] || [lindex $corridor 3] > [lindex $hole 3]} {
+  utl::error FLW 208 "corridor leaves the keep-out's east edge outside its span"
+}
+odb::dbObstruction_create $block $corridor_layer {*}$corridor
+utl::info FLW 209 [format "keep-out obstructed on %s, corridor on %s at y %.3f to %.3f" \
+  [join $::env(KEEPOUT_LAYERS) {, }] $::env(CORRIDOR_LAYER) \
+  [expr {[lindex $corridor 1] / double($dbu)}] [expr {[lindex $corridor 3] / double($dbu)}]]
 
 # The channels between the slices of a row keep their rows, so that the
 # rows span the die and the core is the whole die. Their short rows would

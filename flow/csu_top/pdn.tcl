@@ -32,6 +32,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # 2.7 um. M9's pattern puts a ground strap under every ground bump column
 # and a supply strap under every supply column. The derivation is in the
 # specification's section on the power grid.
+#
+# The monitor keep-out's routing obstructions (floorplan.tcl) stop the
+# straps and rails of M1 to M7 there, and pdngen trims each cut strap back
+# to its last via. M8 and M9 pass over the keep-out whole, and the chip
+# feeds the monitor from the M8 straps. The corridor lies between two M6
+# strap pairs, so it cuts none.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins

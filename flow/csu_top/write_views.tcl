@@ -39,5 +39,6 @@ foreach clock {clk reg_clk} {
 file mkdir $::env(VIEW_DIR)
 write_timing_model -library_name csu_top_$corner $::env(VIEW_DIR)/csu_top_$tag.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/csu_top.lef
+  set lef_file $::env(VIEW_DIR)/csu_top.lef
+  source [file join [file dirname [info script]] keepout_lef.tcl]
 }
