@@ -13,7 +13,10 @@ requirements. Rows R15 to R19 are cases that the cycle-level rules settle, and
 each points to the CSU Interface Specification for the outcome. Rows R20 to
 R28 came from a review of the port strips, the grid and the slice's new
 outline (CSU Specification, sections 6 to 9), worked on the layout of run
-csu_top_route_08 and on run csu_top_route_07 before it. The CSU
+csu_top_route_08 and on run csu_top_route_07 before it. Rows R29 to R37
+came from a review of release 1.1's changes to the plan (the monitor's hole
+and corridor, the slice's output buffers and the budgets that count the
+port strip), worked on the written sections before they were laid out. The CSU
 Specification and the CSU Interface Specification carry every fix. The last
 column names the testbench run or layout run that covers each row. The
 testbench's runs are described in the CSU Specification, section 12, and each
@@ -330,3 +333,83 @@ The findings and their fixes are listed below.
      - Corrected in the CSU Specification (sections 6, 7 and 9.3), this
        table and the flow's comments.
      - This revision of the documents.
+   * - R29
+     - The call inputs' budget of 535 ps still fell short of what the top
+       charges. On ``call_data_q0[60]`` into the free count the slice's own
+       timing read +53.4 ps and the flat check -2.6 ps at the old 515 ps
+       (run csu_slice_reserve_15), 96 ps above the top's budget in all. The
+       allowance left out the 5% derate on the top's reference register
+       (21.4 ps at SS) and on the top's share of the slice's tree (9.9 ps),
+       and the outputs' 15 ps did not even cover the 5.5 + 9.9 ps it named.
+     - high
+     - The allowance is derived from both clock paths: 26 ps on inputs and
+       37 ps on outputs (CSU Specification, section 9.3). Inputs take the
+       top's budget + 68 ps, outputs + 87 ps.
+     - The slice's timing against the flat check per channel (CSU
+       Specification, section 12.2).
+   * - R30
+     - With the inputs' minimum at 0 ps, an input at FF reaches the slice
+       pin up to 23.6 ps before the slice expects it (strip 10.1 ps, slices
+       13.9 ps late, 13.1 + 6.7 ps of derate). Only the top could repair it,
+       on the strip's net, where a BUFx2 hold cell costs 30 ps at SS on
+       every path from that input and breaks the 45 ps strip budget.
+     - medium
+     - The scheduler inputs' minimum is -24 ps at the slice, which repairs
+       hold on the branch to each register. R20's reason for not doing so
+       no longer applies, since the slice is closed again.
+     - Hold at FF in the top's sign-off and in the flat check; hold cells
+       on the strip nets counted in the top's layout run.
+   * - R31
+     - The integration notes still gave the top's budgets plus 40 ps, the
+       specification still said that the LEF blocks the keep-out, and no
+       run covered the changed slice or the hole.
+     - medium
+     - The documents are brought in line, and every figure names the run
+       that made it.
+     - This revision of the documents and the run records of release 1.1.
+   * - R32
+     - The west rows end 0.018 um from the hole, and their M1 and M2 rails
+       are 0.018 um wide, below M1's end-of-line width. A minimum-width
+       monitor shape on the hole's edge beside a rail end breaks the
+       0.031 um end-of-line keep-out (M1) and end-to-end spacing (M2).
+     - medium
+     - The west rows end one site earlier, 0.072 um from the hole.
+     - The top's floorplan of release 1.1 and the floorplan and scan
+       target check.
+   * - R33
+     - The drop at the hole was neither written nor analysed, and the
+       monitor's current is not in sign-off's analysis.
+     - low
+     - The drop near the hole is analysed with the project's drop script,
+       with and without a 2 mW monitor load on the M8 straps over the hole
+       (CSU Specification, section 7.2).
+     - The drop analysis of the top of release 1.1.
+   * - R34
+     - Only two M8 straps of each rail lie wholly inside the hole; the third
+       of each is a sliver (1.11 um and 0.89 um), and M8's minimum-cut rule
+       asks two V7 cuts on any strap.
+     - low
+     - The integration notes give the straps' extents and the rule.
+     - This revision of the documents.
+   * - R35
+     - An output strip of 45 ps is below its buffer's own delay: a BUFx4
+       into the 10 fF port load takes 46.6 ps at SS with the derate,
+       before any wire.
+     - low
+     - The output strip is budgeted at 50 ps, and measured after routing.
+     - The strip delays of the top's layout run of release 1.1.
+   * - R36
+     - ``call_ready``'s registered part (from ``ready_q`` and ``refuse_q``)
+       takes the decode's output budget, 63 ps looser than its own.
+     - low
+     - None. That part keeps over 600 ps of slack, and the flat check
+       times it across both levels at the top's budgets.
+     - The flat check.
+   * - R37
+     - The slices' clock offsets (+5.5 ps at SS, +13.9 ps at FF) were
+       credited to run csu_top_route_08 in some places and to run
+       csu_top_route_10 in others.
+     - low
+     - The offset is measured again on the routed top of release 1.1 and
+       cited from that run.
+     - The top's layout run of release 1.1.

@@ -134,9 +134,22 @@ strip is 2.52 um high, five rows of which four hold buffers, and holds one
 buffer for every scheduler port between the die edge and the slice row
 (CSU Specification, section 7.2).
 
-A 25 x 25 um keep-out with no cells is centred on the top's horizontal
-centreline, a third of the width in from the east edge, at the place that the
-CSU Specification, section 6.2, derives.
+A 25 x 25 um hole for the core's process and thermal monitor is centred on
+the top's horizontal centreline, a third of the width in from the east edge,
+at the place that the CSU Specification, section 6.2, derives. The monitor's
+signals leave by a corridor on M6 to the east die edge. The top has no cell
+in the hole and no wire of its own in either opening on the layers below.
+
+==========  ====================  =====================  ==================
+Opening     x (um)                y (um)                 Layers left free
+==========  ====================  =====================  ==================
+Hole        254.844 to 279.844    164.89 to 189.89       M1 to M7
+Corridor    279.844 to 401.016    175.024 to 177.392     M6
+==========  ====================  =====================  ==================
+
+The corridor is 37 M6 tracks wide, centred on the track at y = 176.208 um.
+It holds 16 signals and a ground shield on each side at twice the minimum
+M6 pitch (CSU Specification, section 7.2).
 
 3.2 Pins of the top
 ~~~~~~~~~~~~~~~~~~~
@@ -173,8 +186,43 @@ the vertical axis, so that every slice's scheduler edge faces the die edge.
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slice routes signals on M2 to M6. The top routes signals up to M7, and M8
-and M9 carry its power grid only. The top's LEF blocks M1 to M9 over the whole
-die, the keep-out included, so the chip routes no signal over the block.
+and M9 carry its power grid only. The top's LEF blocks every layer over the
+die except at the two openings of section 3.1. The hole is open on every
+layer up to M8, and the corridor on M6. M9 stays blocked over the hole,
+where the top's M9 straps and their vias to M8 pass. The chip routes no
+other signal over the block.
+
+The top's M8 straps cross the hole whole, and their parts inside it are
+pin shapes of ``VDD`` and ``VSS`` in the LEF, from which the chip drops V7
+vias onto the monitor's supply pins. The pin shapes are given below.
+
+=====  ==================  ==============================================
+Pin    x (um)              y (um)
+=====  ==================  ==============================================
+VDD    254.844 to 279.844  169 to 171, 179 to 181, 189 to 189.89
+VSS    254.844 to 279.844  164.89 to 166, 174 to 176, 184 to 186
+=====  ==================  ==============================================
+
+The top's own shapes stay clear of the hole's edge by the amounts that the
+CSU Specification, section 7.2, lists by layer, 0.023 um at the least. The
+LEF's obstructions and M8 pin shapes are rewritten from the layout's routing
+obstructions after the abstract is written (``flow/csu_top/keepout_lef.tcl``),
+and the LEF's comment says so.
+
+The hole and corridor rest on assumptions that chip integration is to
+confirm:
+
+* The monitor is a hard macro of at most 25 x 25 um that uses M1 to M7
+  inside its outline and keeps its shapes far enough inside it to meet the
+  spacing rules against the top's clearances.
+* Its 16 signal pins are on M6 on its east edge, within the corridor's span
+  (y 175.024 to 177.392 um), and the chip routes them on M6 at 0.128 um
+  pitch with a ground shield on each side.
+* Its supply pins are on M7, under the top's M8 straps, and it draws about
+  2 mW. The drop at the hole is given in the CSU Specification, section 7.2.
+* The LEF's outline is the die's full rectangle, because the kit's
+  technology LEF defines no overlap layer, so the chip's placer must allow
+  the monitor to stand inside the top's outline.
 
 The SRAM macros are the platform's abstract SRAMs (CSU Specification, section
 5). Their cells in both GDS files are empty, so the merged layout is not
@@ -288,26 +336,31 @@ bounded to 1.25 ns, and hold is not checked on them.
 5.2 Slice
 ~~~~~~~~~
 
-The slice's budgets apply where the chip times through the slices. Its
-scheduler budgets are the top's plus 40 ps, which covers the arrival mismatch
-that the top's tree leaves at the slice, except ``call_ready``, which keeps the
-top's 475 ps. The port strip's wires and buffer are paid from those 40 ps
-(CSU Specification, section 9.3). The slice's ports toward the top have
-750 ps outside.
+The slice's budgets apply where the chip times through the slices. A
+scheduler channel takes the top's budget, the port strip's delay at SS (42
+ps in, 50 ps out) and a clock allowance for the reference register's derate
+and the slices' clock arrival (26 ps in, 37 ps out), as the CSU
+Specification, section 9.3, derives. ``call_ready``'s decode is
+combinational from its inputs, so its output gives the inputs' allowance
+back. The scheduler inputs' minimum is -24 ps, and every other minimum is
+0. The slice's ports toward the top have 750 ps outside.
 
-==========================================  ==========  ===========
-Ports                                       ``func``    ``shift``
-==========================================  ==========  ===========
-``call_valid``, ``call_data``               515 ps      4.0 ns
-``call_ready``                              475 ps      4.0 ns
-``ret_*``                                   480 ps      4.0 ns
-``issue_*``                                 540 ps      4.0 ns
-``frame_*``                                 600 ps      4.0 ns
-``rec_*``, ``csr_*``                        750 ps      4.0 ns
-``rst_n``                                   750 ps      held high
-``scan_in``, ``scan_out``                   625 ps      4.0 ns
-``scan_en``                                 held at 0   held at 1
-==========================================  ==========  ===========
+==========================================  ===============  ===========
+Ports                                       ``func``         ``shift``
+==========================================  ===============  ===========
+``call_valid``, ``call_data``               543 ps, -24 ps   4.0 ns
+``call_ready``                              499 ps           4.0 ns
+``ret_valid``, ``ret_warp``, ``ret_mask``   508 ps, -24 ps   4.0 ns
+``ret_ready``                               527 ps           4.0 ns
+``issue_ready``                             568 ps, -24 ps   4.0 ns
+other ``issue_*``                           587 ps           4.0 ns
+``frame_ready``                             628 ps, -24 ps   4.0 ns
+other ``frame_*``                           647 ps           4.0 ns
+``rec_*``, ``csr_*``                        750 ps           4.0 ns
+``rst_n``                                   750 ps           held high
+``scan_in``, ``scan_out``                   625 ps           4.0 ns
+``scan_en``                                 held at 0        held at 1
+==========================================  ===============  ===========
 
 --------
 6. Power

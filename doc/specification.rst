@@ -339,7 +339,10 @@ because the record banks stand upright and are 84.00 um tall, which leaves
 25 x 25 um keep-out is centred on the horizontal centreline (354.78 / 2 =
 177.39) a third of the width in from the east edge (401.016 - 133.672 =
 267.344), at (267.344, 177.39). It covers x 254.844 to 279.844 and y 164.89
-to 189.89, inside the band (y 132.39 to 222.39).
+to 189.89, inside the band (y 132.39 to 222.39). It is a hole for the core's
+process and thermal monitor, which the chip places there. The top has no
+cell in it and no wire of its own on M1 to M7, and an M6 corridor leads
+from its east edge to the die's east edge (section 7.2).
 
 6.3 Sizing
 ~~~~~~~~~~
@@ -399,6 +402,15 @@ on average. Each group is packed into its own span, so the pins stand 0.096
 um (frame) to 0.333 um (return) apart. The
 record, register bus, clock, reset and scan ports lie on the south edge, 227
 pins.
+
+Every scheduler output has its port buffer in the four rows under its pin,
+taken in turn in pin order, so that the slice drives the top's strip through
+a short wire. The buffer is an LVT BUFx4, which drives the pin and the
+strip's buffer with about 20 ps of slew at SS, and an SLVT BUFx6f on
+``call_ready``. The placer had left these buffers beside their drivers, up
+to 143 um from the pin, and the outputs then reached the strip with slews of
+up to 290 ps. The call inputs' port buffers that drive more than 4 fF are
+BUFx4f, because the header's decode hangs on them.
 
 Two frame banks stand stacked in each south corner, flush with the core edges,
 with their pins facing the centre. Each stack is 33.25 um wide, so 125.47 um of
@@ -460,6 +472,103 @@ and hold repair put 483 of its 731 strip cells into the die-edge row, which
 the sizing above keeps free for the ports' wires. Routing still closed
 without a violation. A strip sized from its densest span, or pins spread
 within their spans, would leave room for more hold cells.
+
+The keep-out of section 6.2 is a hole for the monitor. Its size and the
+corridor's rest on the assumptions below, which chip integration is to
+confirm.
+
+=========================  ==================================================
+Item                       Assumption
+=========================  ==================================================
+Monitor                    a hard macro of at most 25 x 25 um, using M1 to M7
+                           inside its outline
+Signal pins                16, on M6 on the monitor's east edge, within the
+                           corridor's span
+Signal wires               routed by the chip on M6 at twice the minimum pitch
+                           (0.128 um), with a ground shield on each side of
+                           the group
+Supply pins                on M7, reached by the chip with V7 vias from the
+                           top's M8 straps over the hole
+=========================  ==================================================
+
+The slices fill the north and south rows, so the monitor's signals leave
+along the band to the east die edge, 121.172 um from the hole's east edge
+(x = 279.844 um) to the die's (x = 401.016 um). On the way they cross the two
+east record banks, which block M1 to M4 only, so M6 is free over them. The
+corridor is counted in M6 tracks (0.064 um pitch). The 16 signals and two
+shields make 18 wires at two tracks each, and one free track at each edge
+keeps the outer wires a spacing clear of the top's obstruction, so the
+corridor is 2 x 18 + 1 = 37 tracks (2.368 um) wide. It is centred on the
+track at y = 176.208 um, halfway between the M6 strap pairs at y 173.553 to
+173.841 um (VDD) and 178.569 to 178.857 um (VSS), so it cuts no strap and
+stands 1.18 um clear of both. Only M6 is held free in the corridor, and the
+top routes across it on M5 and M7. The hole and the corridor are as follows.
+
+==========  =================================  =============================
+Opening     Box (um)                           Free of the top's wires on
+==========  =================================  =============================
+Hole        x 254.844 to 279.844,              M1 to M7 (M8 and M9 straps
+            y 164.89 to 189.89                 pass over it)
+Corridor    x 279.844 to 401.016,              M6
+            y 175.024 to 177.392
+==========  =================================  =============================
+
+Both are made as routing obstructions at the floorplan, before the grid, on
+M1 to M7 over the hole and on M6 over the corridor. The grid generator then
+leaves its straps out of them, and the routers, the timing repair on routed
+wires and any routing ECO keep their wires out. The generator trims each
+cut strap back to its last via: at the hole it cuts 8 M5, 10 M6 and 19 M7
+straps into 74 pieces, every one ending on a via, and the rows end at the
+hole with end caps. The layout's check after the grid and after placement
+fails on any special wire in either opening or on a cut strap that meets no
+via. The top's wires stay clear of the hole's edge by at least the amounts
+below (run csu_top_keepout_18), so that a minimum-width monitor shape on the
+edge meets each layer's spacing rules (0.018 um on M1 to M3 and 0.031 um end
+to end on M2, 0.024 um on M4 and M5, 0.032 um on M6 and M7). The rails of
+the rows east of the hole start 0.038 um from its edge, and those west of it
+end 0.072 um from it. The top's signal wires stay 0.069 um clear of the
+corridor on M6.
+
+=====  ============================  ============================
+Layer  Grid and rails (um)           Signal wires (um)
+=====  ============================  ============================
+M1     0.038                         0.139
+M2     0.038                         0.023
+M3     0.173                         0.023
+M4     0.167                         0.073
+M5     0.167                         0.073
+M6     0.122                         0.081
+M7     0.072                         0.081
+=====  ============================  ============================
+
+The monitor is supplied from the M8 straps that cross the hole, three of
+each rail, each 2 um wide and 25 um long inside it except where the hole's
+edge cuts one (VDD at y 169 to 171, 179 to 181 and 189 to 189.89 um, VSS at
+y 164.89 to 166, 174 to 176 and 184 to 186 um). They stay joined to M9 over
+the hole, and the top's LEF gives their parts inside the hole as VDD and VSS
+pin shapes.
+
+The drop near the hole was read with the grid analysis of run
+csu_top_grid_06 on the placed top of run csu_top_keepout_18, with 41.034 mW
+a slice and 5 mW a bank and no load on the top's own cells. The monitor was
+stood in for by a block whose supply pins are the M8 pin shapes above. The
+nearest cells are the end caps at the hole's edge. The figures are in mV
+below 0.7 V.
+
+==============  =======  ======================  ======================
+Grid            Monitor  End caps, VDD / VSS     M8 over the hole,
+                                                 VDD / VSS
+==============  =======  ======================  ======================
+Whole (before)  none     0.74 / 1.17             0.77 / 1.02
+Whole (before)  2 mW     1.12 / 1.34             1.80 / 1.73
+Cut             none     0.75 / 1.34             0.76 / 1.10
+Cut             2 mW     1.16 / 1.54             1.87 / 1.96
+==============  =======  ======================  ======================
+
+The cut adds at most 0.23 mV, and a 2 mW monitor about 1 mV at the hole,
+0.28% of the supply, against the top's share of 15.4 mV (section 8). The
+worst drop stays at the slices, 8.0 mV (1.14%) in every case. The routed
+top is to be read again in the same way.
 
 -------------------
 8. Power and layers
@@ -580,69 +689,78 @@ SRAM clock pins hang on the register tree.
 9.3 Port budgets
 ~~~~~~~~~~~~~~~~
 
-The customer gives the top's scheduler budgets. The slice's scheduler ports
-take the top's budget plus 40 ps, which covers the arrival mismatch and the
-variation that the top's tree leaves between the slice's registers and the
-top's mean. The slice's ports toward the top take 60% of the period outside,
-750 ps. Each of them runs from the pin to a flop or from a flop to the pin,
-except ``rec_req_ready``, which the grouper uses in the cycle in which it
-arrives to decide whether the group register can load. Its 462 ps inside the
-slice therefore include the grouper's load decision. The table below gives what each
-budget leaves inside the slice for a path from an input to a register, or from
-a register to an output, after the setup uncertainty.
+The customer gives the top's scheduler budgets. A scheduler path crosses
+the top's port strip (section 7.2) between the top's port and the slice pin,
+and it is timed from or to a reference register of the top, whose clock
+path takes the 5% derate over its whole length, while the slice's registers
+are clocked at the top's mean only as closely as the lead of section 9.2
+sets them. Each scheduler channel of the slice therefore takes the top's
+budget, the strip's delay at SS and a clock allowance, derived below.
 
-=============================  ========  ==========  =================
-Channel                        Top (ps)  Slice (ps)  Inside slice (ps)
-=============================  ========  ==========  =================
-call                           475       515         697
-return                         440       480         732
-issue                          500       540         672
-frame                          560       600         612
-record, register bus, reset    --        750         462
-=============================  ========  ==========  =================
+=============================  =======  =======  =========================================
+Part                           Inputs   Outputs  Basis
+=============================  =======  =======  =========================================
+Strip at SS                    42 ps    50 ps    inputs: slowest 40.3 ps in run
+                                                 csu_top_route_10; outputs: a BUFx4 into
+                                                 the 10 fF port load takes 46.6 ps with
+                                                 the derate, before its wires
+Slices' registers against the  -5.5 ps  +5.5 ps  5.5 ps late at SS after routing (run
+top's mean                                       csu_top_route_08)
+5% on the top's share of the   9.9 ps   9.9 ps   198.4 ps of the slice's clock path at SS
+slice's clock path                               lies in the top
+5% on the reference            21.4 ps  21.4 ps  427.8 ps at SS
+register's clock path
+Clock allowance                26 ps    37 ps    the three lines above, rounded up
+=============================  =======  =======  =========================================
+
+A scheduler input's minimum budget at the slice is -24 ps. At FF an input
+reaches the slice pin 10.1 ps or more after the top's mean (run
+csu_top_route_10), the slices' registers are clocked up to 13.9 ps late
+(run csu_top_route_08), and the derates take 13.1 ps off the reference
+register's clock path and add 6.7 ps to the top's share of the slice's, so
+the pin can see new data 23.6 ps before the slice's registers expect it
+under a 0 ps minimum. The slice repairs hold on its inputs against -24 ps,
+on the branch to each register that needs it, and the top's strip needs no
+hold cells. Until release 1.1 the top put them on the strip's net to the
+slice pin (R20), where they delayed every path from that input, the call
+path into the free count among them.
+
+The slice's ports toward the top take 60% of the period outside, 750 ps.
+Each of them runs from the pin to a flop or from a flop to the pin, except
+``rec_req_ready``, which the grouper uses in the cycle in which it arrives to
+decide whether the group register can load. Its 462 ps inside the slice
+therefore include the grouper's load decision. The table below gives the
+budgets and what each leaves inside the slice for a path from an input to a
+register and from a register to an output, after the setup uncertainty.
+
+=============================  ========  ==============  ==============  ===============
+Channel                        Top (ps)  Slice in (ps)   Slice out (ps)  Inside (ps)
+=============================  ========  ==============  ==============  ===============
+call                           475       543             562             669 / 650
+return                         440       508             527             704 / 685
+issue                          500       568             587             644 / 625
+frame                          560       628             647             584 / 565
+record, register bus, reset    --        750             750             462 / 462
+=============================  ========  ==============  ==============  ===============
 
 ``call_ready`` has the only path from an input to an output, the decode of
 ``call_valid`` and the presented warp (``call_data[4:0]``) against
-``refuse_q``. That path meets no slice register, so it needs no margin for the
-arrival of the slice's clock, and ``call_ready`` takes the top's 475 ps output
-budget without the 40 ps. The top's two budgets leave 1,250 - 475 - 475 - 38 =
-262 ps, of which the slice's decode gets 1,250 - 515 - 475 - 38 = 222 ps and
-the top's wires 40 ps. The registered part of ``call_ready`` (from ``ready_q``
-and ``refuse_q``) keeps its full budget. The call-ready pin, the warp bits of
-``call_data`` and the ``refuse_q`` flops are placed together for that reason.
-The flat timing script checks these paths across both levels at every
-corner.
+``refuse_q``. That path meets no slice register and is timed from and to
+the same reference register, so the inputs' clock allowance is given back
+on the output, whose budget is 475 + 50 - 26 = 499 ps. The decode keeps
+1,250 - 475 - 475 - 38 - 42 - 50 = 170 ps. The registered part of
+``call_ready`` (from ``ready_q`` and ``refuse_q``) takes the same budget,
+63 ps looser than its own, and keeps over 600 ps of slack. The call-ready
+pin, the warp bits of ``call_data`` and the ``refuse_q`` flops are placed
+together for that reason.
 
-The port strip (section 7.2) is the top's part of every scheduler path: the
-port's wire, its buffer and the wire to the slice pin. Its delay after
-routing (run csu_top_route_08) is given below.
-
-=========  ================  ================
-Direction  Slowest at SS     Fastest at FF
-=========  ================  ================
-Inputs     43.6 ps           10.1 ps
-Outputs    93.7 ps           12.0 ps
-=========  ================  ================
-
-The 40 ps between the top's and the slice's budgets was set for the
-arrival of the slice's clock against the top's registers (section 9.2), and
-the strip now takes it as well, so these budgets no longer add up on their
-own. An input's strip is the buffer's delay into the slice pin's load. The
-inputs that load more than 6 fF take a BUFx8, which leaves the slowest
-(``issue_ready``) at 43.6 ps. An output's strip is longer because the
-slice's outputs reach the strip with slews of up to 290 ps at SS
-(``issue_pc`` and ``frame_data``), which the buffer passes on as delay. A
-slice output that used its whole budget would therefore miss at the top by
-up to 54 ps (an issue output: 672 + 93.7 + 500 + 38 = 1,304 ps). The
-outputs meet the top's budgets because the slice's outputs are early, by
-296 ps or more at SS in run csu_top_route_08, and sign-off times every path
-whole. ``call_ready``'s path crosses the strip twice, about 74 ps against
-the 40 ps of the budget above, and keeps its slack only because the slice's
-decode takes 152 ps of its 222 ps. Budgets that counted the strip would
-give the slice's inputs the top's budget plus about 45 ps and a clock
-allowance, its outputs the top's budget plus about 95 ps, and ``call_ready``
-515 ps (decode 182 ps, strips 80 ps). They would need the slice closed
-again and are not taken in this revision.
+Until release 1.1 each channel took the top's budget plus 40 ps, which was
+set for the clock arrival alone. The strip took 43.6 ps on inputs and 93.7
+ps on outputs at SS, the top's hold cells and the reference register's
+derate came on top, and the flat check read the call path into the free
+count 56 ps below the slice's own timing (run csu_slice_reserve_15). The
+slice's timing and the flat check on the same paths are compared in section
+12.2.
 
 The register port's crossings and the paths from the two reset pins to their
 synchronizers are bounded to one core period, 1.25 ns, so that the held
