@@ -125,10 +125,10 @@ if {$mode eq "func"} {
   # 42 - 50 = 170 ps. The registered part (ready_q and refuse_q to the pin)
   # takes the same budget, 63 ps looser than its own, and keeps over 600 ps
   # of slack. For hold the decode counts from the top's 0 ps at both ends,
-  # so the output's minimum gives back the inputs' -24 ps and both strips at
-  # FF (10.1 and 11.9 ps).
+  # so the output's minimum of 46 ps gives back the inputs' -24 ps and adds
+  # both strips at FF (10.1 and 11.9 ps).
   set_output_delay {*}$outside -max [expr {$top_budget_of(call) + $strip_out - $clock_in}] [get_ports call_ready]
-  set_output_delay {*}$outside -min [expr {$input_minimum - 22}] [get_ports call_ready]
+  set_output_delay {*}$outside -min [expr {22 - $input_minimum}] [get_ports call_ready]
 }
 
 # =============================================================================

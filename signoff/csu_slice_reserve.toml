@@ -67,12 +67,12 @@ sdc  = ["constraints/csu_slice.sdc"]
 # call_ready is combinational from call_valid and call_data[4:0] and meets no
 # slice register on that path, so the inputs' clock allowance is given back on
 # this output, and the decode keeps 170 ps. Its minimum gives back the
-# inputs' -24 ps and both strips at FF.
+# inputs' -24 ps and adds both strips at FF.
 [[timing.port]]
 name      = ["call_ready"]
 modes     = ["func"]
 input_ns  = [-0.024, 0.543]
-output_ns = [-0.046, 0.499]
+output_ns = [0.046, 0.499]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
 

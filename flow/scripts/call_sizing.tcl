@@ -17,8 +17,10 @@
 # fill are never swapped.
 #
 # Needs: the block in ::block, fill listed by row in ::spacers (as the ECO
-# stage keeps it), the dont-use patterns, and timing loaded at the corners
-# slow and fast. Returns the swapped instances.
+# stage keeps it), the dont-use patterns, setup_slack.tcl, and timing loaded
+# at the corners slow and fast. Worst setup is judged without call_ready's
+# feedthrough, which may not fall below the lower of its value before and 0.
+# Returns the swapped instances.
 
 namespace eval call_sizing {
   variable ports {call_valid call_data*}
@@ -47,8 +49,12 @@ proc call_sizing::state {} {
   unset_case_analysis [get_ports scan_en]
   set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   set_case_analysis 0 [get_ports scan_en]
-  return [list [::worst_slack -max -corner slow] [::worst_slack -max -corner fast] \
-    [::worst_slack -min -corner slow] [::worst_slack -min -corner fast] $limits]
+  lassign [::setup_slack slow] setup_ss feedthrough
+  if {$feedthrough eq ""} {
+    set feedthrough 1e9
+  }
+  return [list $setup_ss [lindex [::setup_slack fast] 0] \
+    [::worst_slack -min -corner slow] [::worst_slack -min -corner fast] $limits $feedthrough]
 }
 
 # Function and size are read from the name: FUNCxSIZE_ASAP7_75t_VT.
@@ -148,7 +154,7 @@ proc call_sizing::run {target dont_use hold_floor} {
         lappend cells $inst
       }
     }
-    lassign [state] setup_ss setup_ff hold_ss hold_ff limits
+    lassign [state] setup_ss setup_ff hold_ss hold_ff limits feed_ss
     set best ""
     foreach inst $cells {
       set master [$inst getMaster]
@@ -161,8 +167,8 @@ proc call_sizing::run {target dont_use hold_floor} {
         }
         replace_cell [get_cells [$inst getName]] [get_lib_cells */[$other getName]]
         set gain [expr {[worst_slack] - $slack}]
-        lassign [state] s_ss s_ff h_ss h_ff l
-        if {$gain >= 0.3 && $s_ss >= min($setup_ss, 0) && $s_ff >= min($setup_ff, 0) &&
+        lassign [state] s_ss s_ff h_ss h_ff l f_ss
+        if {$gain >= 0.3 && $s_ss >= min($setup_ss, 0) && $s_ff >= min($setup_ff, 0) && $f_ss >= min($feed_ss, 0) &&
             $h_ss >= min($hold_ss, $hold_floor) && $h_ff >= min($hold_ff, $hold_floor) && $l <= $limits &&
             ($best eq "" || $gain > [lindex $best 0])} {
           set best [list $gain $inst $other]

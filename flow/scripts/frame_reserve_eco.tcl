@@ -31,6 +31,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC_FILE)
 source $::env(SLICE_SCRIPTS)/wire_rc.tcl
+source $::env(SLICE_SCRIPTS)/setup_slack.tcl
 source $::env(SLICE_SCRIPTS)/call_sizing.tcl
 set_dont_use $::env(ECO_DONT_USE)
 
@@ -39,9 +40,11 @@ set_dont_use $::env(ECO_DONT_USE)
 # =============================================================================
 
 proc eco_report {label} {
-  puts [format "eco %s: setup SS %.1f ps, setup FF %.1f ps, hold SS %.1f ps, hold FF %.1f ps" $label \
-    [worst_slack -max -corner slow] [worst_slack -max -corner fast] \
-    [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+  lassign [setup_slack slow] setup_ss feedthrough
+  puts [format "eco %s: setup SS %.1f ps, setup FF %.1f ps, hold SS %.1f ps, hold FF %.1f ps, call_ready feedthrough SS %s ps" $label \
+    $setup_ss [lindex [setup_slack fast] 0] \
+    [worst_slack -min -corner slow] [worst_slack -min -corner fast] \
+    [expr {$feedthrough eq "" ? "-" : [format %.1f $feedthrough]}]]
   unset_case_analysis [get_ports scan_en]
   set ::limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   puts [format "eco %s: slew violations %d, capacitance violations %d" $label \
@@ -1170,7 +1173,7 @@ puts [format "eco base cells: %d resized, %d moved, %d fillers and decaps given 
 # =============================================================================
 
 set faults {}
-if {[worst_slack -max -corner slow] < 0 || [worst_slack -max -corner fast] < 0} {
+if {[lindex [setup_slack slow] 0] < 0 || [lindex [setup_slack fast] 0] < 0} {
   lappend faults "setup"
 }
 if {[worst_slack -min -corner slow] < 0 || [worst_slack -min -corner fast] < 0} {

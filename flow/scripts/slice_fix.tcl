@@ -39,10 +39,13 @@ set_dont_use $::env(FIX_DONT_USE)
 # =============================================================================
 
 source $::env(SLICE_SCRIPTS)/port_clock.tcl
+source $::env(SLICE_SCRIPTS)/setup_slack.tcl
 
 proc fix_report {label} {
-  puts [format "fix %s: setup SS %.1f ps, hold SS %.1f ps, hold FF %.1f ps" $label \
-    [worst_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+  lassign [setup_slack slow] setup feedthrough
+  puts [format "fix %s: setup SS %.1f ps, hold SS %.1f ps, hold FF %.1f ps, call_ready feedthrough SS %s ps" $label \
+    $setup [worst_slack -min -corner slow] [worst_slack -min -corner fast] \
+    [expr {$feedthrough eq "" ? "-" : [format %.1f $feedthrough]}]]
   unset_case_analysis [get_ports scan_en]
   set ::limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   puts [format "fix %s: slew violations %d, capacitance violations %d" $label \
@@ -200,7 +203,7 @@ report_clock_skew -corner fast
 # =============================================================================
 
 set faults {}
-if {[worst_slack -max -corner slow] < 0} {
+if {[lindex [setup_slack slow] 0] < 0} {
   lappend faults "setup at SS"
 }
 if {[worst_slack -min -corner slow] < 0 || [worst_slack -min -corner fast] < 0} {
