@@ -27,7 +27,7 @@ RESERVE_LAYOUT  := $(BUILD_DIR)/layout/csu_slice_reserve
 RESERVE_STEMS    = odb def v spef sdc
 
 # The hand-off of revision 2 carries the stage's script and its hook.
-HANDOFF_ECO_SCRIPTS_reserve ?= $(CURDIR)/flow/scripts/frame_reserve_eco.tcl $(CURDIR)/flow/scripts/call_sizing.tcl $(CURDIR)/tools/frame_reserve_route.tcl
+HANDOFF_ECO_SCRIPTS_reserve ?= $(CURDIR)/flow/scripts/frame_reserve_eco.tcl $(CURDIR)/flow/scripts/call_sizing.tcl $(CURDIR)/flow/scripts/setup_slack.tcl $(CURDIR)/tools/frame_reserve_route.tcl
 
 .PHONY: slice-reserve-eco slice-reserve-views slice-reserve-handoff slice-reserve-picture
 
