@@ -11,13 +11,12 @@ RESERVE_CPUS    ?= 8-11
 RESERVE_THREADS ?= 4
 
 # Slack at SS, in ps and in this stage's own timing, that the call paths
-# into registers are given (call_sizing.tcl). On the worst of them the flat
-# timing check read 56.0 ps less than the stage (-2.6 against 53.4 ps, on
-# the edit of run csu_slice_reserve_13), and 6 ps more are kept in hand.
-# An aim of 72 ps took a second cell and passed the call paths into the
-# slice, but the flat check then took another register as its clock
-# reference and call_ready missed by 0.6 ps (run csu_slice_reserve_15).
-RESERVE_CALL_TARGET ?= 62
+# into registers are given (call_sizing.tcl). The slice's budgets now count
+# the port strip and both clock paths, so the stage's timing of these paths
+# is the flat check's to within a few ps, and 6 ps are kept in hand. Until
+# release 1.1 the stage read 56.0 ps more than the flat check on the worst
+# of them, and the aim was 62 ps (run csu_slice_reserve_15).
+RESERVE_CALL_TARGET ?= 6
 
 RESERVE_WORK    := $(BUILD_DIR)/pnr/csu_slice_reserve
 RESERVE_RESULTS := $(RESERVE_WORK)/results/asap7/csu_slice/base
