@@ -2,12 +2,11 @@
 # call_sizing.tcl : faster cells on the call paths, in place
 # =============================================================================
 
-# The call channel's budget does not count the top's port strip nor the hold
-# buffers that the top puts behind it (specification, section 9.3), and the
-# flat timing check adds both to every call path. call_sizing swaps the
-# cells of the worst call path into a register for a faster threshold or a
-# larger size of the same function, one cell at a time, until the path keeps
-# TARGET ps at the slow corner or no swap gains. Each cell stays where it is:
+# The ECO puts new loads on the header's decode and the free count, which
+# slows the call paths into registers. call_sizing swaps the cells of the
+# worst call path into a register for a faster threshold or a larger size
+# of the same function, one cell at a time, until the path keeps TARGET ps
+# at the slow corner or no swap gains. Each cell stays where it is:
 # a wider one takes the fill on its right, which gives way. A swap is kept
 # only where it gains at least 0.3 ps on the call paths, adds no slew or
 # capacitance violation, and keeps the block's worst setup at each corner at
