@@ -23,13 +23,20 @@
 
 namespace eval call_sizing {
   variable ports {call_valid call_data*}
+  variable sinks {}
 }
 
-# Worst setup slack at SS from the call inputs into register and gate pins.
+# Worst setup slack at SS from the call inputs into register and gate pins,
+# or into the pins in sinks from anywhere where sinks is set.
 proc call_sizing::worst_path {} {
   variable ports
-  set paths [find_timing_paths -path_delay max -corner slow -from [get_ports $ports] \
-    -to [all_registers -data_pins] -group_path_count 1]
+  variable sinks
+  if {[llength $sinks] > 0} {
+    set paths [find_timing_paths -path_delay max -corner slow -to $sinks -group_path_count 1]
+  } else {
+    set paths [find_timing_paths -path_delay max -corner slow -from [get_ports $ports] \
+      -to [all_registers -data_pins] -group_path_count 1]
+  }
   if {[llength $paths] == 0} {
     return ""
   }

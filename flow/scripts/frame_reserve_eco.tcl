@@ -1055,9 +1055,18 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 8
 
-# The call paths into registers are timed with the top's port strip, which
-# their budget leaves out, and sped up in place (call_sizing.tcl).
+# The call paths into registers carry the edit's new loads and are sped up
+# in place (call_sizing.tcl).
 set call_swapped [call_sizing::run $::env(ECO_CALL_TARGET) $::env(ECO_DONT_USE) 8.0]
+
+# The changed registers' own inputs get the same treatment. On the slice of
+# release 1.1 the reset's path into refuse_q kept 25.8 ps before the edit,
+# and the edit's two gates took it to -22 ps, which the repair, kept off the
+# base cells and with no room to widen its own, could not mend.
+set call_sizing::sinks $changed_pins
+set call_swapped [lsort -unique [concat $call_swapped \
+  [call_sizing::run $::env(ECO_CALL_TARGET) $::env(ECO_DONT_USE) 8.0]]]
+set call_sizing::sinks {}
 
 set repair_cells {}
 set resized_cells {}
