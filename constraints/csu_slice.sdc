@@ -138,7 +138,7 @@ if {$mode eq "func"} {
 # These ports meet top flops directly, so 60% of the period lies outside.
 set top_budget 750
 
-set top_inputs  [get_ports {rec_req_ready rec_rsp_* csr_req csr_write csr_addr* csr_wdata* rst_n}]
+set top_inputs  [get_ports {rec_req_ready rec_rsp_* csr_req csr_write csr_addr* csr_wdata*}]
 set top_outputs [get_ports {rec_req_valid rec_req_index* csr_rdata* csr_ack}]
 
 if {$mode eq "func"} {
@@ -146,6 +146,17 @@ if {$mode eq "func"} {
   set_input_delay  {*}$outside -min 0           $top_inputs
   set_output_delay {*}$outside -max $top_budget $top_outputs
   set_output_delay {*}$outside -min 0           $top_outputs
+}
+
+# The reset comes from the top's reset register through one inverter and
+# reached the slice pins at most 181 ps after the top's mean at SS, about
+# 210 ps with the reference register's derate (flat timing, release 1.1).
+# Its budget keeps 190 ps over that, and leaves the frame reserve ECO room
+# on its reset paths into refuse_q.
+set reset_budget 400
+if {$mode eq "func"} {
+  set_input_delay  {*}$outside -max $reset_budget [get_ports rst_n]
+  set_input_delay  {*}$outside -min 0             [get_ports rst_n]
 }
 
 # =============================================================================

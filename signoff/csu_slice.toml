@@ -60,7 +60,8 @@ sdc  = ["constraints/csu_slice.sdc"]
 # A scheduler channel takes the top's budget, the port strip's delay at SS
 # (42 ps in, 50 ps out) and a clock allowance (26 ps in, 37 ps out), as in
 # the slice's constraints. The call inputs' minimum is -24 ps. Ports that
-# meet top flops leave 60% of the period outside the slice.
+# meet top flops leave 60% of the period outside the slice, and the reset,
+# which comes from the top's reset register, 400 ps.
 
 # call_ready is combinational from call_valid and call_data[4:0] and meets no
 # slice register on that path, so the inputs' clock allowance is given back on
@@ -125,7 +126,7 @@ load_ff   = 10.0
 [[timing.port]]
 name      = ["rst_n"]
 modes     = ["func"]
-input_ns  = [0.0, 0.750]
+input_ns  = [0.0, 0.400]
 output_ns = [0.0, 0.750]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
