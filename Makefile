@@ -27,7 +27,7 @@ SIGNOFF_OUT   := build/signoff
 # run, which refuses --only and --record.
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci ci-steps bench-ci bench-reserve-ci loop-paths signoff-base signoff-reserve layout-reserve layout-top-reserve signoff-slice-reserve signoff-top-reserve targets-reserve scan-sim-reserve flat-timing-reserve xprop-reserve early floorplan-check signoff signoff-slice signoff-top layout-slice layout-top clean-signoff
+.PHONY: ci ci-steps bench-ci bench-reserve-ci loop-paths signoff-base signoff-reserve layout-reserve layout-top-reserve signoff-slice-reserve signoff-top-reserve targets-reserve scan-sim-reserve flat-timing-reserve xprop-reserve channel-table-reserve early floorplan-check signoff signoff-slice signoff-top layout-slice layout-top clean-signoff
 
 # Each layout flow starts from its level's synthesized netlist
 slice-netlist: $(SYNTH_DIR)/csu_slice/csu_slice.v
@@ -84,9 +84,11 @@ signoff: signoff-base signoff-reserve
 
 signoff-base: signoff-slice signoff-top
 	$(MAKE) targets scan-sim flat-timing xprop
+	$(MAKE) channel-table
 
 signoff-reserve: signoff-slice-reserve signoff-top-reserve
 	$(MAKE) targets-reserve scan-sim-reserve flat-timing-reserve xprop-reserve
+	$(MAKE) channel-table-reserve
 
 # The slice's final layout is the routed one after the scripted closure fixes, handed
 # off with its views; the top is laid out on those views.
@@ -136,6 +138,9 @@ targets-reserve:
 
 scan-sim-reserve:
 	$(MAKE) scan-sim $(RESERVE_CHECKS)
+
+channel-table-reserve:
+	$(MAKE) channel-table $(RESERVE_CHECKS)
 
 flat-timing-reserve:
 	$(MAKE) flat-timing $(RESERVE_CHECKS)

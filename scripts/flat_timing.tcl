@@ -154,6 +154,11 @@ foreach suffix $suffixes {
     set outputs [get_ports -quiet "${channel}_*${suffix}" -filter "direction == output"]
     lappend groups "${quadrant}${channel}/in"  [list -from $inputs]
     lappend groups "${quadrant}${channel}/out" [list -to $outputs]
+    # call_ready's decode is the worst call path at both ends, so the call
+    # inputs' paths into registers are read apart as well.
+    if {$channel eq "call"} {
+      lappend groups "${quadrant}call/reg" [list -from $inputs -to [all_registers -data_pins]]
+    }
   }
 }
 
