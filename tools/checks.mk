@@ -157,3 +157,33 @@ flat-timing-slice flat-timing-top:
 	  grep -E '^(PASS|FAIL|flat_timing:)' $$work/$$corner.log || { echo "FAIL  $$corner                  no result, see $$work/$$corner.log"; status=1; }; \
 	done; \
 	exit $$status
+
+# =============================================================================
+# Slice sign-off against flat timing, by channel
+# =============================================================================
+
+# The slice is timed alone at SS by the flat timing script, with its own
+# constraints and sign-off's parasitics, and its figures are set beside
+# those of the flat check at the top. The script's verdict on the slice
+# alone is not a check here, since the layout tool's timer reads
+# call_ready's feedthrough some 40 ps worse than sign-off; the table takes
+# that row from sign-off's own report, and fails where a row is missing or
+# the two differ by more than 10 ps.
+CHANNEL_DIR ?= $(CHECK_DIR)/channels
+CHANNEL_SDC ?= constraints/csu_slice.sdc
+
+.PHONY: channel-table
+
+channel-table:
+	@mkdir -p $(CHANNEL_DIR)
+	@spef=$(TARGETS_SIGNOFF)/csu_slice/parasitics/SS.spef; tsv=$(TARGETS_SIGNOFF)/csu_slice/timing/func/SS/sta.tsv; \
+	test -f $$spef -a -f $$tsv || { echo "FAIL  channel table: no slice sign-off in $(TARGETS_SIGNOFF)/csu_slice"; exit 1; }; \
+	test -f $(FLAT_DIR)/csu_top/slow.log || { echo "FAIL  channel table: no flat check at the top in $(FLAT_DIR)"; exit 1; }; \
+	FLAT_LEVEL=csu_slice FLAT_CORNER=slow FLAT_SDC=$(CHANNEL_SDC) FLAT_REPORT=$(CHANNEL_DIR)/slow.rpt \
+	  SLICE_NETLIST=$(SLICE_ROUTED) SLICE_SPEF=$$spef \
+	  taskset -c $(CHECK_CPUS) $(LAYPNR) -no_init -exit -threads $(CHECK_THREADS) scripts/flat_timing.tcl \
+	  > $(CHANNEL_DIR)/slice_slow.log 2>&1; \
+	grep -q '^flat_timing: csu_slice slow' $(CHANNEL_DIR)/slice_slow.log || \
+	  { echo "FAIL  channel table: the slice was not timed, see $(CHANNEL_DIR)/slice_slow.log"; exit 1; }; \
+	$(PYTHON) scripts/channel_table.py --slice-log $(CHANNEL_DIR)/slice_slow.log --slice-tsv $$tsv \
+	  --flat-log $(FLAT_DIR)/csu_top/slow.log | tee $(CHANNEL_DIR)/table.txt; exit $${PIPESTATUS[0]}
