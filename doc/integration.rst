@@ -343,7 +343,8 @@ and the slices' clock arrival (26 ps in, 37 ps out), as the CSU
 Specification, section 9.3, derives. ``call_ready``'s decode is
 combinational from its inputs, so its output gives the inputs' allowance
 back. The scheduler inputs' minimum is -24 ps, and every other minimum is
-0. The slice's ports toward the top have 750 ps outside.
+0. The slice's record and register ports have 750 ps outside, and its
+reset, which comes from the top's reset register, 400 ps.
 
 ==========================================  ===============  ===========
 Ports                                       ``func``         ``shift``
@@ -357,7 +358,7 @@ other ``issue_*``                           587 ps           4.0 ns
 ``frame_ready``                             628 ps, -24 ps   4.0 ns
 other ``frame_*``                           647 ps           4.0 ns
 ``rec_*``, ``csr_*``                        750 ps           4.0 ns
-``rst_n``                                   750 ps           held high
+``rst_n``                                   400 ps           held high
 ``scan_in``, ``scan_out``                   625 ps           4.0 ns
 ``scan_en``                                 held at 0        held at 1
 ==========================================  ===============  ===========

@@ -725,7 +725,13 @@ hold cells. Until release 1.1 the top put them on the strip's net to the
 slice pin (R20), where they delayed every path from that input, the call
 path into the free count among them.
 
-The slice's ports toward the top take 60% of the period outside, 750 ps.
+The slice's ports toward the top take 60% of the period outside, 750 ps,
+except the reset. It comes from the top's reset register through one
+inverter, and in the flat check of release 1.1 it reached the slice pins at
+most 181 ps after the top's mean at SS, about 210 ps with the reference
+register's derate, so it takes 400 ps. At 750 ps the re-closed slice kept
+25.8 ps on the reset's path into ``refuse_q``, where revision 2's change
+adds two gates (section 11.3).
 Each of them runs from the pin to a flop or from a flop to the pin, except
 ``rec_req_ready``, which the grouper uses in the cycle in which it arrives to
 decide whether the group register can load. Its 462 ps inside the slice
@@ -740,7 +746,8 @@ call                           475       543             562             669 / 6
 return                         440       508             527             704 / 685
 issue                          500       568             587             644 / 625
 frame                          560       628             647             584 / 565
-record, register bus, reset    --        750             750             462 / 462
+record, register bus           --        750             750             462 / 462
+reset                          --        400             --              812 / --
 =============================  ========  ==============  ==============  ===============
 
 ``call_ready`` has the only path from an input to an output, the decode of
