@@ -68,7 +68,8 @@ def main():
     parser.add_argument("--slice-log", required=True, help="the flat timing script's slow corner log on the slice alone")
     parser.add_argument("--slice-tsv", required=True, help="the slice sign-off's func/SS/sta.tsv, for call_ready's feedthrough")
     parser.add_argument("--flat-log", required=True, help="the flat timing script's slow corner log at the top")
-    parser.add_argument("--tolerance", type=float, default=10.0, help="largest difference in ps")
+    parser.add_argument("--tolerance", type=float, default=10.0,
+                        help="ps by which the slice may read better than the top before a row fails")
     args = parser.parse_args()
 
     slice_figures = items(args.slice_log)
@@ -78,6 +79,7 @@ def main():
     slice_figures[("call", "through")] = through
     flat_figures = items(args.flat_log)
     failed = 0
+    over = 0
     print(f"{'channel':<14} {'slice ps':>9} {'flat ps':>9} {'diff':>6}  path at the top")
     for key in ROWS:
         label = "/".join(key)
@@ -87,10 +89,17 @@ def main():
             continue
         slice_slack, flat_slack = slice_figures[key][0], flat_figures[key][0]
         difference = flat_slack - slice_slack
-        state = "PASS" if abs(difference) <= args.tolerance else "FAIL"
+        if difference < -args.tolerance:
+            state = "FAIL"
+        elif difference > args.tolerance:
+            state = "OVER"
+        else:
+            state = "PASS"
         failed += state == "FAIL"
+        over += state == "OVER"
         print(f"{state} {label:<9} {slice_slack:+9.1f} {flat_slack:+9.1f} {difference:+6.1f}  {flat_figures[key][1]}")
-    print(f"channel_table: {'all within' if failed == 0 else f'{failed} outside'} {args.tolerance:.0f} ps")
+    print(f"channel_table: {failed} rows where the slice reads over {args.tolerance:.0f} ps better than the top, "
+          f"{over} where its budget covers over {args.tolerance:.0f} ps more than the top takes")
     return 1 if failed else 0
 
 
