@@ -168,9 +168,10 @@ flat-timing-slice flat-timing-top:
 # alone is not a check here, since the layout tool's timer reads
 # call_ready's feedthrough some 40 ps worse than sign-off; the table takes
 # that row from sign-off's own report, and fails where a row is missing or
-# the two differ by more than 10 ps.
+# the two differ by more than 10 ps. CHANNEL_FAULT names a patch that is
+# applied to a copy of the slice's constraints first.
 CHANNEL_DIR ?= $(CHECK_DIR)/channels
-CHANNEL_SDC ?= constraints/csu_slice.sdc
+CHANNEL_FAULT ?=
 
 .PHONY: channel-table
 
@@ -179,7 +180,11 @@ channel-table:
 	@spef=$(TARGETS_SIGNOFF)/csu_slice/parasitics/SS.spef; tsv=$(TARGETS_SIGNOFF)/csu_slice/timing/func/SS/sta.tsv; \
 	test -f $$spef -a -f $$tsv || { echo "FAIL  channel table: no slice sign-off in $(TARGETS_SIGNOFF)/csu_slice"; exit 1; }; \
 	test -f $(FLAT_DIR)/csu_top/slow.log || { echo "FAIL  channel table: no flat check at the top in $(FLAT_DIR)"; exit 1; }; \
-	FLAT_LEVEL=csu_slice FLAT_CORNER=slow FLAT_SDC=$(CHANNEL_SDC) FLAT_REPORT=$(CHANNEL_DIR)/slow.rpt \
+	cp constraints/csu_slice.sdc $(CHANNEL_DIR)/constraints.sdc; \
+	if [ -n "$(CHANNEL_FAULT)" ]; then \
+	  patch -s $(CHANNEL_DIR)/constraints.sdc $(CHANNEL_FAULT) || { echo "FAIL  channel table: $(CHANNEL_FAULT) does not apply"; exit 1; }; \
+	fi; \
+	FLAT_LEVEL=csu_slice FLAT_CORNER=slow FLAT_SDC=$(CHANNEL_DIR)/constraints.sdc FLAT_REPORT=$(CHANNEL_DIR)/slow.rpt \
 	  SLICE_NETLIST=$(SLICE_ROUTED) SLICE_SPEF=$$spef \
 	  taskset -c $(CHECK_CPUS) $(LAYPNR) -no_init -exit -threads $(CHECK_THREADS) scripts/flat_timing.tcl \
 	  > $(CHANNEL_DIR)/slice_slow.log 2>&1; \
