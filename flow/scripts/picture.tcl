@@ -31,6 +31,10 @@ gui::set_display_controls "Misc/Scale bar" visible true
 # PICTURE_MARK names a file of instances to highlight, such as the cells
 # that an ECO added or resized.
 if {[info exists ::env(PICTURE_MARK)] && $::env(PICTURE_MARK) ne ""} {
+  # The marked cells are drawn alone over the macros, since among the
+  # slice's 45,000 cells they do not show.
+  gui::set_display_controls "Instances/StdCells/*" visible false
+  gui::set_display_controls "Nets/Clock" visible false
   set marked 0
   foreach name [split [string trim [read [open $::env(PICTURE_MARK)]]] "\n"] {
     gui::highlight_inst $name 0
