@@ -73,13 +73,13 @@ set outside [at_mean_arrival clk]
 # clock allowance. The allowance is the slices' registers against the top's
 # mean after routing (5.5 ps late at SS), 5% on the top's share of the
 # slice's tree (9.9 ps) and 5% on the clock path of the top's reference
-# register (21.4 ps), late for inputs and early for outputs. At FF an input
-# can reach the slice 24 ps earlier than the top's minimum budget. The call
-# inputs, which feed the beat registers directly, are repaired against
-# -24 ps in the slice, so that the strip needs no hold cells on them. The
-# other inputs keep a 0 ps minimum: against -24 ps the return mask alone
-# took some 2,000 hold cells at the depth counters, whose gated clock
-# branches then routed 110 ps late.
+# register (21.4 ps), late for inputs and early for outputs. At FF the
+# slices' registers are clocked 18.5 ps late and the strip takes 9.8 ps, so
+# a call input can reach the slice 8.7 ps earlier than a 0 ps minimum
+# assumes. The call inputs, which feed the beat registers directly, are
+# repaired against -8 ps in the slice, so that the strip needs no hold
+# cells on them. At -24 ps they took some 5,000 hold cells, which put the
+# slice 1.5 points over its utilization. The other inputs keep 0 ps.
 set top_budget_of(call)  475
 set top_budget_of(ret)   440
 set top_budget_of(issue) 500
@@ -88,7 +88,7 @@ set strip_in      42
 set strip_out     50
 set clock_in      26
 set clock_out     37
-set input_minimum -24
+set input_minimum -8
 
 foreach channel {call ret issue frame} {
   set in_budget($channel)  [expr {$top_budget_of($channel) + $strip_in  + $clock_in}]
@@ -125,7 +125,7 @@ if {$mode eq "func"} {
   # 42 - 50 = 170 ps. The registered part (ready_q and refuse_q to the pin)
   # takes the same budget, 63 ps looser than its own, and keeps over 600 ps
   # of slack. For hold the decode counts from the top's 0 ps at both ends,
-  # so the output's minimum of 46 ps gives back the inputs' -24 ps and adds
+  # so the output's minimum of 30 ps gives back the inputs' -8 ps and adds
   # both strips at FF (10.1 and 11.9 ps).
   set_output_delay {*}$outside -max [expr {$top_budget_of(call) + $strip_out - $clock_in}] [get_ports call_ready]
   set_output_delay {*}$outside -min [expr {22 - $input_minimum}] [get_ports call_ready]

@@ -59,26 +59,26 @@ sdc  = ["constraints/csu_slice.sdc"]
 
 # A scheduler channel takes the top's budget, the port strip's delay at SS
 # (42 ps in, 50 ps out) and a clock allowance (26 ps in, 37 ps out), as in
-# the slice's constraints. The call inputs' minimum is -24 ps. Ports that
+# the slice's constraints. The call inputs' minimum is -8 ps. Ports that
 # meet top flops leave 60% of the period outside the slice, and the reset,
 # which comes from the top's reset register, 400 ps.
 
 # call_ready is combinational from call_valid and call_data[4:0] and meets no
 # slice register on that path, so the inputs' clock allowance is given back on
 # this output, and the decode keeps 170 ps. Its minimum gives back the
-# inputs' -24 ps and adds both strips at FF.
+# inputs' -8 ps and adds both strips at FF.
 [[timing.port]]
 name      = ["call_ready"]
 modes     = ["func"]
-input_ns  = [-0.024, 0.543]
-output_ns = [0.046, 0.499]
+input_ns  = [-0.008, 0.543]
+output_ns = [0.030, 0.499]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
 
 [[timing.port]]
 name      = ["call_*"]
 modes     = ["func"]
-input_ns  = [-0.024, 0.543]
+input_ns  = [-0.008, 0.543]
 output_ns = [0.0, 0.562]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0

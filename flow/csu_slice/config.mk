@@ -100,8 +100,10 @@ export LAYER_PARASITICS_FILE  = $(SLICE_SCRIPTS)/wire_rc.tcl
 
 # SRAM inputs ask 50 ps of hold in their Liberty view. The margin covers
 # the difference between placement estimates and extracted wires, and the
-# few ps by which flat timing at the top reads hold worse.
+# repair on extracted wires after routing pads with 8 ps. At 12 ps the
+# slice of release 1.1 held 11,484 hold cells (966 um2) and missed its
+# utilization.
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN  = 12
+export HOLD_SLACK_MARGIN  = 8
 
 export SKIP_REPORT_METRICS = 1
