@@ -77,9 +77,9 @@ set outside [at_mean_arrival clk]
 # slices' registers are clocked 18.5 ps late and the strip takes 9.8 ps, so
 # a call input can reach the slice 8.7 ps earlier than a 0 ps minimum
 # assumes. The call inputs, which feed the beat registers directly, are
-# repaired against -8 ps in the slice, so that the strip needs no hold
-# cells on them. At -24 ps they took some 5,000 hold cells, which put the
-# slice 1.5 points over its utilization. The other inputs keep 0 ps.
+# repaired against -8 ps in the slice. At -24 ps they took some 5,000 hold
+# cells, which put the slice 1.5 points over its utilization. The other
+# inputs keep 0 ps.
 set top_budget_of(call)  475
 set top_budget_of(ret)   440
 set top_budget_of(issue) 500

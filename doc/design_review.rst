@@ -260,10 +260,13 @@ The findings and their fixes are listed below.
        1.9 ps ahead (FF) at the tree, and 5.5 ps and 13.9 ps behind after
        routing (run csu_top_route_08). One stage is 46 to 48 ps.
      - medium
-     - None in this revision. The clock lead is written down as measured after
-       routing (CSU Specification, section 9.2), and sign-off times the
-       routed clocks.
-     - The stage report of run csu_top_route_08 (slice clocks lines).
+     - None in release 1.0. In release 1.1 the lead is measured again on
+       the routed top and kept: routing moves the slices about 20 ps later
+       at SS, one stage of the chain is 34 ps, and the slices' lateness
+       helps the call inputs. The budgets' allowance counts the routed
+       figure (CSU Specification, sections 9.2 and 9.3).
+     - The stage reports of runs csu_top_route_08 and csu_top_route_22
+       (slice clocks lines).
    * - R22
      - The 40 ps between the top's and the slice's budgets pays for the
        clock arrival and now for the strip too, which takes 43.6 ps on
@@ -271,9 +274,9 @@ The findings and their fixes are listed below.
        ``call_ready``'s two crossings. A slice at its 222 ps decode budget
        would leave about -34 ps at the top.
      - medium
-     - The budgets are not changed in this revision, because that needs the
-       slice closed again. The CSU Specification, section 9.3, gives the
-       arithmetic and the budgets that would count the strip.
+     - Release 1.1 counts the strip and the clock in the slice's budgets
+       and closes the slice against them (CSU Specification, section 9.3,
+       and R29).
      - Sign-off of run csu_top_route_08 (setup met on every path, the
        outputs by 296 ps or more, run signoff_csu_top_09).
    * - R23
@@ -305,9 +308,8 @@ The findings and their fixes are listed below.
        2.6 times larger at SS than at FF.
      - medium
      - The top's repair hook sets the don't-use list (run
-       csu_top_route_10 has no HB cell). The slice's hook is unchanged,
-       because that needs the slice closed again; its 2 HB cells are
-       listed in the CSU Specification, section 12.3.
+       csu_top_route_10 has no HB cell), and in release 1.1 the slice's
+       does too (run csu_slice_route_20 has none).
      - Run csu_top_route_10 (0 HB cells) and its sign-off (run
        signoff_csu_top_11); flat timing passes at SS on it.
    * - R26
@@ -354,9 +356,15 @@ The findings and their fixes are listed below.
        on the strip's net, where a BUFx2 hold cell costs 30 ps at SS on
        every path from that input and breaks the 45 ps strip budget.
      - medium
-     - The scheduler inputs' minimum is -24 ps at the slice, which repairs
-       hold on the branch to each register. R20's reason for not doing so
-       no longer applies, since the slice is closed again.
+     - The call inputs' minimum is -8 ps at the slice, which repairs hold
+       on the branch to each register, from the slices' lateness measured
+       after routing (18.5 ps at FF, less the strip's 9.8 ps). The review's
+       -24 ps, with both derates, was tried: it took some 5,000 hold cells
+       and put the slice over its utilization, and the flat check showed
+       +50 ps of hold left on the call inputs (run csu_slice_route_20).
+       At -8 ps the top, timing the slices through their views, still
+       pads 767 strip nets, and the call path into the free count keeps
+       +0.4 ps across both levels. Open (CSU Specification, section 12.3).
      - Hold at FF in the top's sign-off and in the flat check; hold cells
        on the strip nets counted in the top's layout run.
    * - R31

@@ -686,6 +686,26 @@ insertion delay at every corner, so that the slice's registers are clocked with
 the top's own. SRAMs and slices are kept off the default macro tree, and the
 SRAM clock pins hang on the register tree.
 
+A chain of delay buffers ahead of the top's register tree sets the lead. It
+is chosen at the tree, on placement estimates, to put the slices' registers
+10 ps ahead of the top's at SS. After routing they stand behind, as given
+below (slices' registers less the top's, run csu_top_route_22).
+
+=======  ====================  ==============
+Corner   At the tree (4_cts)   After routing
+=======  ====================  ==============
+SS       -9.6 ps               +13.1 ps
+FF       +6.7 ps               +20.6 ps
+=======  ====================  ==============
+
+Routing moves the slices 22.7 ps later at SS (25.5 ps in run
+csu_top_route_08), and one stage of the chain is 34.6 ps, so the chain
+cannot be set much closer. The lead is left as set, because the routed
+lateness helps the call inputs, whose setup margin is the smallest. The
+budgets below allow for it: the inputs' allowance of 26 ps covers 18.2 ps
+of need, and the outputs need 44.4 ps against 37 ps and keep over 150 ps of
+slack across both levels.
+
 9.3 Port budgets
 ~~~~~~~~~~~~~~~~
 
@@ -705,7 +725,8 @@ Strip at SS                    42 ps    50 ps    inputs: slowest 40.3 ps in run
                                                  the 10 fF port load takes 46.6 ps with
                                                  the derate, before its wires
 Slices' registers against the  -5.5 ps  +5.5 ps  5.5 ps late at SS after routing (run
-top's mean                                       csu_top_route_08)
+top's mean                                       csu_top_route_08; 13.1 ps in run
+                                                 csu_top_route_22, section 9.2)
 5% on the top's share of the   9.9 ps   9.9 ps   198.4 ps of the slice's clock path at SS
 slice's clock path                               lies in the top
 5% on the reference            21.4 ps  21.4 ps  427.8 ps at SS
@@ -713,17 +734,19 @@ register's clock path
 Clock allowance                26 ps    37 ps    the three lines above, rounded up
 =============================  =======  =======  =========================================
 
-A scheduler input's minimum budget at the slice is -24 ps. At FF an input
-reaches the slice pin 10.1 ps or more after the top's mean (run
-csu_top_route_10), the slices' registers are clocked up to 13.9 ps late
-(run csu_top_route_08), and the derates take 13.1 ps off the reference
-register's clock path and add 6.7 ps to the top's share of the slice's, so
-the pin can see new data 23.6 ps before the slice's registers expect it
-under a 0 ps minimum. The slice repairs hold on its inputs against -24 ps,
-on the branch to each register that needs it, and the top's strip needs no
-hold cells. Until release 1.1 the top put them on the strip's net to the
-slice pin (R20), where they delayed every path from that input, the call
-path into the free count among them.
+The call inputs' minimum budget at the slice is -8 ps. At FF the slices'
+registers were clocked 18.5 ps after the top's mean and the strip took at
+least 9.8 ps on the top of try d of run csu_slice_route_20, so a call input
+could reach the slice 8.7 ps before a 0 ps minimum assumes. The slice
+repairs hold on these inputs on the branch to each register that needs it.
+The top's hold repair, which times the slices through their views, still
+pads the strip's net to the slice pin on 767 call inputs (run
+csu_top_route_22), where each hold cell delays every path from that input.
+A first minimum of -24 ps, which also counted 5% on both clock paths, left
+the strips without hold cells and the call inputs with +38.7 ps of setup
+and +50 ps of hold at FF across both levels, but took some 5,000 hold cells
+in the slice and put it 1.5 points over its utilization (run
+csu_slice_route_20, try d). The other scheduler inputs keep 0 ps.
 
 The slice's ports toward the top take 60% of the period outside, 750 ps,
 except the reset. It comes from the top's reset register through one
@@ -754,7 +777,8 @@ reset                          --        400             --              812 / -
 ``call_valid`` and the presented warp (``call_data[4:0]``) against
 ``refuse_q``. That path meets no slice register and is timed from and to
 the same reference register, so the inputs' clock allowance is given back
-on the output, whose budget is 475 + 50 - 26 = 499 ps. The decode keeps
+on the output, whose budget is 475 + 50 - 26 = 499 ps, and its minimum of
+30 ps gives back the inputs' -8 ps and adds both strips at FF. The decode keeps
 1,250 - 475 - 475 - 38 - 42 - 50 = 170 ps. The registered part of
 ``call_ready`` (from ``ready_q`` and ``refuse_q``) takes the same budget,
 63 ps looser than its own, and keeps over 600 ps of slack. The call-ready
@@ -960,6 +984,19 @@ figures are those of the table above, but for setup at SS after the stage
 (+9.9 ps against +9.8 ps), hold at FF (+8.6 ps against +8.5 ps), one base
 cell resized and 222 fillers and
 decaps given way; the stage repeated byte for byte.
+
+In release 1.1 the slice's budgets count the port strip and both clock
+paths (section 9.3), so the stage's timing of the call paths is the flat
+check's to within a few ps, and the call sizing aims at 6 ps. It now runs a
+second pass, with the same rules, on the paths into the changed registers.
+On the re-closed slice the reset's path into ``refuse_q`` first kept only
+25.8 ps before the edit, and the edit missed it by 19.7 ps after its repair
+and by 16.8 ps after that second pass (run csu_slice_reserve_21, tries a
+and b). The reset's budget was then taken from the flat check (400 ps,
+section 9.3), and on the slice of release 1.1 the stage added 168 cells,
+removed 25, resized 36 of its own and moved none, with no base cell
+resized, setup at SS +2.3 ps and hold at FF +9.2 ps in its own timing
+(try d).
 
 ----------------
 12. Verification

@@ -10,7 +10,7 @@ section 9.3 (the top's budget, the port strip and a clock allowance from
 both clock paths), the output buffers under the pins and the sized call
 input buffers of run csu_slice_place_19, and the don't-use list in the
 repair on routed wires. The RTL is unchanged; the netlist was synthesized
-again because the constraints changed. It took four tries (a to d).
+again because the constraints changed. It took five tries (a to e).
 
 Tries
 -----
@@ -40,8 +40,7 @@ one path, which sign-off and the flat check time whole (commit 88ce059).
 Try c closed (setup SS +5.7 ps, hold FF +8.4 ps in the stage's timing), but
 revision 2's ECO then missed on the reset's path into ``refuse_q`` (run
 csu_slice_reserve_21). The reset's budget was taken from the flat check,
-400 ps instead of 750 ps (CSU Specification, section 9.3), and try d is the
-slice of release 1.1.
+400 ps instead of 750 ps (CSU Specification, section 9.3).
 
 Try d
 -----
@@ -50,17 +49,51 @@ Try d
 
   5_route_drc.rpt: 0 violations
   fix before: setup SS 20.1 ps, hold SS 23.2 ps, hold FF 9.7 ps, call_ready feedthrough SS -5.0 ps
-  fix before: port registers at slow: mean 273.0 ps, worst 72.1 ps ..., 55 over 62.5 ps
   fix after: setup SS 9.3 ps, hold SS 23.2 ps, hold FF 8.5 ps, call_ready feedthrough SS -5.0 ps
-  fix after: port registers at slow: mean 272.6 ps, worst 60.4 ps ..., 0 over 62.5 ps
+  FAIL  utilization            55.5% (cells 6881 um2, macros 6947 um2; target 54%, 53.5 to 54.5)
+
+The slice closed, sign-off's timing passed (setup +9.6 ps at SS, hold +7.3
+ps at FF), and on the top laid out on it the strips needed no hold cell and
+the flat check read +38.7 ps on the worst call input into a register. But
+it held 11,484 hold cells (966 um2), and filled 55.5% of its core against
+54% within half a point. Most of the cells came from the call inputs'
+minimum of -24 ps, under which every beat register fed straight from a call
+pin took some 24 ps more at FF, and the hold margin of 12 ps at the tree.
+
+Try e
+-----
+
+The call inputs' minimum is -8 ps, which covers the slices' lateness at FF
+measured on the top of try d beyond the strip, and the hold margin at the
+tree is 8 ps, as on routed wires (commit bda5baa):
+
+.. code-block:: text
+
+  fix before: setup SS 49.9 ps, hold SS 21.3 ps, hold FF 9.2 ps, call_ready feedthrough SS -7.2 ps
+  fix before: port registers at slow: mean 274.0 ps, worst 77.3 ps ..., 12 over 62.5 ps
+  fix after: setup SS 13.7 ps, hold SS 21.3 ps, hold FF 9.0 ps, call_ready feedthrough SS -7.2 ps
+  fix after: port registers at slow: mean 273.7 ps, worst 40.3 ps ..., 0 over 62.5 ps
   [INFO FLW-0196] closure fixes done
 
-The slice holds no HB cell (2 in run csu_slice_route_11).
+==========================  ====================  ======================  ==========
+Figure                      Run csu_slice_route_  Try d                   Try e
+                            11 (release 1.0)
+==========================  ====================  ======================  ==========
+Utilization (53.5 to 54.5)  53.7%                 55.5%                   53.9%
+Hold cells                  \-                    11,484                  6,819
+Stage setup SS / hold FF    +12.7 / +8.5 ps       +9.3 / +8.5 ps          +13.7 /
+                                                                          +9.0 ps
+HB delay cells              2                     0                       0
+==========================  ====================  ======================  ==========
+
+Try e is the slice of release 1.1. The top laid out on it (run
+csu_top_route_22) again pads the strips' call nets for hold, which costs
+the call paths the margin that try d had (CSU Specification, section 9.3).
 
 Not checked here
 ----------------
 
 Timing above is the layout tool's; sign-off's figures are in the slice's
-sign-off records. The depth counters' clock branches stand 60.4 ps from
-the mean against sign-off's 62.5 ps limit on port registers, a thin
-margin.
+sign-off records. The depth counters' clock branches stand 40.3 ps from
+the mean against sign-off's 62.5 ps limit on port registers in try e
+(60.4 ps in try d).
