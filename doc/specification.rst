@@ -1153,24 +1153,28 @@ run.
   counter < depth. Because a lane's counter never exceeds its warp's depth,
   counter < depth equals counter != depth, so a mutant that changes one into
   the other cannot be caught by any test.
-* The flow's repair on routed wires took HB delay cells, which the settings'
-  don't-use list bars, because the detailed-route stage sets no don't-use
-  list. The top's hook now sets it (run csu_top_route_10 has none). The
-  slice's hook does not, and the slice holds 2 HB cells (run
-  csu_slice_route_11). Sign-off times them as any other cell.
-* Margins are thin in four places: the slice's setup at SS (+6.4 ps, +3.4
-  ps in revision 2), the top's hold at FF on the call inputs (section 9.3
-  and Design Review, row R20), setup at SS from a call input to the
-  allocator in flat timing (+0.2 ps in both revisions), and the slices'
-  clock lead, which is set on placement estimates and does not survive
-  routing (row R21). Revision 2's call sizing aims at one figure for all
-  call inputs and cannot see the top's wires and hold buffers, which differ
-  from port to port (section 11.3).
-* The port budgets no longer add up on their own, because the strip takes
-  the 40 ps that was set for the slice's clock arrival (section 9.3, row
-  R22). Sign-off times every path whole, and the slice's outputs are early.
-* The top's LEF blocks M1 to M9 over the whole die, keep-out included, so
-  the chip cannot route over the block.
+* The call path into the allocator's free count keeps only a few ps across
+  both levels (+0.4 ps at SS in the flat check on the layouts of runs
+  csu_slice_route_20 and csu_top_route_22). Three fixes were tried: a
+  placement guide for the free count (global routing then failed, run
+  csu_slice_place_19), the hold delay of the call inputs moved into the
+  slice at -24 ps (+38.7 ps, but the slice missed its utilization), and at
+  -8 ps with a lower hold margin (utilization met, but the top's repair,
+  timing the slices through their views, pads 767 strip nets again, section
+  9.3). The slice's views ask more hold at the call pins than the flat check
+  finds, and the top cannot see that.
+* The slice's budgets count the strip and the clock, but where they over-
+  or under-cover is only read against the flat check, by channel (section
+  12.2). The outputs' allowance covers more than the top takes, because the
+  flat check does not charge the reference register's derate as the
+  allowance assumes.
+* Revision 2's ECO stage reads +2.3 ps of setup on a changed register in
+  its own timing, and ``call_ready``'s registered part takes the decode's
+  output budget, 63 ps looser than its own (Design Review, row R36).
+* The monitor's size, layers, pins, 16 signals and 2 mW are assumptions
+  for chip integration to confirm (section 7.2). The drop near the hole was
+  read on a placed top of run csu_top_keepout_18, not on the routed top of
+  release 1.1, and the monitor's current is not in sign-off's analysis.
 * The ECO stage's write-out and route hook repeat those of the closure
   stage (``frame_reserve_eco.tcl`` and ``slice_fix.tcl``), as do the
   library-reading loops of the report scripts; they were left as separate
