@@ -79,16 +79,17 @@ floorplan-check: slice-place
 
 # Both revisions of both levels, then the project's own checks on each. The
 # top's sign-off reads the slice's own sign-off report (its power and the
-# levels check), so each level's run follows its slice's.
+# levels check), so each level's run follows its slice's. The channel tables
+# come last, so that a miss there leaves every other check run.
 signoff: signoff-base signoff-reserve
+	$(MAKE) channel-table
+	$(MAKE) channel-table-reserve
 
 signoff-base: signoff-slice signoff-top
 	$(MAKE) targets scan-sim flat-timing xprop
-	$(MAKE) channel-table
 
 signoff-reserve: signoff-slice-reserve signoff-top-reserve
 	$(MAKE) targets-reserve scan-sim-reserve flat-timing-reserve xprop-reserve
-	$(MAKE) channel-table-reserve
 
 # The slice's final layout is the routed one after the scripted closure fixes, handed
 # off with its views; the top is laid out on those views.
