@@ -120,11 +120,29 @@ proc strip_delays {} {
     if {[llength $buffer] == 0} {
       continue
     }
+    # An input's net to the slice pin may run through hold cells, which
+    # are followed to the pin.
     set slice_pin ""
     foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $buffer]]] {
       if {[get_property [get_property $pin instance] ref_name] eq "csu_slice"} {
         set slice_pin $pin
       }
+    }
+    set cells [list $buffer]
+    for {set hop 0} {$hop < 8 && $slice_pin eq ""} {incr hop} {
+      set next {}
+      foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cells -filter "direction == output"]]] {
+        set cell [get_property $pin instance]
+        if {[get_property $cell ref_name] eq "csu_slice"} {
+          set slice_pin $pin
+        } elseif {[get_property $pin direction] eq "input" && [string match hold* [get_full_name $cell]]} {
+          lappend next $cell
+        }
+      }
+      if {[llength $next] == 0} {
+        break
+      }
+      set cells $next
     }
     if {$slice_pin eq ""} {
       continue
