@@ -16,7 +16,8 @@ outline (CSU Specification, sections 6 to 9), worked on the layout of run
 csu_top_route_08 and on run csu_top_route_07 before it. Rows R29 to R37
 came from a review of release 1.1's changes to the plan (the monitor's hole
 and corridor, the slice's output buffers and the budgets that count the
-port strip), worked on the written sections before they were laid out. The CSU
+port strip), worked on the written sections before they were laid out.
+Row R38 was found in the runs of release 1.1. The CSU
 Specification and the CSU Interface Specification carry every fix. The last
 column names the testbench run or layout run that covers each row. The
 testbench's runs are described in the CSU Specification, section 12, and each
@@ -421,3 +422,18 @@ The findings and their fixes are listed below.
      - The offset is measured again on the routed top of release 1.1 and
        cited from that run.
      - The top's layout run of release 1.1.
+   * - R38
+     - The stage report's strip delays followed only the strip buffer's own
+       nets, so every input strip that the top had padded for hold was left
+       out: 40.3 ps was given as the slowest input strip at SS (run
+       csu_top_route_10), where padded call strips take up to 135.7 ps
+       (run csu_top_route_22). The inputs' budgets rest on the unpadded
+       figure.
+     - high
+     - The report follows the hold cells to the slice pin. The top's hold
+       repair, timing the slices through their views, pads 767 input
+       strips although the flat check finds hold to spare at FF; the
+       budgets do not count those cells. Open (CSU Specification, sections
+       9.3 and 12.3).
+     - The stage report of run csu_top_route_22 and the channel table of
+       the release run.

@@ -720,8 +720,10 @@ budget, the strip's delay at SS and a clock allowance, derived below.
 =============================  =======  =======  =========================================
 Part                           Inputs   Outputs  Basis
 =============================  =======  =======  =========================================
-Strip at SS                    42 ps    50 ps    inputs: slowest 40.3 ps in run
-                                                 csu_top_route_10; outputs: a BUFx4 into
+Strip at SS                    42 ps    50 ps    inputs: the strip buffer and its
+                                                 wires, 40.4 ps at most in run
+                                                 csu_top_route_22, without the top's
+                                                 hold cells; outputs: a BUFx4 into
                                                  the 10 fF port load takes 46.6 ps with
                                                  the derate, before its wires
 Slices' registers against the  -5.5 ps  +5.5 ps  5.5 ps late at SS after routing (run
@@ -733,6 +735,16 @@ slice's clock path                               lies in the top
 register's clock path
 Clock allowance                26 ps    37 ps    the three lines above, rounded up
 =============================  =======  =======  =========================================
+
+The input strips that the top pads for hold are longer than the budget.
+In run csu_top_route_22 the slowest input strip at SS, port to slice pin
+with its hold cells, is 135.7 ps on the call channel, 103.9 ps on return,
+71.3 ps on issue and 61.5 ps on frame, against the 42 ps of the budget. The
+stage report before release 1.1 followed only the strip buffer's own nets
+and so left every padded strip out (40.3 ps in run csu_top_route_10 was
+the slowest unpadded one). The inputs' budgets therefore add up with the
+strip only where the top adds no hold cell, and section 12.2 compares them
+with the flat check channel by channel.
 
 The call inputs' minimum budget at the slice is -8 ps. At FF the slices'
 registers were clocked 18.5 ps after the top's mean and the strip took at

@@ -20,23 +20,28 @@ their 2,916 port buffers (731 hold cells in run csu_top_route_10).
 
 .. code-block:: text
 
-  port strip inputs, slowest at SS  40.4 ps
+  port strip inputs, slowest at SS  135.7 ps
   port strip outputs, slowest at SS 47.9 ps
   port strip inputs, fastest at FF  9.8 ps
   port strip outputs, fastest at FF 11.8 ps
   port strip slice output slew, slowest 22.9 ps at u_slice0/issue_pc[24]
-  port strip call   in SS   40.4  out SS   23.9  in FF    9.8  out FF   11.8 ps
-  port strip ret    in SS   33.0  out SS   46.8  in FF   14.0  out FF   21.1 ps
-  port strip issue  in SS      -  out SS   47.9  in FF      -  out FF   20.4 ps
-  port strip frame  in SS   32.0  out SS   47.5  in FF   14.1  out FF   20.6 ps
+  port strip call   in SS  135.7  out SS   23.9  in FF    9.8  out FF   11.8 ps
+  port strip ret    in SS  103.9  out SS   46.8  in FF   14.0  out FF   21.1 ps
+  port strip issue  in SS   71.3  out SS   47.9  in FF   29.8  out FF   20.4 ps
+  port strip frame  in SS   61.5  out SS   47.5  in FF   14.1  out FF   20.6 ps
 
-The report finds no strip path for ``issue_ready``, whose port buffer it
-does not match by name; its strip is not read here.
+The first reading gave 40.4 ps as the slowest input strip: the report
+followed only the strip buffer's own nets and so left out every input
+whose net to the slice pin carries hold cells, as it had in release 1.0.
+It now follows them to the pin (commit c80e8c1). Without hold cells an
+input strip is at most 40.4 ps.
 
 ================================  ======================  ==================
 Figure                            Run csu_top_route_10    This run
 ================================  ======================  ==================
-Input strip, slowest at SS        40.3 ps                 40.4 ps (budget 42)
+Input strip, slowest at SS        40.3 ps (padded strips  135.7 ps (40.4 ps
+                                  left out)               unpadded, budget
+                                                          42 ps)
 Output strip, slowest at SS       93.7 ps                 47.9 ps (budget 50)
 Slice output slew at the strip    up to 290 ps            22.9 ps
 Cells in the strips               2,916 buffers, 731      2,916 buffers, 767
