@@ -3,7 +3,7 @@
 .. ============================================================================
 
 Run csu_slice_reserve_21: the frame reserve ECO on the re-closed slice
-=====================================================================
+======================================================================
 
 Revision 2's ECO stage (``make slice-reserve-eco``) ran again on the routed
 base slice of release 1.1, with its method unchanged: exactly the twelve

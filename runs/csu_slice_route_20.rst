@@ -76,8 +76,7 @@ tree is 8 ps, as on routed wires (commit bda5baa):
   [INFO FLW-0196] closure fixes done
 
 ==========================  ====================  ======================  ==========
-Figure                      Run csu_slice_route_  Try d                   Try e
-                            11 (release 1.0)
+Figure                      Release 1.0 (run 11)  Try d                   Try e
 ==========================  ====================  ======================  ==========
 Utilization (53.5 to 54.5)  53.7%                 55.5%                   53.9%
 Hold cells                  \-                    11,484                  6,819
