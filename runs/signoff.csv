@@ -15,34 +15,34 @@ csu_slice,timed_endpoints,33134
 csu_slice,wire_length_um,660078
 csu_slice_reserve,bench_call_interval_cycles,7
 csu_slice_reserve,bench_first_issue_cycles,9
-csu_slice_reserve,cell_area_um2,6367.45
+csu_slice_reserve,cell_area_um2,6432.55
 csu_slice_reserve,core_area_um2,24911.6
 csu_slice_reserve,die_area_um2,25260.8
-csu_slice_reserve,eco_cells_added_moved,129
+csu_slice_reserve,eco_cells_added_moved,168
 csu_slice_reserve,excepted_endpoints,0
 csu_slice_reserve,exceptions,3
-csu_slice_reserve,hold_slack_ns,0.00768
+csu_slice_reserve,hold_slack_ns,0.007903
 csu_slice_reserve,period_ns,1.25
-csu_slice_reserve,power_mw,40.9516
-csu_slice_reserve,setup_slack_ns,0.003379
-csu_slice_reserve,synth_cells,33649
+csu_slice_reserve,power_mw,41.0243
+csu_slice_reserve,setup_slack_ns,0.020217
+csu_slice_reserve,synth_cells,33021
 csu_slice_reserve,timed_endpoints,33134
-csu_slice_reserve,wire_length_um,680614
+csu_slice_reserve,wire_length_um,666357
 csu_top,bench_call_interval_cycles,7
 csu_top,bench_first_issue_cycles,9
-csu_top,cell_area_um2,1765.29
+csu_top,cell_area_um2,1769.11
 csu_top,core_area_um2,142268
 csu_top,die_area_um2,142272
 csu_top,excepted_endpoints,748
 csu_top,exceptions,10
-csu_top,hold_slack_ns,0.004687
+csu_top,hold_slack_ns,0.013216
 csu_top,max_delays_ns,1.25
 csu_top,period_ns,1.25
 csu_top,power_mw,195.937
-csu_top,setup_slack_ns,0.008552
+csu_top,setup_slack_ns,0.018229
 csu_top,synth_cells,5667
 csu_top,timed_endpoints,12905
-csu_top,wire_length_um,276833
+csu_top,wire_length_um,273618
 csu_top_reserve,bench_call_interval_cycles,7
 csu_top_reserve,bench_first_issue_cycles,9
 csu_top_reserve,cell_area_um2,1765.29
