@@ -280,26 +280,24 @@ Inside the top, ``clk`` splits in the band into a buffer beside each slice's
 clock pin and a chain of delay buffers ahead of the top's register tree. Each
 slice's clock pin is thus reached early by the slice's own insertion delay,
 which is measured on the routed slice one corner at a time. The chain is
-set so that the slices' registers are clocked 10 ps ahead of the top's at SS
-(``SLICE_CLOCK_LEAD_SS`` in the top's layout settings). The table below gives
-the slice's insertion delay and the arrival at the slices' registers less
-that at the top's, so that a lead is negative.
+set at the tree, on placement estimates, so that the slices' registers are
+clocked 10 ps ahead of the top's at SS (``SLICE_CLOCK_LEAD_SS`` in the top's
+layout settings). The table below gives the arrival at the slices'
+registers less that at the top's, so that a lead is negative, at the tree
+and after routing (run csu_top_route_22).
 
-=======  ============================  =====================================
-Corner   Slice insertion delay         Slices' registers against the top's
-=======  ============================  =====================================
-SS       234.9 ps                      +5.5 ps
-TT       176.7 ps                      not measured
-FF       143.4 ps                      +13.9 ps
-=======  ============================  =====================================
+=======  ====================  ==============
+Corner   At the tree           After routing
+=======  ====================  ==============
+SS       -9.6 ps               +13.1 ps
+FF       +6.7 ps               +20.6 ps
+=======  ====================  ==============
 
-The insertion delay is that of the slice of run csu_slice_route_11, and the
-arrivals are the top's stage report of run csu_top_route_10. The chain was
-aimed at 10 ps ahead, but it is set on placement estimates, and after
-routing the slices' registers stand behind the top's (CSU Design Review, row
-R21). Sign-off times the routed clocks, and its hold and setup at the slice
-pins include this offset. The slices' clock pins are inside the block, and
-the chip sees only the top's ``clk`` pin.
+Routing puts the slices about 20 ps later at SS than the estimate, and a
+stage of the chain is 34.6 ps, so the lead is kept as set. The slice's port
+budgets allow for the routed figure (CSU Specification, sections 9.2 and
+9.3), and sign-off times the routed clocks. The slices' clock pins are
+inside the block, and the chip sees only the top's ``clk`` pin.
 
 ---------------
 5. Port budgets
@@ -372,7 +370,9 @@ other ``frame_*``                           647 ps           4.0 ns
 
 The block has one supply, ``VDD``, and one ground, ``VSS``, with no power
 domains. The top's supply pins are its M9 straps, which run the full height
-of the die with the two rails alternating (CSU Specification, section 8.3).
+of the die with the two rails alternating (CSU Specification, section 8.3),
+and the parts of its M8 straps that cross the monitor's hole, which the
+chip uses to supply the monitor (section 3.4).
 Sign-off feeds each rail from the bumps of the CSU Specification, section 8.1,
 which the top's sign-off configuration lists as points on those straps. The
 drop figures of section 6.2 hold for bumps at those places. The slice's
