@@ -36,6 +36,10 @@ csu_slice_reserve_13          ECO        +9.8    0         +8.5 (FF)   \-       
 signoff_csu_slice_reserve_13  sign-off   +3.4    0         +7.5 (FF)   \-        0    6,367      53.7%
 csu_slice_reserve_15          ECO        +9.9    0         +8.6 (FF)   \-        0    6,367      53.7%
 signoff_csu_slice_reserve_15  sign-off   +3.4    0         +7.7 (FF)   \-        0    6,367      53.7%
+csu_slice_place_19            glob. rt.  \-      \-        \-          \-        \-   \-         \-
+csu_slice_route_20 (d)        fix        +9.3    0         +8.5 (FF)   \-        0    6,881      55.5%
+csu_slice_route_20 (e)        fix        +13.7   0         +9.0 (FF)   \-        0    6,483      53.9%
+csu_slice_reserve_21 (d)      ECO        +2.3    0         +9.2 (FF)   \-        0    \-         53.9%
 ============================  =========  ======  ========  ==========  ========  ===  =========  ===========
 
 Run csu_slice_route_08 repeated the flow of run 07 on the RTL with the
@@ -70,6 +74,8 @@ csu_top_route_10            final      +8.6    0         +4.7 (FF)   0         0
 signoff_csu_top_11          sign-off   +8.6    0         +4.7 (FF)   \-        0    1,765      76.3%
 signoff_csu_top_reserve_14  sign-off   +6.1    0         +4.5 (FF)   \-        0    1,765      76.3%
 signoff_csu_top_reserve_16  sign-off   +9.5    0         +4.5 (FF)   \-        0    1,765      76.3%
+csu_top_keepout_18          route      \-      \-        \-          \-        0    \-         \-
+csu_top_route_22            final      +15.3   0         +9.9 (FF)   5         0    1,943      76.3%
 ==========================  =========  ======  ========  ==========  ========  ===  =========  ===========
 
 The routed runs give sign-off's slack.
@@ -86,4 +92,13 @@ its misconfigured frozen table. Runs csu_slice_reserve_15,
 signoff_csu_slice_reserve_15 and signoff_csu_top_reserve_16 made revision
 2's slice again with its call paths sped up and released both of its
 levels. Run signoff_clean_17 rebuilt and signed off both revisions from a
-clean clone in one ``make signoff`` and has no row.
+clean clone in one ``make signoff`` and has no row. Release 1.1's runs are
+csu_slice_place_19 (trials of the output buffers and a call guide to global
+routing), csu_slice_route_20 (the slice closed against the new budgets,
+tries a to e, of which d and e have rows), csu_slice_reserve_21 (revision
+2's ECO on it), csu_top_keepout_18 (the monitor's hole and corridor, on a
+test abstract of the slice, with no timing worth a row) and
+csu_top_route_22 (the top on the slice of try e); the release run that
+signed all four off is recorded in its own record. The stage figures of
+these rows are the layout tool's; the overflow of the slice's global
+routing was not read in the tool's count used above.
