@@ -1120,40 +1120,60 @@ cycles with ``issue_ready`` high. The four-state reset check passed on the RTL
 of commit 029ca9a (``make xprop``: no unknown control output in 200 cycles
 after reset). The changed revision's first runs are given in section 11.3.
 
-The layouts of both revisions were signed off as given below. Slack is
-sign-off's, at SS for setup and at the worst corner for hold.
+The layouts of release 1.1 were signed off as given below (run
+signoff_clean_23, release runs of both slices from a clean clone; the
+base top's run without ``--release``, run signoff_csu_top_24, on the same
+layouts). Slack is sign-off's, at SS for setup and at the worst corner for
+hold. Release 1.0's figures are in runs signoff_csu_slice_12,
+signoff_csu_top_11, signoff_csu_slice_reserve_15 and
+signoff_csu_top_reserve_16.
 
-=====================  ====================  ==================  ============================  ==========================
-Figure                 Slice, base           Top, base           Slice, revision 2             Top, revision 2
-=====================  ====================  ==================  ============================  ==========================
-Run                    signoff_csu_slice_12  signoff_csu_top_11  signoff_csu_slice_reserve_15  signoff_csu_top_reserve_16
-Verdict                SIGNOFF PASS          SIGNOFF PASS        SIGNOFF PASS                  SIGNOFF PASS
-                                             (release)           (release)                     (release)
-Setup SS               +6.4 ps               +8.6 ps             +3.4 ps                       +9.5 ps
-Hold                   +7.6 ps (FF)          +4.7 ps (FF)        +7.7 ps (FF)                  +4.5 ps (FF)
-Static drop VDD / VSS  0.36% / 0.37%         1.14% / 1.13%       0.36% / 0.38%                 1.14% / 1.13%
-Placed cells           45,057                15,366              45,160                        15,366
-=====================  ====================  ==================  ============================  ==========================
+=====================  ====================  ====================  ============================
+Figure                 Slice, base           Top, base             Slice, revision 2
+=====================  ====================  ====================  ============================
+Verdict                SIGNOFF FAIL          see run               SIGNOFF FAIL
+                       (release), 28 pass,   signoff_csu_top_24    (release), 29 pass, drop
+                       drop fails                                  fails
+Setup SS               +20.3 ps              +18.2 ps              +20.2 ps
+Hold                   +7.7 ps (FF)          +13.2 ps (FF)         +7.9 ps (FF)
+Static drop VDD / VSS  0.72% / 1.00%         1.14% / 1.13%         \- / 1.00%
+Placed cells           44,926                \-                    45,069
+=====================  ====================  ====================  ============================
 
-Revision 2's slice of run signoff_csu_slice_reserve_13 passed its release
-run too, and revision 2's top on it passed 29 of 30 checks (run
-signoff_csu_top_reserve_14, its frozen table misconfigured); both were
-replaced by the runs above after the call sizing of section 11.3. One
-``make signoff`` from a clean clone, with each level's run a release run,
-repeated all four verdicts and figures and passed the own checks of both
-revisions (run signoff_clean_17). The drops
-of slice and top add to 1.52% in the base revision (0.37% + 1.14%) and in
-revision 2 (0.376% + 1.141%), against the 3% limit (the targets check).
-Flat timing across both levels (``make flat-timing``) passed all 243 items
-at SS, TT and FF on the base revision (runs csu_slice_route_11 and
-csu_top_route_10); its thinnest item is setup at SS from
-``call_data_q0[60]`` to the allocator's free count in slice 0, +0.2 ps. On
-revision 2 it missed setup at SS by 2.6 ps on the slice of run
-csu_slice_reserve_13 and passed all 243 items on that of run
-csu_slice_reserve_15, with setup at SS +0.2 ps from ``call_data_q0[55]``
-to the same count. The scan shift simulation passed on the slice's 4 chains
-and the top's 20 (3,723 shift cycles) on the base revision and on revision
-2, and the four-state reset check passed on the RTL of both revisions.
+Revision 2's top was not signed off in this release. Flat timing across
+both levels (``make flat-timing``) passed every item at SS, TT and FF on
+these layouts; its thinnest item is setup at SS from ``call_data_q3[42]``
+to the allocator's free count in slice 3, +0.4 ps, and its worst hold
++11.2 ps at FF on ``call_ready``'s decode. The scan shift simulation passed
+on the slice's 4 chains.
+
+The slice's timing alone and the flat check at the top are set side by
+side below, by channel, at SS (``make channel-table``: the slice timed
+alone with sign-off's parasitics, ``call_ready``'s feedthrough from the
+slice's sign-off report). A row fails where the slice reads more than 10
+ps better than the top, and is marked over where the slice's budget covers
+more than 10 ps beyond what the top takes.
+
+==============  ========  ========  ======  =====
+Row             Slice     Top       Diff.   State
+==============  ========  ========  ======  =====
+call, to regs   +67.9 ps  +0.4 ps   -67.5   fail
+call_ready      +33.5 ps  +10.0 ps  -23.5   fail
+return in       +216.3    +207.3    -9.0    pass
+return out      +398.5    +424.5    +26.0   over
+issue in        +128.9    +101.9    -27.0   fail
+issue out       +238.2    +273.6    +35.4   over
+frame in        +86.5     +71.8     -14.7   fail
+frame out       +133.4    +169.9    +36.5   over
+==============  ========  ========  ======  =====
+
+The inputs fail because the top pads their strips for hold (up to 135.7
+ps on the call channel at SS, section 9.3), which the slice's budgets do
+not count, and the outputs are over because the flat check does not
+charge the reference register's derate that their allowance counts. On
+the layouts of try d of run csu_slice_route_20, where the slice repaired
+the call inputs against -24 ps and the strips held no hold cell, the call
+inputs into registers read +22.3 ps in the slice and +37.8 ps at the top.
 
 12.3 Known weaknesses
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1165,6 +1185,12 @@ run.
   counter < depth. Because a lane's counter never exceeds its warp's depth,
   counter < depth equals counter != depth, so a mutant that changes one into
   the other cannot be caught by any test.
+* The slice misses its static drop share on VSS, 1.00% against 0.8% (run
+  signoff_clean_23), at a cluster of clock buffers that the tree put at
+  the start of the rows beside the stack macros, where the rails run 4 um
+  to the first M5 strap. M5 straps every 2.7 um did not route (run
+  csu_slice_route_20, try f). The slice is therefore not signed off in
+  release 1.1.
 * The call path into the allocator's free count keeps only a few ps across
   both levels (+0.4 ps at SS in the flat check on the layouts of runs
   csu_slice_route_20 and csu_top_route_22). Three fixes were tried: a

@@ -10,7 +10,8 @@ section 9.3 (the top's budget, the port strip and a clock allowance from
 both clock paths), the output buffers under the pins and the sized call
 input buffers of run csu_slice_place_19, and the don't-use list in the
 repair on routed wires. The RTL is unchanged; the netlist was synthesized
-again because the constraints changed. It took five tries (a to e).
+again because the constraints changed. It took five tries (a to e), and a
+sixth (f) tried a denser grid after the release run.
 
 Tries
 -----
@@ -88,6 +89,22 @@ HB delay cells              2                     0                       0
 Try e is the slice of release 1.1. The top laid out on it (run
 csu_top_route_22) again pads the strips' call nets for hold, which costs
 the call paths the margin that try d had (CSU Specification, section 9.3).
+
+Try f
+-----
+
+Release 1.1's release run (run signoff_clean_23) failed try e's static
+drop on VSS (1.00% against 0.8%) at a cluster of clock buffers beside the
+stack macros. Try f set the M5 straps every 2.7 um instead of 5.4 um:
+
+.. code-block:: text
+
+  Total  2412176  1163919  48.25%  10 / 7 / 9094      (try e: 5146)
+  Tightest area (115.1, 58.1) (117.4, 60.4) um: 137% of what detailed routing can fill
+  Number of violations = 113, 125, 98, 71, 57, 57, 52, 87, 52, 95, 50, 103, 93, 95, 46, 46, 35, 35, 33, 137
+
+Detailed routing and the repair's reroutes did not converge in 30 minutes,
+so the run was stopped and the grid change reverted.
 
 Not checked here
 ----------------
