@@ -1131,9 +1131,9 @@ signoff_csu_top_reserve_16.
 =====================  ====================  ====================  ============================
 Figure                 Slice, base           Top, base             Slice, revision 2
 =====================  ====================  ====================  ============================
-Verdict                SIGNOFF FAIL          see run               SIGNOFF FAIL
-                       (release), 28 pass,   signoff_csu_top_24    (release), 29 pass, drop
-                       drop fails                                  fails
+Verdict                SIGNOFF FAIL          SIGNOFF FAIL, 29      SIGNOFF FAIL
+                       (release), 28 pass,   pass, levels fails    (release), 29 pass, drop
+                       drop fails            (the slice's run)     fails
 Setup SS               +20.3 ps              +18.2 ps              +20.2 ps
 Hold                   +7.7 ps (FF)          +13.2 ps (FF)         +7.9 ps (FF)
 Static drop VDD / VSS  0.72% / 1.00%         1.14% / 1.13%         \- / 1.00%

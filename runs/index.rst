@@ -40,6 +40,8 @@ csu_slice_place_19            glob. rt.  \-      \-        \-          \-       
 csu_slice_route_20 (d)        fix        +9.3    0         +8.5 (FF)   \-        0    6,881      55.5%
 csu_slice_route_20 (e)        fix        +13.7   0         +9.0 (FF)   \-        0    6,483      53.9%
 csu_slice_reserve_21 (d)      ECO        +2.3    0         +9.2 (FF)   \-        0    \-         53.9%
+signoff_clean_23 (slice)      sign-off   +20.3   0         +7.7 (FF)   \-        0    6,419      53.9%
+signoff_clean_23 (rev. 2)     sign-off   +20.2   0         +7.9 (FF)   \-        0    6,433      54.0%
 ============================  =========  ======  ========  ==========  ========  ===  =========  ===========
 
 Run csu_slice_route_08 repeated the flow of run 07 on the RTL with the
@@ -76,6 +78,7 @@ signoff_csu_top_reserve_14  sign-off   +6.1    0         +4.5 (FF)   \-        0
 signoff_csu_top_reserve_16  sign-off   +9.5    0         +4.5 (FF)   \-        0    1,765      76.3%
 csu_top_keepout_18          route      \-      \-        \-          \-        0    \-         \-
 csu_top_route_22            final      +15.3   0         +9.9 (FF)   5         0    1,943      76.3%
+signoff_csu_top_24          sign-off   +18.2   0         +13.2 (FF)  \-        0    1,769      76.3%
 ==========================  =========  ======  ========  ==========  ========  ===  =========  ===========
 
 The routed runs give sign-off's slack.

@@ -76,4 +76,10 @@ change reverted (commit feab7a8). The miss stays open in
 beside the macros, or straps at the macros' sides only, are the next
 steps.
 
-@@AFTER@@
+On the same layouts, after the run: the base top's sign-off without
+``--release`` passed 29 checks and failed only levels, because the slice's
+run failed (run signoff_csu_top_24); flat timing passed every item at SS,
+TT and FF; the scan shift simulation passed on the slice's 4 and the top's
+20 chains; the channel table failed on four input rows; the targets check
+failed only on the final DEF's missing obstructions over the keep-out.
+Revision 2's top and ``make handoff`` were not run.
