@@ -261,7 +261,7 @@ The findings and their fixes are listed below.
        1.9 ps ahead (FF) at the tree, and 5.5 ps and 13.9 ps behind after
        routing (run csu_top_route_08). One stage is 46 to 48 ps.
      - medium
-     - None in release 1.0. In release 1.1 the lead is measured again on
+     - None in release 1.0. In release 1.1 the clock lead is measured again on
        the routed top and kept: routing moves the slices about 20 ps later
        at SS, one stage of the chain is 34 ps, and the slices' lateness
        helps the call inputs. The budgets' allowance counts the routed
@@ -364,7 +364,7 @@ The findings and their fixes are listed below.
        and put the slice over its utilization, and the flat check showed
        +50 ps of hold left on the call inputs (run csu_slice_route_20).
        At -8 ps the top, timing the slices through their views, still
-       pads 767 strip nets, and the call path into the free count keeps
+       puts 767 hold cells on its input strips, and the call path into the free count keeps
        +0.4 ps across both levels. Open (CSU Specification, section 12.3).
      - Hold at FF in the top's sign-off and in the flat check; hold cells
        on the strip nets counted in the top's layout run.
@@ -431,8 +431,8 @@ The findings and their fixes are listed below.
        figure.
      - high
      - The report follows the hold cells to the slice pin. The top's hold
-       repair, timing the slices through their views, pads 767 input
-       strips although the flat check finds hold to spare at FF; the
+       repair, timing the slices through their views, puts 767 hold cells on
+       the input strips although the flat check finds hold to spare at FF; the
        budgets do not count those cells. Open (CSU Specification, sections
        9.3 and 12.3).
      - The stage report of run csu_top_route_22 and the channel table of

@@ -294,7 +294,7 @@ FF       +6.7 ps               +20.6 ps
 =======  ====================  ==============
 
 Routing puts the slices about 20 ps later at SS than the estimate, and a
-stage of the chain is 34.6 ps, so the lead is kept as set. The slice's port
+stage of the chain is 34.6 ps, so the clock lead is kept as set. The slice's port
 budgets allow for the routed figure (CSU Specification, sections 9.2 and
 9.3), and sign-off times the routed clocks. The slices' clock pins are
 inside the block, and the chip sees only the top's ``clk`` pin.

@@ -406,7 +406,8 @@ pins.
 Every scheduler output has its port buffer in the four rows under its pin,
 taken in turn in pin order, so that the slice drives the top's strip through
 a short wire. The buffer is an LVT BUFx4, which drives the pin and the
-strip's buffer with about 20 ps of slew at SS, and an SLVT BUFx6f on
+strip's buffer with at most 22.9 ps of slew at SS (run csu_top_route_22),
+and an SLVT BUFx6f on
 ``call_ready``. The placer had left these buffers beside their drivers, up
 to 143 um from the pin, and the outputs then reached the strip with slews of
 up to 290 ps. The call inputs' port buffers that drive more than 4 fF are
@@ -686,7 +687,7 @@ insertion delay at every corner, so that the slice's registers are clocked with
 the top's own. SRAMs and slices are kept off the default macro tree, and the
 SRAM clock pins hang on the register tree.
 
-A chain of delay buffers ahead of the top's register tree sets the lead. It
+A chain of delay buffers ahead of the top's register tree sets the clock lead. It
 is chosen at the tree, on placement estimates, to put the slices' registers
 10 ps ahead of the top's at SS. After routing they stand behind, as given
 below (slices' registers less the top's, run csu_top_route_22).
@@ -700,7 +701,7 @@ FF       +6.7 ps               +20.6 ps
 
 Routing moves the slices 22.7 ps later at SS (25.5 ps in run
 csu_top_route_08), and one stage of the chain is 34.6 ps, so the chain
-cannot be set much closer. The lead is left as set, because the routed
+cannot be set much closer. The clock lead is left as set, because the routed
 lateness helps the call inputs, whose setup margin is the smallest. The
 budgets below allow for it: the inputs' allowance of 26 ps covers 18.2 ps
 of need, and the outputs need 44.4 ps against 37 ps and keep over 150 ps of
@@ -713,7 +714,7 @@ The customer gives the top's scheduler budgets. A scheduler path crosses
 the top's port strip (section 7.2) between the top's port and the slice pin,
 and it is timed from or to a reference register of the top, whose clock
 path takes the 5% derate over its whole length, while the slice's registers
-are clocked at the top's mean only as closely as the lead of section 9.2
+are clocked at the top's mean only as closely as the clock lead of section 9.2
 sets them. Each scheduler channel of the slice therefore takes the top's
 budget, the strip's delay at SS and a clock allowance, derived below.
 
@@ -752,7 +753,7 @@ least 9.8 ps on the top of try d of run csu_slice_route_20, so a call input
 could reach the slice 8.7 ps before a 0 ps minimum assumes. The slice
 repairs hold on these inputs on the branch to each register that needs it.
 The top's hold repair, which times the slices through their views, still
-pads the strip's net to the slice pin on 767 call inputs (run
+puts 767 hold cells on the strips' nets to the slice pins (run
 csu_top_route_22), where each hold cell delays every path from that input.
 A first minimum of -24 ps, which also counted 5% on both clock paths, left
 the strips without hold cells and the call inputs with +38.7 ps of setup
@@ -1169,8 +1170,10 @@ frame out       +133.4    +169.9    +36.5   over
 
 The inputs fail because the top pads their strips for hold (up to 135.7
 ps on the call channel at SS, section 9.3), which the slice's budgets do
-not count, and the outputs are over because the flat check does not
-charge the reference register's derate that their allowance counts. On
+not count. The outputs are over by 26 to 37 ps, about what the
+reference register's derate adds to their allowance (21.4 ps) and the
+slices' lateness at SS takes from it; the paths were not traced to
+confirm it. On
 the layouts of try d of run csu_slice_route_20, where the slice repaired
 the call inputs against -24 ps and the strips held no hold cell, the call
 inputs into registers read +22.3 ps in the slice and +37.8 ps at the top.
@@ -1198,14 +1201,15 @@ run.
   csu_slice_place_19), the hold delay of the call inputs moved into the
   slice at -24 ps (+38.7 ps, but the slice missed its utilization), and at
   -8 ps with a lower hold margin (utilization met, but the top's repair,
-  timing the slices through their views, pads 767 strip nets again, section
+  timing the slices through their views, puts 767 hold cells on the
+  input strips again, section
   9.3). The slice's views ask more hold at the call pins than the flat check
   finds, and the top cannot see that.
 * The slice's budgets count the strip and the clock, but where they over-
   or under-cover is only read against the flat check, by channel (section
-  12.2). The outputs' allowance covers more than the top takes, because the
-  flat check does not charge the reference register's derate as the
-  allowance assumes.
+  12.2). The outputs' allowance covers 26 to 37 ps more than the top takes,
+  which the reference register's derate counted in it may explain; that
+  was not traced.
 * Revision 2's ECO stage reads +2.3 ps of setup on a changed register in
   its own timing, and ``call_ready``'s registered part takes the decode's
   output budget, 63 ps looser than its own (Design Review, row R36).

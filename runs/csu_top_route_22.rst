@@ -75,7 +75,7 @@ Hold cells on the strips
 ------------------------
 
 The top's hold repair times the slices through their views, which ask more
-hold at the call pins than the flat check finds, and padded 767 strip nets
+hold at the input pins than the flat check finds, and put 767 hold cells on the strip nets
 (690 BUFx2 and 77 BUFx4, all RVT). With the call inputs' minimum at -24 ps
 in the slice (run csu_slice_route_20, try d) it had padded none, and the
 flat check read +50 ps of hold at FF on the call inputs, but that slice
