@@ -59,26 +59,29 @@ sdc  = ["constraints/csu_slice.sdc"]
 
 # A scheduler channel takes the top's budget, the port strip's delay at SS
 # (42 ps in, 50 ps out) and a clock allowance (26 ps in, 37 ps out), as in
-# the slice's constraints. The call inputs' minimum is -8 ps. Ports that
+# the slice's constraints, and each input the lateness of the top's worst
+# path into it, from the flat check on the layouts of run signoff_clean_23
+# (call 75 ps, ret 15, issue 32, frame 20). The call inputs' minimum is -8 ps. Ports that
 # meet top flops leave 60% of the period outside the slice, and the reset,
 # which comes from the top's reset register, 400 ps.
 
 # call_ready is combinational from call_valid and call_data[4:0] and meets no
-# slice register on that path, so the inputs' clock allowance is given back on
-# this output, and the decode keeps 170 ps. Its minimum gives back the
+# slice register on that path, so the inputs' clock allowance and lateness are
+# given back on this output, less the feedthrough's measured shortfall (26 ps),
+# and the decode keeps 144 ps. Its minimum gives back the
 # inputs' -8 ps and adds both strips at FF.
 [[timing.port]]
 name      = ["call_ready"]
 modes     = ["func"]
-input_ns  = [-0.008, 0.543]
-output_ns = [0.030, 0.499]
+input_ns  = [-0.008, 0.618]
+output_ns = [0.030, 0.450]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
 
 [[timing.port]]
 name      = ["call_*"]
 modes     = ["func"]
-input_ns  = [-0.008, 0.543]
+input_ns  = [-0.008, 0.618]
 output_ns = [0.0, 0.562]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
@@ -86,7 +89,7 @@ load_ff   = 10.0
 [[timing.port]]
 name      = ["ret_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.508]
+input_ns  = [0.0, 0.523]
 output_ns = [0.0, 0.527]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
@@ -94,7 +97,7 @@ load_ff   = 10.0
 [[timing.port]]
 name      = ["issue_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.568]
+input_ns  = [0.0, 0.600]
 output_ns = [0.0, 0.587]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
@@ -102,7 +105,7 @@ load_ff   = 10.0
 [[timing.port]]
 name      = ["frame_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.628]
+input_ns  = [0.0, 0.648]
 output_ns = [0.0, 0.647]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
