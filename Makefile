@@ -128,7 +128,8 @@ signoff-top-reserve: signoff-slice-reserve layout-top-reserve
 # The own checks of revision 2 read its slice and the base top, and write
 # their own folder.
 RESERVE_CHECKS = CHECK_DIR=$(BUILD_DIR)/checks_reserve SLICE_FINAL=$(RESERVE_RESULTS) \
-  SLICE_ABSTRACT_LEF=$(RESERVE_LAYOUT)/csu_slice.lef TARGETS_SIGNOFF=$(BUILD_DIR)/signoff/reserve
+  SLICE_ABSTRACT_LEF=$(RESERVE_LAYOUT)/csu_slice.lef TARGETS_SIGNOFF=$(BUILD_DIR)/signoff/reserve \
+  TOP_LAYOUT_DEF=$(BUILD_DIR)/layout/csu_top_reserve/final.def
 
 targets-reserve:
 	mkdir -p $(BUILD_DIR)/signoff/reserve
