@@ -104,6 +104,9 @@ SLICE_ABSTRACT_LEF ?= $(BUILD_DIR)/pnr/csu_slice/abstract/csu_slice.lef
 TARGETS_SIGNOFF    ?= $(BUILD_DIR)/signoff
 SLICE_SYNTH_NETLIST ?= $(BUILD_DIR)/synth/csu_slice/csu_slice.v
 TARGETS_EXTRA      ?=
+# The top's DEF as handed off: the flow's own final DEF has no routing
+# obstructions, so the keep-out is checked on the layout folder's.
+TOP_LAYOUT_DEF     ?= $(BUILD_DIR)/layout/csu_top/final.def
 
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS    := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
@@ -120,7 +123,7 @@ targets:
 	  --csu_slice-config flow/csu_slice/config.mk \
 	  --csu_top-synth    $(BUILD_DIR)/synth/csu_top/csu_top.v \
 	  --csu_top-final    $(TOP_ROUTED) \
-	  --csu_top-layout   $(TOP_FINAL)/6_final.def \
+	  --csu_top-layout   $(TOP_LAYOUT_DEF) \
 	  --csu_top-lefs     "$(TOP_LEFS)" \
 	  --csu_top-config   flow/csu_top/config.mk
 

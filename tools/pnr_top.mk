@@ -106,15 +106,20 @@ top-clear-%:
 	$(TOP_FLOW) clean_$*
 
 # The final layout goes to the layout folder, where the sign-off
-# configuration reads the DEF and the GDS. The LEF written there beside it
+# configuration reads the DEF and the GDS. The flow's final report writes
+# its DEF without routing obstructions (for the GDS merge), so the layout
+# folder's DEF is written again from the final database, with the monitor
+# keep-out's obstructions. The LEF written there beside it
 # is the one that the targets check holds to the monitor keep-out.
 top-handoff:
 	mkdir -p $(TOP_LAYOUT)
-	cp $(TOP_RESULTS)/6_final.def $(TOP_LAYOUT)/final.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_LAYOUT)/final.gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_LAYOUT)/final.odb
 	cp $(TOP_RESULTS)/6_final.v $(TOP_LAYOUT)/final.v
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_LAYOUT)/final.spef
+	cd $(TOP_WORK) && TOP_LAYOUT=$(TOP_LAYOUT) \
+	  taskset -c $(TOP_CPUS) $(LAYPNR) -threads $(TOP_THREADS) -exit $(CURDIR)/flow/csu_top/final_def.tcl \
+	  > $(TOP_REPORTS)/6_def.log 2>&1 || { tail -20 $(TOP_REPORTS)/6_def.log; exit 1; }
 	cd $(TOP_WORK) && TOP_LAYOUT=$(TOP_LAYOUT) LEF_FILE=$(TOP_LAYOUT)/csu_top.lef \
 	  taskset -c $(TOP_CPUS) $(LAYPNR) -threads $(TOP_THREADS) -exit $(CURDIR)/flow/csu_top/keepout_lef.tcl \
 	  > $(TOP_REPORTS)/6_lef.log 2>&1 || { tail -20 $(TOP_REPORTS)/6_lef.log; exit 1; }

@@ -21,7 +21,7 @@ top-reserve:
 	@test -f $(TOP_RESERVE_LYT) || { echo "reserve_top.mk: no top KLayout technology at $(TOP_RESERVE_LYT)"; exit 1; }
 	mkdir -p $(TOP_RESERVE_LAYOUT)
 	for stem in def odb v spef; do cp $(TOP_BASE_LAYOUT)/final.$$stem $(TOP_RESERVE_LAYOUT)/final.$$stem; done
-	cmp -s $(TOP_WORK)/results/asap7/csu_top/base/6_final.def $(TOP_BASE_LAYOUT)/final.def || \
+	cmp -s $(TOP_WORK)/results/asap7/csu_top/base/6_final.odb $(TOP_BASE_LAYOUT)/final.odb || \
 	  { echo "reserve_top.mk: the top's flow results differ from its hand-off"; exit 1; }
 	cd $(TOP_WORK)/results/asap7/csu_top/base && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=csu_top \
 	  -rd in_def=$(TOP_WORK)/results/asap7/csu_top/base/6_final.def -rd in_files="$(TOP_GDS_CELLS) $(RESERVE_LAYOUT)/final.gds" \
