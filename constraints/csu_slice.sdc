@@ -86,11 +86,13 @@ set outside [at_mean_arrival clk]
 # arrive later than its budget says. The flat check on the layouts of run
 # signoff_clean_23 found each channel's worst input path at the top later
 # than the slice's budget by: call 67.5 ps, ret 9.0, issue 27.0, frame
-# 14.7, and the call_ready feedthrough 23.5 ps shorter than its budgets
-# allow. Each input budget takes that lateness, rounded up by 5 to 8 ps so
+# 14.7. Each input budget takes that lateness, rounded up by 5 to 8 ps so
 # that a re-placed top stays inside it. call_ready's output budget gives the
-# call inputs' lateness back and keeps the feedthrough's measured shortfall
-# (23.5 ps, taken as 26).
+# call inputs' lateness back and keeps 16 ps of it for the feedthrough: the
+# top's real in plus out on that path was 1,066 ps on those layouts and
+# 1,047 ps on the next (where the top padded no strip), the decode leaves
+# 1,250 - 184 = 1,066 ps, and the slice may read at most 10 ps better than
+# the top, so in plus out is set to 1,058 ps (618 + 440).
 set top_budget_of(call)  475
 set top_budget_of(ret)   440
 set top_budget_of(issue) 500
@@ -104,7 +106,7 @@ set late_in(call)  75
 set late_in(ret)   15
 set late_in(issue) 32
 set late_in(frame) 20
-set through_late   26
+set through_late   16
 
 foreach channel {call ret issue frame} {
   set in_budget($channel)  [expr {$top_budget_of($channel) + $strip_in + $clock_in + $late_in($channel)}]
@@ -137,11 +139,11 @@ if {$mode eq "func"} {
 
   # call_ready is combinational from call_valid and call_data[4:0] and
   # meets no slice register on that path, so its inputs' clock allowance is
-  # given back on this output, as is the call inputs' lateness, and the
-  # feedthrough's measured shortfall is kept. The decode keeps 1,250 - 475 -
-  # 475 - 38 - 42 - 50 - 26 = 144 ps. The registered part (ready_q and
-  # refuse_q to the pin) takes the same budget, 112 ps looser than its own
-  # outputs', and keeps over 600 ps of slack. For hold the decode counts from the top's 0 ps at both ends,
+  # given back on this output, as is the call inputs' lateness less 16 ps
+  # (above). The decode keeps 1,250 - 475 - 475 - 38 - 42 - 50 - 16 = 154
+  # ps. The registered part (ready_q and refuse_q to the pin) takes the same
+  # budget, 122 ps looser than its own outputs', and keeps over 600 ps of
+  # slack. For hold the decode counts from the top's 0 ps at both ends,
   # so the output's minimum of 30 ps gives back the inputs' -8 ps and adds
   # both strips at FF (10.1 and 11.9 ps).
   set_output_delay {*}$outside -max [expr {$top_budget_of(call) + $strip_out - $clock_in - $late_in(call) + $through_late}] \

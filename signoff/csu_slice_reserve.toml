@@ -69,14 +69,14 @@ sdc  = ["constraints/csu_slice.sdc"]
 
 # call_ready is combinational from call_valid and call_data[4:0] and meets no
 # slice register on that path, so the inputs' clock allowance and lateness are
-# given back on this output, less the feedthrough's measured shortfall (26 ps),
-# and the decode keeps 144 ps. Its minimum gives back the
+# given back on this output, less 16 ps for the feedthrough (derived in the
+# slice's constraints), and the decode keeps 154 ps. Its minimum gives back the
 # inputs' -8 ps and adds both strips at FF.
 [[timing.port]]
 name      = ["call_ready"]
 modes     = ["func"]
 input_ns  = [-0.008, 0.618]
-output_ns = [0.030, 0.450]
+output_ns = [0.030, 0.440]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
 
