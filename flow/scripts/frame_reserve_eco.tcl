@@ -28,8 +28,6 @@ read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-set ::clock_tree_built 1
-read_sdc $::env(SLICE_SDC_FILE)
 source $::env(SLICE_SCRIPTS)/wire_rc.tcl
 source $::env(SLICE_SCRIPTS)/setup_slack.tcl
 source $::env(SLICE_SCRIPTS)/call_sizing.tcl
@@ -72,7 +70,15 @@ proc eco_endpoint_slack {label pins} {
   report_checks -path_delay max -corner slow -to $pins -fields {cap slew fanout} -digits 1
 }
 
+# The constraints are read once the wires are extracted. Their port budgets
+# count from a reference register picked by its clock arrival when they are
+# read, and picked before extraction it read the base slice's hold at FF
+# 9 ps worse than sign-off (-0.7 ps on u_issue.response_q[21], run
+# csu_slice_route_25), so that the stage failed on a path that it had not
+# touched.
 eco_extract_for_timing $rcx_rules
+set ::clock_tree_built 1
+read_sdc $::env(SLICE_SDC_FILE)
 eco_report before
 puts [format "eco before: worst call path into a register %.1f ps at SS" [call_sizing::worst_slack]]
 
@@ -1052,7 +1058,18 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+# call_ready's feedthrough, from the call inputs through the decode, holds
+# base cells alone, which the stage may not change, and the layout tool's
+# timer reads it some 40 ps worse than sign-off (setup_slack.tcl). Left in,
+# it stays the worst path, and the repair, which weighs its steps by what
+# they gain on the worst path, stopped with the edit's own paths into
+# refuse_q 13.4 ps short (run csu_slice_route_25). The setup repair
+# therefore leaves that one path out; it is timed whole again right after
+# and in every report below.
+set feedthrough_inputs [get_ports {call_valid call_data[*]}]
+set_false_path -setup -from $feedthrough_inputs -to [get_ports call_ready]
 repair_timing -setup -setup_margin 20
+unset_path_exceptions -setup -from $feedthrough_inputs -to [get_ports call_ready]
 repair_timing -hold -hold_margin 8
 
 # The call paths into registers carry the edit's new loads and are sped up
@@ -1067,6 +1084,40 @@ set call_sizing::sinks $changed_pins
 set call_swapped [lsort -unique [concat $call_swapped \
   [call_sizing::run $::env(ECO_CALL_TARGET) $::env(ECO_DONT_USE) 8.0]]]
 set call_sizing::sinks {}
+
+# Paths of the base slice that the edit slowed (its new loads, and its new
+# wires beside base wires) get the same in-place treatment, worst endpoint
+# first. On the re-closed slice of release 1.1 the base kept +2.5 ps in
+# this timer and a path outside the changed registers ended at -0.4 ps
+# after the repair, which cannot change base cells (run
+# csu_slice_route_25).
+proc eco_worst_setup_endpoint {} {
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 20 -sort_by_slack] {
+    set from [get_full_name [get_property $path startpoint]]
+    set to   [get_full_name [get_property $path endpoint]]
+    if {[llength [get_ports -quiet $from]] && [llength [get_ports -quiet $to]]} {
+      continue
+    }
+    if {[get_property $path slack] >= 0} {
+      return ""
+    }
+    return [get_property $path endpoint]
+  }
+  return ""
+}
+set sized_endpoints {}
+for {set round 1} {$round <= 10} {incr round} {
+  set endpoint [eco_worst_setup_endpoint]
+  if {$endpoint eq "" || [get_full_name $endpoint] in $sized_endpoints} {
+    break
+  }
+  lappend sized_endpoints [get_full_name $endpoint]
+  set call_sizing::sinks [list $endpoint]
+  set swapped [call_sizing::run 3.0 $::env(ECO_DONT_USE) 8.0]
+  set call_sizing::sinks {}
+  utl::info FLW 299 "base path into [get_full_name $endpoint]: [llength $swapped] cells swapped"
+  set call_swapped [lsort -unique [concat $call_swapped $swapped]]
+}
 
 set repair_cells {}
 set resized_cells {}
@@ -1195,6 +1246,8 @@ if {[llength $added_cells] + [llength $moved_cells] > 250} {
   lappend faults "more than 250 cells added or moved"
 }
 if {[llength $faults] > 0} {
+  report_checks -path_delay max -corner slow -group_path_count 3 -fields {cap slew fanout} -digits 1
+  report_checks -path_delay min -corner fast -group_path_count 1 -fields {cap slew fanout} -digits 1
   utl::error FLW 286 "frame reserve ECO leaves misses: [join $faults {, }]"
 }
 utl::info FLW 287 "frame reserve ECO done: $output"
