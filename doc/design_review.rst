@@ -17,7 +17,7 @@ csu_top_route_08 and on run csu_top_route_07 before it. Rows R29 to R37
 came from a review of release 1.1's changes to the plan (the monitor's hole
 and corridor, the slice's output buffers and the budgets that count the
 port strip), worked on the written sections before they were laid out.
-Row R38 was found in the runs of release 1.1. The CSU
+Rows R38 to R41 were found in the runs of release 1.1. The CSU
 Specification and the CSU Interface Specification carry every fix. The last
 column names the testbench run or layout run that covers each row. The
 testbench's runs are described in the CSU Specification, section 12, and each
@@ -432,8 +432,43 @@ The findings and their fixes are listed below.
      - high
      - The report follows the hold cells to the slice pin. The top's hold
        repair, timing the slices through their views, puts 767 hold cells on
-       the input strips although the flat check finds hold to spare at FF; the
-       budgets do not count those cells. Open (CSU Specification, sections
-       9.3 and 12.3).
+       the input strips although the flat check finds hold to spare at FF.
+       The input budgets now take the measured lateness of the top's worst
+       path into each channel, hold cells included (CSU Specification,
+       section 9.3; row R41).
      - The stage report of run csu_top_route_22 and the channel table of
        the release run.
+   * - R39
+     - The slice's rows stop beside the macros and at the core's edge, and
+       the regular M5 straps (every 5.4 um) left the M1/M2 rails there up
+       to 4.8 um from their first via. A cluster of clock buffers at such a
+       row end beside the upper stack macro read 1.00% of static drop on
+       VSS against the slice's 0.8% (run signoff_clean_23), in both
+       revisions.
+     - high
+     - A strap pair 0.3 um inside each row end that the regular pattern
+       leaves over 1.5 um from a strap: five ends, rails at most 0.5 um
+       from a via (CSU Specification, section 8.3). Straps every 2.7 um
+       over the whole slice did not route.
+     - The slice's drop in run csu_slice_route_25 and the release run.
+   * - R40
+     - The top's hand-off DEF carried no routing obstruction over the
+       monitor's hole and corridor: the layout flow's final report deletes
+       every routing obstruction before it writes its DEF. The targets
+       check's keep-out item failed on it (run signoff_clean_23).
+     - medium
+     - The hand-off DEF is written again from the final database, with the
+       eight obstructions; the targets check reads that DEF.
+     - The targets check on run signoff_clean_23's database and in the
+       release run.
+   * - R41
+     - The input budgets that count the top's hold cells on the strips
+       depend on the slice's own layout: on the layouts of run
+       signoff_clean_23 the top padded the strips (call up to 135.7 ps at
+       SS), on the next slice it padded none (call 40.6 ps), so one set of
+       budgets cannot agree with the top within a few ps on both.
+     - medium
+     - The budgets take the larger, padded lateness, so the slice reads
+       worse than the top, never better (channel table rows over-covered,
+       none failed). Listed in the CSU Specification, section 12.3.
+     - The channel tables of run csu_slice_route_25 and the release run.

@@ -336,24 +336,26 @@ bounded to 1.25 ns, and hold is not checked on them.
 
 The slice's budgets apply where the chip times through the slices. A
 scheduler channel takes the top's budget, the port strip's delay at SS (42
-ps in, 50 ps out) and a clock allowance for the reference register's derate
-and the slices' clock arrival (26 ps in, 37 ps out), as the CSU
+ps in, 50 ps out), a clock allowance for the reference register's derate
+and the slices' clock arrival (26 ps in, 37 ps out) and, on inputs, the
+measured lateness of the top's worst path into the channel with its hold
+cells (call 75 ps, return 15, issue 32, frame 20), as the CSU
 Specification, section 9.3, derives. ``call_ready``'s decode is
 combinational from its inputs, so its output gives the inputs' allowance
-back. The call inputs' minimum is -8 ps, ``call_ready``'s minimum is 30 ps,
+and lateness back, less 16 ps. The call inputs' minimum is -8 ps, ``call_ready``'s minimum is 30 ps,
 and every other minimum is 0. The slice's record and register ports have 750 ps outside, and its
 reset, which comes from the top's reset register, 400 ps.
 
 ==========================================  ===============  ===========
 Ports                                       ``func``         ``shift``
 ==========================================  ===============  ===========
-``call_valid``, ``call_data``               543 ps, -8 ps    4.0 ns
-``call_ready``                              499 ps, 30 ps    4.0 ns
-``ret_valid``, ``ret_warp``, ``ret_mask``   508 ps           4.0 ns
+``call_valid``, ``call_data``               618 ps, -8 ps    4.0 ns
+``call_ready``                              440 ps, 30 ps    4.0 ns
+``ret_valid``, ``ret_warp``, ``ret_mask``   523 ps           4.0 ns
 ``ret_ready``                               527 ps           4.0 ns
-``issue_ready``                             568 ps           4.0 ns
+``issue_ready``                             600 ps           4.0 ns
 other ``issue_*``                           587 ps           4.0 ns
-``frame_ready``                             628 ps           4.0 ns
+``frame_ready``                             648 ps           4.0 ns
 other ``frame_*``                           647 ps           4.0 ns
 ``rec_*``, ``csr_*``                        750 ps           4.0 ns
 ``rst_n``                                   400 ps           held high

@@ -666,6 +666,19 @@ The last step halves the slice's M6 for signals and is not taken. The wider
 slice pins also lower the slice's own drop. The figures of the laid-out grid
 are in section 12.2.
 
+Inside the slice, the rows stop 1.08 um from each macro and at the core's
+edge, while the M5 straps stand every 5.4 um from a fixed offset. At five
+row ends the first strap lay 2.2 to 4.8 um into the row, so the M1 and M2
+rails ran that far from their first via, and the clock tree put a cluster
+of buffers at one such end, beside the upper stack macro: 1.00% of static
+drop on VSS against the slice's 0.8% (run signoff_clean_23). Straps every
+2.7 um over the whole slice did not route (run csu_slice_route_20, try f).
+The grid script therefore finds every row end that the regular pattern
+leaves more than 1.5 um from a strap and adds one strap pair 0.3 um inside
+it. On the release run's floorplan that is five pairs (at x = 35.184,
+78.942, 115.374, 159.132 and 193.476 um), and no rail then runs more than
+0.5 um to a via. The slice's drop fell to 0.29% (run csu_slice_route_25).
+
 ---------
 9. Timing
 ---------
@@ -743,9 +756,37 @@ with its hold cells, is 135.7 ps on the call channel, 103.9 ps on return,
 71.3 ps on issue and 61.5 ps on frame, against the 42 ps of the budget. The
 stage report before release 1.1 followed only the strip buffer's own nets
 and so left every padded strip out (40.3 ps in run csu_top_route_10 was
-the slowest unpadded one). The inputs' budgets therefore add up with the
-strip only where the top adds no hold cell, and section 12.2 compares them
-with the flat check channel by channel.
+the slowest unpadded one).
+
+Each input budget therefore also takes the lateness of the top's worst path
+into the channel: how much later than the budget above it reaches the slice
+pin, hold cells, strip and clocks included. The flat check on the layouts of
+the release run signoff_clean_23 measured it as the slice's own slack less
+the flat slack on each channel's worst path (the channel table of section
+12.2). The slowest padded strip is not used, because the top's paths into
+the padded strips leave part of the top's budget unused, so adding the
+strip's whole padding would over-count it.
+
+=============  ===============  ===========  ==============
+Channel        Measured (ps)    Taken (ps)   Input budget
+=============  ===============  ===========  ==============
+call           67.5             75           618 ps
+return         9.0              15           523 ps
+issue          27.0             32           600 ps
+frame          14.7             20           648 ps
+=============  ===============  ===========  ==============
+
+The lateness is rounded up by 5 to 8 ps, so that the top, laid out again on
+the new slice, stays inside it. ``call_ready`` gives the call inputs'
+lateness back on its output, less 16 ps for the feedthrough. The top's real
+input plus output time on that path, read as the flat check's slack against
+the slice's, was 1,066 ps on the layouts of run signoff_clean_23 and 1,047
+ps on the next ones, where the top padded no input strip; the decode leaves
+1,250 - 184 = 1,066 ps; and the slice may read at most 10 ps better than
+the top. The two budgets of the path are therefore set to 1,058 ps, 618 ps
+in and 475 + 50 - 26 - 75 + 16 = 440 ps out. The outputs keep their
+budgets: the flat check found the top taking 26 to 37 ps less than they
+allow, which errs on the safe side.
 
 The call inputs' minimum budget at the slice is -8 ps. At FF the slices'
 registers were clocked 18.5 ps after the top's mean and the strip took at
@@ -778,10 +819,10 @@ register and from a register to an output, after the setup uncertainty.
 =============================  ========  ==============  ==============  ===============
 Channel                        Top (ps)  Slice in (ps)   Slice out (ps)  Inside (ps)
 =============================  ========  ==============  ==============  ===============
-call                           475       543             562             669 / 650
-return                         440       508             527             704 / 685
-issue                          500       568             587             644 / 625
-frame                          560       628             647             584 / 565
+call                           475       618             562             594 / 650
+return                         440       523             527             689 / 685
+issue                          500       600             587             612 / 625
+frame                          560       648             647             564 / 565
 record, register bus           --        750             750             462 / 462
 reset                          --        400             --              812 / --
 =============================  ========  ==============  ==============  ===============
@@ -789,12 +830,13 @@ reset                          --        400             --              812 / -
 ``call_ready`` has the only path from an input to an output, the decode of
 ``call_valid`` and the presented warp (``call_data[4:0]``) against
 ``refuse_q``. That path meets no slice register and is timed from and to
-the same reference register, so the inputs' clock allowance is given back
-on the output, whose budget is 475 + 50 - 26 = 499 ps, and its minimum of
-30 ps gives back the inputs' -8 ps and adds both strips at FF. The decode keeps
-1,250 - 475 - 475 - 38 - 42 - 50 = 170 ps. The registered part of
-``call_ready`` (from ``ready_q`` and ``refuse_q``) takes the same budget,
-63 ps looser than its own, and keeps over 600 ps of slack. The call-ready
+the same reference register, so the inputs' clock allowance and lateness
+are given back on the output, less 16 ps, whose budget is 440 ps, and its
+minimum of 30 ps gives back the inputs' -8 ps and adds both strips at FF.
+The decode keeps 1,250 - 475 - 475 - 38 - 42 - 50 - 16 = 154 ps. The
+registered part of ``call_ready`` (from ``ready_q`` and ``refuse_q``) takes
+the same budget, 122 ps looser than its own, and keeps over 600 ps of
+slack. The call-ready
 pin, the warp bits of ``call_data`` and the ``refuse_q`` flops are placed
 together for that reason.
 
@@ -1010,6 +1052,25 @@ section 9.3), and on the slice of release 1.1 the stage added 168 cells,
 removed 25, resized 36 of its own and moved none, with no base cell
 resized, setup at SS +2.3 ps and hold at FF +9.2 ps in its own timing
 (try d).
+
+On the slice laid out again for the rail ends and the input budgets (run
+csu_slice_route_25, try b) the stage first failed three ways, and three
+changes to how it times and repairs, none to what it may change, closed
+it. It read its constraints before extracting the wires, so that the
+reference register of the port budgets was picked on unextracted clock
+arrivals and the base slice's hold at FF read -0.7 ps (sign-off +6.3 ps);
+it now reads them after its first extraction. Its setup repair, which
+weighs each step by its gain on the worst path, stopped with the edit's
+paths into ``refuse_q`` 13.4 ps short, because the worst path was
+``call_ready``'s feedthrough, which holds base cells alone and which the
+layout tool's timer reads some 40 ps worse than sign-off; the repair now
+leaves that one path out, and every report times it again. And a base path
+that the edit slowed, ``rec_req_ready`` into the grouper, ended at -0.4
+ps; the stage now sizes the worst such paths in place with the call
+sizing's rules. It then added 159 cells, removed 43, resized 28 of its own
+and one base cell (``rec_req_ready``'s input buffer, BUFx2 to BUFx12f SLVT),
+moved none, and kept setup at SS +13.3 ps, hold at FF +8.2 ps and the
+changed registers +20.1 ps in its own timing.
 
 ----------------
 12. Verification
