@@ -284,16 +284,17 @@ set at the tree, on placement estimates, so that the slices' registers are
 clocked 10 ps ahead of the top's at SS (``SLICE_CLOCK_LEAD_SS`` in the top's
 layout settings). The table below gives the arrival at the slices'
 registers less that at the top's, so that a lead is negative, at the tree
-and after routing (run csu_top_route_22).
+and after routing (run csu_top_route_26; +13.1 and +20.6 ps after routing
+in run csu_top_route_22).
 
 =======  ====================  ==============
 Corner   At the tree           After routing
 =======  ====================  ==============
-SS       -9.6 ps               +13.1 ps
-FF       +6.7 ps               +20.6 ps
+SS       -12.0 ps              +13.6 ps
+FF       -2.0 ps               +14.6 ps
 =======  ====================  ==============
 
-Routing puts the slices about 20 ps later at SS than the estimate, and a
+Routing puts the slices about 25 ps later at SS than the estimate, and a
 stage of the chain is 34.6 ps, so the clock lead is kept as set. The slice's port
 budgets allow for the routed figure (CSU Specification, sections 9.2 and
 9.3), and sign-off times the routed clocks. The slices' clock pins are

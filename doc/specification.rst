@@ -703,17 +703,19 @@ SRAM clock pins hang on the register tree.
 A chain of delay buffers ahead of the top's register tree sets the clock lead. It
 is chosen at the tree, on placement estimates, to put the slices' registers
 10 ps ahead of the top's at SS. After routing they stand behind, as given
-below (slices' registers less the top's, run csu_top_route_22).
+below (slices' registers less the top's, run csu_top_route_26 on the slice
+of release 1.1; +13.1 and +20.6 ps after routing in run csu_top_route_22).
 
 =======  ====================  ==============
 Corner   At the tree (4_cts)   After routing
 =======  ====================  ==============
-SS       -9.6 ps               +13.1 ps
-FF       +6.7 ps               +20.6 ps
+SS       -12.0 ps              +13.6 ps
+FF       -2.0 ps               +14.6 ps
 =======  ====================  ==============
 
-Routing moves the slices 22.7 ps later at SS (25.5 ps in run
-csu_top_route_08), and one stage of the chain is 34.6 ps, so the chain
+Routing moves the slices 25.6 ps later at SS (22.7 ps in run
+csu_top_route_22, 25.5 ps in run csu_top_route_08), and one stage of the
+chain is 34.6 ps, so the chain
 cannot be set much closer. The clock lead is left as set, because the routed
 lateness helps the call inputs, whose setup margin is the smallest. The
 budgets below allow for it: the inputs' allowance of 26 ps covers 18.2 ps
@@ -1249,31 +1251,31 @@ run.
   counter < depth. Because a lane's counter never exceeds its warp's depth,
   counter < depth equals counter != depth, so a mutant that changes one into
   the other cannot be caught by any test.
-* The slice misses its static drop share on VSS, 1.00% against 0.8% (run
-  signoff_clean_23), at a cluster of clock buffers that the tree put at
-  the start of the rows beside the stack macros, where the rails run 4 um
-  to the first M5 strap. M5 straps every 2.7 um did not route (run
-  csu_slice_route_20, try f). The slice is therefore not signed off in
-  release 1.1.
-* The call path into the allocator's free count keeps only a few ps across
-  both levels (+0.4 ps at SS in the flat check on the layouts of runs
-  csu_slice_route_20 and csu_top_route_22). Three fixes were tried: a
-  placement guide for the free count (global routing then failed, run
-  csu_slice_place_19), the hold delay of the call inputs moved into the
-  slice at -24 ps (+38.7 ps, but the slice missed its utilization), and at
-  -8 ps with a lower hold margin (utilization met, but the top's repair,
-  timing the slices through their views, puts 767 hold cells on the
-  input strips again, section
-  9.3). The slice's views ask more hold at the call pins than the flat check
-  finds, and the top cannot see that.
-* The slice's budgets count the strip and the clock, but where they over-
-  or under-cover is only read against the flat check, by channel (section
-  12.2). The outputs' allowance covers 26 to 37 ps more than the top takes,
-  which the reference register's derate counted in it may explain; that
-  was not traced.
-* Revision 2's ECO stage reads +2.3 ps of setup on a changed register in
-  its own timing, and ``call_ready``'s registered part takes the decode's
-  output budget, 63 ps looser than its own (Design Review, row R36).
+* The slice's input budgets take the lateness of the top's worst path into
+  each channel as measured on the layouts of run signoff_clean_23, where
+  the top padded the input strips for hold. Whether the top pads a strip
+  depends on the slice's layout (none on try a of run csu_slice_route_25,
+  the call and return strips again on try b), so the budgets err on the
+  safe side: on the release layouts the slice reads 16 to 71 ps worse than
+  the top on every row of the channel table but the feedthrough, not
+  within a few ps (section 12.2, Design Review, row R41).
+* The thinnest path across both levels is ``call_ready``'s feedthrough in
+  slice 3, +4.0 ps at SS in the flat check, where the top put one 30 ps
+  hold cell on the strip of ``call_data_q3[1]``. The slice reads +13.7 ps
+  on it, so the channel table's row passes by 0.3 ps in the base revision
+  and by 0.1 ps in revision 2 against its 10 ps tolerance.
+* The slice's closure stage, like the ECO stage before its fix (section
+  11.3), reads its constraints before extracting the wires, so the port
+  budgets' reference register is picked on unextracted clock arrivals. Its
+  figures stayed within 2 ps of sign-off's on the release layouts (hold at
+  FF +8.0 ps against +6.3 ps), and it was not changed, since that would
+  change the base layout again.
+* The ECO stage leaves ``call_ready``'s feedthrough out of its setup repair
+  by an exception that it sets and removes within its own session; the
+  path holds base cells alone, and the stage's report and sign-off time it
+  whole afterwards (-26.9 ps in the layout tool's timer, +13.7 ps at
+  sign-off). ``call_ready``'s registered part takes the decode's output
+  budget, 122 ps looser than its own (Design Review, row R36).
 * The monitor's size, layers, pins, 16 signals and 2 mW are assumptions
   for chip integration to confirm (section 7.2). The drop near the hole was
   read on a placed top of run csu_top_keepout_18, not on the routed top of

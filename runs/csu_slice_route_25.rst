@@ -157,3 +157,6 @@ Pictures
 --------
 
 ``runs/csu_slice_route_25.png`` is the routed slice of try b.
+``runs/csu_slice_reserve_25.png`` is revision 2's slice made from it, with
+the 160 cells that its DEF holds and the base's does not (the stage's own
+cells and its repair's) drawn alone.

@@ -42,6 +42,11 @@ csu_slice_route_20 (e)        fix        +13.7   0         +9.0 (FF)   \-       
 csu_slice_reserve_21 (d)      ECO        +2.3    0         +9.2 (FF)   \-        0    \-         53.9%
 signoff_clean_23 (slice)      sign-off   +20.3   0         +7.7 (FF)   \-        0    6,419      53.9%
 signoff_clean_23 (rev. 2)     sign-off   +20.2   0         +7.9 (FF)   \-        0    6,433      54.0%
+csu_slice_route_25 (a)        fix        +9.9    0         +8.2 (FF)   \-        0    \-         \-
+csu_slice_route_25 (a)        sign-off   -1.9    -1.9      +6.8 (FF)   \-        0    6,502      54.2%
+csu_slice_route_25 (b)        fix        +21.3   0         +8.0 (FF)   \-        0    \-         \-
+csu_slice_route_25 (b)        sign-off   +12.1   0         +6.3 (FF)   \-        0    6,405      53.9%
+csu_slice_route_25 (ECO)      ECO        +13.3   0         +8.2 (FF)   \-        0    \-         \-
 ============================  =========  ======  ========  ==========  ========  ===  =========  ===========
 
 Run csu_slice_route_08 repeated the flow of run 07 on the RTL with the
@@ -78,6 +83,8 @@ signoff_csu_top_reserve_14  sign-off   +6.1    0         +4.5 (FF)   \-        0
 signoff_csu_top_reserve_16  sign-off   +9.5    0         +4.5 (FF)   \-        0    1,765      76.3%
 csu_top_keepout_18          route      \-      \-        \-          \-        0    \-         \-
 csu_top_route_22            final      +15.3   0         +9.9 (FF)   5         0    1,943      76.3%
+csu_top_route_26            final      +10.4   0         +6.4 (FF)   \-        0    1,884      76.3%
+csu_top_route_26 (record)   sign-off   +59.8   0         +9.3 (FF)   \-        \-   1,710      76.3%
 signoff_csu_top_24          sign-off   +18.2   0         +13.2 (FF)  \-        0    1,769      76.3%
 ==========================  =========  ======  ========  ==========  ========  ===  =========  ===========
 
@@ -101,7 +108,11 @@ routing), csu_slice_route_20 (the slice closed against the new budgets,
 tries a to e, of which d and e have rows), csu_slice_reserve_21 (revision
 2's ECO on it), csu_top_keepout_18 (the monitor's hole and corridor, on a
 test abstract of the slice, with no timing worth a row) and
-csu_top_route_22 (the top on the slice of try e); the release run that
-signed all four off is recorded in its own record. The stage figures of
+csu_top_route_22 (the top on the slice of try e). Release run
+signoff_clean_23 failed both slices on the drop; runs csu_slice_route_25
+(the slice's rail ends and input budgets, tries a and b, and revision 2's
+ECO stage on try b) and csu_top_route_26 (the top on try b, and its record
+run) followed, and the second release run, signoff_clean_27, has its own
+record. The stage figures of
 these rows are the layout tool's; the overflow of the slice's global
 routing was not read in the tool's count used above.
