@@ -15,6 +15,10 @@ obstructions (commits db77b62 and d5eb3c0):
   [INFO FLW-0298] /var/cache/csu/build/layout/csu_top/final.def written with 8 routing obstructions
   [INFO FLW-0230] .../csu_top.lef open over the keep-out up to M8 and over the obstructions on M1, M2, M3, M4, M5, M6, M7
 
+Run on a database with no routing obstruction (the slice's final layout),
+the script stops with ``[ERROR FLW-0297] no routing obstruction in
+.../final.odb`` and exit code 1, and writes no DEF.
+
 The flow's own final DEF, which the GDS merge reads, still has none: the
 flow's final report deletes routing obstructions before it writes it. On
 run signoff_clean_23's database the rewritten DEF took the targets check's
