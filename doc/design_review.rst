@@ -436,8 +436,8 @@ The findings and their fixes are listed below.
        The input budgets now take the measured lateness of the top's worst
        path into each channel, hold cells included (CSU Specification,
        section 9.3; row R41).
-     - The stage report of run csu_top_route_22 and the channel table of
-       the release run.
+     - The stage report of run csu_top_route_22 and the channel tables of
+       runs signoff_clean_23 and signoff_clean_27.
    * - R39
      - The slice's rows stop beside the macros and at the core's edge, and
        the regular M5 straps (every 5.4 um) left the M1/M2 rails there up
@@ -450,17 +450,18 @@ The findings and their fixes are listed below.
        leaves over 1.5 um from a strap: five ends, rails at most 0.5 um
        from a via (CSU Specification, section 8.3). Straps every 2.7 um
        over the whole slice did not route.
-     - The slice's drop in run csu_slice_route_25 and the release run.
+     - The slice's drop in runs csu_slice_route_25 and signoff_clean_27.
    * - R40
-     - The top's hand-off DEF carried no routing obstruction over the
-       monitor's hole and corridor: the layout flow's final report deletes
+     - The top's layout DEF, which sign-off and the targets check read,
+       carried no routing obstruction over the monitor's hole and
+       corridor: the layout flow's final report deletes
        every routing obstruction before it writes its DEF. The targets
        check's keep-out item failed on it (run signoff_clean_23).
      - medium
-     - The hand-off DEF is written again from the final database, with the
+     - The layout DEF is written again from the final database, with the
        eight obstructions; the targets check reads that DEF.
-     - The targets check on run signoff_clean_23's database and in the
-       release run.
+     - The targets check on run signoff_clean_23's database and in run
+       signoff_clean_27.
    * - R41
      - The input budgets that count the top's hold cells on the strips
        depend on the slice's own layout: on the layouts of run
@@ -471,4 +472,4 @@ The findings and their fixes are listed below.
      - The budgets take the larger, padded lateness, so the slice reads
        worse than the top, never better (channel table rows over-covered,
        none failed). Listed in the CSU Specification, section 12.3.
-     - The channel tables of run csu_slice_route_25 and the release run.
+     - The channel tables of runs csu_slice_route_25 and signoff_clean_27.

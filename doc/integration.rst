@@ -207,11 +207,13 @@ The top's own shapes stay clear of the hole's edge by the amounts that the
 CSU Specification, section 7.2, lists by layer, 0.023 um at the least. The
 LEF's obstructions and M8 pin shapes are rewritten from the layout's routing
 obstructions after the abstract is written (``flow/csu_top/keepout_lef.tcl``),
-and the LEF's comment says so. The top's DEF in the hand-off carries the
-same eight routing obstructions (M1 to M7 over the hole, M6 over the
-corridor); it is written again from the final database
-(``flow/csu_top/final_def.tcl``), since the layout flow's own final DEF,
-from which the GDS is merged, has them deleted.
+and the LEF's comment says so. The top's layout DEF, which sign-off and the
+targets check read (``build/layout/csu_top/final.def``; the hand-off set
+itself holds GDS, LEF, Liberty, netlist, SPEF and SDC), carries the same
+eight routing obstructions (M1 to M7 over the hole, M6 over the corridor);
+it is written again from the final database (``flow/csu_top/final_def.tcl``),
+since the layout flow's own final DEF, from which the GDS is merged, has
+them deleted.
 
 The hole and corridor rest on assumptions that chip integration is to
 confirm:

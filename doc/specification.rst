@@ -1185,61 +1185,68 @@ of commit 029ca9a (``make xprop``: no unknown control output in 200 cycles
 after reset). The changed revision's first runs are given in section 11.3.
 
 The layouts of release 1.1 were signed off as given below (run
-signoff_clean_23, release runs of both slices from a clean clone; the
-base top's run without ``--release``, run signoff_csu_top_24, on the same
-layouts). Slack is sign-off's, at SS for setup and at the worst corner for
-hold. Release 1.0's figures are in runs signoff_csu_slice_12,
-signoff_csu_top_11, signoff_csu_slice_reserve_15 and
-signoff_csu_top_reserve_16.
+signoff_clean_27: one ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+clone of commit c68fd25, whose layouts are byte for byte those of runs
+csu_slice_route_25 and csu_top_route_26). Slack is sign-off's, at SS for
+setup and at the worst corner for hold. Release 1.0's figures are in runs
+signoff_csu_slice_12, signoff_csu_top_11, signoff_csu_slice_reserve_15 and
+signoff_csu_top_reserve_16; the first release run of 1.1, signoff_clean_23,
+failed both slices on the drop.
 
-=====================  ====================  ====================  ============================
-Figure                 Slice, base           Top, base             Slice, revision 2
-=====================  ====================  ====================  ============================
-Verdict                SIGNOFF FAIL          SIGNOFF FAIL, 29      SIGNOFF FAIL
-                       (release), 28 pass,   pass, levels fails    (release), 29 pass, drop
-                       drop fails            (the slice's run)     fails
-Setup SS               +20.3 ps              +18.2 ps              +20.2 ps
-Hold                   +7.7 ps (FF)          +13.2 ps (FF)         +7.9 ps (FF)
-Static drop VDD / VSS  0.72% / 1.00%         1.14% / 1.13%         \- / 1.00%
-Placed cells           44,926                \-                    45,069
-=====================  ====================  ====================  ============================
+=====================  ==================  ==================  ==================  ==================
+Figure                 Slice, base         Top, base           Slice, revision 2   Top, revision 2
+=====================  ==================  ==================  ==================  ==================
+Verdict                SIGNOFF PASS        SIGNOFF PASS        SIGNOFF PASS        SIGNOFF PASS
+                       (release), 29       (release), 30       (release), 30       (release), 31
+Setup SS               +12.1 ps            +59.8 ps            +13.7 ps            +59.8 ps
+Hold                   +6.3 ps (FF)        +9.3 ps (FF)        +6.2 ps (FF)        +9.1 ps (FF)
+Static drop VDD / VSS  0.29% / 0.40%       1.14% / 1.13%       0.29% / 0.40%       1.15% / 1.13%
+Placed cells           44,843              14,811              44,959              14,811
+=====================  ==================  ==================  ==================  ==================
 
-Revision 2's top was not signed off in this release. Flat timing across
-both levels (``make flat-timing``) passed every item at SS, TT and FF on
-these layouts; its thinnest item is setup at SS from ``call_data_q3[42]``
-to the allocator's free count in slice 3, +0.4 ps, and its worst hold
-+11.2 ps at FF on ``call_ready``'s decode. The scan shift simulation passed
-on the slice's 4 chains.
+Flat timing across both levels (``make flat-timing``) passed every item at
+SS, TT and FF in both revisions; its thinnest item is setup at SS on
+``call_ready``'s feedthrough in slice 3, +4.0 ps (revision 2 +3.8 ps), and
+its worst hold +19.6 ps at FF on the same decode. The scan shift simulation
+passed on the slice's 4 chains and the top's 20, the four-state reset check
+passed in both revisions, and the targets check passed every item, the
+drop of slice and top together 1.543% against 3% among them.
 
 The slice's timing alone and the flat check at the top are set side by
 side below, by channel, at SS (``make channel-table``: the slice timed
 alone with sign-off's parasitics, ``call_ready``'s feedthrough from the
 slice's sign-off report). A row fails where the slice reads more than 10
 ps better than the top, and is marked over where the slice's budget covers
-more than 10 ps beyond what the top takes.
+more than 10 ps beyond what the top takes. Base revision:
 
 ==============  ========  ========  ======  =====
 Row             Slice     Top       Diff.   State
 ==============  ========  ========  ======  =====
-call, to regs   +67.9 ps  +0.4 ps   -67.5   fail
-call_ready      +33.5 ps  +10.0 ps  -23.5   fail
-return in       +216.3    +207.3    -9.0    pass
-return out      +398.5    +424.5    +26.0   over
-issue in        +128.9    +101.9    -27.0   fail
-issue out       +238.2    +273.6    +35.4   over
-frame in        +86.5     +71.8     -14.7   fail
-frame out       +133.4    +169.9    +36.5   over
+call, to regs   +18.6 ps  +89.3 ps  +70.7   over
+call_ready      +13.7 ps  +4.0 ps   -9.7    pass
+return in       +170.9    +188.5    +17.6   over
+return out      +350.2    +385.8    +35.6   over
+issue in        +139.7    +183.4    +43.7   over
+issue out       +240.2    +267.4    +27.2   over
+frame in        +89.5     +120.3    +30.8   over
+frame out       +144.7    +174.7    +30.0   over
 ==============  ========  ========  ======  =====
 
-The inputs fail because the top pads their strips for hold (up to 135.7
-ps on the call channel at SS, section 9.3), which the slice's budgets do
-not count. The outputs are over by 26 to 37 ps, about what the
-reference register's derate adds to their allowance (21.4 ps) and the
-slices' lateness at SS takes from it; the paths were not traced to
-confirm it. On
-the layouts of try d of run csu_slice_route_20, where the slice repaired
-the call inputs against -24 ps and the strips held no hold cell, the call
-inputs into registers read +22.3 ps in the slice and +37.8 ps at the top.
+Revision 2's table differs by at most 1.6 ps (``call_ready`` +13.7 ps in
+the slice, +3.8 ps at the top, -9.9).
+
+Every input row is over-covered, because the input budgets keep the
+lateness of the top's hold-padded strips that run signoff_clean_23
+measured (section 9.3), while on these layouts the top padded only the
+call and return strips and not every bit of them. The outputs are over by
+26 to 36 ps, about what the reference register's derate adds to their
+allowance (21.4 ps) and the slices' lateness at SS takes from it; the
+paths were not traced to confirm it. The feedthrough agrees within its
+tolerance: the slice reads +13.7 ps, the flat check +4.0 ps in slice 3,
+where the top put a 30 ps hold cell on the strip of ``call_data_q3[1]``.
+Before this release's budgets (run signoff_clean_23) the call inputs into
+registers read +67.9 ps in the slice and +0.4 ps at the top, and four input
+rows failed.
 
 12.3 Known weaknesses
 ~~~~~~~~~~~~~~~~~~~~~

@@ -47,6 +47,8 @@ csu_slice_route_25 (a)        sign-off   -1.9    -1.9      +6.8 (FF)   \-       
 csu_slice_route_25 (b)        fix        +21.3   0         +8.0 (FF)   \-        0    \-         \-
 csu_slice_route_25 (b)        sign-off   +12.1   0         +6.3 (FF)   \-        0    6,405      53.9%
 csu_slice_route_25 (ECO)      ECO        +13.3   0         +8.2 (FF)   \-        0    \-         \-
+signoff_clean_27 (slice)      sign-off   +12.1   0         +6.3 (FF)   \-        0    6,405      53.9%
+signoff_clean_27 (rev. 2)     sign-off   +13.7   0         +6.2 (FF)   \-        0    6,417      53.9%
 ============================  =========  ======  ========  ==========  ========  ===  =========  ===========
 
 Run csu_slice_route_08 repeated the flow of run 07 on the RTL with the
@@ -85,6 +87,8 @@ csu_top_keepout_18          route      \-      \-        \-          \-        0
 csu_top_route_22            final      +15.3   0         +9.9 (FF)   5         0    1,943      76.3%
 csu_top_route_26            final      +10.4   0         +6.4 (FF)   \-        0    1,884      76.3%
 csu_top_route_26 (record)   sign-off   +59.8   0         +9.3 (FF)   \-        \-   1,710      76.3%
+signoff_clean_27 (top)      sign-off   +59.8   0         +9.3 (FF)   \-        0    1,710      76.3%
+signoff_clean_27 (rev. 2)   sign-off   +59.8   0         +9.1 (FF)   \-        0    1,710      76.3%
 signoff_csu_top_24          sign-off   +18.2   0         +13.2 (FF)  \-        0    1,769      76.3%
 ==========================  =========  ======  ========  ==========  ========  ===  =========  ===========
 
@@ -112,7 +116,7 @@ csu_top_route_22 (the top on the slice of try e). Release run
 signoff_clean_23 failed both slices on the drop; runs csu_slice_route_25
 (the slice's rail ends and input budgets, tries a and b, and revision 2's
 ECO stage on try b) and csu_top_route_26 (the top on try b, and its record
-run) followed, and the second release run, signoff_clean_27, has its own
-record. The stage figures of
+run) followed, and the second release run, signoff_clean_27, signed all
+four off (its own record). The stage figures of
 these rows are the layout tool's; the overflow of the slice's global
 routing was not read in the tool's count used above.
