@@ -677,7 +677,8 @@ The grid script therefore finds every row end that the regular pattern
 leaves more than 1.5 um from a strap and adds one strap pair 0.3 um inside
 it. On the release run's floorplan that is five pairs (at x = 35.184,
 78.942, 115.374, 159.132 and 193.476 um), and no rail then runs more than
-0.5 um to a via. The slice's drop fell to 0.29% (run csu_slice_route_25).
+0.5 um to a via. The slice's drop fell to 0.29% / 0.40% (VDD / VSS, run
+csu_slice_route_25, try b, and release run signoff_clean_27).
 
 ---------
 9. Timing
@@ -1069,7 +1070,7 @@ layout tool's timer reads some 40 ps worse than sign-off; the repair now
 leaves that one path out, and every report times it again. And a base path
 that the edit slowed, ``rec_req_ready`` into the grouper, ended at -0.4
 ps; the stage now sizes the worst such paths in place with the call
-sizing's rules. It then added 159 cells, removed 43, resized 28 of its own
+sizing's rules. It then added 159 cells, removed 43, resized 27 of its own
 and one base cell (``rec_req_ready``'s input buffer, BUFx2 to BUFx12f SLVT),
 moved none, and kept setup at SS +13.3 ps, hold at FF +8.2 ps and the
 changed registers +20.1 ps in its own timing.
@@ -1289,8 +1290,10 @@ run.
   release 1.1, and the monitor's current is not in sign-off's analysis.
 * The ECO stage's write-out and route hook repeat those of the closure
   stage (``frame_reserve_eco.tcl`` and ``slice_fix.tcl``), as do the
-  library-reading loops of the report scripts; they were left as separate
-  stages in this release.
+  library-reading loops of the report scripts, and the ECO stage's search
+  for the worst setup path without ``call_ready``'s feedthrough repeats the
+  filter of ``setup_slack.tcl``; they were left as they are in this
+  release, whose layouts they made.
 * The spill buffer and the pop queue rely on the sender. The spill buffer is
   free at a push only because headers are at least seven beats apart, and the
   pop queue has room at a pop only because returns are taken under
