@@ -571,6 +571,93 @@ The cut adds at most 0.23 mV, and a 2 mW monitor about 1 mV at the hole,
 worst drop stays at the slices, 8.0 mV (1.14%) in every case. The routed
 top is to be read again in the same way.
 
+7.3 Spare cells
+~~~~~~~~~~~~~~~
+
+Both levels carry spare cells, so that a change after the masks are made
+needs only metal. They are placed in clusters after the first global
+placement, each with one tie-low cell (``spare_tie_<cluster>``) whose net
+(``spare_low_<cluster>``) holds every input of the cluster's cells. Gate
+outputs are left unconnected. Spares are named
+``spare_<cluster>_<kind>_<n>`` and are LVT, the flavour of the flops and
+the clock tree, at x1 drive or more, since the repair library bars the
+weaker sizes. The kit has no 2:1 mux cell, so a mux is built from an AOI22
+or OAI22 and an inverter.
+
+The kinds and counts follow the largest known change, revision 2, whose ECO
+stage added 159 cells (run csu_slice_reserve_25): 70 buffers (67 BUFx2, two
+BUFx3, one BUFx5) and 89 gates. Each gate is rebuilt from spare kinds as
+follows: AO and AND terms become NAND stages with an output inverter, OA and
+OR terms NOR stages, and AO21 or AO22 an AOI with an inverter (an AO332 is
+three NAND3 and a NAND2, an OA332 three NOR3 and a NOR2, an AND5 a NAND3,
+a NAND2 and a NOR2). The 89 gates then need the counts below, which must
+lie within reach of the focus logic. A focus cluster holds 30 cells
+(3.49 um2) and a sparse one 16 (2.07 um2), with the counts given.
+
+=========  =====  =====  ======  ===========  ======
+Kind       Need   Focus  Sparse  Slice total  Area
+=========  =====  =====  ======  ===========  ======
+NAND2x1    38     4      1       86           0.088
+NAND3x1    36     3      1       74           0.160
+NOR2x1     31     3      1       74           0.088
+NOR3x1     27     3      1       74           0.160
+AOI21x1    7      1      1       50           0.117
+OAI21x1    2      1      1       50           0.117
+AOI22x1    2      1      1       50           0.146
+OAI22x1    4      1      1       50           0.146
+XOR2x1     11     1      1       50           0.175
+XNOR2x1    5      1      1       50           0.175
+INVx1      31     3      2       112          0.044
+BUFx2      67     6      2       148          0.073
+BUFx4      3      1      1       50           0.102
+SDFHx1     0      1      1       50           0.365
+=========  =====  =====  ======  ===========  ======
+
+The slice's totals are those of its layout of run csu_slice_route_29, with
+12 focus and 38 sparse clusters (968 cells with the ties, 121 um2, 0.49% of
+the core). Twelve focus clusters alone cover the need of every kind, with
+NAND3 exactly at it. Each kind's area is in um2.
+
+The focus logic of the slice is the allocator (``u_alloc``), the call intake
+(``u_intake``) and the stack's refusal flags (``u_stack.refuse_q``). Each
+gets four focus clusters, whose centres are found by k-means over the places
+of the unit's registers, since the placer keeps their input cones beside
+them. At the top the focus is the record store (five clusters), the fill
+path (four) and the register port (three). The register port's flops on
+``clk`` and ``reg_clk`` lie interleaved, so each of its clusters holds one
+spare flop on each clock. The rest of the logic is covered from a grid of
+24 um at the slice and 30 um at the top. A tile that holds 20 or more logic
+cells gets a sparse cluster at the mean of its cells when one of them lies
+more than 20 um (28 um at the top) from every cluster so far.
+
+No cluster centre lies within 6 um of a macro, a placement blockage (the
+slice's macro pin strips, the top's port strips and the monitor's hole),
+the monitor's corridor or the slice's north rows, which hold its output
+buffers. A cluster whose centre falls in the slice's centre guide joins the
+guide's group, because the legalizer keeps every other cell out of it and
+once moved three clusters 22 um away. After legalization any spare that
+overlaps a blockage or kept-free area goes to the nearest free site outside
+it.
+
+Every placed logic cell must have a cluster centre within 30 um (Manhattan)
+at the slice and 40 um at the top. The spares in clusters within the same
+distance of the focus registers must cover the need above, where each
+unit's registers are split into as many groups as it has focus clusters and
+the distance is taken to a group's centre. The floorplan and scan target
+check counts the spares by kind and cluster, their ties, pins and places,
+and these distances.
+
+Repair, hold fixing, the closure stage and the ECO stages never use, size or
+remove a spare. The gates and ties are dont_touch from their creation. Each
+spare flop (an SDFHx1 with D on its tie) is on the clock port of the nearest
+directly clocked flop and on ``scan_en`` when it is made, so that the clock
+tree gives it a leaf and the scan stitch a place in its clock's chain. A
+flop taken later is therefore clocked and testable. The flops stay free
+until the tree is built, because the tree builder stops on a dont_touch
+sink, and are set dont_touch right after the repair that follows the tree.
+In functional mode a spare flop captures 0, and in shift mode it is one
+stage of its chain.
+
 -------------------
 8. Power and layers
 -------------------

@@ -718,6 +718,271 @@ if {$require_chains} {
   puts "NOTE  scan_chains            not required at this stage"
 }
 
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Cluster contents, focus clusters, reach and the change that the spares
+# near the focus must be able to build, as the specification gives them.
+set spare_dense {
+  NAND2x1 4  NAND3x1 3  NOR2x1 3  NOR3x1 3  AOI21x1 1  OAI21x1 1  AOI22x1 1
+  OAI22x1 1  XOR2x1 1   XNOR2x1 1 INVx1 3   BUFx2 6    BUFx4 1    SDFHx1 1
+}
+set spare_sparse {
+  NAND2x1 1  NAND3x1 1  NOR2x1 1  NOR3x1 1  AOI21x1 1  OAI21x1 1  AOI22x1 1
+  OAI22x1 1  XOR2x1 1   XNOR2x1 1 INVx1 2   BUFx2 2   BUFx4 1    SDFHx1 1
+}
+set spare_need {
+  NAND2x1 38 NAND3x1 36 NOR2x1 31 NOR3x1 27 AOI21x1 7  OAI21x1 2  AOI22x1 2
+  OAI22x1 4  XOR2x1 11  XNOR2x1 5 INVx1 31  BUFx2 67  BUFx4 3
+}
+if {$level eq "csu_slice"} {
+  set spare_focus {alloc {^u_alloc\.} 4 intake {^u_intake\.} 4 refuse {^u_stack\.refuse_q} 4}
+  set spare_flop_clocks {}
+  set spare_reach 30.0
+} else {
+  set spare_focus {record {^u_record_store\.} 5 fill {^u_fill\.} 4 regport {^u_reg_port\.} 3}
+  set spare_flop_clocks {regport {clk reg_clk}}
+  set spare_reach 40.0
+}
+set focus_reach $spare_reach
+
+proc spare_box_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+set clusters [dict create]
+set cluster_ties [dict create]
+set focus_labels [dict create]
+foreach {label pattern count} $spare_focus {
+  dict set focus_labels $label $count
+}
+set spare_faults {}
+set spare_count 0
+set logic_places {}
+set focus_places [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master_name [[$inst getMaster] getName]
+  if {[regexp {^spare_tie_(.+)$} $name -> cluster]} {
+    dict set cluster_ties $cluster $inst
+  } elseif {[regexp {^spare_(.+)_([a-z0-9]+x[0-9]+)_[0-9]+$} $name -> cluster kind]} {
+    regsub {_ASAP7_75t_L$} $master_name {} base
+    if {[string tolower $base] ne $kind} {
+      lappend spare_faults "$name is $master_name"
+    }
+    dict lappend clusters $cluster $inst
+    incr spare_count
+  } elseif {[$inst isPlaced] && ![[$inst getMaster] isBlock] && [[$inst getMaster] getType] eq "CORE"} {
+    lappend logic_places [spare_box_center $inst]
+    foreach {label pattern count} $spare_focus {
+      if {[regexp $pattern $name] && [regexp {^(SDF|DFF)} $master_name]} {
+        dict lappend focus_places $label [spare_box_center $inst]
+      }
+    }
+  }
+}
+
+# kinds and counts by cluster
+set scan_net [[$block findBTerm scan_en] getNet]
+set dense_labels [dict create]
+set centers [dict create]
+dict for {cluster cells} $clusters {
+  if {![dict exists $cluster_ties $cluster]} {
+    lappend spare_faults "cluster $cluster has no tie"
+    continue
+  }
+  set tie [dict get $cluster_ties $cluster]
+  set tie_net [[$tie findITerm L] getNet]
+  set kind_count [dict create]
+  set sx 0.0
+  set sy 0.0
+  foreach inst $cells {
+    regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] {} base
+    dict incr kind_count $base
+    lassign [spare_box_center $inst] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        if {$pin ne "QN" && $net ne "NULL"} {
+          lappend spare_faults "[$inst getName]/$pin connected"
+        }
+      } elseif {$pin eq "CLK"} {
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK" && [llength [$net getBTerms]] == 0} {
+          lappend spare_faults "[$inst getName]/CLK not on a clock net"
+        }
+      } elseif {$pin eq "SE"} {
+        set source $net
+        for {set step 0} {$step < 20 && $source ne "NULL" && [llength [$source getBTerms]] == 0} {incr step} {
+          set driver [driver_of $source]
+          set source [expr {$driver eq "" || [string match "*dbBTerm*" $driver] ? "NULL" : [[[$driver getInst] findITerm A] getNet]}]
+        }
+        if {$source ne $scan_net} {
+          lappend spare_faults "[$inst getName]/SE not on scan_en"
+        }
+      } elseif {$pin ne "SI" && $net ne $tie_net} {
+        lappend spare_faults "[$inst getName]/$pin not on its tie"
+      }
+    }
+  }
+  set count [llength $cells]
+  dict set centers $cluster [list [expr {$sx / $count}] [expr {$sy / $count}]]
+  set label ""
+  regexp {^([a-z]+)[0-9]+$} $cluster -> label
+  set template $spare_sparse
+  if {[dict exists $focus_labels $label]} {
+    set template $spare_dense
+    dict incr dense_labels $label
+  }
+  if {[dict exists $spare_flop_clocks $label]} {
+    dict set template SDFHx1 [llength [dict get $spare_flop_clocks $label]]
+  }
+  foreach {kind want} $template {
+    set have [expr {[dict exists $kind_count $kind] ? [dict get $kind_count $kind] : 0}]
+    if {$have != $want} {
+      lappend spare_faults "cluster $cluster has $have $kind, not $want"
+    }
+  }
+  set template_count [tcl::mathop::+ {*}[dict values $template]]
+  if {$count != $template_count} {
+    lappend spare_faults "cluster $cluster has $count cells, not $template_count"
+  }
+}
+result spare_kinds [expr {[llength $spare_faults] == 0 && [dict size $clusters] > 0}] \
+  "[dict size $clusters] clusters, $spare_count cells, ties, pins and kinds: [llength $spare_faults] faults [lrange $spare_faults 0 4]"
+
+# focus clusters
+set wrong_focus {}
+foreach {label pattern count} $spare_focus {
+  set have [expr {[dict exists $dense_labels $label] ? [dict get $dense_labels $label] : 0}]
+  if {$have != $count} {
+    lappend wrong_focus "$label $have of $count"
+  }
+}
+result spare_clusters [expr {[llength $wrong_focus] == 0}] \
+  "focus clusters [join [lmap {label pattern count} $spare_focus {string cat $label " " $count}] {, }]; wrong: [join $wrong_focus {, }]"
+
+# reach of every logic cell
+proc nearest_cluster {x y} {
+  set best -1
+  dict for {cluster center} $::centers {
+    lassign $center cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best < 0 || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+set worst_reach 0.0
+foreach place $logic_places {
+  set worst_reach [expr {max($worst_reach, [nearest_cluster {*}$place])}]
+}
+result spare_reach [expr {[dict size $centers] > 0 && $worst_reach <= $spare_reach}] \
+  [format "farthest logic cell %.1f um from a cluster's centre (at most %.0f um)" $worst_reach $spare_reach]
+
+# a change of revision 2's size near the focus: each focus's registers are
+# split into as many groups as it has clusters, and the spares counted are
+# those of clusters within reach of a group's centre
+proc focus_centres {places count} {
+  set sorted [lsort -real -index 0 $places]
+  set centres {}
+  for {set k 0} {$k < $count} {incr k} {
+    lappend centres [lindex $sorted [expr {int(($k + 0.5) * [llength $sorted] / $count)}]]
+  }
+  for {set round 0} {$round < 12} {incr round} {
+    set sums [lrepeat $count {0.0 0.0 0}]
+    foreach place $places {
+      lassign $place x y
+      set best 0
+      set best_distance -1
+      for {set k 0} {$k < $count} {incr k} {
+        lassign [lindex $centres $k] cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $k
+          set best_distance $distance
+        }
+      }
+      lassign [lindex $sums $best] sx sy n
+      lset sums $best [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$n + 1}]]
+    }
+    for {set k 0} {$k < $count} {incr k} {
+      lassign [lindex $sums $k] sx sy n
+      if {$n > 0} {
+        lset centres $k [list [expr {$sx / $n}] [expr {$sy / $n}]]
+      }
+    }
+  }
+  return $centres
+}
+
+set focus_points {}
+foreach {label pattern count} $spare_focus {
+  if {[dict exists $focus_places $label] && [llength [dict get $focus_places $label]] >= $count} {
+    lappend focus_points {*}[focus_centres [dict get $focus_places $label] $count]
+  }
+}
+set near_kinds [dict create]
+dict for {cluster center} $centers {
+  lassign $center cx cy
+  set near 0
+  foreach point $focus_points {
+    if {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy) <= $focus_reach} {
+      set near 1
+      break
+    }
+  }
+  if {$near} {
+    foreach inst [dict get $clusters $cluster] {
+      regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] {} base
+      dict incr near_kinds $base
+    }
+  }
+}
+set short {}
+foreach {kind want} $spare_need {
+  set have [expr {[dict exists $near_kinds $kind] ? [dict get $near_kinds $kind] : 0}]
+  if {$have < $want} {
+    lappend short "$kind $have of $want"
+  }
+}
+result spare_need [expr {[llength $short] == 0 && [llength $focus_points] > 0}] \
+  [format "spares within %.0f um of the focus registers' %d group centres cover revision 2's change by kind; short: %s" \
+     $focus_reach [llength $focus_points] [join $short {, }]]
+
+# kept-free areas
+set kept {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend kept [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+if {[info exists corridor] && $corridor ne ""} {
+  lappend kept $corridor
+}
+set misplaced {}
+dict for {cluster cells} $clusters {
+  foreach inst [concat $cells [dict values [dict filter $cluster_ties key $cluster]]] {
+    set box [$inst getBBox]
+    foreach area $kept {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        lappend misplaced [$inst getName]
+        break
+      }
+    }
+  }
+}
+result spare_keepout [expr {[llength $misplaced] == 0}] \
+  "[llength $misplaced] spares in a blockage, port strip, hole or corridor [lrange $misplaced 0 4]"
+
 if {$failures > 0} {
   puts "check_floorplan: $failures failed"
   exit 1

@@ -22,9 +22,11 @@ IR_DROP_TOTAL_MAX  = 3.0
 
 # Floorplan items that check_floorplan.tcl must report at each level
 FLOORPLAN_ITEMS = {
-    "csu_slice": ("outline_aspect", "utilization", "pin_sides", "pin_layers", "pin_order", "routing_layer"),
+    "csu_slice": ("outline_aspect", "utilization", "pin_sides", "pin_layers", "pin_order", "routing_layer",
+                  "spare_kinds", "spare_clusters", "spare_reach", "spare_need", "spare_keepout"),
     "csu_top":   ("slice_channels", "port_strip", "monitor_keepout", "keepout_corridor", "keepout_wires",
-                  "keepout_lef", "pin_sides", "pin_layers", "routing_layer"),
+                  "keepout_lef", "pin_sides", "pin_layers", "routing_layer",
+                  "spare_kinds", "spare_clusters", "spare_reach", "spare_need", "spare_keepout"),
 }
 
 # The top's LEF, written beside its final layout, is held to the monitor

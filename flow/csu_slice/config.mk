@@ -71,7 +71,7 @@ export PDN_TCL = $(SLICE_SCRIPTS)/pdn.tcl
 export POST_FLOORPLAN_TCL    = $(SLICE_SCRIPTS)/post_floorplan.tcl
 export POST_MACRO_PLACE_TCL  = $(SLICE_SCRIPTS)/guides.tcl
 export POST_PDN_TCL          = $(SLICE_SCRIPTS)/post_pdn.tcl
-export POST_GLOBAL_PLACE_TCL = $(SLICE_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(SLICE_SCRIPTS)/post_global_place.tcl
 export POST_RESIZE_TCL       = $(SLICE_SCRIPTS)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_SCRIPTS)/post_detail_place.tcl
 

@@ -124,7 +124,7 @@ export POST_FLOORPLAN_TCL       = $(TOP_SCRIPTS)/post_floorplan.tcl
 export POST_PDN_TCL             = $(TOP_SCRIPTS)/post_pdn.tcl
 export PRE_IO_PLACEMENT_TCL     = $(TOP_SCRIPTS)/pins.tcl
 export PRE_GLOBAL_PLACE_TCL     = $(TOP_SCRIPTS)/port_strip.tcl
-export POST_GLOBAL_PLACE_TCL    = $(TOP_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL    = $(TOP_SCRIPTS)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL    = $(TOP_SCRIPTS)/post_detail_place.tcl
 
 # =============================================================================

@@ -9,6 +9,9 @@ source $::env(TOP_SCRIPTS)/checks.tcl
 # joined here.
 global_connect
 
+source $::env(TOP_SCRIPTS)/spare_areas.tcl
+source $::env(SLICE_SCRIPTS)/spare_place.tcl
+
 check_top_macros
 check_keepout
 check_top_pins

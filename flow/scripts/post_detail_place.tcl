@@ -8,6 +8,9 @@ source $::env(SLICE_SCRIPTS)/checks.tcl
 # joined here.
 global_connect
 
+source $::env(SLICE_SCRIPTS)/spare_areas.tcl
+source $::env(SLICE_SCRIPTS)/spare_place.tcl
+
 check_macros
 check_supplies
 check_legal_placement $::env(REPORTS_DIR)/3_placement_faults.rpt
