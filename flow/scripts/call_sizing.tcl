@@ -12,8 +12,8 @@
 # capacitance violation, and keeps the block's worst setup at each corner at
 # or above the lower of its value before and 0, and its worst hold at or
 # above the lower of its value before and HOLD_FLOOR ps: a swap may spend
-# slack that is not needed, but makes no miss. Registers, macros, clock cells and
-# fill are never swapped.
+# slack that is not needed, but makes no miss. Registers, macros, clock cells,
+# spare and tie cells (spare_*) and fill are never swapped.
 #
 # Needs: the block in ::block, fill listed by row in ::spacers (as the ECO
 # stage keeps it), the dont-use patterns, setup_slack.tcl, and timing loaded
@@ -119,6 +119,9 @@ proc call_sizing::room_right {inst} {
 }
 
 proc call_sizing::swappable {inst} {
+  if {[string match spare_* [$inst getName]]} {
+    return 0
+  }
   set master [$inst getMaster]
   if {[$master getType] ne "CORE" || [$master isBlock]} {
     return 0

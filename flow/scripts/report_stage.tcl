@@ -6,22 +6,8 @@
 # read at SS and hold at SS and FF. Placed stages take placement parasitics,
 # routed ones are extracted.
 set stage $::env(STAGE)
-set platform $::env(FLOW_HOME)/platforms/asap7
-set lib_dir $platform/lib/NLDM
-
-define_corners slow fast
-foreach {corner tag dff} {slow SS 220123 fast FF 220123} {
-  foreach vt {LVT RVT SLVT} {
-    foreach lib [glob $lib_dir/asap7sc7p5t_*_${vt}_${tag}_nldm_*] {
-      if {![string match *FAKE* $lib]} {
-        read_liberty -corner $corner $lib
-      }
-    }
-  }
-  foreach macro {fakeram7_64x256 fakeram7_128x64} {
-    read_liberty -corner $corner $lib_dir/$macro.lib
-  }
-}
+source $::env(SLICE_SCRIPTS)/libraries.tcl
+read_slice_libraries {slow SS fast FF}
 
 read_db $::env(RESULTS_DIR)/$stage.odb
 
@@ -41,7 +27,7 @@ if {$routed} {
   set spef $::env(RESULTS_DIR)/$stage.spef
   if {![file exists $spef]} {
     set spef $::env(RESULTS_DIR)/${stage}_report.spef
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
     write_spef $spef
   }
   read_spef $spef

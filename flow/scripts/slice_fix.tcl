@@ -2,65 +2,42 @@
 # slice_fix.tcl : routed slice closure fixes for ports, slew and clock
 # =============================================================================
 
-set platform  $::env(FLOW_HOME)/platforms/asap7
-set lib_dir   $platform/lib/NLDM
-set rcx_rules $platform/rcx_patterns.rules
+set rcx_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 set results   $::env(RESULTS_DIR)
 set output    $results/$::env(FIX_OUTPUT)
 
 # Extraction, the repair on extracted wires and route mending come from
 # the layout tool's own hook.
-source $::env(FIX_ROUTE_TCL)
-
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
-  foreach vt {LVT RVT SLVT} {
-    foreach lib [glob $lib_dir/asap7sc7p5t_*_${vt}_${tag}_nldm_*] {
-      if {![string match *FAKE* $lib]} {
-        read_liberty -corner $corner $lib
-      }
-    }
-  }
-  foreach macro {fakeram7_64x256 fakeram7_128x64} {
-    read_liberty -corner $corner $lib_dir/$macro.lib
-  }
-}
+source $::env(STAGE_ROUTE_TCL)
+source $::env(SLICE_SCRIPTS)/libraries.tcl
+read_slice_libraries {slow SS fast FF}
 
 read_db $results/$::env(FIX_INPUT).odb
 set block [ord::get_db_block]
 
-set ::clock_tree_built 1
-read_sdc $::env(SLICE_SDC_FILE)
 source $::env(SLICE_SCRIPTS)/wire_rc.tcl
+source $::env(SLICE_SCRIPTS)/port_clock.tcl
+source $::env(SLICE_SCRIPTS)/setup_slack.tcl
+source $::env(SLICE_SCRIPTS)/eco_engine.tcl
 set_dont_use $::env(FIX_DONT_USE)
+eco_hold_spares
 
 # =============================================================================
 # Checks, before and after
 # =============================================================================
 
-source $::env(SLICE_SCRIPTS)/port_clock.tcl
-source $::env(SLICE_SCRIPTS)/setup_slack.tcl
-
 proc fix_report {label} {
-  lassign [setup_slack slow] setup feedthrough
-  puts [format "fix %s: setup SS %.1f ps, hold SS %.1f ps, hold FF %.1f ps, call_ready feedthrough SS %s ps" $label \
-    $setup [worst_slack -min -corner slow] [worst_slack -min -corner fast] \
-    [expr {$feedthrough eq "" ? "-" : [format %.1f $feedthrough]}]]
-  unset_case_analysis [get_ports scan_en]
-  set ::limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  puts [format "fix %s: slew violations %d, capacitance violations %d" $label \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-  report_check_types -max_slew -max_capacitance -violators
-  set_case_analysis 0 [get_ports scan_en]
+  stage_report fix $label
   port_skew "fix $label"
   return $::port_skew_over
 }
 
-proc extract_for_timing {} {
-  fix_extract_for_timing $::rcx_rules
-}
-
-extract_for_timing
+# The constraints are read after the first extraction, as in the ECO stage,
+# so that the port budgets' reference register is picked on extracted clock
+# arrivals.
+route_extract_for_timing $rcx_rules
+set ::clock_tree_built 1
+read_sdc $::env(SLICE_SDC_FILE)
 fix_report before
 
 # =============================================================================
@@ -135,7 +112,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
   global_route -end_incremental
   detailed_route
-  extract_for_timing
+  route_extract_for_timing $rcx_rules
   global_route -start_incremental
 }
 global_route -end_incremental
@@ -145,11 +122,11 @@ detailed_route
 # Timing repair and route
 # =============================================================================
 
-fix_repair_routed $rcx_rules
+route_repair_routed $rcx_rules
 
 # Hold padding resizes drivers down after the round's own design repair,
 # so limits are counted once more on exact parasitics.
-extract_for_timing
+route_extract_for_timing $rcx_rules
 unset_case_analysis [get_ports scan_en]
 if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
   remove_fillers
@@ -161,39 +138,19 @@ if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0
 }
 set_case_analysis 0 [get_ports scan_en]
 
-fix_finish_route
+route_finish
 filler_placement $::env(FILL_CELLS)
+eco_release_spares
 global_connect
 check_placement
-
-fix_check_wiring
+route_check_wiring
+eco_check_spares
 
 # =============================================================================
 # Results
 # =============================================================================
 
-# The database and DEF are written before the extraction, which drops the
-# router's patches.
-write_db $output.odb
-foreach obstruction [$block getObstructions] {
-  odb::dbObstruction_destroy $obstruction
-}
-write_def $output.def
-set physical_cells {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-      lappend physical_cells [$master getName]
-    }
-  }
-}
-write_verilog $output.v -remove_cells $physical_cells
-write_sdc $output.sdc
-
-fix_extract $rcx_rules
-write_spef $output.spef
-read_spef $output.spef
-
+write_stage_results $output $rcx_rules
 set over [fix_report after]
 report_clock_skew -corner slow
 report_clock_skew -corner fast

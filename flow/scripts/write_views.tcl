@@ -8,19 +8,8 @@
 # CSU_SDC_VIEW=1, which leaves out the port driver, since the model would
 # count its delay into every arc.
 set corner $::env(VIEW_CORNER)
-set tag [dict get {slow SS typical TT fast FF} $corner]
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-
-foreach vt {LVT RVT SLVT} {
-  foreach lib [glob $lib_dir/asap7sc7p5t_*_${vt}_${tag}_nldm_*] {
-    if {![string match *FAKE* $lib]} {
-      read_liberty $lib
-    }
-  }
-}
-foreach macro {fakeram7_64x256 fakeram7_128x64} {
-  read_liberty $lib_dir/$macro.lib
-}
+source [file dirname [info script]]/libraries.tcl
+read_slice_libraries [list $corner [dict get {slow SS typical TT fast FF} $corner]]
 
 read_db $::env(RESULTS_DIR)/6_final.odb
 set ::clock_tree_built 1
