@@ -119,7 +119,7 @@ slice-fix:
 	fi
 	cd $(SLICE_WORK) && RESULTS_DIR=$(SLICE_RESULTS) FIX_INPUT=6_final_route FIX_OUTPUT=6_final_fix \
 	  SLICE_SDC_FILE=$(SLICE_SDC) SLICE_SCRIPTS=$(CURDIR)/flow/scripts FLOW_HOME=$(FLOW_HOME) \
-	  FIX_DONT_USE="$(FIX_DONT_USE)" FILL_CELLS="$(FIX_FILL_CELLS)" FIX_ROUTE_TCL=$(CURDIR)/tools/slice_fix_route.tcl \
+	  FIX_DONT_USE="$(FIX_DONT_USE)" FILL_CELLS="$(FIX_FILL_CELLS)" STAGE_ROUTE_TCL=$(CURDIR)/tools/slice_route.tcl \
 	  taskset -c $(SLICE_CPUS) $(LAYPNR) -threads $(PNR_THREADS) -exit $(CURDIR)/flow/scripts/slice_fix.tcl \
 	  > $(SLICE_REPORTS)/6_final_fix.log 2>&1 || \
 	  { tail -20 $(SLICE_REPORTS)/6_final_fix.log; rm -f $(addprefix $(SLICE_RESULTS)/6_final_fix.,$(FIX_STEMS)); exit 1; }

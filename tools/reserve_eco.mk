@@ -25,8 +25,10 @@ RESERVE_OBJECTS := $(RESERVE_WORK)/objects/asap7/csu_slice/base
 RESERVE_LAYOUT  := $(BUILD_DIR)/layout/csu_slice_reserve
 RESERVE_STEMS    = odb def v spef sdc
 
-# The hand-off of revision 2 carries the stage's script and its hook.
-HANDOFF_ECO_SCRIPTS_reserve ?= $(CURDIR)/flow/scripts/frame_reserve_eco.tcl $(CURDIR)/flow/scripts/call_sizing.tcl $(CURDIR)/flow/scripts/setup_slack.tcl $(CURDIR)/tools/frame_reserve_route.tcl
+# The hand-off of revision 2 carries the stage's script, the procedures that
+# it sources and its hook.
+HANDOFF_ECO_SCRIPTS_reserve ?= $(addprefix $(CURDIR)/flow/scripts/,frame_reserve_eco.tcl eco_engine.tcl \
+  libraries.tcl wire_rc.tcl call_sizing.tcl setup_slack.tcl) $(CURDIR)/tools/slice_route.tcl
 
 .PHONY: slice-reserve-eco slice-reserve-views slice-reserve-handoff slice-reserve-picture
 
@@ -45,7 +47,7 @@ slice-reserve-eco:
 	rm -f $(addprefix $(RESERVE_RESULTS)/6_final.,$(RESERVE_STEMS) gds)
 	sha256sum $(RESERVE_INPUT) $(RESERVE_NETLIST) > $(RESERVE_RESULTS)/inputs.sha256
 	cd $(RESERVE_WORK) && ECO_INPUT=$(realpath $(RESERVE_INPUT)) ECO_NETLIST=$(realpath $(RESERVE_NETLIST)) \
-	  ECO_OUTPUT=$(RESERVE_RESULTS)/6_final ECO_ROUTE_TCL=$(CURDIR)/tools/frame_reserve_route.tcl \
+	  ECO_OUTPUT=$(RESERVE_RESULTS)/6_final STAGE_ROUTE_TCL=$(CURDIR)/tools/slice_route.tcl \
 	  SLICE_SDC_FILE=$(SLICE_SDC) SLICE_SCRIPTS=$(CURDIR)/flow/scripts FLOW_HOME=$(FLOW_HOME) \
 	  ECO_DONT_USE="$(FIX_DONT_USE)" FILL_CELLS="$(FIX_FILL_CELLS)" ECO_CALL_TARGET=$(RESERVE_CALL_TARGET) \
 	  taskset -c $(RESERVE_CPUS) $(LAYPNR) -threads $(RESERVE_THREADS) -exit $(CURDIR)/flow/scripts/frame_reserve_eco.tcl \
