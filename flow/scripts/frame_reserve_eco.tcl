@@ -124,6 +124,38 @@ eco_keep_base $added_names
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
+
+# A base net that the edit joins may overload its own driver: on the slice
+# with spares an INVxp33 took three new loads beside it to 461 ps of slew.
+# Such drivers, and their nets, are opened to a second repair, which sizes
+# them in place.
+set base_drivers [dict create]
+foreach name [dict keys $joined_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && $inst in $::kept_cells && ![string match spare_* [$inst getName]]} {
+      dict set base_drivers [$inst getName] [list [[$inst getMaster] getName] $net]
+      $inst setDoNotTouch 0
+      $net setDoNotTouch 0
+    }
+  }
+}
+repair_design
+set drivers_sized {}
+dict for {name entry} $base_drivers {
+  lassign $entry driver_master driver_net
+  set inst [$block findInst $name]
+  $inst setDoNotTouch 1
+  $driver_net setDoNotTouch 1
+  if {[[$inst getMaster] getName] ne $driver_master} {
+    lappend drivers_sized $inst
+    utl::info FLW 308 "base driver $name sized $driver_master to [[$inst getMaster] getName]"
+  }
+}
 set_case_analysis 0 [get_ports scan_en]
 # call_ready's feedthrough, from the call inputs through the decode, holds
 # base cells alone, which the stage may not change, and the layout tool's
@@ -180,7 +212,7 @@ if {[llength [eco_moved_cells]] > 0} {
   utl::error FLW 285 "legalization after the repair moved locked cells: [lrange [eco_moved_cells] 0 9]"
 }
 
-eco_strip_cell_wires [concat $repair_cells $resized_cells $call_swapped]
+eco_strip_cell_wires [concat $repair_cells $resized_cells $call_swapped $drivers_sized]
 global_route -end_incremental
 detailed_route
 route_extract_for_timing $rcx_rules
