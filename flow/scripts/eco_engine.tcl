@@ -713,15 +713,15 @@ proc eco_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Clock nets and nets of spare cells are never joined. Of the other equal
-# base nets, ports and hold buffer outputs come last, and otherwise the one
-# whose driver is nearest the changed register is taken.
-proc eco_choose {nets target} {
+# Clock nets, nets of spare cells and nets in BARRED are never joined. Of
+# the other equal base nets, ports and hold buffer outputs come last, and
+# otherwise the one whose driver is nearest the changed register is taken.
+proc eco_choose {nets target {barred {}}} {
   set best ""
   set best_cost 0
   foreach name $nets {
     lassign $::driver(base,$name) kind inst pin
-    if {[string match clknet* $name] || ($kind eq "cell" && [eco_spare $inst])} {
+    if {[string match clknet* $name] || ($kind eq "cell" && [eco_spare $inst]) || [dict exists $barred $name]} {
       continue
     }
     if {$kind eq "port"} {
@@ -1215,4 +1215,336 @@ proc write_stage_results {output rules} {
   route_extract $rules
   write_spef $output.spef
   read_spef $output.spef
+}
+
+# =============================================================================
+# Metal-only patches
+# =============================================================================
+
+# Nets of a net's combinational fan-in in TAG, the net and the leaves' nets
+# included.
+proc eco_fanin {tag net} {
+  set seen {}
+  set stack [list $net]
+  while {[llength $stack] > 0} {
+    set net [lindex $stack end]
+    set stack [lreplace $stack[set stack {}] end end]
+    if {[dict exists $seen $net] || [string match const:* $net] || ![info exists ::driver($tag,$net)]} {
+      continue
+    }
+    dict set seen $net 1
+    lassign $::driver($tag,$net) kind inst pin
+    if {$kind eq "cell" && [dict get [eco_cell_model $::master($tag,$inst)] kind] eq "comb"} {
+      foreach input [dict get [eco_cell_model $::master($tag,$inst)] inputs] {
+        lappend stack [dict get $::pins($tag,$inst) $input]
+      }
+    }
+  }
+  return $seen
+}
+
+# Nets that a net reaches through combinational cells in TAG, the net
+# aside, or "over" once there are more than LIMIT. Needs eco_index_loads.
+proc eco_fanout {tag net limit} {
+  set seen {}
+  set stack [list $net]
+  while {[llength $stack] > 0} {
+    set net [lindex $stack end]
+    set stack [lreplace $stack[set stack {}] end end]
+    if {![info exists ::loads($tag,$net)]} {
+      continue
+    }
+    foreach load $::loads($tag,$net) {
+      set inst [lindex $load 0]
+      set model [eco_cell_model $::master($tag,$inst)]
+      if {[dict get $model kind] ne "comb"} {
+        continue
+      }
+      foreach output [dict get $model outputs] {
+        if {![dict exists $::pins($tag,$inst) $output]} {
+          continue
+        }
+        set next [dict get $::pins($tag,$inst) $output]
+        if {![dict exists $seen $next]} {
+          dict set seen $next 1
+          if {[dict size $seen] > $limit} {
+            return over
+          }
+          lappend stack $next
+        }
+      }
+    }
+  }
+  return [dict keys $seen]
+}
+
+# Words at POINTS (point to net) of the base netlist with NET forced to
+# WORD. CONE is the net's fanout. The base words are put back afterwards.
+proc eco_forced {net word cone points} {
+  set saved {}
+  foreach name [concat [list $net] $cone] {
+    if {[info exists ::value(base,$name)]} {
+      dict set saved $name $::value(base,$name)
+      unset ::value(base,$name)
+    }
+  }
+  set ::value(base,$net) $word
+  set words {}
+  dict for {point point_net} $points {
+    eco_evaluate base $point_net ::value
+    dict set words $point $::value(base,$point_net)
+  }
+  foreach name [concat [list $net] $cone] {
+    unset -nocomplain ::value(base,$name)
+  }
+  dict for {name word} $saved {
+    set ::value(base,$name) $word
+  }
+  return $words
+}
+
+# The base words that NET must take, pattern by pattern, for every point in
+# its fanout to match the new netlist: a list of the bits that must be 1
+# and those that must be 0, or "" where no word of NET can do it.
+proc eco_required_word {net cone} {
+  set members [dict create $net 1]
+  foreach name $cone {
+    dict set members $name 1
+  }
+  set points {}
+  dict for {point point_net} $::base_points {
+    if {[dict exists $members $point_net]} {
+      dict set points $point $point_net
+    }
+  }
+  set low  [eco_forced $net 0 $cone $points]
+  set high [eco_forced $net -1 $cone $points]
+  set low_fits  $::mask
+  set high_fits $::mask
+  dict for {point point_net} $points {
+    set target [eco_signature new [dict get $::new_points $point]]
+    set low_fits  [expr {$low_fits & ~(([dict get $low $point] & $::mask) ^ $target)}]
+    set high_fits [expr {$high_fits & ~(([dict get $high $point] & $::mask) ^ $target)}]
+  }
+  if {($low_fits | $high_fits) != $::mask} {
+    return ""
+  }
+  return [list [expr {~$low_fits & $::mask}] [expr {~$high_fits & $::mask}]]
+}
+
+# The cone of a new net as it would be built, without touching the
+# database: the new netlist's cells to copy and the base nets joined, by
+# signature alone where QUICK is set. Returns "" where a net has no equal
+# and no logic drives it.
+proc eco_plan_cone {net target barred quick} {
+  set plan [dict create cells {} joins {}]
+  set stack [list $net]
+  set seen {}
+  while {[llength $stack] > 0} {
+    set net [lindex $stack end]
+    set stack [lreplace $stack[set stack {}] end end]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    if {[string match const:* $net]} {
+      return ""
+    }
+    set signature [eco_signature new $net]
+    if {[info exists ::by_signature($signature)]} {
+      set candidates $::by_signature($signature)
+      if {!$quick} {
+        set candidates [lmap name $candidates {expr {[eco_equal_again $net $name] ? $name : [continue]}}]
+      }
+      set match [eco_choose $candidates $target $barred]
+      if {$match ne ""} {
+        dict set plan joins $net $match
+        continue
+      }
+    }
+    lassign $::driver(new,$net) kind inst pin
+    if {$kind ne "cell" || [dict get [eco_cell_model $::master(new,$inst)] kind] ne "comb"} {
+      return ""
+    }
+    if {$inst ni [dict get $plan cells]} {
+      dict lappend plan cells $inst
+    }
+    foreach input [dict get [eco_cell_model $::master(new,$inst)] inputs] {
+      lappend stack [dict get $::pins(new,$inst) $input]
+    }
+  }
+  return $plan
+}
+
+# A planned cone as a Verilog module of assignments, from the cells' Liberty
+# functions, with the joined base nets as inputs in_0, in_1 and so on and
+# the cone's net, complemented where INVERTED is set, as output out.
+# Returns the base nets in the order of the inputs.
+proc eco_write_patch {plan net inverted module file} {
+  set names {}
+  set leaves {}
+  dict for {new_net base_net} [dict get $plan joins] {
+    dict set names $new_net in_[llength $leaves]
+    lappend leaves $base_net
+  }
+  set assigns {}
+  set wires {}
+  foreach inst [dict get $plan cells] {
+    set model [eco_cell_model $::master(new,$inst)]
+    dict for {output function} [dict get $model functions] {
+      if {![dict exists $::pins(new,$inst) $output]} {
+        continue
+      }
+      set out_net [dict get $::pins(new,$inst) $output]
+      if {![dict exists $names $out_net]} {
+        dict set names $out_net w_[llength $wires]
+        lappend wires w_[llength $wires]
+      }
+      lappend assigns [list $inst $output $function]
+    }
+  }
+  set lines [list "module $module ([join [concat [lrange [dict values $names] 0 [expr {[llength $leaves] - 1}]] out] {, }]);"]
+  foreach leaf [lrange [dict values $names] 0 [expr {[llength $leaves] - 1}]] {
+    lappend lines "  input $leaf;"
+  }
+  lappend lines "  output out;"
+  foreach wire $wires {
+    lappend lines "  wire $wire;"
+  }
+  foreach assign $assigns {
+    lassign $assign inst output function
+    set expression [string map {! ~ * & + |} $function]
+    set expression [regsub -all {\m1\M} $expression {1'b1}]
+    set expression [regsub -all {\m0\M} $expression {1'b0}]
+    set mapped ""
+    foreach token [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*|1'b[01]|[^A-Za-z_]} $expression] {
+      if {[regexp {^[A-Za-z_]} $token] && $token ne "b"} {
+        append mapped [dict get $names [dict get $::pins(new,$inst) $token]]
+      } else {
+        append mapped $token
+      }
+    }
+    lappend lines "  assign [dict get $names [dict get $::pins(new,$inst) $output]] = $mapped;"
+  }
+  lappend lines "  assign out = [expr {$inverted ? "~" : ""}][dict get $names $net];"
+  lappend lines "endmodule"
+  set channel [open $file w]
+  puts $channel [join $lines \n]
+  close $channel
+  return $leaves
+}
+
+# Function of a cell from its name (NAND2 of NAND2x1_ASAP7_75t_L).
+proc eco_family {master} {
+  if {[regexp {^([A-Z0-9]+?)x[0-9p]+f?_ASAP7_75t_(L|R|SL)$} $master -> family]} {
+    return $family
+  }
+  return $master
+}
+
+# Spare gates whose inputs all hang on tie nets and whose outputs are open.
+proc eco_free_spares {} {
+  set free {}
+  foreach inst [eco_spare_cells] {
+    if {[string match spare_tie_* [$inst getName]] || [[$inst getMaster] isSequential]} {
+      continue
+    }
+    set tied 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+          set tied 0
+        }
+      } elseif {[$iterm isInputSignal]} {
+        if {$net eq "NULL" || ![eco_tie_net $net]} {
+          set tied 0
+        }
+      }
+    }
+    if {$tied} {
+      lappend free $inst
+    }
+  }
+  return $free
+}
+
+# A pin moved to another net. The database refuses to change the pins of a
+# cell or net kept from repairs, so that setting is lifted for the move and
+# put back.
+proc eco_reconnect {iterm net} {
+  set inst [$iterm getInst]
+  set old [$iterm getNet]
+  set held {}
+  foreach object [list $inst $old $net] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend held $object
+    }
+  }
+  if {$old ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+}
+
+proc eco_tie_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match spare_tie_* [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Liberty files holding only the cells in MASTERS, one for each library of
+# the slow corner that has any, written to DIR. Everything outside the
+# cells, the licence and templates among it, is kept as it stands.
+proc eco_spare_liberty {masters dir} {
+  file mkdir $dir
+  set files {}
+  foreach lib [lsort [glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*]] {
+    if {[string match *FAKE* $lib]} {
+      continue
+    }
+    set channel [open [expr {[string match *.gz $lib] ? "|gzip -dc $lib" : $lib}] r]
+    set text [read $channel]
+    close $channel
+    set kept {}
+    set cell ""
+    set depth 0
+    set count 0
+    foreach line [split $text \n] {
+      if {$depth == 1 && [regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> name]} {
+        set cell $name
+        set body {}
+      }
+      if {$cell ne ""} {
+        lappend body $line
+      } else {
+        lappend kept $line
+      }
+      set opened [expr {[string length $line] - [string length [string map {"\{" ""} $line]]}]
+      set closed [expr {[string length $line] - [string length [string map {"\}" ""} $line]]}]
+      incr depth [expr {$opened - $closed}]
+      if {$cell ne "" && $depth == 1} {
+        if {$cell in $masters} {
+          lappend kept {*}$body
+          incr count
+        }
+        set cell ""
+      }
+    }
+    if {$count > 0} {
+      set file $dir/[file rootname [file tail [string map {.gz ""} $lib]]]_spares.lib
+      set channel [open $file w]
+      puts $channel [join $kept \n]
+      close $channel
+      lappend files $file
+    }
+  }
+  return $files
 }

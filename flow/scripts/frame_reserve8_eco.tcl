@@ -1,0 +1,510 @@
+# =============================================================================
+# frame_reserve8_eco.tcl : eight-frame reserve as a metal-only spare patch
+# =============================================================================
+
+set output  $::env(ECO_OUTPUT)
+set work    $::env(ECO_PATCH_DIR)
+set reach   $::env(ECO_SPARE_REACH)
+
+# Mapping onto the spare cells comes from the synthesis hook.
+source $::env(ECO_SYNTH_TCL)
+source $::env(SLICE_SCRIPTS)/libraries.tcl
+read_slice_libraries {slow SS}
+
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+source $::env(SLICE_SCRIPTS)/eco_engine.tcl
+set eco_prefix reserve8_eco
+set spare_start [eco_spare_state]
+set start_cells [eco_snapshot 1]
+file mkdir $work
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# Centre of a net's loads, or of its pins where it has none.
+proc load_center {net} {
+  set places {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [llength [$net getITerms]] == 1} {
+      lappend places [eco_center [$iterm getInst]]
+    }
+  }
+  set x 0
+  set y 0
+  foreach place $places {
+    set x [expr {$x + [lindex $place 0]}]
+    set y [expr {$y + [lindex $place 1]}]
+  }
+  return [list [expr {$x / max(1, [llength $places])}] [expr {$y / max(1, [llength $places])}]]
+}
+
+# =============================================================================
+# Changed points
+# =============================================================================
+
+set patterns 2040
+set changed [eco_changed_points $::env(ECO_NETLIST) 8]
+
+# =============================================================================
+# Rectification
+# =============================================================================
+
+# The patch re-drives the loads of one base net with one new net, which is
+# built from base nets. The base nets in the fan-in of every changed point
+# are tried, each for the words that it must take, and every net of the
+# new netlist's changed cones that takes them, or whose complement does,
+# is costed by the cells of its cone. The search runs on 8,160 patterns,
+# four times a round of the compare, so that the reserve's rare states
+# are well covered.
+set patterns 8160
+eco_seed 1001
+eco_simulate base
+eco_simulate new
+eco_index_signatures
+eco_index_loads base
+
+set common ""
+set new_cone {}
+foreach point $changed {
+  set cone [eco_fanin base [dict get $base_points $point]]
+  if {$common eq ""} {
+    set common $cone
+  } else {
+    foreach name [dict keys $common] {
+      if {![dict exists $cone $name]} {
+        dict unset common $name
+      }
+    }
+  }
+  set new_cone [dict merge $new_cone [eco_fanin new [dict get $new_points $point]]]
+}
+utl::info FLW 320 "[dict size $common] base nets feed every changed point, [dict size $new_cone] nets in the new cones"
+
+set candidates {}
+foreach name [lsort -dictionary [dict keys $common]] {
+  lassign $driver(base,$name) kind inst pin
+  set net [$block findNet $name]
+  if {[string match clknet* $name] || ($kind eq "cell" && [eco_spare $inst]) || $net eq "NULL" ||
+      [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set cone [eco_fanout base $name 3000]
+  if {$cone eq "over"} {
+    continue
+  }
+  set required [eco_required_word $name $cone]
+  if {$required eq ""} {
+    continue
+  }
+  lassign $required ones zeros
+  set barred {}
+  foreach other $cone {
+    dict set barred $other 1
+  }
+  set target [load_center $net]
+  foreach new_net [dict keys $new_cone] {
+    set word [eco_signature new $new_net]
+    foreach inverted {0 1} {
+      set offered [expr {$inverted ? ~$word & $mask : $word}]
+      if {($offered & $ones) != $ones || ($offered & $zeros) != 0} {
+        continue
+      }
+      set plan [eco_plan_cone $new_net $target $barred 1]
+      if {$plan ne ""} {
+        lappend candidates [list [expr {[llength [dict get $plan cells]] + $inverted}] [llength $cone] $name $new_net $inverted]
+      }
+    }
+  }
+}
+set candidates [lsort -integer -index 0 [lsort -integer -index 1 [lsort -dictionary -index 2 $candidates]]]
+utl::info FLW 321 "[llength $candidates] rectifications found"
+if {[llength $candidates] == 0} {
+  utl::error FLW 322 "no base net can be re-driven by one new net to match every changed point"
+}
+
+# The best twenty are checked again on the compare's eight rounds, on
+# which every changed point was seen to differ, and the cheapest that holds
+# on all of them is taken.
+set patterns 2040
+set alive [lrange $candidates 0 19]
+for {set round 0} {$round < 8} {incr round} {
+  eco_seed [expr {1 + $round}]
+  eco_simulate base
+  eco_simulate new
+  set kept {}
+  foreach candidate $alive {
+    lassign $candidate cost size name new_net inverted
+    set cone [eco_fanout base $name 3000]
+    set word [eco_signature new $new_net]
+    set required [eco_required_word $name $cone]
+    if {$required ne ""} {
+      lassign $required ones zeros
+      set offered [expr {$inverted ? ~$word & $mask : $word}]
+      if {($offered & $ones) == $ones && ($offered & $zeros) == 0} {
+        lappend kept $candidate
+      }
+    }
+  }
+  set alive $kept
+}
+if {[llength $alive] == 0} {
+  utl::error FLW 323 "every rectification found fails on further patterns"
+}
+lassign [lindex $alive 0] cost size rectified new_net inverted
+set rectified_net [$block findNet $rectified]
+utl::info FLW 324 "rectified net $rectified ([llength [$rectified_net getITerms]] pins, fanout cone of $size nets) re-driven by [expr {$inverted ? "the complement of " : ""}]$new_net of the new netlist"
+
+# The cone is planned again on the search patterns with every join checked.
+set patterns 8160
+eco_seed 1001
+eco_simulate base
+eco_simulate new
+set barred {}
+foreach other [eco_fanout base $rectified 3000] {
+  dict set barred $other 1
+}
+set target [load_center $rectified_net]
+set plan [eco_plan_cone $new_net $target $barred 0]
+if {$plan eq ""} {
+  utl::error FLW 325 "the cone of $new_net can't be built from base nets"
+}
+utl::info FLW 326 "patch cone: [llength [dict get $plan cells]] cells of the new netlist over [dict size [dict get $plan joins]] base nets"
+
+# =============================================================================
+# Mapping onto the spare kinds
+# =============================================================================
+
+set free [eco_free_spares]
+set spare_masters [lsort -unique [lmap inst $free {[$inst getMaster] getName}]]
+utl::info FLW 327 "[llength $free] free spare gates of [llength $spare_masters] cells: $spare_masters"
+
+set leaves [eco_write_patch $plan $new_net $inverted reserve8_patch $work/patch.v]
+if {[llength [dict get $plan cells]] == 0 && !$inverted} {
+  set gates {}
+  eco_clear patch
+} else {
+  set libraries [eco_spare_liberty $spare_masters $work/liberty]
+  patch_synthesize $work/patch.v reserve8_patch $libraries $work/patch_mapped.v $work/patch_synth.log
+  eco_read_verilog patch $work/patch_mapped.v
+  set gates $instances(patch)
+}
+
+# The mapped patch is simulated from the base words of its inputs and must
+# give the new net's words.
+if {[llength $gates] > 0} {
+  set saved [list $words $chunks $exact]
+  array unset ::patch_word
+  eco_words ::patch_word $chunks 1
+  set index 0
+  foreach leaf $leaves {
+    set ::patch_word(in_$index) $value(base,$leaf)
+    incr index
+  }
+  array unset ::patch_value
+  eco_evaluate patch out ::patch_value
+  set expected [expr {$inverted ? ~[eco_signature new $new_net] & $mask : [eco_signature new $new_net]}]
+  if {($::patch_value(patch,out) & $mask) != $expected} {
+    utl::error FLW 328 "the mapped patch differs from $new_net of the new netlist"
+  }
+  eco_words {*}$saved
+}
+
+# =============================================================================
+# Spare allocation
+# =============================================================================
+
+# Each gate goes to the free spare of its kind nearest the mean of its pins.
+# The pins of an input are the base net's pin nearest the rectified loads,
+# the output's those loads, and a net between gates the other gates' places.
+# The gate whose spare lies nearest is placed first, and the places of the
+# rest are found again with it, until every gate has its spare.
+set fixed [dict create out $target]
+set index 0
+foreach leaf $leaves {
+  set net [$block findNet $leaf]
+  set best ""
+  foreach iterm [$net getITerms] {
+    lassign [eco_center [$iterm getInst]] x y
+    set distance [expr {abs($x - [lindex $target 0]) + abs($y - [lindex $target 1])}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance [list $x $y]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set place [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set distance [expr {abs([lindex $place 0] - [lindex $target 0]) + abs([lindex $place 1] - [lindex $target 1])}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $place]
+    }
+  }
+  dict set fixed in_$index [lindex $best 1]
+  incr index
+}
+
+set pool {}
+foreach inst $free {
+  dict lappend pool [eco_family [[$inst getMaster] getName]] $inst
+}
+
+proc gate_places {gates fixed placed} {
+  set places {}
+  foreach gate $gates {
+    dict set places $gate [expr {[dict exists $placed $gate] ? [dict get $placed $gate] : [dict get $fixed out]}]
+  }
+  for {set round 0} {$round < 8} {incr round} {
+    foreach gate $gates {
+      if {[dict exists $placed $gate]} {
+        continue
+      }
+      set points {}
+      dict for {pin net} $::pins(patch,$gate) {
+        if {[dict exists $fixed $net]} {
+          lappend points [dict get $fixed $net]
+          continue
+        }
+        foreach other $gates {
+          if {$other ne $gate && $net in [dict values $::pins(patch,$other)]} {
+            lappend points [dict get $places $other]
+          }
+        }
+      }
+      set x 0
+      set y 0
+      foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+      }
+      if {[llength $points] > 0} {
+        dict set places $gate [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+      }
+    }
+  }
+  return $places
+}
+
+set placed {}
+set allocation {}
+set taken {}
+while {[dict size $allocation] < [llength $gates]} {
+  set places [gate_places $gates $fixed $placed]
+  set best ""
+  foreach gate $gates {
+    if {[dict exists $allocation $gate]} {
+      continue
+    }
+    set family [eco_family $master(patch,$gate)]
+    lassign [dict get $places $gate] x y
+    set nearest ""
+    foreach spare [expr {[dict exists $pool $family] ? [dict get $pool $family] : {}}] {
+      if {[dict exists $taken [$spare getName]]} {
+        continue
+      }
+      lassign [eco_center $spare] spare_x spare_y
+      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $spare]
+      }
+    }
+    if {$nearest eq ""} {
+      utl::error FLW 329 [format "no free spare %s for patch gate %s %s at (%.2f, %.2f) um" \
+        $family $gate $master(patch,$gate) [um $x] [um $y]]
+    }
+    if {$best eq "" || [lindex $nearest 0] < [lindex $best 0]} {
+      set best [list [lindex $nearest 0] $gate [lindex $nearest 1] $x $y]
+    }
+  }
+  lassign $best distance gate spare x y
+  if {$distance > $reach * $dbu} {
+    utl::error FLW 330 [format "the nearest free spare %s for patch gate %s %s lies %.2f um from its place (%.2f, %.2f) um, beyond the reach of %.1f um" \
+      [$spare getName] $gate $master(patch,$gate) [um $distance] [um $x] [um $y] $reach]
+  }
+  dict set allocation $gate [list $spare $distance $x $y]
+  dict set taken [$spare getName] 1
+  dict set placed $gate [eco_center $spare]
+}
+
+# =============================================================================
+# Edit
+# =============================================================================
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set before {}
+foreach name [concat [list $rectified] $leaves] {
+  dict set before $name [net_pins [$block findNet $name]]
+}
+dict for {gate entry} $allocation {
+  foreach iterm [[lindex $entry 0] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $before [$net getName]]} {
+      dict set before [$net getName] [net_pins $net]
+    }
+  }
+}
+
+set rectified_loads {}
+foreach iterm [$rectified_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend rectified_loads $iterm
+  }
+}
+
+set nets [dict create]
+set index 0
+foreach leaf $leaves {
+  dict set nets in_$index [$block findNet $leaf]
+  incr index
+}
+if {[llength $gates] == 0} {
+  set out_net [$block findNet [lindex $leaves 0]]
+} else {
+  set out_net [odb::dbNet_create $block ${eco_prefix}_net_out]
+}
+dict set nets out $out_net
+
+set used {}
+foreach gate $gates {
+  set spare [lindex [dict get $allocation $gate] 0]
+  lappend used [$spare getName]
+  dict for {pin name} $pins(patch,$gate) {
+    if {![dict exists $nets $name]} {
+      dict set nets $name [odb::dbNet_create $block ${eco_prefix}_net_[string trim $name _]]
+    }
+    set iterm [$spare findITerm $pin]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 331 "spare [$spare getName] has no pin $pin of patch gate $gate"
+    }
+    eco_reconnect $iterm [dict get $nets $name]
+  }
+  foreach iterm [$spare getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && ($net eq "NULL" || [eco_tie_net $net])} {
+      utl::error FLW 332 "input [[$iterm getMTerm] getName] of spare [$spare getName] is left tied"
+    }
+  }
+}
+foreach iterm $rectified_loads {
+  eco_reconnect $iterm $out_net
+}
+
+# =============================================================================
+# Checks
+# =============================================================================
+
+set patterns 2040
+eco_check_function "function after the patch" 101
+
+set end_cells [eco_snapshot 1]
+set differ {}
+dict for {name state} $start_cells {
+  if {![dict exists $end_cells $name] || [dict get $end_cells $name] ne $state} {
+    lappend differ $name
+  }
+}
+foreach name [dict keys $end_cells] {
+  if {![dict exists $start_cells $name]} {
+    lappend differ $name
+  }
+}
+if {[llength $differ] > 0} {
+  utl::error FLW 333 "cells added, removed, moved or resized: [lrange $differ 0 9]"
+}
+eco_check_spares $used
+
+# =============================================================================
+# Touched nets
+# =============================================================================
+
+# A net that lost pins keeps a wire to pins that are no longer its own, so
+# its wire is taken out and the net is routed anew. A net that only gained
+# pins keeps its wire, which the router extends.
+set touched {}
+dict for {name start_pins} $before {
+  set after [net_pins [$block findNet $name]]
+  set lost   [llength [lmap pin $start_pins {expr {$pin in $after ? [continue] : $pin}}]]
+  set gained [llength [lmap pin $after {expr {$pin in $start_pins ? [continue] : $pin}}]]
+  if {$lost && $gained} {
+    dict set touched $name changed
+  } elseif {$lost} {
+    dict set touched $name lost
+  } elseif {$gained} {
+    dict set touched $name gained
+  }
+}
+dict for {name net} $nets {
+  if {![dict exists $before [$net getName]]} {
+    dict set touched [$net getName] new
+  }
+}
+eco_strip_wires [lmap {name change} $touched {expr {$change in {lost changed} ? $name : [continue]}}]
+
+set channel [open $output.nets w]
+dict for {name change} $touched {
+  puts $channel [format "%-40s %s" $name $change]
+}
+close $channel
+
+# =============================================================================
+# Results
+# =============================================================================
+
+write_db $output.odb
+write_def $output.def
+set physical_cells {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach lib_master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$lib_master getName]]} {
+      lappend physical_cells [$lib_master getName]
+    }
+  }
+}
+write_verilog $output.v -remove_cells $physical_cells
+
+set lines {}
+lappend lines "Rectified net     $rectified ([llength $rectified_loads] loads re-driven)"
+lappend lines "New function      [expr {$inverted ? "complement of " : ""}]$new_net of the new netlist"
+lappend lines "Changed points    [llength $changed]"
+lappend lines "Base nets joined  [llength $leaves]: $leaves"
+lappend lines "Spare reach       $reach um"
+lappend lines ""
+lappend lines "Gates by kind"
+set kinds {}
+foreach gate $gates {
+  dict incr kinds [eco_family $master(patch,$gate)]
+}
+dict for {kind count} $kinds {
+  lappend lines [format "  %-8s %d" $kind $count]
+}
+lappend lines [format "  %-8s %d" total [llength $gates]]
+lappend lines ""
+lappend lines [format "%-8s %-22s %-28s %-22s %9s %9s %9s" Gate Cell Spare "Spare cell" "x um" "y um" "Dist. um"]
+foreach gate $gates {
+  lassign [dict get $allocation $gate] spare distance
+  lassign [eco_center $spare] x y
+  lappend lines [format "%-8s %-22s %-28s %-22s %9.3f %9.3f %9.2f" $gate $master(patch,$gate) [$spare getName] \
+    [[$spare getMaster] getName] [um $x] [um $y] [um $distance]]
+}
+lappend lines ""
+lappend lines "Touched nets      [dict size $touched] ([llength [lmap {n c} $touched {expr {$c in {lost changed} ? $n : [continue]}}]] with their wires taken out)"
+set channel [open $output.rpt w]
+puts $channel [join $lines \n]
+close $channel
+foreach line $lines {
+  puts "patch $line"
+}
+
+utl::info FLW 334 "metal-only patch done: [llength $gates] spare gates used, [dict size $touched] nets touched, $output"
