@@ -14,6 +14,7 @@ include eco/reserve.mk
 include tools/synth.mk
 include tools/pnr.mk
 include tools/reserve_eco.mk
+include tools/reserve8_eco.mk
 include tools/pnr_top.mk
 include tools/reserve_top.mk
 include tools/sim.mk

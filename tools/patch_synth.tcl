@@ -1,0 +1,19 @@
+# =============================================================================
+# patch_synth.tcl : gatesyn mapping of a metal-only patch onto spares
+# =============================================================================
+
+# The patch is mapped for least area from the spare cells' Liberty subset
+# alone, on one thread, so that the same patch gives the same gates.
+proc patch_synthesize {verilog top libraries netlist log} {
+  set command [list gatesyn --top $top --goal area --effort max --threads 1]
+  foreach library $libraries {
+    lappend command --lib $library
+  }
+  lappend command -o $netlist $verilog
+  if {[catch {exec {*}$command >& $log}]} {
+    utl::error FLW 319 "patch synthesis failed, see $log"
+  }
+  if {![file exists $netlist]} {
+    utl::error FLW 318 "patch synthesis wrote no netlist, see $log"
+  }
+}
