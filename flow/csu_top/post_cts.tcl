@@ -225,8 +225,16 @@ set late [lindex [dict get $offsets slow] 2]
 utl::info FLW 258 [format "without delay, slices' registers at SS are %.1f ps after the top's" $late]
 
 # The stage delay is measured on a first chain. The two lengths either
-# side of the aim are then tried with each size of the last buffer, which
-# drives the tree's root net, to come within a few ps of the aim.
+# side of the aim and one more are then tried with each of seven sizes of
+# the last buffer, which drives the tree's root net. A weak last buffer
+# slows far more at SS than at FF, and a longer chain of strong buffers
+# less so. Routing later moves the slices some 25 ps later, so any lead
+# from the aim to twice the aim at SS ends behind the top after routing,
+# and of the tries in that range the one that puts the slices' registers
+# earliest at FF is taken, since the top pads every input strip for hold
+# at FF. With the try nearest the aim of four sizes and two lengths, the
+# top with spares had the slices' registers 4.4 ps after its own at FF,
+# and its strips took 1,113 hold cells and overflowed at global route.
 set aim [expr {-$::env(SLICE_CLOCK_LEAD_SS)}]
 set trial [expr {max(1, round(($late - $aim) / 30.0))}]
 set_delay_chain $trial $split_net $register_net $chain_x $trunk_y
@@ -234,14 +242,25 @@ global_connect
 set stage_delay [expr {($late - [lindex [dict get [slice_offsets $slice_pins] slow] 2]) / $trial}]
 set exact [expr {($late - $aim) / $stage_delay}]
 set best ""
-foreach length [lsort -unique [list [expr {max(1, int(floor($exact)))}] [expr {max(1, int(ceil($exact)))}]]] {
-  foreach last {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} {
+foreach length [lsort -unique [list [expr {max(1, int(floor($exact)))}] [expr {max(1, int(ceil($exact)))}] \
+                                     [expr {max(1, int(ceil($exact))) + 1}]]] {
+  foreach last {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+                BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
     set_delay_chain $length $split_net $register_net $chain_x $trunk_y $last
     global_connect
-    set miss [expr {abs([lindex [dict get [slice_offsets $slice_pins] slow] 2] - $aim)}]
-    if {$best eq "" || $miss < $best_miss} {
+    set trial_offsets [slice_offsets $slice_pins]
+    set miss [expr {abs([lindex [dict get $trial_offsets slow] 2] - $aim)}]
+    set fast_offset [lindex [dict get $trial_offsets fast] 2]
+    utl::info FLW 309 [format "delay chain of %d, last %s: offset %+.1f ps at SS, %+.1f ps at FF" \
+      $length $last [lindex [dict get $trial_offsets slow] 2] $fast_offset]
+    set slow_offset [lindex [dict get $trial_offsets slow] 2]
+    set inside [expr {$slow_offset <= $aim + 3.0 && $slow_offset >= 2 * $aim}]
+    if {$best eq "" || ($inside && (!$best_inside || $fast_offset < $best_fast)) ||
+        (!$inside && !$best_inside && $miss < $best_miss)} {
+      set best_inside $inside
       set best [list $length $last]
       set best_miss $miss
+      set best_fast $fast_offset
     }
   }
 }
