@@ -1162,6 +1162,110 @@ and one base cell (``rec_req_ready``'s input buffer, BUFx2 to BUFx12f SLVT),
 moved none, and kept setup at SS +13.3 ps, hold at FF +8.2 ps and the
 changed registers +20.1 ps in its own timing.
 
+The stage's procedures (netlist reading, simulation, the compare, cone
+building, the sweep, placement, repair and the write-out) are kept in
+``flow/scripts/eco_engine.tcl``, which the slice's closure stage sources as
+well, and both stages use one route hook. The closure stage now also reads
+its constraints after its first extraction. Run csu_slice_engine_28 ran the
+stage with these files on the slice of release 1.1 and wrote that release's
+DEF of revision 2 byte for byte. Spare cells (section 11.4) are left to the
+metal-only changes: no stage sizes, moves, removes or joins one, and every
+stage checks at its end that each spare is as the stage found it.
+
+11.4 Eight-frame reserve (revision 3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 3 widens the reserve to eight frames. In the allocator's
+``reserve_d`` the compare constants 3 and 4 become 7 and 8, so a call from a
+warp at stack depth 0 is refused while eight or fewer frames are free. The
+change is made on revision 2's routed slice as a metal-only change. No cell
+is added, moved, removed or resized, the fill stays as it is, and the new
+logic is built from spare cells alone.
+
+The spare cells are named ``spare_*``. Each input of a spare is tied through
+a tie cell (TIELO or TIEHI) named ``spare_tie_*``, the outputs are open, and
+every spare is kept from repair. The spare kinds are listed below. All are
+LVT.
+
+=========  ======================================================
+Group      Kinds
+=========  ======================================================
+Logic      NAND2, NAND3, NOR2, NOR3, AOI21, OAI21, AOI22, OAI22,
+           XOR2, XNOR2, INV
+Buffers    BUF in two strengths
+Flop       SDFH scan flop, on a clock leaf and in a scan chain
+=========  ======================================================
+
+The patch step (``make slice-reserve8-eco``,
+``flow/scripts/frame_reserve8_eco.tcl``) compares the slice with revision 3's
+netlist at every point, as the ECO stage does, and then looks for one base
+net whose loads, driven by one new net instead, make every changed point
+match. Each base net in the fan-in of all changed points is forced to 0 and
+to 1, and its fan-out is simulated to the points, which gives the value that
+it must take in each pattern. Every net of revision 3's changed cones that
+takes those values, or whose complement does, is a candidate, and it is
+costed by the cells of its cone when that cone is built from base nets. The
+twenty cheapest candidates are simulated again on the compare's eight
+rounds, and the cheapest that holds on all of them is taken.
+
+The chosen cone is written as a module of assignments from the cells'
+Liberty functions and synthesized for least area from a Liberty file that
+holds only the cells of the free spares. Each mapped gate is given the free
+spare of its kind nearest the mean of its pins, the gate nearest its spare
+first. The spare's inputs are taken off their tie nets and joined to the
+patch, and the loads of the chosen base net are moved to the patch's output.
+The old driver of that net stays in place without loads. The step fails
+where no single net can be driven anew, where a spare of a kind is missing,
+or where the nearest free spare lies beyond the reach given below. The
+limits of the step are given below.
+
+===================================  ==============================
+Item                                 Value
+===================================  ==============================
+Reach, spare to its gate's place     30 um (Manhattan)
+Patterns of the search               8,160
+Candidates checked again             20, on 8 rounds of 2,040
+Function check after the edit        8 rounds of 2,040, other seeds
+===================================  ==============================
+
+After the edit the step simulates the slice against revision 3's netlist at
+every point and stops on any difference. It also stops if any cell, fill
+included, has changed place, orientation or master, if a spare that it did
+not use has changed, or if an input of a used spare is still tied. Its
+results are written to ``build/layout/csu_slice_reserve8/`` as listed below.
+
+==================  ======================================================
+File                Contents
+==================  ======================================================
+``patched.def``     the slice with its final connectivity
+``patched.odb``     the same database
+``patched.v``       its netlist, without physical cells
+``patched.nets``    every net touched, marked new, gained, lost or changed
+``patched.rpt``     rectified net, gates by kind, spare and distance of
+                    each gate
+``inputs.sha256``   sums of the layout and netlist read
+==================  ======================================================
+
+The touched nets are routed in a later step on held masks. A net marked lost
+or changed has had its wire taken out, because that wire still reaches pins
+that are no longer on the net, and it is routed anew. A net marked gained
+keeps its wire and needs only the new branches, and a new net has no wire.
+
+So far the step has been run on a test slice only: revision 2's slice of
+release 1.1 with three clusters of spare cells put into its fill at the
+refusal flops, at the free count and midway between them
+(``tests/spares/scratch_spares.tcl``, not routed), against a revision 3
+netlist synthesized from a copy of revision 2's RTL with ``RESERVE`` set to
+8 (run csu_slice_engine_28). It found the 12 ``refuse_q`` inputs changed
+and drove one net of 5 loads anew with a cone of 3 cells over 8 base nets,
+which mapped to 5 spare gates (2 NAND3, INV, AOI21 and NOR2) between 11.0
+and 23.3 um from their places, and it touched 19 nets. The function check
+passed, and it stopped the same step when one load of the rectified net was
+left on its old driver (``tests/faults/reserve8_load_left.sed``). The
+equivalence checker proved the patched test slice equal to that RTL in
+functional mode (``make eq-reserve8``) and found the slice before the patch
+not equal.
+
 ----------------
 12. Verification
 ----------------
@@ -1359,12 +1463,6 @@ run.
   hold cell on the strip of ``call_data_q3[1]``. The slice reads +13.7 ps
   on it, so the channel table's row passes by 0.3 ps in the base revision
   and by 0.1 ps in revision 2 against its 10 ps tolerance.
-* The slice's closure stage, like the ECO stage before its fix (section
-  11.3), reads its constraints before extracting the wires, so the port
-  budgets' reference register is picked on unextracted clock arrivals. Its
-  figures stayed within 2 ps of sign-off's on the release layouts (hold at
-  FF +8.0 ps against +6.3 ps), and it was not changed, since that would
-  change the base layout again.
 * The ECO stage leaves ``call_ready``'s feedthrough out of its setup repair
   by an exception that it sets and removes within its own session; the
   path holds base cells alone, and the stage's report and sign-off time it
@@ -1375,12 +1473,25 @@ run.
   for chip integration to confirm (section 7.2). The drop near the hole was
   read on a placed top of run csu_top_keepout_18, not on the routed top of
   release 1.1, and the monitor's current is not in sign-off's analysis.
-* The ECO stage's write-out and route hook repeat those of the closure
-  stage (``frame_reserve_eco.tcl`` and ``slice_fix.tcl``), as do the
-  library-reading loops of the report scripts, and the ECO stage's search
-  for the worst setup path without ``call_ready``'s feedthrough repeats the
-  filter of ``setup_slack.tcl``; they were left as they are in this
-  release, whose layouts they made.
+* The top's report scripts, the flat timing check and the loop path report
+  keep their own loops that read the libraries.
+* The base layout of release 1.1 was closed by a closure stage that read
+  its constraints before extracting the wires. Its figures stayed within 2
+  ps of sign-off's (hold at FF +8.0 ps against +6.3 ps). The stage now reads
+  them after the extraction. On the same routed slice it then ended with
+  setup at SS +7.4 ps and hold at FF +8.1 ps in its own timing, against
+  +21.3 ps and +8.0 ps before (run csu_slice_engine_28), and that layout
+  was not signed off.
+* Revision 3's patch step has been run only on a test slice whose spares a
+  script put into the fill without routing them, and with a revision 3
+  netlist of its own making (section 11.4). The step's own function check
+  is by simulation; the proof is a separate target. No patched slice has
+  been routed, timed or signed off.
+* The patch step seeks one net to drive anew and stops where none will do;
+  it cannot copy several cones into spares. It ranks candidates by the
+  cells of the new netlist's cone, not by the spare gates after mapping.
+* The stages' spare check only warns when a repair puts an untied input of
+  a spare behind a new buffer, since the spare itself is unchanged.
 * The spill buffer and the pop queue rely on the sender. The spill buffer is
   free at a push only because headers are at least seven beats apart, and the
   pop queue has room at a pop only because returns are taken under
