@@ -142,7 +142,8 @@ pins and had their wires taken out, the 8 joined base nets gained pins,
 and 5 nets are new. No cell was added, moved, removed or resized, and the
 fill is unchanged.
 
-With only the two clusters at the flops, the first try stopped on the
+The step ran twice on the same inputs and wrote the same files byte for
+byte. With only the two clusters at the flops, the first try stopped on the
 reach, as it must:
 
 .. code-block:: text

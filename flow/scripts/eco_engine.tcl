@@ -3,11 +3,9 @@
 # =============================================================================
 
 # The procedures keep their state in globals, as the stages did before they
-# shared them: ::block, the netlist arrays (::master, ::pins, ::driver,
-# ::value), ::new_points, ::by_signature and ::built of the cone builder,
-# ::added_cells, ::joined_nets, ::removed_cells and ::touched_nets of the
-# edit, and ::rows, ::spacers, ::guides and ::cell_place of the placement.
-# ::eco_prefix names the cells and nets that a stage adds.
+# shared them, so a stage must not take the names of the netlist arrays
+# (value, pins, master, driver, instances, loads) for variables of its own.
+# eco_prefix names the cells and nets that a stage adds.
 
 set eco_prefix reserve_eco
 
