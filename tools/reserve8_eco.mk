@@ -39,7 +39,7 @@ slice-reserve8-eco:
 	  taskset -c $(RESERVE8_CPUS) $(LAYPNR) -threads $(RESERVE8_THREADS) -exit $(CURDIR)/flow/scripts/frame_reserve8_eco.tcl \
 	  > $(RESERVE8_REPORTS)/6_patch.log 2>&1 || \
 	  { tail -20 $(RESERVE8_REPORTS)/6_patch.log; rm -f $(addprefix $(RESERVE8_RESULTS)/6_patch.,$(RESERVE8_STEMS)); exit 1; }
-	grep -E '^patch |FLW-03(2[01467]|34)' $(RESERVE8_REPORTS)/6_patch.log
+	grep -E '^patch |FLW-02(72|81)|FLW-03(2[01467]|34)' $(RESERVE8_REPORTS)/6_patch.log
 	mkdir -p $(RESERVE8_LAYOUT)
 	for stem in $(RESERVE8_STEMS); do cp $(RESERVE8_RESULTS)/6_patch.$$stem $(RESERVE8_LAYOUT)/patched.$$stem; done
 	cp $(RESERVE8_RESULTS)/inputs.sha256 $(RESERVE8_LAYOUT)/
