@@ -1166,7 +1166,7 @@ The stage's procedures (netlist reading, simulation, the compare, cone
 building, the sweep, placement, repair and the write-out) are kept in
 ``flow/scripts/eco_engine.tcl``, which the slice's closure stage sources as
 well, and both stages use one route hook. The closure stage now also reads
-its constraints after its first extraction. Run csu_slice_engine_28 ran the
+its constraints after its first extraction. Run csu_slice_engine_30 ran the
 stage with these files on the slice of release 1.1 and wrote that release's
 DEF of revision 2 byte for byte. Spare cells (section 11.4) are left to the
 metal-only changes: no stage sizes, moves, removes or joins one, and every
@@ -1256,7 +1256,7 @@ release 1.1 with three clusters of spare cells put into its fill at the
 refusal flops, at the free count and midway between them
 (``tests/spares/scratch_spares.tcl``, not routed), against a revision 3
 netlist synthesized from a copy of revision 2's RTL with ``RESERVE`` set to
-8 (run csu_slice_engine_28). It found the 12 ``refuse_q`` inputs changed
+8 (run csu_slice_engine_30). It found the 12 ``refuse_q`` inputs changed
 and drove one net of 5 loads anew with a cone of 3 cells over 8 base nets,
 which mapped to 5 spare gates (2 NAND3, INV, AOI21 and NOR2) between 11.0
 and 23.3 um from their places, and it touched 19 nets. The function check
@@ -1480,7 +1480,7 @@ run.
   ps of sign-off's (hold at FF +8.0 ps against +6.3 ps). The stage now reads
   them after the extraction. On the same routed slice it then ended with
   setup at SS +7.4 ps and hold at FF +8.1 ps in its own timing, against
-  +21.3 ps and +8.0 ps before (run csu_slice_engine_28), and that layout
+  +21.3 ps and +8.0 ps before (run csu_slice_engine_30), and that layout
   was not signed off.
 * Revision 3's patch step has been run only on a test slice whose spares a
   script put into the fill without routing them, and with a revision 3

@@ -1,8 +1,8 @@
 .. ============================================================================
-.. csu_slice_engine_28.rst : shared late-stage engine, revision 3's patch step
+.. csu_slice_engine_30.rst : shared late-stage engine, revision 3's patch step
 .. ============================================================================
 
-Run csu_slice_engine_28: one engine for the late stages, revision 3 on spares
+Run csu_slice_engine_30: one engine for the late stages, revision 3 on spares
 =============================================================================
 
 The ECO stage and the slice's closure stage repeated their write-out and
