@@ -10,6 +10,7 @@ $(shell mkdir -p build)
 BUILD_DIR := $(realpath build)
 export BUILD_DIR
 
+include eco/patched_copy.mk
 include eco/reserve.mk
 include tools/synth.mk
 include tools/pnr.mk
