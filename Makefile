@@ -12,6 +12,7 @@ export BUILD_DIR
 
 include eco/patched_copy.mk
 include eco/reserve.mk
+include eco/reserve8.mk
 include tools/synth.mk
 include tools/pnr.mk
 include tools/reserve_eco.mk
