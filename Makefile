@@ -30,7 +30,7 @@ SIGNOFF_OUT   := build/signoff
 # run, which refuses --only and --record.
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci ci-steps bench-ci bench-reserve-ci loop-paths signoff-base signoff-reserve layout-reserve layout-top-reserve signoff-slice-reserve signoff-top-reserve targets-reserve scan-sim-reserve flat-timing-reserve xprop-reserve channel-table-reserve early floorplan-check signoff signoff-slice signoff-top layout-slice layout-top clean-signoff
+.PHONY: ci ci-steps bench-ci bench-reserve-ci bench-reserve8-ci loop-paths signoff-base signoff-reserve layout-reserve layout-top-reserve signoff-slice-reserve signoff-top-reserve targets-reserve scan-sim-reserve flat-timing-reserve xprop-reserve channel-table-reserve early floorplan-check signoff signoff-slice signoff-top layout-slice layout-top clean-signoff
 
 # Each layout flow starts from its level's synthesized netlist
 slice-netlist: $(SYNTH_DIR)/csu_slice/csu_slice.v
@@ -44,7 +44,7 @@ top-netlist:   $(SYNTH_DIR)/csu_top/csu_top.v
 # beside the slice's layout flow, which have no input in common. Each step
 # that ends without error is written to the step list, and the result line
 # counts that list against the steps asked for.
-CI_STEPS := bench-ci bench-reserve-ci slice-place eq-placed early floorplan-check xprop
+CI_STEPS := bench-ci bench-reserve-ci bench-reserve8-ci slice-place eq-placed early floorplan-check xprop
 CI_LIST  := build/ci_steps.txt
 
 ci:
@@ -66,6 +66,11 @@ bench-ci:
 # Revision 2's bench runs on the patched copy of the RTL and bench.
 bench-reserve-ci: reserve-copy
 	signoff run signoff/csu_top_reserve.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-top-reserve
+
+# Revision 3's bench runs on its own copy, revision 2's patches with its own
+# on top.
+bench-reserve8-ci: reserve8-copy
+	signoff run signoff/csu_top_reserve8.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-top-reserve8
 
 early: slice-place synth-top
 	signoff run signoff/csu_slice.toml -j $(SIGNOFF_CORES) --early $(SLICE_RESULTS)/3_place.def
