@@ -32,48 +32,62 @@ $(SYNTH_DIR)/%.v: tools/synth.tcl $(RTL_SOURCES)
 	grep -E 'FLOW-04[012]|PROOF-001' $(dir $@)synth.log
 
 # =============================================================================
-# Synthesis of revision 2 (frame reserve)
+# Synthesis of the late revisions
 # =============================================================================
 
 # The script reads the RTL and constraints beside its own folder, so a copy of
-# it runs in the patched tree. The base netlist is made only if it is missing,
-# because a layout flow may be reading it.
-RESERVE_SYNTH := $(RESERVE_DIR)/synth
+# it runs in each revision's patched tree (build/reserve/, build/reserve8/).
+RESERVE_SYNTH  := $(RESERVE_DIR)/synth
+RESERVE8_SYNTH := $(RESERVE8_DIR)/synth
 
-.PHONY: reserve-synth
+.PHONY: reserve-synth reserve8-synth
 
-# Cells and flops of both netlists, counted as in counts below, the flops that
-# the change adds or removes, by name without the mapping suffix, and the
-# slack of call_ready and of the worst refuse_q input in each, by ideal clocks.
-reserve-synth: $(RESERVE_SYNTH)/csu_slice/csu_slice.v | $(SYNTH_DIR)/csu_slice/csu_slice.v
-	@for netlist in base:$(SYNTH_DIR)/csu_slice/csu_slice.v reserve:$(RESERVE_SYNTH)/csu_slice/csu_slice.v; do \
-	  awk -v name=$${netlist%%:*} -v list=$(RESERVE_SYNTH)/$${netlist%%:*}.flops \
-	      '/^ *[A-Za-z0-9_]+_ASAP7_75t_[LRS]+L? / || /^ *fakeram/ { \
-	         total++; \
-	         if ($$1 ~ /^(DFF|SDF)/) { flops++; reg = $$2; sub(/^\\/, "", reg); sub(/\$$_.*$$/, "", reg); print reg > list; } } \
-	       END { printf "%-8s cells %6d  flops %5d\n", name, total, flops }' $${netlist#*:} || exit 1; \
-	  LC_ALL=C sort -o $(RESERVE_SYNTH)/$${netlist%%:*}.flops $(RESERVE_SYNTH)/$${netlist%%:*}.flops; \
-	done
-	@echo "flops added:";   LC_ALL=C comm -13 $(RESERVE_SYNTH)/base.flops $(RESERVE_SYNTH)/reserve.flops | sed 's/^/  /'
-	@echo "flops removed:"; LC_ALL=C comm -23 $(RESERVE_SYNTH)/base.flops $(RESERVE_SYNTH)/reserve.flops | sed 's/^/  /'
-	@for netlist in base:$(SYNTH_DIR)/csu_slice/csu_slice.v reserve:$(RESERVE_SYNTH)/csu_slice/csu_slice.v; do \
-	  report=$(RESERVE_SYNTH)/$${netlist%%:*}_refusal.rpt; \
-	  gatesyn -e "read_liberty {$(EQ_LIBS)}" "read_verilog $${netlist#*:}" "link_design -as_written csu_slice" \
-	    "read_sdc -read_dir /opt/signoff constraints/csu_slice.sdc" \
-	    "report_checks -to call_ready > $$report" \
-	    "report_checks -to [get_pins -hierarchical *refuse_q*/D] >> $$report" > $$report.log 2>&1 \
-	    || { tail -5 $$report.log; exit 1; }; \
-	  test $$(grep -c '^Endpoint' $$report) -eq 2 || { echo "reserve-synth: $$report is incomplete"; exit 1; }; \
-	  grep '^Endpoint' $$report | sed "s/^/$${netlist%%:*}: /"; \
-	done
-
-$(RESERVE_SYNTH)/csu_slice/csu_slice.v: $(RESERVE_STAMP) tools/synth.tcl constraints/csu_slice.sdc
-	mkdir -p $(dir $@) $(RESERVE_DIR)/tools $(RESERVE_DIR)/constraints
-	cp tools/synth.tcl $(RESERVE_DIR)/tools/
-	cp constraints/csu_slice.sdc $(RESERVE_DIR)/constraints/
-	gatesyn $(RESERVE_DIR)/tools/synth.tcl csu_slice $(dir $@) $(TOOL_THREADS) > $(dir $@)synth.log 2>&1 \
+$(BUILD_DIR)/%/synth/csu_slice/csu_slice.v: $(BUILD_DIR)/%/patched.stamp tools/synth.tcl constraints/csu_slice.sdc
+	mkdir -p $(dir $@) $(BUILD_DIR)/$*/tools $(BUILD_DIR)/$*/constraints
+	cp tools/synth.tcl $(BUILD_DIR)/$*/tools/
+	cp constraints/csu_slice.sdc $(BUILD_DIR)/$*/constraints/
+	gatesyn $(BUILD_DIR)/$*/tools/synth.tcl csu_slice $(dir $@) $(TOOL_THREADS) > $(dir $@)synth.log 2>&1 \
 	  || { tail -20 $(dir $@)synth.log; exit 1; }
 	grep -E 'FLOW-04[012]|PROOF-001' $(dir $@)synth.log
+
+# $(call compare_netlists,FOLDER,OLD:NETLIST NEW:NETLIST) prints the cells and
+# flops of both netlists, counted as in counts below, the flops that the change
+# adds or removes, by name without the mapping suffix, and the slack of
+# call_ready and of the worst refuse_q input in each, by ideal clocks. Its lists
+# and reports are written to FOLDER.
+define compare_netlists
+@for netlist in $(2); do \
+  awk -v name=$${netlist%%:*} -v list=$(1)/$${netlist%%:*}.flops \
+      '/^ *[A-Za-z0-9_]+_ASAP7_75t_[LRS]+L? / || /^ *fakeram/ { \
+         total++; \
+         if ($$1 ~ /^(DFF|SDF)/) { flops++; reg = $$2; sub(/^\\/, "", reg); sub(/\$$_.*$$/, "", reg); print reg > list; } } \
+       END { printf "%-8s cells %6d  flops %5d\n", name, total, flops }' $${netlist#*:} || exit 1; \
+  LC_ALL=C sort -o $(1)/$${netlist%%:*}.flops $(1)/$${netlist%%:*}.flops; \
+done
+@echo "flops added:";   LC_ALL=C comm -13 $(1)/$(call revision_name,1,$(2)).flops $(1)/$(call revision_name,2,$(2)).flops | sed 's/^/  /'
+@echo "flops removed:"; LC_ALL=C comm -23 $(1)/$(call revision_name,1,$(2)).flops $(1)/$(call revision_name,2,$(2)).flops | sed 's/^/  /'
+@for netlist in $(2); do \
+  report=$(1)/$${netlist%%:*}_refusal.rpt; \
+  gatesyn -e "read_liberty {$(EQ_LIBS)}" "read_verilog $${netlist#*:}" "link_design -as_written csu_slice" \
+    "read_sdc -read_dir /opt/signoff constraints/csu_slice.sdc" \
+    "report_checks -to call_ready > $$report" \
+    "report_checks -to [get_pins -hierarchical *refuse_q*/D] >> $$report" > $$report.log 2>&1 \
+    || { tail -5 $$report.log; exit 1; }; \
+  test $$(grep -c '^Endpoint' $$report) -eq 2 || { echo "$@: $$report is incomplete"; exit 1; }; \
+  grep '^Endpoint' $$report | sed "s/^/$${netlist%%:*}: /"; \
+done
+endef
+
+revision_name = $(firstword $(subst :, ,$(word $(1),$(2))))
+
+# Revision 2 against the base. The base netlist is made only if it is
+# missing, because a layout flow may be reading it.
+reserve-synth: $(RESERVE_SYNTH)/csu_slice/csu_slice.v | $(SYNTH_DIR)/csu_slice/csu_slice.v
+	$(call compare_netlists,$(RESERVE_SYNTH),base:$(SYNTH_DIR)/csu_slice/csu_slice.v reserve:$(RESERVE_SYNTH)/csu_slice/csu_slice.v)
+
+# Revision 3 against revision 2, on which its change is made
+reserve8-synth: $(RESERVE8_SYNTH)/csu_slice/csu_slice.v $(RESERVE_SYNTH)/csu_slice/csu_slice.v
+	$(call compare_netlists,$(RESERVE8_SYNTH),reserve:$(RESERVE_SYNTH)/csu_slice/csu_slice.v reserve8:$(RESERVE8_SYNTH)/csu_slice/csu_slice.v)
 
 # =============================================================================
 # Cell counts
