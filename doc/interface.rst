@@ -847,14 +847,16 @@ below with its outcome.
        end of the previous cycle. If it is still presented in the next cycle,
        it is taken.
 
------------------------------
-9. Revision 2, frame reserve
------------------------------
+--------------------------------------
+9. Revisions 2 and 3, frame reserve
+--------------------------------------
 
-Revision 2 holds four frames back for nested calls. It differs from the base
-revision only in when a header is refused. Every other port, format, register
-and rule of this document holds for it unchanged. The ID and CONFIG registers
-read the same in both revisions.
+Revision 2 holds four frames back for nested calls, and revision 3 holds
+eight. Both differ from the base revision only in when a header is refused.
+Every other port, format, register and rule of this document holds for them
+unchanged. The ID and CONFIG registers read the same in all revisions.
+Sections 9.1 to 9.6 give revision 2, and section 9.7 gives what revision 3
+changes.
 
 9.1 Free count
 ~~~~~~~~~~~~~~
@@ -971,6 +973,36 @@ Each reset alone acts on the reserve as follows.
   section 7.2.
 * **Register port reset (``reg_rst_n``) alone.** The free count, the depths
   and ``refuse_q`` keep their state, and the refusal goes on unchanged.
+
+9.7 Revision 3
+~~~~~~~~~~~~~~
+
+In revision 3 the reserve term of section 9.2 is the following: the warp's
+stack depth is 0 and the free count is 8 or less. Every other rule of
+sections 9.1 to 9.6 holds for revision 3, with the figures that follow from
+the reserve given below in place of revision 2's.
+
+A header of a warp at depth 0 is therefore taken only when at least nine
+frames are free at the end of the previous cycle, and its own allocation
+leaves at least eight. A header of a warp at depth 1 to 7 is taken while at
+least one frame is free, as in revision 2, so a warp at depth 1 takes the last
+free frame. A depth-0 header presented in the cycle in which the ninth frame
+is freed is refused, and it is taken in the next cycle.
+
+The table below gives those figures, each for the free count at the end of
+the previous cycle.
+
+=========================================  ==========================
+Outcome                                    Revision 3
+=========================================  ==========================
+Depth-0 header refused, counted in         1 to 8 free
+REFUSED
+Depth-0 header taken                       9 to 64 free
+Fewest frames free after a depth-0         8
+header's allocation
+Empty depth-0 header taken as a bad call   9 or more free
+Reserve first refuses after a core reset   8 free (56 frames held)
+=========================================  ==========================
 
 --------------------------
 10. Limits on the sender
