@@ -752,6 +752,26 @@ proc spare_box_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
+# Cells in a blockage (the top's port strips, the slice's hold-buffer room
+# at the SRAM pins) are port and hold buffers, which no late change
+# rebuilds, and are left out of the reach.
+set buffer_areas {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend buffer_areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc in_buffer_area {inst} {
+  set box [$inst getBBox]
+  foreach area $::buffer_areas {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set clusters [dict create]
 set cluster_ties [dict create]
 set focus_labels [dict create]
@@ -774,7 +794,8 @@ foreach inst [$block getInsts] {
     }
     dict lappend clusters $cluster $inst
     incr spare_count
-  } elseif {[$inst isPlaced] && ![[$inst getMaster] isBlock] && [[$inst getMaster] getType] eq "CORE"} {
+  } elseif {[$inst isPlaced] && ![[$inst getMaster] isBlock] && [[$inst getMaster] getType] eq "CORE" &&
+            ![in_buffer_area $inst]} {
     lappend logic_places [spare_box_center $inst]
     foreach {label pattern count} $spare_focus {
       if {[regexp $pattern $name] && [regexp {^(SDF|DFF)} $master_name]} {
