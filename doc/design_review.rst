@@ -17,7 +17,10 @@ csu_top_route_08 and on run csu_top_route_07 before it. Rows R29 to R37
 came from a review of release 1.1's changes to the plan (the monitor's hole
 and corridor, the slice's output buffers and the budgets that count the
 port strip), worked on the written sections before they were laid out.
-Rows R38 to R41 were found in the runs of release 1.1. The CSU
+Rows R38 to R41 were found in the runs of release 1.1. Rows R42 to R48
+came from a review of release 1.2's changes to the plan (spare cells at
+both levels and revision 3, the eight-frame reserve in metal only), worked
+on the written sections and on the first placements with spares. The CSU
 Specification and the CSU Interface Specification carry every fix. The last
 column names the testbench run or layout run that covers each row. The
 testbench's runs are described in the CSU Specification, section 12, and each
@@ -473,3 +476,86 @@ The findings and their fixes are listed below.
        worse than the top, never better (channel table rows over-covered,
        none failed). Listed in the CSU Specification, section 12.3.
      - The channel tables of runs csu_slice_route_25 and signoff_clean_27.
+   * - R42
+     - Revision 2's ECO stage compares every flop's D input of the routed
+       slice with the new netlist. The slice with spares holds 50 spare
+       flops (``spare_alloc0_sdfhx1_1/D`` and 49 more) that no netlist
+       has, so the stage stopped on its name check (FLW 271) before any
+       edit, and revision 3's step, which uses the same procedures, would
+       have too.
+     - high
+     - Spares and their tie nets are never compare points, joins, sweep or
+       sizing candidates in the shared engine, and the stages check every
+       spare unchanged at their end.
+     - Revision 2's stage on the slice of run csu_slice_route_29 (138
+       cells added, 0 moved, spares unchanged) and runs csu_slice_engine_30.
+   * - R43
+     - The nets that revision 3's patch joins carry wiring up to M6 in
+       revision 2's slice (``free_count_q[0]``'s net has 34 M4, 29 M5 and
+       4 M6 segments). Destroying and rerouting each touched net on M2 and
+       M3 would remove that wiring or redraw V3 and up, which changes held
+       masks.
+     - high
+     - Nets that only gain pins keep their wiring, which the router
+       extends on the allowed layers; only nets that lose pins have their
+       wires taken out. The held masks are compared net by net and layer
+       by layer, and by sign-off's frozen check.
+     - Run csu_slice_reserve8_32 (frozen check with the held masks).
+   * - R44
+     - The four focus clusters of the refusal flags followed the flags'
+       input cones three gates deep and stood 26.6 to 34.4 um from the
+       flags. Within 30 um of the flags lay two sparse clusters, short of
+       the need in every kind (NAND3 2 of 36), while the check counted
+       clusters within 40 um of any register of ``u_intake``, whose 1,465
+       registers span the slice, and passed.
+     - high
+     - Focus clusters are centred by k-means on the unit's registers, and
+       the check counts the spares within 30 um of the centres of each
+       unit's register groups, which it finds itself (CSU Specification,
+       section 7.3).
+     - The floorplan and scan target check on the placed and routed slice
+       of run csu_slice_route_29.
+   * - R45
+     - With a sparse cluster only in tiles whose centre lay half a pitch
+       from a focus cluster, and the centre guide closed to non-members,
+       99 logic cells of the placed slice lay over 30 um from a cluster
+       (worst 36.6 um, ``u_stack.ret_mask_q[5]``), and three clusters were
+       pushed 22 um out of the guide.
+     - medium
+     - A tile gets a cluster when one of its cells is farther than the
+       cover distance from every cluster so far, a cluster in the guide
+       joins its group, and spares that the legalizer puts in a blockage
+       are moved out. The slice's farthest cell is 25.6 um from a cluster.
+     - Run csu_slice_route_29.
+   * - R46
+     - Revision 3's single re-driven net and the timing of the patch were
+       asserted, not shown: the function sits on an ECO net of revision 2
+       (no net is named ``reserve_d``), one candidate drives 60 um to its
+       loads where revision 2's repair had needed a BUFx5, and the routed
+       free decode path was revision 2's worst (-240 ps before repair).
+     - medium
+     - The patch step picks the net by rectification on the routed slice,
+       maps the cone last on the latest input, and the routed patch is
+       timed at SS and FF with hold on the 12 ``refuse_q`` inputs, then by
+       sign-off.
+     - Run csu_slice_reserve8_32 and its sign-off.
+   * - R47
+     - At the top, the register port's 85 ``reg_clk`` flops lie within
+       0.5 to 9.2 um of its ``clk`` flops, so a spare flop that takes the
+       clock of its nearest flop lands on either clock at random and in
+       that clock's chain.
+     - low
+     - Each register-port cluster holds one spare flop on each clock, in
+       each clock's chain.
+     - The floorplan and scan target check on the top of run
+       csu_top_route_31.
+   * - R48
+     - The top's repair after global placement sized two spare flops up to
+       SDFHx2 to drive their scan hops, since the flops stayed free of
+       dont_touch until the tree was built.
+     - medium
+     - At the top the spare flops are kept from repair from the stitch on,
+       freed only for the tree builder and kept again before the repair
+       after it.
+     - The floorplan and scan target check on the top of run
+       csu_top_route_31.

@@ -740,12 +740,13 @@ if {$level eq "csu_slice"} {
   set spare_focus {alloc {^u_alloc\.} 4 intake {^u_intake\.} 4 refuse {^u_stack\.refuse_q} 4}
   set spare_flop_clocks {}
   set spare_reach 30.0
+  set focus_reach 30.0
 } else {
   set spare_focus {record {^u_record_store\.} 5 fill {^u_fill\.} 4 regport {^u_reg_port\.} 3}
   set spare_flop_clocks {regport {clk reg_clk}}
-  set spare_reach 40.0
+  set spare_reach 55.0
+  set focus_reach 40.0
 }
-set focus_reach $spare_reach
 
 proc spare_box_center {inst} {
   set box [$inst getBBox]

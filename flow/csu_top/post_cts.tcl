@@ -281,6 +281,21 @@ foreach corner {slow fast} {
 }
 
 # =============================================================================
+# Spare flops
+# =============================================================================
+
+# The spare flops are on their leaves now and are kept from the repair below
+# and from every later stage.
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+    set_dont_touch [$inst getName]
+    incr spare_flops
+  }
+}
+utl::info FLW 305 "$spare_flops spare flops kept from repair"
+
+# =============================================================================
 # Repair with the built tree
 # =============================================================================
 
@@ -301,18 +316,3 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 report_worst_slack -min
-
-# =============================================================================
-# Spare flops
-# =============================================================================
-
-# The spare flops are on their leaves now and join the other spares, kept
-# from every later repair and stage.
-set spare_flops 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
-    set_dont_touch [$inst getName]
-    incr spare_flops
-  }
-}
-utl::info FLW 305 "$spare_flops spare flops kept from repair"

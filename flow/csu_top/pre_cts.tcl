@@ -27,3 +27,15 @@ utl::info FLW 251 "[llength $::macro_clock_pins] macro clock pins held off the t
 # Clock wires are estimated on M5, where the tree is routed, in place of the
 # platform's default clock resistance.
 set_wire_rc -clock -layer M5
+
+# =============================================================================
+# Spare flops
+# =============================================================================
+
+# The tree builder stops on a dont_touch sink, so the spare flops are freed
+# for it.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+  }
+}

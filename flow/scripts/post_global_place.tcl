@@ -11,6 +11,8 @@ set ::spare_focus {
 }
 set ::spare_pitch 24
 set ::spare_cover 20
+set ::spare_margin_um 6
+set ::spare_tile_cells 20
 
 set ::spare_flop_clocks {}
 

@@ -7,6 +7,9 @@
 #                   the logic where late changes land
 #   ::spare_pitch   spread grid pitch in um
 #   ::spare_cover   distance in um within which a tile counts as covered
+#   ::spare_margin_um  distance in um that cluster centres keep from
+#                   blockages and kept-free areas
+#   ::spare_tile_cells fewest logic cells for a grid tile to get a cluster
 #   ::spare_keepout {x0 y0 x1 y1 ...} in um, extra areas kept free of spares
 #   ::spare_flop_clocks {label {port ...}}, focus clusters that get one
 #                   spare flop on each of these clock ports
@@ -62,9 +65,9 @@ foreach inst [$block getInsts] {
 # =============================================================================
 
 # Hard and soft placement blockages (macro halos, port strips, the monitor's
-# hole) and the level's own areas, each widened by a margin, since the
-# legalizer ignores soft blockages and spreads a cluster over a few rows.
-set ::spare_margin [expr {round(6.0 * $dbu)}]
+# hole) and the level's own areas, each widened by ::spare_margin_um, since
+# the legalizer ignores soft blockages and spreads a cluster over a few rows.
+set ::spare_margin [expr {round($::spare_margin_um * $dbu)}]
 set ::keepout_boxes {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
@@ -182,9 +185,9 @@ foreach {label pattern count} $::spare_focus {
 # Grid clusters
 # =============================================================================
 
-# A grid tile with logic in it gets a cluster at the mean of its cells when
-# one of its cells lies farther than ::spare_cover from every cluster so
-# far. Every tenth cell is measured, which keeps the search short.
+# A grid tile with ::spare_tile_cells logic cells or more gets a cluster at
+# the mean of its cells when one of them lies farther than ::spare_cover
+# from every cluster so far. Every tenth cell is measured, which keeps the search short.
 set pitch [expr {round($::spare_pitch * $dbu)}]
 set cover [expr {round($::spare_cover * $dbu)}]
 set tiles [dict create]
@@ -213,7 +216,7 @@ proc spare_uncovered {members clusters cover} {
 
 foreach tile [lsort -dictionary [dict keys $tiles]] {
   set members [dict get $tiles $tile]
-  if {[llength $members] < 20 || ![spare_uncovered $members $clusters $cover]} {
+  if {[llength $members] < $::spare_tile_cells || ![spare_uncovered $members $clusters $cover]} {
     continue
   }
   set sx 0
