@@ -1168,33 +1168,138 @@ building, the sweep, placement, repair and the write-out) are kept in
 well, and both stages use one route hook. The closure stage now also reads
 its constraints after its first extraction. Run csu_slice_engine_30 ran the
 stage with these files on the slice of release 1.1 and wrote that release's
-DEF of revision 2 byte for byte. Spare cells (section 11.4) are left to the
+DEF of revision 2 byte for byte. Spare cells (section 7.3) are left to the
 metal-only changes: no stage sizes, moves, removes or joins one, and every
 stage checks at its end that each spare is as the stage found it.
 
-11.4 Eight-frame reserve (revision 3)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+11.4 Revision 3, eight-frame reserve
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Revision 3 widens the reserve to eight frames. In the allocator's
-``reserve_d`` the compare constants 3 and 4 become 7 and 8, so a call from a
-warp at stack depth 0 is refused while eight or fewer frames are free. The
-change is made on revision 2's routed slice as a metal-only change. No cell
-is added, moved, removed or resized, the fill stays as it is, and the new
-logic is built from spare cells alone.
+Revision 3 holds eight frames back for nested calls: a call from a warp at
+stack depth 0 is refused while eight or fewer frames are free. Its RTL is
+revision 2's with the allocator's reserve constant raised from 4 to 8, and
+revision 2 is delivered unchanged beside it.
 
-The spare cells are named ``spare_*``. Each input of a spare is tied through
-a tie cell (TIELO or TIEHI) named ``spare_tie_*``, the outputs are open, and
-every spare is kept from repair. The spare kinds are listed below. All are
-LVT.
+``reserve_d`` is 1 when the count at the end of the cycle will be 8 or less,
+taken as a count of 8 or less without a free and 7 or less with one. The
+cycle's allocation is left out for the reason given in section 11.1, and the
+refusal flag is revision 2's::
 
-=========  ======================================================
-Group      Kinds
-=========  ======================================================
-Logic      NAND2, NAND3, NOR2, NOR3, AOI21, OAI21, AOI22, OAI22,
-           XOR2, XNOR2, INV
-Buffers    BUF in two strengths
-Flop       SDFH scan flop, on a clock leaf and in a scan chain
-=========  ======================================================
+   refuse_q[w] = (depth_d[w] = 8) OR (depth_d[w] = 0 AND reserve_d)
+
+No flop, port or register is added. The CSU Interface Specification, section
+9.7, gives the rule as seen at the call channel.
+
+The RTL and bench changes are the patches ``eco/frame_reserve8_rtl.patch``
+and ``eco/frame_reserve8_tb.patch``, applied after revision 2's two patches.
+``make reserve8-copy`` writes the patched copy to ``build/reserve8/`` and
+writes it again whenever a frozen source or any of the four patches changes
+in content. The designs ``designs/csu_slice_reserve8.json`` and
+``designs/csu_top_reserve8.json`` name that copy. ``make reserve8-synth``
+synthesizes the copy's slice with the base revision's script and constraints
+and compares it with revision 2's netlist, which the same rule makes byte for
+byte as in release 1.1's build. The results are given below, with slack by
+ideal clocks and wires by fan-out at SS.
+
+=========================  ===========  ===========
+Item                       Revision 2   Revision 3
+=========================  ===========  ===========
+Cells                      33,881       33,031
+Flops                      7,443        7,443
+Flops added or removed     --           none
+``call_ready``             -3.0 ps      -2.2 ps
+Worst ``refuse_q`` input   +87.0 ps     +52.9 ps
+=========================  ===========  ===========
+
+As with revision 2, the 850 fewer cells are not the change's own logic,
+which is two compares of the counter against constants, because the
+synthesis draws the whole netlist anew. ``call_ready``'s path holds no cell
+of the change. The worst ``refuse_q`` input of revision 3 runs from
+``u_frame_out.queue_head_q`` through the free decode, as in section 11.2.
+
+The bench patch sets the reserve of the reference model and of the
+testbench's own frame count to 8, and it reworks the three reserve runs of
+section 12.1 around the new edge. Their names are kept. Their content in
+revision 3 is given below.
+
+==========================  ===============================================
+Run                         Content
+==========================  ===============================================
+``+test=reserve``           depth-0 calls at exactly nine and eight free
+                            frames, with FREE_FRAMES and REFUSED read; an
+                            empty header refused and a header of warp 12 or
+                            more taken at eight free; nested calls taking
+                            the last eight frames, the last of them from a
+                            warp at depth 1 with one frame free; a refused
+                            depth-0 header taken in the cycle after the
+                            ninth frame is freed; headers beside the return
+                            that pops the warp's only level; from nine free,
+                            a depth-0 header swept over the cycle of a
+                            free, so that its allocation and the free meet
+                            in one cycle; from eight free, a depth-0 header
+                            presented for one cycle and swept over the
+                            cycle of a free, refused in that cycle and
+                            taken in the next
+``+test=reserve_reset``     53 frames parked while two warps call and nest
+                            around the reserve, a register-port reset and a
+                            core reset in that traffic, FREE_FRAMES read
+                            after each, and the reserve engaged again at 56
+                            frames held after the core reset
+``+test=reserve_r7``        finding R7: 56 frames held by 11 warps, each
+                            waiting on one nested call, and the last warp's
+                            first call refused while the scheduler presents
+                            the nested calls instead, until it is taken
+==========================  ===============================================
+
+All 12 runs pass on revision 3's RTL (run ci-top-reserve8, ``signoff run``
+with ``--only lock,design,bench``; the lock check had no lock file to read
+in that work tree and gave N/A). They also pass on revision 3's synthesized
+netlist from three random starts and from all ones (run
+gatesim-slice-reserve8, the gate-level check of
+``signoff/csu_slice_reserve8.toml``, whose part on the final netlist could
+not run because no layout of revision 3 existed yet). In the sweep from
+eight free each slice refused one header in the cycle of the free and took
+one in the cycle after.
+
+The three reserve runs were also run by hand on altered RTL, with the results
+below. Each run stopped at its first failure, so a later case of the same run
+was not reached.
+
+=====================================  ======================================
+RTL                                    Result
+=====================================  ======================================
+Revision 2                             all three fail: the model expects
+                                       ``call_ready`` low at a depth-0 header
+                                       with eight or fewer frames free
+Revision 2, model left at a reserve    all three fail on the testbench's own
+of 4                                   frame count (the header of warp 10 at
+                                       eight free in ``+test=reserve``)
+Reserve constant 9                     all three fail
+Reserve constant 7                     all three fail
+``reserve_d`` at 8 or less also with   all three fail
+a free
+Reserve term on depths 0 and 1         ``+test=reserve`` fails at the depth-1
+                                       call with one frame free, and
+                                       ``+test=reserve_reset`` fails;
+                                       ``+test=reserve_r7`` passes
+=====================================  ======================================
+
+In every row but the second the model's comparison fails first. The new
+cases' own checks were seen to fail with the model's comparison and the
+frame count check turned off in a scratch copy of the bench: the depth-1
+case's check on the RTL with the reserve term on depths 0 and 1, and the
+one-cycle sweep's check on the RTL with ``reserve_d`` at 8 or less also with
+a free (a header presented in the cycle after the free was refused). The
+sweep's own reach check failed when the sweep was cut to one offset. The
+depth-1 call at one free frame is taken on revision 2's RTL too, so it
+guards against refusing nested calls rather than testing the new edge.
+
+11.5 Revision 3 in metal
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 3 is made on revision 2's routed slice as a metal-only change. No
+cell is added, moved, removed or resized, the fill stays as it is, and the
+new logic is built from the spare cells of section 7.3 alone.
 
 The patch step (``make slice-reserve8-eco``,
 ``flow/scripts/frame_reserve8_eco.tcl``) compares the slice with revision 3's
