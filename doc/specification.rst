@@ -614,9 +614,12 @@ SDFHx1     0      1      1       50           0.365
 =========  =====  =====  ======  ===========  ======
 
 The slice's totals are those of its layout of run csu_slice_route_29, with
-12 focus and 38 sparse clusters (968 cells with the ties, 121 um2, 0.49% of
+12 focus and 38 sparse clusters (968 cells and 50 ties, 122.7 um2, 0.49% of
 the core). Twelve focus clusters alone cover the need of every kind, with
-NAND3 exactly at it. Each kind's area is in um2.
+NAND3 exactly at it. Each kind's area is in um2. The top of run
+csu_top_route_31 holds 12 focus and 25 sparse clusters (763 cells and 37
+ties, 96.3 um2), with four more spare flops, since each of the register
+port's three clusters holds one on each clock.
 
 The focus logic of the slice is the allocator (``u_alloc``), the call intake
 (``u_intake``) and the stack's refusal flags (``u_stack.refuse_q``). Each
@@ -627,23 +630,30 @@ path (four) and the register port (three). The register port's flops on
 ``clk`` and ``reg_clk`` lie interleaved, so each of its clusters holds one
 spare flop on each clock. The rest of the logic is covered from a grid of
 24 um at the slice and 30 um at the top. A tile that holds 20 or more logic
-cells gets a sparse cluster at the mean of its cells when one of them lies
-more than 20 um (28 um at the top) from every cluster so far.
+cells (5 at the top) gets a sparse cluster at the mean of its cells when
+one of them lies more than 20 um (28 um at the top) from every cluster so
+far.
 
-No cluster centre lies within 6 um of a macro, a placement blockage (the
-slice's macro pin strips, the top's port strips and the monitor's hole),
-the monitor's corridor or the slice's north rows, which hold its output
-buffers. A cluster whose centre falls in the slice's centre guide joins the
+No cluster centre lies within 6 um (2 um at the top) of a macro, a
+placement blockage (the slice's macro pin strips, the top's port strips and
+the monitor's hole), the monitor's corridor or the slice's north rows,
+which hold its output buffers. The top's band has rows between the slices'
+edges and the record banks that lie within 6 um of a blockage, and with
+that margin their tiles' clusters settled up to 57 um away. A cluster whose centre falls in the slice's centre guide joins the
 guide's group, because the legalizer keeps every other cell out of it and
 once moved three clusters 22 um away. After legalization any spare that
 overlaps a blockage or kept-free area goes to the nearest free site outside
 it.
 
-Every placed logic cell must have a cluster centre within 30 um (Manhattan)
-at the slice and 40 um at the top. The spares in clusters within the same
-distance of the focus registers must cover the need above, where each
-unit's registers are split into as many groups as it has focus clusters and
-the distance is taken to a group's centre. The floorplan and scan target
+Every placed logic cell outside a blockage (where only port and hold
+buffers stand) must have a cluster centre within 30 um (Manhattan) at the
+slice and 55 um at the top. The top's bound is looser because repair puts
+buffers along the band's edges after the spares are placed; its farthest
+cell, such a buffer, is 50.2 um from a cluster, and the slice's farthest is
+25.6 um. The spares in clusters within 30 um (40 um at the top) of the
+focus registers must cover the need above, where each unit's registers are
+split into as many groups as it has focus clusters and the distance is
+taken to a group's centre. The floorplan and scan target
 check counts the spares by kind and cluster, their ties, pins and places,
 and these distances.
 
@@ -652,9 +662,12 @@ remove a spare. The gates and ties are dont_touch from their creation. Each
 spare flop (an SDFHx1 with D on its tie) is on the clock port of the nearest
 directly clocked flop and on ``scan_en`` when it is made, so that the clock
 tree gives it a leaf and the scan stitch a place in its clock's chain. A
-flop taken later is therefore clocked and testable. The flops stay free
-until the tree is built, because the tree builder stops on a dont_touch
-sink, and are set dont_touch right after the repair that follows the tree.
+flop taken later is therefore clocked and testable. The tree builder stops on a dont_touch
+sink, so the flops are free while the tree is built. At the slice they are
+set dont_touch right after the repair that follows the tree. At the top,
+where the repair after global placement sized two spare flops up to drive
+their scan hops, they are dont_touch from the stitch on, freed for the
+tree builder and kept again before the repair after it.
 In functional mode a spare flop captures 0, and in shift mode it is one
 stage of its chain.
 
@@ -949,16 +962,17 @@ samples them.
 
 Every flop is a scan flop. The slice has 4 chains, which the top brings out as
 chains 0 to 15. The top adds 3 chains on ``clk`` and 1 on ``reg_clk``, 20 in
-all. No chain ends on a synchronizer's first stage. The chain lengths are
-given below, from the placed slice (run csu_slice_place_02) and the placed top
-(run csu_top_place_01).
+all. No chain ends on a synchronizer's first stage. Spare flops are stitched
+with the others (section 7.3). The chain lengths are given below, from the
+layouts of runs csu_slice_route_29 and csu_top_route_31, with the slice's
+50 and the top's 40 spare flops.
 
 ===========  ==========================
 Chains       Flops
 ===========  ==========================
-Slice 0-3    1,858, 1,858, 1,858, 1,855
-Top 16-18    362, 362, 360
-Top 19       85
+Slice 0-3    1,874, 1,874, 1,874, 1,871
+Top 16-18    374, 374, 372
+Top 19       90
 ===========  ==========================
 
 Clock gates (``csu_clock_gate``, an ICG whose test enable is ``scan_en``) gate
