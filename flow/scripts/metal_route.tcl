@@ -136,8 +136,8 @@ dict for {name net} $touched {
 # Every other net becomes special, with its exact shapes as special wires,
 # so that the router neither routes nor moves it. Left regular, every net
 # came under the layer limit: global routing stopped on the macros' M4 pins
-# under M2-M3 (GRT-0029), and under M2-M4 the detail router set out to
-# route again each net with wire on M5 or M6.
+# under M2-M3 (GRT-0029), and under M2-M4 the detail router began to route
+# again each net with wire on M5 or M6 and had not ended after 30 minutes.
 set held_nets  0
 set held_boxes 0
 foreach net [$block getNets] {
