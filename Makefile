@@ -23,6 +23,7 @@ include tools/sim.mk
 include tools/eq.mk
 include tools/checks.mk
 include tools/handoff.mk
+include tools/metal_route.mk
 
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT   := build/signoff
