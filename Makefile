@@ -24,6 +24,7 @@ include tools/eq.mk
 include tools/checks.mk
 include tools/handoff.mk
 include tools/metal_route.mk
+include tools/reserve8_finish.mk
 
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT   := build/signoff
@@ -31,7 +32,7 @@ SIGNOFF_OUT   := build/signoff
 # run, which refuses --only and --record.
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci ci-steps bench-ci bench-reserve-ci bench-reserve8-ci loop-paths signoff-base signoff-reserve layout-reserve layout-top-reserve signoff-slice-reserve signoff-top-reserve targets-reserve scan-sim-reserve flat-timing-reserve xprop-reserve channel-table-reserve early floorplan-check signoff signoff-slice signoff-top layout-slice layout-top clean-signoff
+.PHONY: ci ci-steps bench-ci bench-reserve-ci bench-reserve8-ci loop-paths signoff-base signoff-reserve layout-reserve layout-top-reserve signoff-slice-reserve signoff-top-reserve targets-reserve scan-sim-reserve flat-timing-reserve xprop-reserve channel-table-reserve layout-reserve8 layout-top-reserve8 signoff-reserve8 signoff-slice-reserve8 signoff-top-reserve8 targets-reserve8 scan-sim-reserve8 flat-timing-reserve8 xprop-reserve8 channel-table-reserve8 early floorplan-check signoff signoff-slice signoff-top layout-slice layout-top clean-signoff
 
 # Each layout flow starts from its level's synthesized netlist
 slice-netlist: $(SYNTH_DIR)/csu_slice/csu_slice.v
@@ -90,15 +91,19 @@ floorplan-check: slice-place
 # top's sign-off reads the slice's own sign-off report (its power and the
 # levels check), so each level's run follows its slice's. The channel tables
 # come last, so that a miss there leaves every other check run.
-signoff: signoff-base signoff-reserve
+signoff: signoff-base signoff-reserve signoff-reserve8
 	$(MAKE) channel-table
 	$(MAKE) channel-table-reserve
+	$(MAKE) channel-table-reserve8
 
 signoff-base: signoff-slice signoff-top
 	$(MAKE) targets scan-sim flat-timing xprop
 
 signoff-reserve: signoff-slice-reserve signoff-top-reserve
 	$(MAKE) targets-reserve scan-sim-reserve flat-timing-reserve xprop-reserve
+
+signoff-reserve8: signoff-slice-reserve8 signoff-top-reserve8
+	$(MAKE) targets-reserve8 scan-sim-reserve8 flat-timing-reserve8 xprop-reserve8
 
 # The slice's final layout is the routed one after the scripted closure fixes, handed
 # off with its views; the top is laid out on those views.
@@ -134,6 +139,23 @@ signoff-slice-reserve: layout-reserve
 signoff-top-reserve: signoff-slice-reserve layout-top-reserve
 	signoff run signoff/csu_top_reserve.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
+# Revision 3: the eight-frame reserve in metal only on revision 2's routed
+# slice, and the base revision's top merged with that slice.
+layout-reserve8: layout-reserve
+	$(MAKE) reserve8-synth
+	$(MAKE) slice-reserve8-eco
+	$(MAKE) slice-reserve8-route
+	$(MAKE) slice-reserve8-finish
+
+layout-top-reserve8: layout-reserve8 layout-top
+	$(MAKE) top-reserve8
+
+signoff-slice-reserve8: layout-reserve8
+	signoff run signoff/csu_slice_reserve8.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-top-reserve8: signoff-slice-reserve8 layout-top-reserve8
+	signoff run signoff/csu_top_reserve8.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
 # The own checks of revision 2 read its slice and the base top, and write
 # their own folder.
 RESERVE_CHECKS = CHECK_DIR=$(BUILD_DIR)/checks_reserve SLICE_FINAL=$(RESERVE_RESULTS) \
@@ -160,9 +182,33 @@ xprop-reserve: reserve-copy
 	$(MAKE) xprop XPROP_DIR=$(BUILD_DIR)/xprop_reserve \
 	  XPROP_FILES="$(RESERVE_DIR)/rtl/csu_pkg.sv $(filter-out %/csu_pkg.sv,$(wildcard $(RESERVE_DIR)/rtl/*.sv)) $(wildcard tb/models/*.sv) $(RESERVE_DIR)/tb/csu_xprop_tb.sv"
 
+# The own checks of revision 3, as those of revision 2
+RESERVE8_CHECKS = CHECK_DIR=$(BUILD_DIR)/checks_reserve8 SLICE_FINAL=$(RESERVE8_RESULTS) \
+  SLICE_ABSTRACT_LEF=$(RESERVE8_LAYOUT)/csu_slice.lef TARGETS_SIGNOFF=$(BUILD_DIR)/signoff/reserve8 \
+  TOP_LAYOUT_DEF=$(BUILD_DIR)/layout/csu_top_reserve8/final.def
+
+targets-reserve8:
+	mkdir -p $(BUILD_DIR)/signoff/reserve8
+	ln -sfn ../csu_slice_reserve8 $(BUILD_DIR)/signoff/reserve8/csu_slice
+	ln -sfn ../csu_top_reserve8 $(BUILD_DIR)/signoff/reserve8/csu_top
+	$(MAKE) targets $(RESERVE8_CHECKS) SLICE_SYNTH_NETLIST=$(RESERVE8_SYNTH)/csu_slice/csu_slice.v
+
+scan-sim-reserve8:
+	$(MAKE) scan-sim $(RESERVE8_CHECKS)
+
+channel-table-reserve8:
+	$(MAKE) channel-table $(RESERVE8_CHECKS)
+
+flat-timing-reserve8:
+	$(MAKE) flat-timing $(RESERVE8_CHECKS)
+
+xprop-reserve8: reserve8-copy
+	$(MAKE) xprop XPROP_DIR=$(BUILD_DIR)/xprop_reserve8 \
+	  XPROP_FILES="$(RESERVE8_DIR)/rtl/csu_pkg.sv $(filter-out %/csu_pkg.sv,$(wildcard $(RESERVE8_DIR)/rtl/*.sv)) $(wildcard tb/models/*.sv) $(RESERVE8_DIR)/tb/csu_xprop_tb.sv"
+
 # The two one-cycle loops' worst paths at SS, on each revision's signed-off
 # slice with sign-off's parasitics.
-LOOP_REVISIONS := base:csu_slice reserve:csu_slice_reserve
+LOOP_REVISIONS := base:csu_slice reserve:csu_slice_reserve reserve8:csu_slice_reserve8
 
 loop-paths:
 	@for pair in $(LOOP_REVISIONS); do \

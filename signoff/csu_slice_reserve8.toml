@@ -161,3 +161,39 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are stitched after placement; the RTL leaves scan_in unread and ties scan_out low"
+
+# =============================================================================
+# Frozen layout
+# =============================================================================
+
+# Revision 3 is made on revision 2's routed slice in metal only: the same
+# cells in the same places, fill included, the clock tree, pins, their order
+# and the outline kept, and every wire and via on V3 and above unchanged.
+# Only M1, V1, M2, V2 and M3 may change (CSU Specification, section 11.5).
+[frozen]
+start  = "build/layout/csu_slice_reserve/final.def"
+keep   = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6"]
+
+# =============================================================================
+# Goals
+# =============================================================================
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
