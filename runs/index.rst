@@ -49,7 +49,7 @@ csu_slice_route_25 (b)        sign-off   +12.1   0         +6.3 (FF)   \-       
 csu_slice_route_25 (ECO)      ECO        +13.3   0         +8.2 (FF)   \-        0    \-         \-
 signoff_clean_27 (slice)      sign-off   +12.1   0         +6.3 (FF)   \-        0    6,405      53.9%
 signoff_clean_27 (rev. 2)     sign-off   +13.7   0         +6.2 (FF)   \-        0    6,417      53.9%
-csu_slice_metal_28            metal ECO  \-      \-        \-          \-        0    \-         \-
+csu_slice_metal_33            metal ECO  \-      \-        \-          \-        0    \-         \-
 ============================  =========  ======  ========  ==========  ========  ===  =========  ===========
 
 Run csu_slice_route_08 repeated the flow of run 07 on the RTL with the

@@ -1,8 +1,8 @@
 .. ============================================================================
-.. csu_slice_metal_28.rst : metal-only route with every other wire held
+.. csu_slice_metal_33.rst : metal-only route with every other wire held
 .. ============================================================================
 
-Run csu_slice_metal_28: metal-only route of touched nets
+Run csu_slice_metal_33: metal-only route of touched nets
 ========================================================
 
 A metal-only change must route its touched nets and leave every other
