@@ -32,7 +32,7 @@ SIGNOFF_OUT   := build/signoff
 # run, which refuses --only and --record.
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci ci-steps bench-ci bench-reserve-ci bench-reserve8-ci loop-paths signoff-base signoff-reserve layout-reserve layout-top-reserve signoff-slice-reserve signoff-top-reserve targets-reserve scan-sim-reserve flat-timing-reserve xprop-reserve channel-table-reserve layout-reserve8 layout-top-reserve8 signoff-reserve8 signoff-slice-reserve8 signoff-top-reserve8 targets-reserve8 scan-sim-reserve8 flat-timing-reserve8 xprop-reserve8 channel-table-reserve8 early floorplan-check signoff signoff-slice signoff-top layout-slice layout-top clean-signoff
+.PHONY: ci ci-steps bench-ci bench-reserve-ci bench-reserve8-ci loop-paths signoff-base signoff-reserve layout-reserve layout-top-reserve signoff-slice-reserve signoff-top-reserve targets-reserve scan-sim-reserve flat-timing-reserve xprop-reserve channel-table-reserve layout-reserve8 layout-top-reserve8 signoff-reserve8 signoff-slice-reserve8 signoff-top-reserve8 targets-reserve8 scan-sim-reserve8 flat-timing-reserve8 xprop-reserve8 channel-table-reserve8 early floorplan-check monitor-drop signoff signoff-slice signoff-top layout-slice layout-top clean-signoff
 
 # Each layout flow starts from its level's synthesized netlist
 slice-netlist: $(SYNTH_DIR)/csu_slice/csu_slice.v
@@ -220,6 +220,49 @@ loop-paths:
 	    { tail -5 build/loop_paths_$$revision.log; exit 1; }; \
 	  grep '^loop' build/loop_paths_$$revision.log | sed "s/^/$$revision: /"; \
 	done
+
+# =============================================================================
+# Drop at the monitor's hole
+# =============================================================================
+
+# The routed top's static drop with a stand-in for the monitor in its hole,
+# once for each power in MONITOR_MWS. Each slice draws its power at
+# sign-off of release 1.1 and each bank the 5 mW of the CSU Specification,
+# section 8, while the top's own cells draw nothing. Sheet and via
+# resistances are sign-off's, and the bumps those that the top's grid step
+# writes.
+MONITOR_DROP_DIR       ?= $(BUILD_DIR)/checks/monitor_drop
+MONITOR_DROP_DEF       ?= $(BUILD_DIR)/layout/csu_top/final.def
+MONITOR_DROP_TOP_LEF   ?= $(BUILD_DIR)/layout/csu_top/csu_top.lef
+MONITOR_DROP_SLICE_LEF ?= $(BUILD_DIR)/layout/csu_slice/csu_slice.lef
+MONITOR_DROP_BUMPS     ?= $(BUILD_DIR)/pnr/csu_top/results/asap7/csu_top/base
+MONITOR_DROP_CPU       ?= 12
+MONITOR_MWS            ?= 0 2
+MONITOR_SLICE_MW       ?= 41.084
+MONITOR_BANK_MW        ?= 5
+GRID_OHMS := M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8 \
+  M5 0.463 V5 11.8 M6 0.38 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401 V9 6.3
+
+# Each run must print three figures for each rail, or the target fails.
+monitor-drop:
+	@for input in $(MONITOR_DROP_DEF) $(MONITOR_DROP_TOP_LEF) $(MONITOR_DROP_SLICE_LEF) \
+	    $(MONITOR_DROP_BUMPS)/bumps_VDD.vsrc $(MONITOR_DROP_BUMPS)/bumps_VSS.vsrc; do \
+	  test -f $$input || { echo "monitor-drop: no $$input"; exit 1; }; \
+	done
+	@test -n "$(FLOW_HOME)" || { echo "monitor-drop: FLOW_HOME is not set"; exit 1; }
+	@mkdir -p $(MONITOR_DROP_DIR)
+	@rm -f $(MONITOR_DROP_DIR)/summary.txt
+	@for power in $(MONITOR_MWS); do \
+	  out=$(MONITOR_DROP_DIR)/monitor_$${power}mW; \
+	  DEF=$(MONITOR_DROP_DEF) TOP_LEF=$(MONITOR_DROP_TOP_LEF) SLICE_LEF=$(MONITOR_DROP_SLICE_LEF) \
+	  BUMPS=$(MONITOR_DROP_BUMPS) SLICE_MW=$(MONITOR_SLICE_MW) BANK_MW=$(MONITOR_BANK_MW) \
+	  MONITOR_MW=$$power NETS="VDD VSS" OUT=$$out IDEAL="" OHMS="$(GRID_OHMS)" FLOW_HOME=$(FLOW_HOME) \
+	    taskset -c $(MONITOR_DROP_CPU) openroad -no_init -threads 1 -exit scripts/grid_drop.tcl \
+	    > $$out.log 2>&1 || { tail -5 $$out.log; exit 1; }; \
+	  test $$(grep -c '^drop ' $$out.log) -eq 6 || { echo "monitor-drop: $$out.log lacks figures"; exit 1; }; \
+	  grep '^drop ' $$out.log | sed "s/^/$$power mW  /" >> $(MONITOR_DROP_DIR)/summary.txt; \
+	done
+	@cat $(MONITOR_DROP_DIR)/summary.txt
 
 clean-signoff:
 	rm -rf $(SIGNOFF_OUT)
