@@ -226,11 +226,12 @@ loop-paths:
 # =============================================================================
 
 # The routed top's static drop with a stand-in for the monitor in its hole,
-# once for each power in MONITOR_MWS. Each slice draws its power at
-# sign-off of release 1.1 and each bank the 5 mW of the CSU Specification,
-# section 8, while the top's own cells draw nothing. Sheet and via
-# resistances are sign-off's, and the bumps those that the top's grid step
-# writes.
+# once for each power in MONITOR_MWS. The slices and record banks draw the
+# power that sign-off read on release 1.1 (41.084 and 7.30 mW), not the
+# 5 mW a bank of the CSU Specification, section 8, because the banks stand
+# 12 um from the hole and set much of its drop. The top's own cells draw
+# nothing. Sheet and via resistances are sign-off's, and the bumps those
+# that the top's grid step writes.
 MONITOR_DROP_DIR       ?= $(BUILD_DIR)/checks/monitor_drop
 MONITOR_DROP_DEF       ?= $(BUILD_DIR)/layout/csu_top/final.def
 MONITOR_DROP_TOP_LEF   ?= $(BUILD_DIR)/layout/csu_top/csu_top.lef
@@ -239,7 +240,7 @@ MONITOR_DROP_BUMPS     ?= $(BUILD_DIR)/pnr/csu_top/results/asap7/csu_top/base
 MONITOR_DROP_CPU       ?= 12
 MONITOR_MWS            ?= 0 2
 MONITOR_SLICE_MW       ?= 41.084
-MONITOR_BANK_MW        ?= 5
+MONITOR_BANK_MW        ?= 7.30
 GRID_OHMS := M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8 \
   M5 0.463 V5 11.8 M6 0.38 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401 V9 6.3
 
