@@ -118,6 +118,7 @@ signoff_clean_23 failed both slices on the drop; runs csu_slice_route_25
 (the slice's rail ends and input budgets, tries a and b, and revision 2's
 ECO stage on try b) and csu_top_route_26 (the top on try b, and its record
 run) followed, and the second release run, signoff_clean_27, signed all
-four off (its own record). The stage figures of
-these rows are the layout tool's; the overflow of the slice's global
+four off (its own record). Run csu_top_drop_28 read the drop at the
+monitor's hole on release 1.1's routed top and has no row. The stage
+figures of these rows are the layout tool's; the overflow of the slice's global
 routing was not read in the tool's count used above.
