@@ -225,7 +225,7 @@ confirm:
   (y 175.024 to 177.392 um), and the chip routes them on M6 at 0.128 um
   pitch with a ground shield on each side.
 * Its supply pins are on M7, under the top's M8 straps, and it draws about
-  2 mW. The drop at the hole is given in the CSU Specification, section 7.2.
+  2 mW. The drop at the hole is given in section 3.5.
 * The LEF's outline is the die's full rectangle, because the kit's
   technology LEF defines no overlap layer, so the chip's placer must allow
   the monitor to stand inside the top's outline.
@@ -233,6 +233,34 @@ confirm:
 The SRAM macros are the platform's abstract SRAMs (CSU Specification, section
 5). Their cells in both GDS files are empty, so the merged layout is not
 complete for manufacture.
+
+3.5 Drop at the monitor's hole
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The monitor draws its current through the M8 pin shapes of section 3.4,
+and the top's sign-off analysis carries no current for it. The drop at the
+hole was therefore read on the routed top of release 1.1 with ``make
+monitor-drop`` (run csu_top_drop_28). A stand-in for the monitor fills the
+hole and draws its power through those pin shapes, the slices and record
+banks draw the power that sign-off read (41.084 and 7.30 mW), and the
+top's own cells draw nothing. The figures below are in mV below 0.7 V
+(VDD / VSS), for the M8 straps over the hole, the worst of the 904 cells
+within 1 um of it, and the worst of the top, which lies at the slices.
+
+=======  =====================  =====================  =====================
+Monitor  M8 over the hole       Cells at the edge      Worst of the top
+=======  =====================  =====================  =====================
+none     0.97 / 1.37            1.32 / 2.67            8.09 / 7.97
+2 mW     2.07 / 2.23            1.67 / 2.96            8.10 / 7.97
+=======  =====================  =====================  =====================
+
+A 2 mW monitor adds about 1 mV on the straps over the hole and 0.3 mV at
+its edge, and leaves the top's worst drop where it was. That worst lies
+0.08 mV (VDD) and 0.05 mV (VSS) above sign-off's on the same top, mostly
+because the target feeds each bump over smaller points. The hole's worst,
+2.96 mV (0.42%), is a fifth of the top's share of 15.4 mV (section 6.2).
+The drop from the M8 straps through the V7 vias into the monitor's own
+grid is not included and must be added by the chip.
 
 ---------
 4. Clocks
