@@ -8,7 +8,7 @@ HANDOFF_CPUS    ?= 8-14
 HANDOFF_THREADS ?= 4
 LAYPNR          ?= $(shell command -v laypnr)
 
-HANDOFF_REVISIONS := base reserve
+HANDOFF_REVISIONS := base reserve reserve8
 
 # =============================================================================
 # Inputs by revision and level
@@ -21,13 +21,17 @@ HANDOFF_LAYOUT_base_csu_slice    ?= $(BUILD_DIR)/layout/csu_slice
 HANDOFF_LAYOUT_base_csu_top      ?= $(BUILD_DIR)/layout/csu_top
 HANDOFF_LAYOUT_reserve_csu_slice ?= $(BUILD_DIR)/layout/csu_slice_reserve
 HANDOFF_LAYOUT_reserve_csu_top   ?= $(BUILD_DIR)/layout/csu_top_reserve
+HANDOFF_LAYOUT_reserve8_csu_slice ?= $(BUILD_DIR)/layout/csu_slice_reserve8
+HANDOFF_LAYOUT_reserve8_csu_top   ?= $(BUILD_DIR)/layout/csu_top_reserve8
 
 HANDOFF_SIGNOFF_base_csu_slice    ?= $(BUILD_DIR)/signoff/csu_slice
 HANDOFF_SIGNOFF_base_csu_top      ?= $(BUILD_DIR)/signoff/csu_top
 HANDOFF_SIGNOFF_reserve_csu_slice ?= $(BUILD_DIR)/signoff/csu_slice_reserve
 HANDOFF_SIGNOFF_reserve_csu_top   ?= $(BUILD_DIR)/signoff/csu_top_reserve
+HANDOFF_SIGNOFF_reserve8_csu_slice ?= $(BUILD_DIR)/signoff/csu_slice_reserve8
+HANDOFF_SIGNOFF_reserve8_csu_top   ?= $(BUILD_DIR)/signoff/csu_top_reserve8
 
-HANDOFF_ECO_REVISIONS       := reserve
+HANDOFF_ECO_REVISIONS       := reserve reserve8
 HANDOFF_ECO_SCRIPTS_reserve ?= $(wildcard $(CURDIR)/eco/*.tcl)
 HANDOFF_ECO_PATCHES_reserve ?= $(wildcard $(CURDIR)/eco/*.patch)
 
@@ -40,6 +44,7 @@ handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
 handoff-base:    handoff-base-csu_slice handoff-base-csu_top
 handoff-reserve: handoff-reserve-csu_slice handoff-reserve-csu_top
+handoff-reserve8: handoff-reserve8-csu_slice handoff-reserve8-csu_top
 
 # =============================================================================
 # Shared steps
@@ -94,8 +99,11 @@ for file in $(3); do \
 done
 endef
 
+# Every level carries a list of its spare cells (instance, kind, place,
+# cluster), written from its final DEF.
 define handoff_common
 mkdir -p $(call handoff_part,$(1),$(2)) $(call handoff_logs,$(1),$(2)); \
+python3 $(CURDIR)/scripts/spare_list.py $(call handoff_inputs,$(1),$(2))/layout/final.def > $(call handoff_part,$(1),$(2))/$(2)_spares.csv; \
 cp $(call handoff_inputs,$(1),$(2))/layout/final.gds $(call handoff_part,$(1),$(2))/$(2).gds; \
 cp $(call handoff_inputs,$(1),$(2))/layout/final.v $(call handoff_part,$(1),$(2))/$(2).v; \
 for tag in SS TT FF; do \

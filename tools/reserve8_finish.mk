@@ -11,14 +11,32 @@ RESERVE8_ROUTE_DIR := $(RESERVE8_WORK)/route
 RESERVE8_ROUTED    := $(RESERVE8_ROUTE_DIR)/$(RESERVE8_LAYERS)
 TOP_RESERVE8_LAYOUT := $(BUILD_DIR)/layout/csu_top_reserve8
 
+# The hand-off of revision 3 carries the patch step, the route and the
+# finishing session with what they source, the four RTL and bench patches,
+# and the route's mask and net compares.
+HANDOFF_ECO_SCRIPTS_reserve8 ?= $(addprefix $(CURDIR)/flow/scripts/,frame_reserve8_eco.tcl eco_engine.tcl \
+  libraries.tcl wire_rc.tcl setup_slack.tcl metal_route.tcl reserve8_finish.tcl) \
+  $(addprefix $(CURDIR)/tools/,patch_synth.tcl metal_route_detail.tcl slice_route.tcl) \
+  $(RESERVE8_LAYOUT)/masks.log $(RESERVE8_LAYOUT)/compare.log $(RESERVE8_LAYOUT)/patched.rpt
+HANDOFF_ECO_PATCHES_reserve8 ?= $(addprefix $(CURDIR)/eco/,frame_reserve_rtl.patch frame_reserve_tb.patch \
+  frame_reserve8_rtl.patch frame_reserve8_tb.patch)
+
 .PHONY: slice-reserve8-route slice-reserve8-finish slice-reserve8-views slice-reserve8-handoff top-reserve8
+
+# The route is followed by the mask-by-mask compare of its GDS with
+# revision 2's, whose log is the list of changed masks that the hand-off
+# carries.
+RESERVE8_ROUTE_VARS = METAL_ROUTE_DIR=$(RESERVE8_ROUTE_DIR) \
+  METAL_ROUTE_INPUT=$(RESERVE8_LAYOUT)/patched.def METAL_ROUTE_NETS=$(RESERVE8_LAYOUT)/patched.nets \
+  METAL_ROUTE_START=$(RESERVE_LAYOUT)/final.def METAL_ROUTE_LAYERS=$(RESERVE8_LAYERS) \
+  METAL_ROUTE_OUT=$(RESERVE8_ROUTED) METAL_ROUTE_CPUS=$(RESERVE8_CPUS) METAL_ROUTE_THREADS=$(RESERVE8_THREADS)
 
 slice-reserve8-route:
 	@test -f $(RESERVE8_LAYOUT)/patched.def || { echo "reserve8_finish.mk: no patched slice; run make slice-reserve8-eco"; exit 1; }
-	$(MAKE) --no-print-directory metal-route METAL_ROUTE_DIR=$(RESERVE8_ROUTE_DIR) \
-	  METAL_ROUTE_INPUT=$(RESERVE8_LAYOUT)/patched.def METAL_ROUTE_NETS=$(RESERVE8_LAYOUT)/patched.nets \
-	  METAL_ROUTE_START=$(RESERVE_LAYOUT)/final.def METAL_ROUTE_LAYERS=$(RESERVE8_LAYERS) \
-	  METAL_ROUTE_OUT=$(RESERVE8_ROUTED) METAL_ROUTE_CPUS=$(RESERVE8_CPUS) METAL_ROUTE_THREADS=$(RESERVE8_THREADS)
+	$(MAKE) --no-print-directory metal-route $(RESERVE8_ROUTE_VARS)
+	$(MAKE) --no-print-directory metal-route-xor $(RESERVE8_ROUTE_VARS)
+	cp $(RESERVE8_ROUTED)/xor.log $(RESERVE8_LAYOUT)/masks.log
+	cp $(RESERVE8_ROUTED)/compare.log $(RESERVE8_LAYOUT)/compare.log
 
 slice-reserve8-finish:
 	@test -f $(RESERVE8_ROUTED)/routed.def -a -f $(RESERVE8_ROUTED)/routed.gds || \
