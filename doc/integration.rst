@@ -315,21 +315,22 @@ clock pin and a chain of delay buffers ahead of the top's register tree. Each
 slice's clock pin is thus reached early by the slice's own insertion delay,
 which is measured on the routed slice one corner at a time. The chain is
 set at the tree, on placement estimates, so that the slices' registers are
-clocked 10 ps ahead of the top's at SS (``SLICE_CLOCK_LEAD_SS`` in the top's
-layout settings). The table below gives the arrival at the slices'
-registers less that at the top's, so that a lead is negative, at the tree
-and after routing (run csu_top_route_26; +13.1 and +20.6 ps after routing
-in run csu_top_route_22).
+clocked 10 to 20 ps ahead of the top's at SS (``SLICE_CLOCK_LEAD_SS`` in the
+top's layout settings is the 10 ps end), and of those tries the one that
+puts them earliest at FF is taken. The table below gives the arrival at the
+slices' registers less that at the top's, so that a lead is negative, at the
+tree and after routing (run csu_top_route_31; release 1.1's top read
+-12.0 / +13.6 ps at SS and -2.0 / +14.6 ps at FF).
 
 =======  ====================  ==============
 Corner   At the tree           After routing
 =======  ====================  ==============
-SS       -12.0 ps              +13.6 ps
-FF       -2.0 ps               +14.6 ps
+SS       -15.2 ps              +4.1 ps
+FF       -2.6 ps               +9.9 ps
 =======  ====================  ==============
 
-Routing puts the slices about 25 ps later at SS than the estimate, and a
-stage of the chain is 34.6 ps, so the clock lead is kept as set. The slice's port
+Routing puts the slices about 19 ps later at SS than the estimate, and a
+stage of the chain is 45.7 ps, so the clock lead is kept as set. The slice's port
 budgets allow for the routed figure (CSU Specification, sections 9.2 and
 9.3), and sign-off times the routed clocks. The slices' clock pins are
 inside the block, and the chip sees only the top's ``clk`` pin.

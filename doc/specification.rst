@@ -802,26 +802,33 @@ the top's own. SRAMs and slices are kept off the default macro tree, and the
 SRAM clock pins hang on the register tree.
 
 A chain of delay buffers ahead of the top's register tree sets the clock lead. It
-is chosen at the tree, on placement estimates, to put the slices' registers
-10 ps ahead of the top's at SS. After routing they stand behind, as given
-below (slices' registers less the top's, run csu_top_route_26 on the slice
-of release 1.1; +13.1 and +20.6 ps after routing in run csu_top_route_22).
+is chosen at the tree, on placement estimates. Two lengths of chain about the
+aim and one more are tried, each with seven sizes of its last buffer, and of
+the tries that put the slices' registers 10 to 20 ps ahead of the top's at
+SS, the one that puts them earliest at FF is taken, because the top pads
+every input strip for hold at FF. With the try nearest 10 ps alone, the top
+with spares had the slices' registers 4.4 ps after its own at FF, put 1,113
+hold cells on the port strips and overflowed at global route (run
+csu_top_route_31). After routing the slices stand behind, as given below
+(slices' registers less the top's, run csu_top_route_31; release 1.1's top,
+run csu_top_route_26, read -12.0 / -2.0 ps at the tree and +13.6 / +14.6
+ps after routing).
 
 =======  ====================  ==============
 Corner   At the tree (4_cts)   After routing
 =======  ====================  ==============
-SS       -12.0 ps              +13.6 ps
-FF       -2.0 ps               +14.6 ps
+SS       -15.2 ps              +4.1 ps
+FF       -2.6 ps               +9.9 ps
 =======  ====================  ==============
 
-Routing moves the slices 25.6 ps later at SS (22.7 ps in run
-csu_top_route_22, 25.5 ps in run csu_top_route_08), and one stage of the
-chain is 34.6 ps, so the chain
-cannot be set much closer. The clock lead is left as set, because the routed
-lateness helps the call inputs, whose setup margin is the smallest. The
-budgets below allow for it: the inputs' allowance of 26 ps covers 18.2 ps
-of need, and the outputs need 44.4 ps against 37 ps and keep over 150 ps of
-slack across both levels.
+Routing moves the slices 19.3 ps later at SS and 12.5 ps at FF, and one
+stage of the chain is 45.7 ps, so the chain cannot be set much closer. The
+routed lateness helps the call inputs, whose setup margin is the smallest,
+and it is smaller than release 1.1's, which the budgets below were derived
+on: the inputs' allowance of 26 ps covered 18.2 ps of need there, and the
+outputs needed 44.4 ps against 37 ps and kept over 150 ps of slack across
+both levels. Flat timing on the layouts of this release passes with
++16.3 ps at worst (section 12.2).
 
 9.3 Port budgets
 ~~~~~~~~~~~~~~~~
