@@ -1467,9 +1467,9 @@ proc eco_free_spares {} {
   return $free
 }
 
-# A pin moved to another net. The database refuses to change the pins of a
-# cell or net kept from repairs, so that setting is lifted for the move and
-# put back.
+# A pin moved to another net, or left open where NET is NULL. The database
+# refuses to change the pins of a cell or net kept from repairs, so that
+# setting is lifted for the move and put back.
 proc eco_reconnect {iterm net} {
   set inst [$iterm getInst]
   set old [$iterm getNet]
@@ -1483,7 +1483,9 @@ proc eco_reconnect {iterm net} {
   if {$old ne "NULL"} {
     $iterm disconnect
   }
-  $iterm connect $net
+  if {$net ne "NULL"} {
+    $iterm connect $net
+  }
   foreach object $held {
     $object setDoNotTouch 1
   }
