@@ -2,6 +2,15 @@
 # frame_reserve8_eco.tcl : eight-frame reserve as a metal-only spare patch
 # =============================================================================
 
+# The step takes out no wire. Each touched net is one line of <output>.nets
+# with four fields, so that the router can cut the wiring at lost pins and
+# join gained pins to the wiring that is left:
+#
+#   <net> <status> lost=<pins> gained=<pins>
+#
+# Status is new, gained, lost or changed. Pins are instance/pin, split at
+# the last slash, or a port name, joined by commas, and "-" stands for none.
+
 set output  $::env(ECO_OUTPUT)
 set work    $::env(ECO_PATCH_DIR)
 set reach   $::env(ECO_SPARE_REACH)
@@ -53,13 +62,13 @@ set changed [eco_changed_points $::env(ECO_NETLIST) 8]
 # Rectification
 # =============================================================================
 
-# The patch re-drives the loads of one base net with one new net, which is
-# built from base nets. The base nets in the fan-in of every changed point
-# are tried, each for the words that it must take, and every net of the
-# new netlist's changed cones that takes them, or whose complement does,
-# is costed by the cells of its cone. The search runs on 8,160 patterns,
-# four times a round of the compare, so that the reserve's rare states
-# are well covered.
+# The patch drives one base net anew, in place, with one new net that is
+# built from base nets. Neither the base net nor its fanout may feed the
+# patch. The base nets in the fan-in of every changed point are tried, each
+# for the words that it must take, and every net of the new netlist's
+# changed cones that takes them, or whose complement does, is costed by the
+# cells of its cone. The search runs on 8,160 patterns, four times a round
+# of the compare, so that the reserve's rare states are well covered.
 set patterns 8160
 eco_seed 1001
 eco_simulate base
@@ -101,7 +110,7 @@ foreach name [lsort -dictionary [dict keys $common]] {
     continue
   }
   lassign $required ones zeros
-  set barred {}
+  set barred [dict create $name 1]
   foreach other $cone {
     dict set barred $other 1
   }
@@ -163,7 +172,7 @@ set patterns 8160
 eco_seed 1001
 eco_simulate base
 eco_simulate new
-set barred {}
+set barred [dict create $rectified 1]
 foreach other [eco_fanout base $rectified 3000] {
   dict set barred $other 1
 }
@@ -343,6 +352,30 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes {}
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set layer [$via getName]
+    } else {
+      set layer [[$shape getTechLayer] getName]
+    }
+    lappend shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+  }
+  return $shapes
+}
+
 set before {}
 foreach name [concat [list $rectified] $leaves] {
   dict set before $name [net_pins [$block findNet $name]]
@@ -355,13 +388,25 @@ dict for {gate entry} $allocation {
     }
   }
 }
+set start_wires {}
+foreach name [dict keys $before] {
+  dict set start_wires $name [wire_shapes [$block findNet $name]]
+}
 
 set rectified_loads {}
+set old_outputs {}
 foreach iterm [$rectified_net getITerms] {
   if {[$iterm isInputSignal]} {
     lappend rectified_loads $iterm
+  } elseif {[$iterm isOutputSignal]} {
+    lappend old_outputs $iterm
   }
 }
+if {[llength $old_outputs] != 1} {
+  utl::error FLW 335 "rectified net $rectified has [llength $old_outputs] cell outputs, not one"
+}
+set old_output [lindex $old_outputs 0]
+set old_driver "[[$old_output getInst] getName]/[[$old_output getMTerm] getName]"
 
 set nets [dict create]
 set index 0
@@ -369,10 +414,16 @@ foreach leaf $leaves {
   dict set nets in_$index [$block findNet $leaf]
   incr index
 }
+
+# Re-drive in place
 if {[llength $gates] == 0} {
   set out_net [$block findNet [lindex $leaves 0]]
+  foreach iterm $rectified_loads {
+    eco_reconnect $iterm $out_net
+  }
 } else {
-  set out_net [odb::dbNet_create $block ${eco_prefix}_net_out]
+  eco_reconnect $old_output NULL
+  set out_net $rectified_net
 }
 dict set nets out $out_net
 
@@ -397,8 +448,15 @@ foreach gate $gates {
     }
   }
 }
-foreach iterm $rectified_loads {
-  eco_reconnect $iterm $out_net
+
+set new_drivers {}
+foreach iterm [$out_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    lappend new_drivers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+}
+if {[llength $gates] > 0 && ([llength $new_drivers] != 1 || ![eco_spare [lindex [split [lindex $new_drivers 0] /] 0]])} {
+  utl::error FLW 336 "rectified net $rectified is driven by '$new_drivers', not by one spare output"
 }
 
 # =============================================================================
@@ -425,36 +483,58 @@ if {[llength $differ] > 0} {
 }
 eco_check_spares $used
 
+set rewired {}
+dict for {name shapes} $start_wires {
+  if {[wire_shapes [$block findNet $name]] ne $shapes} {
+    lappend rewired $name
+  }
+}
+if {[llength $rewired] > 0} {
+  utl::error FLW 337 "wiring changed on touched nets: [lrange $rewired 0 9]"
+}
+utl::info FLW 338 "wiring of [dict size $start_wires] touched nets unchanged, [llength [join [dict values $start_wires]]] shapes"
+
 # =============================================================================
 # Touched nets
 # =============================================================================
 
-# A net that lost pins keeps a wire to pins that are no longer its own, so
-# its wire is taken out and the net is routed anew. A net that only gained
-# pins keeps its wire, which the router extends.
+proc pin_field {pins} {
+  return [expr {[llength $pins] ? [join $pins ,] : "-"}]
+}
+
 set touched {}
 dict for {name start_pins} $before {
   set after [net_pins [$block findNet $name]]
-  set lost   [llength [lmap pin $start_pins {expr {$pin in $after ? [continue] : $pin}}]]
-  set gained [llength [lmap pin $after {expr {$pin in $start_pins ? [continue] : $pin}}]]
-  if {$lost && $gained} {
-    dict set touched $name changed
-  } elseif {$lost} {
-    dict set touched $name lost
-  } elseif {$gained} {
-    dict set touched $name gained
+  set lost   [lmap pin $start_pins {expr {$pin in $after ? [continue] : $pin}}]
+  set gained [lmap pin $after {expr {$pin in $start_pins ? [continue] : $pin}}]
+  if {[llength $lost] && [llength $gained]} {
+    dict set touched $name [list changed $lost $gained]
+  } elseif {[llength $lost]} {
+    dict set touched $name [list lost $lost {}]
+  } elseif {[llength $gained]} {
+    dict set touched $name [list gained {} $gained]
   }
 }
 dict for {name net} $nets {
   if {![dict exists $before [$net getName]]} {
-    dict set touched [$net getName] new
+    dict set touched [$net getName] [list new {} [net_pins $net]]
   }
 }
-eco_strip_wires [lmap {name change} $touched {expr {$change in {lost changed} ? $name : [continue]}}]
 
+# A name holding a blank, comma or equals sign would break the file's
+# fields, so it stops the step.
+dict for {name entry} $touched {
+  foreach token [list $name {*}[lindex $entry 1] {*}[lindex $entry 2]] {
+    if {[regexp {[\s,=]} $token]} {
+      utl::error FLW 339 "touched net $name: '$token' can't be written to $output.nets"
+    }
+  }
+}
 set channel [open $output.nets w]
-dict for {name change} $touched {
-  puts $channel [format "%-40s %s" $name $change]
+puts $channel "# net status lost=pins gained=pins"
+dict for {name entry} $touched {
+  lassign $entry change lost gained
+  puts $channel [format "%-28s %-8s lost=%s gained=%s" $name $change [pin_field $lost] [pin_field $gained]]
 }
 close $channel
 
@@ -475,7 +555,9 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog $output.v -remove_cells $physical_cells
 
 set lines {}
-lappend lines "Rectified net     $rectified ([llength $rectified_loads] loads re-driven)"
+lappend lines "Rectified net     $rectified ([llength $rectified_loads] loads, [expr {[llength $gates] ? "driven in place" : "moved to [$out_net getName]"}])"
+lappend lines "Old driver        $old_driver ([[[$old_output getInst] getMaster] getName])[expr {[llength $gates] ? ", output left open" : ""}]"
+lappend lines "New driver        [expr {[llength $new_drivers] ? [join $new_drivers ,] : "-"}]"
 lappend lines "New function      [expr {$inverted ? "complement of " : ""}]$new_net of the new netlist"
 lappend lines "Changed points    [llength $changed]"
 lappend lines "Base nets joined  [llength $leaves]: $leaves"
@@ -499,7 +581,20 @@ foreach gate $gates {
     [[$spare getMaster] getName] [um $x] [um $y] [um $distance]]
 }
 lappend lines ""
-lappend lines "Touched nets      [dict size $touched] ([llength [lmap {n c} $touched {expr {$c in {lost changed} ? $n : [continue]}}]] with their wires taken out)"
+lappend lines "Touched nets      [dict size $touched], no wire taken out"
+lappend lines [format "  %-28s %-8s %s" Net Status Pins]
+dict for {name entry} $touched {
+  lassign $entry change lost gained
+  set first 1
+  foreach pin $lost {
+    lappend lines [format "  %-28s %-8s - %s" [expr {$first ? $name : ""}] [expr {$first ? $change : ""}] $pin]
+    set first 0
+  }
+  foreach pin $gained {
+    lappend lines [format "  %-28s %-8s + %s" [expr {$first ? $name : ""}] [expr {$first ? $change : ""}] $pin]
+    set first 0
+  }
+}
 set channel [open $output.rpt w]
 puts $channel [join $lines \n]
 close $channel
