@@ -39,7 +39,7 @@ slice-reserve8-eco:
 	  taskset -c $(RESERVE8_CPUS) $(LAYPNR) -threads $(RESERVE8_THREADS) -exit $(CURDIR)/flow/scripts/frame_reserve8_eco.tcl \
 	  > $(RESERVE8_REPORTS)/6_patch.log 2>&1 || \
 	  { tail -20 $(RESERVE8_REPORTS)/6_patch.log; rm -f $(addprefix $(RESERVE8_RESULTS)/6_patch.,$(RESERVE8_STEMS)); exit 1; }
-	grep -E '^patch |FLW-02(72|81)|FLW-03(2[01467]|34)' $(RESERVE8_REPORTS)/6_patch.log
+	grep -E '^patch |FLW-02(72|81)|FLW-03(2[01467]|34|38)' $(RESERVE8_REPORTS)/6_patch.log
 	mkdir -p $(RESERVE8_LAYOUT)
 	for stem in $(RESERVE8_STEMS); do cp $(RESERVE8_RESULTS)/6_patch.$$stem $(RESERVE8_LAYOUT)/patched.$$stem; done
 	cp $(RESERVE8_RESULTS)/inputs.sha256 $(RESERVE8_LAYOUT)/
@@ -47,9 +47,12 @@ slice-reserve8-eco:
 
 # The step's checks, seen to fail: RESERVE8_FAULT names a sed script that
 # is applied to a copy of the step's script, and the target passes only
-# where the step then stops on the function check (FLW-0282).
-RESERVE8_FAULT ?= tests/faults/reserve8_load_left.sed
-RESERVE8_FAULT_DIR = $(RESERVE8_WORK)/fault
+# where the step then stops on RESERVE8_FAULT_CHECK, the function check
+# (FLW-0282) by default. The wiring check is FLW-0337, with
+# tests/faults/reserve8_wire_taken.sed.
+RESERVE8_FAULT       ?= tests/faults/reserve8_load_left.sed
+RESERVE8_FAULT_CHECK ?= FLW-0282
+RESERVE8_FAULT_DIR    = $(RESERVE8_WORK)/fault_$(basename $(notdir $(RESERVE8_FAULT)))
 
 slice-reserve8-fault:
 	mkdir -p $(RESERVE8_FAULT_DIR)
@@ -61,10 +64,10 @@ slice-reserve8-fault:
 	  ECO_SYNTH_TCL=$(CURDIR)/tools/patch_synth.tcl SLICE_SCRIPTS=$(CURDIR)/flow/scripts FLOW_HOME=$(FLOW_HOME) \
 	  taskset -c $(RESERVE8_CPUS) $(LAYPNR) -threads $(RESERVE8_THREADS) -exit $(RESERVE8_FAULT_DIR)/frame_reserve8_eco.tcl \
 	  > $(RESERVE8_FAULT_DIR)/6_patch.log 2>&1; \
-	  status=$$?; grep -E 'FLW-02(72|81|82)|FLW-0324' $(RESERVE8_FAULT_DIR)/6_patch.log; \
-	  if [ $$status -ne 0 ] && grep -q 'ERROR FLW-0282' $(RESERVE8_FAULT_DIR)/6_patch.log; then \
-	    echo "reserve8_eco.mk: the function check failed on $(RESERVE8_FAULT), as it must"; \
-	  else echo "reserve8_eco.mk: the step did not stop on the function check with $(RESERVE8_FAULT)"; exit 1; fi
+	  status=$$?; grep -E 'FLW-02(72|81|82)|FLW-03(24|37|38)' $(RESERVE8_FAULT_DIR)/6_patch.log; \
+	  if [ $$status -ne 0 ] && grep -q 'ERROR $(RESERVE8_FAULT_CHECK)' $(RESERVE8_FAULT_DIR)/6_patch.log; then \
+	    echo "reserve8_eco.mk: $(RESERVE8_FAULT_CHECK) failed on $(RESERVE8_FAULT), as it must"; \
+	  else echo "reserve8_eco.mk: the step did not stop on $(RESERVE8_FAULT_CHECK) with $(RESERVE8_FAULT)"; exit 1; fi
 
 # =============================================================================
 # Test layout with spares
