@@ -1325,8 +1325,8 @@ new logic is built from the spare cells of section 7.3 alone.
 The patch step (``make slice-reserve8-eco``,
 ``flow/scripts/frame_reserve8_eco.tcl``) compares the slice with revision 3's
 netlist at every point, as the ECO stage does, and then looks for one base
-net whose loads, driven by one new net instead, make every changed point
-match. Each base net in the fan-in of all changed points is forced to 0 and
+net that, driven by one new net instead, makes every changed point match.
+Neither that net nor its fan-out may feed the new net. Each base net in the fan-in of all changed points is forced to 0 and
 to 1, and its fan-out is simulated to the points, which gives the value that
 it must take in each pattern. Every net of revision 3's changed cones that
 takes those values, or whose complement does, is a candidate, and it is
@@ -1339,11 +1339,15 @@ Liberty functions and synthesized for least area from a Liberty file that
 holds only the cells of the free spares. Each mapped gate is given the free
 spare of its kind nearest the mean of its pins, the gate nearest its spare
 first. The spare's inputs are taken off their tie nets and joined to the
-patch, and the loads of the chosen base net are moved to the patch's output.
-The old driver of that net stays in place without loads. The step fails
-where no single net can be driven anew, where a spare of a kind is missing,
-or where the nearest free spare lies beyond the reach given below. The
-limits of the step are given below.
+patch. The chosen base net is then driven anew in place. The output of its
+old driver is taken off the net and the output of the patch's last gate is
+put on it, so that the net keeps its loads and all of its wiring. The old
+driver stays in place with its output open. Where the new net is the
+complement of the chosen net, the patch ends in the inversion. Where the new
+net is a base net itself and the patch maps to no gate, the loads are moved
+to that net instead. The step fails where no single net can be driven anew,
+where a spare of a kind is missing, or where the nearest free spare lies
+beyond the reach given below. The limits of the step are given below.
 
 ===================================  ==============================
 Item                                 Value
@@ -1357,8 +1361,11 @@ Function check after the edit        8 rounds of 2,040, other seeds
 After the edit the step simulates the slice against revision 3's netlist at
 every point and stops on any difference. It also stops if any cell, fill
 included, has changed place, orientation or master, if a spare that it did
-not use has changed, or if an input of a used spare is still tied. Its
-results are written to ``build/layout/csu_slice_reserve8/`` as listed below.
+not use has changed, if an input of a used spare is still tied, if the
+chosen net is not driven by exactly one spare output, or if the wiring of a
+touched net differs in any shape from what it was before the edit. The step
+takes out no wire. Its results are written to
+``build/layout/csu_slice_reserve8/`` as listed below.
 
 ==================  ======================================================
 File                Contents
@@ -1366,18 +1373,52 @@ File                Contents
 ``patched.def``     the slice with its final connectivity
 ``patched.odb``     the same database
 ``patched.v``       its netlist, without physical cells
-``patched.nets``    every net touched, marked new, gained, lost or changed
-``patched.rpt``     rectified net, gates by kind, spare and distance of
-                    each gate
+``patched.nets``    every net touched, with its status and the pins that it
+                    lost and gained
+``patched.rpt``     rectified net, its old and new driver, gates by kind,
+                    spare and distance of each gate, touched nets with
+                    their pins
 ``inputs.sha256``   sums of the layout and netlist read
 ==================  ======================================================
 
-The touched nets are routed in a later step on held masks. A net marked lost
-or changed has had its wire taken out, because that wire still reaches pins
-that are no longer on the net, and it is routed anew. A net marked gained
-keeps its wire and needs only the new branches, and a new net has no wire.
+Each line of ``patched.nets`` holds one touched net in four fields
+separated by blanks, for example::
 
-So far the step has been run on a test slice only: revision 2's slice of
+  reserve_eco_net_5_Y  changed  lost=reserve_eco_5/Y gained=spare_g4_2_nor2x1_1/Y
+
+A pin is written as instance and pin joined by the last slash, or as a port
+name. The pins of a field are joined by commas, and a dash stands for none.
+Lines that begin with ``#`` are comments. The fields are listed below.
+
+==============  ============================================================
+Field           Contents
+==============  ============================================================
+net             name of the net in the database
+status          ``new``, ``gained``, ``lost`` or ``changed``
+``lost=``       pins that were on the net before the edit and are not now
+``gained=``     pins that are on the net now and were not before the edit
+==============  ============================================================
+
+The touched nets are routed in a later step on held masks, in which only
+M1, V1, M2, V2 and M3 may change. The router uses the status as given
+below.
+
+=========  ==================================================================
+Status     Routing
+=========  ==================================================================
+new        net made by the step, all pins gained and no wire, routed whole
+gained     wire kept, each gained pin joined to it by a new branch
+lost       wire kept, cut at each lost pin on M1, V1 or M2 near that pin
+changed    both of the above
+=========  ==================================================================
+
+The rectified net is marked changed, with its old driver's output lost and
+the patch's output gained. It keeps every shape on V3 and above, so that the
+held masks stay as they are. The tie nets of the spares used (``spare_low_*``)
+are marked lost and keep their wire to the other spares.
+
+The step was first run, with the loads moved to a new net and the wires of
+lost nets taken out, on a test slice made from revision 2's slice of
 release 1.1 with three clusters of spare cells put into its fill at the
 refusal flops, at the free count and midway between them
 (``tests/spares/scratch_spares.tcl``, not routed), against a revision 3
@@ -1391,6 +1432,21 @@ left on its old driver (``tests/faults/reserve8_load_left.sed``). The
 equivalence checker proved the patched test slice equal to that RTL in
 functional mode (``make eq-reserve8``) and found the slice before the patch
 not equal.
+
+With the net driven in place, the step was run on release 1.2's routed
+revision 2 slice with its spares and on revision 3's netlist (run
+csu_slice_redrive_31). It drove ``reserve_eco_net_5_Y`` (5 loads) from
+``spare_g4_2_nor2x1_1/Y`` and left its old driver (``reserve_eco_5``, an
+AND5x2) with its output open. The cone of 3 cells over 8 base nets mapped to
+5 spare gates (2 NAND3, INV, AOI21 and NOR2) between 12.97 and 24.83 um from
+their places. It touched 16 nets and took out no wire, and the 1,055 shapes of
+the 12 touched nets that had wiring were unchanged. The function check
+passed. It stopped the step where the old driver kept one load
+(``tests/faults/reserve8_load_left.sed``), and the wiring check stopped it
+where the rectified net's wire was taken out
+(``tests/faults/reserve8_wire_taken.sed``). The touched nets of this run
+have not been routed, and the patched slice has not been checked for
+equivalence.
 
 ----------------
 12. Verification
