@@ -1435,7 +1435,7 @@ not equal.
 
 With the net driven in place, the step was run on release 1.2's routed
 revision 2 slice with its spares and on revision 3's netlist (run
-csu_slice_redrive_31). It drove ``reserve_eco_net_5_Y`` (5 loads) from
+csu_slice_redrive_34). It drove ``reserve_eco_net_5_Y`` (5 loads) from
 ``spare_g4_2_nor2x1_1/Y`` and left its old driver (``reserve_eco_5``, an
 AND5x2) with its output open. The cone of 3 cells over 8 base nets mapped to
 5 spare gates (2 NAND3, INV, AOI21 and NOR2) between 12.97 and 24.83 um from

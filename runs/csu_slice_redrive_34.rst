@@ -1,8 +1,8 @@
 .. ============================================================================
-.. csu_slice_redrive_31.rst : revision 3 patch driving its net in place
+.. csu_slice_redrive_34.rst : revision 3 patch driving its net in place
 .. ============================================================================
 
-Run csu_slice_redrive_31: revision 3's patch drives its net in place
+Run csu_slice_redrive_34: revision 3's patch drives its net in place
 ===================================================================
 
 The patch step moved the 5 loads of ``reserve_eco_net_5_Y`` to a new net
