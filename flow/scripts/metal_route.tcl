@@ -58,31 +58,29 @@ foreach layer [$tech getLayers] {
   }
 }
 
-proc via_layers {via} {
-  set names {}
-  foreach box [$via getBoxes] {
-    lappend names [[$box getTechLayer] getName]
-  }
-  return [lsort -unique $names]
-}
+# Old wiring that lands on a lost pin is cut on these layers only.
+set cuttable {M1 V1 M2}
 
 # =============================================================================
 # Touched nets
 # =============================================================================
 
 # Names are read as the DEF writes them, escapes and all, and compared
-# without the escapes.
+# without the escapes. A status after the name (new, gained, lost, changed)
+# is printed beside what the wiring shows.
 proc def_name {token} {
   return [string map {\\ {}} $token]
 }
 
 set touched {}
+set given {}
 set handle [open $::env(METAL_ROUTE_NETS)]
 foreach line [split [read $handle] \n] {
-  set name [string trim $line]
-  if {$name eq "" || [string index $name 0] eq "#"} {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} {
     continue
   }
+  set name [lindex $line 0]
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     set net [$block findNet [def_name $name]]
@@ -94,39 +92,542 @@ foreach line [split [read $handle] \n] {
     utl::error FLW 403 "touched net $name is a special or supply net"
   }
   dict set touched [def_name [$net getName]] $net
+  dict set given [def_name [$net getName]] [lindex $line 1]
 }
 close $handle
 if {[dict size $touched] == 0} {
   utl::error FLW 404 "no touched nets in $::env(METAL_ROUTE_NETS)"
 }
 
-# Old wiring on a held layer would leave that layer changed once it is
-# taken away, so such a net stops the run before anything is routed.
-set shape [odb::dbShape]
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
+# =============================================================================
+# Old wiring
+# =============================================================================
+
+# The touched nets' entries are taken from the input's text, one statement
+# a shape, so that every statement kept goes out exactly as it came in.
+proc read_entries {path names} {
+  set entries {}
+  set section ""
+  set capture 0
+  set handle [open $path]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+      set section NETS
+      continue
+    }
+    if {$line eq "END NETS"} {
+      break
+    }
+    if {$section ne "NETS"} {
+      continue
+    }
+    if {[regexp {^\s*- (\S+)} $line -> token]} {
+      set name    [def_name $token]
+      set capture [dict exists $names $name]
+    }
+    if {$capture} {
+      dict append entries $name "$line\n"
+    }
+  }
+  close $handle
+  return $entries
+}
+
+# An entry splits into its head (name, connections, attributes) and its
+# routing statements.
+proc split_entry {name text} {
+  set text [string trimright $text]
+  if {[string index $text end] ne ";"} {
+    utl::error FLW 409 "net $name: entry has no end"
+  }
+  set text [string range $text 0 end-1]
+  if {[regexp {\+\s*(FIXED|COVER|NOSHIELD)\M} $text -> kind]} {
+    utl::error FLW 409 "net $name: $kind wiring is not handled"
+  }
+  set at [string first "+ ROUTED" $text]
+  if {$at < 0} {
+    return [list [string trimright $text] {}]
+  }
+  set routing [string range $text [expr {$at + 8}] end]
+  if {[string first "+" $routing] >= 0 || [regexp -all {\+ ROUTED} $text] > 1} {
+    utl::error FLW 409 "net $name: attribute or second ROUTED after the routing"
+  }
+  set statements {}
+  foreach statement [split [regsub -all {\s+NEW\s+} $routing \x01] \x01] {
+    lappend statements [string trim $statement]
+  }
+  return [list [string trimright [string range $text 0 [expr {$at - 1}]]] $statements]
+}
+
+proc join_entry {head statements} {
+  if {[llength $statements] == 0} {
+    return "$head ;"
+  }
+  return "$head\n      + ROUTED [join $statements "\n      NEW "] ;"
+}
+
+# Shapes of one statement, each as its kind, its boxes (layer and corners)
+# and, for a via, the via and its place. Wires carry the layer's width and
+# half of it as extension unless the point gives one.
+proc statement_shapes {name statement} {
+  set words [regexp -all -inline {\S+} $statement]
+  set layer [$::tech findLayer [lindex $words 0]]
+  if {$layer eq "NULL"} {
+    utl::error FLW 410 "net $name: no layer in '$statement'"
+  }
+  set half [expr {[$layer getWidth] / 2}]
+  set shapes {}
+  set point {}
+  set index 1
+  while {$index < [llength $words]} {
+    set word [lindex $words $index]
+    if {$word eq "("} {
+      set end [lsearch -start $index $words ")"]
+      lassign [lrange $words $index+1 $end-1] x y extension
+      if {$x eq "*"} {
+        set x [lindex $point 0]
+      }
+      if {$y eq "*"} {
+        set y [lindex $point 1]
+      }
+      if {$extension eq ""} {
+        set extension $half
+      }
+      if {[llength $point] > 0} {
+        lassign $point x0 y0 e0
+        if {$x0 != $x && $y0 != $y} {
+          utl::error FLW 410 "net $name: diagonal wire in '$statement'"
+        }
+        if {$x0 > $x || $y0 > $y} {
+          lassign [list $x $y $extension $x0 $y0 $e0] x0 y0 e0 x1 y1 e1
+        } else {
+          lassign [list $x $y $extension] x1 y1 e1
+        }
+        if {$y0 == $y1} {
+          set box [list [$layer getName] [expr {$x0 - $e0}] [expr {$y0 - $half}] [expr {$x1 + $e1}] [expr {$y1 + $half}]]
+        } else {
+          set box [list [$layer getName] [expr {$x0 - $half}] [expr {$y0 - $e0}] [expr {$x1 + $half}] [expr {$y1 + $e1}]]
+        }
+        lappend shapes [list wire [list $box] {}]
+      }
+      set point [list $x $y $extension]
+      set index [expr {$end + 1}]
+    } elseif {$word eq "RECT"} {
+      lassign [lrange $words $index+2 $index+5] dx0 dy0 dx1 dy1
+      lassign $point x y
+      set box [list [$layer getName] [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+      lappend shapes [list rect [list $box] {}]
+      incr index 7
+    } elseif {$word eq "MASK"} {
+      incr index 2
+    } else {
+      set via [$::tech findVia $word]
+      if {$via eq "NULL"} {
+        set via [$::block findVia $word]
+      }
+      if {$via eq "NULL" || [llength $point] == 0} {
+        utl::error FLW 410 "net $name: unparsed word '$word' in '$statement'"
+      }
+      if {[lindex $words $index+1] in {S E W FN FS FE FW}} {
+        utl::error FLW 410 "net $name: turned via in '$statement'"
+      }
+      lassign $point x y
+      set boxes {}
+      foreach box [$via getBoxes] {
+        lappend boxes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+      lappend shapes [list via $boxes [list $via $x $y]]
+      incr index
+    }
+  }
+  return $shapes
+}
+
+# Boxes that meet or touch on one layer are joined.
+proc touches {a b} {
+  lassign $a la ax0 ay0 ax1 ay1
+  lassign $b lb bx0 by0 bx1 by1
+  return [expr {$la eq $lb && $ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}]
+}
+
+proc any_touch {boxes others} {
+  foreach a $boxes {
+    foreach b $others {
+      if {[touches $a $b]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# =============================================================================
+# Pins under the wiring
+# =============================================================================
+
+# Instances are kept in tiles of 10 um, so that each box is tested against
+# the pins near it only. Fill and tap cells hold no signal pin.
+set tile [expr {10 * [$block getDefUnits]}]
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} {
     continue
   }
-  set shapes [odb::dbWireShapeItr]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      set layers [via_layers $via]
-    } else {
-      set layers [[$shape getTechLayer] getName]
+  set bbox [$inst getBBox]
+  for {set tx [expr {[$bbox xMin] / $tile}]} {$tx <= [$bbox xMax] / $tile} {incr tx} {
+    for {set ty [expr {[$bbox yMin] / $tile}]} {$ty <= [$bbox yMax] / $tile} {incr ty} {
+      dict lappend tiles $tx,$ty $inst
     }
-    foreach layer $layers {
-      if {![dict exists $allowed $layer]} {
-        utl::error FLW 405 "touched net $name has old wiring on $layer, outside $::env(METAL_ROUTE_LAYERS)"
+  }
+}
+
+proc pin_boxes {iterm} {
+  set boxes {}
+  foreach geometry [$iterm getGeometries] {
+    lassign $geometry layer rect
+    lappend boxes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+  }
+  return $boxes
+}
+
+proc pin_name {iterm} {
+  return [def_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Signal pins whose shapes meet a box, by instance and pin name.
+proc pins_under {boxes} {
+  set found {}
+  foreach box $boxes {
+    lassign $box layer x0 y0 x1 y1
+    set seen {}
+    for {set tx [expr {$x0 / $::tile}]} {$tx <= $x1 / $::tile} {incr tx} {
+      for {set ty [expr {$y0 / $::tile}]} {$ty <= $y1 / $::tile} {incr ty} {
+        if {![dict exists $::tiles $tx,$ty]} {
+          continue
+        }
+        foreach inst [dict get $::tiles $tx,$ty] {
+          if {[dict exists $seen $inst]} {
+            continue
+          }
+          dict set seen $inst 1
+          set bbox [$inst getBBox]
+          if {[$bbox xMin] > $x1 || [$bbox xMax] < $x0 || [$bbox yMin] > $y1 || [$bbox yMax] < $y0} {
+            continue
+          }
+          foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} {
+              continue
+            }
+            if {[any_touch [list $box] [pin_boxes $iterm]]} {
+              dict set found [pin_name $iterm] $iterm
+            }
+          }
+        }
       }
     }
   }
-  odb::dbWire_destroy $wire
+  return $found
+}
+
+proc root {array i} {
+  upvar $array parent
+  while {$parent($i) != $i} {
+    set i $parent($i)
+  }
+  return $i
+}
+
+# Group of each pin node, by union over nodes that touch on a layer.
+proc pin_groups {nodes pins} {
+  set count [llength $nodes]
+  for {set i 0} {$i < $count} {incr i} {
+    set parent($i) $i
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      if {[any_touch [lindex $nodes $i] [lindex $nodes $j]]} {
+        set parent([root parent $i]) [root parent $j]
+      }
+    }
+  }
+  set groups {}
+  foreach i $pins {
+    lappend groups [root parent $i]
+  }
+  return $groups
+}
+
+proc layers_of {boxes} {
+  set layers {}
+  foreach box $boxes {
+    lappend layers [lindex $box 0]
+  }
+  return [lsort -unique $layers]
+}
+
+proc centre_distance {a b} {
+  return [expr {abs(([$a xMin] + [$a xMax] - [$b xMin] - [$b xMax]) / 2) +
+                abs(([$a yMin] + [$a yMax] - [$b yMin] - [$b yMax]) / 2)}]
+}
+
+# =============================================================================
+# Plan
+# =============================================================================
+
+# A net without wire is routed whole. A net with wire keeps it, less the
+# statements cut, and the router draws only branches: from each pin that
+# the wire does not reach, and between the groups of pins that a cut leaves
+# apart, to one pin of each group (the anchors).
+set old_entries [read_entries $input $touched]
+set plan {}
+set targets {}
+dict for {name net} $touched {
+  if {![dict exists $old_entries $name]} {
+    utl::error FLW 402 "touched net $name has no entry in $input"
+  }
+  lassign [split_entry $name [dict get $old_entries $name]] head statements
+  dict set plan $name head $head
+  dict set plan $name statements $statements
+  dict set plan $name cut {}
+  dict set plan $name lost {}
+  dict set plan $name gained {}
+  dict set plan $name anchors {}
+  dict set plan $name groups 0
+  dict set plan $name kind kept
+  if {[llength $statements] == 0} {
+    dict set plan $name kind new
+    foreach iterm [$net getITerms] {
+      dict set targets [pin_name $iterm] $iterm
+    }
+    continue
+  }
+  if {[dict get $given $name] eq "new"} {
+    utl::error FLW 411 "net $name is given as new but has [llength $statements] wiring statements"
+  }
+  set shapes {}
+  set nodes {}
+  set all_boxes {}
+  foreach statement $statements {
+    set found [statement_shapes $name $statement]
+    set boxes {}
+    foreach shape $found {
+      lappend boxes {*}[lindex $shape 1]
+    }
+    lappend shapes $found
+    lappend nodes $boxes
+    lappend all_boxes {*}$boxes
+  }
+
+  # Pins reached, lost and gained
+  set under [pins_under $all_boxes]
+  set own {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      dict set own [pin_name $iterm] $iterm
+    }
+  }
+  set reached {}
+  set lost {}
+  dict for {pin iterm} $under {
+    if {[dict exists $own $pin]} {
+      dict set reached $pin $iterm
+    } else {
+      dict set lost $pin $iterm
+    }
+  }
+  set gained {}
+  dict for {pin iterm} $own {
+    if {![dict exists $reached $pin]} {
+      dict set gained $pin $iterm
+      dict set targets $pin $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {![any_touch $boxes $all_boxes]} {
+      utl::error FLW 412 "net $name: old wiring does not reach port [$bterm getName]"
+    }
+  }
+  if {[dict size $reached] == 0} {
+    utl::error FLW 412 "net $name: old wiring reaches none of its pins"
+  }
+  dict set plan $name shapes $shapes
+  dict set plan $name nodes $nodes
+  dict set plan $name reached $reached
+  dict set plan $name lost $lost
+  dict set plan $name gained $gained
+}
+
+# Every statement with a shape on a lost pin is cut, and it must lie on M1
+# or V1. A statement of a net that lost pins is cut too where its M2 covers
+# a pin that the router must reach, since a tie net's M2 runs over the
+# spares' pins and left them without access (DRT-0073). Both stay within
+# the routing layers, never on a held one.
+set target_boxes {}
+dict for {pin iterm} $targets {
+  foreach box [pin_boxes $iterm] {
+    lappend target_boxes [lreplace $box 0 0 M2]
+  }
+}
+dict for {name entry} $plan {
+  if {[dict get $entry kind] eq "new"} {
+    continue
+  }
+  set lost_boxes {}
+  dict for {pin iterm} [dict get $entry lost] {
+    lappend lost_boxes {*}[pin_boxes $iterm]
+  }
+  set cut {}
+  set index 0
+  foreach found [dict get $entry shapes] boxes [dict get $entry nodes] statement [dict get $entry statements] {
+    if {[any_touch $boxes $lost_boxes]} {
+      foreach layer [layers_of $boxes] {
+        if {$layer ni $cuttable} {
+          utl::error FLW 413 "net $name: '$statement' lands on a lost pin and reaches $layer"
+        }
+      }
+      lappend cut $index
+    } elseif {[dict size [dict get $entry lost]] > 0 && [any_touch $boxes $target_boxes]} {
+      foreach layer [layers_of $boxes] {
+        if {![dict exists $allowed $layer]} {
+          utl::error FLW 413 "net $name: '$statement' covers a pin to be reached and reaches $layer"
+        }
+      }
+      lappend cut $index
+    }
+    if {[llength $found] > 1 && [lindex $cut end] == $index} {
+      utl::error FLW 413 "net $name: '$statement' is to be cut and holds more than one shape"
+    }
+    incr index
+  }
+  if {[llength $cut] == 0 && [dict size [dict get $entry gained]] == 0} {
+    dict set plan $name kind kept
+    dict set plan $name groups 1
+    continue
+  }
+
+  # Stubs left by the cut are trimmed back, a dead end at a time, as far
+  # as the first junction or pin, and never on a held layer.
+  set nodes [dict get $entry nodes]
+  set shapes [dict get $entry shapes]
+  set reached [dict get $entry reached]
+  set reached_boxes {}
+  dict for {pin iterm} $reached {
+    lappend reached_boxes {*}[pin_boxes $iterm]
+  }
+  set count [llength $nodes]
+  for {set i 0} {$i < $count} {incr i} {
+    set neighbours($i) {}
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      if {[any_touch [lindex $nodes $i] [lindex $nodes $j]]} {
+        lappend neighbours($i) $j
+        lappend neighbours($j) $i
+      }
+    }
+  }
+  set trimmed [expr {[llength $cut] > 0}]
+  while {$trimmed} {
+    set trimmed 0
+    for {set i 0} {$i < $count} {incr i} {
+      if {$i in $cut || [llength [lindex $shapes $i]] != 1} {
+        continue
+      }
+      set left {}
+      set beside_cut 0
+      foreach j $neighbours($i) {
+        if {$j in $cut} {
+          set beside_cut 1
+        } else {
+          lappend left $j
+        }
+      }
+      set held 0
+      foreach layer [layers_of [lindex $nodes $i]] {
+        if {![dict exists $allowed $layer]} {
+          set held 1
+        }
+      }
+      if {$beside_cut && !$held && [llength $left] <= 1 &&
+          ![any_touch [lindex $nodes $i] $reached_boxes]} {
+        lappend cut $i
+        set trimmed 1
+      }
+    }
+  }
+  array unset neighbours
+
+  # Groups of the pins still joined by the kept wire
+  set kept_nodes {}
+  set index 0
+  foreach boxes $nodes {
+    if {$index ni $cut} {
+      lappend kept_nodes $boxes
+    }
+    incr index
+  }
+  set lost_boxes {}
+  dict for {pin iterm} [dict get $entry lost] {
+    lappend lost_boxes {*}[pin_boxes $iterm]
+  }
+  set kept_boxes [concat {*}$kept_nodes]
+  if {[any_touch $kept_boxes $lost_boxes]} {
+    utl::error FLW 414 "net $name: wiring still touches a lost pin after the cut"
+  }
+  set pin_nodes {}
+  dict for {pin iterm} $reached {
+    lappend pin_nodes [llength $kept_nodes]
+    lappend kept_nodes [pin_boxes $iterm]
+  }
+  set groups [pin_groups $kept_nodes $pin_nodes]
+
+  # One anchor for each group: the pin nearest a gained pin, or the group's
+  # first pin where nothing was gained.
+  set gained [dict get $entry gained]
+  set anchors {}
+  set best {}
+  foreach pin [dict keys $reached] group $groups {
+    set iterm [dict get $reached $pin]
+    set distance 0
+    if {[dict size $gained] > 0} {
+      set distance ""
+      dict for {other gained_iterm} $gained {
+        set d [centre_distance [$iterm getBBox] [$gained_iterm getBBox]]
+        if {$distance eq "" || $d < $distance} {
+          set distance $d
+        }
+      }
+    }
+    if {![dict exists $best $group] || $distance < [dict get $best $group]} {
+      dict set best $group $distance
+      dict set anchors $group $pin
+    }
+  }
+  set anchors [dict values $anchors]
+  set kind [expr {[dict size $gained] > 0 || [llength $anchors] > 1 ? "branch" : "kept"}]
+  dict set plan $name kind $kind
+  dict set plan $name cut [lsort -integer $cut]
+  dict set plan $name groups [llength $anchors]
+  dict set plan $name anchors [expr {$kind eq "branch" ? $anchors : {}}]
+}
+
+puts "metal_route: net                                      given    plan    wire  cut  groups  lost / gained / anchors"
+dict for {name entry} $plan {
+  set lists {}
+  foreach key {lost gained} {
+    lappend lists [expr {[dict size [dict get $entry $key]] == 0 ? "-" : [join [dict keys [dict get $entry $key]] ,]}]
+  }
+  lappend lists [expr {[llength [dict get $entry anchors]] == 0 ? "-" : [join [dict get $entry anchors] ,]}]
+  puts [format "metal_route: %-40s %-8s %-7s %4d %4d  %6d  %s" $name [dict get $given $name] \
+    [dict get $entry kind] [llength [dict get $entry statements]] [llength [dict get $entry cut]] \
+    [dict get $entry groups] [join $lists " / "]]
 }
 
 # =============================================================================
@@ -138,6 +639,7 @@ dict for {name net} $touched {
 # came under the layer limit: global routing stopped on the macros' M4 pins
 # under M2-M3 (GRT-0029), and under M2-M4 the detail router began to route
 # again each net with wire on M5 or M6 and had not ended after 30 minutes.
+set shape [odb::dbShape]
 set held_nets  0
 set held_boxes 0
 foreach net [$block getNets] {
@@ -168,8 +670,53 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held_nets
 }
+
+# A touched net's old wiring, less its cut, is held the same way under its
+# own name. A net to branch keeps only its gained pins and anchors, so that
+# the router draws the new branches alone, and its other pins wait on no net.
+set to_route 0
+dict for {name entry} $plan {
+  set net [dict get $touched $name]
+  if {[dict get $entry kind] eq "new"} {
+    incr to_route
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  set index 0
+  foreach found [dict get $entry shapes] {
+    if {$index ni [dict get $entry cut]} {
+      foreach shape $found {
+        lassign $shape kind boxes place
+        if {$kind eq "via"} {
+          lassign $place via x y
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          lassign [lindex $boxes 0] layer x0 y0 x1 y1
+          odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 NONE
+        }
+        incr held_boxes
+      }
+    }
+    incr index
+  }
+  odb::dbWire_destroy [$net getWire]
+  if {[dict get $entry kind] eq "kept"} {
+    $net setSpecial
+    continue
+  }
+  set keep [concat [dict keys [dict get $entry gained]] [dict get $entry anchors]]
+  foreach iterm [$net getITerms] {
+    if {[pin_name $iterm] ni $keep && [$iterm getSigType] ni {POWER GROUND}} {
+      $iterm disconnect
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+  }
+  incr to_route
+}
 puts [format "metal_route: %d nets held with %d shapes, %d nets to route on %s" \
-  $held_nets $held_boxes [dict size $touched] $::env(METAL_ROUTE_LAYERS)]
+  $held_nets $held_boxes $to_route $::env(METAL_ROUTE_LAYERS)]
 
 # =============================================================================
 # Routing
@@ -180,10 +727,12 @@ foreach via [$block getVias] {
   dict set vias_before [$via getName] 1
 }
 
-set_routing_layers -signal $low_layer-$high_layer
-global_route
-metal_route_detail $low_layer $high_layer
-metal_route_check
+if {$to_route > 0} {
+  set_routing_layers -signal $low_layer-$high_layer
+  global_route
+  metal_route_detail $low_layer $high_layer
+  metal_route_check
+}
 
 write_def $scratch
 
@@ -191,80 +740,97 @@ write_def $scratch
 # Splice
 # =============================================================================
 
-# The output is the input DEF, line for line, with the touched nets'
-# entries taken from the scratch DEF. Generated vias that the new wiring
-# uses, and that the input lacks, join its VIAS section.
-proc entry_connections {lines} {
-  set text [lindex [split [join $lines " "] +] 0]
+# The output is the input DEF, line for line, with the touched nets' entries
+# rebuilt: old statements less the cut, then the router's new ones. Generated
+# vias that the new wiring uses, and that the input lacks, join its VIAS
+# section.
+proc entry_connections {text} {
+  set text [lindex [split $text +] 0]
   set pairs {}
   foreach {- inst pin} [regexp -all -inline {\(\s*(\S+)\s+(\S+)\s*\)} $text] {
-    lappend pairs "[def_name $inst] $pin"
+    lappend pairs "[def_name $inst]/$pin"
   }
   return [lsort $pairs]
 }
 
-set entries {}
+set routed_entries [read_entries $scratch [dict filter $plan script {name entry} {
+  expr {[dict get $entry kind] in {new branch}}
+}]]
+
 set via_text {}
 set section ""
-set capture 0
 set handle [open $scratch]
 while {[gets $handle line] >= 0} {
-  if {[regexp {^(VIAS|NETS) } $line -> name]} {
-    set section $name
-    continue
-  }
-  if {[string match "END *" $line]} {
-    set section ""
-    continue
-  }
-  if {$section eq "VIAS"} {
-    regexp {^\s*- (\S+)} $line -> via
+  if {[regexp {^VIAS } $line]} {
+    set section VIAS
+  } elseif {$line eq "END VIAS"} {
+    break
+  } elseif {$section eq "VIAS" && [regexp {^\s*- (\S+)} $line -> via]} {
+    set current $via
     dict append via_text $via "$line\n"
-  } elseif {$section eq "NETS"} {
-    if {[regexp {^\s*- (\S+)} $line -> token]} {
-      set name    [def_name $token]
-      set capture [dict exists $touched $name]
-    }
-    if {$capture} {
-      dict lappend entries $name $line
-    }
+  } elseif {$section eq "VIAS"} {
+    dict append via_text $current "$line\n"
   }
 }
 close $handle
 
+set entries {}
 set new_vias {}
-dict for {name lines} $entries {
-  foreach line $lines {
-    if {[regexp {\)\s+([A-Za-z_]\S*)\s*;?\s*$} $line -> via] &&
-        [$tech findVia $via] eq "NULL" && ![dict exists $vias_before $via]} {
-      if {![dict exists $via_text $via]} {
-        utl::error FLW 406 "via $via of the new wiring is defined nowhere"
-      }
-      dict set new_vias $via 1
+set added 0
+dict for {name entry} $plan {
+  set old_text [dict get $old_entries $name]
+  set kind [dict get $entry kind]
+  set new_statements {}
+  if {$kind in {new branch}} {
+    if {![dict exists $routed_entries $name]} {
+      utl::error FLW 408 "net $name is missing from the router's output"
+    }
+    set text [dict get $routed_entries $name]
+    set expected [entry_connections $old_text]
+    if {$kind eq "branch"} {
+      set expected [lsort [concat [dict keys [dict get $entry gained]] [dict get $entry anchors]]]
+    }
+    if {[entry_connections $text] ne $expected} {
+      utl::error FLW 407 "net $name: the router changed its connections"
+    }
+    lassign [split_entry $name $text] - new_statements
+    if {[llength $new_statements] == 0} {
+      utl::error FLW 407 "net $name: the router drew no wire"
     }
   }
-}
-
-proc write_entry {handle name old_lines} {
-  set new_lines [dict get $::entries $name]
-  if {[entry_connections $old_lines] ne [entry_connections $new_lines]} {
-    utl::error FLW 407 "net $name: the router changed its connections"
+  set statements {}
+  set index 0
+  foreach statement [dict get $entry statements] {
+    if {$index ni [dict get $entry cut]} {
+      lappend statements $statement
+    }
+    incr index
   }
-  puts $handle [join $new_lines \n]
-  dict set ::written $name 1
+  foreach statement $new_statements {
+    foreach word [regexp -all -inline {\S+} $statement] {
+      if {[regexp {^[A-Za-z_]} $word] && [$tech findVia $word] eq "NULL" && [$tech findLayer $word] eq "NULL" &&
+          $word ni {RECT MASK} && ![dict exists $vias_before $word]} {
+        if {![dict exists $via_text $word]} {
+          utl::error FLW 406 "via $word of the new wiring is defined nowhere"
+        }
+        dict set new_vias $word 1
+      }
+    }
+    lappend statements $statement
+    incr added
+  }
+  dict set entries $name [join_entry [dict get $entry head] $statements]
 }
 
 set written {}
 set section ""
-set old_lines {}
+set skipping 0
 set input_handle  [open $input]
 set output_handle [open $output w]
 while {[gets $input_handle line] >= 0} {
-  if {[llength $old_lines] > 0} {
-    lappend old_lines $line
+  if {$skipping} {
     if {[string match "*;" [string trimright $line]]} {
-      write_entry $output_handle $name $old_lines
-      set old_lines {}
+      set skipping 0
     }
     continue
   }
@@ -281,11 +847,9 @@ while {[gets $input_handle line] >= 0} {
   } elseif {$section eq "NETS" && [regexp {^\s*- (\S+)} $line -> token] &&
             [dict exists $entries [def_name $token]]} {
     set name [def_name $token]
-    if {[string match "*;" [string trimright $line]]} {
-      write_entry $output_handle $name [list $line]
-    } else {
-      set old_lines [list $line]
-    }
+    puts $output_handle [dict get $entries $name]
+    dict set written $name 1
+    set skipping [expr {![string match "*;" [string trimright $line]]}]
     continue
   }
   puts $output_handle $line
@@ -296,5 +860,9 @@ close $output_handle
 if {[dict size $written] != [dict size $touched]} {
   utl::error FLW 408 "[expr {[dict size $touched] - [dict size $written]}] touched nets not written to $output"
 }
-puts [format "metal_route: %d nets routed and spliced, %d vias added, %.1f s" \
-  [dict size $written] [dict size $new_vias] [expr {([clock milliseconds] - $started) / 1000.0}]]
+set cut 0
+dict for {name entry} $plan {
+  incr cut [llength [dict get $entry cut]]
+}
+puts [format "metal_route: %d nets written, %d statements cut, %d added, %d vias added, %.1f s" \
+  [dict size $written] $cut $added [dict size $new_vias] [expr {([clock milliseconds] - $started) / 1000.0}]]
