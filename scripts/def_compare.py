@@ -224,7 +224,7 @@ def main():
                                      "or on a held layer, is a finding.")
     parser.add_argument("before")
     parser.add_argument("after")
-    parser.add_argument("--touched", required=True, help="file of touched nets, one a line")
+    parser.add_argument("--touched", required=True, help="file of touched nets, one a line, name first")
     parser.add_argument("--held", required=True, help="held layers, such as V3,M4,V4,M5,V5,M6")
     parser.add_argument("--lef", action="append", default=[], help="LEF with the technology's vias")
     parser.add_argument("--limit", type=int, default=50, help="findings printed at most")
@@ -235,7 +235,7 @@ def main():
         for line in handle:
             line = line.strip()
             if line and not line.startswith("#"):
-                touched.add(line)
+                touched.add(line.split()[0])
     held = set(re.split(r"[,\s]+", args.held.strip()))
     if not touched or not held:
         fail("no touched nets or no held layers")

@@ -25,9 +25,9 @@ def read_edits(path):
 def main():
     parser = argparse.ArgumentParser(description="Move instance pins to other nets in a DEF, nothing else.")
     parser.add_argument("def_in")
-    parser.add_argument("edits", help="lines of 'instance pin net', names as the DEF writes them")
+    parser.add_argument("edits", help="lines of 'instance pin net', names as the DEF writes them, net - for none")
     parser.add_argument("def_out")
-    parser.add_argument("--touched", required=True, help="file that gets the touched nets, one a line")
+    parser.add_argument("--touched", required=True, help="file that gets the touched nets and their status")
     args = parser.parse_args()
 
     edits = read_edits(args.edits)
@@ -63,31 +63,45 @@ def main():
         if "+" in lines[i] or lines[i].rstrip().endswith(";"):
             in_connections = False
 
-    touched = []
+    # A pin that is on no net, such as a spare's output, is only added, and
+    # the net '-' takes a pin off its net without adding it anywhere.
+    touched = {}
     for (inst, pin), new_net in moved.items():
-        if (inst, pin) not in owner:
-            sys.exit(f"def_reconnect: {inst} {pin} is on no net")
-        if new_net not in heads:
+        if new_net != "-" and new_net not in heads:
             sys.exit(f"def_reconnect: no net {new_net}")
-        old_net, line = owner[(inst, pin)]
-        if old_net == new_net:
-            sys.exit(f"def_reconnect: {inst} {pin} is on {new_net} already")
-        before = lines[line]
-        lines[line] = before.replace(f" ( {inst} {pin} )", "", 1)
-        if lines[line] == before:
-            sys.exit(f"def_reconnect: could not take {inst} {pin} off {old_net}")
-        head = lines[heads[new_net]]
-        name = f"    - {new_net}"
-        lines[heads[new_net]] = f"{name} ( {inst} {pin} ){head[len(name):]}"
-        for name in (old_net, new_net):
-            if name not in touched:
-                touched.append(name)
-        print(f"def_reconnect: {inst} {pin} from {old_net} to {new_net}")
+        old_net = None
+        if (inst, pin) in owner:
+            old_net, line = owner[(inst, pin)]
+            if old_net == new_net:
+                sys.exit(f"def_reconnect: {inst} {pin} is on {new_net} already")
+            before = lines[line]
+            lines[line] = before.replace(f" ( {inst} {pin} )", "", 1)
+            if lines[line] == before:
+                sys.exit(f"def_reconnect: could not take {inst} {pin} off {old_net}")
+            touched.setdefault(old_net, set()).add("lost")
+        elif new_net == "-":
+            sys.exit(f"def_reconnect: {inst} {pin} is on no net")
+        if new_net != "-":
+            head = lines[heads[new_net]]
+            name = f"    - {new_net}"
+            lines[heads[new_net]] = f"{name} ( {inst} {pin} ){head[len(name):]}"
+            touched.setdefault(new_net, set()).add("gained")
+        print(f"def_reconnect: {inst} {pin} from {old_net or '-'} to {new_net}")
+
+    # Status as the patch step writes it
+    status = {}
+    for name, kinds in touched.items():
+        status[name] = "changed" if len(kinds) == 2 else kinds.pop()
+    for name in status:
+        start_line = heads[name]
+        end_line = next(i for i in range(start_line, end) if lines[i].rstrip().endswith(";"))
+        if "+ ROUTED" not in "".join(lines[start_line:end_line + 1]):
+            status[name] = "new"
 
     with open(args.def_out, "w") as handle:
         handle.writelines(lines)
     with open(args.touched, "w") as handle:
-        handle.write("".join(f"{name}\n" for name in touched))
+        handle.write("".join(f"{name:<40} {kind}\n" for name, kind in status.items()))
     print(f"def_reconnect: {len(moved)} pins moved, {len(touched)} nets touched")
 
 
