@@ -66,6 +66,7 @@ def main():
     # A pin that is on no net, such as a spare's output, is only added, and
     # the net '-' takes a pin off its net without adding it anywhere.
     touched = {}
+    pins = {}
     for (inst, pin), new_net in moved.items():
         if new_net != "-" and new_net not in heads:
             sys.exit(f"def_reconnect: no net {new_net}")
@@ -79,6 +80,7 @@ def main():
             if lines[line] == before:
                 sys.exit(f"def_reconnect: could not take {inst} {pin} off {old_net}")
             touched.setdefault(old_net, set()).add("lost")
+            pins.setdefault(old_net, {"lost": [], "gained": []})["lost"].append(f"{inst}/{pin}")
         elif new_net == "-":
             sys.exit(f"def_reconnect: {inst} {pin} is on no net")
         if new_net != "-":
@@ -86,6 +88,7 @@ def main():
             name = f"    - {new_net}"
             lines[heads[new_net]] = f"{name} ( {inst} {pin} ){head[len(name):]}"
             touched.setdefault(new_net, set()).add("gained")
+            pins.setdefault(new_net, {"lost": [], "gained": []})["gained"].append(f"{inst}/{pin}")
         print(f"def_reconnect: {inst} {pin} from {old_net or '-'} to {new_net}")
 
     # Status as the patch step writes it
@@ -101,7 +104,10 @@ def main():
     with open(args.def_out, "w") as handle:
         handle.writelines(lines)
     with open(args.touched, "w") as handle:
-        handle.write("".join(f"{name:<40} {kind}\n" for name, kind in status.items()))
+        handle.write("# net status lost=pins gained=pins\n")
+        for name, kind in status.items():
+            fields = [",".join(sorted(pins[name][key])) or "-" for key in ("lost", "gained")]
+            handle.write(f"{name:<28} {kind:<8} lost={fields[0]} gained={fields[1]}\n")
     print(f"def_reconnect: {len(moved)} pins moved, {len(touched)} nets touched")
 
 

@@ -67,13 +67,15 @@ set cuttable {M1 V1 M2}
 
 # Names are read as the DEF writes them, escapes and all, and compared
 # without the escapes. A status after the name (new, gained, lost, changed)
-# is printed beside what the wiring shows.
+# is printed beside what the wiring shows. Pins listed as lost= and gained=
+# must match what the wiring shows.
 proc def_name {token} {
   return [string map {\\ {}} $token]
 }
 
 set touched {}
 set given {}
+set listed {}
 set handle [open $::env(METAL_ROUTE_NETS)]
 foreach line [split [read $handle] \n] {
   set line [string trim $line]
@@ -91,8 +93,14 @@ foreach line [split [read $handle] \n] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     utl::error FLW 403 "touched net $name is a special or supply net"
   }
-  dict set touched [def_name [$net getName]] $net
-  dict set given [def_name [$net getName]] [lindex $line 1]
+  set name [def_name [$net getName]]
+  dict set touched $name $net
+  dict set given $name [lindex $line 1]
+  foreach field [lrange $line 2 end] {
+    if {[regexp {^(lost|gained)=(\S+)$} $field -> key pins]} {
+      dict set listed $name $key [expr {$pins eq "-" ? {} : [lsort [split $pins ,]]}]
+    }
+  }
 }
 close $handle
 if {[dict size $touched] == 0} {
@@ -249,6 +257,18 @@ proc touches {a b} {
   lassign $a la ax0 ay0 ax1 ay1
   lassign $b lb bx0 by0 bx1 by1
   return [expr {$la eq $lb && $ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}]
+}
+
+proc touch_layers {boxes others} {
+  set layers {}
+  foreach a $boxes {
+    foreach b $others {
+      if {[touches $a $b]} {
+        lappend layers [lindex $a 0]
+      }
+    }
+  }
+  return [lsort -unique $layers]
 }
 
 proc any_touch {boxes others} {
@@ -457,6 +477,13 @@ dict for {name net} $touched {
   if {[dict size $reached] == 0} {
     utl::error FLW 412 "net $name: old wiring reaches none of its pins"
   }
+  if {[dict exists $listed $name]} {
+    foreach {key found} [list lost $lost gained $gained] {
+      if {[dict exists $listed $name $key] && [dict get $listed $name $key] ne [lsort [dict keys $found]]} {
+        utl::error FLW 415 "net $name: $key pins listed as [dict get $listed $name $key], wiring shows [lsort [dict keys $found]]"
+      }
+    }
+  }
   dict set plan $name shapes $shapes
   dict set plan $name nodes $nodes
   dict set plan $name reached $reached
@@ -555,11 +582,29 @@ dict for {name entry} $plan {
           set held 1
         }
       }
-      if {$beside_cut && !$held && [llength $left] <= 1 &&
-          ![any_touch [lindex $nodes $i] $reached_boxes]} {
-        lappend cut $i
-        set trimmed 1
+      if {!$beside_cut || $held || [llength $left] > 1 || [any_touch [lindex $nodes $i] $reached_boxes]} {
+        continue
       }
+
+      # A via left with bare enclosure breaks the minimum area, so the last
+      # wire on it stays unless another wire meets the via on that layer.
+      if {[llength $left] == 1 && [lindex $shapes $left 0 0] eq "via"} {
+        set j [lindex $left 0]
+        set covered 0
+        foreach layer [touch_layers [lindex $nodes $i] [lindex $nodes $j]] {
+          foreach k $neighbours($j) {
+            if {$k != $i && $k ni $cut && [lindex $shapes $k 0 0] ne "via" &&
+                $layer in [touch_layers [lindex $nodes $k] [lindex $nodes $j]]} {
+              set covered 1
+            }
+          }
+        }
+        if {!$covered} {
+          continue
+        }
+      }
+      lappend cut $i
+      set trimmed 1
     }
   }
   array unset neighbours
