@@ -286,6 +286,15 @@ def main():
     touched_changed = 0
     for name in sorted(set(old_nets) | set(new_nets)):
         if name not in old_nets or name not in new_nets:
+            # A touched net may be new, as a patch's own net is
+            if name in touched and name in new_nets:
+                touched_changed += 1
+                _, _, new_shapes = parse_net(name, new_nets[name], vias_after, args.after)
+                for layer, (removed, added) in layer_changes({}, new_shapes).items():
+                    routed_layers[layer] += 1
+                    if layer in held:
+                        findings.append(f"net {name} (new): held layer {layer} used, {added} shapes")
+                continue
             findings.append(f"net {name}: only in one DEF")
             continue
         if old_nets[name] == new_nets[name]:

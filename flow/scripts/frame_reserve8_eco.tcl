@@ -176,7 +176,16 @@ set barred [dict create $rectified 1]
 foreach other [eco_fanout base $rectified 3000] {
   dict set barred $other 1
 }
+# The net is driven anew in place, so its old wiring starts at its old
+# driver, and the patch is planned and placed about that driver. About the
+# loads' centre, its gates took three clusters 40 um apart and the
+# refusal path missed setup by 145.9 ps.
 set target [load_center $rectified_net]
+foreach iterm [$rectified_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set target [eco_center [$iterm getInst]]
+  }
+}
 set plan [eco_plan_cone $new_net $target $barred 0]
 if {$plan eq ""} {
   utl::error FLW 325 "the cone of $new_net can't be built from base nets"
@@ -197,7 +206,50 @@ if {[llength [dict get $plan cells]] == 0 && !$inverted} {
   eco_clear patch
 } else {
   set libraries [eco_spare_liberty $spare_masters $work/liberty]
-  patch_synthesize $work/patch.v reserve8_patch $libraries $work/patch_mapped.v $work/patch_synth.log
+
+  # Each input arrives when its base net does at SS on placement estimates,
+  # so that the synthesis puts the late free decode near the output. Mapped
+  # for area, the decode passed all five gates of the patch and the
+  # refusal path missed setup by 13.0 ps.
+  read_sdc $::env(SLICE_SDC_FILE)
+  estimate_parasitics -placement
+  set handle [open $work/patch.sdc w]
+  puts $handle "create_clock -name patch -period 1250"
+  set index 0
+  foreach leaf $leaves {
+    set arrival 0.0
+    foreach iterm [[$block findNet $leaf] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set pin [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+        with_output_to_variable text [list report_arrival -digits 3 $pin]
+        foreach {- late} [regexp -all -inline {\(clk [\^v]\) [rf] [-0-9.]+:([-0-9.]+)} $text] {
+          set arrival [expr {max($arrival, $late)}]
+        }
+      }
+    }
+    puts $handle [format "set_input_delay -clock patch %.1f \[get_ports in_%d\]" $arrival $index]
+    utl::info FLW 342 [format "patch input in_%d (%s) arrives at %.1f ps" $index $leaf $arrival]
+    incr index
+  }
+  puts $handle "set_output_delay -clock patch 0 \[get_ports out\]"
+  close $handle
+  patch_synthesize $work/patch.v reserve8_patch $libraries $work/patch_mapped.v $work/patch_synth.log $work/patch.sdc
+
+  # The patch drives the old driver's whole net through a spare BUFx4, since
+  # an x1 gate on it (22.6 fF, five loads) reached 282 ps of slew and the
+  # refusal path missed setup by 82.5 ps.
+  set load_pins [llength [lmap iterm [$rectified_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+  set handle [open $work/patch_mapped.v]
+  set text [read $handle]
+  close $handle
+  if {$load_pins >= 3 && [regexp -all {\.Y\(out\)} $text] == 1 && "BUFx4_ASAP7_75t_L" in $spare_masters} {
+    regsub {\.Y\(out\)} $text {.Y(_out_driver_)} text
+    regsub {\nendmodule} $text "\n  wire _out_driver_;\n  BUFx4_ASAP7_75t_L _out_buffer_ (\n    .Y(out),\n    .A(_out_driver_)\n  );\nendmodule" text
+    set handle [open $work/patch_mapped.v w]
+    puts -nonewline $handle $text
+    close $handle
+    utl::info FLW 341 "patch output buffered with a spare BUFx4 for $load_pins loads"
+  }
   eco_read_verilog patch $work/patch_mapped.v
   set gates $instances(patch)
 }
@@ -255,9 +307,15 @@ foreach leaf $leaves {
   incr index
 }
 
+# Logic gates take a spare of their function whatever its drive, and
+# buffers one of their own size, since a buffer is there for its drive.
+proc patch_kind {master} {
+  return [expr {[string match BUF* $master] ? $master : [eco_family $master]}]
+}
+
 set pool {}
 foreach inst $free {
-  dict lappend pool [eco_family [[$inst getMaster] getName]] $inst
+  dict lappend pool [patch_kind [[$inst getMaster] getName]] $inst
 }
 
 proc gate_places {gates fixed placed} {
@@ -299,6 +357,64 @@ proc gate_places {gates fixed placed} {
 set placed {}
 set allocation {}
 set taken {}
+
+# A patch whose gates take spares of several clusters runs x1 cells over
+# long wires, so the whole patch goes to the one cluster that holds a
+# free spare of every kind it needs and lies nearest the gates' places,
+# where one lies within the reach of every gate; the gates are spread over
+# clusters, as below, only where none does.
+set places [gate_places $gates $fixed $placed]
+set clusters {}
+foreach inst $free {
+  if {[regexp {^spare_(.+)_[a-z0-9]+x[0-9]+_[0-9]+$} [$inst getName] -> cluster]} {
+    dict lappend clusters $cluster $inst
+  }
+}
+set best_cluster ""
+dict for {cluster members} $clusters {
+  set left $members
+  set picks {}
+  set cost 0
+  set farthest 0
+  foreach gate $gates {
+    set family [patch_kind $master(patch,$gate)]
+    lassign [dict get $places $gate] x y
+    set pick ""
+    foreach spare $left {
+      if {[patch_kind [[$spare getMaster] getName]] ne $family} {
+        continue
+      }
+      lassign [eco_center $spare] spare_x spare_y
+      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+      if {$pick eq "" || $distance < [lindex $pick 0]} {
+        set pick [list $distance $spare $x $y]
+      }
+    }
+    if {$pick eq ""} {
+      set cost -1
+      break
+    }
+    set left [lsearch -all -inline -not -exact $left [lindex $pick 1]]
+    dict set picks $gate $pick
+    set cost [expr {$cost + [lindex $pick 0]}]
+    set farthest [expr {max($farthest, [lindex $pick 0])}]
+  }
+  if {$cost >= 0 && $farthest <= $reach * $dbu && ($best_cluster eq "" || $cost < [lindex $best_cluster 1])} {
+    set best_cluster [list $cluster $cost $picks]
+  }
+}
+if {$best_cluster ne ""} {
+  lassign $best_cluster cluster cost picks
+  dict for {gate pick} $picks {
+    lassign $pick distance spare x y
+    dict set allocation $gate [list $spare $distance $x $y]
+    dict set taken [$spare getName] 1
+    dict set placed $gate [eco_center $spare]
+  }
+  utl::info FLW 340 [format "patch of %d gates taken whole from cluster %s, %.1f um from the gates' places in all" \
+    [llength $gates] $cluster [um $cost]]
+}
+
 while {[dict size $allocation] < [llength $gates]} {
   set places [gate_places $gates $fixed $placed]
   set best ""
@@ -306,7 +422,7 @@ while {[dict size $allocation] < [llength $gates]} {
     if {[dict exists $allocation $gate]} {
       continue
     }
-    set family [eco_family $master(patch,$gate)]
+    set family [patch_kind $master(patch,$gate)]
     lassign [dict get $places $gate] x y
     set nearest ""
     foreach spare [expr {[dict exists $pool $family] ? [dict get $pool $family] : {}}] {

@@ -413,6 +413,7 @@ dict for {name net} $touched {
   dict set plan $name lost {}
   dict set plan $name gained {}
   dict set plan $name anchors {}
+  dict set plan $name wire_anchors {}
   dict set plan $name groups 0
   dict set plan $name kind kept
   if {[llength $statements] == 0} {
@@ -609,12 +610,55 @@ dict for {name entry} $plan {
   }
   array unset neighbours
 
+  # A via that the cut left with one side joined to nothing holds a bare
+  # pad, which broke the minimum area on a tie net, so it is cut too.
+  set pin_boxes_all $reached_boxes
+  for {set i 0} {$i < $count} {incr i} {
+    if {$i in $cut || [lsearch -exact -index 0 [lindex $shapes $i] via] < 0 ||
+        [lsearch -exact -not -index 0 [lindex $shapes $i] via] >= 0} {
+      continue
+    }
+    set others $pin_boxes_all
+    for {set j 0} {$j < $count} {incr j} {
+      if {$j != $i && $j ni $cut} {
+        lappend others {*}[lindex $nodes $j]
+      }
+    }
+    set joined [touch_layers [lindex $nodes $i] $others]
+    set bare 0
+    foreach layer [layers_of [lindex $nodes $i]] {
+      if {$layer ni $joined && ![string match V* $layer]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      foreach layer [layers_of [lindex $nodes $i]] {
+        if {![dict exists $allowed $layer]} {
+          set bare 0
+        }
+      }
+    }
+    if {$bare} {
+      lappend cut $i
+    }
+  }
+
   # Groups of the pins still joined by the kept wire
   set kept_nodes {}
+  set kept_wires {}
+  set kept_index {}
   set index 0
-  foreach boxes $nodes {
+  foreach boxes $nodes found $shapes {
     if {$index ni $cut} {
       lappend kept_nodes $boxes
+      lappend kept_index $index
+      set wires {}
+      foreach shape $found {
+        if {[lindex $shape 0] eq "wire"} {
+          lappend wires {*}[lindex $shape 1]
+        }
+      }
+      lappend kept_wires $wires
     }
     incr index
   }
@@ -626,19 +670,57 @@ dict for {name entry} $plan {
   if {[any_touch $kept_boxes $lost_boxes]} {
     utl::error FLW 414 "net $name: wiring still touches a lost pin after the cut"
   }
+  set wire_count [llength $kept_nodes]
   set pin_nodes {}
   dict for {pin iterm} $reached {
     lappend pin_nodes [llength $kept_nodes]
     lappend kept_nodes [pin_boxes $iterm]
   }
-  set groups [pin_groups $kept_nodes $pin_nodes]
+  set node_groups [pin_groups $kept_nodes [lsearch -all $kept_nodes *]]
+  set groups [lmap node $pin_nodes {lindex $node_groups $node}]
 
-  # One anchor for each group: the pin nearest a gained pin, or the group's
-  # first pin where nothing was gained.
+  # Each group is anchored on one wire of its own on M2 or M3, at least
+  # 0.2 um long and nearest a gained pin, which the router reaches as a
+  # port of the net (a via's pad as the port left an end-of-line fault): the pins that the old wire already reaches had their only
+  # access taken by its vias, and the router found no access to them
+  # (DRT-0073). A port of several pieces must have every piece wired, so
+  # one piece is given. A group without such wire is anchored on the pin
+  # nearest a gained pin, or its first pin where nothing was gained.
   set gained [dict get $entry gained]
+  set gained_boxes {}
+  dict for {pin gained_iterm} $gained {
+    lappend gained_boxes {*}[pin_boxes $gained_iterm]
+  }
+  set wire_anchors {}
+  set anchor_distance {}
+  set least_run [expr {round(0.2 * [$block getDbUnitsPerMicron])}]
+  for {set node 0} {$node < $wire_count} {incr node} {
+    foreach box [lindex $kept_wires $node] {
+      lassign $box layer x0 y0 x1 y1
+      if {$layer ni {M2 M3} || max($x1 - $x0, $y1 - $y0) < $least_run} {
+        continue
+      }
+      set group [lindex $node_groups $node]
+      set distance 0
+      foreach other $gained_boxes {
+        lassign $other - ox0 oy0 ox1 oy1
+        set d [expr {max(0, max($ox0 - $x1, $x0 - $ox1)) + max(0, max($oy0 - $y1, $y0 - $oy1))}]
+        if {$distance == 0 || $d < $distance} {
+          set distance $d
+        }
+      }
+      if {![dict exists $anchor_distance $group] || $distance < [dict get $anchor_distance $group]} {
+        dict set anchor_distance $group $distance
+        dict set wire_anchors $group [list $box]
+      }
+    }
+  }
   set anchors {}
   set best {}
   foreach pin [dict keys $reached] group $groups {
+    if {[dict exists $wire_anchors $group]} {
+      continue
+    }
     set iterm [dict get $reached $pin]
     set distance 0
     if {[dict size $gained] > 0} {
@@ -655,12 +737,30 @@ dict for {name entry} $plan {
       dict set anchors $group $pin
     }
   }
+  # A group without a wire anchor keeps no more than vias and pads on its
+  # pins, which the router reaches anew, and those left bare broke the
+  # minimum area on a tie net. They are cut as well.
+  for {set node 0} {$node < $wire_count} {incr node} {
+    set group [lindex $node_groups $node]
+    if {[dict exists $wire_anchors $group] || $group ni $groups} {
+      continue
+    }
+    foreach layer [layers_of [lindex $kept_nodes $node]] {
+      if {![dict exists $allowed $layer]} {
+        utl::error FLW 416 "net $name: a pad to cut on its pins reaches $layer"
+      }
+    }
+    lappend cut [lindex $kept_index $node]
+  }
+
   set anchors [dict values $anchors]
-  set kind [expr {[dict size $gained] > 0 || [llength $anchors] > 1 ? "branch" : "kept"}]
+  set group_count [expr {[llength $anchors] + [dict size $wire_anchors]}]
+  set kind [expr {[dict size $gained] > 0 || $group_count > 1 ? "branch" : "kept"}]
   dict set plan $name kind $kind
   dict set plan $name cut [lsort -integer $cut]
-  dict set plan $name groups [llength $anchors]
+  dict set plan $name groups $group_count
   dict set plan $name anchors [expr {$kind eq "branch" ? $anchors : {}}]
+  dict set plan $name wire_anchors [expr {$kind eq "branch" ? [dict values $wire_anchors] : {}}]
 }
 
 puts "metal_route: net                                      given    plan    wire  cut  groups  lost / gained / anchors"
@@ -758,6 +858,18 @@ dict for {name entry} $plan {
   foreach bterm [$net getBTerms] {
     $bterm disconnect
   }
+  set port_index 0
+  foreach boxes [dict get $entry wire_anchors] {
+    set port [odb::dbBTerm_create $net metal_route_anchor_${to_route}_$port_index]
+    $port setIoType INOUT
+    set port_pin [odb::dbBPin_create $port]
+    foreach box $boxes {
+      lassign $box layer x0 y0 x1 y1
+      odb::dbBox_create $port_pin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    }
+    $port_pin setPlacementStatus FIRM
+    incr port_index
+  }
   incr to_route
 }
 puts [format "metal_route: %d nets held with %d shapes, %d nets to route on %s" \
@@ -793,6 +905,9 @@ proc entry_connections {text} {
   set text [lindex [split $text +] 0]
   set pairs {}
   foreach {- inst pin} [regexp -all -inline {\(\s*(\S+)\s+(\S+)\s*\)} $text] {
+    if {$inst eq "PIN" && [string match metal_route_anchor_* $pin]} {
+      continue
+    }
     lappend pairs "[def_name $inst]/$pin"
   }
   return [lsort $pairs]

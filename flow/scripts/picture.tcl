@@ -43,6 +43,23 @@ if {[info exists ::env(PICTURE_MARK)] && $::env(PICTURE_MARK) ne ""} {
   puts "picture: $marked instances highlighted"
 }
 
+# PICTURE_NETS names a file of nets, such as those that a metal-only
+# change routed, drawn alone over the macros with the cells they join.
+if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) ne ""} {
+  gui::set_display_controls "Instances/StdCells/*" visible false
+  gui::set_display_controls "Nets/*" visible false
+  set drawn 0
+  foreach line [split [string trim [read [open $::env(PICTURE_NETS)]]] "\n"] {
+    set name [lindex $line 0]
+    if {$name eq "" || [string index $name 0] eq "#"} {
+      continue
+    }
+    gui::highlight_net [string map {\\ {}} $name] 1
+    incr drawn
+  }
+  puts "picture: $drawn nets highlighted"
+}
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
