@@ -2,12 +2,17 @@
 # patch_synth.tcl : gatesyn mapping of a metal-only patch onto spares
 # =============================================================================
 
-# The patch is mapped for least area from the spare cells' Liberty subset
-# alone, on one thread, so that the same patch gives the same gates.
-proc patch_synthesize {verilog top libraries netlist log} {
-  set command [list gatesyn --top $top --goal area --effort max --threads 1]
+# The patch is mapped from the spare cells' Liberty subset alone, on one
+# thread, so that the same patch gives the same gates. Given constraints
+# with its inputs' arrivals, it is mapped for speed, else for least area.
+proc patch_synthesize {verilog top libraries netlist log {sdc ""}} {
+  set goal [expr {$sdc eq "" ? "area" : "speed"}]
+  set command [list gatesyn --top $top --goal $goal --effort max --threads 1]
   foreach library $libraries {
     lappend command --lib $library
+  }
+  if {$sdc ne ""} {
+    lappend command --sdc $sdc
   }
   lappend command -o $netlist $verilog
   if {[catch {exec {*}$command >& $log}]} {

@@ -36,10 +36,11 @@ slice-reserve8-eco:
 	cd $(RESERVE8_WORK) && ECO_INPUT=$(realpath $(RESERVE8_INPUT)) ECO_NETLIST=$(realpath $(RESERVE8_NETLIST)) \
 	  ECO_OUTPUT=$(RESERVE8_RESULTS)/6_patch ECO_PATCH_DIR=$(RESERVE8_RESULTS)/6_patch_work ECO_SPARE_REACH=$(RESERVE8_REACH) \
 	  ECO_SYNTH_TCL=$(CURDIR)/tools/patch_synth.tcl SLICE_SCRIPTS=$(CURDIR)/flow/scripts FLOW_HOME=$(FLOW_HOME) \
+	  SLICE_SDC_FILE=$(SLICE_SDC) \
 	  taskset -c $(RESERVE8_CPUS) $(LAYPNR) -threads $(RESERVE8_THREADS) -exit $(CURDIR)/flow/scripts/frame_reserve8_eco.tcl \
 	  > $(RESERVE8_REPORTS)/6_patch.log 2>&1 || \
 	  { tail -20 $(RESERVE8_REPORTS)/6_patch.log; rm -f $(addprefix $(RESERVE8_RESULTS)/6_patch.,$(RESERVE8_STEMS)); exit 1; }
-	grep -E '^patch |FLW-02(72|81)|FLW-03(2[01467]|34|38)' $(RESERVE8_REPORTS)/6_patch.log
+	grep -E '^patch |FLW-02(72|81)|FLW-03(2[01467]|34|38|4[012])' $(RESERVE8_REPORTS)/6_patch.log
 	mkdir -p $(RESERVE8_LAYOUT)
 	for stem in $(RESERVE8_STEMS); do cp $(RESERVE8_RESULTS)/6_patch.$$stem $(RESERVE8_LAYOUT)/patched.$$stem; done
 	cp $(RESERVE8_RESULTS)/inputs.sha256 $(RESERVE8_LAYOUT)/
