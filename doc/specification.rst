@@ -1334,11 +1334,18 @@ costed by the cells of its cone when that cone is built from base nets. The
 twenty cheapest candidates are simulated again on the compare's eight
 rounds, and the cheapest that holds on all of them is taken.
 
-The chosen cone is written as a module of assignments from the cells'
-Liberty functions and synthesized for least area from a Liberty file that
-holds only the cells of the free spares. Each mapped gate is given the free
-spare of its kind nearest the mean of its pins, the gate nearest its spare
-first. The spare's inputs are taken off their tie nets and joined to the
+The cone is planned about the chosen net's old driver, where the net's
+wiring starts. It is written as a module of assignments from the cells'
+Liberty functions and synthesized from a Liberty file that holds only the
+cells of the free spares, for speed, with each input arriving when its base
+net does at SS on placement estimates, so that a late input enters near the
+output. Where the chosen net has three loads or more, the patch drives it
+through a spare BUFx4. The whole patch takes the spares of the one cluster
+that holds a free spare of each kind it needs within reach of every gate
+and lies nearest the gates' places; only where no cluster does is each
+mapped gate given the free spare of its kind nearest the mean of its pins,
+the gate nearest its spare first. A logic gate takes a spare of its
+function at any drive, a buffer one of its own size. The spare's inputs are taken off their tie nets and joined to the
 patch. The chosen base net is then driven anew in place. The output of its
 old driver is taken off the net and the output of the patch's last gate is
 put on it, so that the net keeps its loads and all of its wiring. The old
@@ -1399,9 +1406,15 @@ status          ``new``, ``gained``, ``lost`` or ``changed``
 ``gained=``     pins that are on the net now and were not before the edit
 ==============  ============================================================
 
-The touched nets are routed in a later step on held masks, in which only
-M1, V1, M2, V2 and M3 may change. The router uses the status as given
-below.
+The touched nets are routed in a later step on held masks
+(``flow/scripts/metal_route.tcl``, ``make slice-reserve8-route``). Every other
+net is made special with its exact shapes, so that the router neither
+routes nor moves it, and only M2 and M3 are given as routing layers. A spare's
+pins are on M1, and the tie net reaches them through V1 and M2, so no change
+can leave V1 and M2 as they are, and M3 is the first layer that crosses M2,
+so that a gate can be joined to nets in other rows. The router also draws
+small M1 pieces at pin access, which lie inside the cells' M1 pins. V3 and
+every layer above are held. The router uses the status as given below.
 
 =========  ==================================================================
 Status     Routing
@@ -1416,6 +1429,27 @@ The rectified net is marked changed, with its old driver's output lost and
 the patch's output gained. It keeps every shape on V3 and above, so that the
 held masks stay as they are. The tie nets of the spares used (``spare_low_*``)
 are marked lost and keep their wire to the other spares.
+
+A statement of a wire that lands on a lost pin is cut, and on a net that
+lost pins, M2 that covers a pin to be reached is cut too, since a tie net's
+M2 runs over its spares' pins and left them without access (DRT-0073).
+Stubs are trimmed back to the first junction, and a via left with one side
+joined to nothing, or a group of pins left with vias and pads alone, is cut
+as well, since their bare pads broke the minimum area on a tie net. Each
+group of pins still joined by kept wire is anchored on one kept wire of its
+own on M2 or M3, at least 0.2 um long and nearest a gained pin, which the
+router reaches as a port of the net, because the access of the pins that
+the old wire reaches is taken by its own vias. The new wiring is spliced
+into the net's entry of the input DEF after its kept statements, and every
+other line of the DEF is the input's.
+
+The route is judged three ways: the router's rule check of the DEF
+(``flow/scripts/def_drc.tcl``), a compare of the DEF with revision 2's net
+by net and layer by layer (``scripts/def_compare.py``, which names any change
+outside the touched nets or on a held layer), and an XOR of the streamed
+GDS with revision 2's, mask by mask (``scripts/gds_layer_xor.py``). Each was
+seen to fail on a bad input (run csu_slice_metal_33). Sign-off's frozen
+check keeps ``base_layers`` and names V3 to M6 as held.
 
 The step was first run, with the loads moved to a new net and the wires of
 lost nets taken out, on a test slice made from revision 2's slice of
@@ -1444,9 +1478,32 @@ the 12 touched nets that had wiring were unchanged. The function check
 passed. It stopped the step where the old driver kept one load
 (``tests/faults/reserve8_load_left.sed``), and the wiring check stopped it
 where the rectified net's wire was taken out
-(``tests/faults/reserve8_wire_taken.sed``). The touched nets of this run
-have not been routed, and the patched slice has not been checked for
-equivalence.
+(``tests/faults/reserve8_wire_taken.sed``).
+
+Routed, that patch missed setup at SS by 145.9 ps on the path from the free
+decode into ``refuse_q`` (run csu_slice_reserve8_32). Its five gates stood in
+three clusters up to 40 um apart, the decode passed all of them, and an x1
+NOR2 drove the net's 22.6 fF to 282 ps of slew. The changes below, each
+judged on the routed slice in the finishing session's timing, brought it
+to +6.1 ps.
+
+===============================================  ==============
+Change                                           Setup at SS
+===============================================  ==============
+Gates nearest their own pins                     -145.9 ps
+Planned about the old driver, one cluster        -82.5 ps
+Output through a spare buffer (BUFx2)            -30.1 ps
+Buffer of its own size (BUFx4)                   -13.0 ps
+Mapped for speed from the inputs' arrivals       +6.1 ps
+===============================================  ==============
+
+The final patch takes six spares of cluster ``alloc3``: two NAND3, an INV,
+an AOI21, a NOR2 and the BUFx4, 13.4 to 18.7 um from their places, with the
+decode entering at the AOI21. It touches 15 nets. The route cut 41
+statements and added 193 in 21.6 s, with no rule marker. The DEF compare
+found changes on the touched nets alone, on M1, V1, M2, V2 and M3, and the
+GDS XOR found changes on V1, M2, V2 and M3 alone: the M1 pieces lie inside
+existing M1 shapes, so the M1 mask is unchanged, and four masks change.
 
 ----------------
 12. Verification
