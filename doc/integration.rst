@@ -19,12 +19,21 @@ and placed four times inside the top. The chip places ``csu_top`` only. The
 slice's own views are handed off beside the top's, so that the chip's timing
 and simulation can be run through the slices.
 
-Two revisions are delivered. The base revision is the frozen design.
+Three revisions are delivered. The base revision is the frozen design.
 Revision 2 (frame reserve) holds four frames of each slice back for nested
 calls, and differs from the base revision only in when a call header is
 refused (CSU Interface Specification, section 9). It is made by a scripted
-ECO on the base revision's routed slice. Both revisions have the same ports,
-clocks and budgets.
+ECO on the base revision's routed slice. Revision 3 holds eight frames back.
+It is made on revision 2's routed slice from spare cells alone and changes
+four masks (V1, M2, V2 and M3), so that a chip built with revision 2 can
+take it in metal. All three revisions have the same ports, clocks and
+budgets.
+
+Both levels carry spare cells in clusters: gates of the common functions,
+buffers of two strengths and scan flops, with their inputs tied low and
+their outputs open (CSU Specification, section 7.3). The slice holds 50
+clusters and the top 37. Every spare flop is on a clock leaf and in a scan
+chain, so one taken later is clocked and testable.
 
 The design, its floorplan and the derivation of its sizes and budgets are
 given in the CSU Specification, and every port, register and cycle rule in
@@ -38,8 +47,8 @@ the CSU Interface Specification.
 ~~~~~~~~~
 
 ``make handoff`` builds one folder for each revision and level,
-``build/handoff/REVISION/LEVEL/``, where REVISION is ``base`` or
-``reserve`` and LEVEL is ``csu_top`` or ``csu_slice``. Every folder holds the
+``build/handoff/REVISION/LEVEL/``, where REVISION is ``base``, ``reserve``
+or ``reserve8`` and LEVEL is ``csu_top`` or ``csu_slice``. Every folder holds the
 files below, with LEVEL as the stem of each name.
 
 =======================  ==========================================================
@@ -52,7 +61,13 @@ File                     Content
 ``LEVEL_SS.spef``        parasitics extracted by sign-off, and ``_TT``, ``_FF``
 ``LEVEL_func.sdc``       constraints in functional mode
 ``LEVEL_shift.sdc``      constraints in scan shift mode
-``eco/``                 revision 2's slice only: the ECO's script and RTL patch
+``LEVEL_spares.csv``      every spare cell: instance, kind, cell, place, orientation,
+                         cluster
+``eco/``                 revisions 2 and 3, slice only: the stage's scripts and
+                         the RTL and bench patches; revision 3's also holds the
+                         patch report, the net compare and the list of changed
+                         masks (``masks.log``, the GDS compared with revision
+                         2's mask by mask)
 ``SHA256SUMS``           hash of every file in the folder
 =======================  ==========================================================
 
