@@ -1691,17 +1691,17 @@ run.
   the other cannot be caught by any test.
 * The slice's input budgets take the lateness of the top's worst path into
   each channel as measured on the layouts of run signoff_clean_23, where
-  the top padded the input strips for hold. Whether the top pads a strip
-  depends on the slice's layout (none on try a of run csu_slice_route_25,
-  the call and return strips again on try b), so the budgets err on the
-  safe side: on the release layouts the slice reads 16 to 71 ps worse than
-  the top on every row of the channel table but the feedthrough, not
-  within a few ps (section 12.2, Design Review, row R41).
-* The thinnest path across both levels is ``call_ready``'s feedthrough in
-  slice 3, +4.0 ps at SS in the flat check, where the top put one 30 ps
-  hold cell on the strip of ``call_data_q3[1]``. The slice reads +13.7 ps
-  on it, so the channel table's row passes by 0.3 ps in the base revision
-  and by 0.1 ps in revision 2 against its 10 ps tolerance.
+  the top padded the input strips for hold and the slices' registers stood
+  13.6 ps behind the top's after routing. Whether the top pads a strip
+  depends on the slice's layout (Design Review, row R41), and the top of
+  this release, whose delay chain is chosen for hold at FF, leaves the
+  slices only 4.1 ps behind (section 9.2). On the layouts of runs
+  csu_slice_route_29 and csu_top_route_31 the channel table over-covers
+  seven rows by 15 to 57 ps and fails one: on ``ret/in`` the slice reads
+  +250.5 ps and the flat check +238.2 ps, 12.3 ps apart against the 10 ps
+  tolerance. The return inputs' lateness of 15 ps would need 18 ps or more.
+  The budget is in the slice's constraints, whose change synthesizes and
+  lays out every level again, so it is left for the next layout.
 * The ECO stage leaves ``call_ready``'s feedthrough out of its setup repair
   by an exception that it sets and removes within its own session; the
   path holds base cells alone, and the stage's report and sign-off time it
@@ -1709,26 +1709,38 @@ run.
   sign-off). ``call_ready``'s registered part takes the decode's output
   budget, 122 ps looser than its own (Design Review, row R36).
 * The monitor's size, layers, pins, 16 signals and 2 mW are assumptions
-  for chip integration to confirm (section 7.2). The drop near the hole was
-  read on a placed top of run csu_top_keepout_18, not on the routed top of
-  release 1.1, and the monitor's current is not in sign-off's analysis.
+  for chip integration to confirm (section 7.2). The drop near the hole is
+  read by the project's own script with a stand-in for the monitor (``make
+  monitor-drop``, integration notes, section 3.5), not by sign-off, whose
+  analysis has no monitor current.
 * The top's report scripts, the flat timing check and the loop path report
   keep their own loops that read the libraries.
-* The base layout of release 1.1 was closed by a closure stage that read
-  its constraints before extracting the wires. Its figures stayed within 2
-  ps of sign-off's (hold at FF +8.0 ps against +6.3 ps). The stage now reads
-  them after the extraction. On the same routed slice it then ended with
-  setup at SS +7.4 ps and hold at FF +8.1 ps in its own timing, against
-  +21.3 ps and +8.0 ps before (run csu_slice_engine_30), and that layout
-  was not signed off.
-* Revision 3's patch step has been run only on a test slice whose spares a
-  script put into the fill without routing them, and with a revision 3
-  netlist of its own making (section 11.4). The step's own function check
-  is by simulation; the proof is a separate target. No patched slice has
-  been routed, timed or signed off.
+* The slice's closure stage puts back the input buffers of
+  ``rec_req_ready`` and ``scan_en`` that repair had taken off, which cost
+  25 ps of setup at SS on the slice of run csu_slice_route_29 (+31.9 to
+  +6.6 ps in its own timing); sign-off reads +7.1 ps.
 * The patch step seeks one net to drive anew and stops where none will do;
   it cannot copy several cones into spares. It ranks candidates by the
   cells of the new netlist's cone, not by the spare gates after mapping.
+  The old driver of the re-driven net and its input cone stay in place as
+  dead load, and the patch's timing rests on placement estimates of its
+  inputs' arrivals until the routed slice is timed.
+* The metal route joins new branches to a kept wire group through one M2
+  or M3 wire of that group. A pin walled in by other nets' held wires once
+  its old vias are cut cannot be reached without touching those nets (a
+  case built on revision 2's slice, ``tests/cases/metal_route``). Sign-off's
+  frozen check compares layers only and passes on a layout with shorts, so
+  the route is judged by the router's rule check and sign-off's DRC and
+  LVS as well.
+* The equivalence tool paired no register with the spare flops in the
+  netlist and stopped undecided, so its copy of the placed slice's netlist
+  drops the spares (``make eq-placed``); sign-off's equivalence and RTL
+  checks read the layout with its spares.
+* Repair after the spares are placed adds buffers where no cluster stood:
+  the top's farthest logic cell, a buffer on the band's edge, is 50.2 um
+  from a cluster, so the top's reach bound is 55 um against the slice's
+  30 um. The slice's spare flops are kept from repair only after the tree
+  and its repair, the top's from the stitch on (section 7.3).
 * The stages' spare check only warns when a repair puts an untied input of
   a spare behind a new buffer, since the spare itself is unchanged.
 * The spill buffer and the pop queue rely on the sender. The spill buffer is
