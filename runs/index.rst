@@ -49,6 +49,11 @@ csu_slice_route_25 (b)        sign-off   +12.1   0         +6.3 (FF)   \-       
 csu_slice_route_25 (ECO)      ECO        +13.3   0         +8.2 (FF)   \-        0    \-         \-
 signoff_clean_27 (slice)      sign-off   +12.1   0         +6.3 (FF)   \-        0    6,405      53.9%
 signoff_clean_27 (rev. 2)     sign-off   +13.7   0         +6.2 (FF)   \-        0    6,417      53.9%
+csu_slice_route_29            fix        +6.6    0         +8.4 (FF)   \-        0    \-         \-
+csu_slice_route_29            sign-off   +7.1    0         +6.6 (FF)   \-        0    6,415      53.9%
+csu_slice_route_29 (ECO)      ECO        +5.8    0         +8.4 (FF)   \-        0    \-         \-
+csu_slice_route_29 (rev. 2)   sign-off   +6.4    0         +6.8 (FF)   \-        0    \-         53.9%
+csu_slice_reserve8_32         metal ECO  +6.1    0         +8.3 (FF)   \-        0    \-         \-
 csu_slice_metal_33            metal ECO  \-      \-        \-          \-        0    \-         \-
 ============================  =========  ======  ========  ==========  ========  ===  =========  ===========
 
@@ -91,6 +96,7 @@ csu_top_route_26 (record)   sign-off   +59.8   0         +9.3 (FF)   \-        \
 signoff_clean_27 (top)      sign-off   +59.8   0         +9.3 (FF)   \-        0    1,710      76.3%
 signoff_clean_27 (rev. 2)   sign-off   +59.8   0         +9.1 (FF)   \-        0    1,710      76.3%
 signoff_csu_top_24          sign-off   +18.2   0         +13.2 (FF)  \-        0    1,769      76.3%
+csu_top_route_31            final      +25.7   0         +5.7 (FF)   0         0    1,999      76.4%
 ==========================  =========  ======  ========  ==========  ========  ===  =========  ===========
 
 The routed runs give sign-off's slack.
@@ -119,6 +125,13 @@ signoff_clean_23 failed both slices on the drop; runs csu_slice_route_25
 ECO stage on try b) and csu_top_route_26 (the top on try b, and its record
 run) followed, and the second release run, signoff_clean_27, signed all
 four off (its own record). Run csu_top_drop_28 read the drop at the
-monitor's hole on release 1.1's routed top and has no row. The stage
+monitor's hole on release 1.1's routed top and has no row. Release 1.2's
+runs are csu_slice_route_29 (the slice with spare cells, its closure stage
+and sign-off, and revision 2's ECO stage and sign-off on it),
+csu_slice_engine_30 (the shared engine, on release 1.1's slice, no row),
+csu_top_route_31 (the top with spares), csu_slice_reserve8_32 (revision 3
+in metal), csu_slice_metal_33 (the metal route's test case) and
+csu_slice_redrive_34 (the patch step driving a net in place, unrouted, no
+row). The stage
 figures of these rows are the layout tool's; the overflow of the slice's global
 routing was not read in the tool's count used above.
