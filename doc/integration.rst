@@ -254,24 +254,28 @@ complete for manufacture.
 
 The monitor draws its current through the M8 pin shapes of section 3.4,
 and the top's sign-off analysis carries no current for it. The drop at the
-hole was therefore read on the routed top of release 1.1 with ``make
-monitor-drop`` (run csu_top_drop_28). A stand-in for the monitor fills the
+hole is therefore read on the routed top with ``make monitor-drop``, first
+on release 1.1's (run csu_top_drop_28) and then on this release's (run
+csu_top_route_31), whose figures are given below. A stand-in for the monitor fills the
 hole and draws its power through those pin shapes, the slices and record
 banks draw the power that sign-off read (41.084 and 7.30 mW), and the
 top's own cells draw nothing. The figures below are in mV below 0.7 V
-(VDD / VSS), for the M8 straps over the hole, the worst of the 904 cells
+(VDD / VSS), for the M8 straps over the hole, the worst of the 891 cells
 within 1 um of it, and the worst of the top, which lies at the slices.
 
 =======  =====================  =====================  =====================
 Monitor  M8 over the hole       Cells at the edge      Worst of the top
 =======  =====================  =====================  =====================
-none     0.97 / 1.37            1.32 / 2.67            8.09 / 7.97
+none     0.97 / 1.37            1.34 / 2.67            8.09 / 7.97
 2 mW     2.07 / 2.23            1.67 / 2.96            8.10 / 7.97
 =======  =====================  =====================  =====================
 
+On release 1.1's top the same figures came out within 0.02 mV (1.32 mV at
+the edge on VDD without the monitor, over 904 cells).
+
 A 2 mW monitor adds about 1 mV on the straps over the hole and 0.3 mV at
 its edge, and leaves the top's worst drop where it was. That worst lies
-0.08 mV (VDD) and 0.05 mV (VSS) above sign-off's on the same top, mostly
+0.08 mV (VDD) and 0.05 mV (VSS) above sign-off's on release 1.1's top, mostly
 because the target feeds each bump over smaller points. The hole's worst,
 2.96 mV (0.42%), is a fifth of the top's share of 15.4 mV (section 6.2).
 The drop from the M8 straps through the V7 vias into the monitor's own
