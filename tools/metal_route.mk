@@ -80,6 +80,7 @@ metal-route: metal-route-lyt
 	  > $(METAL_ROUTE_OUT)/route.log 2>&1 || \
 	  { tail -20 $(METAL_ROUTE_OUT)/route.log; rm -f $(METAL_ROUTE_OUT)/routed.def; exit 1; }
 	grep -E '^metal_route: |Total wire length|violations = ' $(METAL_ROUTE_OUT)/route.log
+	taskset -c $(METAL_ROUTE_CPUS) $(PYTHON) scripts/def_junctions.py $(METAL_ROUTE_OUT)/routed.def --touched $(METAL_ROUTE_NETS)
 	$(call metal_route_stream,$(METAL_ROUTE_OUT)/routed.def,$(METAL_ROUTE_OUT)/routed.gds)
 	DRC_DEF=$(METAL_ROUTE_OUT)/routed.def DRC_REPORT=$(METAL_ROUTE_OUT)/drc.rpt FLOW_HOME=$(FLOW_HOME) \
 	  taskset -c $(METAL_ROUTE_CPUS) $(LAYPNR) -threads $(METAL_ROUTE_THREADS) -exit $(CURDIR)/flow/scripts/def_drc.tcl \
