@@ -57,6 +57,84 @@ def inside(point, start, end):
     return False
 
 
+def ends(statement):
+    """Start and end of a statement as (layer, x, y), and every point it holds."""
+    layer, points, prefix, tail = parse(statement)
+    if not points:
+        return None, None, set()
+    held = {(layer, x, y) for x, y, _ in points}
+    start = (layer, points[0][0], points[0][1])
+    end = (layer, points[-1][0], points[-1][1])
+    via = VIA_LAYERS.match(tail)
+    if via:
+        for metal in (f"M{via.group(1)}", f"M{via.group(2)}"):
+            held.add((metal, points[-1][0], points[-1][1]))
+    return start, end, held
+
+
+def reverse(statement):
+    """The same path drawn from its other end, where that is plain."""
+    layer, points, prefix, tail = parse(statement)
+    via = VIA_LAYERS.match(tail)
+    if len(points) == 1 and via and tail.split()[0] == tail:
+        other = f"M{via.group(2)}" if layer == f"M{via.group(1)}" else f"M{via.group(1)}"
+        return f"{other} ( {points[0][0]} {points[0][1]} ) {tail}"
+    if len(points) >= 2 and not tail and not any(point[2] for point in points):
+        chain = " ".join(f"( {x} {y} )" for x, y, _ in reversed(points))
+        return f"{layer} {prefix + ' ' if prefix else ''}{chain}"
+    return None
+
+
+def unique(statements):
+    """Drop a plain wire that repeats an earlier one's segment.
+
+    The router drew its branches along the old wire where that wire was its
+    port, and extraction left a net so doubled in two pieces."""
+    kept = []
+    segments = set()
+    for statement in statements:
+        layer, points, prefix, tail = parse(statement)
+        if len(points) == 2 and not tail and not prefix and not any(point[2] for point in points):
+            key = (layer,) + tuple(sorted((points[0][:2], points[1][:2])))
+            if key in segments:
+                continue
+            segments.add(key)
+        kept.append(statement)
+    return kept
+
+
+def order_paths(statements):
+    """Order the paths so that each begins where an earlier one stands.
+
+    The DEF reader joins a path to the wire only at its first point, so a
+    branch written from a new pin towards the old wire stayed apart from it
+    in extraction."""
+    done = [statements[0]]
+    seen = set(ends(statements[0])[2])
+    left = list(statements[1:])
+    while left:
+        moved = False
+        for index, statement in enumerate(left):
+            start, end, held = ends(statement)
+            if start is None or start in seen or (start[1], start[2]) in {(x, y) for _, x, y in seen if _ == start[0]}:
+                done.append(statement)
+                seen |= held
+                del left[index]
+                moved = True
+                break
+            flipped = reverse(statement)
+            if flipped is not None and end in seen:
+                done.append(flipped)
+                seen |= ends(flipped)[2]
+                del left[index]
+                moved = True
+                break
+        if not moved:
+            done.extend(left)
+            break
+    return done
+
+
 def main():
     parser = argparse.ArgumentParser(description="Split the touched nets' routed segments at every point "
                                      "where another path of the net ends, so that extraction sees the joint.")
@@ -127,6 +205,7 @@ def main():
             splits += len(chain) - len(points)
             rewritten.extend(pieces)
 
+        rewritten = order_paths(unique(rewritten))
         lines = [head.rstrip() + "\n      + ROUTED " + rewritten[0]]
         lines += [f"      NEW {statement}" for statement in rewritten[1:]]
         out.append("\n".join(lines) + " ;\n")
