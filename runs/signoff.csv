@@ -30,19 +30,19 @@ csu_slice_reserve,timed_endpoints,33234
 csu_slice_reserve,wire_length_um,675359
 csu_top,bench_call_interval_cycles,7
 csu_top,bench_first_issue_cycles,9
-csu_top,cell_area_um2,1709.71
+csu_top,cell_area_um2,1824.77
 csu_top,core_area_um2,142268
 csu_top,die_area_um2,142272
 csu_top,excepted_endpoints,748
 csu_top,exceptions,10
-csu_top,hold_slack_ns,0.009311
+csu_top,hold_slack_ns,0.009411
 csu_top,max_delays_ns,1.25
 csu_top,period_ns,1.25
-csu_top,power_mw,196.395
-csu_top,setup_slack_ns,0.059758
+csu_top,power_mw,196.334
+csu_top,setup_slack_ns,0.076211
 csu_top,synth_cells,5667
-csu_top,timed_endpoints,12905
-csu_top,wire_length_um,263368
+csu_top,timed_endpoints,12985
+csu_top,wire_length_um,274957
 csu_top_reserve,bench_call_interval_cycles,7
 csu_top_reserve,bench_first_issue_cycles,9
 csu_top_reserve,cell_area_um2,1709.71
