@@ -1505,6 +1505,16 @@ found changes on the touched nets alone, on M1, V1, M2, V2 and M3, and the
 GDS XOR found changes on V1, M2, V2 and M3 alone: the M1 pieces lie inside
 existing M1 shapes, so the M1 mask is unchanged, and four masks change.
 
+Sign-off's extraction first found six of the gained nets in two pieces,
+each spare pin apart from the rest of its net, although its layout check
+and LVS passed. The router had drawn each branch along the old wire that
+served as its port, so the net held the old segment twice, and a branch
+could end inside an old segment. The route's last step
+(``scripts/def_junctions.py``) therefore splits the touched nets' segments
+where a branch joins them, drops a plain wire that repeats an earlier one,
+and orders each net's paths from its first; the shapes are unchanged, and
+every touched net then extracts in one piece.
+
 ----------------
 12. Verification
 ----------------
