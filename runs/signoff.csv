@@ -45,16 +45,16 @@ csu_top,timed_endpoints,12985
 csu_top,wire_length_um,274957
 csu_top_reserve,bench_call_interval_cycles,7
 csu_top_reserve,bench_first_issue_cycles,9
-csu_top_reserve,cell_area_um2,1709.71
+csu_top_reserve,cell_area_um2,1824.77
 csu_top_reserve,core_area_um2,142268
 csu_top_reserve,die_area_um2,142272
 csu_top_reserve,excepted_endpoints,748
 csu_top_reserve,exceptions,10
-csu_top_reserve,hold_slack_ns,0.009122
+csu_top_reserve,hold_slack_ns,0.008596
 csu_top_reserve,max_delays_ns,1.25
 csu_top_reserve,period_ns,1.25
-csu_top_reserve,power_mw,196.42
-csu_top_reserve,setup_slack_ns,0.059759
+csu_top_reserve,power_mw,196.351
+csu_top_reserve,setup_slack_ns,0.076197
 csu_top_reserve,synth_cells,5667
-csu_top_reserve,timed_endpoints,12905
-csu_top_reserve,wire_length_um,263368
+csu_top_reserve,timed_endpoints,12985
+csu_top_reserve,wire_length_um,274957
