@@ -1625,6 +1625,30 @@ cycles with ``issue_ready`` high. The four-state reset check passed on the RTL
 of commit 029ca9a (``make xprop``: no unknown control output in 200 cycles
 after reset). The changed revision's first runs are given in section 11.3.
 
+The layouts of release 1.2, with spare cells and revision 3, were signed
+off level by level in work runs of its build, as given below (runs
+csu_slice_route_29, csu_top_route_31 and csu_slice_reserve8_32, each with
+``signoff run ... --record``). No release run from a clean clone has been
+made of them yet.
+
+=====================  ==================  ==================  ==================  ==================
+Figure                 Slice, base         Top, base           Slice, revision 2   Top, revision 2
+=====================  ==================  ==================  ==================  ==================
+Verdict                SIGNOFF PASS, 28    SIGNOFF PASS, 29    SIGNOFF PASS, 29    SIGNOFF PASS, 30
+Setup SS               +7.1 ps             +76.2 ps            +6.4 ps             +76.2 ps
+Hold                   +6.6 ps (FF)        +9.4 ps (FF)        +6.8 ps (FF)        +8.6 ps (FF)
+Static drop            0.45%               1.14% / 1.13%       0.45%               1.14% / 1.13%
+Placed cells           44,518              15,751              44,639              15,751
+=====================  ==================  ==================  ==================  ==================
+
+Flat timing passed every item at SS, TT and FF in all three revisions
+(thinnest: ``call_ready``'s feedthrough, +16.3 ps base, +18.7 ps revisions
+2 and 3), the scan shift simulation passed in the base revision and
+revision 3, and the targets check passed every item of the base revision
+(drop of slice and top together 1.591%). The channel table fails its
+``ret/in`` row in the base revision (-12.3 ps) and revision 2 (-11.2 ps)
+against the 10 ps tolerance (section 12.3).
+
 The layouts of release 1.1 were signed off as given below (run
 signoff_clean_27: one ``make signoff SIGNOFF_FLAGS=--release`` from a clean
 clone of commit c68fd25, whose layouts are byte for byte those of runs
