@@ -1644,7 +1644,7 @@ Placed cells           44,518              15,751              44,639           
 Flat timing passed every item at SS, TT and FF in all three revisions
 (thinnest: ``call_ready``'s feedthrough, +16.3 ps base, +18.7 ps revisions
 2 and 3), the scan shift simulation passed in the base revision and
-revision 3, and the targets check passed every item of the base revision
+revision 3, and the targets check passed every item of the base revision and revision 2
 (drop of slice and top together 1.591%). The channel table fails its
 ``ret/in`` row in the base revision (-12.3 ps) and revision 2 (-11.2 ps)
 against the 10 ps tolerance (section 12.3).
