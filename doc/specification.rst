@@ -1646,8 +1646,8 @@ Flat timing passed every item at SS, TT and FF in all three revisions
 2 and 3), the scan shift simulation passed in the base revision and
 revision 3, and the targets check passed every item of the base revision and revision 2
 (drop of slice and top together 1.591%). The channel table fails its
-``ret/in`` row in the base revision (-12.3 ps) and revision 2 (-11.2 ps)
-against the 10 ps tolerance (section 12.3).
+``ret/in`` row in the base revision (-12.3 ps) and in revisions 2 and 3
+(-11.2 ps) against the 10 ps tolerance (section 12.3).
 
 The layouts of release 1.1 were signed off as given below (run
 signoff_clean_27: one ``make signoff SIGNOFF_FLAGS=--release`` from a clean
