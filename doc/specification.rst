@@ -1641,6 +1641,12 @@ Static drop            0.45%               1.14% / 1.13%       0.45%            
 Placed cells           44,518              15,751              44,639              15,751
 =====================  ==================  ==================  ==================  ==================
 
+Revision 3's slice was signed off in its own work run (SIGNOFF PASS, 29
+checks, frozen among them with ``base_layers`` and V3 to M6 held: 0 cells
+added, moved, removed or resized, 15 nets rerouted, setup at SS +6.4 ps,
+hold at FF +6.8 ps, drop 0.45%). Revision 3's top, the base top merged
+with that slice, was not signed off in this build.
+
 Flat timing passed every item at SS, TT and FF in all three revisions
 (thinnest: ``call_ready``'s feedthrough, +16.3 ps base, +18.7 ps revisions
 2 and 3), the scan shift simulation passed in the base revision and

@@ -100,3 +100,42 @@ feedthrough holds no cell of the patch.
 
 The picture ``runs/csu_slice_reserve8_32_nets.png`` draws the 15 touched
 nets alone (their kept and new wiring) with the six spares used.
+
+Sign-off
+--------
+
+The first sign-off of the routed slice failed its parasitics check: six
+gained nets extracted in two pieces, each spare pin apart from its net,
+although the frozen check, LVS and equivalence passed. The router had
+drawn each branch along the old wire that was its port, so the net held
+that segment twice, and a branch could end inside an old segment. The
+route's last step now splits segments at the joints, drops repeated wires
+and orders the paths from the root (``scripts/def_junctions.py``); an own
+extraction of the slice then found every touched net in one piece.
+
+.. code-block:: text
+
+  FAIL  parasitics   0 of 3 items passed, 1020 s
+          fail SS: 6 of 45311 loaded nets have no or partial parasitics (unrouted or open?): _02861_, _02862_, _02865_, _02867_, net3045 and 1 more
+  ...
+  PASS  parasitics   3 of 3 items passed, 1137 s
+  SIGNOFF PASS csu_slice_reserve8: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+==================  ============
+Figure              Value
+==================  ============
+Frozen              11 of 11 items, 0 changes (base_layers, clock tree,
+                    pins, their order, outline, V3 to M6)
+Cells added         0
+Cells moved         0
+Cells removed       0
+Cells resized       0
+Nets rerouted       15
+Setup at SS         +6.4 ps
+Hold at FF          +6.8 ps
+Static drop         0.45%
+==================  ============
+
+The channel table of revision 3 fails its ``ret/in`` row by 1.2 ps beyond
+its tolerance, as revision 2's does (CSU Specification, section 12.3).
+Revision 3's top was not signed off in this build.
