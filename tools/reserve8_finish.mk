@@ -76,17 +76,4 @@ slice-reserve8-handoff: slice-reserve8-views
 # The base revision's routed top, netlist and parasitics, with its GDS
 # merged again with revision 3's slice.
 top-reserve8:
-	@for stem in def odb v spef; do \
-	  test -f $(TOP_BASE_LAYOUT)/final.$$stem || { echo "reserve8_finish.mk: no $(TOP_BASE_LAYOUT)/final.$$stem"; exit 1; }; \
-	done
-	@test -f $(RESERVE8_LAYOUT)/final.gds || { echo "reserve8_finish.mk: no revision 3 slice GDS in $(RESERVE8_LAYOUT)"; exit 1; }
-	mkdir -p $(TOP_RESERVE8_LAYOUT)
-	for stem in def odb v spef; do cp $(TOP_BASE_LAYOUT)/final.$$stem $(TOP_RESERVE8_LAYOUT)/final.$$stem; done
-	cmp -s $(TOP_WORK)/results/asap7/csu_top/base/6_final.odb $(TOP_BASE_LAYOUT)/final.odb || \
-	  { echo "reserve8_finish.mk: the top's flow results differ from its hand-off"; exit 1; }
-	cd $(TOP_WORK)/results/asap7/csu_top/base && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=csu_top \
-	  -rd in_def=$(TOP_WORK)/results/asap7/csu_top/base/6_final.def -rd in_files="$(TOP_GDS_CELLS) $(RESERVE8_LAYOUT)/final.gds" \
-	  -rd seal_file="" -rd out_file=$(TOP_RESERVE8_LAYOUT)/final.gds -rd tech_file=$(TOP_RESERVE_LYT) \
-	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(TOP_RESERVE8_LAYOUT)/merge.log 2>&1 || \
-	  { tail -20 $(TOP_RESERVE8_LAYOUT)/merge.log; rm -f $(TOP_RESERVE8_LAYOUT)/final.gds; exit 1; }
-	grep -E 'orphan|ERROR' $(TOP_RESERVE8_LAYOUT)/merge.log || true
+	$(call top_with_slice,$(RESERVE8_LAYOUT),$(TOP_RESERVE8_LAYOUT))

@@ -13,19 +13,25 @@ TOP_GDS_CELLS       = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7
 
 .PHONY: top-reserve
 
-top-reserve:
+# $(1) the slice's layout folder, $(2) the top's folder to write. The top
+# of each later revision is the base top with that revision's slice.
+define top_with_slice
 	@for stem in def odb v spef; do \
 	  test -f $(TOP_BASE_LAYOUT)/final.$$stem || { echo "reserve_top.mk: no $(TOP_BASE_LAYOUT)/final.$$stem"; exit 1; }; \
 	done
-	@test -f $(RESERVE_LAYOUT)/final.gds || { echo "reserve_top.mk: no ECO slice GDS in $(RESERVE_LAYOUT); run the slice's ECO"; exit 1; }
+	@test -f $(1)/final.gds || { echo "reserve_top.mk: no slice GDS in $(1); run the slice's change first"; exit 1; }
 	@test -f $(TOP_RESERVE_LYT) || { echo "reserve_top.mk: no top KLayout technology at $(TOP_RESERVE_LYT)"; exit 1; }
-	mkdir -p $(TOP_RESERVE_LAYOUT)
-	for stem in def odb v spef; do cp $(TOP_BASE_LAYOUT)/final.$$stem $(TOP_RESERVE_LAYOUT)/final.$$stem; done
+	mkdir -p $(2)
+	for stem in def odb v spef; do cp $(TOP_BASE_LAYOUT)/final.$$stem $(2)/final.$$stem; done
 	cmp -s $(TOP_WORK)/results/asap7/csu_top/base/6_final.odb $(TOP_BASE_LAYOUT)/final.odb || \
 	  { echo "reserve_top.mk: the top's flow results differ from its hand-off"; exit 1; }
 	cd $(TOP_WORK)/results/asap7/csu_top/base && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=csu_top \
-	  -rd in_def=$(TOP_WORK)/results/asap7/csu_top/base/6_final.def -rd in_files="$(TOP_GDS_CELLS) $(RESERVE_LAYOUT)/final.gds" \
-	  -rd seal_file="" -rd out_file=$(TOP_RESERVE_LAYOUT)/final.gds -rd tech_file=$(TOP_RESERVE_LYT) \
-	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(TOP_RESERVE_LAYOUT)/merge.log 2>&1 || \
-	  { tail -20 $(TOP_RESERVE_LAYOUT)/merge.log; rm -f $(TOP_RESERVE_LAYOUT)/final.gds; exit 1; }
-	grep -E 'orphan|ERROR' $(TOP_RESERVE_LAYOUT)/merge.log || true
+	  -rd in_def=$(TOP_WORK)/results/asap7/csu_top/base/6_final.def -rd in_files="$(TOP_GDS_CELLS) $(1)/final.gds" \
+	  -rd seal_file="" -rd out_file=$(2)/final.gds -rd tech_file=$(TOP_RESERVE_LYT) \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(2)/merge.log 2>&1 || \
+	  { tail -20 $(2)/merge.log; rm -f $(2)/final.gds; exit 1; }
+	grep -E 'orphan|ERROR' $(2)/merge.log || true
+endef
+
+top-reserve:
+	$(call top_with_slice,$(RESERVE_LAYOUT),$(TOP_RESERVE_LAYOUT))
