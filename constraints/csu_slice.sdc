@@ -87,7 +87,11 @@ set outside [at_mean_arrival clk]
 # signoff_clean_23 found each channel's worst input path at the top later
 # than the slice's budget by: call 67.5 ps, ret 9.0, issue 27.0, frame
 # 14.7. Each input budget takes that lateness, rounded up by 5 to 8 ps so
-# that a re-placed top stays inside it. call_ready's output budget gives the
+# that a re-placed top stays inside it. The top of run csu_top_route_31,
+# whose clock lead leaves the slices' registers 4.1 ps behind its own after
+# routing (13.6 ps before), put ret's worst input path 12.3 ps later still
+# (channel table on that run's layouts): ret takes 27.3 ps, rounded up by 5
+# to 32 ps. call_ready's output budget gives the
 # call inputs' lateness back and keeps 16 ps of it for the feedthrough: the
 # top's real in plus out on that path was 1,066 ps on those layouts and
 # 1,047 ps on the next (where the top padded no strip), the decode leaves
@@ -103,7 +107,7 @@ set clock_in      26
 set clock_out     37
 set input_minimum -8
 set late_in(call)  75
-set late_in(ret)   15
+set late_in(ret)   32
 set late_in(issue) 32
 set late_in(frame) 20
 set through_late   16

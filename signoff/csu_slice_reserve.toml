@@ -63,7 +63,9 @@ sdc  = ["constraints/csu_slice.sdc"]
 # (42 ps in, 50 ps out) and a clock allowance (26 ps in, 37 ps out), as in
 # the slice's constraints, and each input the lateness of the top's worst
 # path into it, from the flat check on the layouts of run signoff_clean_23
-# (call 75 ps, ret 15, issue 32, frame 20). The call inputs' minimum is -8 ps. Ports that
+# (call 75 ps, issue 32, frame 20) and, for ret, from the channel table on
+# the layouts of run csu_top_route_31 (32 ps, 15 before). The call inputs'
+# minimum is -8 ps. Ports that
 # meet top flops leave 60% of the period outside the slice, and the reset,
 # which comes from the top's reset register, 400 ps.
 
@@ -91,7 +93,7 @@ load_ff   = 10.0
 [[timing.port]]
 name      = ["ret_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.523]
+input_ns  = [0.0, 0.540]
 output_ns = [0.0, 0.527]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
