@@ -20,10 +20,15 @@
 # at the corners slow and fast. Worst setup is judged without call_ready's
 # feedthrough, which may not fall below the lower of its value before and 0.
 # Returns the swapped instances.
+#
+# With legalize set, a stage that has taken its fill out and legalizes
+# afterwards (the closure stage) lets a cell of any width in, and the
+# placer makes room; fill is neither read nor removed.
 
 namespace eval call_sizing {
   variable ports {call_valid call_data*}
   variable sinks {}
+  variable legalize 0
 }
 
 # Worst setup slack at SS from the call inputs into register and gate pins,
@@ -139,6 +144,7 @@ proc call_sizing::swappable {inst} {
 }
 
 proc call_sizing::run {target dont_use hold_floor} {
+  variable legalize
   set swapped {}
   set rounds 0
   while {$rounds < 60} {
@@ -167,7 +173,11 @@ proc call_sizing::run {target dont_use hold_floor} {
     set best ""
     foreach inst $cells {
       set master [$inst getMaster]
-      lassign [room_right $inst] room runs
+      if {$legalize} {
+        set room [expr {1 << 30}]
+      } else {
+        lassign [room_right $inst] room runs
+      }
       set dont_touch [$inst isDoNotTouch]
       $inst setDoNotTouch 0
       foreach other [candidates $master $dont_use] {
@@ -195,7 +205,9 @@ proc call_sizing::run {target dont_use hold_floor} {
     $inst setDoNotTouch 0
     replace_cell [get_cells [$inst getName]] [get_lib_cells */[$other getName]]
     $inst setDoNotTouch $dont_touch
-    give_way $inst
+    if {!$legalize} {
+      give_way $inst
+    }
     if {$inst ni $swapped} {
       lappend swapped $inst
     }

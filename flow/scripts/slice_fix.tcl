@@ -19,6 +19,7 @@ source $::env(SLICE_SCRIPTS)/wire_rc.tcl
 source $::env(SLICE_SCRIPTS)/port_clock.tcl
 source $::env(SLICE_SCRIPTS)/setup_slack.tcl
 source $::env(SLICE_SCRIPTS)/eco_engine.tcl
+source $::env(SLICE_SCRIPTS)/call_sizing.tcl
 set_dont_use $::env(FIX_DONT_USE)
 eco_hold_spares
 
@@ -82,6 +83,36 @@ foreach port [all_outputs] {
     }
   }
 }
+
+# =============================================================================
+# call_ready's feedthrough
+# =============================================================================
+
+# The decode from the call inputs to call_ready has about 154 ps at SS and
+# follows synthesis's mapping: with the return inputs' lateness raised from
+# 15 to 32 ps, synthesis mapped it one gate deeper, and sign-off read
+# -0.8 ps on it where the slice before had +7.3 ps (first try of run
+# signoff_clean_35). The cells of the worst path into call_ready are swapped
+# for faster ones of the same function, in place, as in the ECO stage's
+# call sizing, until the path reads feedthrough_aim in the layout tool's
+# timer, and the placer then makes room for the wider ones. That timer
+# reads the path some 35 ps worse than sign-off (setup_slack.tcl): 34.8 ps
+# on run csu_slice_route_29's slice and 36.3 ps on the try above, so an aim
+# of -26 ps asks sign-off for about 9 ps. Hold may fall to 0 ps here, since
+# the repair below pads hold again. On that try's slice one swap gained (the
+# input buffer of call_data[0], -37.1 to -32.9 ps in the timer), and
+# sign-off then read +3.1 ps; no other swap gained 0.3 ps, judged on the
+# worst path of all or on each input's own path.
+set feedthrough_aim -26.0
+set call_sizing::sinks [get_ports call_ready]
+set call_sizing::legalize 1
+set feedthrough_cells [call_sizing::run $feedthrough_aim $::env(FIX_DONT_USE) 0.0]
+set call_sizing::sinks {}
+set call_sizing::legalize 0
+if {[llength $feedthrough_cells] > 0} {
+  detailed_placement
+}
+utl::info FLW 197 "[llength $feedthrough_cells] cells swapped on call_ready's feedthrough"
 
 # =============================================================================
 # Slew and capacitance
