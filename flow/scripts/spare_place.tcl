@@ -5,7 +5,13 @@
 # The legalizer ignores soft blockages, and in a dense area it spread a
 # cluster up to 10 um into a macro pin strip. Each spare that overlaps a
 # blockage or a kept-free area goes to the nearest free site outside them,
-# searched row by row from its own place. ::spare_keepout comes from the
+# searched row by row from its own place, first within 30 um. Where none is
+# free that near, the search widens to 60 and then 120 um, with a warning:
+# at the top of the release run signoff_clean_35, a record cluster's
+# centre fell in the pocket between a record bank, the monitor's hole and a
+# slice, which logic filled, and its spares went into the bank's blockage
+# with no free site within 30 um. The floorplan check still holds every
+# logic cell to its reach of a cluster. ::spare_keepout comes from the
 # level's spare_areas.tcl.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -97,47 +103,56 @@ if {[llength $misplaced] > 0} {
     }
   }
 
-  set reach [expr {round(30.0 * $dbu)}]
   foreach inst $misplaced {
     set width  [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
     lassign [$inst getLocation] home_x home_y
-    set best ""
-    set best_cost -1
-    foreach y $row_ys {
-      set dy [expr {abs($y - $home_y)}]
-      if {$dy > $reach || ($best_cost >= 0 && $dy >= $best_cost)} {
-        continue
-      }
-      lassign [dict get $rows $y] row taken
-      set row_box [$row getBBox]
-      set site  [$row getSpacing]
-      set start [lindex [$row getOrigin] 0]
-      for {set step 0} {$step * $site <= $reach} {incr step} {
-        foreach x [list [expr {$home_x + $step * $site}] [expr {$home_x - $step * $site}]] {
-          set x [expr {$start + (($x - $start) / $site) * $site}]
-          set cost [expr {abs($x - $home_x) + $dy}]
-          if {($best_cost >= 0 && $cost >= $best_cost) || $x < [$row_box xMin] || $x + $width > [$row_box xMax] ||
-              [spare_barred $x $y [expr {$x + $width}] [expr {$y + $height}]] ||
-              ![spare_guide_fits $inst $x $y [expr {$x + $width}] [expr {$y + $height}]]} {
-            continue
-          }
-          set free 1
-          foreach span $taken {
-            if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
-              set free 0
-              break
+    foreach reach_um {30 60 120} {
+      set reach [expr {round($reach_um * $dbu)}]
+      set best ""
+      set best_cost -1
+      foreach y $row_ys {
+        set dy [expr {abs($y - $home_y)}]
+        if {$dy > $reach || ($best_cost >= 0 && $dy >= $best_cost)} {
+          continue
+        }
+        lassign [dict get $rows $y] row taken
+        set row_box [$row getBBox]
+        set site  [$row getSpacing]
+        set start [lindex [$row getOrigin] 0]
+        for {set step 0} {$step * $site <= $reach} {incr step} {
+          foreach x [list [expr {$home_x + $step * $site}] [expr {$home_x - $step * $site}]] {
+            set x [expr {$start + (($x - $start) / $site) * $site}]
+            set cost [expr {abs($x - $home_x) + $dy}]
+            if {($best_cost >= 0 && $cost >= $best_cost) || $x < [$row_box xMin] || $x + $width > [$row_box xMax] ||
+                [spare_barred $x $y [expr {$x + $width}] [expr {$y + $height}]] ||
+                ![spare_guide_fits $inst $x $y [expr {$x + $width}] [expr {$y + $height}]]} {
+              continue
             }
-          }
-          if {$free} {
-            set best [list $x $y $row]
-            set best_cost $cost
+            set free 1
+            foreach span $taken {
+              if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+                set free 0
+                break
+              }
+            }
+            if {$free} {
+              set best [list $x $y $row]
+              set best_cost $cost
+            }
           }
         }
       }
+      if {$best ne ""} {
+        break
+      }
     }
     if {$best eq ""} {
-      utl::error FLW 306 "no free site outside the kept-free areas within 30 um of [$inst getName]"
+      utl::error FLW 306 "no free site outside the kept-free areas within $reach_um um of [$inst getName]"
+    }
+    if {$reach_um > 30} {
+      utl::warn FLW 308 [format "%s moved %.1f um, beyond 30 um: no free site nearer" [$inst getName] \
+        [expr {$best_cost / double($dbu)}]]
     }
     lassign $best x y row
     $inst setOrient [$row getOrient]
