@@ -1,18 +1,18 @@
 name,figure,value
 csu_slice,bench_call_interval_cycles,7
 csu_slice,bench_first_issue_cycles,9
-csu_slice,cell_area_um2,6415.01
+csu_slice,cell_area_um2,6497.65
 csu_slice,core_area_um2,24911.6
 csu_slice,die_area_um2,25260.8
 csu_slice,excepted_endpoints,0
 csu_slice,exceptions,3
-csu_slice,hold_slack_ns,0.006551
+csu_slice,hold_slack_ns,0.004267
 csu_slice,period_ns,1.25
-csu_slice,power_mw,41.0354
-csu_slice,setup_slack_ns,0.00709
-csu_slice,synth_cells,33035
-csu_slice,timed_endpoints,33234
-csu_slice,wire_length_um,670090
+csu_slice,power_mw,41.0905
+csu_slice,setup_slack_ns,0.003138
+csu_slice,synth_cells,33214
+csu_slice,timed_endpoints,33236
+csu_slice,wire_length_um,697678
 csu_slice_reserve,bench_call_interval_cycles,7
 csu_slice_reserve,bench_first_issue_cycles,9
 csu_slice_reserve,cell_area_um2,6428.06
