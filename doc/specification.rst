@@ -881,13 +881,21 @@ strip's whole padding would over-count it.
 Channel        Measured (ps)    Taken (ps)   Input budget
 =============  ===============  ===========  ==============
 call           67.5             75           618 ps
-return         9.0              15           523 ps
+return         27.3 (9.0)       32 (15)      540 ps
 issue          27.0             32           600 ps
 frame          14.7             20           648 ps
 =============  ===============  ===========  ==============
 
 The lateness is rounded up by 5 to 8 ps, so that the top, laid out again on
-the new slice, stays inside it. ``call_ready`` gives the call inputs'
+the new slice, stays inside it. The return channel's was measured again on
+the layouts of runs csu_slice_route_29 and csu_top_route_31 (release 1.2's
+build), whose top leads the slices' registers by a delay chain chosen for
+hold at FF (section 9.2) and leaves them 4.1 ps behind its own after
+routing, 13.6 ps before: the channel table read the slice 12.3 ps better
+than the top on ``ret/in``, so the lateness is 15 + 12.3 = 27.3 ps, taken
+as 32 ps (the figures in brackets are the first measurement's). The
+other channels' rows stayed over-covered on those layouts and keep their
+budgets. ``call_ready`` gives the call inputs'
 lateness back on its output, less 16 ps for the feedthrough. The top's real
 input plus output time on that path, read as the flat check's slack against
 the slice's, was 1,066 ps on the layouts of run signoff_clean_23 and 1,047
@@ -897,6 +905,20 @@ the top. The two budgets of the path are therefore set to 1,058 ps, 618 ps
 in and 475 + 50 - 26 - 75 + 16 = 440 ps out. The outputs keep their
 budgets: the flat check found the top taking 26 to 37 ps less than they
 allow, which errs on the safe side.
+
+The decode keeps about 154 ps at SS, and its depth follows synthesis's
+mapping, which moves with any change of the constraints: with the return
+inputs' lateness raised to 32 ps, synthesis mapped the decode one gate
+deeper, and sign-off read -0.8 ps on the feedthrough of the new slice,
+where the slice before had +7.3 ps. The slice's closure stage therefore
+sizes the cells of the worst path into ``call_ready`` in place, with the
+ECO stage's call sizing rules (a swap kept only where it gains 0.3 ps and
+breaks no other limit), until the layout tool's timer reads -26 ps there,
+which is about +9 ps at sign-off (that timer reads the path 34.8 to
+36.3 ps worse, section 12.3); the placer then makes room for wider cells.
+On this release's slice one swap gained, ``call_data[0]``'s input buffer
+from BUFx4f to BUFx12f SLVT (-37.1 to -32.9 ps in the timer), and no other
+swap gained 0.3 ps, so sign-off reads +3.1 ps on the path (section 12.2).
 
 The call inputs' minimum budget at the slice is -8 ps. At FF the slices'
 registers were clocked 18.5 ps after the top's mean and the strip took at
