@@ -29,3 +29,38 @@ puts "def_drc: $antennas antenna violations"
 if {$markers > 0 || $antennas > 0} {
   utl::error FLW 431 "$markers rule and $antennas antenna violations, see $::env(DRC_REPORT)"
 }
+
+# With the layout tool's hook, the DEF's wiring is checked by metal alone as
+# well: the route's own check sees only the pins that it was given, and a
+# net of the spliced DEF can still be open where a cut left a pin without
+# wire. Every fault but a dead end fails, and every line of the list must
+# be read. A dead end is a wire that ends on nothing: where a cut stub lies
+# on a held mask it must stay, so dead ends are listed and counted, not
+# failed.
+if {[info exists ::env(DRC_WIRING_TCL)]} {
+  source $::env(DRC_WIRING_TCL)
+  lassign [metal_route_wiring_faults] count text
+  set read 0
+  set dead_ends 0
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string match {\[INFO *} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+) (\S+) (\S+) \(([-0-9.]+), ([-0-9.]+)\)$} $line -> kind net layer x y]} {
+      utl::error FLW 432 "wiring check line not read: $line"
+    }
+    puts "def_drc: wiring fault $kind on $net, $layer at ($x, $y)"
+    incr read
+    if {$kind eq "DeadEnd"} {
+      incr dead_ends
+    }
+  }
+  if {$read != $count} {
+    utl::error FLW 432 "wiring check gave $count faults and $read lines"
+  }
+  puts "def_drc: $count wiring faults, $dead_ends of them dead ends"
+  if {$count > $dead_ends} {
+    utl::error FLW 433 "[expr {$count - $dead_ends}] wiring faults other than dead ends in $::env(DRC_DEF)"
+  }
+}

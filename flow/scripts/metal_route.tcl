@@ -681,11 +681,10 @@ dict for {name entry} $plan {
 
   # Each group is anchored on one wire of its own on M2 or M3, at least
   # 0.2 um long and nearest a gained pin, which the router reaches as a
-  # port of the net (a via's pad as the port left an end-of-line fault): the pins that the old wire already reaches had their only
-  # access taken by its vias, and the router found no access to them
-  # (DRT-0073). A port of several pieces must have every piece wired, so
-  # one piece is given. A group without such wire is anchored on the pin
-  # nearest a gained pin, or its first pin where nothing was gained.
+  # port of the net (a via's pad as the port left an end-of-line fault):
+  # the pins that the old wire already reaches had their only access taken
+  # by its vias, and the router found no access to them (DRT-0073). A port
+  # of several pieces must have every piece wired, so one piece is given.
   set gained [dict get $entry gained]
   set gained_boxes {}
   dict for {pin gained_iterm} $gained {
@@ -715,32 +714,25 @@ dict for {name entry} $plan {
       }
     }
   }
-  set anchors {}
-  set best {}
+  # A group without a wire anchor has its wire cut below, so every one of
+  # its pins is a port for the router, not one alone: a tie net cut into
+  # groups at the spares that a patch took had a group of two pins joined
+  # by M1 alone, and with one pin anchored the other was left open.
+  set bare_groups {}
   foreach pin [dict keys $reached] group $groups {
-    if {[dict exists $wire_anchors $group]} {
-      continue
-    }
-    set iterm [dict get $reached $pin]
-    set distance 0
-    if {[dict size $gained] > 0} {
-      set distance ""
-      dict for {other gained_iterm} $gained {
-        set d [centre_distance [$iterm getBBox] [$gained_iterm getBBox]]
-        if {$distance eq "" || $d < $distance} {
-          set distance $d
-        }
-      }
-    }
-    if {![dict exists $best $group] || $distance < [dict get $best $group]} {
-      dict set best $group $distance
-      dict set anchors $group $pin
+    if {![dict exists $wire_anchors $group]} {
+      dict lappend bare_groups $group $pin
     }
   }
+  set anchors [concat {*}[dict values $bare_groups]]
+  set group_count [expr {[dict size $bare_groups] + [dict size $wire_anchors]}]
+  set kind [expr {[dict size $gained] > 0 || $group_count > 1 ? "branch" : "kept"}]
+
   # A group without a wire anchor keeps no more than vias and pads on its
   # pins, which the router reaches anew, and those left bare broke the
-  # minimum area on a tie net. They are cut as well.
-  for {set node 0} {$node < $wire_count} {incr node} {
+  # minimum area on a tie net. They are cut as well, on a net to branch; a
+  # net kept whole keeps them.
+  for {set node 0} {$node < $wire_count && $kind eq "branch"} {incr node} {
     set group [lindex $node_groups $node]
     if {[dict exists $wire_anchors $group] || $group ni $groups} {
       continue
@@ -753,9 +745,6 @@ dict for {name entry} $plan {
     lappend cut [lindex $kept_index $node]
   }
 
-  set anchors [dict values $anchors]
-  set group_count [expr {[llength $anchors] + [dict size $wire_anchors]}]
-  set kind [expr {[dict size $gained] > 0 || $group_count > 1 ? "branch" : "kept"}]
   dict set plan $name kind $kind
   dict set plan $name cut [lsort -integer $cut]
   dict set plan $name groups $group_count
