@@ -83,9 +83,10 @@ metal-route: metal-route-lyt
 	taskset -c $(METAL_ROUTE_CPUS) $(PYTHON) scripts/def_junctions.py $(METAL_ROUTE_OUT)/routed.def --touched $(METAL_ROUTE_NETS)
 	$(call metal_route_stream,$(METAL_ROUTE_OUT)/routed.def,$(METAL_ROUTE_OUT)/routed.gds)
 	DRC_DEF=$(METAL_ROUTE_OUT)/routed.def DRC_REPORT=$(METAL_ROUTE_OUT)/drc.rpt FLOW_HOME=$(FLOW_HOME) \
+	  DRC_WIRING_TCL=$(CURDIR)/tools/metal_route_detail.tcl \
 	  taskset -c $(METAL_ROUTE_CPUS) $(LAYPNR) -threads $(METAL_ROUTE_THREADS) -exit $(CURDIR)/flow/scripts/def_drc.tcl \
 	  > $(METAL_ROUTE_OUT)/drc.log 2>&1 || { tail -20 $(METAL_ROUTE_OUT)/drc.log; exit 1; }
-	grep -E '^def_drc: |DRT-99' $(METAL_ROUTE_OUT)/drc.log
+	grep -E '^def_drc: |DRT-99|FLW-043' $(METAL_ROUTE_OUT)/drc.log
 	set -o pipefail; taskset -c $(METAL_ROUTE_CPUS) $(PYTHON) scripts/def_compare.py $(METAL_ROUTE_START) $(METAL_ROUTE_OUT)/routed.def \
 	  --touched $(METAL_ROUTE_NETS) --held $(METAL_ROUTE_HELD) --lef $(METAL_ROUTE_TECH_LEF) \
 	  | tee $(METAL_ROUTE_OUT)/compare.log

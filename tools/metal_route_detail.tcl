@@ -15,3 +15,13 @@ proc metal_route_check {} {
     utl::error FLW 421 "$faults wiring faults after the route"
   }
 }
+
+# The wiring check of a whole routed DEF, with its fault list, one fault a
+# line ("Open NET LAYER (x, y)", "DeadEnd NET LAYER (x, y)"), for the rule
+# check of the route's output to read.
+proc metal_route_wiring_faults {} {
+  utl::redirectStringBegin
+  set count [check_wiring -verbose]
+  set text [utl::redirectStringEnd]
+  return [list $count $text]
+}
