@@ -197,6 +197,7 @@ utl::info FLW 326 "patch cone: [llength [dict get $plan cells]] cells of the new
 # =============================================================================
 
 set free [eco_free_spares]
+
 set spare_masters [lsort -unique [lmap inst $free {[$inst getMaster] getName}]]
 utl::info FLW 327 "[llength $free] free spare gates of [llength $spare_masters] cells: $spare_masters"
 
@@ -229,6 +230,10 @@ if {[llength [dict get $plan cells]] == 0 && !$inverted} {
     }
     puts $handle [format "set_input_delay -clock patch %.1f \[get_ports in_%d\]" $arrival $index]
     utl::info FLW 342 [format "patch input in_%d (%s) arrives at %.1f ps" $index $leaf $arrival]
+    if {$index == 0 || $arrival > $latest_arrival} {
+      set latest in_$index
+      set latest_arrival $arrival
+    }
     incr index
   }
   puts $handle "set_output_delay -clock patch 0 \[get_ports out\]"
@@ -238,6 +243,7 @@ if {[llength [dict get $plan cells]] == 0 && !$inverted} {
   # The patch drives the old driver's whole net through a spare BUFx4, since
   # an x1 gate on it (22.6 fF, five loads) reached 282 ps of slew and the
   # refusal path missed setup by 82.5 ps.
+  set output_buffered 0
   set load_pins [llength [lmap iterm [$rectified_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
   set handle [open $work/patch_mapped.v]
   set text [read $handle]
@@ -248,8 +254,51 @@ if {[llength [dict get $plan cells]] == 0 && !$inverted} {
     set handle [open $work/patch_mapped.v w]
     puts -nonewline $handle $text
     close $handle
+    set output_buffered 1
     utl::info FLW 341 "patch output buffered with a spare BUFx4 for $load_pins loads"
   }
+
+  # The latest input, where it enters the patch through one of its
+  # inverters alone, is taken instead from the base net in front of the
+  # base inverter that drives it, which is its complement, and the patch's
+  # inverter goes. On release 1.2's base the free decode came out of an
+  # inverter pair of revision 2's repair, the patch inverted it again, and
+  # the refusal path missed setup by 71.2 ps in the finishing session.
+  # Earlier inputs keep their inverters: taking one more away moved a gate
+  # to a spare whose pin the router could not reach (DRT-0073). The
+  # function check below simulates the patch as it is then.
+  set index 0
+  foreach leaf $leaves {
+    set port in_$index
+    incr index
+    if {$port ne $latest} {
+      continue
+    }
+    set uses [regexp -all "\\.\[A-Z0-9\]+\\($port\\)" $text]
+    set inverter [regexp -inline "\\n  INVx1_ASAP7_75t_L (\\S+) \\(\\n    \\.Y\\((\\S+)\\),\\n    \\.A\\($port\\)\\n  \\);" $text]
+    if {$uses != 1 || [llength $inverter] == 0} {
+      continue
+    }
+    lassign $inverter inverter_text gate inverted_wire
+    lassign $::driver(base,$leaf) kind inst pin
+    if {$kind ne "cell" || ![string match INVx* $::master(base,$inst)] || [eco_spare $inst] ||
+        ![dict exists $::pins(base,$inst) A]} {
+      continue
+    }
+    set complement [dict get $::pins(base,$inst) A]
+    if {[string match clknet* $complement] || [dict exists $barred $complement] ||
+        [lindex $::driver(base,$complement) 0] ne "cell"} {
+      continue
+    }
+    set text [string map [list $inverter_text ""] $text]
+    set text [string map [list "\n  wire $inverted_wire;" ""] $text]
+    set text [string map [list "($inverted_wire)" "($port)"] $text]
+    lset leaves [expr {$index - 1}] $complement
+    utl::info FLW 343 "patch input $port taken as $complement, the complement of $leaf in front of base inverter $inst, without patch inverter $gate"
+  }
+  set handle [open $work/patch_mapped.v w]
+  puts -nonewline $handle $text
+  close $handle
   eco_read_verilog patch $work/patch_mapped.v
   set gates $instances(patch)
 }
@@ -307,6 +356,45 @@ foreach leaf $leaves {
   incr index
 }
 
+# Where the patch drives the rectified net through its output buffer, the
+# gates on the paths from the latest input to the output, the buffer
+# included, are placed at that input's pin, so that the buffer drives the
+# way to the rectified net and the late input crosses no long wire on an x1
+# gate. Placed by the mean of all their pins, the gates of the free decode
+# stood 20 to 60 um from it, and its own x1 inverter and an x1 AOI21 drove
+# those wires: the refusal path missed setup by 51.1 to 71.2 ps in the
+# finishing session.
+set pinned {}
+if {[info exists latest] && $output_buffered} {
+  set frontier [list $latest]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach gate $gates {
+      if {[dict exists $pinned $gate]} {
+        continue
+      }
+      set model [eco_cell_model $master(patch,$gate)]
+      set gate_outputs [dict keys [dict get $model functions]]
+      set feeds 0
+      dict for {pin net} $::pins(patch,$gate) {
+        if {$pin ni $gate_outputs && $net in $frontier} {
+          set feeds 1
+        }
+      }
+      if {$feeds} {
+        dict set pinned $gate [dict get $fixed $latest]
+        foreach pin $gate_outputs {
+          if {[dict exists $::pins(patch,$gate) $pin]} {
+            lappend next [dict get $::pins(patch,$gate) $pin]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  utl::info FLW 346 "gates placed at the latest input $latest: [dict keys $pinned]"
+}
+
 # Logic gates take a spare of their function whatever its drive, and
 # buffers one of their own size, since a buffer is there for its drive.
 proc patch_kind {master} {
@@ -321,11 +409,17 @@ foreach inst $free {
 proc gate_places {gates fixed placed} {
   set places {}
   foreach gate $gates {
-    dict set places $gate [expr {[dict exists $placed $gate] ? [dict get $placed $gate] : [dict get $fixed out]}]
+    if {[dict exists $placed $gate]} {
+      dict set places $gate [dict get $placed $gate]
+    } elseif {[dict exists $::pinned $gate]} {
+      dict set places $gate [dict get $::pinned $gate]
+    } else {
+      dict set places $gate [dict get $fixed out]
+    }
   }
   for {set round 0} {$round < 8} {incr round} {
     foreach gate $gates {
-      if {[dict exists $placed $gate]} {
+      if {[dict exists $placed $gate] || [dict exists $::pinned $gate]} {
         continue
       }
       set points {}

@@ -716,8 +716,9 @@ dict for {name entry} $plan {
   }
   # A group without a wire anchor has its wire cut below, so every one of
   # its pins is a port for the router, not one alone: a tie net cut into
-  # groups at the spares that a patch took had a group of two pins joined
-  # by M1 alone, and with one pin anchored the other was left open.
+  # groups at the spares that a patch took had a group of four pins, the
+  # inputs of one spare OAI22 joined by wire too short to anchor on, and
+  # with one pin anchored the three others were left open.
   set bare_groups {}
   foreach pin [dict keys $reached] group $groups {
     if {![dict exists $wire_anchors $group]} {
