@@ -20,7 +20,8 @@ port strip), worked on the written sections before they were laid out.
 Rows R38 to R41 were found in the runs of release 1.1. Rows R42 to R48
 came from a review of release 1.2's changes to the plan (spare cells at
 both levels and revision 3, the eight-frame reserve in metal only), worked
-on the written sections and on the first placements with spares. The CSU
+on the written sections and on the first placements with spares. Rows R49
+to R53 were found in the release runs of 1.2 (run signoff_clean_35). The CSU
 Specification and the CSU Interface Specification carry every fix. The last
 column names the testbench run or layout run that covers each row. The
 testbench's runs are described in the CSU Specification, section 12, and each
@@ -559,3 +560,72 @@ The findings and their fixes are listed below.
        after it.
      - The floorplan and scan target check on the top of run
        csu_top_route_31.
+   * - R49
+     - On the layouts of runs csu_slice_route_29 and csu_top_route_31 the
+       top's clock lead leaves the slices' registers 4.1 ps behind its own
+       after routing (13.6 ps before), and the channel table read the
+       slice's return inputs 12.3 ps better than the top: the return
+       channel's lateness of 15 ps no longer covered the top's worst path
+       into them.
+     - medium
+     - The return inputs' lateness is 32 ps (15 + 12.3, rounded up), in the
+       slice's constraints and in the input budgets of the three slice
+       configurations (CSU Specification, section 9.3). Every layout
+       followed.
+     - The channel table of each revision in run signoff_clean_35.
+   * - R50
+     - With the new constraints, synthesis mapped the decode of
+       ``call_ready``'s feedthrough one gate deeper, and sign-off read
+       -0.8 ps on it (first try of run signoff_clean_35), where the slice
+       before had +7.3 ps. Nothing in the closure stage looked at that path,
+       which meets no register.
+     - high
+     - The closure stage sizes the cells of the worst path into
+       ``call_ready`` in place with the ECO stage's call sizing rules, aimed
+       at -26 ps in the layout tool's timer (about +9 ps at sign-off), the
+       placer making room (CSU Specification, section 9.3).
+     - Sign-off's slack check of the slice in run signoff_clean_35.
+   * - R51
+     - At the top laid out on the new slice, a record-store cluster's place
+       fell in the pocket between a record bank, the monitor's hole and a
+       slice, filled by logic; the spare placer found no free site within
+       30 um and detailed placement stopped (FLW-0306), so no top was built
+       (first and second tries of run signoff_clean_35).
+     - medium
+     - A spare with no free site within 30 um is searched again within 60
+       and then 120 um, with a warning (FLW-0308); the floorplan and scan
+       target check still holds every cell to its cluster reach.
+     - The top of run signoff_clean_35 (one spare moved 82.5 um) and its
+       floorplan and scan target check.
+   * - R52
+     - Revision 3's patch on the new base took eight spares of one cluster,
+       and the tie net lost 12 pins and was cut into four groups. One group,
+       the four inputs of a spare OAI22, had no M2 or M3 piece long enough
+       to anchor on, so its wire was cut and only one of its pins was given
+       to the router, and the other three were left open. The route's own wiring check saw only the pins
+       that it was given and passed; the finishing session's extraction
+       stopped on the open net (third try of run signoff_clean_35).
+     - high
+     - Every pin of a group without a wire anchor is a port for the
+       router, and the route's rule check reads the wiring check of the
+       whole spliced DEF and fails on any fault but a dead end (CSU
+       Specification, section 11.5); it was seen to fail on revision 3's
+       routed DEF with a spare's open output listed on a touched net
+       (``tests/faults/def_drc_open.sed``).
+     - Revision 3's route and sign-off in run signoff_clean_35.
+   * - R53
+     - On the new revision 2 slice the free decode comes out of an inverter
+       pair of revision 2's repair, the patch inverted it again, and its
+       gates, placed by the mean of their pins, stood 56 to 72 um from the
+       decode, so x1 gates drove the way to the rectified net: the refusal
+       path missed setup by 35.2 ps at sign-off (fourth try of run
+       signoff_clean_35).
+     - high
+     - The patch step takes the latest input from the base net in front of
+       its base inverter where that saves the patch's inverter, and places
+       the gates from the latest input to the output buffer at that input,
+       so that the BUFx4 drives the distance (CSU Specification, section
+       11.5).
+     - Run csu_slice_reserve8_36 (sign-off slack check: setup +3.1 ps, the
+       base's own worst path) and revision 3's sign-off in run
+       signoff_clean_35.

@@ -1461,16 +1461,32 @@ as well, since their bare pads broke the minimum area on a tie net. Each
 group of pins still joined by kept wire is anchored on one kept wire of its
 own on M2 or M3, at least 0.2 um long and nearest a gained pin, which the
 router reaches as a port of the net, because the access of the pins that
-the old wire reaches is taken by its own vias. The new wiring is spliced
+the old wire reaches is taken by its own vias. A group without such a wire
+has its wire cut, and every one of its pins is a port for the router: on
+release 1.2's base the tie net of cluster ``alloc2`` was cut into four
+groups, one of them the four inputs of a spare OAI22 joined by wire too
+short to anchor on, and while one pin alone of such a group was given,
+the other three were left open (design review, R52). The new wiring is spliced
 into the net's entry of the input DEF after its kept statements, and every
 other line of the DEF is the input's.
 
 The route is judged three ways: the router's rule check of the DEF
+with the wiring check of the whole DEF by metal alone
 (``flow/scripts/def_drc.tcl``), a compare of the DEF with revision 2's net
 by net and layer by layer (``scripts/def_compare.py``, which names any change
 outside the touched nets or on a held layer), and an XOR of the streamed
 GDS with revision 2's, mask by mask (``scripts/gds_layer_xor.py``). Each was
-seen to fail on a bad input (run csu_slice_metal_33). Sign-off's frozen
+seen to fail on a bad input (run csu_slice_metal_33). The wiring check
+fails on an open, a ring or a joint. It lists dead ends and does not fail
+on them, since a stub that a cut leaves on a held mask must stay: revision
+3's route of release 1.2 leaves 53, 47 on the rectified net (its old
+driver's wire, up to M4) and two on each of three tie nets (run
+signoff_clean_35). The router's
+own wiring check, in its session, sees only the pins that it was given
+and passed the route that left three pins open; the check of the spliced
+DEF was seen to fail on revision 3's routed DEF with a spare's open output
+listed on a touched net (``tests/faults/def_drc_open.sed``, an open at M1
+on ``reserve8_eco_net_01``, 0 rule markers). Sign-off's frozen
 check keeps ``base_layers`` and names V3 to M6 as held.
 
 The step was first run, with the loads moved to a new net and the wires of
@@ -1519,13 +1535,64 @@ Buffer of its own size (BUFx4)                   -13.0 ps
 Mapped for speed from the inputs' arrivals       +6.1 ps
 ===============================================  ==============
 
-The final patch takes six spares of cluster ``alloc3``: two NAND3, an INV,
-an AOI21, a NOR2 and the BUFx4, 13.4 to 18.7 um from their places, with the
-decode entering at the AOI21. It touches 15 nets. The route cut 41
-statements and added 193 in 21.6 s, with no rule marker. The DEF compare
-found changes on the touched nets alone, on M1, V1, M2, V2 and M3, and the
-GDS XOR found changes on V1, M2, V2 and M3 alone: the M1 pieces lie inside
-existing M1 shapes, so the M1 mask is unchanged, and four masks change.
+That patch took six spares of cluster ``alloc3``: two NAND3, an INV, an
+AOI21, a NOR2 and the BUFx4, 13.4 to 18.7 um from their places, with the
+decode entering at the AOI21. It touched 15 nets, and the route cut 41
+statements and added 193 in 21.6 s, with no rule marker.
+
+Release 1.2's slice was laid out again on the new return budget (section
+9.3), and revision 2's ECO stage gave a new revision 2 slice (run
+signoff_clean_35). On it the same step found a cone of 3 cells over 8
+base nets again, but synthesis mapped it to seven gates, and the free
+decode, which now comes out of an inverter pair of revision 2's repair
+(``rebuffer5155``, INVx1, then ``rebuffer6428``, INVx2), entered the patch
+through the patch's own INV. Placed by the mean of their pins, the gates
+stood 56 to 72 um from the decode, in cluster ``alloc2`` and the clusters
+by the old driver, and the refusal path missed setup by 71.2 ps in the
+finishing session and by 35.2 ps at sign-off (fourth try of run
+signoff_clean_35). The layout tool's timer read this path about 36 ps
+worse than sign-off. The tries below were judged on the routed slice
+(run csu_slice_reserve8_36).
+
+=========================================================  ==================
+Change                                                     Setup at SS
+=========================================================  ==================
+Release run's patch, eight spares (INV on the decode)      -71.2 ps, sign-off
+                                                           -35.2 ps
+Both inverted inputs taken from their base complements     no route: no
+                                                           access to a spare
+                                                           NAND2 pin (DRT-0073)
+Latest input alone from its base complement                the same
+Tie M2 cut two pitches around pins to reach                246 router
+                                                           violations left
+That spare barred; then also the next cluster's AOI21      20 rule markers;
+                                                           then -51.1 ps
+Gates from the latest input to the output placed at it     -30.5 ps, sign-off
+                                                           +3.1 ps (base's
+                                                           own worst)
+=========================================================  ==================
+
+The last row is the step as committed: the latest input, where it enters
+the patch through a patch inverter alone and its base net is driven by a
+base inverter, is taken from that inverter's input, and the patch's
+inverter goes; and, where the patch drives the rectified net through its
+BUFx4, the gates on the paths from the latest input to the output, the
+buffer included, are placed at that input's pin, so that the buffer, not an
+x1 gate, drives the way to the rectified net. The barring of spares and
+the wider cut were tries only and are not in the step. The function check
+simulates the patch after both changes.
+
+The final patch takes seven spares: the AOI21 and the BUFx4 of cluster
+``alloc3`` beside the decode, a NAND2 and a NAND3 of cluster ``alloc2``, and
+an INV, an AOI21 and a NAND2 of cluster ``g5_1``, 6.8 to 14.3 um from their
+places. It touches 18 nets. The route cut 73 statements and added 630 in
+36.0 s, with no rule marker and no antenna violation; its wiring check
+lists 53 dead ends and no other fault, 47 of them on the rectified net,
+whose old wire from the old driver stays on its held masks. The DEF
+compare found changes on the touched nets alone, on M1, V1, M2, V2 and M3,
+and the GDS XOR found changes on V1, M2, V2 and M3 alone: the M1 pieces lie
+inside existing M1 shapes, so the M1 mask is unchanged, and four masks
+change.
 
 Sign-off's extraction first found six of the gained nets in two pieces,
 each spare pin apart from the rest of its net, although its layout check
