@@ -15,19 +15,19 @@ csu_slice,timed_endpoints,33236
 csu_slice,wire_length_um,697678
 csu_slice_reserve,bench_call_interval_cycles,7
 csu_slice_reserve,bench_first_issue_cycles,9
-csu_slice_reserve,cell_area_um2,6428.06
+csu_slice_reserve,cell_area_um2,6508.26
 csu_slice_reserve,core_area_um2,24911.6
 csu_slice_reserve,die_area_um2,25260.8
-csu_slice_reserve,eco_cells_added_moved,138
+csu_slice_reserve,eco_cells_added_moved,112
 csu_slice_reserve,excepted_endpoints,0
 csu_slice_reserve,exceptions,3
-csu_slice_reserve,hold_slack_ns,0.006795
+csu_slice_reserve,hold_slack_ns,0.004126
 csu_slice_reserve,period_ns,1.25
-csu_slice_reserve,power_mw,41.0397
-csu_slice_reserve,setup_slack_ns,0.006398
+csu_slice_reserve,power_mw,41.0933
+csu_slice_reserve,setup_slack_ns,0.003148
 csu_slice_reserve,synth_cells,33875
-csu_slice_reserve,timed_endpoints,33234
-csu_slice_reserve,wire_length_um,675359
+csu_slice_reserve,timed_endpoints,33236
+csu_slice_reserve,wire_length_um,700704
 csu_slice_reserve8,bench_call_interval_cycles,7
 csu_slice_reserve8,bench_first_issue_cycles,9
 csu_slice_reserve8,cell_area_um2,6428.06
