@@ -30,18 +30,18 @@ csu_slice_reserve,timed_endpoints,33236
 csu_slice_reserve,wire_length_um,700704
 csu_slice_reserve8,bench_call_interval_cycles,7
 csu_slice_reserve8,bench_first_issue_cycles,9
-csu_slice_reserve8,cell_area_um2,6428.06
+csu_slice_reserve8,cell_area_um2,6508.26
 csu_slice_reserve8,core_area_um2,24911.6
 csu_slice_reserve8,die_area_um2,25260.8
 csu_slice_reserve8,excepted_endpoints,0
 csu_slice_reserve8,exceptions,3
-csu_slice_reserve8,hold_slack_ns,0.006795
+csu_slice_reserve8,hold_slack_ns,0.004126
 csu_slice_reserve8,period_ns,1.25
-csu_slice_reserve8,power_mw,41.0399
-csu_slice_reserve8,setup_slack_ns,0.006398
-csu_slice_reserve8,synth_cells,33025
-csu_slice_reserve8,timed_endpoints,33234
-csu_slice_reserve8,wire_length_um,675465
+csu_slice_reserve8,power_mw,41.0937
+csu_slice_reserve8,setup_slack_ns,0.003148
+csu_slice_reserve8,synth_cells,33096
+csu_slice_reserve8,timed_endpoints,33236
+csu_slice_reserve8,wire_length_um,700991
 csu_top,bench_call_interval_cycles,7
 csu_top,bench_first_issue_cycles,9
 csu_top,cell_area_um2,1824.77
