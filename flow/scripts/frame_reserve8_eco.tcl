@@ -258,20 +258,51 @@ if {[llength [dict get $plan cells]] == 0 && !$inverted} {
     utl::info FLW 341 "patch output buffered with a spare BUFx4 for $load_pins loads"
   }
 
-  # The latest input, where it enters the patch through one of its
-  # inverters alone, is taken instead from the base net in front of the
-  # base inverter that drives it, which is its complement, and the patch's
-  # inverter goes. On release 1.2's base the free decode came out of an
-  # inverter pair of revision 2's repair, the patch inverted it again, and
-  # the refusal path missed setup by 71.2 ps in the finishing session.
-  # Earlier inputs keep their inverters: taking one more away moved a gate
-  # to a spare whose pin the router could not reach (DRT-0073). The
-  # function check below simulates the patch as it is then.
+  # The latest input is taken from further back where the base drives it
+  # through inverters. Where its base net comes out of an inverter pair,
+  # such as revision 2's repair leaves, it is taken from the net in front
+  # of the pair, of the same sense, and the patch's own gates follow it
+  # there. Otherwise, where it enters the patch through a patch inverter
+  # alone and a single base inverter drives it, it is taken from that
+  # inverter's input, its complement, and the patch's inverter goes. On
+  # release 1.2's base the free decode came out of a pair (an INVx1 and an
+  # INVx2 of revision 2's repair) and the patch inverted it again: the
+  # refusal path missed setup by 71.2 ps in the finishing session, by
+  # 30.5 ps with the complement taken from between the pair, where the
+  # pair's INVx1 (RVT) drove the patch's wire. Earlier inputs are left as
+  # they are: taking one more away moved a gate to a spare whose pin the
+  # router could not reach (DRT-0073). The function check below simulates
+  # the patch as it is then.
+  proc base_inverter_input {net} {
+    lassign $::driver(base,$net) kind inst pin
+    if {$kind ne "cell" || ![string match INVx* $::master(base,$inst)] || [eco_spare $inst] ||
+        ![dict exists $::pins(base,$inst) A]} {
+      return ""
+    }
+    set input [dict get $::pins(base,$inst) A]
+    if {[string match clknet* $input] || [dict exists $::barred $input] ||
+        [lindex $::driver(base,$input) 0] ne "cell"} {
+      return ""
+    }
+    return [list $inst $input]
+  }
   set index 0
   foreach leaf $leaves {
     set port in_$index
     incr index
     if {$port ne $latest} {
+      continue
+    }
+    set first [base_inverter_input $leaf]
+    if {[llength $first] == 0} {
+      continue
+    }
+    lassign $first first_inverter complement
+    set second [base_inverter_input $complement]
+    if {[llength $second] > 0} {
+      lassign $second second_inverter same
+      lset leaves [expr {$index - 1}] $same
+      utl::info FLW 347 "patch input $port taken as $same, in front of base inverters $second_inverter and $first_inverter that drive $leaf"
       continue
     }
     set uses [regexp -all "\\.\[A-Z0-9\]+\\($port\\)" $text]
@@ -280,21 +311,11 @@ if {[llength [dict get $plan cells]] == 0 && !$inverted} {
       continue
     }
     lassign $inverter inverter_text gate inverted_wire
-    lassign $::driver(base,$leaf) kind inst pin
-    if {$kind ne "cell" || ![string match INVx* $::master(base,$inst)] || [eco_spare $inst] ||
-        ![dict exists $::pins(base,$inst) A]} {
-      continue
-    }
-    set complement [dict get $::pins(base,$inst) A]
-    if {[string match clknet* $complement] || [dict exists $barred $complement] ||
-        [lindex $::driver(base,$complement) 0] ne "cell"} {
-      continue
-    }
     set text [string map [list $inverter_text ""] $text]
     set text [string map [list "\n  wire $inverted_wire;" ""] $text]
     set text [string map [list "($inverted_wire)" "($port)"] $text]
     lset leaves [expr {$index - 1}] $complement
-    utl::info FLW 343 "patch input $port taken as $complement, the complement of $leaf in front of base inverter $inst, without patch inverter $gate"
+    utl::info FLW 343 "patch input $port taken as $complement, the complement of $leaf in front of base inverter $first_inverter, without patch inverter $gate"
   }
   set handle [open $work/patch_mapped.v w]
   puts -nonewline $handle $text
