@@ -619,13 +619,16 @@ The findings and their fixes are listed below.
        gates, placed by the mean of their pins, stood 56 to 72 um from the
        decode, so x1 gates drove the way to the rectified net: the refusal
        path missed setup by 35.2 ps at sign-off (fourth try of run
-       signoff_clean_35).
+       signoff_clean_35). With the gates moved to the decode, the slice
+       passed its sign-off, but the layout tool's timer, about 36 ps worse
+       on this path, still read -30.5 ps, and the slice's timing views,
+       written from it, failed the top's min_period check by 30.7 ps.
      - high
-     - The patch step takes the latest input from the base net in front of
-       its base inverter where that saves the patch's inverter, and places
-       the gates from the latest input to the output buffer at that input,
-       so that the BUFx4 drives the distance (CSU Specification, section
-       11.5).
-     - Run csu_slice_reserve8_36 (sign-off slack check: setup +3.1 ps, the
-       base's own worst path) and revision 3's sign-off in run
-       signoff_clean_35.
+     - The patch step takes the latest input from in front of the base's
+       inverter pair and puts a patch inverter of low threshold beside its
+       last gates, and places the gates from the latest input to the
+       output buffer at that input, so that the BUFx4 drives the distance
+       (CSU Specification, section 11.5): +3.8 ps in the finishing
+       session.
+     - Run csu_slice_reserve8_36 and revision 3's sign-off at both levels
+       in run signoff_clean_35.

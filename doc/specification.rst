@@ -1479,8 +1479,8 @@ GDS with revision 2's, mask by mask (``scripts/gds_layer_xor.py``). Each was
 seen to fail on a bad input (run csu_slice_metal_33). The wiring check
 fails on an open, a ring or a joint. It lists dead ends and does not fail
 on them, since a stub that a cut leaves on a held mask must stay: revision
-3's route of release 1.2 leaves 53, 47 on the rectified net (its old
-driver's wire, up to M4) and two on each of three tie nets (run
+3's route of release 1.2 leaves 52, 47 on the rectified net (its old
+driver's wire, up to M4) and five on three tie nets (run
 signoff_clean_35). The router's
 own wiring check, in its session, sees only the pins that it was given
 and passed the route that left three pins open; the check of the spliced
@@ -1550,9 +1550,8 @@ through the patch's own INV. Placed by the mean of their pins, the gates
 stood 56 to 72 um from the decode, in cluster ``alloc2`` and the clusters
 by the old driver, and the refusal path missed setup by 71.2 ps in the
 finishing session and by 35.2 ps at sign-off (fourth try of run
-signoff_clean_35). The layout tool's timer read this path about 36 ps
-worse than sign-off. The tries below were judged on the routed slice
-(run csu_slice_reserve8_36).
+signoff_clean_35). The tries below were judged on the routed slice in the
+finishing session's timing (run csu_slice_reserve8_36).
 
 =========================================================  ==================
 Change                                                     Setup at SS
@@ -1569,30 +1568,44 @@ That spare barred; then also the next cluster's AOI21      20 rule markers;
                                                            then -51.1 ps
 Gates from the latest input to the output placed at it     -30.5 ps, sign-off
                                                            +3.1 ps (base's
-                                                           own worst)
+                                                           own worst); the
+                                                           top of revision 3
+                                                           failed min_period
+Latest input from in front of the base inverter pair       +3.8 ps
 =========================================================  ==================
 
-The last row is the step as committed: the latest input, where it enters
-the patch through a patch inverter alone and its base net is driven by a
-base inverter, is taken from that inverter's input, and the patch's
-inverter goes; and, where the patch drives the rectified net through its
-BUFx4, the gates on the paths from the latest input to the output, the
-buffer included, are placed at that input's pin, so that the buffer, not an
-x1 gate, drives the way to the rectified net. The barring of spares and
-the wider cut were tries only and are not in the step. The function check
-simulates the patch after both changes.
+The layout tool's timer reads this path about 36 ps worse than sign-off,
+and the slice's timing views, which the top's sign-off reads, are written
+from that timer: with the refusal path at -30.5 ps in the finishing
+session, the slice passed its own sign-off, but the top of revision 3
+failed sign-off's min_period check on the slice's clock pin by 30.7 ps
+(fourth try of run signoff_clean_35). The last row is the step as
+committed. Where the latest input's base net comes out of an inverter
+pair, the input is taken from the net in front of the pair, of the same
+sense, and the patch's own inverter (an INVx1 of low threshold, placed
+beside the patch's last gates) stands in for the pair, whose first
+inverter, an INVx1 of regular threshold, had driven the patch's wire.
+Otherwise, where the latest input enters through a patch inverter alone
+and one base inverter drives it, the input is taken from that inverter's
+input and the patch's inverter goes. And where the patch drives the
+rectified net through its BUFx4, the gates on the paths from the latest
+input to the output, the buffer included, are placed at that input, so
+that the buffer, not an x1 gate, drives the way to the rectified net. The
+barring of spares and the wider cut were tries only and are not in the
+step. The function check simulates the patch after these changes.
 
-The final patch takes seven spares: the AOI21 and the BUFx4 of cluster
-``alloc3`` beside the decode, a NAND2 and a NAND3 of cluster ``alloc2``, and
-an INV, an AOI21 and a NAND2 of cluster ``g5_1``, 6.8 to 14.3 um from their
-places. It touches 18 nets. The route cut 73 statements and added 630 in
-36.0 s, with no rule marker and no antenna violation; its wiring check
-lists 53 dead ends and no other fault, 47 of them on the rectified net,
-whose old wire from the old driver stays on its held masks. The DEF
-compare found changes on the touched nets alone, on M1, V1, M2, V2 and M3,
-and the GDS XOR found changes on V1, M2, V2 and M3 alone: the M1 pieces lie
-inside existing M1 shapes, so the M1 mask is unchanged, and four masks
-change.
+The final patch takes eight spares: the INV, the AOI21 and the BUFx4 of
+cluster ``alloc3`` beside the decode's OR4, a NAND2 and a NAND3 of cluster
+``alloc2``, and an INV, an AOI21 and a NAND2 of cluster ``g5_1``, 5.1 to
+14.3 um from their places. It touches 19 nets. The route cut 76
+statements and added 631 in 68.3 s, with no rule marker and no antenna
+violation; its wiring check lists 52 dead ends and no other fault, 47 of
+them on the rectified net, whose old wire from the old driver stays on its
+held masks. The DEF compare found changes on the touched nets alone, on
+M1, V1, M2, V2 and M3, and the GDS XOR found changes on V1, M2, V2 and M3
+alone: the M1 pieces lie inside existing M1 shapes, so the M1 mask is
+unchanged, and four masks change. The finishing session reads the
+refusal path at +3.8 ps at SS and hold at FF at +8.2 ps.
 
 Sign-off's extraction first found six of the gained nets in two pieces,
 each spare pin apart from the rest of its net, although its layout check

@@ -59,6 +59,8 @@ e      c, with ``spare_g5_2_nand2x1_1`` barred                      20 rule mark
 f      e, with ``spare_g5_2_aoi21x1_1`` barred too                  clean route; -51.1 ps
 g      c, with the gates from the latest input to the output        clean route; -30.5 ps; sign-off slack
        buffer placed at the latest input                            check +3.1 ps (the base's own worst)
+h      g, with the latest input taken from in front of the base     clean route; +3.8 ps
+       inverter pair and the patch's inverter kept
 =====  ===========================================================  =====================================
 
 In try b the first pin that the router could not reach lay under five other
@@ -68,11 +70,21 @@ driver is crowded on M2 and M3; try f routed, but the decode's x1 AOI21
 stood 21 um from ``rebuffer5155``, which then drove 10.7 fF at 168 ps of
 slew. Try g keeps the decode's last two gates, the AOI21 and the BUFx4 of
 cluster ``alloc3``, beside ``rebuffer5155``, so that the BUFx4 drives the
-way to the rectified net. Only c and g are in the committed step; the
-barring (e, f) and the wider cut (d) were tries and were taken out.
+way to the rectified net. Try g was signed off in the release run's fifth
+try: the slice passed, and the top of revision 3 failed sign-off's
+min_period check on the slice's clock pin by 30.7 ps, because the slice's
+timing views are written from the layout tool's timer, which read the
+refusal path at -30.5 ps. Try h takes the decode from the OR4 in front of
+the pair (``_08721_``) and keeps the patch's INVx1 (low threshold) beside
+the AOI21 and the BUFx4, in place of the pair's INVx1 of regular threshold,
+which had driven the patch's wire. Only c, g and h are in the committed
+step (commit 801638f); the barring (e, f) and the wider cut (d) were tries
+and were taken out.
 
 Try g
 -----
+
+Commit 93f249e.
 
 .. code-block:: text
 
@@ -119,10 +131,40 @@ check's 53 dead ends are 47 on the rectified net, whose old wire from the
 old driver stays on its held masks, and two on each of the tie nets of
 clusters ``alloc2``, ``alloc3`` and ``g5_1``.
 
+Try h
+-----
+
+Commit 801638f, on the release build of the fifth try of run
+signoff_clean_35.
+
+.. code-block:: text
+
+  [INFO FLW-0347] patch input in_7 taken as _08721_, in front of base inverters rebuffer5155 and rebuffer6428 that drive net6428
+  [INFO FLW-0346] gates placed at the latest input in_7: _11_ _13_ _out_buffer_
+  patch _11_     INVx1_ASAP7_75t_L      spare_alloc3_invx1_1         INVx1_ASAP7_75t_L         98.361    29.025      5.72
+  patch _13_     AOI21x1_ASAP7_75t_L    spare_alloc3_aoi21x1_1       AOI21x1_ASAP7_75t_L      100.224    27.945      7.48
+  patch _out_buffer_ BUFx4_ASAP7_75t_L      spare_alloc3_bufx4_1         BUFx4_ASAP7_75t_L         98.955    29.025      5.13
+  [INFO FLW-0334] metal-only patch done: 8 spare gates used, 19 nets touched
+  metal_route: 19 nets written, 76 statements cut, 631 added, 0 vias added, 68.3 s
+  def_drc: 0 markers, 0 antenna violations, 52 wiring faults, 52 of them dead ends
+  def_compare: PASS
+  gds_layer_xor: PASS
+
+       13   11.5   60.7   63.5  965.3 v _34823_/Y (OR4x2_ASAP7_75t_SL)
+        1    1.6   35.1   31.1  996.4 ^ spare_alloc3_invx1_1/Y (INVx1_ASAP7_75t_L)
+        1    1.0   47.8   14.3 1010.7 v spare_alloc3_aoi21x1_1/Y (AOI21x1_ASAP7_75t_L)
+        5   36.3   87.1   55.1 1065.8 v spare_alloc3_bufx4_1/Y (BUFx4_ASAP7_75t_L)
+        8   10.9  190.1  214.1 1279.9 ^ reserve_eco_4/Y (INVx1_ASAP7_75t_SL)
+                                 3.8   slack (MET)
+
+The decode reaches the BUFx4 34.3 ps sooner than in try g. Revision 3's
+sign-off at both levels is in the release run's sixth try.
+
 Open
 ----
 
 The refusal path's own sign-off slack was not printed by the slack check,
-which reports the worst path only; the release run's full sign-off gives
-revision 3's figures. The rectified net's old wire is kept as dead wire,
-which no check fails.
+which reports the worst path only. The rectified net's old wire is kept as
+dead wire, which no check fails. The slice's views carry the layout tool's
+timing, about 36 ps worse than sign-off on this path, so the finishing
+session's figure, not sign-off's, is what the top reads.
