@@ -72,3 +72,16 @@ csu_top_reserve,setup_slack_ns,0.070579
 csu_top_reserve,synth_cells,5667
 csu_top_reserve,timed_endpoints,12985
 csu_top_reserve,wire_length_um,267883
+csu_top_reserve8,cell_area_um2,1809.99
+csu_top_reserve8,core_area_um2,142268
+csu_top_reserve8,die_area_um2,142272
+csu_top_reserve8,excepted_endpoints,748
+csu_top_reserve8,exceptions,10
+csu_top_reserve8,hold_slack_ns,0.009144
+csu_top_reserve8,max_delays_ns,1.25
+csu_top_reserve8,period_ns,1.25
+csu_top_reserve8,power_mw,196.524
+csu_top_reserve8,setup_slack_ns,0.070579
+csu_top_reserve8,synth_cells,5667
+csu_top_reserve8,timed_endpoints,12985
+csu_top_reserve8,wire_length_um,267883
