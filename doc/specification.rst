@@ -1832,18 +1832,33 @@ run.
   counter < depth equals counter != depth, so a mutant that changes one into
   the other cannot be caught by any test.
 * The slice's input budgets take the lateness of the top's worst path into
-  each channel as measured on the layouts of run signoff_clean_23, where
-  the top padded the input strips for hold and the slices' registers stood
-  13.6 ps behind the top's after routing. Whether the top pads a strip
-  depends on the slice's layout (Design Review, row R41), and the top of
-  this release, whose delay chain is chosen for hold at FF, leaves the
-  slices only 4.1 ps behind (section 9.2). On the layouts of runs
-  csu_slice_route_29 and csu_top_route_31 the channel table over-covers
-  seven rows by 15 to 57 ps and fails one: on ``ret/in`` the slice reads
-  +250.5 ps and the flat check +238.2 ps, 12.3 ps apart against the 10 ps
-  tolerance. The return inputs' lateness of 15 ps would need 18 ps or more.
-  The budget is in the slice's constraints, whose change synthesizes and
-  lays out every level again, so it is left for the next layout.
+  each channel as measured on one pair of layouts: the call, issue and
+  frame channels' on the layouts of run signoff_clean_23, the return
+  channel's on those of runs csu_slice_route_29 and csu_top_route_31
+  (section 9.3). Whether the top pads a strip for hold, and how far its
+  clock lead leaves the slices behind, depends on the layouts (Design
+  Review, rows R41 and R49), so a budget can fall short again on a new
+  layout; the channel table of each release run is the check.
+* ``call_ready``'s feedthrough keeps a thin margin at sign-off (+3.1 ps in
+  the slice, release 1.2), because the closure stage's sizing stops where
+  no swap gains 0.3 ps, and synthesis's mapping of the decode moves with
+  any change of the constraints (section 9.3, Design Review, row R50).
+* The layout tool's timer reads some paths 35 to 38 ps worse than sign-off
+  (``call_ready``'s feedthrough and revision 3's refusal path) and others
+  better, and the slice's timing views, which the top's sign-off reads,
+  are written from it. Revision 3's refusal path is closed against that
+  timer (+3.8 ps), not against sign-off's figure, which the slack check
+  does not print apart from the slice's worst path.
+* The spare placer widens its search to 60 and 120 um where no site is
+  free within 30 um (FLW-0308); on release 1.2's top one spare moved
+  82.5 um from its cluster's place, and the reach check still holds every
+  logic cell to a cluster within the top's bound.
+* Revision 3's patch step takes only the latest input from further back
+  (in front of a base inverter pair, or the complement in front of one
+  inverter), and places only the gates on that input's paths by it; a
+  patch with several late inputs would need more. The rectified net's old
+  wire from the old driver stays on its held masks as dead wire: the route's
+  wiring check lists 52 dead ends and fails on none of them.
 * The ECO stage leaves ``call_ready``'s feedthrough out of its setup repair
   by an exception that it sets and removes within its own session; the
   path holds base cells alone, and the stage's report and sign-off time it
