@@ -55,6 +55,11 @@ csu_slice_route_29 (ECO)      ECO        +5.8    0         +8.4 (FF)   \-       
 csu_slice_route_29 (rev. 2)   sign-off   +6.4    0         +6.8 (FF)   \-        0    \-         53.9%
 csu_slice_reserve8_32         metal ECO  +6.1    0         +8.3 (FF)   \-        0    \-         \-
 csu_slice_metal_33            metal ECO  \-      \-        \-          \-        0    \-         \-
+csu_slice_reserve8_36 (g)     metal ECO  -30.5   \-        +8.2 (FF)   \-        0    \-         \-
+csu_slice_reserve8_36 (h)     metal ECO  +3.8    0         +8.2 (FF)   \-        0    \-         \-
+signoff_clean_35 (slice)      sign-off   +3.1    0         +4.3 (FF)   \-        0    6,498      \-
+signoff_clean_35 (rev. 2)     sign-off   +3.1    0         +4.1 (FF)   \-        0    6,508      \-
+signoff_clean_35 (rev. 3)     sign-off   +3.1    0         +4.1 (FF)   \-        0    6,508      \-
 ============================  =========  ======  ========  ==========  ========  ===  =========  ===========
 
 Run csu_slice_route_08 repeated the flow of run 07 on the RTL with the
@@ -132,6 +137,8 @@ csu_slice_engine_30 (the shared engine, on release 1.1's slice, no row),
 csu_top_route_31 (the top with spares), csu_slice_reserve8_32 (revision 3
 in metal), csu_slice_metal_33 (the metal route's test case) and
 csu_slice_redrive_34 (the patch step driving a net in place, unrouted, no
-row). The stage
+row), signoff_clean_35 (release 1.2's release run, tries a to f; rows of
+try f) and csu_slice_reserve8_36 (revision 3's refusal path on the new
+base, tries a to h; rows of g and h, the finishing session's timing). The stage
 figures of these rows are the layout tool's; the overflow of the slice's global
 routing was not read in the tool's count used above.
