@@ -182,7 +182,8 @@ xprop-reserve: reserve-copy
 	$(MAKE) xprop XPROP_DIR=$(BUILD_DIR)/xprop_reserve \
 	  XPROP_FILES="$(RESERVE_DIR)/rtl/csu_pkg.sv $(filter-out %/csu_pkg.sv,$(wildcard $(RESERVE_DIR)/rtl/*.sv)) $(wildcard tb/models/*.sv) $(RESERVE_DIR)/tb/csu_xprop_tb.sv"
 
-# The own checks of revision 3, as those of revision 2
+# The own checks of revision 3, as those of revision 2; the spares that its
+# patch took are read from the patch step's report.
 RESERVE8_CHECKS = CHECK_DIR=$(BUILD_DIR)/checks_reserve8 SLICE_FINAL=$(RESERVE8_RESULTS) \
   SLICE_ABSTRACT_LEF=$(RESERVE8_LAYOUT)/csu_slice.lef TARGETS_SIGNOFF=$(BUILD_DIR)/signoff/reserve8 \
   TOP_LAYOUT_DEF=$(BUILD_DIR)/layout/csu_top_reserve8/final.def
@@ -191,7 +192,7 @@ targets-reserve8:
 	mkdir -p $(BUILD_DIR)/signoff/reserve8
 	ln -sfn ../csu_slice_reserve8 $(BUILD_DIR)/signoff/reserve8/csu_slice
 	ln -sfn ../csu_top_reserve8 $(BUILD_DIR)/signoff/reserve8/csu_top
-	$(MAKE) targets $(RESERVE8_CHECKS) SLICE_SYNTH_NETLIST=$(RESERVE8_SYNTH)/csu_slice/csu_slice.v
+	SPARE_PATCH_REPORT=$(RESERVE8_LAYOUT)/patched.rpt $(MAKE) targets $(RESERVE8_CHECKS) SLICE_SYNTH_NETLIST=$(RESERVE8_SYNTH)/csu_slice/csu_slice.v
 
 scan-sim-reserve8:
 	$(MAKE) scan-sim $(RESERVE8_CHECKS)

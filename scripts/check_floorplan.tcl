@@ -781,6 +781,35 @@ foreach {label pattern count} $spare_focus {
 }
 set spare_faults {}
 set spare_count 0
+
+# Spares that a metal-only change of the slice took (SPARE_PATCH_REPORT,
+# the patch step's report, its table of gates and spares) are on the change's nets,
+# not their tie: they are counted by kind and cluster as the others, and
+# their pins are not held to the tie. The report must name at least one
+# spare, and each one must be in the layout.
+set spare_used [dict create]
+if {$level eq "csu_slice" && [info exists ::env(SPARE_PATCH_REPORT)] && $::env(SPARE_PATCH_REPORT) ne ""} {
+  set handle [open $::env(SPARE_PATCH_REPORT)]
+  set in_table 0
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^Gate\s+Cell\s+Spare\s} $line]} {
+      set in_table 1
+    } elseif {$in_table && [llength $line] < 3} {
+      set in_table 0
+    } elseif {$in_table} {
+      dict set spare_used [lindex $line 2] 1
+    }
+  }
+  close $handle
+  if {[dict size $spare_used] == 0} {
+    lappend spare_faults "no spare read from $::env(SPARE_PATCH_REPORT)"
+  }
+  foreach name [dict keys $spare_used] {
+    if {[$block findInst $name] eq "NULL"} {
+      lappend spare_faults "used spare $name is not in the layout"
+    }
+  }
+}
 set logic_places {}
 set focus_places [dict create]
 foreach inst [$block getInsts] {
@@ -829,7 +858,7 @@ dict for {cluster cells} $clusters {
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
       set net [$iterm getNet]
-      if {[$iterm getSigType] in {POWER GROUND}} {
+      if {[$iterm getSigType] in {POWER GROUND} || [dict exists $spare_used [$inst getName]]} {
         continue
       }
       if {[$iterm isOutputSignal]} {
@@ -878,7 +907,7 @@ dict for {cluster cells} $clusters {
   }
 }
 result spare_kinds [expr {[llength $spare_faults] == 0 && [dict size $clusters] > 0}] \
-  "[dict size $clusters] clusters, $spare_count cells, ties, pins and kinds: [llength $spare_faults] faults [lrange $spare_faults 0 4]"
+  "[dict size $clusters] clusters, $spare_count cells ([dict size $spare_used] used by a metal-only change), ties, pins and kinds: [llength $spare_faults] faults [lrange $spare_faults 0 4]"
 
 # focus clusters
 set wrong_focus {}
