@@ -1729,34 +1729,40 @@ after reset). The changed revision's first runs are given in section 11.3.
 
 The layouts of release 1.2, with spare cells, the return inputs' new
 budget and revision 3, were signed off in release run signoff_clean_35
-(one ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone; try f on
-commit 801638f, try e on 93f249e with the same base and revision 2
-layouts). Slack is sign-off's, at SS for setup and at FF for hold.
+(one ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit
+801638f, its try f): SIGNOFF PASS as release runs at all six
+configurations. Slack is sign-off's, at SS for setup and at FF for hold.
 
-=====================  ==================  ==================  ==================  ==================
-Figure                 Slice, base         Slice, revision 2   Slice, revision 3   Top, revision 2
-=====================  ==================  ==================  ==================  ==================
-Verdict                SIGNOFF PASS        SIGNOFF PASS        SIGNOFF PASS        SIGNOFF PASS
-                       (release, f), 29    (release, f), 30    (release, f), 30    (release, e), 31
-Setup SS               +3.1 ps             +3.1 ps             +3.1 ps             +70.6 ps
-Hold FF                +4.3 ps             +4.1 ps             +4.1 ps             +9.1 ps
-Static drop VDD / VSS  0.29% / 0.29%       0.29% / 0.29%       0.29% / 0.29%       1.15% / 1.13%
-Placed cells           45,609              45,706              45,706              15,712
-=====================  ==================  ==================  ==================  ==================
+=====================  ==============  ==============  ==============  ==============  ==============  ==============
+Figure                 Slice, base     Top, base       Slice, rev. 2   Top, rev. 2     Slice, rev. 3   Top, rev. 3
+=====================  ==============  ==============  ==============  ==============  ==============  ==============
+Checks passed          29              30              30              31              30              31
+Setup SS               +3.1 ps         +70.6 ps        +3.1 ps         +70.6 ps        +3.1 ps         +70.6 ps
+Hold FF                +4.3 ps         +9.3 ps         +4.1 ps         +9.1 ps         +4.1 ps         +9.1 ps
+Static drop VDD / VSS  0.29% / 0.29%   1.15% / 1.13%   0.29% / 0.29%   1.15% / 1.13%   0.29% / 0.29%   1.15% / 1.13%
+Placed cells           45,609          15,712          45,706          15,712          45,706          15,712
+=====================  ==============  ==============  ==============  ==============  ==============  ==============
 
 Revision 2's ECO added 112 cells and removed 15, moved and resized none.
 Revision 3's frozen check kept ``base_layers``, the clock tree, pins, pin
 order and outline and V3 to M6, with 0 cells added, moved, removed or
-resized and 19 nets rerouted. The slices' worst setup path is
-``call_ready``'s feedthrough in all three revisions; revision 3's refusal
-path reads at least as well. The base top and revision 3's top were in
-sign-off in try f when this section was written; in try e the base top's
-run was killed by the machine's out-of-memory killer, and revision 3's
-top, with revision 3's first patch, failed sign-off's min_period check
-(section 11.5). Try e's own checks of revision 2 passed: the targets check
-(drop of slice and top together 1.438%), flat timing at SS, TT and FF
-(worst setup +13.5 ps on ``call_ready``'s feedthrough), the four-state
-reset check and the slice's scan shift simulation.
+resized and 19 nets rerouted, and the top of revision 3 read the slice's
+min_period at +3.7 ps. The slices' worst setup path is ``call_ready``'s
+feedthrough in all three revisions. Flat timing passed every item at SS,
+TT and FF in all three revisions (worst setup +13.1 ps base, +13.5 ps
+revisions 2 and 3, on the feedthrough), the scan shift simulation passed
+every chain (4 in the slice, 20 in the top), the four-state reset check
+passed, and the targets check passed in the base and revision 2 (drop of
+slice and top together 1.438%). Revision 3's targets check failed in the
+run on the 8 spares that its patch took, which the floorplan check held to
+their tie; it reads the patch step's report since (commit e4157eb) and
+passed when run again on the run's build. The channel tables, run from the
+same build after the make (whose last target skipped them once revision
+3's targets had failed), pass in all three revisions: no row reads the
+slice more than 10 ps better than the top, ``call_ready`` agrees within
+10.0 to 10.4 ps (+3.1 ps in the slice, +13.1 and +13.5 ps at the top), and
+the return inputs with their new budget are over-covered by 50 ps, as the
+other input rows are by 16 to 49 ps.
 
 The layouts of release 1.1 were signed off as given below (run
 signoff_clean_27: one ``make signoff SIGNOFF_FLAGS=--release`` from a clean

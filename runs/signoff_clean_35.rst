@@ -49,7 +49,8 @@ e      93f249e   csu_slice, csu_slice_reserve, csu_slice_reserve8 and
                  refusal path) and its record (no rows yet); csu_top's run was
                  killed by the machine's out-of-memory killer while record runs
                  went beside it
-f      801638f   see below
+f      801638f   SIGNOFF PASS at all six configurations (release); revision 3's
+                 targets check failed on the spares its patch took (see below)
 =====  ========  ==================================================================
 
 Try e's own checks of revision 2 passed: the targets check (drop of slice
@@ -66,3 +67,85 @@ during revision 3's route; the same clone was started again at 17:38 with
 the same command, and its make redid the stages that had not finished.
 The clone carries record and document commits pulled after 801638f; no
 file that the build reads changed.
+
+.. code-block:: text
+
+  SIGNOFF PASS csu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS csu_slice_reserve: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS csu_slice_reserve8: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS csu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS csu_top_reserve: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS csu_top_reserve8: 31 passed; not applicable: antenna, rebuilt, faults
+
+=====================  ==============  ==============  ==============  ==============  ==============  ==============
+Figure                 Slice, base     Top, base       Slice, rev. 2   Top, rev. 2     Slice, rev. 3   Top, rev. 3
+=====================  ==============  ==============  ==============  ==============  ==============  ==============
+Setup SS               +3.1 ps         +70.6 ps        +3.1 ps         +70.6 ps        +3.1 ps         +70.6 ps
+Hold FF                +4.3 ps         +9.3 ps         +4.1 ps         +9.1 ps         +4.1 ps         +9.1 ps
+Drop VDD / VSS         0.29% / 0.29%   1.15% / 1.13%   0.29% / 0.29%   1.15% / 1.13%   0.29% / 0.29%   1.15% / 1.13%
+Placed cells           45,609          15,712          45,706          15,712          45,706          15,712
+Power                  41.09 mW        196.51 mW       41.09 mW        196.52 mW       41.09 mW        196.52 mW
+=====================  ==============  ==============  ==============  ==============  ==============  ==============
+
+Excerpts:
+
+.. code-block:: text
+
+  frozen (csu_slice_reserve8): base_layers, clock_tree, pins, pin_order, outline, layer/V3 to layer/M6: 0 changes
+  figures: cells_added=0 cells_moved=0 cells_removed=0 cells_resized=0 nets_rerouted=19
+  min_period/func/SS (csu_top_reserve8): u_slice0/clk 1.250000 1.246349 0.003651 (MET)
+  drop/VDD 1.145 % (at most 2.2), 8.01 mV at u_slice1 (303.762, 286.183)   (csu_top)
+  PASS  ir_drop/total                1.438% (slice and top added; at most 3.0%)
+  flat timing, worst setup at SS: +13.1 ps base, +13.5 ps revisions 2 and 3 (call_data_q3 -> call_ready_q3)
+  SCAN PASS: 4 chains, 3749 shift cycles     (slice)
+  SCAN PASS: 20 chains, 3749 shift cycles    (top)
+  XPROP PASS: no unknown control output in 200 cycles after reset
+
+Revision 2's ECO added 112 cells and removed 15, moved and resized none.
+Revision 3's patch took 8 spares and rerouted 19 nets; its route left 0
+rule markers and 52 dead ends, and changed V1, M2, V2 and M3 only (GDS
+XOR). Every record check passed on the records pulled in.
+
+The own checks passed in all three revisions but one: revision 3's
+targets check failed its floorplan item ``spare_kinds`` on the spares that
+revision 3's patch took, because the check held every spare's inputs to
+its tie and its output open:
+
+.. code-block:: text
+
+  FAIL  csu_slice/spare_kinds        51 clusters, 984 cells, ties, pins and kinds: 24 faults {spare_alloc2_nand2x1_2/A not on its tie} ...
+  check_targets: 1 failed
+
+The check now reads the spares that the patch took from the patch step's
+report (commit e4157eb) and checks the rest as before; it fails where the
+report names a spare missing from the layout (seen on the top's check,
+before the report was limited to the slice). Run again on this run's
+build with ``make targets-reserve8``, outside the release run:
+
+.. code-block:: text
+
+  PASS  csu_slice/spare_kinds        51 clusters, 984 cells (8 used by a metal-only change), ties, pins and kinds: 0 faults
+  PASS  csu_top/spare_kinds          37 clusters, 763 cells (0 used by a metal-only change), ties, pins and kinds: 0 faults
+  check_targets: all passed
+
+The make's last target, the three channel tables, did not run, since
+revision 3's own checks had failed. They were run from the same build
+with ``make channel-table channel-table-reserve channel-table-reserve8``
+after it, and pass (base revision; revisions 2 and 3 differ by at most
+0.6 ps and read ``call/through`` as over by 10.4 ps):
+
+.. code-block:: text
+
+  OVER call/reg      +46.4     +95.1  +48.7  call_data_q3[54] -> u_slice3/u_intake.ready_q$_SDFF_PP0_/D
+  PASS call/through      +3.1     +13.1  +10.0  call_data_q3[3] -> call_ready_q3
+  OVER ret/in       +222.2    +272.2  +50.0  ret_valid_q0 -> u_slice0/u_stack.ret_hot_q[2]$_SDFF_PP0_/D
+  OVER ret/out      +326.0    +340.8  +14.8
+  OVER issue/in     +129.3    +144.9  +15.6
+  OVER issue/out    +248.8    +277.4  +28.6
+  OVER frame/in     +141.3    +173.0  +31.7
+  OVER frame/out    +120.9    +141.9  +21.0
+  channel_table: 0 rows where the slice reads over 10 ps better than the top, 7 where its budget covers over 10 ps more than the top takes
+
+Every other target that the make ran passed; the last scan shift
+simulation of a top (20 chains) was still running when this record was
+written, after two of the three had passed.
