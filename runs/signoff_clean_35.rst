@@ -146,6 +146,9 @@ after it, and pass (base revision; revisions 2 and 3 differ by at most
   OVER frame/out    +120.9    +141.9  +21.0
   channel_table: 0 rows where the slice reads over 10 ps better than the top, 7 where its budget covers over 10 ps more than the top takes
 
-Every other target that the make ran passed; the last scan shift
-simulation of a top (20 chains) was still running when this record was
-written, after two of the three had passed.
+The make ended with status 2, from revision 3's targets alone; every
+other target that it ran passed, the scan shift simulation of all three
+tops (20 chains each) among them. ``make handoff`` then wrote the views of
+the three revisions from the same build (exit 0), revision 3's with its
+ECO scripts, patches, patch report, net compare and list of changed
+masks.
