@@ -397,7 +397,7 @@ scheduler channel takes the top's budget, the port strip's delay at SS (42
 ps in, 50 ps out), a clock allowance for the reference register's derate
 and the slices' clock arrival (26 ps in, 37 ps out) and, on inputs, the
 measured lateness of the top's worst path into the channel with its hold
-cells (call 75 ps, return 15, issue 32, frame 20), as the CSU
+cells (call 75 ps, return 32, issue 32, frame 20), as the CSU
 Specification, section 9.3, derives. ``call_ready``'s decode is
 combinational from its inputs, so its output gives the inputs' allowance
 and lateness back, less 16 ps. The call inputs' minimum is -8 ps, ``call_ready``'s minimum is 30 ps,
@@ -409,7 +409,7 @@ Ports                                       ``func``         ``shift``
 ==========================================  ===============  ===========
 ``call_valid``, ``call_data``               618 ps, -8 ps    4.0 ns
 ``call_ready``                              440 ps, 30 ps    4.0 ns
-``ret_valid``, ``ret_warp``, ``ret_mask``   523 ps           4.0 ns
+``ret_valid``, ``ret_warp``, ``ret_mask``   540 ps           4.0 ns
 ``ret_ready``                               527 ps           4.0 ns
 ``issue_ready``                             600 ps           4.0 ns
 other ``issue_*``                           587 ps           4.0 ns

@@ -952,7 +952,7 @@ register and from a register to an output, after the setup uncertainty.
 Channel                        Top (ps)  Slice in (ps)   Slice out (ps)  Inside (ps)
 =============================  ========  ==============  ==============  ===============
 call                           475       618             562             594 / 650
-return                         440       523             527             689 / 685
+return                         440       540             527             672 / 685
 issue                          500       600             587             612 / 625
 frame                          560       648             647             564 / 565
 record, register bus           --        750             750             462 / 462
@@ -1851,8 +1851,8 @@ run.
   no swap gains 0.3 ps, and synthesis's mapping of the decode moves with
   any change of the constraints (section 9.3, Design Review, row R50).
 * The layout tool's timer reads some paths 35 to 38 ps worse than sign-off
-  (``call_ready``'s feedthrough and revision 3's refusal path) and others
-  better, and the slice's timing views, which the top's sign-off reads,
+  (``call_ready``'s feedthrough and revision 3's refusal path), and the
+  slice's timing views, which the top's sign-off reads,
   are written from it. Revision 3's refusal path is closed against that
   timer (+3.8 ps), not against sign-off's figure, which the slack check
   does not print apart from the slice's worst path.

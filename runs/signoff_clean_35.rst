@@ -53,6 +53,15 @@ f      801638f   SIGNOFF PASS at all six configurations (release); revision 3's
                  targets check failed on the spares its patch took (see below)
 =====  ========  ==================================================================
 
+On try d's routed revision 3 slice the route's new wiring check was seen
+to fail on a bad input: with ``tests/faults/def_drc_open.sed`` applied (a
+spare's open output listed on touched net ``reserve8_eco_net_01``),
+``flow/scripts/def_drc.tcl`` with the hook reported 0 rule markers, 0
+antenna violations and ``Open on reserve8_eco_net_01, M1 at (148.588,
+47.907)`` besides the 12 dead ends of that route, and stopped with
+FLW-0433; on the route itself it passed with 12 dead ends and no other
+fault.
+
 Try e's own checks of revision 2 passed: the targets check (drop of slice
 and top together 1.438%), flat timing at SS, TT and FF, the four-state
 reset check and the scan shift simulation of the slice (4 chains).
