@@ -1605,7 +1605,7 @@ held masks. The DEF compare found changes on the touched nets alone, on
 M1, V1, M2, V2 and M3, and the GDS XOR found changes on V1, M2, V2 and M3
 alone: the M1 pieces lie inside existing M1 shapes, so the M1 mask is
 unchanged, and four masks change. The finishing session reads the
-refusal path at +3.8 ps at SS and hold at FF at +8.2 ps.
+refusal path at +3.8 ps at SS and the slice's worst hold at FF at +8.2 ps.
 
 Sign-off's extraction first found six of the gained nets in two pieces,
 each spare pin apart from the rest of its net, although its layout check
