@@ -162,8 +162,10 @@ if {$mode eq "shift"} {
 
 # The register port crosses between reg_clk and clk through two-flop
 # synchronizers, and its held address, data and read data are stable while
-# the synchronized handshake samples them. Each direction is bounded to one
-# core period so that the held words settle before the handshake arrives.
+# the synchronized handshake samples them. The reg_clk side's synchronized
+# reset crosses to clk through the core side's reset synchronizer. Each
+# direction is bounded to one core period so that the held words settle
+# before the handshake arrives.
 # Hold is not checked because the launching and capturing clocks are
 # asynchronous.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]

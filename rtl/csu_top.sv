@@ -139,9 +139,18 @@ module csu_top
     .rst_n_out (reg_side_rst_n)
   );
 
+  // The register port's core side takes its reset from the reg_clk side's
+  // synchronized reset, not from the pin, and follows it by two to three clk
+  // edges. The reg_clk side's flops take that reset at the next reg_clk edge,
+  // and three clk periods are shorter than one reg_clk period. So the core
+  // side clears its acknowledge flag and held read data, which the reg_clk
+  // side samples, only after that side's last edge out of reset, and the
+  // reg_clk side clears its request flag, which the core side samples, when
+  // the core side is already in reset. As the reset ends, both sides hold
+  // their reset values until the reg_clk side takes a new request.
   csu_reset_sync u_bus_reset_sync (
     .clk       (clk),
-    .rst_n_in  (reg_rst_n),
+    .rst_n_in  (reg_side_rst_n),
     .rst_n_out (bus_rst_n)
   );
 
