@@ -52,10 +52,14 @@ OUTQ        3      frame output entries
 A budget is the external delay applied to a port, measured from the mean
 clock arrival at the registers. An input arrives at most the budget after the
 clock edge, and an output must be stable no later than the budget before the
-next edge. The minimum external delay is 0 on every port. In ``shift`` mode
-every port of both levels has a budget of 4.0 ns. The two reset pins of the
-top are asynchronous, and their paths to the synchronizers are bounded to
-1.25 ns.
+next edge. The minimum external delay is 0 on every port of the top. The
+slice's budgets and minimums differ from the top's and are given in the CSU
+Integration Datasheet, section 5.2. ``scan_en`` has no budget at either
+level. It is held by case analysis, at 0 in ``func`` and at 1 in ``shift``,
+and is timed in neither mode. In ``shift`` mode every other port of both
+levels has a budget of 4.0 ns, except the reset pins, which are held high.
+The two reset pins of the top are asynchronous, and their paths to the
+synchronizers are bounded to 1.25 ns.
 
 2.2 Top ``csu_top``
 ~~~~~~~~~~~~~~~~~~~
@@ -73,7 +77,7 @@ Port                     Dir  Width  Clock    Budget   Description
                                                        asynchronous to ``clk``
 ``rst_n``                in   1      async    1.25 ns  core reset, active low
 ``reg_rst_n``            in   1      async    1.25 ns  register port reset, active low
-``scan_en``              in   1      clk      625 ps   scan shift enable
+``scan_en``              in   1      --       held     scan shift enable (section 2.1)
 ``scan_in``              in   20     clk      625 ps   chain inputs (chain 19 on
                                                        ``reg_clk``)
 ``scan_out``             out  20     clk      625 ps   chain outputs (chain 19 on
@@ -126,57 +130,52 @@ scheduler outputs are driven as in the slice.
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The slice has the scheduler ports without the suffix and the following ports
-toward the top. Its scheduler budgets are the top's plus 40 ps, except
-``call_ready``, which takes the top's 475 ps (section 4.1). Its ports toward
-the top have 60% of the period outside (750 ps), except the scan ports, which
-keep the top's 625 ps. Every port toward the top goes from the pin to a flop or
-from a flop to the pin, except ``rec_req_ready``, which the grouper uses in the
-cycle in which it arrives (section 4.2).
+toward the top. Its budgets and minimum delays are given in the CSU
+Integration Datasheet, section 5.2. Every port toward the top goes from the
+pin to a flop or from a flop to the pin, except ``rec_req_ready``, which the
+grouper uses in the cycle in which it arrives (section 4.2). The slice's
+ports are listed below.
 
-=================  ===  =====  =====  ======  ======================================
-Port               Dir  Width  Clock  Budget  Description
-=================  ===  =====  =====  ======  ======================================
-``clk``            in   1      --     --      core clock
-``rst_n``          in   1      clk    750 ps  synchronous reset, active low, from a
-                                              top flop
-``scan_en``        in   1      clk    625 ps  scan shift enable and clock-gate test
-                                              enable
-``scan_in``        in   4      clk    625 ps  chain inputs (stitched by the flow)
-``scan_out``       out  4      clk    625 ps  chain outputs (stitched by the flow)
-``call_valid``     in   1      clk    515 ps  call channel
-``call_ready``     out  1      clk    475 ps
-``call_data``      in   256    clk    515 ps
-``ret_valid``      in   1      clk    480 ps  return channel
-``ret_ready``      out  1      clk    480 ps
-``ret_warp``       in   5      clk    480 ps
-``ret_mask``       in   32     clk    480 ps
-``issue_valid``    out  1      clk    540 ps  issue channel
-``issue_ready``    in   1      clk    540 ps
-``issue_warp``     out  5      clk    540 ps
-``issue_mask``     out  32     clk    540 ps
-``issue_frame``    out  6      clk    540 ps
-``issue_pc``       out  32     clk    540 ps
-``issue_arg``      out  64     clk    540 ps
-``issue_flags``    out  32     clk    540 ps
-``frame_valid``    out  1      clk    600 ps  frame return channel
-``frame_ready``    in   1      clk    600 ps
-``frame_data``     out  256    clk    600 ps
-``frame_last``     out  1      clk    600 ps
-``rec_req_valid``  out  1      clk    750 ps  record request to the top
-``rec_req_ready``  in   1      clk    750 ps
-``rec_req_index``  out  10     clk    750 ps  record number
-``rec_rsp_valid``  in   1      clk    750 ps  record response (no ready)
-``rec_rsp_data``   in   128    clk    750 ps  record
-``csr_req``        in   1      clk    750 ps  register request, registered at
-                                              the pin
-``csr_write``      in   1      clk    750 ps  1 for a write
-``csr_addr``       in   8      clk    750 ps  byte address, bits 7:2 registered
-                                              and used
-``csr_wdata``      in   32     clk    750 ps  write data, bits 4:0 registered
-                                              and used
-``csr_rdata``      out  32     clk    750 ps  read data, valid with ``csr_ack``
-``csr_ack``        out  1      clk    750 ps  one-cycle acknowledge
-=================  ===  =====  =====  ======  ======================================
+=================  ===  =====  =====  ==============================================
+Port               Dir  Width  Clock  Description
+=================  ===  =====  =====  ==============================================
+``clk``            in   1      --     core clock
+``rst_n``          in   1      clk    synchronous reset, active low, from a top flop
+``scan_en``        in   1      --     scan shift enable and clock-gate test enable,
+                                      held (section 2.1)
+``scan_in``        in   4      clk    chain inputs (stitched by the flow)
+``scan_out``       out  4      clk    chain outputs (stitched by the flow)
+``call_valid``     in   1      clk    call channel
+``call_ready``     out  1      clk
+``call_data``      in   256    clk
+``ret_valid``      in   1      clk    return channel
+``ret_ready``      out  1      clk
+``ret_warp``       in   5      clk
+``ret_mask``       in   32     clk
+``issue_valid``    out  1      clk    issue channel
+``issue_ready``    in   1      clk
+``issue_warp``     out  5      clk
+``issue_mask``     out  32     clk
+``issue_frame``    out  6      clk
+``issue_pc``       out  32     clk
+``issue_arg``      out  64     clk
+``issue_flags``    out  32     clk
+``frame_valid``    out  1      clk    frame return channel
+``frame_ready``    in   1      clk
+``frame_data``     out  256    clk
+``frame_last``     out  1      clk
+``rec_req_valid``  out  1      clk    record request to the top
+``rec_req_ready``  in   1      clk
+``rec_req_index``  out  10     clk    record number
+``rec_rsp_valid``  in   1      clk    record response (no ready)
+``rec_rsp_data``   in   128    clk    record
+``csr_req``        in   1      clk    register request, registered at the pin
+``csr_write``      in   1      clk    1 for a write
+``csr_addr``       in   8      clk    byte address, bits 7:2 registered and used
+``csr_wdata``      in   32     clk    write data, bits 4:0 registered and used
+``csr_rdata``      out  32     clk    read data, valid with ``csr_ack``
+``csr_ack``        out  1      clk    one-cycle acknowledge
+=================  ===  =====  =====  ==============================================
 
 Every slice output is driven from a flop except ``call_ready`` (section 4.1).
 
@@ -888,7 +887,7 @@ which the beat counter is 0, and the rule is exact for those cycles.
 taken, and REFUSED counts it as any other refusal. The reserve term enters
 ``refuse_q`` at its flop input, so the path from ``call_valid`` and
 ``call_data[4:0]`` to ``call_ready`` keeps the select and the gate of the base
-revision and its 475 ps budget (section 2.3).
+revision and its budgets (CSU Integration Datasheet, section 5.2).
 
 The depth is the one that section 4.3 defines. A warp whose last level pops in
 cycle M is at depth 0 for a header in cycle M+1, and a push that cancels a pop
