@@ -234,7 +234,11 @@ Beats 1 to 4 are the caller's frame beats 0 to 3 as they were written, and
 
 Every valid and ready output is driven from a flop, except ``call_ready``.
 Once ``issue_valid``, ``frame_valid`` or ``rec_req_valid`` is high, the valid
-and its data stay unchanged until the transfer.
+and its data stay unchanged until the transfer. The senders of the input
+channels are not held to this. ``call_valid``, ``ret_valid`` and
+``fill_valid`` may fall before their transfer, and ``call_data``,
+``ret_warp``, ``ret_mask``, ``fill_addr`` and ``fill_data`` are ignored while
+their valid is low.
 
 4.1 Call channel
 ~~~~~~~~~~~~~~~~
@@ -351,7 +355,9 @@ call mask, return PC and frame, and POPS rises by one. The level below becomes
 the warp's top from cycle M+1, so a return merged in cycle M+1 sees it. A
 return that does not complete the level leaves its returned mask in the top
 entry, and a return to the same warp merged in the next cycle sees it. A
-return with an empty mask and no error merges nothing.
+return with an empty mask and no error merges nothing. Lanes may return
+before the group that holds them is issued, in which case the level pops as
+usual and the group is still issued with its call's warp and frame.
 
 The push in cycle P for a header taken in cycle P-1 makes a new top level with
 the call's mask, an empty returned mask, the return PC and frame f, and raises
@@ -544,9 +550,9 @@ request is presented, and the acknowledge is high in the next.
 ~~~~~~~~~~~~~~~~~
 
 The top's registers, FILL_COUNT and READ_COUNT included, are reset by the core
-reset. Offsets in the top window
-that are not listed are reserved, and their response is not fixed by this
-revision, so the testbench must not depend on it.
+reset. Offsets in the top window that are not listed are reserved, and
+their response is not fixed by this revision, so the testbench must not
+depend on it. Writes to RO registers are ignored, and the access completes.
 
 =======  ==========  ======  ============  =================================
 Offset   Name        Access  Reset         Content
@@ -623,9 +629,9 @@ below.
      - a header with an empty active mask or a warp of WARPS or more
      - The header and the six beats after it are taken (``ready_q`` stays 1)
        and discarded. No frame, index buffer, stack level or group is used,
-       and CALLS does not count it. Such a header is never refused, because
-       ``refuse_q`` is 0 for warps of WARPS or more and the refusal does not
-       look at the mask.
+       and CALLS does not count it. A header of a warp of WARPS or more is
+       never refused, because ``refuse_q`` is 0 for it. An empty-mask header
+       is refused or taken as any header of its warp.
    * - BAD_INDEX
      - a group whose index has a bit set in 15:10 (an index of 1,024 or more)
      - Counted once when the group is formed. The group compares all 16 bits,
@@ -1024,6 +1030,12 @@ The testbench keeps to them, and its model gives no outcome outside them.
        from lanes of an outer level of that warp.
      - Such a return is a protocol error. It fails the lane check (RET_LANE)
        and is dropped, so its lanes are not recorded in the outer level.
+   * - While a warp is at depth 1 or more, its calls hold only lanes of its
+       top level's call mask.
+     - A lane outside that mask has a depth counter below the new level's
+       depth, so every return of it fails the lane check (RET_LANE). The
+       level never pops, and the warp and the level's frame are held until
+       a core reset.
    * - DEBUG_DEPTH, DEBUG_CALL and DEBUG_RETURNED are read only when the warp
        in DEBUG_WARP has had no call, return or pop for three cycles.
      - The debug reads come straight from the warp's top-entry flops and
