@@ -491,21 +491,28 @@ handed off.
 
 The top has two reset pins. Each is active low and asynchronous at the pin,
 and is sampled as data by its own two-flop synchronizer, so every flop has a
-synchronous reset. Each can be asserted alone.
+synchronous reset. Each can be asserted alone, and both can be asserted
+together, in which case each acts as it does alone. The pins are listed
+below.
 
-=============  ====================  =======================  ============================
-Pin            Low for at least      Synchronized on          Resets
-=============  ====================  =======================  ============================
-``rst_n``      3 ``clk`` cycles      ``clk``                  the top's ``clk`` logic,
-                                                              and every slice one cycle
-                                                              later
-``reg_rst_n``  3 ``reg_clk`` cycles  ``reg_clk`` and ``clk``  the register port only
-=============  ====================  =======================  ============================
+=============  ====================  ==========================  ============================
+Pin            Low for at least      Synchronized on             Resets
+=============  ====================  ==========================  ============================
+``rst_n``      3 ``clk`` cycles      ``clk``                     the top's ``clk`` logic,
+                                                                 and every slice one cycle
+                                                                 later
+``reg_rst_n``  3 ``reg_clk`` cycles  ``reg_clk``, then ``clk``   the register port only
+=============  ====================  ==========================  ============================
 
 A shorter pulse may not reach every flop of its domain. The core reset never
 resets the register port, and the register port reset leaves the slices,
-the record store and the fill path running. The outcome of each reset alone,
-also in the middle of a register access, is given in the CSU Interface
+the record store and the fill path running. The register port reset is
+synchronized on ``reg_clk`` for the port's ``reg_clk`` side, and that
+synchronized reset, not the pin, is synchronized again on ``clk`` for the
+port's core side. The port's reset therefore acts only while ``reg_clk``
+runs, and after power-up the port's state is unknown until ``reg_clk`` has
+run for three cycles with ``reg_rst_n`` low. The outcome of each reset, also
+in the middle of a register access, is given in the CSU Interface
 Specification, section 7.
 
 ---------------------------

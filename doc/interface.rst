@@ -507,7 +507,7 @@ and the master must wait for ``reg_ack``. ``reg_rdata`` is valid while
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``csr_req`` is held high with ``csr_write``, ``csr_addr`` and ``csr_wdata``
-stable until ``csr_ack``, unless the slices' reset withdraws it (section 4.8).
+stable until ``csr_ack``, unless a reset withdraws it (sections 4.8 and 7.4).
 The slice registers ``csr_req``, ``csr_write``, ``csr_addr[7:2]`` and
 ``csr_wdata[4:0]`` at its pins, and keeps a done flag. An access is made in a
 cycle in which the registered request is high and the done flag is low, which
@@ -648,19 +648,46 @@ below.
 
 Each reset pin is sampled as data by a two-flop synchronizer, so a pulse that
 the synchronizer does not sample has no effect. Each reset must be held for at
-least three cycles of its own clock (section 10). Every flop has a synchronous
-reset, and every clock gate is enabled while its domain is in reset.
+least three cycles of its own clock (section 10). The two resets may also be
+asserted together, and each then acts as it does alone. Every flop has a
+synchronous reset, and every clock gate is enabled while its domain is in
+reset.
 
 * ``rst_n`` is synchronized on ``clk`` and resets the top's ``clk`` logic: the
   request and fill buffers, the arbiters, the response registers, the register
   bus and the top registers. One more flop beside each slice drives that
   slice's ``rst_n``, so the slices enter and leave reset one cycle after the
   top.
-* ``reg_rst_n`` is synchronized twice. On ``reg_clk`` it resets the register
-  port's ``reg_clk`` side, and on ``clk`` it resets the port's core side (its
-  handshake and held read data). The core reset never resets the register
-  port.
+* ``reg_rst_n`` resets the register port only, and the core reset never
+  resets the register port. The pin is synchronized on ``reg_clk`` by two
+  flops, whose output falls two to three ``reg_clk`` edges after the pin, and
+  the port's ``reg_clk`` side takes its reset at the next ``reg_clk`` edge.
+  That synchronized reset, not the pin, is synchronized again on ``clk`` by
+  two flops, whose output falls two to three ``clk`` edges after it. The
+  port's core side (its request flop, acknowledge flag and held read data)
+  takes its reset at the next ``clk`` edge, at most four ``clk`` periods
+  after the ``reg_clk`` side's synchronized reset falls, and so before the
+  ``reg_clk`` side's next edge (one ``reg_clk`` period is eight ``clk``
+  periods). The reset ends in the same way. The core side's synchronized
+  reset rises two to three ``clk`` edges after the ``reg_clk`` side's, before
+  the ``reg_clk`` side's first edge out of reset.
 * In ``shift`` both reset pins are held high.
+
+Neither side of the register port therefore clears state that the other
+samples while the other is running. The core side clears its acknowledge
+flag and held read data only after the ``reg_clk`` side's last edge before
+its reset, and the ``reg_clk`` side clears its request flag when the core
+side is already in reset.
+
+``reg_clk`` may be stopped while the core runs, and the register port works
+again once ``reg_clk`` runs, if it was stopped with the port idle (``reg_req``
+and ``reg_ack`` low), or if it was stopped from power-up and ``reg_rst_n`` is
+kept low until ``reg_clk`` has run for three cycles. While ``reg_clk`` is
+stopped, ``reg_rst_n`` acts on neither side of the port. After power-up,
+neither side is reset until ``reg_clk`` runs with ``reg_rst_n`` low, and both
+are reset once it has run for three cycles. Until then the port's state is
+unknown, and it may present an access on the register bus, which can be a
+write of unknown data to an unknown register.
 
 7.2 Core reset alone
 ~~~~~~~~~~~~~~~~~~~~
@@ -671,7 +698,8 @@ every warp is at depth 0, every frame is free, the counters and ERR_STATUS are
 0, and the credits are 6. Calls, returns, groups and frames in flight are lost.
 The index buffers, stack entries, frame banks and records are not reset and
 are don't-care while nothing refers to them. The record banks keep their
-contents, and a fill still in the fill buffer is lost.
+contents. A fill granted in the cycle at whose end the top takes its reset is
+written, and a fill still in the fill buffer after that edge is lost.
 
 The ports behave as follows while the core reset is asserted.
 
@@ -703,20 +731,33 @@ the second. The access is answered normally and reads the values after reset
 7.3 Register port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``reg_rst_n`` resets only the register port. Its ``reg_clk`` side goes to IDLE
-with ``reg_ack`` at 0 and ignores ``reg_req`` while it is in reset. Its core
-side withdraws any access it has not yet answered and clears its acknowledge
-flag. A write that a target has already made stays made. The slices, the
-record store, the fill path and every register keep their state, and every
-other port goes on working. After the reset ends, the ``reg_clk`` side samples
-``reg_req`` at every edge as in IDLE, so a request that is still high starts a
-new access, and that access completes normally.
+``reg_rst_n`` resets only the register port. The slices, the record store,
+the fill path and every register keep their state, and every other port goes
+on working. Each side of the port goes on with an access until its own reset
+acts (section 7.1). The core side's reset acts first. It withdraws any
+request that the core side is presenting and clears the acknowledge flag and
+the held read data. A write that a target has already made stays made. The
+``reg_clk`` side then goes to IDLE with ``reg_ack`` and ``reg_rdata`` at 0
+and its request flag low, and ignores ``reg_req`` while it is in reset. After
+the reset ends, the ``reg_clk`` side samples ``reg_req`` at every edge as in
+IDLE, so a request that is still high starts a new access, which completes
+normally. A write is then made again.
 
 7.4 A register access meeting a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table below gives the outcome of an access when one reset is asserted
-while the access is at each point of its progress.
+while the access is at each point of its progress. The point is where the
+access stands when the reset acts, not when the pin falls. For the core reset
+it is taken in the first cycle in which the slices' reset (section 4.8) is
+low. For the register port reset each side is taken when its own
+synchronized reset acts (section 7.1), the ``reg_clk`` side at its first edge
+in reset and the core side at its first ``clk`` edge in reset, which comes
+three to four ``clk`` edges after the ``reg_clk`` side's synchronized reset
+falls. Until then each side goes on with the access. A request that is still
+crossing when the pin falls can therefore be presented before the core side's
+reset acts, and a write can then be made. A slice that has registered the
+request still makes the access.
 
 .. list-table::
    :header-rows: 1
@@ -728,8 +769,8 @@ while the access is at each point of its progress.
    * - ``reg_req`` high, not yet sampled, or sampled and crossing to ``clk``
      - The request waits and is presented after the slices leave reset.
        The access is made once, after the reset.
-     - The request is ignored or withdrawn. No access is made. If
-       ``reg_req`` is still high after the reset, a new access is made.
+     - The request is ignored, or its flag is cleared, and no access is
+       made.
    * - Presented on the register bus, not yet answered
      - ``csr_req`` falls at the end of the first cycle in which the slices'
        reset is low, with address and data held, and is presented again
@@ -738,18 +779,25 @@ while the access is at each point of its progress.
        access acknowledged in the cycle in which the reset arrives completes
        with its read data, and what it wrote is then cleared by the reset,
        as every writable register is.
-     - The request is withdrawn. A slice that has already registered the
-       request still makes the access, and a write made stays made. No
-       ``reg_ack`` is given for it.
+     - The core side withdraws the request. A slice that has already
+       registered the request still makes the access, and a write made stays
+       made. No ``reg_ack`` is given for it.
    * - Answered on the core side, ``reg_ack`` not yet high
      - The held data are kept and the access completes with them. The
        target's reset may clear what a write made.
-     - The held data and acknowledge are cleared, and ``reg_ack`` stays 0.
-       A write already made stays made.
+     - The core side clears its held data and acknowledge flag, and
+       ``reg_ack`` stays 0. A write already made stays made.
    * - ``reg_ack`` high, or returning to zero
      - No effect.
-     - ``reg_ack`` falls when the synchronized reset reaches the port, and
-       the port is IDLE after the reset.
+     - ``reg_ack`` and ``reg_rdata`` go to 0 at the ``reg_clk`` side's
+       first edge in reset, and the port is IDLE after the reset. An access
+       acknowledged at the ``reg_clk`` side's last edge before its reset keeps
+       ``reg_ack`` high for that one ``reg_clk`` cycle, with the data that it
+       read.
+
+Under the register port reset, a ``reg_req`` that is still high after the
+reset starts a new access in every row (section 7.3), so a write can be made
+twice. ``reg_rdata`` is never given with data that the access did not read.
 
 --------------------------------------------
 8. Requests that meet on one resource

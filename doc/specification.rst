@@ -66,8 +66,9 @@ Each reset pin is sampled as data by a two-flop synchronizer
 with a synchronous reset. No ASAP7 scan flop has an asynchronous reset. The
 core reset reaches each slice through one more flop placed beside it, so the
 slice's ``rst_n`` is a synchronous input timed to ``clk`` and the slices follow
-the top by one cycle. The register port reset is synchronized separately into
-both clock domains and is the only reset of the register port. Every clock
+the top by one cycle. The register port reset is synchronized on ``reg_clk``,
+and that synchronized reset is synchronized again on ``clk`` for the port's
+core side. It is the only reset of the register port. Every clock
 gate's enable is forced on while its domain is in reset, so that gated flops
 take the reset. The CSU Interface Specification, section 7, gives what each
 reset alone does.
