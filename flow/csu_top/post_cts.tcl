@@ -150,7 +150,7 @@ foreach iterm $tree_inputs {
 }
 set ::delay_buffers {}
 
-proc set_delay_chain {length split_net register_net x y {last_master BUFx4_ASAP7_75t_L}} {
+proc set_delay_chain {length split_net register_net x y {last_master BUFx4_ASAP7_75t_L} {stage_master BUFx4_ASAP7_75t_L}} {
   foreach inst $::delay_buffers {
     set output [[$inst findITerm Y] getNet]
     odb::dbInst_destroy $inst
@@ -166,7 +166,7 @@ proc set_delay_chain {length split_net register_net x y {last_master BUFx4_ASAP7
     } else {
       set net_out [add_net clk_delay_$stage]
     }
-    set master [expr {$stage == $length - 1 ? $last_master : "BUFx4_ASAP7_75t_L"}]
+    set master [expr {$stage == $length - 1 ? $last_master : $stage_master}]
     lappend ::delay_buffers [add_buffer clkbuf_delay_$stage $master $net_in $net_out \
       [expr {$x + 1.0 * $stage}] [expr {$y - 2.2}]]
     set net_in $net_out
@@ -226,9 +226,13 @@ utl::info FLW 258 [format "without delay, slices' registers at SS are %.1f ps af
 
 # The stage delay is measured on a first chain. The two lengths either
 # side of the aim and one more are then tried with each of seven sizes of
-# the last buffer, which drives the tree's root net. A weak last buffer
-# slows far more at SS than at FF, and a longer chain of strong buffers
-# less so. Routing later moves the slices some 25 ps later, so any lead
+# the last buffer, which drives the tree's root net, and a chain of two or
+# more also with every stage of the last's size. A weak buffer slows far
+# more at SS than at FF, and a chain of strong buffers less so. With only
+# BUFx4 ahead of the last, the top whose register port takes its core-side
+# reset from the reg_clk side found no try in the range below earlier than
+# 0.4 ps after its own registers at FF, and its call strips took 1,037 hold
+# cells and overflowed at global route. Routing later moves the slices some 25 ps later, so any lead
 # from the aim to twice the aim at SS ends behind the top after routing,
 # and of the tries in that range the one that puts the slices' registers
 # earliest at FF is taken, since the top pads every input strip for hold
@@ -246,28 +250,30 @@ foreach length [lsort -unique [list [expr {max(1, int(floor($exact)))}] [expr {m
                                      [expr {max(1, int(ceil($exact))) + 1}]]] {
   foreach last {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
                 BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
-    set_delay_chain $length $split_net $register_net $chain_x $trunk_y $last
-    global_connect
-    set trial_offsets [slice_offsets $slice_pins]
-    set miss [expr {abs([lindex [dict get $trial_offsets slow] 2] - $aim)}]
-    set fast_offset [lindex [dict get $trial_offsets fast] 2]
-    utl::info FLW 309 [format "delay chain of %d, last %s: offset %+.1f ps at SS, %+.1f ps at FF" \
-      $length $last [lindex [dict get $trial_offsets slow] 2] $fast_offset]
-    set slow_offset [lindex [dict get $trial_offsets slow] 2]
-    set inside [expr {$slow_offset <= $aim + 3.0 && $slow_offset >= 2 * $aim}]
-    if {$best eq "" || ($inside && (!$best_inside || $fast_offset < $best_fast)) ||
-        (!$inside && !$best_inside && $miss < $best_miss)} {
-      set best_inside $inside
-      set best [list $length $last]
-      set best_miss $miss
-      set best_fast $fast_offset
+    foreach first [lsort -unique [list BUFx4_ASAP7_75t_L [expr {$length > 1 ? $last : "BUFx4_ASAP7_75t_L"}]]] {
+      set_delay_chain $length $split_net $register_net $chain_x $trunk_y $last $first
+      global_connect
+      set trial_offsets [slice_offsets $slice_pins]
+      set miss [expr {abs([lindex [dict get $trial_offsets slow] 2] - $aim)}]
+      set fast_offset [lindex [dict get $trial_offsets fast] 2]
+      utl::info FLW 309 [format "delay chain of %d, stages %s, last %s: offset %+.1f ps at SS, %+.1f ps at FF" \
+        $length $first $last [lindex [dict get $trial_offsets slow] 2] $fast_offset]
+      set slow_offset [lindex [dict get $trial_offsets slow] 2]
+      set inside [expr {$slow_offset <= $aim + 3.0 && $slow_offset >= 2 * $aim}]
+      if {$best eq "" || ($inside && (!$best_inside || $fast_offset < $best_fast)) ||
+          (!$inside && !$best_inside && $miss < $best_miss)} {
+        set best_inside $inside
+        set best [list $length $last $first]
+        set best_miss $miss
+        set best_fast $fast_offset
+      }
     }
   }
 }
-set_delay_chain [lindex $best 0] $split_net $register_net $chain_x $trunk_y [lindex $best 1]
+set_delay_chain [lindex $best 0] $split_net $register_net $chain_x $trunk_y [lindex $best 1] [lindex $best 2]
 global_connect
-utl::info FLW 259 [format "delay chain of %d buffers, the last %s, %.1f ps a stage at SS" \
-  [lindex $best 0] [lindex $best 1] $stage_delay]
+utl::info FLW 259 [format "delay chain of %d buffers, stages %s, the last %s, %.1f ps a stage at SS" \
+  [lindex $best 0] [lindex $best 2] [lindex $best 1] $stage_delay]
 
 foreach inst [concat $clock_buffers $::delay_buffers] {
   set_dont_touch [get_cells [$inst getName]]
