@@ -151,6 +151,7 @@ module csu_model
   // verilator lint_on UNUSEDSIGNAL
 
   // Register port crossing signals
+  logic         reg_side_rst_out;
   logic         hold_write;
   logic [11:0]  hold_addr;
   logic [31:0]  hold_wdata;
@@ -349,7 +350,7 @@ module csu_model
     core_rst_n      = core_sync_first;
     core_sync_first = rst_n;
     port_rst_n      = port_sync_first;
-    port_sync_first = reg_rst_n;
+    port_sync_first = reg_side_rst_out;
     request_sync    = {request_sync[0], request_flag};
 
     // Register bus target: 0 top registers, 1 to 4 slices, others unmapped
@@ -564,12 +565,16 @@ module csu_model
       endcase
     end
 
-    request_flag <= request_q;
-    hold_write   <= hold_write_q;
-    hold_addr    <= hold_addr_q;
-    hold_wdata   <= hold_wdata_q;
-    reg_ack      <= reg_ack_q;
-    reg_rdata    <= reg_rdata_q;
+    // The core side's reset synchronizer reads this copy, not reg_side_rst_n.
+    // A clk edge in the same time step then samples the old value, as the
+    // flop would, whichever of the two blocks runs first.
+    reg_side_rst_out <= reg_side_rst_n;
+    request_flag     <= request_q;
+    hold_write       <= hold_write_q;
+    hold_addr        <= hold_addr_q;
+    hold_wdata       <= hold_wdata_q;
+    reg_ack          <= reg_ack_q;
+    reg_rdata        <= reg_rdata_q;
   end
 
 endmodule
