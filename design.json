@@ -70,7 +70,8 @@
       "+test=lanes",
       "+test=counters",
       "+test=core_reset",
-      "+test=reg_reset"
+      "+test=reg_reset",
+      "+test=reg_reset_read"
     ],
     "timescale": "1ns/1ps"
   },

@@ -22,10 +22,20 @@ module csu_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // The register clock starts 3.3 ns late, so its edges never meet the core clock's
+  // The register clock starts 3.3 ns late, so its edges never meet the core
+  // clock's. A run moves its phase by setting reg_clk_shift_ns, which
+  // lengthens one low phase and is then cleared.
+  real reg_clk_shift_ns = 0.0;
+
   initial begin
     #3.3;
-    forever #5.0 reg_clk = ~reg_clk;
+    forever begin
+      #5.0 reg_clk = ~reg_clk;
+      if (!reg_clk && reg_clk_shift_ns > 0.0) begin
+        #(reg_clk_shift_ns);
+        reg_clk_shift_ns = 0.0;
+      end
+    end
   end
 
   // ===========================================================================
@@ -313,6 +323,22 @@ module csu_tb;
   logic [31:0]  prev_reg_rdata = '0;
   int           reg_ack_rises  = 0;
 
+  // Read held through a register-port reset
+  bit           sweep_on          = 1'b0;
+  string        sweep_name        = "";
+  logic [31:0]  sweep_expected    = '0;
+  int           sweep_offset      = 0;
+  real          sweep_phase_ns    = 0.0;
+  bit           sweep_released    = 1'b0;
+  bit           sweep_prev_ack    = 1'b0;
+  int           sweep_before      = 0;
+  int           sweep_after       = 0;
+  bit           sweep_differs     = 1'b0;
+  int           sweep_resets      = 0;
+  int           sweep_late_acks   = 0;
+  int           faulty_acks       = 0;
+  int           model_differences = 0;
+
   // Figures
   bit           time_first_issue [4];
   int           first_issue_worst  = 0;
@@ -466,6 +492,8 @@ module csu_tb;
     if (cycle >= 40)
       compare_reg = 1'b1;
 
+    // Ahead of the model comparison, so that a wrong acknowledge is reported as such
+    watch_sweep();
     if (compare_core)
       compare_outputs();
     check_protocol();
@@ -540,9 +568,54 @@ module csu_tb;
 
     if (compare_reg) begin
       if (dut_reg_ack !== ref_reg_ack)
-        mismatch("reg_ack", -1, 256'(ref_reg_ack), 256'(dut_reg_ack));
+        reg_mismatch("reg_ack", 32'(ref_reg_ack), 32'(dut_reg_ack));
       if (ref_reg_ack === 1'b1 && dut_reg_rdata !== ref_reg_rdata)
-        mismatch("reg_rdata", -1, 256'(ref_reg_rdata), 256'(dut_reg_rdata));
+        reg_mismatch("reg_rdata", ref_reg_rdata, dut_reg_rdata);
+    end
+  endfunction
+
+  // During a reset sweep the run goes on and counts the resets after which
+  // the port differs from the model, so that one run shows every failing point
+  function automatic void reg_mismatch(string port, logic [31:0] expected, logic [31:0] seen);
+    if (!sweep_on) begin
+      mismatch(port, -1, 256'(expected), 256'(seen));
+      return;
+    end
+    if (!sweep_differs && model_differences < 10)
+      $display("cycle %0d: port %s differs from the model (expected 0x%0h, seen 0x%0h), %s held through a reset %0d cycles in, reg_clk phase %.3f ns",
+               cycle, port, expected, seen, sweep_name, sweep_offset, sweep_phase_ns);
+    sweep_differs = 1'b1;
+  endfunction
+
+  // Acknowledges of the held read
+  function automatic void watch_sweep();
+    bit    rose;
+    string moment;
+    if (!sweep_on || !compare_reg)
+      return;
+    rose = dut_reg_ack === 1'b1 && !sweep_prev_ack;
+    sweep_prev_ack = dut_reg_ack === 1'b1;
+    if (!rose)
+      return;
+
+    if (sweep_released) begin
+      sweep_after++;
+    end else begin
+      sweep_before++;
+      if (!reg_rst_n)
+        sweep_late_acks++;
+    end
+    if (dut_reg_rdata !== sweep_expected) begin
+      faulty_acks++;
+      if (sweep_released)
+        moment = "after the reset";
+      else if (reg_rst_n)
+        moment = "before the reset";
+      else
+        moment = "reset pin low";
+      if (faulty_acks <= 10)
+        $display("cycle %0d: faulty acknowledge, %s read 0x%08h, expected 0x%08h (%s, reset %0d cycles in, reg_clk phase %.3f ns)",
+                 cycle, sweep_name, dut_reg_rdata, sweep_expected, moment, sweep_offset, sweep_phase_ns);
     end
   endfunction
 
@@ -2434,12 +2507,150 @@ module csu_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Register-port reset across a held read
+  // ---------------------------------------------------------------------------
+
+  // Phase of reg_clk's rising edge after clk's
+  function automatic real reg_clk_phase();
+    real since;
+    since = $realtime - period_ns / 2.0;
+    return since - period_ns * $floor(since / period_ns);
+  endfunction
+
+  task automatic shift_reg_clk(real shift_ns);
+    reg_clk_shift_ns = shift_ns;
+    while (reg_clk_shift_ns > 0.0)
+      @(posedge reg_clk);
+    @(posedge reg_clk);
+    sweep_phase_ns = reg_clk_phase();
+  endtask
+
+  // reg_req is raised and held until an acknowledge after the reset, so a
+  // reg_ack given before the reset stays high until the reset clears it.
+  // With offset -1 there is no reset, and latency returns the cycles from
+  // reg_req to reg_ack.
+  task automatic read_through_reset(logic [11:0] address, logic [31:0] expected, string name,
+                                    int offset, output int latency);
+    int start;
+    int waited;
+
+    while (dut_reg_ack)
+      @(posedge reg_clk);
+    sweep_name     = name;
+    sweep_expected = expected;
+    sweep_offset   = offset;
+    sweep_released = (offset < 0);
+    sweep_before   = 0;
+    sweep_after    = 0;
+    sweep_differs  = 1'b0;
+
+    @(negedge reg_clk);
+    reg_req   = 1'b1;
+    reg_write = 1'b0;
+    reg_addr  = address;
+    reg_wdata = '0;
+    start     = cycle;
+
+    // Reset four register clocks long, above the three of the limit
+    if (offset >= 0) begin
+      wait_ticks(offset);
+      nx_reg_rst_n = 1'b0;
+      wait_ticks(32);
+      nx_reg_rst_n = 1'b1;
+      sweep_released = 1'b1;
+      sweep_resets++;
+    end
+
+    waited = 0;
+    while (sweep_after == 0) begin
+      @(tick);
+      if (++waited > 800)
+        fail($sformatf("%s held through a reset %0d cycles in was not acknowledged after it", name, offset));
+    end
+    latency = cycle - start;
+
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    waited  = 0;
+    while (dut_reg_ack) begin
+      @(tick);
+      if (++waited > 800)
+        fail($sformatf("reg_ack stayed high after %s", name));
+    end
+    repeat (2)
+      @(posedge reg_clk);
+
+    if (sweep_before > 1)
+      fail($sformatf("%s was acknowledged %0d times before a reset %0d cycles in", name, sweep_before, offset));
+    if (sweep_after != 1)
+      fail($sformatf("%s was acknowledged %0d times after a reset %0d cycles in", name, sweep_after, offset));
+    if (sweep_differs)
+      model_differences++;
+  endtask
+
+  task automatic reset_sweep(logic [11:0] address, logic [31:0] expected, string name);
+    int latency;
+    int unused;
+    int late_acks;
+    int faults;
+
+    read_through_reset(address, expected, name, -1, latency);
+    late_acks = sweep_late_acks;
+    faults    = faulty_acks;
+    for (int offset = 0; offset <= latency + 6; offset++)
+      read_through_reset(address, expected, name, offset, unused);
+    $display("%s, reg_clk phase %.3f ns: reg_ack %0d cycles after reg_req, resets 0 to %0d cycles in, %0d acknowledged with the reset pin low, %0d faulty",
+             name, sweep_phase_ns, latency, latency + 6, sweep_late_acks - late_acks, faulty_acks - faults);
+  endtask
+
+  // Traffic is idle, so FREE_FRAMES of slice 0 holds 64 throughout
+  task automatic test_reg_reset_read();
+    int start;
+
+    // The sweep takes about 40,000 cycles
+    start        = cycle;
+    cycle_limit += 50000;
+    sweep_on     = 1'b1;
+    @(posedge reg_clk);
+    sweep_phase_ns = reg_clk_phase();
+
+    // Four phases a quarter of a clk period apart, none on an edge of clk
+    for (int step = 0; step < 4; step++) begin
+      if (step > 0)
+        shift_reg_clk(period_ns / 4.0);
+      reset_sweep(12'h000, CSU_ID, "ID (0x000)");
+      reset_sweep(12'h11C, FRAMES, "FREE_FRAMES of slice 0 (0x11C)");
+    end
+    sweep_on = 1'b0;
+
+    $display("reset sweep: %0d cycles, %0d resets, %0d acknowledges given with the reset pin already low, %0d faulty acknowledges, %0d resets that differ from the model",
+             cycle - start, sweep_resets, sweep_late_acks, faulty_acks, model_differences);
+    if (faulty_acks != 0 || model_differences != 0)
+      fail($sformatf("%0d faulty acknowledges and %0d resets that differ from the model, in %0d resets held across a read",
+                     faulty_acks, model_differences, sweep_resets));
+    if (sweep_late_acks == 0)
+      fail("no acknowledge was given with the reset pin low, so no reset met the reg_clk side's last edge out of reset");
+  endtask
+
   // ===========================================================================
   // Main sequence
   // ===========================================================================
 
   initial begin
+    string tests [$];
+    int    first;
+
+    // A run may name several tests, separated by commas, which run in turn
+    // before one set of final checks. Revisions 2 and 3 join two runs this
+    // way, because their lists are at the limit of twelve.
     void'($value$plusargs("test=%s", test));
+    first = 0;
+    for (int i = 0; i <= test.len(); i++)
+      if (i == test.len() || test[i] == ",") begin
+        tests.push_back(test.substr(first, i - 1));
+        first = i + 1;
+      end
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
 
@@ -2467,18 +2678,20 @@ module csu_tb;
     while (fill_requests.size() != 0 || fill_busy)
       @(tick);
 
-    case (test)
-      "workload": test_workload();
-      "random":   test_random(1'b0);
-      "stress":   test_random(1'b1);
-      "groups":   test_groups();
-      "stack":    test_stack();
-      "lanes":    test_lanes();
-      "counters": test_counters();
-      "core_reset": test_core_reset();
-      "reg_reset":  test_reg_reset();
-      default:    fail($sformatf("unknown test '%s'", test));
-    endcase
+    foreach (tests[n])
+      case (tests[n])
+        "workload": test_workload();
+        "random":   test_random(1'b0);
+        "stress":   test_random(1'b1);
+        "groups":   test_groups();
+        "stack":    test_stack();
+        "lanes":    test_lanes();
+        "counters": test_counters();
+        "core_reset": test_core_reset();
+        "reg_reset":  test_reg_reset();
+        "reg_reset_read": test_reg_reset_read();
+        default:    fail($sformatf("unknown test '%s'", tests[n]));
+      endcase
 
     final_checks();
     wait_ticks(4);
