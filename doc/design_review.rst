@@ -21,7 +21,9 @@ Rows R38 to R41 were found in the runs of release 1.1. Rows R42 to R48
 came from a review of release 1.2's changes to the plan (spare cells at
 both levels and revision 3, the eight-frame reserve in metal only), worked
 on the written sections and on the first placements with spares. Rows R49
-to R53 were found in the release runs of 1.2 (run signoff_clean_35). The CSU
+to R53 were found in the release runs of 1.2 (run signoff_clean_35). Row R54
+was found by a probe of the register port reset across a read, and row R55
+in the top's layout that followed its fix. The CSU
 Specification and the CSU Interface Specification carry every fix. The last
 column names the testbench run or layout run that covers each row. The
 testbench's runs are described in the CSU Specification, section 12, and each
@@ -133,7 +135,8 @@ The findings and their fixes are listed below.
        by the register port reset only. The outcome at every point of an
        access is given in the Interface Specification, section 7.4.
      - ``+test=reg_reset`` (a register-port reset swept over 48 offsets of
-       an access in mid-traffic, and an access held through the reset)
+       an access in mid-traffic, and an access held through the reset) and
+       ``+test=reg_reset_read`` (row R54)
    * - R10
      - The per-warp gates' enables come from logic in reset, so after a
        reset an idle warp's depth counters keep old values, and stay unknown
@@ -632,3 +635,32 @@ The findings and their fixes are listed below.
        session.
      - Run csu_slice_reserve8_36 and revision 3's sign-off at both levels
        in run signoff_clean_35.
+   * - R54
+     - The register port's core side took its reset from the pin within
+       three ``clk`` edges, while the ``reg_clk`` side's copy took two to
+       three ``reg_clk`` edges. A read answered on the core side just before
+       the pin fell was acknowledged with the cleared held data: a read of ID
+       held through the reset, or one of a slice register, gave ``reg_ack``
+       with ``reg_rdata`` at 0 at 13 to 14 of 36 reset positions at each of
+       four ``reg_clk`` phases. The crossing
+       check passed, because the read-data hold's stated reason did not hold
+       under this reset.
+     - high
+     - The core side's reset synchronizer samples the ``reg_clk`` side's
+       synchronized reset, so each side clears what the other samples only
+       while the other is in reset. The crossing of that reset is declared,
+       and the read-data hold's reason says when its reset acts (CSU
+       Interface Specification, sections 7.1, 7.3 and 7.4).
+     - ``+test=reg_reset_read`` (108 faulty acknowledges in 288 resets on
+       the old RTL, none on the new).
+   * - R55
+     - With R54's new connection the top's own tree came out 5 ps earlier at
+       FF, and no delay chain of BUFx4 stages ahead of a last buffer put the
+       slices ahead of the top at FF within the SS window. The call strips
+       took 1,037 hold cells and global routing overflowed on slice 3's south
+       strip.
+     - high
+     - Chains of two or more stages are also tried with every stage of the
+       last's size, which slow less from FF to SS (CSU Specification,
+       section 9.2).
+     - Run csu_top_route_37 and the top's sign-off in run signoff_clean_38.

@@ -804,26 +804,33 @@ SRAM clock pins hang on the register tree.
 
 A chain of delay buffers ahead of the top's register tree sets the clock lead. It
 is chosen at the tree, on placement estimates. Two lengths of chain about the
-aim and one more are tried, each with seven sizes of its last buffer, and of
-the tries that put the slices' registers 10 to 20 ps ahead of the top's at
-SS, the one that puts them earliest at FF is taken, because the top pads
-every input strip for hold at FF. With the try nearest 10 ps alone, the top
-with spares had the slices' registers 4.4 ps after its own at FF, put 1,113
-hold cells on the port strips and overflowed at global route (run
-csu_top_route_31). After routing the slices stand behind, as given below
-(slices' registers less the top's, run csu_top_route_31; release 1.1's top,
-run csu_top_route_26, read -12.0 / -2.0 ps at the tree and +13.6 / +14.6
-ps after routing).
+aim and one more are tried, each with seven sizes of its last buffer, and a
+chain of two or more also with every stage of the last's size. Of the tries
+that put the slices' registers 10 to 20 ps ahead of the top's at SS, the one
+that puts them earliest at FF is taken, because the top pads every input
+strip for hold at FF. A weak buffer slows far more at SS than at FF, and a
+chain of strong buffers less so, which gives leads inside that range that
+are earlier at FF. With the try nearest 10 ps alone, the top with spares had
+the slices' registers 4.4 ps after its own at FF, put 1,113 hold cells on
+the port strips and overflowed at global route (run csu_top_route_31), and
+with BUFx4 ahead of every last buffer the top of release 1.3 found no try
+in the range earlier than 0.4 ps after its own at FF, put 1,037 hold cells
+on the strips and overflowed (run csu_top_route_37, Design Review, row
+R55). Its chain of two BUFx16f leaves the slices as given below (slices'
+registers less the top's, run csu_top_route_37; release 1.2's top, run
+csu_top_route_31, read -15.2 / -2.6 ps at the tree and +4.1 / +9.9 ps after
+routing).
 
 =======  ====================  ==============
 Corner   At the tree (4_cts)   After routing
 =======  ====================  ==============
-SS       -15.2 ps              +4.1 ps
-FF       -2.6 ps               +9.9 ps
+SS       -15.7 ps              +7.2 ps
+FF       -4.0 ps               +11.2 ps
 =======  ====================  ==============
 
-Routing moves the slices 19.3 ps later at SS and 12.5 ps at FF, and one
-stage of the chain is 45.7 ps, so the chain cannot be set much closer. The
+Routing moves the slices 22.9 ps later at SS and 15.2 ps at FF, and one
+BUFx4 stage of the chain is 49.2 ps at SS, so the chain cannot be set much
+closer. The
 routed lateness helps the call inputs, whose setup margin is the smallest,
 and it is smaller than release 1.1's, which the budgets below were derived
 on: the inputs' allowance of 26 ps covered 18.2 ps of need there, and the
@@ -1671,10 +1678,22 @@ Run                         Content
                             a register access
 ``+test=reg_reset``         register-port resets swept over 48 offsets of an
                             access in mid-traffic
+``+test=reg_reset_read``    with the traffic idle, a read of ID and one of
+                            slice 0's FREE_FRAMES held through a
+                            register-port reset of four ``reg_clk`` cycles,
+                            placed at every ``clk`` cycle from the request to
+                            6 cycles past the acknowledge, at four
+                            ``reg_clk`` phases (288 resets); any ``reg_ack``
+                            whose ``reg_rdata`` is not the value read, a
+                            second acknowledge before the reset, or no
+                            acknowledge after it fails the run
 ==========================  ===============================================
 
-Revision 2 (section 11) is tested by a patched bench, which runs the nine runs
-above and the three below on all four slices at once. Its reference model
+Revision 2 (section 11) is tested by a patched bench, which runs the ten runs
+above and the three below on all four slices at once. The top's bench lists
+of revisions 2 and 3 join the two register-port runs in one
+(``+test=reg_reset_read,reg_reset``), since sign-off takes twelve runs at
+most. Its reference model
 refuses a header of a warp at depth 0 while four or fewer frames are free at
 the end of the previous cycle. The testbench also keeps its own count of the
 frames held, and fails any depth-0 header taken while that count leaves four
@@ -1908,6 +1927,21 @@ run.
   and its repair, the top's from the stitch on (section 7.3).
 * The stages' spare check only warns when a repair puts an untied input of
   a spare behind a new buffer, since the spare itself is unchanged.
+* The register port's held read data keep a reset value that no input can
+  reach: the core side clears them only after the ``reg_clk`` side's last
+  edge out of reset, and the acknowledge flag, which is loaded with them,
+  has left the ``reg_clk`` synchronizer before that side leaves reset. A
+  mutant of that reset value (bit 3 of ``rdata_hold_q``) survives every
+  run, and the mutant bars pass with it.
+* ``+test=reg_reset_read`` reads only, with the traffic idle, and places
+  its resets so that no ``reg_clk`` edge meets a ``clk`` edge. A write held
+  through the reset is checked by ``+test=reg_reset`` against the model,
+  and the model's order of the two clocks at coincident edges is not run.
+* With ``reg_clk`` stopped from power-up, neither side of the register
+  port is reset, and the port may present an access of unknown address and
+  data on the register bus until ``reg_clk`` has run for three cycles with
+  ``reg_rst_n`` low (CSU Interface Specification, section 7.1). No run
+  covers it, since the simulations start every clock at once.
 * The spill buffer and the pop queue rely on the sender. The spill buffer is
   free at a push only because headers are at least seven beats apart, and the
   pop queue has room at a pop only because returns are taken under
