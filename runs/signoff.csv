@@ -56,7 +56,7 @@ csu_top,power_mw,196.511
 csu_top,setup_slack_ns,0.070589
 csu_top,synth_cells,5667
 csu_top,timed_endpoints,12985
-csu_top,wire_length_um,267883
+csu_top,wire_length_um,281437
 csu_top_reserve,bench_call_interval_cycles,7
 csu_top_reserve,bench_first_issue_cycles,9
 csu_top_reserve,cell_area_um2,1809.99
