@@ -71,7 +71,7 @@ csu_top_reserve,power_mw,196.522
 csu_top_reserve,setup_slack_ns,0.070579
 csu_top_reserve,synth_cells,5667
 csu_top_reserve,timed_endpoints,12985
-csu_top_reserve,wire_length_um,267883
+csu_top_reserve,wire_length_um,281437
 csu_top_reserve8,bench_call_interval_cycles,7
 csu_top_reserve8,bench_first_issue_cycles,9
 csu_top_reserve8,cell_area_um2,1809.99
