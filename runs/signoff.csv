@@ -86,4 +86,4 @@ csu_top_reserve8,power_mw,196.524
 csu_top_reserve8,setup_slack_ns,0.070579
 csu_top_reserve8,synth_cells,5667
 csu_top_reserve8,timed_endpoints,12985
-csu_top_reserve8,wire_length_um,267883
+csu_top_reserve8,wire_length_um,281437
