@@ -47,7 +47,7 @@ csu_top,bench_first_issue_cycles,9
 csu_top,cell_area_um2,1809.99
 csu_top,core_area_um2,142268
 csu_top,die_area_um2,142272
-csu_top,excepted_endpoints,748
+csu_top,excepted_endpoints,750
 csu_top,exceptions,10
 csu_top,hold_slack_ns,0.009309
 csu_top,max_delays_ns,1.25
