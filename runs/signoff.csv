@@ -77,7 +77,7 @@ csu_top_reserve8,bench_first_issue_cycles,9
 csu_top_reserve8,cell_area_um2,1809.99
 csu_top_reserve8,core_area_um2,142268
 csu_top_reserve8,die_area_um2,142272
-csu_top_reserve8,excepted_endpoints,748
+csu_top_reserve8,excepted_endpoints,750
 csu_top_reserve8,exceptions,10
 csu_top_reserve8,hold_slack_ns,0.009144
 csu_top_reserve8,max_delays_ns,1.25
