@@ -62,7 +62,7 @@ csu_top_reserve,bench_first_issue_cycles,9
 csu_top_reserve,cell_area_um2,1809.99
 csu_top_reserve,core_area_um2,142268
 csu_top_reserve,die_area_um2,142272
-csu_top_reserve,excepted_endpoints,748
+csu_top_reserve,excepted_endpoints,750
 csu_top_reserve,exceptions,10
 csu_top_reserve,hold_slack_ns,0.009144
 csu_top_reserve,max_delays_ns,1.25
