@@ -32,7 +32,7 @@ budgets.
 Both levels carry spare cells in clusters: gates of the common functions,
 buffers of two strengths and scan flops, with their inputs tied low and
 their outputs open (CSU Specification, section 7.3). The slice holds 51
-clusters (933 gates and 51 flops) and the top 37 (723 gates and 40 flops). Every spare flop is on a clock leaf and in a scan
+clusters (933 gates and 51 flops) and the top 33 (663 gates and 36 flops). Every spare flop is on a clock leaf and in a scan
 chain, so one taken later is clocked and testable.
 
 The design, its floorplan and the derivation of its sizes and budgets are
@@ -255,14 +255,14 @@ complete for manufacture.
 The monitor draws its current through the M8 pin shapes of section 3.4,
 and the top's sign-off analysis carries no current for it. The drop at the
 hole is therefore read on the routed top with ``make monitor-drop``, first
-on release 1.1's (run csu_top_drop_28), then on this release's first
-layout (run csu_top_route_31), and last on the routed top of this
-release's release run (run signoff_clean_35), whose figures are given
+on release 1.1's (run csu_top_drop_28), then on release 1.2's (runs
+csu_top_route_31 and signoff_clean_35), and last on the routed top of this
+release's release run (run signoff_clean_38), whose figures are given
 below. A stand-in for the monitor fills the
 hole and draws its power through those pin shapes, the slices and record
 banks draw the power that sign-off read (41.084 and 7.30 mW), and the
 top's own cells draw nothing. The figures below are in mV below 0.7 V
-(VDD / VSS), for the M8 straps over the hole, the worst of the 915 cells
+(VDD / VSS), for the M8 straps over the hole, the worst of the 817 cells
 within 1 um of it, and the worst of the top, which lies at the slices.
 
 =======  =====================  =====================  =====================
@@ -272,9 +272,10 @@ none     0.97 / 1.37            1.33 / 2.67            8.09 / 7.97
 2 mW     2.07 / 2.23            1.67 / 2.96            8.10 / 7.97
 =======  =====================  =====================  =====================
 
-On the top of run csu_top_route_31 the figures were the same but 1.34 mV at
-the edge on VDD without the monitor (891 cells), and on release 1.1's top
-within 0.02 mV (1.32 mV, 904 cells).
+Release 1.2's top (run signoff_clean_35, 915 cells) read the same figures,
+the top of run csu_top_route_31 the same but 1.34 mV at the edge on VDD
+without the monitor (891 cells), and release 1.1's top within 0.02 mV
+(1.32 mV, 904 cells).
 
 A 2 mW monitor adds about 1 mV on the straps over the hole and 0.3 mV at
 its edge, and leaves the top's worst drop where it was. That worst lies
@@ -341,18 +342,18 @@ clocked 10 to 20 ps ahead of the top's at SS (``SLICE_CLOCK_LEAD_SS`` in the
 top's layout settings is the 10 ps end), and of those tries the one that
 puts them earliest at FF is taken. The table below gives the arrival at the
 slices' registers less that at the top's, so that a lead is negative, at the
-tree and after routing (run csu_top_route_31; release 1.1's top read
--12.0 / +13.6 ps at SS and -2.0 / +14.6 ps at FF).
+tree and after routing (run csu_top_route_37, a chain of two BUFx16f;
+release 1.2's top read -15.2 / +4.1 ps at SS and -2.6 / +9.9 ps at FF).
 
 =======  ====================  ==============
 Corner   At the tree           After routing
 =======  ====================  ==============
-SS       -15.2 ps              +4.1 ps
-FF       -2.6 ps               +9.9 ps
+SS       -15.7 ps              +7.2 ps
+FF       -4.0 ps               +11.2 ps
 =======  ====================  ==============
 
-Routing puts the slices about 19 ps later at SS than the estimate, and a
-stage of the chain is 45.7 ps, so the clock lead is kept as set. The slice's port
+Routing puts the slices about 23 ps later at SS than the estimate, and a
+stage of the chain is about 49 ps, so the clock lead is kept as set. The slice's port
 budgets allow for the routed figure (CSU Specification, sections 9.2 and
 9.3), and sign-off times the routed clocks. The slices' clock pins are
 inside the block, and the chip sees only the top's ``clk`` pin.

@@ -618,9 +618,12 @@ The slice's totals are those of its layout of run csu_slice_route_29, with
 12 focus and 38 sparse clusters (968 cells and 50 ties, 122.7 um2, 0.49% of
 the core). Twelve focus clusters alone cover the need of every kind, with
 NAND3 exactly at it. Each kind's area is in um2. The top of run
-csu_top_route_31 holds 12 focus and 25 sparse clusters (763 cells and 37
-ties, 96.3 um2), with four more spare flops, since each of the register
-port's three clusters holds one on each clock.
+csu_top_route_37 (release 1.3) holds 12 focus and 21 sparse clusters (699
+cells and 33 ties, 36 of the cells flops), since each of the register
+port's three clusters holds a spare flop on each clock; release 1.2's top held 12
+focus and 25 sparse clusters (763 cells and 37 ties, 96.3 um2). The number
+of sparse clusters follows the placement, since a tile gets one only where
+it holds enough logic.
 
 The focus logic of the slice is the allocator (``u_alloc``), the call intake
 (``u_intake``) and the stack's refusal flags (``u_stack.refuse_q``). Each
@@ -835,8 +838,8 @@ routed lateness helps the call inputs, whose setup margin is the smallest,
 and it is smaller than release 1.1's, which the budgets below were derived
 on: the inputs' allowance of 26 ps covered 18.2 ps of need there, and the
 outputs needed 44.4 ps against 37 ps and kept over 150 ps of slack across
-both levels. Flat timing on the layouts of this release passes with
-+16.3 ps at worst (section 12.2).
+both levels. Flat timing on the layouts of release 1.3 passes with
++11.4 ps at worst (section 12.2).
 
 9.3 Port budgets
 ~~~~~~~~~~~~~~~~
@@ -1746,6 +1749,39 @@ In the same run the workload's issue phase measured 732 groups in 732 steady
 cycles with ``issue_ready`` high. The four-state reset check passed on the RTL
 of commit 029ca9a (``make xprop``: no unknown control output in 200 cycles
 after reset). The changed revision's first runs are given in section 11.3.
+
+The layouts of release 1.3, with the mended register port reset and the
+top laid out again on it, were signed off in release run signoff_clean_38
+(``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit
+114873c, the tops' release runs run again in that clone after the make):
+SIGNOFF PASS as release runs at all six configurations. The slices are
+those of release 1.2, byte for byte in their figures. Slack is sign-off's,
+at SS for setup and at FF for hold.
+
+=====================  ==============  ==============  ==============  ==============  ==============  ==============
+Figure                 Slice, base     Top, base       Slice, rev. 2   Top, rev. 2     Slice, rev. 3   Top, rev. 3
+=====================  ==============  ==============  ==============  ==============  ==============  ==============
+Checks passed          29              30              30              31              30              31
+Setup SS               +3.1 ps         +68.9 ps        +3.1 ps         +68.9 ps        +3.1 ps         +68.9 ps
+Hold FF                +4.3 ps         +6.8 ps         +4.1 ps         +6.8 ps         +4.1 ps         +6.8 ps
+Static drop VDD / VSS  0.29% / 0.29%   1.15% / 1.13%   0.29% / 0.29%   1.15% / 1.13%   0.29% / 0.29%   1.15% / 1.13%
+Placed cells           45,609          15,987          45,706          15,987          45,706          15,987
+=====================  ==============  ==============  ==============  ==============  ==============  ==============
+
+The top of revision 3 read the slice's min_period at +3.7 ps. Flat timing
+passed every item at SS, TT and FF in all three revisions (worst setup
++11.4 ps base and +12.6 ps in revisions 2 and 3, on ``call_ready``'s
+feedthrough in slice 1, and worst hold +18.7 and +19.5 ps at FF), the scan
+shift simulation passed every chain (4 in the slice, 20 in the top), the
+four-state reset check passed, the targets check passed (drop of slice and
+top together 1.438%), and the channel tables pass in all three revisions:
+no row reads the slice more than 10 ps better than the top, and
+``call_ready`` agrees within 8.3 ps (base) and 9.5 ps (revisions 2 and 3)
+of its 10 ps tolerance. The own checks and the channel tables ran in the
+release run's clone after the tops' release runs (run record
+signoff_clean_38). The top's worst hold at FF, +6.8 ps, is on the fill inputs
+(``fill_data`` into ``u_fill.data_q``), against +9.3 ps on release 1.2's
+top.
 
 The layouts of release 1.2, with spare cells, the return inputs' new
 budget and revision 3, were signed off in release run signoff_clean_35

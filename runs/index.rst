@@ -60,6 +60,9 @@ csu_slice_reserve8_36 (h)     metal ECO  +3.8    0         +8.2 (FF)   \-       
 signoff_clean_35 (slice)      sign-off   +3.1    0         +4.3 (FF)   \-        0    6,498      \-
 signoff_clean_35 (rev. 2)     sign-off   +3.1    0         +4.1 (FF)   \-        0    6,508      \-
 signoff_clean_35 (rev. 3)     sign-off   +3.1    0         +4.1 (FF)   \-        0    6,508      \-
+signoff_clean_38 (slice)      sign-off   +3.1    0         +4.3 (FF)   \-        0    6,498      \-
+signoff_clean_38 (rev. 2)     sign-off   +3.1    0         +4.1 (FF)   \-        0    6,508      \-
+signoff_clean_38 (rev. 3)     sign-off   +3.1    0         +4.1 (FF)   \-        0    6,508      \-
 ============================  =========  ======  ========  ==========  ========  ===  =========  ===========
 
 Run csu_slice_route_08 repeated the flow of run 07 on the RTL with the
@@ -102,6 +105,10 @@ signoff_clean_27 (top)      sign-off   +59.8   0         +9.3 (FF)   \-        0
 signoff_clean_27 (rev. 2)   sign-off   +59.8   0         +9.1 (FF)   \-        0    1,710      76.3%
 signoff_csu_top_24          sign-off   +18.2   0         +13.2 (FF)  \-        0    1,769      76.3%
 csu_top_route_31            final      +25.7   0         +5.7 (FF)   0         0    1,999      76.4%
+csu_top_route_37            final      +18.0   0         +2.7 (FF)   0         0    2,010      76.4%
+signoff_clean_38 (top)      sign-off   +68.9   0         +6.8 (FF)   \-        0    1,836      76.4%
+signoff_clean_38 (rev. 2)   sign-off   +68.9   0         +6.8 (FF)   \-        0    1,836      76.4%
+signoff_clean_38 (rev. 3)   sign-off   +68.9   0         +6.8 (FF)   \-        0    1,836      76.4%
 ==========================  =========  ======  ========  ==========  ========  ===  =========  ===========
 
 The routed runs give sign-off's slack.
@@ -142,3 +149,8 @@ try f) and csu_slice_reserve8_36 (revision 3's refusal path on the new
 base, tries a to h; rows of g and h, the finishing session's timing). The stage
 figures of these rows are the layout tool's; the overflow of the slice's global
 routing was not read in the tool's count used above.
+
+Release 1.3's runs are csu_top_route_37 (the top on the mended register
+port, with the delay chain's new choices; the slice and its revisions are
+unchanged) and signoff_clean_38 (its release run, rows of the tops' runs
+again after the make).
