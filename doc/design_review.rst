@@ -641,8 +641,8 @@ The findings and their fixes are listed below.
        three ``reg_clk`` edges. A read answered on the core side just before
        the pin fell was acknowledged with the cleared held data: a read of ID
        held through the reset, or one of a slice register, gave ``reg_ack``
-       with ``reg_rdata`` at 0 at 13 to 14 of 36 reset positions at each of
-       four ``reg_clk`` phases. The crossing
+       with ``reg_rdata`` at 0 at 108 of 288 reset positions (36 places at
+       four ``reg_clk`` phases for each read). The crossing
        check passed, because the read-data hold's stated reason did not hold
        under this reset.
      - high

@@ -1754,8 +1754,8 @@ The layouts of release 1.3, with the mended register port reset and the
 top laid out again on it, were signed off in release run signoff_clean_38
 (``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit
 114873c, the tops' release runs run again in that clone after the make):
-SIGNOFF PASS as release runs at all six configurations. The slices are
-those of release 1.2, byte for byte in their figures. Slack is sign-off's,
+SIGNOFF PASS as release runs at all six configurations. The slices'
+figures are those of release 1.2. Slack is sign-off's,
 at SS for setup and at FF for hold.
 
 =====================  ==============  ==============  ==============  ==============  ==============  ==============

@@ -57,16 +57,22 @@ stages gave a lead of 14.5 ps at SS and 3.0 ps at FF, and were taken:
 The layout then routed with no violation. Figures of the stage report at
 each step (the layout tool's timer; the routed rows extracted):
 
-==========================  ========  ===========  ==========  ========  =========  ============
-Layout                      Stage     Offset       Hold cells  Overflow  Setup SS   Hold FF
-                                      SS / FF ps   (tree)      (tracks)
-==========================  ========  ===========  ==========  ========  =========  ============
-release 1.2's RTL, rebuilt  final     +1.1 / +6.7  718         446       +19.4 ps   +7.9 ps
-new RTL, old chain options  tree      -20.0 / -0.4 1,037       1,326     +11.0 ps   +2.3 ps
-                                                               (failed)
-new RTL, new chain options  glob. rt. -15.5 / -3.7 838         1         +11.4 ps   +10.6 ps
-new RTL, new chain options  final     +7.2 / +11.2 838         0         +18.0 ps   +2.7 ps
-==========================  ========  ===========  ==========  ========  =========  ============
+==========================  ========  ============  ==========  ============  =========  ========
+Layout                      Stage     Offset        Hold cells  Overflow      Setup SS   Hold FF
+                                      SS / FF ps    (tree)      (tracks)
+==========================  ========  ============  ==========  ============  =========  ========
+release 1.2's RTL, rebuilt  final     +1.1 / +6.7   718         446 / \-      +19.4 ps   +7.9 ps
+new RTL, old chain options  tree      -20.0 / -0.4  1,037       125 / 1,326   +11.0 ps   +2.3 ps
+new RTL, new chain options  glob. rt. -15.5 / -3.7  838         1 / 8         +11.4 ps   +10.6 ps
+new RTL, new chain options  final     +7.2 / +11.2  838         \-            +18.0 ps   +2.7 ps
+==========================  ========  ============  ==========  ============  =========  ========
+
+The overflow is that of global routing's first route and, after the
+stage's design repair, of its incremental route: the old chain options
+ended with 1,326 and stopped (GRT-0232), the new ones left 8 before the
+last reroute passes and ended without an error, and the rebuilt release
+1.2 top's second figure was not read. The routed layout of the new options
+has no detailed routing violation.
 
 The offsets of the final rows are after routing, which moves the slices
 later, as section 9.2 of the CSU Specification gives. The thinnest hold

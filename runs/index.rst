@@ -105,7 +105,7 @@ signoff_clean_27 (top)      sign-off   +59.8   0         +9.3 (FF)   \-        0
 signoff_clean_27 (rev. 2)   sign-off   +59.8   0         +9.1 (FF)   \-        0    1,710      76.3%
 signoff_csu_top_24          sign-off   +18.2   0         +13.2 (FF)  \-        0    1,769      76.3%
 csu_top_route_31            final      +25.7   0         +5.7 (FF)   0         0    1,999      76.4%
-csu_top_route_37            final      +18.0   0         +2.7 (FF)   0         0    2,010      76.4%
+csu_top_route_37            final      +18.0   0         +2.7 (FF)   1         0    2,010      76.4%
 signoff_clean_38 (top)      sign-off   +68.9   0         +6.8 (FF)   \-        0    1,836      76.4%
 signoff_clean_38 (rev. 2)   sign-off   +68.9   0         +6.8 (FF)   \-        0    1,836      76.4%
 signoff_clean_38 (rev. 3)   sign-off   +68.9   0         +6.8 (FF)   \-        0    1,836      76.4%

@@ -14,11 +14,13 @@ the machine's clock on 23 December 2026, in a fresh clone of main at commit
 
   make -k -j4 signoff SIGNOFF_FLAGS=--release
 
-Its layouts are byte for byte those of the work tree's build, from which
-the records were renewed in runs of their own while the clone ran
-(``signoff run CONFIG --only CHECK,record --record``, routing for the tops'
-wire length, exceptions for their excepted endpoints) and pulled into the
-clone. The commits pulled change records and documents only.
+Its top's DEF is byte for byte that of the work tree's build of run
+csu_top_route_37. The records were renewed in runs of their own on the
+clone's build while the clone ran (``signoff run CONFIG --only
+CHECK,record --record`` from a second work tree whose ``build/`` pointed
+at it; routing for the tops' wire length, exceptions for their excepted
+endpoints) and pulled into the clone. The commits pulled change records
+and documents only.
 
 What happened
 -------------
