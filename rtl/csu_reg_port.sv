@@ -16,7 +16,7 @@ module csu_reg_port (
   // Core clock side
   input  logic        clk,
   input  logic        bus_rst_n,
-  input  logic        core_rst_n,
+  input  logic        bus_hold_n,
   output logic        bus_req,
   output logic        bus_write,
   output logic [11:0] bus_addr,
@@ -113,8 +113,10 @@ module csu_reg_port (
   );
 
   // The request to the register bus is a flop, so that the far slices see it
-  // from a register. It waits while the slices are in reset, and an access
-  // cut off by that reset is presented again once it ends.
+  // from a register. While bus_hold_n is low (core reset, or the register-port
+  // reset pin's copy on clk) it is withdrawn and held low. An access cut off by
+  // the core reset is presented again once that reset ends; one cut off by the
+  // register-port reset is not, since that reset clears the request flag.
   always_ff @(posedge clk) begin
     if (!bus_rst_n) begin
       bus_req_q          <= 1'b0;
@@ -125,9 +127,9 @@ module csu_reg_port (
         bus_req_q          <= 1'b0;
         acknowledge_flag_q <= 1'b1;
         rdata_hold_q       <= bus_rdata;
-      end else if (bus_req_q && !core_rst_n) begin
+      end else if (bus_req_q && !bus_hold_n) begin
         bus_req_q <= 1'b0;
-      end else if (!bus_req_q && request_sync && !acknowledge_flag_q && core_rst_n) begin
+      end else if (!bus_req_q && request_sync && !acknowledge_flag_q && bus_hold_n) begin
         bus_req_q <= 1'b1;
       end
       if (!request_sync && !(bus_req_q && bus_ack)) begin

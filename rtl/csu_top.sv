@@ -124,6 +124,7 @@ module csu_top
   logic       core_rst_n;
   logic       reg_side_rst_n;
   logic       bus_rst_n;
+  logic       bus_pin_rst_n;
   logic [3:0] slice_rst_n_q;
   logic       bus_core_rst_n_q;
 
@@ -152,6 +153,16 @@ module csu_top
     .clk       (clk),
     .rst_n_in  (reg_side_rst_n),
     .rst_n_out (bus_rst_n)
+  );
+
+  // The pin is also synchronized on clk. While that copy is low, the core
+  // side withdraws its request to the register bus and holds it low, from the
+  // first clk edges after power-up and whether or not reg_clk runs. It clears
+  // nothing that the reg_clk side samples.
+  csu_reset_sync u_bus_pin_sync (
+    .clk       (clk),
+    .rst_n_in  (reg_rst_n),
+    .rst_n_out (bus_pin_rst_n)
   );
 
   // One stage per slice, placed beside it, plus a copy for the register bus.
@@ -394,7 +405,7 @@ module csu_top
     .reg_rdata  (reg_rdata),
     .clk        (clk),
     .bus_rst_n  (bus_rst_n),
-    .core_rst_n (bus_core_rst_n_q),
+    .bus_hold_n (bus_core_rst_n_q & bus_pin_rst_n),
     .bus_req    (bus_req),
     .bus_write  (bus_write),
     .bus_addr   (bus_addr),
