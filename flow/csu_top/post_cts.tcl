@@ -227,12 +227,16 @@ utl::info FLW 258 [format "without delay, slices' registers at SS are %.1f ps af
 # The stage delay is measured on a first chain. The two lengths either
 # side of the aim and one more are then tried with each of seven sizes of
 # the last buffer, which drives the tree's root net, and a chain of two or
-# more also with every stage of the last's size. A weak buffer slows far
-# more at SS than at FF, and a chain of strong buffers less so. With only
-# BUFx4 ahead of the last, the top whose register port takes its core-side
-# reset from the reg_clk side found no try in the range below earlier than
-# 0.4 ps after its own registers at FF, and its call strips took 1,037 hold
-# cells and overflowed at global route. Routing later moves the slices some 25 ps later, so any lead
+# more also with each of those sizes for the stages ahead of it. A weak
+# buffer slows far more at SS than at FF, and a chain of strong buffers
+# less so. With only BUFx4 ahead of the last, the top whose register port
+# takes its core-side reset from the reg_clk side found no try in the range
+# below earlier than 0.4 ps after its own registers at FF, and its call
+# strips took 1,037 hold cells and overflowed at global route. With only
+# BUFx4 or the last's size ahead, the top with the reset pin's second
+# synchronizer found none earlier than 0.6 ps after, took 1,067 and
+# overflowed, since two equal stages step some 10 ps at SS from one size to
+# the next. Routing later moves the slices some 25 ps later, so any lead
 # from the aim to twice the aim at SS ends behind the top after routing,
 # and of the tries in that range the one that puts the slices' registers
 # earliest at FF is taken, since the top pads every input strip for hold
@@ -246,11 +250,13 @@ global_connect
 set stage_delay [expr {($late - [lindex [dict get [slice_offsets $slice_pins] slow] 2]) / $trial}]
 set exact [expr {($late - $aim) / $stage_delay}]
 set best ""
+set sizes {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+           BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 foreach length [lsort -unique [list [expr {max(1, int(floor($exact)))}] [expr {max(1, int(ceil($exact)))}] \
                                      [expr {max(1, int(ceil($exact))) + 1}]]] {
-  foreach last {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
-                BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
-    foreach first [lsort -unique [list BUFx4_ASAP7_75t_L [expr {$length > 1 ? $last : "BUFx4_ASAP7_75t_L"}]]] {
+  foreach last $sizes {
+    set firsts [expr {$length > 1 ? $sizes : "BUFx4_ASAP7_75t_L"}]
+    foreach first $firsts {
       set_delay_chain $length $split_net $register_net $chain_x $trunk_y $last $first
       global_connect
       set trial_offsets [slice_offsets $slice_pins]
