@@ -502,7 +502,8 @@ Pin            Low for at least      Synchronized on             Resets
 ``rst_n``      3 ``clk`` cycles      ``clk``                     the top's ``clk`` logic,
                                                                  and every slice one cycle
                                                                  later
-``reg_rst_n``  3 ``reg_clk`` cycles  ``reg_clk``, then ``clk``   the register port only
+``reg_rst_n``  3 ``reg_clk`` cycles  ``reg_clk``, then ``clk``;  the register port only
+                                     and ``clk``
 =============  ====================  ==========================  ============================
 
 A shorter pulse may not reach every flop of its domain. The core reset never
@@ -510,9 +511,11 @@ resets the register port, and the register port reset leaves the slices,
 the record store and the fill path running. The register port reset is
 synchronized on ``reg_clk`` for the port's ``reg_clk`` side, and that
 synchronized reset, not the pin, is synchronized again on ``clk`` for the
-port's core side. The port's reset therefore acts only while ``reg_clk``
-runs, and after power-up the port's state is unknown until ``reg_clk`` has
-run for three cycles with ``reg_rst_n`` low. The outcome of each reset, also
+port's core side. The pin is also synchronized on ``clk`` alone, and while
+that copy is low the port presents no access to the core, from the first
+``clk`` edges after power-up and whether or not ``reg_clk`` runs. The port
+is reset once ``reg_clk`` has run for three cycles with ``reg_rst_n`` low,
+so the pin must not rise before that. The outcome of each reset, also
 in the middle of a register access, is given in the CSU Interface
 Specification, section 7.
 

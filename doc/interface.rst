@@ -671,6 +671,12 @@ reset.
   periods). The reset ends in the same way. The core side's synchronized
   reset rises two to three ``clk`` edges after the ``reg_clk`` side's, before
   the ``reg_clk`` side's first edge out of reset.
+* The ``reg_rst_n`` pin is also synchronized on ``clk`` by two flops of its
+  own, whose output falls two to three ``clk`` edges after the pin. While
+  that copy is low, the core side withdraws its request to the register bus
+  at the next ``clk`` edge and holds it low. This acts also after power-up
+  and while ``reg_clk`` is stopped, and it clears nothing that the
+  ``reg_clk`` side samples.
 * In ``shift`` both reset pins are held high.
 
 Neither side of the register port therefore clears state that the other
@@ -681,13 +687,16 @@ side is already in reset.
 
 ``reg_clk`` may be stopped while the core runs, and the register port works
 again once ``reg_clk`` runs, if it was stopped with the port idle (``reg_req``
-and ``reg_ack`` low), or if it was stopped from power-up and ``reg_rst_n`` is
-kept low until ``reg_clk`` has run for three cycles. While ``reg_clk`` is
-stopped, ``reg_rst_n`` acts on neither side of the port. After power-up,
-neither side is reset until ``reg_clk`` runs with ``reg_rst_n`` low, and both
-are reset once it has run for three cycles. Until then the port's state is
-unknown, and it may present an access on the register bus, which can be a
-write of unknown data to an unknown register.
+and ``reg_ack`` low), or if ``reg_rst_n`` is kept low until ``reg_clk`` has
+run for three cycles. While ``reg_clk`` is stopped, ``reg_rst_n`` only holds
+the core side's request low, so a request that the ``reg_clk`` side had
+taken before its clock stopped is presented again once the pin rises.
+
+After power-up the core side presents no access while ``reg_rst_n`` is low,
+whichever reset ends first. Both sides are reset once ``reg_clk`` has run for
+three cycles with ``reg_rst_n`` low, which section 10 requires. A pin that
+rises before that, for example before ``reg_clk`` first runs, leaves the
+port unreset.
 
 7.2 Core reset alone
 ~~~~~~~~~~~~~~~~~~~~
@@ -733,10 +742,11 @@ the second. The access is answered normally and reads the values after reset
 
 ``reg_rst_n`` resets only the register port. The slices, the record store,
 the fill path and every register keep their state, and every other port goes
-on working. Each side of the port goes on with an access until its own reset
-acts (section 7.1). The core side's reset acts first. It withdraws any
-request that the core side is presenting and clears the acknowledge flag and
-the held read data. A write that a target has already made stays made. The
+on working. Each side of the port goes on with an access until the reset
+acts on it (section 7.1), and the core side is reached first. Its copy of
+the pin withdraws any request that the core side is presenting and holds
+it low, and its synchronized reset then clears the acknowledge flag and the
+held read data. A write that a target has already made stays made. The
 ``reg_clk`` side then goes to IDLE with ``reg_ack`` and ``reg_rdata`` at 0
 and its request flag low, and ignores ``reg_req`` while it is in reset. After
 the reset ends, the ``reg_clk`` side samples ``reg_req`` at every edge as in
@@ -750,14 +760,13 @@ The table below gives the outcome of an access when one reset is asserted
 while the access is at each point of its progress. The point is where the
 access stands when the reset acts, not when the pin falls. For the core reset
 it is taken in the first cycle in which the slices' reset (section 4.8) is
-low. For the register port reset each side is taken when its own
-synchronized reset acts (section 7.1), the ``reg_clk`` side at its first edge
-in reset and the core side at its first ``clk`` edge in reset, which comes
-three to four ``clk`` edges after the ``reg_clk`` side's synchronized reset
-falls. Until then each side goes on with the access. A request that is still
-crossing when the pin falls can therefore be presented before the core side's
-reset acts, and a write can then be made. A slice that has registered the
-request still makes the access.
+low. For the register port reset the ``reg_clk`` side is taken at its first
+edge in reset, and the core side at the first ``clk`` edge at which its copy
+of the pin is low, which comes three to four ``clk`` edges after the pin
+falls (section 7.1). Until then each side goes on with the access. A request
+that is still crossing when the pin falls can therefore be presented for up
+to three cycles before it is withdrawn, and a slice that registers it in
+that time still makes the access.
 
 .. list-table::
    :header-rows: 1

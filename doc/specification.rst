@@ -68,7 +68,11 @@ core reset reaches each slice through one more flop placed beside it, so the
 slice's ``rst_n`` is a synchronous input timed to ``clk`` and the slices follow
 the top by one cycle. The register port reset is synchronized on ``reg_clk``,
 and that synchronized reset is synchronized again on ``clk`` for the port's
-core side. It is the only reset of the register port. Every clock
+core side. It is the only reset of the register port. The pin is also
+synchronized on ``clk`` by a synchronizer of its own (``u_bus_pin_sync``),
+whose output holds the port's request to the register bus low, so that the
+port presents nothing while ``reg_rst_n`` is low, also after power-up before
+``reg_clk`` has run. Every clock
 gate's enable is forced on while its domain is in reset, so that gated flops
 take the reset. The CSU Interface Specification, section 7, gives what each
 reset alone does.
