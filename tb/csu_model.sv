@@ -289,6 +289,8 @@ module csu_model
   logic         slice_reset_n;
   logic         port_sync_first;
   logic         port_rst_n;
+  logic         pin_sync_first;
+  logic         pin_rst_n;
 
   // Request buffers, slices 0 to 3 and the fill path
   int unsigned  buffer_count [REQUESTERS];
@@ -326,6 +328,8 @@ module csu_model
     logic         core_reset;
     logic         port_reset;
     logic         slice_running;
+    logic         pin_running;
+    logic         bus_open;
     logic [2:0]   target;
     logic         target_ack;
     logic [31:0]  target_rdata;
@@ -345,12 +349,15 @@ module csu_model
     core_reset      = core_rst_n !== 1'b1;
     port_reset      = port_rst_n !== 1'b1;
     slice_running   = slice_reset_n === 1'b1;
+    pin_running     = pin_rst_n === 1'b1;
     synced_request  = request_sync[1];
     slice_reset_n   = core_rst_n;
     core_rst_n      = core_sync_first;
     core_sync_first = rst_n;
     port_rst_n      = port_sync_first;
     port_sync_first = reg_side_rst_out;
+    pin_rst_n       = pin_sync_first;
+    pin_sync_first  = reg_rst_n;
     request_sync    = {request_sync[0], request_flag};
 
     // Register bus target: 0 top registers, 1 to 4 slices, others unmapped
@@ -358,13 +365,16 @@ module csu_model
     target_ack   = (target == 3'd0) ? local_ack   : csr_ack[2'(target - 3'd1)];
     target_rdata = (target == 3'd0) ? local_rdata : csr_rdata[2'(target - 3'd1)];
     presented    = bus_request;
+    bus_open     = slice_running && pin_running;
 
     // -------------------------------------------------------------------------
     // Register port, core side (its own reset, not the core reset)
     // -------------------------------------------------------------------------
 
     // csr_req is a flop set one cycle after the synchronized request, so a slice
-    // never sees a request in the cycle after its reset ends.
+    // never sees a request in the cycle after its reset ends. The request is
+    // also withdrawn and held off while the reg_rst_n pin's own copy on clk is
+    // low, which comes ahead of the chained reset.
     if (port_reset) begin
       bus_request = 1'b0;
       ack_flag    = 1'b0;
@@ -374,9 +384,9 @@ module csu_model
         bus_request = 1'b0;
         ack_flag    = 1'b1;
         read_hold   = target_rdata;
-      end else if (presented && !slice_running) begin
+      end else if (presented && !bus_open) begin
         bus_request = 1'b0;
-      end else if (!presented && synced_request && !ack_flag && slice_running) begin
+      end else if (!presented && synced_request && !ack_flag && bus_open) begin
         bus_request = 1'b1;
       end
       // An acknowledge wins over a request that has already dropped
