@@ -339,6 +339,16 @@ module csu_tb;
   int           faulty_acks       = 0;
   int           model_differences = 0;
 
+  // Write cut by both resets
+  bit           both_on           = 1'b0;
+  bit           both_power_up     = 1'b0;
+  string        both_name         = "";
+  bit           both_differs      = 1'b0;
+  int           both_points       = 0;
+  int           both_written      = 0;
+  int           both_acknowledged = 0;
+  int           both_mismatch     = 0;
+
   // Figures
   bit           time_first_issue [4];
   int           first_issue_worst  = 0;
@@ -577,8 +587,15 @@ module csu_tb;
   // During a reset sweep the run goes on and counts the resets after which
   // the port differs from the model, so that one run shows every failing point
   function automatic void reg_mismatch(string port, logic [31:0] expected, logic [31:0] seen);
-    if (!sweep_on) begin
+    if (!sweep_on && !both_on) begin
       mismatch(port, -1, 256'(expected), 256'(seen));
+      return;
+    end
+    if (both_on) begin
+      if (!both_differs && both_mismatch < 10)
+        $display("cycle %0d: port %s differs from the model (expected 0x%0h, seen 0x%0h), %s",
+                 cycle, port, expected, seen, both_name);
+      both_differs = 1'b1;
       return;
     end
     if (!sweep_differs && model_differences < 10)
@@ -2633,6 +2650,156 @@ module csu_tb;
       fail("no acknowledge was given with the reset pin low, so no reset met the reg_clk side's last edge out of reset");
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Both resets across a write
+  // ---------------------------------------------------------------------------
+
+  // rst_n is held for three clk cycles, the limit, and reg_rst_n for five
+  // reg_clk rising edges counted from the pin's fall, not from the agent's
+  // edge, because reg_clk can rise in the half cycle before the pin changes.
+  task automatic both_resets();
+    nx_rst_n     = 1'b0;
+    nx_reg_rst_n = 1'b0;
+    fork
+      begin
+        wait_ticks(3);
+        nx_rst_n = 1'b1;
+      end
+      begin
+        wait (reg_rst_n === 1'b0);
+        repeat (5)
+          @(posedge reg_clk);
+        nx_reg_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // SCRATCH and every slice's DEBUG_WARP must be 0. A register found written
+  // is cleared again, so that the next point starts from reset values.
+  task automatic check_reset_values(string moment, output bit written);
+    logic [11:0] address;
+    logic [31:0] seen;
+    string       name;
+    written = 1'b0;
+    for (int target = 0; target < 5; target++) begin
+      address = (target == 0) ? 12'h004 : (12'(target << 8) | 12'h020);
+      name    = (target == 0) ? "SCRATCH" : $sformatf("DEBUG_WARP of slice %0d", target - 1);
+      reg_read(address, seen);
+      if (seen !== 32'd0) begin
+        if (both_written < 10)
+          $display("cycle %0d: %s (0x%03h) reads 0x%0h %s, reset value 0",
+                   cycle, name, address, seen, moment);
+        written = 1'b1;
+        reg_write_word(address, 32'd0);
+      end
+    end
+    scratch_value = '0;
+    scratch_known = 1'b1;
+  endtask
+
+  // The reg_clk side takes the write at the first reg_clk edge after reg_req
+  // rises, and both resets are asserted offset clk edges after it.
+  task automatic write_through_resets(logic [11:0] address, logic [31:0] value, string name, int offset);
+    logic [31:0] unused;
+    bit          done;
+    bit          written;
+    int          rises;
+    both_name    = $sformatf("write of 0x%0h to %s, resets %0d clk edges after the reg_clk edge that took it, reg_clk phase %.3f ns",
+                             value, name, offset, sweep_phase_ns);
+    both_differs = 1'b0;
+    fork
+      reg_access(1'b1, address, value, unused, done);
+      begin
+        wait (reg_req === 1'b1);
+        @(posedge reg_clk);
+        rises = reg_ack_rises;
+        wait_ticks(offset);
+        if (reg_ack_rises != rises)
+          both_acknowledged++;
+        both_resets();
+      end
+    join
+    check_reset_values({"after both resets, ", both_name}, written);
+    both_points++;
+    if (written)
+      both_written++;
+    if (both_differs)
+      both_mismatch++;
+  endtask
+
+  // Clk edges from the reg_clk edge that takes a write to reg_ack, with no reset
+  task automatic write_latency(logic [11:0] address, output int latency);
+    logic [31:0] unused;
+    bit          done;
+    int          taken;
+    fork
+      reg_access(1'b1, address, 32'd1, unused, done);
+      begin
+        wait (reg_req === 1'b1);
+        @(posedge reg_clk);
+        taken = cycle;
+        wait (dut_reg_ack === 1'b1);
+        latency = cycle - taken;
+      end
+    join
+    reg_write_word(address, 32'd0);
+  endtask
+
+  // Traffic is idle. At each phase the resets are swept from the reg_clk edge
+  // that takes the write to the first clk edge after reg_ack rises, so the
+  // sweep holds writes that the core side has not yet presented, writes made
+  // before the resets act, and writes already acknowledged.
+  task automatic test_reg_reset_both();
+    int          start;
+    int          latency;
+    bit          written;
+    logic [11:0] address;
+
+    // The sweep takes about 100,000 cycles
+    start        = cycle;
+    cycle_limit += 120000;
+    both_on      = 1'b1;
+    if (both_power_up) begin
+      both_name = "reads after power-up";
+      check_reset_values("after power-up", written);
+      if (written)
+        fail("a register read other than its reset value after power-up");
+    end
+    @(posedge reg_clk);
+    sweep_phase_ns = reg_clk_phase();
+
+    // Four phases a quarter of a clk period apart, then a last shift back to
+    // the first, so a run joined after this one starts at the usual phase
+    for (int step = 0; step < 4; step++) begin
+      if (step > 0)
+        shift_reg_clk(period_ns / 4.0);
+
+      write_latency(12'h120, latency);
+      for (int offset = 0; offset <= latency + 1; offset++) begin
+        address = 12'((offset % 4 + 1) << 8) | 12'h020;
+        write_through_resets(address, 32'(offset % 31 + 1), $sformatf("DEBUG_WARP of slice %0d", offset % 4), offset);
+      end
+      $display("DEBUG_WARP, reg_clk phase %.3f ns: reg_ack %0d clk edges after the write is taken, resets 0 to %0d edges after it",
+               sweep_phase_ns, latency, latency + 1);
+
+      write_latency(12'h004, latency);
+      for (int offset = 0; offset <= latency + 1; offset++)
+        write_through_resets(12'h004, 32'hC5A0_0000 | 32'(step << 8) | 32'(offset + 1), "SCRATCH", offset);
+      $display("SCRATCH, reg_clk phase %.3f ns: reg_ack %0d clk edges after the write is taken, resets 0 to %0d edges after it",
+               sweep_phase_ns, latency, latency + 1);
+    end
+    shift_reg_clk(period_ns / 4.0);
+    both_on = 1'b0;
+
+    $display("both resets: %0d cycles, %0d writes, %0d acknowledged before the resets, %0d left a register written, %0d differ from the model",
+             cycle - start, both_points, both_acknowledged, both_written, both_mismatch);
+    if (both_written != 0 || both_mismatch != 0)
+      fail($sformatf("%0d of %0d writes cut by both resets left a register written after them, %0d differ from the model",
+                     both_written, both_points, both_mismatch));
+    if (both_acknowledged == 0 || both_acknowledged == both_points)
+      fail("the sweep did not span both writes cut by the resets and writes acknowledged before them");
+  endtask
+
   // ===========================================================================
   // Main sequence
   // ===========================================================================
@@ -2667,10 +2834,17 @@ module csu_tb;
       reg_agent();
     join_none
 
-    // Both resets from power-up, longer than three register clocks
-    wait_ticks(48);
-    nx_rst_n     = 1'b1;
-    nx_reg_rst_n = 1'b1;
+    // Both resets from power-up, longer than three register clocks. A run
+    // that starts with reg_reset_both holds them for that run's short lengths
+    // instead, so that the netlists' random power-up states meet those too.
+    if (tests[0] == "reg_reset_both") begin
+      both_power_up = 1'b1;
+      both_resets();
+    end else begin
+      wait_ticks(48);
+      nx_rst_n     = 1'b1;
+      nx_reg_rst_n = 1'b1;
+    end
     wait_ticks(8);
 
     for (int r = 0; r < 1024; r++)
@@ -2690,6 +2864,7 @@ module csu_tb;
         "core_reset": test_core_reset();
         "reg_reset":  test_reg_reset();
         "reg_reset_read": test_reg_reset_read();
+        "reg_reset_both": test_reg_reset_both();
         default:    fail($sformatf("unknown test '%s'", tests[n]));
       endcase
 
