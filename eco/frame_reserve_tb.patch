@@ -37,7 +37,7 @@
    int           n_fills     = 0;
    int           n_reads     = 0;
    int           core_resets = 0;
-@@ -371,6 +374,8 @@
+@@ -381,6 +384,8 @@
        last_call_id[q]     = -1;
        last_header_cycle[q] = -1;
        last_return_cycle[q] = -1;
@@ -46,7 +46,7 @@
        for (int w = 0; w < 32; w++) begin
          call_busy[q][w] = 1'b0;
          ret_busy[q][w]  = 1'b0;
-@@ -409,6 +414,7 @@
+@@ -419,6 +424,7 @@
        refused_min[q]  = 0;
        refused_max[q]  = 0;
        refuse_quiet[q] = 1'b0;
@@ -54,7 +54,7 @@
        issue_held[q]   = 1'b0;
        frame_held[q]   = 1'b0;
        epoch[q]++;
-@@ -707,6 +713,8 @@
+@@ -724,6 +730,8 @@
            refused_max[q]++;
            if (refuse_quiet[q])
              refused_min[q]++;
@@ -63,7 +63,7 @@
          end
  
        if (ret_taken[q]) begin
-@@ -743,6 +751,26 @@
+@@ -760,6 +768,26 @@
        measure_group_rate();
    endfunction
  
@@ -90,7 +90,7 @@
    function automatic void process_return(int q, logic [4:0] warp, logic [31:0] mask);
      level_t top;
      int     level;
-@@ -814,6 +842,7 @@
+@@ -831,6 +859,7 @@
        last_call_id[q] = id;
        last_header_cycle[q] = cycle;
        n_calls[q]++;
@@ -98,7 +98,7 @@
  
        level.id        = id;
        level.call_mask = call.mask;
-@@ -993,6 +1022,8 @@
+@@ -1010,6 +1039,8 @@
      if (beat == 4) begin
        void'(exp_frame[q].pop_front());
        frame_beat[q] = 0;
@@ -107,7 +107,7 @@
      end else begin
        frame_beat[q] = beat + 1;
      end
-@@ -1605,6 +1636,8 @@
+@@ -1622,6 +1653,8 @@
        expect_reg(base | 12'h014, 0, $sformatf("ERR_STATUS of slice %0d after clearing", q));
      end
  
@@ -116,8 +116,8 @@
      expect_reg(12'h000, CSU_ID,    "ID");
      expect_reg(12'h010, WARPS,     "CONFIG");
      expect_reg(12'h008, n_fills,   "FILL_COUNT");
-@@ -2633,6 +2666,410 @@
-       fail("no acknowledge was given with the reset pin low, so no reset met the reg_clk side's last edge out of reset");
+@@ -2800,6 +2833,410 @@
+       fail("the sweep did not span both writes cut by the resets and writes acknowledged before them");
    endtask
  
 +  // ---------------------------------------------------------------------------
@@ -527,10 +527,10 @@
    // ===========================================================================
    // Main sequence
    // ===========================================================================
-@@ -2690,6 +3127,9 @@
-         "core_reset": test_core_reset();
+@@ -2865,6 +3302,9 @@
          "reg_reset":  test_reg_reset();
          "reg_reset_read": test_reg_reset_read();
+         "reg_reset_both": test_reg_reset_both();
 +        "reserve":       test_reserve();
 +        "reserve_reset": test_reserve_reset();
 +        "reserve_r7":    test_reserve_r7();
