@@ -61,7 +61,8 @@
       "+test=counters",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=reg_reset_read"
+      "+test=reg_reset_read",
+      "+test=reg_reset_both"
     ],
     "timescale": "1ns/1ps"
   },

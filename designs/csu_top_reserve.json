@@ -70,7 +70,7 @@
       "+test=lanes",
       "+test=counters",
       "+test=core_reset",
-      "+test=reg_reset_read,reg_reset",
+      "+test=reg_reset_both,reg_reset_read,reg_reset",
       "+test=reserve",
       "+test=reserve_reset",
       "+test=reserve_r7"
