@@ -1690,13 +1690,26 @@ Run                         Content
                             whose ``reg_rdata`` is not the value read, a
                             second acknowledge before the reset, or no
                             acknowledge after it fails the run
+``+test=reg_reset_both``    with the traffic idle, a write of a slice's
+                            DEBUG_WARP and one of SCRATCH, each cut by
+                            ``rst_n`` and ``reg_rst_n`` asserted together
+                            and held for three ``clk`` and five ``reg_clk``
+                            cycles, placed at every ``clk`` edge from the
+                            ``reg_clk`` edge that takes the write to the
+                            first edge after ``reg_ack``, at four
+                            ``reg_clk`` phases (208 writes); SCRATCH and
+                            every slice's DEBUG_WARP must read 0 after the
+                            resets, and after the run's power-up, which
+                            uses the same short resets
 ==========================  ===============================================
 
-Revision 2 (section 11) is tested by a patched bench, which runs the ten runs
-above and the three below on all four slices at once. The top's bench lists
-of revisions 2 and 3 join the two register-port runs in one
-(``+test=reg_reset_read,reg_reset``), since sign-off takes twelve runs at
-most. Its reference model
+Revision 2 (section 11) is tested by a patched bench, which runs the eleven
+runs above and the three below on all four slices at once. The top's bench
+lists of revisions 2 and 3, and revision 3's slice list, join the three
+register-port runs in one (``+test=reg_reset_both,reg_reset_read,reg_reset``),
+since sign-off takes twelve runs at most. ``reg_reset_both`` comes first,
+because it takes its short resets from power-up only when it opens the run.
+The patched reference model
 refuses a header of a warp at depth 0 while four or fewer frames are free at
 the end of the previous cycle. The testbench also keeps its own count of the
 frames held, and fails any depth-0 header taken while that count leaves four
@@ -1973,6 +1986,11 @@ run.
   its resets so that no ``reg_clk`` edge meets a ``clk`` edge. A write held
   through the reset is checked by ``+test=reg_reset`` against the model,
   and the model's order of the two clocks at coincident edges is not run.
+* ``+test=reg_reset_both`` also keeps every ``reg_clk`` edge off the ``clk``
+  edges, and both pins fall in the same ``clk`` half cycle. Its short
+  power-up meets unknown flop states only in the gate-level runs, because
+  the RTL runs start every flop at 0, where both reset synchronizers already
+  hold their resets asserted.
 * With ``reg_clk`` stopped from power-up, neither side of the register
   port is reset, and the port may present an access of unknown address and
   data on the register bus until ``reg_clk`` has run for three cycles with
