@@ -1995,11 +1995,12 @@ run.
   power-up meets unknown flop states only in the gate-level runs, because
   the RTL runs start every flop at 0, where both reset synchronizers already
   hold their resets asserted.
-* With ``reg_clk`` stopped from power-up, neither side of the register
-  port is reset, and the port may present an access of unknown address and
-  data on the register bus until ``reg_clk`` has run for three cycles with
-  ``reg_rst_n`` low (CSU Interface Specification, section 7.1). No run
-  covers it, since the simulations start every clock at once.
+* With ``reg_clk`` stopped, ``reg_rst_n`` only holds the register port's
+  request low through the pin's copy on ``clk``, and neither side of the
+  port is reset until ``reg_clk`` has run for three cycles with the pin low.
+  A pin that rises before that leaves the port unreset, which the CSU
+  Interface Specification, section 10, does not allow. No run stops
+  ``reg_clk``, since the simulations start every clock at once.
 * The spill buffer and the pop queue rely on the sender. The spill buffer is
   free at a push only because headers are at least seven beats apart, and the
   pop queue has room at a pop only because returns are taken under
