@@ -236,9 +236,9 @@ utl::info FLW 258 [format "without delay, slices' registers at SS are %.1f ps af
 # BUFx4 or the last's size ahead, the top with the reset pin's second
 # synchronizer found none earlier than 0.6 ps after, took 1,067 and
 # overflowed, since two equal stages step some 10 ps at SS from one size to
-# the next. Routing later moves the slices some 25 ps later, so any lead
-# from the aim to twice the aim at SS ends behind the top after routing,
-# and of the tries in that range the one that puts the slices' registers
+# the next. Routing later moves the slices 16 to 25 ps later at SS, so a
+# lead from the aim to twice the aim ends within a few ps of the top after
+# routing, and of the tries in that range the one that puts the slices' registers
 # earliest at FF is taken, since the top pads every input strip for hold
 # at FF. With the try nearest the aim of four sizes and two lengths, the
 # top with spares had the slices' registers 4.4 ps after its own at FF,
