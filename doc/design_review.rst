@@ -23,7 +23,9 @@ both levels and revision 3, the eight-frame reserve in metal only), worked
 on the written sections and on the first placements with spares. Rows R49
 to R53 were found in the release runs of 1.2 (run signoff_clean_35). Row R54
 was found by a probe of the register port reset across a read, and row R55
-in the top's layout that followed its fix. The CSU
+in the top's layout that followed its fix. Row R56 was found by a probe of
+the register port from random power-up states, and rows R57 and R58 in the
+top's layout and sign-off that followed its fix. The CSU
 Specification and the CSU Interface Specification carry every fix. The last
 column names the testbench run or layout run that covers each row. The
 testbench's runs are described in the CSU Specification, section 12, and each
@@ -664,3 +666,41 @@ The findings and their fixes are listed below.
        last's size, which slow less from FF to SS (CSU Specification,
        section 9.2).
      - Run csu_top_route_37 and the top's sign-off in run signoff_clean_38.
+   * - R56
+     - R54 left the register port's core side without a reset of its own
+       until the ``reg_clk`` side's synchronized reset had crossed, two
+       ``reg_clk`` edges and more after power-up, and never while
+       ``reg_clk`` is stopped. A core that left its reset first took the
+       port's power-up request: a write of unknown data to SCRATCH or a
+       slice's DEBUG_WARP was made, and the register did not hold its
+       reset value after both resets. The same shows without power-up,
+       when both resets cut a write that is still crossing to ``clk``.
+     - high
+     - The pin is also synchronized on ``clk``, and while that copy is low
+       the core side withdraws its request and holds it low. The
+       acknowledge flag and held read data keep R54's chained reset
+       (CSU Interface Specification, sections 7.1, 7.3 and 7.4).
+     - ``+test=reg_reset_both`` (16 of 208 writes left a register written
+       on the old RTL, none on the new).
+   * - R57
+     - With R56's synchronizer the top's register tree came out about 4 ps
+       later, and no chain of equal stages or of BUFx4 ahead of the last put
+       the slices' registers earlier than 0.6 ps after the top's at FF
+       within the SS window. The tree's hold repair put 1,067 hold cells on
+       the strips and global routing stopped on congestion.
+     - high
+     - Chains of two or more stages are tried with every size ahead of
+       every last buffer (CSU Specification, section 9.2): BUFx8 then
+       BUFx16f, -4.7 ps at FF, 808 hold cells, routed clean.
+     - Run csu_top_route_39.
+   * - R58
+     - The layout reads the ``func`` mode, in which ``scan_en`` is held at 0
+       by case analysis, so the layout tool's timer carried no slew on the
+       scan-enable tree, and its repairs left a BUFx2 driving 38
+       scan-enable pins at 0.339 ns at SS, over the 0.32 ns limit that
+       sign-off holds every pin to.
+     - medium
+     - The top's repair on routed wires drops the case on ``scan_en`` before
+       it runs, so that its design repair judges that tree.
+     - Run csu_top_route_39 (sign-off's electrical check).
+

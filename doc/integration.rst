@@ -342,18 +342,18 @@ clocked 10 to 20 ps ahead of the top's at SS (``SLICE_CLOCK_LEAD_SS`` in the
 top's layout settings is the 10 ps end), and of those tries the one that
 puts them earliest at FF is taken. The table below gives the arrival at the
 slices' registers less that at the top's, so that a lead is negative, at the
-tree and after routing (run csu_top_route_37, a chain of two BUFx16f;
-release 1.2's top read -15.2 / +4.1 ps at SS and -2.6 / +9.9 ps at FF).
+tree and after routing (run csu_top_route_39, a BUFx8 and a BUFx16f;
+release 1.3's top read -15.7 / +7.2 ps at SS and -4.0 / +11.2 ps at FF).
 
 =======  ====================  ==============
 Corner   At the tree           After routing
 =======  ====================  ==============
-SS       -15.7 ps              +7.2 ps
-FF       -4.0 ps               +11.2 ps
+SS       -20.0 ps              -3.5 ps
+FF       -4.7 ps               +5.7 ps
 =======  ====================  ==============
 
-Routing puts the slices about 23 ps later at SS than the estimate, and a
-stage of the chain is about 49 ps, so the clock lead is kept as set. The slice's port
+Routing puts the slices about 16 ps later at SS than the estimate, and a
+stage of the chain is about 50 ps, so the clock lead is kept as set. The slice's port
 budgets allow for the routed figure (CSU Specification, sections 9.2 and
 9.3), and sign-off times the routed clocks. The slices' clock pins are
 inside the block, and the chip sees only the top's ``clk`` pin.

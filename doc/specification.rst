@@ -812,38 +812,40 @@ SRAM clock pins hang on the register tree.
 A chain of delay buffers ahead of the top's register tree sets the clock lead. It
 is chosen at the tree, on placement estimates. Two lengths of chain about the
 aim and one more are tried, each with seven sizes of its last buffer, and a
-chain of two or more also with every stage of the last's size. Of the tries
-that put the slices' registers 10 to 20 ps ahead of the top's at SS, the one
-that puts them earliest at FF is taken, because the top pads every input
-strip for hold at FF. A weak buffer slows far more at SS than at FF, and a
-chain of strong buffers less so, which gives leads inside that range that
-are earlier at FF. With the try nearest 10 ps alone, the top with spares had
-the slices' registers 4.4 ps after its own at FF, put 1,113 hold cells on
-the port strips and overflowed at global route (run csu_top_route_31), and
-with BUFx4 ahead of every last buffer the top of release 1.3 found no try
-in the range earlier than 0.4 ps after its own at FF, put 1,037 hold cells
-on the strips and overflowed (run csu_top_route_37, Design Review, row
-R55). Its chain of two BUFx16f leaves the slices as given below (slices'
-registers less the top's, run csu_top_route_37; release 1.2's top, run
-csu_top_route_31, read -15.2 / -2.6 ps at the tree and +4.1 / +9.9 ps after
-routing).
+chain of two or more also with each of those sizes for the stages ahead of
+it. Of the tries that put the slices' registers 7 to 20 ps ahead of the
+top's at SS, the one that puts them earliest at FF is taken, because the top
+pads every input strip for hold at FF. A weak buffer slows far more at SS
+than at FF, and a chain of strong buffers less so, which gives leads inside
+that range that are earlier at FF. With the try nearest 10 ps alone, the top
+with spares had the slices' registers 4.4 ps after its own at FF, put 1,113
+hold cells on the port strips and overflowed at global route (run
+csu_top_route_31). With BUFx4 or the last's size ahead of the last buffer,
+the top with the register port's second reset synchronizer found no try in
+the range earlier than 0.6 ps after its own at FF, put 1,067 hold cells on
+the strips and overflowed (run csu_top_route_39, Design Review, row R57).
+Its chain of a BUFx8 and a BUFx16f leaves the slices as given below (slices'
+registers less the top's, run csu_top_route_39; release 1.3's top, run
+csu_top_route_37, read -15.7 / -4.0 ps at the tree and +7.2 / +11.2 ps
+after routing).
 
 =======  ====================  ==============
 Corner   At the tree (4_cts)   After routing
 =======  ====================  ==============
-SS       -15.7 ps              +7.2 ps
-FF       -4.0 ps               +11.2 ps
+SS       -20.0 ps              -3.5 ps
+FF       -4.7 ps               +5.7 ps
 =======  ====================  ==============
 
-Routing moves the slices 22.9 ps later at SS and 15.2 ps at FF, and one
-BUFx4 stage of the chain is 49.2 ps at SS, so the chain cannot be set much
-closer. The
-routed lateness helps the call inputs, whose setup margin is the smallest,
-and it is smaller than release 1.1's, which the budgets below were derived
-on: the inputs' allowance of 26 ps covered 18.2 ps of need there, and the
-outputs needed 44.4 ps against 37 ps and kept over 150 ps of slack across
-both levels. Flat timing on the layouts of release 1.3 passes with
-+11.4 ps at worst (section 12.2).
+Routing moves the slices 16.5 ps later at SS and 10.4 ps at FF, and one
+stage of the chain is about 50 ps at SS, so the chain cannot be set much
+closer. The slices' registers thus end 3.5 ps ahead of the top's at SS,
+where earlier layouts had them 1 to 14 ps behind. The routed lateness helps
+the call inputs, whose setup margin is the smallest, and the budgets below
+were derived on release 1.1's layout: the inputs' allowance of 26 ps covered
+18.2 ps of need there, and the outputs needed 44.4 ps against 37 ps and
+kept over 150 ps of slack across both levels. Flat timing on this layout
+passes with +12.2 ps at worst, on ``call_ready``'s feedthrough (section
+12.2).
 
 9.3 Port budgets
 ~~~~~~~~~~~~~~~~
