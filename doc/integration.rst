@@ -32,7 +32,7 @@ budgets.
 Both levels carry spare cells in clusters: gates of the common functions,
 buffers of two strengths and scan flops, with their inputs tied low and
 their outputs open (CSU Specification, section 7.3). The slice holds 51
-clusters (933 gates and 51 flops) and the top 33 (663 gates and 36 flops). Every spare flop is on a clock leaf and in a scan
+clusters (933 gates and 51 flops) and the top 35 (693 gates and 38 flops). Every spare flop is on a clock leaf and in a scan
 chain, so one taken later is clocked and testable.
 
 The design, its floorplan and the derivation of its sizes and budgets are
@@ -257,18 +257,18 @@ and the top's sign-off analysis carries no current for it. The drop at the
 hole is therefore read on the routed top with ``make monitor-drop``, first
 on release 1.1's (run csu_top_drop_28), then on release 1.2's (runs
 csu_top_route_31 and signoff_clean_35), and last on the routed top of this
-release's release run (run signoff_clean_38), whose figures are given
+release's release run (run signoff_clean_40), whose figures are given
 below. A stand-in for the monitor fills the
 hole and draws its power through those pin shapes, the slices and record
 banks draw the power that sign-off read (41.084 and 7.30 mW), and the
 top's own cells draw nothing. The figures below are in mV below 0.7 V
-(VDD / VSS), for the M8 straps over the hole, the worst of the 817 cells
+(VDD / VSS), for the M8 straps over the hole, the worst of the 947 cells
 within 1 um of it, and the worst of the top, which lies at the slices.
 
 =======  =====================  =====================  =====================
 Monitor  M8 over the hole       Cells at the edge      Worst of the top
 =======  =====================  =====================  =====================
-none     0.97 / 1.37            1.33 / 2.67            8.09 / 7.97
+none     0.97 / 1.37            1.34 / 2.67            8.09 / 7.97
 2 mW     2.07 / 2.23            1.67 / 2.96            8.10 / 7.97
 =======  =====================  =====================  =====================
 

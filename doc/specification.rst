@@ -622,8 +622,8 @@ The slice's totals are those of its layout of run csu_slice_route_29, with
 12 focus and 38 sparse clusters (968 cells and 50 ties, 122.7 um2, 0.49% of
 the core). Twelve focus clusters alone cover the need of every kind, with
 NAND3 exactly at it. Each kind's area is in um2. The top of run
-csu_top_route_37 (release 1.3) holds 12 focus and 21 sparse clusters (699
-cells and 33 ties, 36 of the cells flops), since each of the register
+csu_top_route_39 (release 1.4) holds 12 focus and 23 sparse clusters (731
+cells and 35 ties, 38 of the cells flops), since each of the register
 port's three clusters holds a spare flop on each clock; release 1.2's top held 12
 focus and 25 sparse clusters (763 cells and 37 ties, 96.3 um2). The number
 of sparse clusters follows the placement, since a tile gets one only where
@@ -1769,103 +1769,34 @@ cycles with ``issue_ready`` high. The four-state reset check passed on the RTL
 of commit 029ca9a (``make xprop``: no unknown control output in 200 cycles
 after reset). The changed revision's first runs are given in section 11.3.
 
-The layouts of release 1.3, with the mended register port reset and the
-top laid out again on it, were signed off in release run signoff_clean_38
-(``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit
-114873c, the tops' release runs run again in that clone after the make):
-SIGNOFF PASS as release runs at all six configurations. The slices'
-figures are those of release 1.2. Slack is sign-off's,
-at SS for setup and at FF for hold.
+The layouts of release 1.4 were signed off in release run signoff_clean_40,
+one ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit
+37df2b4: SIGNOFF PASS as release runs at all six configurations. The
+slices' layouts are byte for byte those of releases 1.2 and 1.3. Slack is
+sign-off's, at SS for setup and at FF for hold. Earlier releases' figures
+are in their run records (signoff_clean_27, signoff_clean_35 and
+signoff_clean_38).
 
 =====================  ==============  ==============  ==============  ==============  ==============  ==============
 Figure                 Slice, base     Top, base       Slice, rev. 2   Top, rev. 2     Slice, rev. 3   Top, rev. 3
 =====================  ==============  ==============  ==============  ==============  ==============  ==============
 Checks passed          29              30              30              31              30              31
-Setup SS               +3.1 ps         +68.9 ps        +3.1 ps         +68.9 ps        +3.1 ps         +68.9 ps
-Hold FF                +4.3 ps         +6.8 ps         +4.1 ps         +6.8 ps         +4.1 ps         +6.8 ps
+Setup SS               +3.1 ps         +67.7 ps        +3.1 ps         +67.7 ps        +3.1 ps         +67.7 ps
+Hold FF                +4.3 ps         +12.7 ps        +4.1 ps         +12.5 ps        +4.1 ps         +12.5 ps
 Static drop VDD / VSS  0.29% / 0.29%   1.15% / 1.13%   0.29% / 0.29%   1.15% / 1.13%   0.29% / 0.29%   1.15% / 1.13%
-Placed cells           45,609          15,987          45,706          15,987          45,706          15,987
+Placed cells           45,609          15,952          45,706          15,952          45,706          15,952
+Power (TT)             41.09 mW        196.5 mW        41.09 mW        196.5 mW        41.09 mW        196.5 mW
 =====================  ==============  ==============  ==============  ==============  ==============  ==============
 
-The top of revision 3 read the slice's min_period at +3.7 ps. Flat timing
-passed every item at SS, TT and FF in all three revisions (worst setup
-+11.4 ps base and +12.6 ps in revisions 2 and 3, on ``call_ready``'s
-feedthrough in slice 1, and worst hold +18.7 and +19.5 ps at FF), the scan
-shift simulation passed every chain (4 in the slice, 20 in the top), the
-four-state reset check passed, the targets check passed (drop of slice and
-top together 1.438%), and the channel tables pass in all three revisions:
-no row reads the slice more than 10 ps better than the top, and
-``call_ready`` agrees within 8.3 ps (base) and 9.5 ps (revisions 2 and 3)
-of its 10 ps tolerance. The own checks and the channel tables ran in the
-release run's clone after the tops' release runs (run record
-signoff_clean_38). The top's worst hold at FF, +6.8 ps, is on the fill inputs
-(``fill_data`` into ``u_fill.data_q``), against +9.3 ps on release 1.2's
-top.
-
-The layouts of release 1.2, with spare cells, the return inputs' new
-budget and revision 3, were signed off in release run signoff_clean_35
-(one ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit
-801638f, its try f): SIGNOFF PASS as release runs at all six
-configurations. Slack is sign-off's, at SS for setup and at FF for hold.
-
-=====================  ==============  ==============  ==============  ==============  ==============  ==============
-Figure                 Slice, base     Top, base       Slice, rev. 2   Top, rev. 2     Slice, rev. 3   Top, rev. 3
-=====================  ==============  ==============  ==============  ==============  ==============  ==============
-Checks passed          29              30              30              31              30              31
-Setup SS               +3.1 ps         +70.6 ps        +3.1 ps         +70.6 ps        +3.1 ps         +70.6 ps
-Hold FF                +4.3 ps         +9.3 ps         +4.1 ps         +9.1 ps         +4.1 ps         +9.1 ps
-Static drop VDD / VSS  0.29% / 0.29%   1.15% / 1.13%   0.29% / 0.29%   1.15% / 1.13%   0.29% / 0.29%   1.15% / 1.13%
-Placed cells           45,609          15,712          45,706          15,712          45,706          15,712
-=====================  ==============  ==============  ==============  ==============  ==============  ==============
-
-Revision 2's ECO added 112 cells and removed 15, moved and resized none.
-Revision 3's frozen check kept ``base_layers``, the clock tree, pins, pin
-order and outline and V3 to M6, with 0 cells added, moved, removed or
-resized and 19 nets rerouted, and the top of revision 3 read the slice's
-min_period at +3.7 ps. The slices' worst setup path is ``call_ready``'s
-feedthrough in all three revisions. Flat timing passed every item at SS,
-TT and FF in all three revisions (worst setup +13.1 ps base, +13.5 ps
-revisions 2 and 3, on the feedthrough), the scan shift simulation passed
-every chain (4 in the slice, 20 in the top), the four-state reset check
-passed, and the targets check passed in the base and revision 2 (drop of
-slice and top together 1.438%). Revision 3's targets check failed in the
-run on the 8 spares that its patch took, which the floorplan check held to
-their tie; it reads the patch step's report since (commit e4157eb) and
-passed when run again on the run's build. The channel tables, run from the
-same build after the make (whose last target skipped them once revision
-3's targets had failed), pass in all three revisions: no row reads the
-slice more than 10 ps better than the top, ``call_ready`` agrees within
-10.0 to 10.4 ps (+3.1 ps in the slice, +13.1 and +13.5 ps at the top), and
-the return inputs with their new budget are over-covered by 50 ps, as the
-other input rows are by 16 to 49 ps.
-
-The layouts of release 1.1 were signed off as given below (run
-signoff_clean_27: one ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-clone of commit c68fd25, whose layouts are byte for byte those of runs
-csu_slice_route_25 and csu_top_route_26). Slack is sign-off's, at SS for
-setup and at the worst corner for hold. Release 1.0's figures are in runs
-signoff_csu_slice_12, signoff_csu_top_11, signoff_csu_slice_reserve_15 and
-signoff_csu_top_reserve_16; the first release run of 1.1, signoff_clean_23,
-failed both slices on the drop.
-
-=====================  ==================  ==================  ==================  ==================
-Figure                 Slice, base         Top, base           Slice, revision 2   Top, revision 2
-=====================  ==================  ==================  ==================  ==================
-Verdict                SIGNOFF PASS        SIGNOFF PASS        SIGNOFF PASS        SIGNOFF PASS
-                       (release), 29       (release), 30       (release), 30       (release), 31
-Setup SS               +12.1 ps            +59.8 ps            +13.7 ps            +59.8 ps
-Hold                   +6.3 ps (FF)        +9.3 ps (FF)        +6.2 ps (FF)        +9.1 ps (FF)
-Static drop VDD / VSS  0.29% / 0.40%       1.14% / 1.13%       0.29% / 0.40%       1.15% / 1.13%
-Placed cells           44,843              14,811              44,959              14,811
-=====================  ==================  ==================  ==================  ==================
-
-Flat timing across both levels (``make flat-timing``) passed every item at
-SS, TT and FF in both revisions; its thinnest item is setup at SS on
-``call_ready``'s feedthrough in slice 3, +4.0 ps (revision 2 +3.8 ps), and
-its worst hold +19.6 ps at FF on the same decode. The scan shift simulation
-passed on the slice's 4 chains and the top's 20, the four-state reset check
-passed in both revisions, and the targets check passed every item, the
-drop of slice and top together 1.543% against 3% among them.
+The top of revision 3 read the slice's min_period at +3.7 ps. The top's
+worst hold at FF, +12.7 ps, is on the call inputs (``call_data_q3[233]``
+into slice 3). Flat timing passed every item at SS, TT and FF in all three
+revisions (worst setup +11.7 ps base and +15.8 ps in revisions 2 and 3, on
+``call_ready``'s feedthrough in slice 3, and worst hold at FF +19.3, +17.8
+and +18.8 ps), the scan shift simulation passed every chain (4 in the
+slice, 20 in the top), the four-state reset check and the targets check
+passed (drop of slice and top together 1.438%), and the channel tables
+fail no row in any revision.
 
 The slice's timing alone and the flat check at the top are set side by
 side below, by channel, at SS (``make channel-table``: the slice timed
@@ -1877,31 +1808,25 @@ more than 10 ps beyond what the top takes. Base revision:
 ==============  ========  ========  ======  =====
 Row             Slice     Top       Diff.   State
 ==============  ========  ========  ======  =====
-call, to regs   +18.6 ps  +89.3 ps  +70.7   over
-call_ready      +13.7 ps  +4.0 ps   -9.7    pass
-return in       +170.9    +188.5    +17.6   over
-return out      +350.2    +385.8    +35.6   over
-issue in        +139.7    +183.4    +43.7   over
-issue out       +240.2    +267.4    +27.2   over
-frame in        +89.5     +120.3    +30.8   over
-frame out       +144.7    +174.7    +30.0   over
+call, to regs   +46.4 ps  +87.8 ps  +41.4   over
+call_ready      +3.1 ps   +11.7 ps  +8.6    pass
+return in       +222.2    +255.2    +33.0   over
+return out      +326.0    +342.0    +16.0   over
+issue in        +129.3    +143.8    +14.5   over
+issue out       +248.8    +278.6    +29.8   over
+frame in        +141.3    +173.4    +32.1   over
+frame out       +120.9    +143.1    +22.2   over
 ==============  ========  ========  ======  =====
 
-Revision 2's table differs by at most 1.6 ps (``call_ready`` +13.7 ps in
-the slice, +3.8 ps at the top, -9.9).
+Revisions 2 and 3 read the same rows within 2.3 ps, except ``call_ready``:
++3.1 ps in the slice and +15.8 ps at the top, over by 12.7 ps. Every input
+and output row is over-covered, as in the releases before, because the
+budgets keep the lateness of hold-padded strips from release 1.1's layouts
+(section 9.3). The feedthrough is the row that the slice's sign-off binds.
+The top of this release reads it 4.1 ps better in revisions 2 and 3 than in
+the base revision, against 1.2 ps in release 1.3; the cause was not
+traced.
 
-Every input row is over-covered, because the input budgets keep the
-lateness of the top's hold-padded strips that run signoff_clean_23
-measured (section 9.3), while on these layouts the top padded only the
-call and return strips and not every bit of them. The outputs are over by
-26 to 36 ps, about what the reference register's derate adds to their
-allowance (21.4 ps) and the slices' lateness at SS takes from it; the
-paths were not traced to confirm it. The feedthrough agrees within its
-tolerance: the slice reads +13.7 ps, the flat check +4.0 ps in slice 3,
-where the top put a 30 ps hold cell on the strip of ``call_data_q3[1]``.
-Before this release's budgets (run signoff_clean_23) the call inputs into
-registers read +67.9 ps in the slice and +0.4 ps at the top, and four input
-rows failed.
 
 12.3 Known weaknesses
 ~~~~~~~~~~~~~~~~~~~~~

@@ -63,6 +63,9 @@ signoff_clean_35 (rev. 3)     sign-off   +3.1    0         +4.1 (FF)   \-       
 signoff_clean_38 (slice)      sign-off   +3.1    0         +4.3 (FF)   \-        0    6,498      \-
 signoff_clean_38 (rev. 2)     sign-off   +3.1    0         +4.1 (FF)   \-        0    6,508      \-
 signoff_clean_38 (rev. 3)     sign-off   +3.1    0         +4.1 (FF)   \-        0    6,508      \-
+signoff_clean_40 (slice)      sign-off   +3.1    0         +4.3 (FF)   \-        0    6,498      \-
+signoff_clean_40 (rev. 2)     sign-off   +3.1    0         +4.1 (FF)   \-        0    6,508      \-
+signoff_clean_40 (rev. 3)     sign-off   +3.1    0         +4.1 (FF)   \-        0    6,508      \-
 ============================  =========  ======  ========  ==========  ========  ===  =========  ===========
 
 Run csu_slice_route_08 repeated the flow of run 07 on the RTL with the
@@ -109,6 +112,10 @@ csu_top_route_37            final      +18.0   0         +2.7 (FF)   1         0
 signoff_clean_38 (top)      sign-off   +68.9   0         +6.8 (FF)   \-        0    1,836      76.4%
 signoff_clean_38 (rev. 2)   sign-off   +68.9   0         +6.8 (FF)   \-        0    1,836      76.4%
 signoff_clean_38 (rev. 3)   sign-off   +68.9   0         +6.8 (FF)   \-        0    1,836      76.4%
+csu_top_route_39            final      +17.2   0         +7.7 (FF)   46        0    1,995      76.4%
+signoff_clean_40 (top)      sign-off   +67.7   0         +12.7 (FF)  \-        0    1,821      76.4%
+signoff_clean_40 (rev. 2)   sign-off   +67.7   0         +12.5 (FF)  \-        0    1,821      76.4%
+signoff_clean_40 (rev. 3)   sign-off   +67.7   0         +12.5 (FF)  \-        0    1,821      76.4%
 ==========================  =========  ======  ========  ==========  ========  ===  =========  ===========
 
 The routed runs give sign-off's slack.
@@ -154,3 +161,8 @@ Release 1.3's runs are csu_top_route_37 (the top on the mended register
 port, with the delay chain's new choices; the slice and its revisions are
 unchanged) and signoff_clean_38 (its release run, rows of the tops' runs
 again after the make).
+
+Release 1.4's runs are csu_top_route_39 (the top on the register port's
+second reset synchronizer, with the delay chain's wider choice and the
+scan-enable repair; the slice and its revisions are unchanged) and
+signoff_clean_40 (its release run, one make from a clean clone).
