@@ -844,8 +844,8 @@ the call inputs, whose setup margin is the smallest, and the budgets below
 were derived on release 1.1's layout: the inputs' allowance of 26 ps covered
 18.2 ps of need there, and the outputs needed 44.4 ps against 37 ps and
 kept over 150 ps of slack across both levels. Flat timing on this layout
-passes with +12.2 ps at worst, on ``call_ready``'s feedthrough (section
-12.2).
+passes with +11.7 ps at worst, on ``call_ready``'s feedthrough (run
+signoff_clean_40, section 12.2).
 
 9.3 Port budgets
 ~~~~~~~~~~~~~~~~
@@ -1772,7 +1772,8 @@ after reset). The changed revision's first runs are given in section 11.3.
 The layouts of release 1.4 were signed off in release run signoff_clean_40,
 one ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit
 37df2b4: SIGNOFF PASS as release runs at all six configurations. The
-slices' layouts are byte for byte those of releases 1.2 and 1.3. Slack is
+slices' layouts are byte for byte those of release 1.3 (run
+signoff_clean_38, DEF compared). Slack is
 sign-off's, at SS for setup and at FF for hold. Earlier releases' figures
 are in their run records (signoff_clean_27, signoff_clean_35 and
 signoff_clean_38).

@@ -92,9 +92,10 @@ Wire length             281,437 um      \-              272,409 um
 Routing moved the slices 16.5 ps later at SS and 10.4 ps at FF, less than
 the 23 ps that the chain's window assumes, so after routing the slices'
 registers are clocked 3.5 ps ahead of the top's at SS. Flat timing across
-both levels on this layout passes at all three corners (``make
-flat-timing``; worst setup +12.2 ps on ``call_ready``'s feedthrough of
-slice 0).
+both levels (``make flat-timing``) passed at all three corners on the
+layout before the scan-enable fix (worst setup +12.2 ps on
+``call_ready``'s feedthrough of slice 0), and on the final layout in the
+release run (+11.7 ps in slice 3, run signoff_clean_40).
 
 Excepted endpoints
 ------------------
